@@ -1,0 +1,69 @@
+# Top level: specification limits (the partitions are hardened blocks here)
+kind = "block"
+kit = "asap7"
+cells = 22000                     # ceiling: twice the planned 11,000 of the top's own logic
+
+[limits]
+ir_drop_pct = 2.0                 # this level's share of the 3% per rail
+
+[timing]
+max_slew_ns = 0.12                # data nets; clock nets are held to 80 ps by the project's own script
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = ["pclk"]
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.030]
+
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.030]
+
+# Encoder side: the adjacent encoder uses 400 ps of the cycle in both directions
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+# Mapper side: 500 ps in both directions
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Configuration fabric
+[[timing.port]]
+name = ["apb_*", "irq"]
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Every port in every mode: drive, load, and half of its clock for ports not named above
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[[goal]]
+figure = "bench_output_gbps"      # steady-state scrambled output, four lanes together
+min = 32.0
+
+[[goal]]
+figure = "bench_ldpc_ingest_gbps" # LDPC data beats accepted per block
+min = 64.0
