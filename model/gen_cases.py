@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+"""Bench vector generator."""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from rmmodel import descriptor, hexfiles, subsystem  # noqa: E402
+from rmmodel.descriptor import MODE_BG1, MODE_BG2, MODE_LTE, Descriptor, lte_rows  # noqa: E402
+from rmmodel.ingest import Beat, block_beats  # noqa: E402
+from rmmodel.packing import beat_width  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+
+class CaseBuilder:
+    """Beat stream of one case, with tags and transport blocks assigned in order."""
+
+    def __init__(self, seed):
+        self.random = random.Random(seed)
+        self.beats = []
+        self.tag = 0
+        self.c_init = 0
+        self.expected_checks = []
+
+    def bits(self, count):
+        return [self.random.getrandbits(1) for _ in range(count)]
+
+    def next_tag(self):
+        tag = self.tag
+        self.tag = (self.tag + 1) % descriptor.TAG_COUNT
+        return tag
+
+    def block(self, mode, k, e, rv, qm, ncb, f=0, zc=0, first=False,
+              beat_count=None, extra_beats=0, checks=0, descriptor_last=False):
+        """Append one block; checks names the LAST_DROP bits it must fail."""
+        if first or not self.c_init:
+            self.c_init = self.random.getrandbits(31)
+        desc = Descriptor(mode=mode, k=k, f=f, e=e, rv=rv, qm=qm, ncb=ncb, zc=zc,
+                          c_init=self.c_init, first=first, tag=self.next_tag())
+        if descriptor.check_bits(desc) != checks:
+            raise ValueError(f"{desc} fails checks {descriptor.check_bits(desc):#x}, not {checks:#x}")
+
+        # draw a random stream, random padding and any surplus beats
+        if checks:
+            length = 64 * (beat_count or 4)
+        else:
+            length = descriptor.stream_length(desc)
+        stream = self.bits(length)
+        padding = self.bits(63)
+        extra = [self.random.getrandbits(64) for _ in range(extra_beats)]
+        beats = block_beats(desc, stream, padding, beat_count, extra)
+        if descriptor_last:
+            beats[1] = Beat(beats[1].data, last=True, user=True)
+        self.beats.extend(beats)
+        self.expected_checks.append(checks)
+
+    def lte(self, k, e, rv, qm, ncb=None, f=0, **options):
+        if ncb is None:
+            ncb = 96 * lte_rows(k)
+        self.block(MODE_LTE, k, e, rv, qm, ncb, f=f, **options)
+
+    def nr(self, mode, zc, e, rv, qm, ncb=None, f=0, **options):
+        k = (22 if mode == MODE_BG1 else 10) * zc
+        if ncb is None:
+            ncb = (66 if mode == MODE_BG1 else 50) * zc
+        self.block(mode, k, e, rv, qm, ncb, f=f, zc=zc, **options)
+
+    def stray(self, count, last=False):
+        """Beats with tuser low where a descriptor is expected."""
+        for index in range(count):
+            self.beats.append(Beat(self.random.getrandbits(64), last=last and index == count - 1))
+
+    def split_descriptor(self, desc_builder):
+        """Append a block with a stray beat between its two descriptor beats."""
+        start = len(self.beats)
+        desc_builder(self)
+        stray = Beat(self.random.getrandbits(64))
+        self.beats.insert(start + 1, stray)
+
+
+def workload(case):
+    """Sustained LDPC blocks within the ingest bound, Qm 2, 4 and 8."""
+    zc = 64
+    ncb = 66 * zc
+    bound = 4 * 8 * (ncb // 64 + 2)
+    transport_sizes = [5, 7, 6, 6]
+    qm_cycle = [2, 4, 8]
+    index = 0
+    for size in transport_sizes:
+        for position in range(size):
+            qm = qm_cycle[index % 3]
+            e = bound + 128 + 8 * case.random.randrange(0, 96)
+            case.nr(MODE_BG1, zc, e=e, rv=case.random.randrange(4), qm=qm,
+                    f=case.random.randrange(0, 200), first=position == 0)
+            index += 1
+
+
+def lte_sweep(case):
+    """LTE sizes, rv, Qm, filler, limited buffer and repetition."""
+    # cover the smallest sizes
+    case.lte(40, e=132, rv=0, qm=2, first=True)
+    case.lte(40, e=400, rv=1, qm=4, f=8)
+    case.lte(40, e=100, rv=2, qm=2, f=32, ncb=64)
+    case.lte(104, e=330, rv=2, qm=6)
+    case.lte(104, e=1000, rv=3, qm=8, f=4)
+    case.lte(248, e=502, rv=0, qm=2, f=16, first=True)
+    case.lte(248, e=1200, rv=2, qm=4, ncb=512)
+
+    # cover middle sizes and the buffer limits
+    case.lte(512, e=1206, rv=1, qm=6)
+    case.lte(512, e=132, rv=2, qm=2, first=True)
+    case.lte(512, e=900, rv=3, qm=4, ncb=32 * lte_rows(512))
+    case.lte(1024, e=4000, rv=3, qm=8, ncb=2000)
+    case.lte(1024, e=1500, rv=0, qm=6, f=40, ncb=96 * lte_rows(1024) - 1)
+    case.lte(3072, e=6000, rv=0, qm=4, f=24, first=True)
+
+    # run the largest size at every rv, then limited buffer and repetition
+    case.lte(6144, e=12000, rv=0, qm=2, first=True)
+    case.lte(6144, e=12000, rv=1, qm=4)
+    case.lte(6144, e=12000, rv=2, qm=6)
+    case.lte(6144, e=12000, rv=3, qm=8)
+    case.lte(6144, e=13002, rv=2, qm=2, ncb=12000, first=True)
+    case.lte(6144, e=20000, rv=1, qm=8, f=63)
+
+
+def nr_sweep(case):
+    """NR base graphs, lifting sizes, rv, Qm, filler, limited buffer and wraps."""
+    # cover the smallest lifting sizes and k0 inside the filler range
+    case.nr(MODE_BG1, 2, e=100, rv=0, qm=2, first=True)
+    case.nr(MODE_BG2, 3, e=400, rv=1, qm=4, f=4)
+    case.nr(MODE_BG1, 16, e=600, rv=1, qm=6, f=70)
+    case.nr(MODE_BG2, 8, e=200, rv=1, qm=2, f=50, ncb=80)
+    case.nr(MODE_BG1, 11, e=1600, rv=3, qm=8, ncb=500, first=True)
+    case.nr(MODE_BG2, 15, e=1206, rv=2, qm=6, f=30)
+
+    # cover middle sizes, odd Ncb and repetition
+    case.nr(MODE_BG1, 64, e=3000, rv=2, qm=8, f=100)
+    case.nr(MODE_BG2, 96, e=6016, rv=3, qm=4, ncb=47 * 64 + 1, first=True)
+    case.nr(MODE_BG1, 128, e=8000, rv=0, qm=2, f=64, ncb=100 * 64 + 2)
+    case.nr(MODE_BG1, 36, e=5000, rv=1, qm=4)
+    case.nr(MODE_BG2, 208, e=4000, rv=0, qm=2, f=300, first=True)
+    case.nr(MODE_BG2, 384, e=9000, rv=3, qm=6, f=200)
+
+    # add the stride and wrap cases
+    case.nr(MODE_BG1, 384, e=16384, rv=2, qm=8, first=True)
+    case.nr(MODE_BG1, 352, e=38006, rv=0, qm=2, ncb=19202, first=True)
+
+
+def qm_mix(case):
+    """64QAM in both modes and consecutive blocks that change Qm between 6 and 8."""
+    case.lte(512, e=1200, rv=0, qm=6, first=True)
+    case.nr(MODE_BG1, 32, e=1800, rv=1, qm=6, f=20)
+    case.lte(40, e=66, rv=0, qm=6)
+    case.lte(40, e=72, rv=1, qm=6)
+    case.nr(MODE_BG2, 4, e=6, rv=0, qm=6)
+    case.nr(MODE_BG2, 4, e=12, rv=2, qm=6)
+    case.nr(MODE_BG2, 4, e=18, rv=3, qm=6)
+
+    # alternate Qm on every block so that each lane sees a change
+    for index in range(12):
+        qm = 6 if index % 2 == 0 else 8
+        e = 24 * case.random.randrange(20, 60)
+        if index % 3 == 2:
+            case.lte(1024, e=e, rv=index % 4, qm=qm, f=case.random.randrange(0, 64), first=index == 2)
+        else:
+            case.nr(MODE_BG1 if index % 3 == 0 else MODE_BG2, 48, e=e, rv=index % 4, qm=qm,
+                    f=case.random.randrange(0, 100))
+
+
+def malformed(case):
+    """Descriptors failing each range check, wrong lengths and stray beats between good blocks."""
+    case.lte(104, e=400, rv=0, qm=2, first=True)
+    case.block(3, 1408, e=960, rv=0, qm=2, ncb=4224, zc=64, beat_count=5, checks=descriptor.CHECK_MODE)
+    case.nr(MODE_BG1, 16, e=300, rv=1, qm=4, f=10)
+    case.block(MODE_LTE, 104, e=96, rv=0, qm=3, ncb=384, beat_count=11, checks=descriptor.CHECK_QM)
+    case.block(MODE_BG2, 40, e=120, rv=0, qm=5, ncb=200, zc=4, beat_count=4, checks=descriptor.CHECK_QM)
+    case.lte(40, e=208, rv=2, qm=4, f=4)
+    case.block(MODE_LTE, 104, e=98, rv=0, qm=4, ncb=384, beat_count=11, checks=descriptor.CHECK_E)
+    case.block(MODE_BG1, 352, e=4, rv=0, qm=8, ncb=1056, zc=16, beat_count=17, checks=descriptor.CHECK_E)
+
+    # drop a descriptor that opens a transport block, which must not reset the offset
+    case.block(MODE_LTE, 44, e=96, rv=0, qm=2, ncb=192, first=True, beat_count=3, checks=descriptor.CHECK_K)
+    case.nr(MODE_BG2, 8, e=240, rv=3, qm=2)
+    case.block(MODE_LTE, 6152, e=96, rv=0, qm=2, ncb=96 * lte_rows(6152), beat_count=289,
+               checks=descriptor.CHECK_K)
+    case.block(MODE_BG1, 350, e=96, rv=0, qm=2, ncb=1056, zc=16, beat_count=17, checks=descriptor.CHECK_K)
+    case.block(MODE_LTE, 104, e=96, rv=0, qm=2, ncb=384, f=64, beat_count=11, checks=descriptor.CHECK_F)
+    case.block(MODE_BG2, 80, e=96, rv=0, qm=2, ncb=400, zc=8, f=64, beat_count=7, checks=descriptor.CHECK_F)
+    case.lte(248, e=600, rv=1, qm=6, f=12, first=True)
+    case.block(MODE_LTE, 104, e=96, rv=0, qm=2, ncb=127, beat_count=11, checks=descriptor.CHECK_NCB)
+    case.block(MODE_LTE, 104, e=96, rv=0, qm=2, ncb=385, beat_count=11, checks=descriptor.CHECK_NCB)
+    case.block(MODE_BG1, 352, e=96, rv=0, qm=2, ncb=1057, zc=16, beat_count=17, checks=descriptor.CHECK_NCB)
+    case.block(MODE_BG2, 80, e=96, rv=0, qm=2, ncb=79, zc=8, beat_count=2, checks=descriptor.CHECK_NCB)
+    case.block(MODE_BG1, 374, e=96, rv=0, qm=2, ncb=1122, zc=17, beat_count=18, checks=descriptor.CHECK_ZC)
+    case.block(MODE_BG2, 4000, e=96, rv=0, qm=2, ncb=9000, zc=400, beat_count=141, checks=descriptor.CHECK_ZC)
+    case.block(MODE_BG1, 22, e=96, rv=0, qm=2, ncb=66, zc=1, beat_count=2, checks=descriptor.CHECK_ZC)
+    case.nr(MODE_BG1, 24, e=808, rv=2, qm=8, f=40)
+
+    # send wrong data lengths
+    case.nr(MODE_BG1, 64, e=1000, rv=0, qm=4, beat_count=40)
+    case.lte(512, e=800, rv=1, qm=2, beat_count=10)
+    case.nr(MODE_BG2, 16, e=480, rv=2, qm=6, extra_beats=3)
+    case.lte(104, e=200, rv=3, qm=8, extra_beats=1)
+
+    # send stray beats where a descriptor is expected, and tlast on a descriptor beat
+    case.stray(3)
+    case.nr(MODE_BG2, 12, e=360, rv=0, qm=2, first=True)
+    case.stray(1, last=True)
+    case.lte(40, e=120, rv=2, qm=4)
+    case.split_descriptor(lambda builder: builder.nr(MODE_BG1, 8, e=400, rv=1, qm=2))
+    case.lte(64, e=300, rv=0, qm=6, descriptor_last=True)
+    case.stray(2)
+
+
+def latency(case):
+    """Blocks for the latency check, each with ingest long enough for the observable rule."""
+    # put four start words in one macro with pointer starts 3 words apart
+    case.nr(MODE_BG1, 384, e=1536, rv=0, qm=8, first=True)
+    case.nr(MODE_BG1, 384, e=16384, rv=2, qm=8, first=True)
+    case.nr(MODE_BG2, 384, e=2000, rv=1, qm=2, first=True)
+    case.nr(MODE_BG1, 320, e=2400, rv=3, qm=4, f=100, first=True)
+    case.nr(MODE_BG1, 288, e=1800, rv=2, qm=6, first=True)
+    case.lte(6144, e=1000, rv=0, qm=2, first=True)
+    case.lte(6144, e=1600, rv=1, qm=4, f=16, first=True)
+    case.lte(6144, e=1800, rv=2, qm=6, first=True)
+    case.lte(6144, e=2400, rv=3, qm=8, first=True)
+
+
+def short(case):
+    """A few small blocks of both modes."""
+    case.lte(40, e=96, rv=0, qm=2, first=True)
+    case.nr(MODE_BG2, 4, e=160, rv=1, qm=4)
+    case.lte(104, e=120, rv=2, qm=6, f=8)
+    case.nr(MODE_BG1, 8, e=256, rv=3, qm=8, first=True)
+    case.lte(64, e=200, rv=1, qm=4)
+    case.nr(MODE_BG2, 6, e=90, rv=0, qm=2, f=6)
+
+
+CASES = {
+    "workload": (workload, 101),
+    "lte_sweep": (lte_sweep, 102),
+    "nr_sweep": (nr_sweep, 103),
+    "qm_mix": (qm_mix, 104),
+    "malformed": (malformed, 105),
+    "latency": (latency, 106),
+    "short": (short, 107),
+}
+
+
+def build(name):
+    """Beats and expected results of one case."""
+    function, seed = CASES[name]
+    case = CaseBuilder(seed)
+    function(case)
+    results = subsystem.run(case.beats)
+    checks = [result.checks for result in results]
+    if checks != case.expected_checks:
+        raise ValueError(f"{name}: model checks {checks} differ from the planned {case.expected_checks}")
+    return case.beats, results
+
+
+def summary(beats, results):
+    accepted = [r for r in results if not r.dropped]
+    return {
+        "descriptors": len(results),
+        "dropped": len(results) - len(accepted),
+        "length_errors": sum(r.length_error for r in accepted),
+        "input_beats": len(beats),
+        "output_beats": sum(-(-r.desc.e // beat_width(r.desc.qm)) for r in accepted),
+        "words": sum(len(r.words) for r in accepted),
+    }
+
+
+def main(names):
+    for name in names or CASES:
+        beats, results = build(name)
+        directory = os.path.join(CASES_DIR, name)
+        hexfiles.write_case(directory, beats, results)
+        counts = summary(beats, results)
+        print(f"{os.path.relpath(directory, ROOT)}: "
+              + ", ".join(f"{key} {value}" for key, value in counts.items()))
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

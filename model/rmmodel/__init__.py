@@ -1,0 +1,1 @@
+"""Rate-matching reference model."""

@@ -1,0 +1,100 @@
+"""Generated bench vector checks."""
+
+import os
+
+import pytest
+
+import gen_cases
+from rmmodel import hexfiles, subsystem
+from rmmodel.descriptor import MODE_BG1
+from rmmodel.ingest import Beat
+from rmmodel.layout import nr_start_words, start_read_conflicts
+from rmmodel.packing import beat_width, keep_mask
+
+CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+MAX_OUTPUT_BEATS = 40000
+
+
+@pytest.fixture(scope="module")
+def built():
+    return {name: gen_cases.build(name) for name in gen_cases.CASES}
+
+
+def read_case(name):
+    return {file: hexfiles.read_values(os.path.join(CASES_DIR, name, file))
+            for file in ("input.hex", "expect.hex", "blocks.hex", "checks.hex")}
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_files_are_current(built, name):
+    beats, results = built[name]
+    for file, lines in hexfiles.case_files(beats, results).items():
+        with open(os.path.join(CASES_DIR, name, file)) as handle:
+            assert handle.read().split() == lines, f"{name}/{file} is stale: run model/gen_cases.py"
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_files_reproduce_from_input(name):
+    files = read_case(name)
+    beats = [Beat(v & (2 ** 64 - 1), bool(v >> 64 & 1), bool(v >> 65 & 1)) for v in files["input.hex"]]
+    assert all(v >> 66 == 0 for v in files["input.hex"])
+    results = subsystem.run(beats)
+    assert [hexfiles.word_value(w) for r in results for w in r.words] == files["expect.hex"]
+    assert [hexfiles.block_value(r) for r in results] == files["blocks.hex"]
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_block_records_match_words(name):
+    files = read_case(name)
+    words = iter(files["expect.hex"])
+    for index, record in enumerate(files["blocks.hex"]):
+        dropped, tag, count = record >> 60 & 1, record >> 48 & 0x3F, record >> 32 & 0xFFFF
+        qm, e = record >> 54 & 0xF, record & 0x3FFFF
+        assert tag == index % 64
+        if dropped:
+            assert count == 0
+            continue
+        block = [next(words) for _ in range(count)]
+        users = [w >> 73 for w in block]
+        sizes = [u & 0x7F for u in users]
+        assert sum(sizes) == e
+        assert sizes[0] == min(e, 2 * beat_width(qm))
+        assert [u >> 9 & 0x3F for u in users] == [tag] * count
+        assert [u >> 7 & 3 for u in users] == [0] * count
+        assert [u >> 15 for u in users] == [1] + [0] * (count - 1)
+        assert [w >> 64 & 1 for w in block] == [0] * (count - 1) + [1]
+        assert [w >> 65 & 0xFF for w in block] == [keep_mask(n) for n in sizes]
+    assert next(words, None) is None
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_case_size(built, name):
+    beats, results = built[name]
+    assert gen_cases.summary(beats, results)["output_beats"] <= MAX_OUTPUT_BEATS
+
+
+def test_workload_keeps_lanes_busy(built):
+    _, results = built["workload"]
+    assert len(results) == 24
+    for result in results:
+        desc = result.desc
+        assert desc.mode == MODE_BG1 and desc.qm in (2, 4, 8)
+        assert desc.e >= 4 * 8 * (desc.ncb / 64 + 2)
+    assert sum(r.desc.first for r in results) >= 3
+
+
+def test_latency_has_crowded_starts(built):
+    _, results = built["latency"]
+    nr_blocks = [r.desc for r in results if r.desc.is_nr]
+    conflicts = [start_read_conflicts(nr_start_words(desc)) for desc in nr_blocks if desc.qm == 8]
+    assert max(conflicts) >= 3
+    assert any(d.e == 16384 and d.rv == 2 and d.qm == 8 for d in nr_blocks)
+    assert {r.desc.qm for r in results if r.desc.is_lte} == {2, 4, 6, 8}
+    assert {d.qm for d in nr_blocks} == {2, 4, 6, 8}
+
+
+def test_malformed_covers_every_check(built):
+    _, results = built["malformed"]
+    dropped_bits = {r.checks for r in results if r.dropped}
+    assert dropped_bits == {1 << bit for bit in range(7)}
+    assert sum(r.length_error for r in results) == 4
