@@ -1,0 +1,169 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before any design work by reviewers who had
+no part in it and worked from the requirements and the plan alone. Each
+finding below comes with a case that fails, and each is fixed in the
+specification. Findings DR-1 to DR-9 are from the review of the first plan,
+and R2-1 to R2-3 from the review of the revised plan. The last column is
+filled in as the runs that cover each finding land.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 6 7 29 29 21 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - high
+     - NR, Qm = 8, idle lane. The eight start words came back one a cycle over
+       one shared read bus, and the count left out a top pin register, so the
+       first word reached the mapper in cycle 20 to 21 (19 at Qm = 6, 17 at
+       Qm = 4) against 14. E = 16,384 at rv = 2 put all eight start words in
+       one macro.
+     - Every macro has its own read bus, and every cache selects among the
+       eight, so the read set serves four reads a cycle. The skewed
+       word-to-macro map spreads strides of 1, 2 and 4 words. ``u_output``'s
+       port stage drives the mapper pins. A start-read conflict on one macro
+       is contention and adds one cycle.
+     - ``+test=latency``, every block that meets an idle lane and port, Qm =
+       2, 4, 6 and 8 in both modes, including E = 16,384 at rv = 2 and a
+       forced macro conflict
+     - to be run
+   * - DR-2
+     - high
+     - The mapper drops ``m_axis_tready`` for one cycle with words back to
+       back. Ready passed two registers before the skid buffer, so two or
+       three words in flight were overwritten. The ingest side had the same
+       two-stage ready, and LTE throttles it on most cycles.
+     - The mapper port has no separate top pin register. A ready that crosses
+       a level boundary through registers is replaced by credits, and each
+       receiving buffer covers the round trip.
+     - ``+test=stalls``, with AXI4-Stream hold assertions on both ports and a
+       bit-exact scoreboard
+     - to be run
+   * - DR-3
+     - high
+     - LTE K = 6144 (R = 193) at rv 0 and 2. With a two-word cache, 59 to 106
+       beats a block needed three to six words, for 6.9 to 7.65 bits a
+       cycle.
+     - v(0), v(1) and v(2) each use their own cache of three words: the
+       current word, the next, and the next column's first word, prefetched
+       when a column starts.
+     - ``+test=sweep +case=lte_sweep``, beats against E/8 for K = 6144 at rv 0
+       to 3, and no short beat inside a block
+     - to be run
+   * - DR-4
+     - high
+     - LTE K = 40 (R = 2). One column a word put 132 bits in 96 words, about
+       1.4 bits a read, and every K up to 248 stayed below 8 bits a cycle.
+     - Columns are stored at a pitch of R rounded up to a power of two, so
+       short blocks pack several columns into a word and addresses stay
+       shifts. The rate below K = 320 remains an open item of the
+       specification.
+     - ``+test=sweep +case=lte_sweep``, beats against E/b for K = 40, 104 and
+       248
+     - to be run
+   * - DR-5
+     - high
+     - 64QAM. The lane emits 6-bit beats, but the generator stepped 8 bits a
+       cycle, so beat n was scrambled with c(8n) to c(8n + 5) instead of
+       c(6n) to c(6n + 5).
+     - The generator steps by the block's beat width, 6 or 8, also when Qm
+       changes between consecutive blocks of one lane.
+     - ``+test=qm +case=qm_mix``, 64QAM in both modes and a lane whose blocks
+       alternate between Qm = 6 and 8
+     - to be run
+   * - DR-6
+     - high
+     - The last word of a block. Qm = 2 with E = 132 leaves 4 bits, and in
+       64QAM E = 66 and E = 72 gave the same ``m_axis_tkeep``, so the mapper
+       lost or added symbols.
+     - ``m_axis_tuser`` carries the valid-bit count of every word, the lane
+       and the tag, and ``m_axis_tkeep`` marks the bytes touched.
+     - ``+test=sweep`` (both cases) and ``+test=qm +case=qm_mix``, exact E bits
+       and valid-bit counts for every Qm with E not a multiple of the word
+     - to be run
+   * - DR-7
+     - medium
+     - A synchronous reset behind a clock gate enabled by "lane busy" or "beat
+       valid". The gate closed at the first reset edge, so a packer's count
+       stayed unknown from power-up, or an old word survived a mid-traffic
+       ``rst_n`` and went out with its old tag.
+     - The clock-gate wrapper ORs the local reset into the enable, and the
+       minimum reset length counts the gate's latch cycle.
+     - Four-state reset simulation (no control output unknown after reset)
+       and ``+test=reset_core`` (no word of the old traffic after reset)
+     - to be run
+   * - DR-8
+     - medium
+     - ``TILE_ROWS`` = 12 puts rows 60 to 71 of a column across two words of
+       one macro, two masked writes in one cycle. The ingest bounds on the
+       sustained output were not stated, and the throughput figure could hide
+       them.
+     - ``TILE_ROWS`` takes 4, 8 or 16. The specification states both ingest
+       bounds and defines the figures, and the workload stays within the
+       bounds.
+     - The synthesis record at the chosen ``TILE_ROWS``, and
+       ``+test=workload`` (``output_gbps``, ``ldpc_ingest_gbps``, and a turbo
+       phase below the bound against the predicted rate)
+     - to be run
+   * - DR-9
+     - medium
+     - ``u_output`` at 36 x 84 um. The jump-ahead matrices need about 5,400
+       XOR2, and 18,000 cells came to 64% to 67% utilization against 58%.
+     - The outline is widened to about 42 x 84 um, and the die stays at 2:1.
+     - The first synthesis and floorplan of ``ratematch_output``, with its
+       utilization against 58%
+     - to be run
+   * - R2-1
+     - high
+     - ``m_axis_tready`` registered at the pin. The port stage sees ready one
+       cycle late, so with ready held high a word is taken twice, and with
+       ready low for one cycle a word is withdrawn before it is taken. No
+       buffer or credit behind the port helps, because the mapper uses ready
+       and valid.
+     - ``m_axis_tready`` drives the port stage's load enable directly, timed
+       against the mapper's input delay. The outputs stay registered.
+     - ``+test=stalls`` (every word exactly once under single-cycle drops and
+       bursts), and the ``m_axis_tready`` path in the timing sign-off of
+       ``ratematch_output`` and ``ratematch_top``
+     - to be run
+   * - R2-2
+     - high
+     - NR, Qm = 2, Ncb = 19,202, k0 = 0, F = 0, E = 38,006. Pointer 1 starts at
+       19,003 and after 49 beats needs bit 19,199 (word 299), bits 19,200 and
+       19,201 (word 300) and bit 0 (word 0), three words against a cache of
+       two.
+     - NR caches also hold three words, prefetched in selection order across
+       the wrap and the filler range.
+     - ``+test=sweep +case=nr_sweep``, with Ncb mod 64 of 1 and 2 and this
+       case
+     - to be run
+   * - R2-3
+     - high
+     - One NR block at Qm = 8 with every other lane idle. With k0 = 0 and
+       E = 1,536 the pointers are 3 words apart, and four start words fall
+       in macro 3, which moves ``m_axis_tvalid`` from cycle 14 to 16. About
+       45% of blocks with randomly spread starts have four or more on one
+       macro.
+     - A block's first word closes after two beats, with its valid-bit count
+       in ``m_axis_tuser``. That saves six cycles, which covers eight start
+       reads on one macro.
+     - ``+test=latency`` with Qm = 8 blocks whose start words meet on one
+       macro, and ``+test=qm +case=qm_mix``
+     - to be run
+
+The review also checked these parts of the plan and found them sound: buffer
+capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
+512 words), k0, the LTE null geometry, the NR filler range, the pointer
+spacing, the Gold offset of 1600 plus the running sum of E, the die's aspect
+ratio and channel widths, the macro pin channels, the lane area at 52%, the
+macro read and the emit wire within one cycle, a clock path of about 465 um
+under the insertion cap, the IR split, the 21 scan chains and the port at half
+load.

@@ -1,0 +1,11 @@
+=====================
+Downlink rate matcher
+=====================
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   integration
+   design_review

@@ -1,0 +1,821 @@
+=========
+Interface
+=========
+
+``ratematch_top`` has four interfaces: the ingest stream from the channel
+encoder, the mapper stream to the modulation mapper, the APB configuration
+port on its own clock, and the clock, reset and test pins. Inside it, four
+``ratematch_lane`` partitions and one ``ratematch_output`` partition are joined
+by registered buses with credits. This document gives everything that you see
+at these ports and registers. The algorithms, the descriptor fields, the credit
+depths, the reset lengths and the timing budgets are in the specification.
+
+Top ports
+=========
+
+Every top port is registered in the level that drives or receives it, with no
+logic between that register and the pin. The one exception is
+``m_axis_tready``, which drives the port stage's load enable directly.
+
+.. list-table:: Ports of ``ratematch_top``
+   :header-rows: 1
+   :widths: 22 8 8 10 52
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     -
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - Core reset, active low, synchronous
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - ``pclk``
+     - APB reset, active low, synchronous
+   * - ``s_axis_tdata``
+     - in
+     - 64
+     - ``clk``
+     - Descriptor or data beat
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - Beat valid
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - ``clk``
+     - Beat accepted at this edge if ``s_axis_tvalid`` is high. Driven from a
+       register.
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - ``clk``
+     - Last data beat of a block. Ignored on descriptor beats.
+   * - ``s_axis_tuser``
+     - in
+     - 1
+     - ``clk``
+     - 1 on a descriptor beat
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - Scrambled bits of one word, from bit 0 up
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - Word valid
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - Mapper takes the word at this edge if ``m_axis_tvalid`` is high
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - Last word of a block
+   * - ``m_axis_tkeep``
+     - out
+     - 8
+     - ``clk``
+     - Bytes touched by valid bits
+   * - ``m_axis_tuser``
+     - out
+     - 16
+     - ``clk``
+     - Valid-bit count, lane, tag and first-word flag (see `Mapper words`_)
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``pclk``
+     - Select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - Access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - 1 write, 0 read
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - Byte address
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - Read data, valid in the cycle with ``apb_pready`` high, 0 otherwise
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - Access completes in this cycle
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - Error, valid in the cycle with ``apb_pready`` high, 0 otherwise
+   * - ``irq``
+     - out
+     - 1
+     - ``pclk``
+     - Interrupt, active high, level
+   * - ``scan_en``
+     - in
+     - 1
+     - both
+     - Scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - both
+     - High throughout scan test, low in functional operation
+   * - ``scan_in``
+     - in
+     - 21
+     - both
+     - Scan chain inputs (see `Scan chains`_)
+   * - ``scan_out``
+     - out
+     - 21
+     - both
+     - Scan chain outputs, tied low until the chains are stitched
+
+Everything in this document assumes ``scan_en`` = 0 and ``test_mode`` = 0
+outside scan test.
+
+Ingest stream
+=============
+
+The ingest port follows the AMBA 4 AXI4-Stream Protocol Specification,
+section 2.2 (handshake process). A beat transfers at a rising edge of ``clk``
+at which ``s_axis_tvalid`` and ``s_axis_tready`` are both high. The encoder
+must hold ``s_axis_tvalid`` and the beat until then. ``s_axis_tready`` comes
+from a register and never depends on ``s_axis_tvalid`` in the same cycle.
+
+Each block is a descriptor and then its data beats. The descriptor's beats
+and fields, the data bit order, the expected beat counts, the range checks and
+the handling of short and long blocks are given in the specification, section
+Descriptor.
+
+``s_axis_tready`` stays high from the first to the last data beat of an
+accepted NR block. It is low in these cases:
+
+.. list-table:: When ``s_axis_tready`` is low
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Behaviour
+   * - Core reset
+     - See `Resets at the ports`_
+   * - ``CONTROL`` bit 0 = 0
+     - Low between blocks. A block whose first descriptor beat was taken
+       completes first, and a block whose first beat was not waits until the
+       bit is set again.
+   * - No lane has a free write set
+     - Low from the cycle after the second descriptor beat of an accepted
+       block until the block can be steered (see `Where requests meet`_)
+   * - Turbo block
+     - Low on the cycles in which the lane's gearbox cannot take a word,
+       because turbo data moves at 3 ``TILE_ROWS`` bits a cycle
+
+At other times ``s_axis_tready`` can be low for a few cycles, for example while
+a descriptor is checked. Beats of a dropped block and stray beats are taken and
+discarded.
+
+Mapper stream
+=============
+
+The mapper port follows the same handshake. The port stage holds
+``m_axis_tvalid`` and the whole word until the mapper takes it, and the mapper
+may change ``m_axis_tready`` in any cycle. Every word transfers exactly once.
+
+Mapper words
+------------
+
+A lane emits beats of b bits, with b = 6 when Qm = 6 and b = 8 otherwise. The
+packer closes words at these points:
+
+* A block's first word closes after two beats (16 bits, or 12 when b = 6).
+* Every later word closes after eight beats (64 bits, or 48 when b = 6).
+* The last word closes at the block's last bit.
+
+A block of one or two beats has a single word. A block of E bits has one word
+when E <= 2b and otherwise 1 + ceil((E - 2b) / (8b)) words.
+
+.. list-table:: Word format
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Field
+     - Meaning
+   * - ``m_axis_tdata[63:0]``
+     - The word's valid bits from bit 0 up, in output order f, scrambled.
+       Unused high bits are 0.
+   * - ``m_axis_tkeep[7:0]``
+     - Byte j is set when bit 8j is valid, so the set bytes run from bit 0 up
+       and cover every valid bit
+   * - ``m_axis_tlast``
+     - 1 on the last word of a block
+   * - ``m_axis_tuser[6:0]``
+     - Number of valid bits in this word, 1 to 64
+   * - ``m_axis_tuser[8:7]``
+     - Lane, 0 to 3
+   * - ``m_axis_tuser[14:9]``
+     - The block's tag from its descriptor
+   * - ``m_axis_tuser[15]``
+     - 1 on the first word of a block
+
+A single-word block has both ``m_axis_tlast`` and ``m_axis_tuser[15]`` set.
+
+.. list-table:: Examples
+   :header-rows: 1
+   :widths: 12 10 10 34 34
+
+   * - E
+     - Qm
+     - b
+     - Valid bits of each word
+     - ``m_axis_tkeep`` of each word
+   * - 16
+     - 8
+     - 8
+     - 16
+     - 0x03
+   * - 40
+     - 4
+     - 8
+     - 16, 24
+     - 0x03, 0x07
+   * - 66
+     - 6
+     - 6
+     - 12, 48, 6
+     - 0x03, 0x3F, 0x01
+   * - 72
+     - 6
+     - 6
+     - 12, 48, 12
+     - 0x03, 0x3F, 0x03
+   * - 132
+     - 2
+     - 8
+     - 16, 64, 52
+     - 0x03, 0xFF, 0x7F
+
+Word order
+----------
+
+Words of one block arrive in order and never interleave with another block of
+the same lane. Words of different lanes interleave in round-robin order of
+complete words (see `Where requests meet`_). Blocks of one lane arrive in the
+order of their descriptors. Blocks of different lanes can arrive in any order,
+so you match each block by its tag and lane.
+
+Configuration registers
+=======================
+
+The APB port follows the AMBA APB Protocol Specification, chapter 3
+(transfers), with wait states and error responses. ``apb_paddr`` is a byte
+address. Every register is 32 bits wide and lives in the ``clk`` domain, so
+each access crosses the clock-domain handshake described in the specification,
+section APB registers and clock-domain handshake.
+
+The APB side starts an access in any cycle in which it is idle and sees
+``apb_psel`` high, also when ``apb_penable`` is already high. ``apb_pready``
+is low until the access completes. An access to a mapped address while the core
+runs completes 4 to 8 ``pclk`` cycles after its setup phase, counting the setup
+phase as the first. An access that ends with ``apb_pslverr`` = 1 completes
+within 8 cycles. The first access after ``presetn`` can take up to 2 cycles
+more (see `Resets at the ports`_).
+
+.. list-table:: Register map
+   :header-rows: 1
+   :widths: 10 24 22 14 30
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x524D0100
+     - Identification
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - Ingest enable
+   * - 0x008
+     - ``STATUS``
+     - RO
+     - 0x00000000
+     - Lanes and ingest busy
+   * - 0x00C
+     - ``DROP_COUNT``
+     - RO, any write clears
+     - 0x00000000
+     - Dropped descriptors
+   * - 0x010
+     - ``LENGTH_ERROR_COUNT``
+     - RO, any write clears
+     - 0x00000000
+     - Blocks with a wrong data beat count
+   * - 0x014
+     - ``BLOCK_COUNT``
+     - RO, any write clears
+     - 0x00000000
+     - Blocks emitted
+   * - 0x018
+     - ``IRQ_STATUS``
+     - W1C
+     - 0x00000000
+     - Interrupt causes
+   * - 0x01C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x00000000
+     - Interrupt enables
+   * - 0x020
+     - ``LAST_DROP``
+     - RO, any write clears
+     - 0x00000000
+     - Failed checks of the last dropped descriptor
+
+Unlisted bits read as 0, and writes to them have no effect.
+
+.. list-table:: Fields
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``CONTROL``
+     - 0
+     - Ingest enable (see `Ingest stream`_)
+   * - ``STATUS``
+     - 3:0
+     - Bit i is 1 while lane i holds a block, from steering to its last beat
+   * - ``STATUS``
+     - 4
+     - 1 while the ingest is inside a block, from the first descriptor beat to
+       the last data beat
+   * - ``DROP_COUNT``
+     - 15:0
+     - Descriptors dropped by a range check, saturating at 0xFFFF
+   * - ``LENGTH_ERROR_COUNT``
+     - 15:0
+     - Accepted blocks whose data beat count was wrong, saturating at 0xFFFF
+   * - ``BLOCK_COUNT``
+     - 31:0
+     - Blocks whose last beat a lane emitted, wrapping
+   * - ``IRQ_STATUS``
+     - 0
+     - Set when a descriptor is dropped
+   * - ``IRQ_STATUS``
+     - 1
+     - Set when a length error is counted
+   * - ``IRQ_ENABLE``
+     - 1:0
+     - Enable of the matching ``IRQ_STATUS`` bit
+   * - ``LAST_DROP``
+     - 6:0
+     - Bit j is 1 when the last dropped descriptor failed range check j of the
+       specification, section Range checks. Each drop replaces the value.
+
+.. list-table:: Access types
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Access
+     - Behaviour
+   * - RO
+     - Writes complete with ``apb_pslverr`` = 0 and have no effect
+   * - RO, any write clears
+     - A write of any data sets the whole register to 0
+   * - RW
+     - Reads return the last value written
+   * - W1C
+     - A write clears each bit written as 1 and leaves the others
+   * - Unmapped
+     - Any address not in the map, including one that is not a multiple of 4,
+       completes with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, and has no
+       effect
+
+``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in
+both. It follows the core's value through two ``pclk`` flops.
+
+Partition ports
+===============
+
+Every partition output is driven from a register, and every partition input is
+registered inside the partition before use, except ``m_axis_tready`` as stated
+above. Credit and handshake outputs are one-cycle pulses, low during reset. The
+credit counts after reset and their depths are in the specification, section
+Credits between levels.
+
+``ratematch_lane``
+------------------
+
+The lane has one parameter, ``TILE_ROWS``, which takes 4, 8 or 16 (planned at
+8). The top does not override it.
+
+.. list-table:: Ports of ``ratematch_lane``
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Reset, active low, from the top's reset tree
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - As at the top
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4 each
+     - Four scan chains
+   * - ``ingest_valid``
+     - in
+     - 1
+     - An ingest word is present
+   * - ``ingest_header``
+     - in
+     - 1
+     - The word is a header word
+   * - ``ingest_last``
+     - in
+     - 1
+     - The word is the block's last data word
+   * - ``ingest_data``
+     - in
+     - 64
+     - Header or data word
+   * - ``ingest_credit``
+     - out
+     - 1
+     - One pulse for each ingest entry freed
+   * - ``block_valid``
+     - in
+     - 1
+     - Read parameters of the next block in write order are present
+   * - ``block_mode``
+     - in
+     - 2
+     - Mode, coded as in the descriptor
+   * - ``block_qm``
+     - in
+     - 4
+     - Qm
+   * - ``block_e``
+     - in
+     - 18
+     - E
+   * - ``block_ncb``
+     - in
+     - 15
+     - Ncb
+   * - ``block_tag``
+     - in
+     - 6
+     - Tag
+   * - ``block_rows``
+     - in
+     - 8
+     - LTE: R
+   * - ``block_pitch_log2``
+     - in
+     - 4
+     - LTE: p, the log2 of the column pitch (R rounded up to a power of two),
+       1 to 8
+   * - ``block_null_v01``
+     - in
+     - 7
+     - LTE: N_D + F. Positions of y below this are NULL in v(0) and v(1).
+   * - ``block_dummy``
+     - in
+     - 5
+     - LTE: N_D
+   * - ``block_k0_col``
+     - in
+     - 7
+     - LTE: k0 / R, 0 to 95. Unused in NR.
+   * - ``block_start_pos``
+     - in
+     - 120
+     - NR: start position in d of pointer i at bits 15i + 14 to 15i, i < Qm
+   * - ``block_filler_start``
+     - in
+     - 15
+     - NR: K - F - 2 Zc
+   * - ``block_filler_end``
+     - in
+     - 15
+     - NR: K - 2 Zc
+   * - ``block_credit``
+     - out
+     - 1
+     - Pulse when the lane takes a block's parameters to start it
+   * - ``block_done``
+     - out
+     - 1
+     - Pulse when the lane has emitted a block's last beat and freed its set
+   * - ``emit_valid``
+     - out
+     - 1
+     - A beat is present
+   * - ``emit_data``
+     - out
+     - 8
+     - Beat bits, bit 0 first in output order f, before scrambling
+   * - ``emit_bits``
+     - out
+     - 4
+     - Valid bits in the beat, 1 to 8
+   * - ``emit_first``, ``emit_last``
+     - out
+     - 1 each
+     - First and last beat of a block
+   * - ``emit_tag``
+     - out
+     - 6
+     - The block's tag
+   * - ``emit_credit``
+     - in
+     - 1
+     - One pulse for each beat freed in ``u_output``
+
+Each block reaches a lane as one header word and then its data words, the last
+with ``ingest_last`` = 1. The top pads or truncates the data to exactly the
+expected count. The lane writes its blocks into its two buffer sets alternately,
+starting with set 0 after reset.
+
+.. list-table:: Header word (``ingest_header`` = 1)
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Bits
+     - Field
+   * - 1:0
+     - Mode
+   * - 9:2
+     - R (LTE)
+   * - 13:10
+     - p, the log2 of the column pitch (LTE)
+   * - 18:14
+     - N_D (LTE)
+   * - 63:19
+     - 0
+
+Read parameters arrive in block order, at most one block ahead, and only after
+``u_output`` has reported the block's Gold state ready. The lane starts reading
+a block when all of its data is written, its parameters are present, and the
+previous block's last beat is out or about to go out. A lane holds at most two
+blocks, and the top never sends it a third.
+
+``ratematch_output``
+--------------------
+
+The four emit buses arrive side by side, lane i at slice i.
+
+.. list-table:: Ports of ``ratematch_output``
+   :header-rows: 1
+   :widths: 26 8 8 58
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - As for the lane
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2 each
+     - Two scan chains
+   * - ``emit_valid``
+     - in
+     - 4
+     - Bit i from lane i
+   * - ``emit_data``
+     - in
+     - 32
+     - Bits 8i + 7 to 8i from lane i
+   * - ``emit_bits``
+     - in
+     - 16
+     - Bits 4i + 3 to 4i from lane i
+   * - ``emit_first``, ``emit_last``
+     - in
+     - 4 each
+     - Bit i from lane i
+   * - ``emit_tag``
+     - in
+     - 24
+     - Bits 6i + 5 to 6i from lane i
+   * - ``emit_credit``
+     - out
+     - 4
+     - Pulse on bit i for each beat freed in lane i's input buffer
+   * - ``block_valid``
+     - in
+     - 1
+     - Scrambling parameters of a block are present
+   * - ``block_lane``
+     - in
+     - 2
+     - Lane of the block
+   * - ``block_cinit``
+     - in
+     - 31
+     - c_init
+   * - ``block_offset``
+     - in
+     - 24
+     - The block's running offset in its transport block
+   * - ``block_beat6``
+     - in
+     - 1
+     - 1 when the block's beats are 6 bits (Qm = 6)
+   * - ``block_credit``
+     - out
+     - 4
+     - Pulse on bit i when lane i's next-block slot is freed, at that lane's
+       first beat of a block
+   * - ``block_ready``
+     - out
+     - 4
+     - Pulse on bit i when lane i's next-block Gold state is ready
+   * - ``m_axis_*``
+     - 
+     - 
+     - As at the top. The top connects them to its pins with wire only.
+
+The top sends a lane's scrambling parameters when that lane's slot is free, in
+block order for that lane.
+
+Scan chains
+-----------
+
+Chains never mix clocks. The top connects its 21 scan ports as follows.
+
+.. list-table:: Scan chains at the top
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Registers
+   * - 4i + 3 to 4i
+     - 4
+     - ``u_lane0`` to ``u_lane3`` (i = 0 to 3), ``clk``
+   * - 17:16
+     - 2
+     - ``u_output``, ``clk``
+   * - 19:18
+     - 2
+     - Top, ``clk``
+   * - 20
+     - 1
+     - Top, ``pclk``
+
+Where requests meet
+===================
+
+.. list-table:: Outcomes
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Case
+     - Outcome
+   * - APB read of a register that the core updates in the same cycle
+     - The read returns the value of the ``clk`` cycle in which the core side
+       performs it. Whether that is before or after the update is free. A
+       32-bit value is always read whole from one cycle.
+   * - APB write of 1 to an ``IRQ_STATUS`` bit in the cycle in which the core
+       sets it
+     - The bit stays set
+   * - APB write to a counter in the cycle in which the core increments it
+     - The counter becomes 1
+   * - APB write to ``LAST_DROP`` in the cycle of a drop
+     - ``LAST_DROP`` holds the new drop's failed checks
+   * - APB access while the core is in reset
+     - Completes with ``apb_pslverr`` = 1, ``apb_prdata`` = 0 and no effect
+       (see `Resets at the ports`_ for the edges of the reset)
+   * - Two lanes complete a word in the same cycle
+     - The arbiter takes one word a cycle, searching from the lane after the
+       last one served (lane 0 first after reset). The other word waits.
+   * - A block arrives when no lane has a free write set
+     - The two descriptor beats are taken and checked. From the next cycle
+       ``s_axis_tready`` is low until a lane emits the last beat of one of its
+       blocks, and it rises at most 6 cycles after that. The block is then
+       steered as usual (specification, section Data flow). Because the freed
+       block's last words can still be inside ``u_output``, the order of the
+       rise and of that block's last word on ``m_axis`` is free. A dropped
+       descriptor never waits.
+   * - Two start reads of one block on one macro
+     - Contention. The macro serves one read a cycle, and each waiting read
+       adds one cycle to the block's latency, within the specification's
+       limit (section Latency).
+   * - Two blocks need the parameter unit or the jump-ahead engine
+     - Each unit serves one block at a time, in descriptor order
+
+Resets at the ports
+===================
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+that completes before a port's logic enters reset belongs to the traffic that
+the reset discards. The minimum reset lengths are in the specification,
+section Resets. Cycle counts below start at the first edge of the named clock
+that samples the reset's change.
+
+.. list-table:: Ports during and after ``rst_n``
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - While ``rst_n`` is low
+     - After ``rst_n`` rises
+   * - ``s_axis_tready``
+     - Low from at most 3 ``clk`` cycles after ``rst_n`` falls
+     - Rises at most 8 ``clk`` cycles after ``rst_n`` rises, and never before
+       every partition is out of reset. The first beat is then taken normally
+       and must be a descriptor.
+   * - ``m_axis_tvalid``
+     - Low from at most 5 ``clk`` cycles after ``rst_n`` falls
+     - Low until new traffic arrives. No word of the traffic before the reset
+       appears.
+   * - APB
+     - The APB side sees the core in reset at most 4 ``pclk`` cycles after
+       ``rst_n`` falls. From then on every access completes with
+       ``apb_pslverr`` = 1. An access that is outstanding when ``rst_n`` falls
+       completes either normally or with ``apb_pslverr`` = 1.
+     - The APB side sees the reset end at most 4 ``pclk`` cycles after
+       ``rst_n`` rises, and the first access after that completes normally.
+       An access that starts earlier completes either normally or with
+       ``apb_pslverr`` = 1 and no effect.
+   * - ``irq``
+     - Falls once the cleared ``IRQ_STATUS`` passes the two ``pclk`` flops
+     - Follows the core
+
+.. list-table:: Ports during and after ``presetn``
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - While ``presetn`` is low
+     - After ``presetn`` rises
+   * - APB
+     - ``apb_pready`` is low from at most 3 ``pclk`` cycles after
+       ``presetn`` falls. No access is taken. A write cut off by the reset may
+       or may not take effect.
+     - The APB side takes no access for 2 ``pclk`` cycles while its reset
+       tree releases. An access that starts in the first cycle after
+       ``presetn`` rises waits and then completes normally.
+   * - ``irq``
+     - Low from at most 3 ``pclk`` cycles after ``presetn`` falls
+     - Reflects the core again within 4 ``pclk`` cycles
+   * - ``s_axis``, ``m_axis``
+     - Unaffected
+     - Unaffected
