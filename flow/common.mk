@@ -1,0 +1,56 @@
+# Settings shared by every level
+
+# Kit
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+PLACE_SITE = asap7sc7p5t
+MACRO_NAME = fakeregfile_128x64
+MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
+MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
+RTL_PARAMETERS =
+COMMON_RTL = rtl/common/rm_clock_gate.sv rtl/common/rm_reset_tree.sv rtl/common/rm_sram_128x64.sv rtl/common/rm_sync_bit.sv
+
+# Threshold flavours: regular cells first, low threshold where timing needs it
+VT = RVT LVT
+VT_TAG_RVT = R
+VT_TAG_LVT = L
+VT_TAG_SLVT = SL
+SC_LEF = $(foreach vt,$(VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef)
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,$(VT),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)))
+SLOW_LIB_FILES = $(call corner_libs,SS)
+TYPICAL_LIB_FILES = $(call corner_libs,TT)
+FAST_LIB_FILES = $(call corner_libs,FF)
+
+# Cells never used: the kit's thin cells, and the flip-flops without a scan twin, with an asynchronous
+# control or on the falling edge
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL*
+SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
+CLOCK_GATE_MIN_BITS = 16
+
+# Floorplan and pins; the levels set what they use, and the rest stays empty here so that the settings of a
+# level that calls another one's make cannot leak into it
+IO_PLACER_H = M4
+IO_PLACER_V = M5
+MACRO_ROWS_HALO_X = 2.0
+MACRO_ROWS_HALO_Y = 1.08
+MACRO_PIN_CHANNEL =
+CHANNEL_HEIGHT =
+PARTITIONS =
+BLOCK_LEFS =
+BLOCK_LIBS =
+LANE_PLAN =
+OUTPUT_PLAN =
+PLAN_INPUTS =
+
+# Taps and grid
+TAP_CELL_NAME = TAPCELL_ASAP7_75t_R
+TAP_DISTANCE = 25
+ROW_MIN_WIDTH = 2.0
+PHYSICAL_CELLS = TAPCELL* FILLER* DECAP*
+
+# Placement
+MIN_ROUTING_LAYER = M2
+PLACE_DENSITY = 0.62
+CELL_PAD_IN_SITES = 1
+SCAN_BAND = 5.0

@@ -1,0 +1,66 @@
+# Floorplan: outline, rows, macros, keep-outs and pins
+
+source $::env(FLOW_DIR)/common.tcl
+read_libraries
+read_verilog $::env(SYNTH_NETLIST)
+link_design $::env(DESIGN)
+read_constraints
+source $::env(PLAN_TCL)
+
+# Outline and rows
+initialize_floorplan -die_area $plan_die -core_area $plan_core -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Macros: named slots go to their instance, the others take the macros in the order of their names
+set block [ord::get_db_block]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getName]
+  }
+}
+set macros [lsort -dictionary $macros]
+if {[llength $macros] != [llength $plan_macros]} {
+  utl::error FLW 10 "the plan has [llength $plan_macros] macro slots and the design [llength $macros] macros"
+}
+foreach slot $plan_macros name $macros {
+  lassign $slot wanted x y orientation
+  if {$wanted ne "-"} {
+    set name $wanted
+  }
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+  [$block findInst $name] setPlacementStatus FIRM
+  puts "floorplan: $name at $x $y $orientation"
+}
+
+# Keep cells out of strips too narrow for taps
+foreach box $plan_blockages {
+  set units [$block getDbUnitsPerMicron]
+  lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
+  if {$x1 > $x0 && $y1 > $y0} {
+    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  }
+}
+
+# Pins: groups in their stretch of an edge, single pins at a point
+foreach point $plan_pin_points {
+  lassign $point port edge at
+  set layer [expr {$edge in {top bottom} ? $::env(IO_PLACER_V) : $::env(IO_PLACER_H)}]
+  lassign $plan_die dx0 dy0 dx1 dy1
+  switch $edge {
+    top { set location [list $at $dy1] }
+    bottom { set location [list $at $dy0] }
+    left { set location [list $dx0 $at] }
+    right { set location [list $dx1 $at] }
+  }
+  place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.096} -force_to_die_boundary
+}
+foreach group $plan_pin_groups {
+  lassign $group patterns edge begin end
+  set ports [get_ports $patterns]
+  set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
+}
+place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_floorplan
+report_stage 2_floorplan

@@ -1,0 +1,26 @@
+# Lane partition settings
+
+# Synthesis
+DESIGN = ratematch_lane
+RTL_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/lane/*.sv))
+CLOCKS = clk
+BLACKBOXES =
+MACRO_LIBS = $(MACRO_LIB)
+ADDITIONAL_LEFS = $(MACRO_LEF)
+
+# Floorplan: the plan's 128 x 80 um outline, scaled to the synthesized area
+FLOORPLAN = lane
+CORE_UTILIZATION = 52
+DIE_ASPECT = 1.6
+CORE_MARGIN = 0.54
+MACRO_PIN_CHANNEL = 14
+
+# Power grid to M6
+PDN_TCL = flow/grid_partition.tcl
+STRAP_PITCH = 5.4
+
+# Placement and scan: four chains on clk
+SUPPLY_PIN_LAYER = M6
+CHECK_BAD_MASTER = fakeregfile_128x64
+MAX_ROUTING_LAYER = M6
+SCAN_CHAINS = clk {0 1 2 3}

@@ -1,0 +1,35 @@
+# Top level settings
+
+# Synthesis: the partitions stay black boxes, so the count is the top's own
+DESIGN = ratematch_top
+RTL_FILES = $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) \
+  $(sort $(wildcard rtl/output/*.sv))
+CLOCKS = clk pclk
+BLACKBOXES = ratematch_lane ratematch_output
+MACRO_LIBS =
+ADDITIONAL_LEFS =
+
+# Partition views from their placed databases
+PARTITIONS = ratematch_lane ratematch_output
+BLOCK_LEFS = $(foreach part,$(PARTITIONS),build/flow/$(part)/views/$(part).lef)
+BLOCK_LIBS = $(foreach part,$(PARTITIONS),build/flow/$(part)/views/$(part)_slow.lib)
+LANE_PLAN = build/flow/ratematch_lane/plan.json
+OUTPUT_PLAN = build/flow/ratematch_output/plan.json
+PLAN_INPUTS = $(LANE_PLAN) $(OUTPUT_PLAN) $(BLOCK_LEFS) $(BLOCK_LIBS)
+
+# Floorplan: two lane rows around a 12 um channel, about 2:1
+FLOORPLAN = top
+CORE_UTILIZATION = 50
+CORE_MARGIN = 2.16
+CHANNEL_HEIGHT = 12
+DIE_ASPECT = 2.0
+
+# Power grid: the top's own straps to M9, joined to the partitions' M6 pins
+PDN_TCL = flow/grid_top.tcl
+STRAP_PITCH = 10.8
+
+# Placement and scan: two chains on clk, one on pclk
+SUPPLY_PIN_LAYER = M9
+CHECK_BAD_MASTER = ratematch_lane
+MAX_ROUTING_LAYER = M7
+SCAN_CHAINS = clk {18 19} pclk {20}

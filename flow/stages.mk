@@ -1,0 +1,156 @@
+# Layout stages of one level
+
+include tools/tools.mk
+include flow/common.mk
+include flow/$(LEVEL).mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+PYTHON ?= python3
+RESULTS_DIR = build/flow/$(DESIGN)
+REPORTS_DIR = $(RESULTS_DIR)/reports
+LOG_DIR = $(RESULTS_DIR)/logs
+FLOW_DIR = flow
+SDC_FILE = constraints/$(DESIGN).sdc
+SYNTH_NETLIST = $(RESULTS_DIR)/1_synth/netlist.v
+PLAN_JSON = $(RESULTS_DIR)/plan.json
+PLAN_TCL = $(RESULTS_DIR)/plan.tcl
+LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(BLOCK_LIBS)
+LAYOUT_LEFS = $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
+STAMP = $(PYTHON) flow/stamp.py
+
+export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LAYOUT_LEFS LIB_FILES MACRO_LIBS PLACE_SITE DESIGN RTL_FILES BLACKBOXES
+export RTL_PARAMETERS
+export SDC_FILE RESULTS_DIR REPORTS_DIR FLOW_DIR SYNTH_NETLIST PLAN_TCL THREADS VT DONT_USE_CELLS SYNTH_DONT_USE_CELLS
+export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
+export TAP_CELL_NAME TAP_DISTANCE ROW_MIN_WIDTH PHYSICAL_CELLS PDN_TCL STRAP_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export PLACE_DENSITY CELL_PAD_IN_SITES SCAN_BAND SCAN_CHAINS
+export CORE_UTILIZATION CORE_MARGIN MACRO_PIN_CHANNEL MACRO_NAME MACRO_LEF CHANNEL_HEIGHT DIE_ASPECT
+export LANE_PLAN OUTPUT_PLAN
+
+.PHONY: synth floorplan scan power place_global place_detail place picture views partitions equivalence check check_bad script FORCE
+synth: $(SYNTH_NETLIST)
+floorplan: $(RESULTS_DIR)/2_floorplan.odb
+scan: $(RESULTS_DIR)/3_scan.odb
+power: $(RESULTS_DIR)/4_power.odb
+place_global: $(RESULTS_DIR)/5_place_global.odb
+place_detail place: $(RESULTS_DIR)/6_place_detail.odb
+picture: $(RESULTS_DIR)/6_place_detail.png
+views: $(RESULTS_DIR)/views/$(DESIGN).lef
+
+$(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR):
+	mkdir -p $@
+
+# Each stage depends on a stamp of its inputs' content and its settings, which is rewritten only when they
+# change, so a stage runs again on a change of content and never on a date alone.
+
+# Synthesis
+$(RESULTS_DIR)/1_synth.stamp: FORCE | $(RESULTS_DIR)
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) -- $(DESIGN) $(VT) $(SYNTH_DONT_USE_CELLS) \
+	  $(BLACKBOXES) $(RTL_PARAMETERS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)
+
+$(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp | $(LOG_DIR)
+	rm -rf $(RESULTS_DIR)/1_synth
+	$(RUN_SYNTHESIS) 2>&1 | tee $(LOG_DIR)/1_synth.log
+	@test -s $@
+
+# Views of the partitions that the top places
+partitions:
+	$(foreach part,$(PARTITIONS),$(MAKE) -f flow/stages.mk LEVEL=$(part) views &&) true
+
+# Floorplan
+$(RESULTS_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) $(if $(PARTITIONS),partitions) FORCE
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(RESULTS_DIR)/1_synth/cells.txt $(SDC_FILE) flow/floorplan.py flow/floorplan.tcl \
+	  flow/common.tcl $(PLAN_INPUTS) -- $(FLOORPLAN) $(CORE_UTILIZATION) $(CORE_MARGIN) \
+	  $(MACRO_PIN_CHANNEL) $(CHANNEL_HEIGHT) $(DIE_ASPECT) $(IO_PLACER_H) $(IO_PLACER_V) $(VT) \
+	  $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(ROW_MIN_WIDTH)
+
+$(RESULTS_DIR)/2_floorplan.odb: $(RESULTS_DIR)/2_floorplan.stamp | $(REPORTS_DIR) $(LOG_DIR)
+	$(PYTHON) flow/floorplan.py $(FLOORPLAN) $(RESULTS_DIR)/1_synth/cells.txt $(PLAN_JSON)
+	rm -f $@
+	$(RUN_LAYOUT) flow/floorplan.tcl 2>&1 | tee $(LOG_DIR)/2_floorplan.log
+	@test -s $@
+
+# Scan flip-flops
+$(RESULTS_DIR)/3_scan.stamp: $(RESULTS_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/2_floorplan.odb flow/scan.tcl flow/common.tcl
+
+$(RESULTS_DIR)/3_scan.odb: $(RESULTS_DIR)/3_scan.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/scan.tcl 2>&1 | tee $(LOG_DIR)/3_scan.log
+	@test -s $@
+
+# Taps and power grid
+$(RESULTS_DIR)/4_power.stamp: $(RESULTS_DIR)/3_scan.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/3_scan.odb flow/power.tcl $(PDN_TCL) flow/common.tcl -- $(TAP_CELL_NAME) \
+	  $(TAP_DISTANCE) $(ROW_MIN_WIDTH) $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(STRAP_PITCH)
+
+$(RESULTS_DIR)/4_power.odb: $(RESULTS_DIR)/4_power.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/power.tcl 2>&1 | tee $(LOG_DIR)/4_power.log
+	@test -s $@
+
+# Global placement, scan chains and repair
+$(RESULTS_DIR)/5_place_global.stamp: $(RESULTS_DIR)/4_power.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/4_power.odb flow/place_global.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl \
+	  $(SDC_FILE) -- $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(SCAN_BAND) $(SCAN_CHAINS) $(DONT_USE_CELLS) \
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/place_global.tcl 2>&1 | tee $(LOG_DIR)/5_place_global.log
+	@test -s $@
+
+# Detailed placement and the placed timing
+$(RESULTS_DIR)/6_place_detail.stamp: $(RESULTS_DIR)/5_place_global.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE)
+
+$(RESULTS_DIR)/6_place_detail.odb: $(RESULTS_DIR)/6_place_detail.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/place_detail.tcl 2>&1 | tee $(LOG_DIR)/6_place_detail.log
+	@test -s $@
+
+# Abstract and timing views of a partition, one session for each corner
+$(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/6_place_detail.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/6_place_detail.odb flow/views.tcl flow/common.tcl
+
+$(RESULTS_DIR)/views/$(DESIGN).lef: $(RESULTS_DIR)/views.stamp
+	rm -rf $(RESULTS_DIR)/views
+	VIEW_CORNER=slow $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log
+	VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES) $(MACRO_LIBS)" $(RUN_LAYOUT) flow/views.tcl 2>&1 \
+	  | tee $(LOG_DIR)/views_typical.log
+	VIEW_CORNER=fast LIB_FILES="$(FAST_LIB_FILES) $(MACRO_LIBS)" $(RUN_LAYOUT) flow/views.tcl 2>&1 \
+	  | tee $(LOG_DIR)/views_fast.log
+	@test -s $@
+
+# Equivalence of the globally placed netlist with the RTL, scan held off
+equivalence: $(RESULTS_DIR)/5_place_global.odb
+	$(RUN_EQUIVALENCE) --top $(DESIGN) --netlist $(RESULTS_DIR)/5_place_global.v --stages $(RESULTS_DIR)/1_synth/stages \
+	  --work $(RESULTS_DIR)/equivalence --lib $(SLOW_LIB_FILES) $(MACRO_LIBS) --clock $(CLOCKS) \
+	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) -- $(RTL_FILES)
+
+# Floorplan and scan targets held against a placed layout (the detailed one unless CHECK_STAGE names another)
+CHECK_STAGE ?= 6_place_detail
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --plan $(PLAN_JSON) --lef $(SC_LEF) $(LAYOUT_LEFS) \
+  --top-layer $(MAX_ROUTING_LAYER) --supply-layer $(SUPPLY_PIN_LAYER) --chains '$(SCAN_CHAINS)' \
+  --halo $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y)
+check: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	$(CHECK_FLOORPLAN) --def $(RESULTS_DIR)/$(CHECK_STAGE).def $(if $(filter 6_%,$(CHECK_STAGE)),--legalized)
+
+# The same check must fail on a layout with one macro turned by 90 degrees
+check_bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
+	sed -E '0,/ $(CHECK_BAD_MASTER) \+ (FIXED|FIRM|PLACED) (\( -?[0-9]+ -?[0-9]+ \)) [NSEWF]+ ;/s// $(CHECK_BAD_MASTER) + \1 \2 W ;/' \
+	  $(RESULTS_DIR)/$(CHECK_STAGE).def > $(RESULTS_DIR)/bad.def
+	! cmp -s $(RESULTS_DIR)/$(CHECK_STAGE).def $(RESULTS_DIR)/bad.def
+	if $(CHECK_FLOORPLAN) --def $(RESULTS_DIR)/bad.def; then echo "check_bad: the check passed a bad layout"; exit 1; \
+	  else echo "check_bad: the check failed on the bad layout, as it must"; fi
+
+# Picture of the placed level
+$(RESULTS_DIR)/6_place_detail.png: $(RESULTS_DIR)/6_place_detail.odb
+	PICTURE_DEF=$(RESULTS_DIR)/6_place_detail.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl
+
+FORCE:
+
+# Run a script of one's own in the stages' settings, such as a look at a saved stage
+script:
+	$(RUN_LAYOUT) $(SCRIPT)
