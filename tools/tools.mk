@@ -1,0 +1,16 @@
+# Tools that run each step
+
+THREADS ?= 6
+SYNTHESIS_SCRIPT = tools/synth.tcl
+
+# Synthesis: gatesyn, by its Tcl script, with settings from the environment
+RUN_SYNTHESIS = SYNTH_DIR=$(RESULTS_DIR)/1_synth gatesyn $(SYNTHESIS_SCRIPT)
+
+# Floorplan, placement and the later layout steps: laypnr, on OpenROAD's Tcl
+RUN_LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
+
+# Pictures: OpenROAD without a display
+RUN_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -exit
+
+# Equivalence of a netlist with the RTL: eqcheck, on a reference that gatesyn writes
+RUN_EQUIVALENCE = python3 tools/equivalence.py --threads $(THREADS)
