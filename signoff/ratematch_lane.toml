@@ -1,0 +1,40 @@
+include = "signoff/ratematch_lane.limits.toml"
+design = "designs/ratematch_lane.json"
+
+[files]
+synth = "build/flow/ratematch_lane/1_synth/netlist.v"
+def = "build/flow/ratematch_lane/final.def"
+gds = "build/flow/ratematch_lane/final.gds"
+
+# Port budgets: the top leaves each partition port 450 ps inside the partition on inputs and 400 ps on outputs
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en", "test_mode"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.60]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ratematch_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ratematch_lane.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and the chains stitched after global placement"
