@@ -390,6 +390,7 @@ module ratematch_top (
     .pclk           (pclk),
     .rst_n          (apb_reset_n),
     .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),
     .apb_paddr      (apb_paddr),
     .apb_pwdata     (apb_pwdata[1:0]),

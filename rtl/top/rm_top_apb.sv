@@ -5,6 +5,7 @@ module rm_top_apb (
   input  logic        rst_n,
 
   input  logic        apb_psel,
+  input  logic        apb_penable,
   input  logic        apb_pwrite,
   input  logic [11:0] apb_paddr,
   input  logic [1:0]  apb_pwdata,
@@ -27,12 +28,14 @@ module rm_top_apb (
 
   // Capture the pins
   logic        psel_q;
+  logic        penable_q;
   logic        pwrite_q;
   logic [11:0] paddr_q;
   logic [1:0]  pwdata_q;
 
   always_ff @(posedge pclk) begin
     psel_q <= apb_psel;
+    penable_q <= apb_penable;
     pwrite_q <= apb_pwrite;
     paddr_q <= apb_paddr;
     pwdata_q <= apb_pwdata;
@@ -76,10 +79,12 @@ module rm_top_apb (
   logic       complete_error;
   logic       complete_ok;
 
-  // Launch or refuse the access
-  assign launch = (state == APB_IDLE) & psel_q & core_up & !acknowledge_sync;
+  // Launch or refuse the access in its access phase
+  logic access;
+  assign access = psel_q & penable_q;
+  assign launch = (state == APB_IDLE) & access & core_up & !acknowledge_sync;
   assign complete_ok = (state == APB_REQUEST) & acknowledge_sync;
-  assign complete_error = ((state == APB_IDLE) & psel_q & !core_up)
+  assign complete_error = ((state == APB_IDLE) & access & !core_up)
                         | ((state == APB_REQUEST) & !acknowledge_sync & !core_up);
   assign complete = complete_ok | complete_error;
 
