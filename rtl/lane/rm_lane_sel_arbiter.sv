@@ -1,0 +1,61 @@
+// Read arbiter of one buffer set
+
+module rm_lane_sel_arbiter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  request,
+  input  logic [15:0] request_macro,
+  input  logic [55:0] request_address,
+  input  logic [7:0]  request_empty,
+  output logic [7:0]  grant,
+  output logic [3:0]  rd_en,
+  output logic [27:0] rd_addr
+);
+
+  // Keep the lowest set bit
+  function automatic logic [7:0] lowest(input logic [7:0] bits);
+    return bits & (~bits + 8'd1);
+  endfunction
+
+  // Serve caches with an empty queue first, then the lowest index
+  logic [7:0] chosen [4];
+  logic [3:0] granted;
+  logic [6:0] address [4];
+
+  always_comb begin
+    for (int macro = 0; macro < 4; macro++) begin
+      logic [7:0] asking;
+      logic [7:0] urgent;
+
+      for (int cache = 0; cache < 8; cache++) begin
+        asking[cache] = request[cache] && (request_macro[2 * cache +: 2] == 2'(macro));
+      end
+      urgent = asking & request_empty;
+      chosen[macro] = (urgent != 8'd0) ? lowest(urgent) : lowest(asking);
+      granted[macro] = asking != 8'd0;
+      address[macro] = '0;
+      for (int cache = 0; cache < 8; cache++) begin
+        address[macro] = address[macro] | ({7{chosen[macro][cache]}} & request_address[7 * cache +: 7]);
+      end
+    end
+    grant = chosen[0] | chosen[1] | chosen[2] | chosen[3];
+  end
+
+  // Register the macro read ports
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_en <= '0;
+    end else begin
+      rd_en <= granted;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int macro = 0; macro < 4; macro++) begin
+      if (granted[macro]) begin
+        rd_addr[7 * macro +: 7] <= address[macro];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,183 @@
+// Word tracking of one pointer cache
+
+module rm_lane_sel_stream #(
+  parameter int BITS = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        present,
+  input  logic        advance,
+
+  // Consumption of this beat
+  input  logic        block_start,
+  input  logic [11:0] init_offsets,
+  input  logic [3:0]  tail,
+  input  logic        crossing,
+  input  logic [3:0]  head_bits,
+  input  logic        ends,
+  input  logic        fresh,
+  input  logic        same_word,
+  input  logic [5:0]  run_offset,
+
+  // Queues of both banks, and the bank being read
+  input  logic        bank,
+  input  logic [3:0]  queue_heads,
+  input  logic [5:0]  queue_ready,
+  output logic        ready,
+  output logic [1:0]  release_count,
+
+  // Registered bit selects
+  output logic [15:0] extract_slot,
+  output logic [47:0] extract_offset
+);
+
+  // Hold the offset of the next bit in the head word. The value 64 marks a run that ended on the last bit
+  // of its word, whose word must stay in the queue until the next run starts.
+  logic [6:0] offset;
+
+  function automatic logic [1:0] modulo3(input logic [1:0] base, input logic [1:0] step);
+    logic [2:0] sum;
+    sum = {1'b0, base} + {1'b0, step};
+    if (sum >= 3'd6) begin
+      return 2'(sum - 3'd6);
+    end else if (sum >= 3'd3) begin
+      return 2'(sum - 3'd3);
+    end
+    return sum[1:0];
+  endfunction
+
+  // Tail of the current run, then the head of the next run
+  logic [6:0] base;
+  logic [5:0] init_offset;
+  logic [7:0] tail_end;
+  logic [7:0] head_end;
+  logic       tail_spills;
+  logic       head_spills;
+  logic [1:0] run_entry;
+
+  assign init_offset = bank ? init_offsets[11:6] : init_offsets[5:0];
+  assign base = block_start ? {1'b0, init_offset} : offset;
+  assign tail_end = {1'b0, base} + {4'd0, tail};
+  assign head_end = {2'b00, run_offset} + {4'd0, head_bits};
+  assign head_spills = head_end >= 8'd65;
+
+  // Form the tail carry for every possible base and choose afterwards, since it decides readiness
+  logic [2:0] spill_candidates;
+
+  assign spill_candidates[0] = ({1'b0, offset} + {4'd0, tail}) >= 8'd65;
+  assign spill_candidates[1] = ({2'b00, init_offsets[5:0]} + {4'd0, tail}) >= 8'd65;
+  assign spill_candidates[2] = ({2'b00, init_offsets[11:6]} + {4'd0, tail}) >= 8'd65;
+  assign tail_spills = !block_start ? spill_candidates[0] : (bank ? spill_candidates[2] : spill_candidates[1]);
+  assign run_entry = fresh ? 2'd0 : ({1'b0, (tail != 4'd0) && tail_spills} + {1'b0, !same_word});
+
+  // Advance the head word past the consumed bits
+  logic       step_tail;
+  logic       step_head;
+  logic [1:0] new_entry;
+  logic [6:0] new_offset;
+
+  assign step_tail = (tail_end > 8'd64) || ((tail_end == 8'd64) && !ends);
+  assign step_head = (head_end > 8'd64) || ((head_end == 8'd64) && !ends);
+
+  always_comb begin
+    if (crossing) begin
+      new_entry = run_entry + {1'b0, step_head};
+      new_offset = step_head ? 7'(head_end - 8'd64) : head_end[6:0];
+    end else if (tail != 4'd0) begin
+      new_entry = {1'b0, step_tail};
+      new_offset = step_tail ? 7'(tail_end - 8'd64) : tail_end[6:0];
+    end else begin
+      new_entry = 2'd0;
+      new_offset = base;
+    end
+  end
+
+  assign release_count = new_entry;
+
+  // Find how many queue entries this beat reads, written as flags to keep readiness shallow
+  logic       has_tail;
+  logic       has_head;
+  logic       tail_carry;
+  logic       entry_after;
+  logic       entry_two;
+  logic       need1;
+  logic       need2;
+  logic       need3;
+  logic       need4;
+  logic [2:0] logical_ready;
+
+  assign has_tail = tail != 4'd0;
+  assign has_head = crossing && (head_bits != 4'd0);
+  assign tail_carry = has_tail && tail_spills;
+  assign entry_after = !fresh && (tail_carry || !same_word);
+  assign entry_two = !fresh && tail_carry && !same_word;
+  assign need1 = has_tail || has_head;
+  assign need2 = tail_carry || (has_head && (entry_after || head_spills));
+  assign need3 = has_head && (entry_two || (entry_after && head_spills));
+  assign need4 = has_head && entry_two && head_spills;
+
+  // Rotate both banks' presence to queue order before choosing the bank, to keep the bank off the front
+  logic [1:0] queue_head;
+  logic [2:0] rotated [2];
+
+  assign queue_head = bank ? queue_heads[3:2] : queue_heads[1:0];
+
+  for (genvar side = 0; side < 2; side++) begin : g_side
+    for (genvar entry = 0; entry < 3; entry++) begin : g_ready
+      assign rotated[side][entry] = queue_ready[3 * side + 32'(modulo3(queue_heads[2 * side +: 2], 2'(entry)))];
+    end
+  end
+
+  assign logical_ready = bank ? rotated[1] : rotated[0];
+
+  assign ready = !need4 && (!need1 || logical_ready[0]) && (!need2 || logical_ready[1]) && (!need3 || logical_ready[2]);
+
+  // A beat never needs a fourth word, because LDPC filler ends on an even position and turbo runs start
+  // within the first bits of a word when a column spans words
+  assert property (@(posedge clk) disable iff (!rst_n) !present || !need4)
+    else $error("selector beat needs a word beyond the three cached");
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offset <= 7'd0;
+    end else if (advance) begin
+      offset <= new_offset;
+    end
+  end
+
+  // Locate each stream bit of this cycle
+  for (genvar stream_bit = 0; stream_bit < 8; stream_bit++) begin : g_bit
+    if (stream_bit < BITS) begin : g_locate
+      logic [7:0] tail_bit;
+      logic [3:0] head_index;
+      logic [6:0] head_bit;
+      logic [1:0] entry;
+      logic [5:0] bit_offset;
+
+      assign tail_bit = {1'b0, base} + 8'(stream_bit);
+      assign head_index = 4'(stream_bit) - tail;
+      assign head_bit = {1'b0, run_offset} + {3'd0, head_index};
+
+      always_comb begin
+        if (4'(stream_bit) < tail) begin
+          entry = {1'b0, tail_bit >= 8'd64};
+          bit_offset = tail_bit[5:0];
+        end else begin
+          entry = run_entry + {1'b0, head_bit >= 7'd64};
+          bit_offset = head_bit[5:0];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (advance) begin
+          extract_slot[2 * stream_bit +: 2] <= modulo3(queue_head, entry);
+          extract_offset[6 * stream_bit +: 6] <= bit_offset;
+        end
+      end
+    end else begin : g_none
+      assign extract_slot[2 * stream_bit +: 2] = 2'd0;
+      assign extract_offset[6 * stream_bit +: 6] = 6'd0;
+    end
+  end
+
+endmodule
