@@ -12,6 +12,7 @@
     "rtl/lane/rm_lane_interleaver.sv",
     "rtl/lane/rm_lane_sel_arbiter.sv",
     "rtl/lane/rm_lane_sel_bank.sv",
+    "rtl/lane/rm_lane_sel_beat.sv",
     "rtl/lane/rm_lane_sel_cache.sv",
     "rtl/lane/rm_lane_sel_column.sv",
     "rtl/lane/rm_lane_sel_columns.sv",
@@ -97,7 +98,9 @@
   "spec": "doc/specification.rst",
   "model": "model/rmmodel/subsystem.py",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ratematch_lane",
+    "ratematch_output"
   ],
   "platform": "asap7",
   "flow": {

@@ -12,6 +12,7 @@
     "rtl/lane/rm_lane_interleaver.sv",
     "rtl/lane/rm_lane_sel_arbiter.sv",
     "rtl/lane/rm_lane_sel_bank.sv",
+    "rtl/lane/rm_lane_sel_beat.sv",
     "rtl/lane/rm_lane_sel_cache.sv",
     "rtl/lane/rm_lane_sel_column.sv",
     "rtl/lane/rm_lane_sel_columns.sv",

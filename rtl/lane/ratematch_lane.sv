@@ -1,7 +1,7 @@
 // Rate-matching lane partition
 
 module ratematch_lane #(
-  parameter int TILE_ROWS = 8
+  parameter int TILE_ROWS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
