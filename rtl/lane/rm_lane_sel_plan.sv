@@ -513,14 +513,15 @@ module rm_lane_sel_plan (
           desc_tail_phase, desc_head_interlaced, desc_head_v2_lead,
           desc_tail, desc_cross, desc_head, desc_ends, desc_fresh, desc_same, desc_offset} = queue_head;
 
-  // Tell the fetchers of a finished block to stop
+  // Stop the fetchers of a block when its last beat leaves the queue. Planning the last beat is too early,
+  // because a block of one or two beats is planned before the fetchers have read every start word.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       finish <= 1'b0;
       finish_bank <= 1'b0;
     end else begin
-      finish <= advance && complete && last_beat;
-      finish_bank <= bank;
+      finish <= desc_advance && desc_complete && desc_last;
+      finish_bank <= desc_bank;
     end
   end
 
