@@ -186,7 +186,8 @@ the handling of short and long blocks are given in the specification, section
 Descriptor.
 
 ``s_axis_tready`` stays high from the first to the last data beat of an
-accepted NR block. It is low in these cases:
+accepted NR block when the lane that the block is steered to is not still
+draining a turbo block. It is low in these cases:
 
 .. list-table:: When ``s_axis_tready`` is low
    :header-rows: 1
@@ -205,7 +206,13 @@ accepted NR block. It is low in these cases:
        block until the block can be steered (see `Where requests meet`_)
    * - Turbo block
      - Low on the cycles in which the lane's gearbox cannot take a word,
-       because turbo data moves at 3 ``TILE_ROWS`` bits a cycle
+       because turbo data moves at the turbo ingest rate of the
+       specification (section Throughput)
+   * - NR block steered to a lane that is still draining a turbo block
+     - Low on some cycles once the lane's ingest buffer is full, until the
+       lane has written the turbo block. That write ends within the time S
+       that the specification gives for LTE (section Latency) after the turbo
+       block's last data beat.
 
 At other times ``s_axis_tready`` can be low for a few cycles, for example while
 a descriptor is checked. Beats of a dropped block and stray beats are taken and
@@ -309,13 +316,14 @@ address. Every register is 32 bits wide and lives in the ``clk`` domain, so
 each access crosses the clock-domain handshake described in the specification,
 section APB registers and clock-domain handshake.
 
-The APB side starts an access in any cycle in which it is idle and sees
-``apb_psel`` high, also when ``apb_penable`` is already high. ``apb_pready``
-is low until the access completes. An access to a mapped address while the core
-runs completes 4 to 8 ``pclk`` cycles after its setup phase, counting the setup
-phase as the first. An access that ends with ``apb_pslverr`` = 1 completes
-within 8 cycles. The first access after ``presetn`` can take up to 2 cycles
-more (see `Resets at the ports`_).
+The APB side starts an access in its access phase, in the first cycle in which
+it is idle and sees ``apb_psel`` and ``apb_penable`` both high.
+``apb_pready`` is low until the access completes. Counting the setup phase as
+the first cycle, an access while the core runs completes in 4 to 8 ``pclk``
+cycles (7 in simulation), whether it ends normally or with
+``apb_pslverr`` = 1 for an unmapped address. An access that meets the core in
+reset ends with ``apb_pslverr`` = 1 after 3 or 4 cycles. The first access
+after ``presetn`` can take up to 2 cycles more (see `Resets at the ports`_).
 
 .. list-table:: Register map
    :header-rows: 1
@@ -448,8 +456,9 @@ Credits between levels.
 ``ratematch_lane``
 ------------------
 
-The lane has one parameter, ``TILE_ROWS``, which takes 4, 8 or 16 (planned at
-8). The top does not override it.
+The lane has one parameter, ``TILE_ROWS``, which takes 4, 8 or 16 and is 4 in
+this design (specification, section Sub-block interleaver tile). The top does
+not override it.
 
 .. list-table:: Ports of ``ratematch_lane``
    :header-rows: 1

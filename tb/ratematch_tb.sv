@@ -10,9 +10,10 @@ module ratematch_tb;
   localparam int APB_RESET_SEEN = 4;
   localparam int LTE_DRAIN_CYCLES = 200;
 
-  // latency limits: ingest pipeline plus the 15-cycle read-to-port budget
-  localparam int NR_LATENCY = 23;
-  localparam int LTE_LATENCY = 63;
+  // latency: ingest to first read, then 15 cycles to the port plus one per start-read conflict
+  localparam int NR_INGEST_TO_READ = 12;
+  localparam int LTE_INGEST_TO_READ = 112;
+  localparam int READ_TO_PORT = 15;
 
   localparam int WATCHDOG_IDLE = 3000;
   localparam int ERROR_LIMIT = 30;
@@ -536,7 +537,7 @@ module ratematch_tb;
     wait_cycles(40);
   endtask
 
-  // Register access helpers: a mapped access while the core runs takes 4 to 8 pclk cycles, setup included
+  // Register access helpers: an access while the core runs takes 4 to 8 pclk cycles, setup included
 
   task automatic check_length(input int shortest, input int longest, input string what);
     if (u_apb.last_length < shortest || u_apb.last_length > longest) begin
@@ -654,11 +655,11 @@ module ratematch_tb;
       beats = (u_scoreboard.block_e[b] + beat_width - 1) / beat_width;
       span = int'(u_scoreboard.block_last_word[b] - u_scoreboard.block_first_word[b]);
       excess = span - (beats - 2);
-      $display({"%s tag %0d (descriptor %0d): E %0d, Qm %0d, %0d beats, first to last word %0d cycles, ",
-                "%0d over E/b, %s, %0d port stalls"},
-               string'(kind == 0 ? "LTE" : "NR"), u_scoreboard.block_tag[b], u_scoreboard.block_desc[b],
-               u_scoreboard.block_e[b], u_scoreboard.block_qm[b], beats, span, excess,
-               string'(u_scoreboard.block_shared[b] ? "shared" : "alone"), u_scoreboard.block_stalls[b]);
+      $write("%s tag %0d (descriptor %0d): E %0d, Qm %0d, %0d beats, first to last word %0d cycles, ",
+             string'(kind == 0 ? "LTE" : "NR"), u_scoreboard.block_tag[b], u_scoreboard.block_desc[b],
+             u_scoreboard.block_e[b], u_scoreboard.block_qm[b], beats, span);
+      $display("%0d over E/b, %s, %0d port stalls", excess, string'(u_scoreboard.block_shared[b] ? "shared" : "alone"),
+               u_scoreboard.block_stalls[b]);
       if (u_scoreboard.block_shared[b]) begin
         shared[kind]++;
         worst_shared[kind] = excess > worst_shared[kind] ? excess : worst_shared[kind];
@@ -706,27 +707,36 @@ module ratematch_tb;
   task automatic test_latency();
     int latency;
     int limit;
+    int ingest;
+    int conflicts;
+    int after_read;
     int worst [2];
+    int worst_after_read [2];
     int counted [2];
     u_ready_stall.configure(NEVER, seed);
     u_gap_stall.configure(NEVER, seed);
     push_case(0, u_case.descriptor_count, 1);
     wait_done();
-    worst[0] = -1;
-    worst[1] = -1;
-    counted[0] = 0;
-    counted[1] = 0;
+    for (int kind = 0; kind < 2; kind++) begin
+      worst[kind] = -1;
+      worst_after_read[kind] = -1000;
+      counted[kind] = 0;
+    end
     for (int b = 0; b < u_scoreboard.block_count; b++) begin
       int kind;
       if (u_scoreboard.block_state[b] != BLOCK_DONE) begin
         continue;
       end
       kind = u_scoreboard.block_mode[b] == 0 ? 0 : 1;
-      limit = kind == 0 ? LTE_LATENCY : NR_LATENCY;
+      ingest = kind == 0 ? LTE_INGEST_TO_READ : NR_INGEST_TO_READ;
+      conflicts = u_case.desc_conflicts[u_scoreboard.block_desc[b]];
+      limit = ingest + READ_TO_PORT + conflicts;
       latency = int'(u_scoreboard.block_first_word[b] - u_scoreboard.block_data_last[b]);
-      $display("%s block tag %0d, Qm %0d, E %0d: first word %0d cycles after the last data beat (limit %0d)",
-               string'(kind == 0 ? "LTE" : "NR"), u_scoreboard.block_tag[b], u_scoreboard.block_qm[b],
-               u_scoreboard.block_e[b], latency, limit);
+      after_read = latency - ingest - conflicts;
+      $write("%s block tag %0d, Qm %0d, E %0d, %0d start-read conflicts: ", string'(kind == 0 ? "LTE" : "NR"),
+             u_scoreboard.block_tag[b], u_scoreboard.block_qm[b], u_scoreboard.block_e[b], conflicts);
+      $display("first word %0d cycles after the last data beat (limit %0d), %0d less ingest and conflicts (limit %0d)",
+               latency, limit, after_read, READ_TO_PORT);
       if (latency > limit) begin
         fail($sformatf("latency: tag %0d first word %0d cycles after its last data beat, limit %0d",
                        u_scoreboard.block_tag[b], latency, limit));
@@ -735,11 +745,22 @@ module ratematch_tb;
       if (latency > worst[kind]) begin
         worst[kind] = latency;
       end
+      if (after_read > worst_after_read[kind]) begin
+        worst_after_read[kind] = after_read;
+      end
+    end
+    if (counted[0] == 0 || counted[1] == 0) begin
+      fail($sformatf("latency: %0d NR and %0d LTE blocks measured, the case needs both modes", counted[1],
+                     counted[0]));
     end
     $display("worst latency: NR %0d cycles over %0d blocks, LTE %0d cycles over %0d blocks", worst[1], counted[1],
              worst[0], counted[0]);
+    $display("worst latency less ingest and conflicts: NR %0d cycles, LTE %0d cycles, limit %0d", worst_after_read[1],
+             worst_after_read[0], READ_TO_PORT);
     $display("FIGURE latency_nr_cycles %0d", worst[1]);
     $display("FIGURE latency_lte_cycles %0d", worst[0]);
+    $display("FIGURE latency_nr_after_read_cycles %0d", worst_after_read[1]);
+    $display("FIGURE latency_lte_after_read_cycles %0d", worst_after_read[0]);
   endtask
 
   // Register file with traffic running
@@ -780,7 +801,7 @@ module ratematch_tb;
       if (completed && (!error || data !== 32'h0)) begin
         fail($sformatf("read of unmapped 0x%03h: PSLVERR %b, PRDATA 0x%08h", unmapped[i], error, data));
       end
-      check_length(1, 8, "access to an unmapped address");
+      check_length(4, 8, "access to an unmapped address");
     end
     u_apb.transfer(1, 1, 12'h024, 32'hFFFF_FFFF, -1, 0, data, error, completed);
     if (completed && !error) begin
@@ -962,7 +983,7 @@ module ratematch_tb;
     if (completed && (!error || data !== 32'h0)) begin
       fail($sformatf("write during the core reset: PSLVERR %b, PRDATA 0x%08h", error, data));
     end
-    check_length(1, 8, "access during the core reset");
+    check_length(3, 4, "access during the core reset");
     if (!rst_n) begin
       @(posedge rst_n);
     end
@@ -1132,9 +1153,9 @@ module ratematch_tb;
     apb_expect(CONTROL, 32'h1, "CONTROL after both resets");
     apb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after both resets");
     apb_expect(DROP_COUNT, 32'h0, "DROP_COUNT after both resets");
-    $display({"both resets: %0d pulses, PSLVERR on %0d of %0d reads during the core reset ",
-              "and on %0d of %0d reads in the first cycle after it"},
-             core_resets - 1, early_errors, early_reads, first_errors, first_reads);
+    $write("both resets: %0d pulses, PSLVERR on %0d of %0d reads during the core reset ", core_resets - 1,
+           early_errors, early_reads);
+    $display("and on %0d of %0d reads in the first cycle after it", first_errors, first_reads);
   endtask
 
   // Main sequence

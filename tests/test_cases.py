@@ -8,7 +8,7 @@ import gen_cases
 from rmmodel import hexfiles, subsystem
 from rmmodel.descriptor import MODE_BG1
 from rmmodel.ingest import Beat
-from rmmodel.layout import nr_start_words, start_read_conflicts
+from rmmodel.layout import block_conflicts, nr_start_words, start_read_conflicts
 from rmmodel.packing import beat_width, keep_mask
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
@@ -50,10 +50,13 @@ def test_block_records_match_words(name):
     for index, record in enumerate(files["blocks.hex"]):
         dropped, tag, count = record >> 60 & 1, record >> 48 & 0x3F, record >> 32 & 0xFFFF
         qm, e = record >> 54 & 0xF, record & 0x3FFFF
+        conflicts = record >> 18 & 0xF
         assert tag == index % 64
+        assert record >> 22 & 0x7F == 0
         if dropped:
-            assert count == 0
+            assert count == 0 and conflicts == 0
             continue
+        assert conflicts < qm
         block = [next(words) for _ in range(count)]
         users = [w >> 73 for w in block]
         sizes = [u & 0x7F for u in users]
@@ -88,6 +91,7 @@ def test_latency_has_crowded_starts(built):
     nr_blocks = [r.desc for r in results if r.desc.is_nr]
     conflicts = [start_read_conflicts(nr_start_words(desc)) for desc in nr_blocks if desc.qm == 8]
     assert max(conflicts) >= 3
+    assert [block_conflicts(r.desc) for r in results if r.desc.is_lte] == [0, 0, 0, 0]
     assert any(d.e == 16384 and d.rv == 2 and d.qm == 8 for d in nr_blocks)
     assert {r.desc.qm for r in results if r.desc.is_lte} == {2, 4, 6, 8}
     assert {d.qm for d in nr_blocks} == {2, 4, 6, 8}

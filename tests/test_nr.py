@@ -114,11 +114,12 @@ def test_start_word_macros():
     words = layout.nr_start_words(crowded)
     assert words == [0, 3, 6, 9, 12, 15, 18, 21]
     assert [layout.nr_word_macro(w) for w in words] == [0, 3, 3, 3, 3, 2, 2, 2]
-    assert layout.start_read_conflicts(words) == 5
+    assert layout.start_read_conflicts(words) == 3
 
     stride = nr_descriptor(MODE_BG1, 384, 16384, 2, 8)
     macros = [layout.nr_word_macro(w) for w in layout.nr_start_words(stride)]
     assert macros.count(3) == 7
+    assert layout.block_conflicts(stride) == 6
 
 
 def test_read_params_fields():

@@ -2,6 +2,8 @@
 
 import os
 
+from .layout import block_conflicts
+
 INPUT_DIGITS = 17
 EXPECT_DIGITS = 23
 BLOCKS_DIGITS = 16
@@ -14,6 +16,7 @@ def word_value(word):
 
 def block_value(result):
     desc = result.desc
+    conflicts = 0 if result.dropped else block_conflicts(desc)
     return ((int(result.dropped) << 60)
             | (desc.mode << 58)
             | (desc.qm << 54)
@@ -21,6 +24,7 @@ def block_value(result):
             | (len(result.words) << 32)
             | (int(desc.first) << 31)
             | (desc.rv << 29)
+            | (conflicts << 18)
             | desc.e)
 
 

@@ -19,11 +19,18 @@ def nr_start_words(desc):
 
 
 def start_read_conflicts(words):
-    """Reads beyond the first that land on an already used macro."""
+    """Start reads beyond one on the most loaded macro, since the macros read in parallel."""
     per_macro = [0] * MACROS_PER_SET
     for word in words:
         per_macro[nr_word_macro(word)] += 1
-    return sum(max(count - 1, 0) for count in per_macro)
+    return max(max(per_macro) - 1, 0)
+
+
+def block_conflicts(desc):
+    """Start-read conflicts of a block: LTE streams each start on their own macro."""
+    if desc.is_lte:
+        return 0
+    return start_read_conflicts(nr_start_words(desc))
 
 
 def lte_null(stream, column, row, rows, null_v01, dummy):
