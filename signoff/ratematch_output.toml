@@ -16,7 +16,6 @@ load_ff = 5.0
 
 [[timing.port]]
 name = ["m_axis_*"]
-modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
 driver = "BUFx4_ASAP7_75t_R"

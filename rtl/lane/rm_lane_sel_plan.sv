@@ -480,7 +480,7 @@ module rm_lane_sel_plan (
                       next_tail, next_cross, next_head, next_ends, next_fresh, next_same, next_offset};
 
   // v1 and v2 give at most five bits a beat while F <= 63 keeps the v2 lead of a column at two bits or fewer
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
                    !(advance && lte) || ((tail_stream[1] + head_stream[1] <= 4'd5) && (tail_stream[2] + head_stream[2] <= 4'd5)))
     else $error("selector turbo beat takes more than five bits of v1 or v2");
 

@@ -134,7 +134,7 @@ module rm_lane_sel_stream #(
 
   // A beat never needs a fourth word, because LDPC filler ends on an even position and turbo runs start
   // within the first bits of a word when a column spans words
-  assert property (@(posedge clk) disable iff (!rst_n) !present || !need4)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !present || !need4)
     else $error("selector beat needs a word beyond the three cached");
 
   always_ff @(posedge clk) begin

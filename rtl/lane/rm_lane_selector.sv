@@ -464,7 +464,7 @@ module rm_lane_selector (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(emit_credit && (credit == 5'd16)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(emit_credit && (credit == 5'd16)))
     else $error("selector emit credit returned beyond 16");
 
   // Map the beat positions to stream bits beside the word trackers

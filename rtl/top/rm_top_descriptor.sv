@@ -387,9 +387,9 @@ module rm_top_descriptor (
   assign desc_words = s1_words;
 
   // Keep the beat registers until resolved
-  assert property (@(posedge clk) disable iff (!rst_n) take_first |-> (!stage2_valid | desc_resolve))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_first |-> (!stage2_valid | desc_resolve))
     else $error("descriptor overwritten before it was resolved");
-  assert property (@(posedge clk) disable iff (!rst_n) take_second |-> !(stage1_valid | stage2_valid))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_second |-> !(stage1_valid | stage2_valid))
     else $error("second descriptor beat while an older descriptor is unresolved");
 
 endmodule

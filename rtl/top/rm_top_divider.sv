@@ -86,7 +86,7 @@ module rm_top_divider (
 
   assign remainder = partial;
 
-  assert property (@(posedge clk) disable iff (!rst_n) loading |-> (load_partial < {6'd0, divisor_q}))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) loading |-> (load_partial < {6'd0, divisor_q}))
     else $error("divider quotient wider than its steps");
 
 endmodule

@@ -372,9 +372,9 @@ module rm_top_queue (
   end
 
   // Check the slot use
-  assert property (@(posedge clk) disable iff (!rst_n) pick_write |-> !occupied[write_index])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pick_write |-> !occupied[write_index])
     else $error("descriptor queue entry overwritten");
-  assert property (@(posedge clk) disable iff (!rst_n) result_valid |-> occupied[result_index])
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid |-> occupied[result_index])
     else $error("parameters written to an empty entry");
 
 endmodule

@@ -141,9 +141,9 @@ module rm_top_skid #(
   assign head_data = stored ? entry[read_index][63:0] : port_data;
 
   // Check the buffer use
-  assert property (@(posedge clk) disable iff (!rst_n) (push && !pop) |-> (count < DEPTH[DEPTH_LOG2:0]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (push && !pop) |-> (count < DEPTH[DEPTH_LOG2:0]))
     else $error("skid buffer overflow");
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid)
     else $error("skid buffer underflow");
 
 endmodule

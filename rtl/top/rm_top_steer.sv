@@ -307,9 +307,9 @@ module rm_top_steer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) send |-> (send_header | (state != DRAIN_IDLE)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (send_header | (state != DRAIN_IDLE)))
     else $error("send outside a block");
-  assert property (@(posedge clk) disable iff (!rst_n) (|block_done) |-> ((block_done & ~lane_busy) == 4'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|block_done) |-> ((block_done & ~lane_busy) == 4'd0))
     else $error("block_done from a lane that holds no block");
 
 endmodule

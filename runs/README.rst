@@ -1,0 +1,24 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with the
+specification's uncertainty and derates; hold is at the fast corner once clock trees exist, and with
+ideal clocks before. Area is the standard-cell area without macros, taps and fill. A record in this
+folder describes each run that decided something.
+
+=====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
+Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overflow   DRC    Area (um2)   Record
+=====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
+1      ratematch_lane      synthesis         (+7)      n/a       n/a       n/a        n/a    7,767        01-first-synthesis.rst
+2      ratematch_lane      synthesis, 4 row  (+3)      n/a       n/a       n/a        n/a    7,494        01-first-synthesis.rst
+3      ratematch_output    synthesis         (+9)      n/a       n/a       n/a        n/a    1,614        01-first-synthesis.rst
+4      ratematch_top       synthesis         (+5)      n/a       n/a       n/a        n/a    1,934        01-first-synthesis.rst
+5      ratematch_lane      detailed place    +41.9     0         +21.6     0          n/a    n/a          02-placement-trial.rst
+6      ratematch_top       global route      -560.7    -29,779   +30.3     458        n/a    n/a          02-placement-trial.rst
+7      ratematch_top       detailed place    +40.8     0         +24.5     0          n/a    n/a          02-placement-trial.rst
+8      ratematch_lane      detailed place    +56.7     0         +21.4     0          n/a    7,015        02-placement-trial.rst
+9      ratematch_output    detailed place    +90.3     0         +21.3     0          n/a    n/a          02-placement-trial.rst
+10     ratematch_top       detailed place    +71.1     0         +21.5     0          n/a    2,953        02-placement-trial.rst
+=====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
+
+Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout.
