@@ -14,3 +14,10 @@ RUN_VIEWER = QT_QPA_PLATFORM=offscreen openroad -threads $(THREADS) -no_splash -
 
 # Equivalence of a netlist with the RTL: eqcheck, on a reference that gatesyn writes
 RUN_EQUIVALENCE = python3 tools/equivalence.py --threads $(THREADS)
+
+# Simulation: Poppy, in four states from an unknown start; netlists run without their timing blocks
+RUN_FOUR_STATE = poppy sim --threads 2
+RUN_GATE_SIM = poppy sim -nospecify --threads 2
+
+# Timing sessions of the project's own checks: laypnr, linked from Liberty alone, two threads a session
+RUN_TIMING = laypnr -threads 2 -no_splash -exit
