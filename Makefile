@@ -59,5 +59,82 @@ ci-early: ci-flow
 	  signoff run -j $(THREADS) signoff/ratematch_top.toml --early build/flow/ratematch_top/1_synth/netlist.v || status=1; \
 	  exit $$status
 
+# Lint of each level's RTL, with the macro model and the kit's clock-gate model; every warning that the waiver
+# file does not waive fails
+CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+LINT = verilator --lint-only -Wall rtl/lint_waivers.vlt
+LINT_MODELS = tb/models/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_RTL_lane = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
+LINT_RTL_output = $(sort $(wildcard rtl/common/*.sv rtl/output/*.sv))
+LINT_RTL_top = $(sort $(wildcard rtl/*/*.sv))
+LINT_BAD = build/verif/lint_bad
+
+.PHONY: lint lint-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad
+lint:
+	@start=$$(date +%s); status=0; \
+	  $(foreach level,$(LEVELS),echo "lint: $(call level_name,$(level))"; \
+	    $(LINT) --top-module $(call level_name,$(level)) $(LINT_RTL_$(level)) $(LINT_MODELS) || status=1;) \
+	  echo "lint: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
+
+# The lint must fail on a copy of the port stage that selects one bit too few of a word's bit count
+lint-bad:
+	mkdir -p $(LINT_BAD)
+	sed 's/word_bits\[7\*word_lane +: 7\]/word_bits[7*word_lane +: 6]/' rtl/output/rm_out_port.sv > $(LINT_BAD)/rm_out_port.sv
+	! cmp -s rtl/output/rm_out_port.sv $(LINT_BAD)/rm_out_port.sv
+	if $(LINT) --top-module ratematch_output $(filter-out rtl/output/rm_out_port.sv,$(LINT_RTL_output)) \
+	    $(LINT_BAD)/rm_out_port.sv $(LINT_MODELS) 2>&1 | tee $(LINT_BAD)/lint.log; then \
+	  echo "lint-bad: the lint passed a bad copy"; exit 1; fi
+	grep -q 'Warning-WIDTH.*rm_out_port' $(LINT_BAD)/lint.log
+	@echo "lint-bad: the lint failed on the bad copy, as it must"
+
+# Four-state simulation of the top's RTL from an unknown state through both resets at their minimum lengths,
+# idle ports and a short case: no control output may be unknown
+RESET_XCHECK = RUN_FOUR_STATE="$(RUN_FOUR_STATE)" python3 scripts/reset_xcheck.py --cell-models $(CELL_MODELS)
+RESET_XCHECK_BAD = build/verif/reset_xcheck_bad
+reset-xcheck:
+	$(RESET_XCHECK)
+
+# The check must fail on a copy of the port stage whose valid flag keeps its value in reset
+reset-xcheck-bad:
+	mkdir -p $(RESET_XCHECK_BAD)
+	sed "s/m_axis_tvalid <= 1'b0;/m_axis_tvalid <= m_axis_tvalid;/" rtl/output/rm_out_port.sv \
+	  > $(RESET_XCHECK_BAD)/rm_out_port.sv
+	! cmp -s rtl/output/rm_out_port.sv $(RESET_XCHECK_BAD)/rm_out_port.sv
+	if $(RESET_XCHECK) --work $(RESET_XCHECK_BAD) --replace rtl/output/rm_out_port.sv=$(RESET_XCHECK_BAD)/rm_out_port.sv \
+	    2>&1 | tee $(RESET_XCHECK_BAD)/check.log; then \
+	  echo "reset-xcheck-bad: the check passed a bad copy"; exit 1; fi
+	grep -q 'FAIL m_axis_tvalid' $(RESET_XCHECK_BAD)/check.log
+	@echo "reset-xcheck-bad: the check failed on the bad copy, as it must"
+
+# Scan shift through every chain of the placed netlists, the top with its partitions in place
+SCAN_STAGE ?= 6_place_detail
+SCAN_SHIFT = RUN_GATE_SIM="$(RUN_GATE_SIM)" python3 scripts/scan_shift.py --cell-models $(CELL_MODELS) --stage $(SCAN_STAGE)
+SCAN_SHIFT_BAD = build/verif/scan_shift_bad
+scan-shift:
+	$(SCAN_SHIFT) $(LEVELS)
+
+# The check must fail on a copy of the output partition's netlist with two chain links exchanged
+scan-shift-bad:
+	mkdir -p $(SCAN_SHIFT_BAD)
+	if $(SCAN_SHIFT) --work $(SCAN_SHIFT_BAD) --swap-links output output 2>&1 | tee $(SCAN_SHIFT_BAD)/check.log; then \
+	  echo "scan-shift-bad: the check passed a bad netlist"; exit 1; fi
+	grep -q 'FAIL ratematch_output chain' $(SCAN_SHIFT_BAD)/check.log
+	@echo "scan-shift-bad: the check failed on the bad netlist, as it must"
+
+# Own checks of the routed levels: flat timing, clock trees, cell mix and outline, with results in build/checks.
+# Each -bad target runs a check on a doctored copy of its input, on which it must fail.
+OWN_CHECKS = flat-timing clock-tree cell-mix outline
+.PHONY: own-checks own-checks-bad $(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad)
+$(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad):
+	$(MAKE) -f scripts/checks.mk $(@:own-%=%)
+
+own-checks:
+	@status=0; $(foreach check,$(OWN_CHECKS),$(MAKE) own-$(check) || status=1;) \
+	  echo "own-checks: finished with status $$status"; exit $$status
+
+own-checks-bad:
+	@status=0; $(foreach check,$(OWN_CHECKS),$(MAKE) own-$(check)-bad || status=1;) \
+	  echo "own-checks-bad: finished with status $$status"; exit $$status
+
 clean:
 	rm -rf build/flow/ratematch_lane build/flow/ratematch_output build/flow/ratematch_top

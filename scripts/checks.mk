@@ -1,0 +1,120 @@
+# Own checks of the routed levels
+
+include tools/tools.mk
+include flow/common.mk
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+PYTHON ?= python3
+FLOW_RESULTS = build/flow
+CHECKS_DIR = build/checks
+BAD_DIR = $(CHECKS_DIR)/bad
+TOP_LEVEL = ratematch_top
+PARTITION_LEVELS = ratematch_lane ratematch_output
+
+# Specification limits
+INSERTION_LIMIT_PS = 595
+SKEW_LIMIT_PS = 100
+CLOCK_SLEW_LIMIT_PS = 80
+SLVT_LIMIT_PCT = 25
+HOLD_BUFFER_LIMIT_PCT = 8
+UTILIZATION_TARGETS = ratematch_lane=52 ratematch_output=58
+CHANNEL_LIMIT_UM = 12
+
+# Starting utilization is read from the floorplan with the scan flip-flops in, and may stray from its target
+# by as much as the floorplan check allows the plan
+UTILIZATION_STAGE = 3_scan
+UTILIZATION_BAND = 3
+
+# Timing sessions: the flow's libraries of each corner, with the register file's
+SESSIONS = $(PYTHON) scripts/sessions.py --run '$(RUN_TIMING)' --top $(TOP_LEVEL) --partitions $(PARTITION_LEVELS) \
+  --slow-libs $(SLOW_LIB_FILES) $(MACRO_LIB) --fast-libs $(FAST_LIB_FILES) $(MACRO_LIB)
+CLOCK_LIMITS = --set CORE_CLOCK=clk INSERTION_LIMIT=$(INSERTION_LIMIT_PS) SKEW_LIMIT=$(SKEW_LIMIT_PS) \
+  CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS)
+
+# Layout checks: cells of every threshold flavour, the register file and the partitions' abstracts
+layout_lefs = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
+  $(MACRO_LEF) $(foreach level,$(PARTITION_LEVELS),$(1)/$(level)/views/$(level).lef)
+CELL_MIX = $(PYTHON) scripts/cell_mix.py --slvt-limit $(SLVT_LIMIT_PCT) --hold-limit $(HOLD_BUFFER_LIMIT_PCT)
+OUTLINE = $(PYTHON) scripts/outline.py --partitions $(UTILIZATION_TARGETS) --stage $(UTILIZATION_STAGE) \
+  --band $(UTILIZATION_BAND) --top $(TOP_LEVEL) --channel-limit $(CHANNEL_LIMIT_UM)
+
+# A doctored copy of the results: links to every file of the levels, so that one file can be replaced
+bad_copy = rm -rf $(BAD_DIR)/$(1) && mkdir -p $(BAD_DIR)/$(1)/flow && \
+  cp -rs $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(abspath $(FLOW_RESULTS)/$(level))) $(BAD_DIR)/$(1)/flow/
+
+# Each bad run must fail, and on the verdicts that the doctoring aims at
+run_bad = if $(2) 2>&1 | tee $(BAD_DIR)/$(1).log; then echo "$(1): the check passed a doctored input"; exit 1; fi
+require = grep -q -E '$(strip $(2))' $(BAD_DIR)/$(1).log || \
+  { echo "$(1): no '$(strip $(2))' among its verdicts"; exit 1; }
+
+.PHONY: flat-timing clock-tree cell-mix outline flat-timing-bad clock-tree-bad cell-mix-bad outline-bad
+
+flat-timing:
+	mkdir -p $(CHECKS_DIR)
+	$(SESSIONS) --script scripts/flat_timing.tcl --flow $(FLOW_RESULTS) --scopes flat --out $(CHECKS_DIR)/flat_timing \
+	  2>&1 | tee $(CHECKS_DIR)/flat_timing.log
+
+clock-tree:
+	mkdir -p $(CHECKS_DIR)
+	$(SESSIONS) --script scripts/clock_tree.tcl --flow $(FLOW_RESULTS) --scopes $(PARTITION_LEVELS) $(TOP_LEVEL) flat \
+	  --out $(CHECKS_DIR)/clock_tree $(CLOCK_LIMITS) 2>&1 | tee $(CHECKS_DIR)/clock_tree.log
+
+cell-mix:
+	mkdir -p $(CHECKS_DIR)
+	$(CELL_MIX) --flow $(FLOW_RESULTS) --levels $(PARTITION_LEVELS) $(TOP_LEVEL) \
+	  --lef $(call layout_lefs,$(FLOW_RESULTS)) 2>&1 | tee $(CHECKS_DIR)/cell_mix.log
+
+outline:
+	mkdir -p $(CHECKS_DIR)
+	$(OUTLINE) --flow $(FLOW_RESULTS) --lef $(call layout_lefs,$(FLOW_RESULTS)) 2>&1 | tee $(CHECKS_DIR)/outline.log
+
+# Flat timing on the output partition's parasitics with every capacitance twenty times larger
+flat-timing-bad:
+	$(call bad_copy,flat_timing)
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 20 } { print }' \
+	  $(FLOW_RESULTS)/ratematch_output/final.spef > $(BAD_DIR)/flat_timing/final.spef
+	mv -f $(BAD_DIR)/flat_timing/final.spef $(BAD_DIR)/flat_timing/flow/ratematch_output/final.spef
+	@$(call run_bad,flat_timing,$(SESSIONS) --script scripts/flat_timing.tcl --flow $(BAD_DIR)/flat_timing/flow \
+	  --scopes flat --corners slow --modes func --out $(BAD_DIR)/flat_timing/sessions)
+	@$(call require,flat_timing,FAIL: flat slow func setup WNS)
+	@echo "$@: the check failed on the doctored input, as it must"
+
+# Clock trees of a lane whose parasitics have every capacitance ten times larger
+clock-tree-bad:
+	$(call bad_copy,clock_tree)
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 10 } { print }' \
+	  $(FLOW_RESULTS)/ratematch_lane/final.spef > $(BAD_DIR)/clock_tree/final.spef
+	mv -f $(BAD_DIR)/clock_tree/final.spef $(BAD_DIR)/clock_tree/flow/ratematch_lane/final.spef
+	@$(call run_bad,clock_tree,$(SESSIONS) --script scripts/clock_tree.tcl --flow $(BAD_DIR)/clock_tree/flow \
+	  --scopes ratematch_lane --corners slow --modes func --out $(BAD_DIR)/clock_tree/sessions $(CLOCK_LIMITS))
+	@$(call require,clock_tree,FAIL: ratematch_lane slow func clock slew)
+	@echo "$@: the check failed on the doctored input, as it must"
+
+# Cell mix of an output partition with every regular cell made SLVT and every buffer a large one named for hold
+cell-mix-bad:
+	$(call bad_copy,cell_mix)
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+	  inside && $$1 == "-" { sub(/_ASAP7_75t_R$$/, "_ASAP7_75t_SL", $$3) } \
+	  inside && $$1 == "-" && $$3 ~ /^BUF/ { $$2 = "hold" 900000 + NR; $$3 = "BUFx24_ASAP7_75t_SL" } \
+	  { print }' $(FLOW_RESULTS)/ratematch_output/final.def > $(BAD_DIR)/cell_mix/final.def
+	mv -f $(BAD_DIR)/cell_mix/final.def $(BAD_DIR)/cell_mix/flow/ratematch_output/final.def
+	@$(call run_bad,cell_mix,$(CELL_MIX) --flow $(BAD_DIR)/cell_mix/flow --levels ratematch_output \
+	  --lef $(call layout_lefs,$(BAD_DIR)/cell_mix/flow))
+	@$(call require,cell_mix,ratematch_output SLVT share .* FAIL)
+	@$(call require,cell_mix,ratematch_output hold-buffer share .* FAIL)
+	@echo "$@: the check failed on the doctored input, as it must"
+
+# Outline with the output partition's rows cut to half their length and the partition moved 2 um east
+outline-bad:
+	$(call bad_copy,outline)
+	awk '$$1 == "ROW" { $$8 = int($$8 / 2) } { print }' $(FLOW_RESULTS)/ratematch_output/$(UTILIZATION_STAGE).def \
+	  > $(BAD_DIR)/outline/stage.def
+	mv -f $(BAD_DIR)/outline/stage.def $(BAD_DIR)/outline/flow/ratematch_output/$(UTILIZATION_STAGE).def
+	awk '$$1 == "-" && $$2 == "u_output" { $$7 += 2000 } { print }' $(FLOW_RESULTS)/$(TOP_LEVEL)/final.def \
+	  > $(BAD_DIR)/outline/final.def
+	mv -f $(BAD_DIR)/outline/final.def $(BAD_DIR)/outline/flow/$(TOP_LEVEL)/final.def
+	@$(call run_bad,outline,$(OUTLINE) --flow $(BAD_DIR)/outline/flow --lef $(call layout_lefs,$(BAD_DIR)/outline/flow))
+	@$(call require,outline,ratematch_output starting utilization .* FAIL)
+	@$(call require,outline,channel .* and u_output .* FAIL)
+	@echo "$@: the check failed on the doctored input, as it must"
