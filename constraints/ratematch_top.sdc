@@ -129,4 +129,8 @@ if {$mode eq "flow"} {
   set_multicycle_path -setup 10 -from [get_ports scan_en]
   # Keep its hold check at the launching edge
   set_multicycle_path -hold 9 -from [get_ports scan_en]
+  # Bound its paths into the configuration registers by the shift period too, since the crossing bound
+  # of one core period above counts the core clock's insertion delay, which the port budget carries once
+  # the tree is built
+  set_max_delay -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk] $pclk_period
 }

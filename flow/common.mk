@@ -54,3 +54,44 @@ MIN_ROUTING_LAYER = M2
 PLACE_DENSITY = 0.62
 CELL_PAD_IN_SITES = 1
 SCAN_BAND = 5.0
+
+# Clock tree: low-threshold buffers keep the partitions' trees short
+CTS_SCRIPT = flow/cts.tcl
+CTS_INPUTS =
+CLOCK_PORT = clk
+CTS_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+CTS_MAX_SKEW = 25
+MACRO_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+MACRO_CLOCK_CANDIDATES = 7
+CLOCK_WIRE_LAYER = M5
+CLOCK_MIN_LAYER = M4
+CLOCK_CELL_PATTERN = ^(BUF|INV|CKINV|HB|ICG)
+CLOCK_SLEW_LIMIT = 80
+TRUNK_BUFFER =
+TRUNK_SPACING =
+TAP_BUFFER =
+DELAY_BUFFER =
+BALANCE_ROUNDS =
+CTS_BUFFER_DISTANCE =
+
+# Repair behind the tree, with a hold margin for routed wires and flat timing
+SETUP_MARGIN = 0
+MAX_WIRE_LENGTH = 0
+HOLD_MARGIN = 15
+ROUTED_HOLD_MARGIN = 5
+
+# Routing: share of each layer's tracks that global routing leaves free
+ROUTING_ADJUSTMENT = 0.25
+EDGE_STRIP_WIDTH =
+TOP_CROSSING_LAYER =
+TOP_CROSSING_MARGIN =
+
+# Fill and the layout merge
+FILL_CELLS = $(foreach vt,$(VT),FILLER_ASAP7_75t_$(VT_TAG_$(vt)) FILLERxp5_ASAP7_75t_$(VT_TAG_$(vt)))
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+GDS_FILES = $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(VT_TAG_$(vt))_220121a.gds)
+GDS_ALLOW_EMPTY = fake.*
+RUN_GDS = python3 flow/gds.py
+BLOCK_GDS =
+BLOCK_FAST_LIBS =

@@ -17,6 +17,9 @@ proc read_constraints {} {
   read_sdc $::env(SDC_FILE)
   set messages [utl::teeStringEnd]
   set faults [regexp -all -inline -line {^\[WARNING STA-.*$} $messages]
+  # Leave out the notes on arcs that the fast corner's library groups apart from the slow one's, which
+  # come when a second corner is linked during the first read
+  set faults [lsearch -all -inline -not $faults {\[WARNING STA-1122\]*}]
   if {[llength $faults]} {
     utl::error FLW 1 "constraints $::env(SDC_FILE): [llength $faults] lines match nothing or do nothing"
   }
@@ -37,7 +40,12 @@ proc save_stage {name} {
   write_verilog -remove_cells $::env(PHYSICAL_CELLS) $::env(RESULTS_DIR)/$name.v
 }
 
-# Count the standard-cell and macro area of the block
+# Tell a filler or decap cell by its master's name
+proc filler_cell {master} {
+  return [expr {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]}]
+}
+
+# Count the standard-cell and macro area of the block, without fillers and decaps
 proc cell_areas {} {
   set block [ord::get_db_block]
   set logic 0.0
@@ -45,6 +53,9 @@ proc cell_areas {} {
   set units [expr {double([$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[filler_cell $master]} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / $units / $units}]
     if {[$master isBlock]} {
       set macros [expr {$macros + $area}]
@@ -83,7 +94,8 @@ proc report_stage {name} {
   set cells 0
   foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] && ![string match TAPCELL* $name]} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> flavour] && ![string match TAPCELL* $name] \
+      && ![filler_cell [$inst getMaster]]} {
       dict incr flavours $flavour
       incr cells
     }
@@ -134,4 +146,180 @@ proc report_worst_paths {file count} {
   }
   close $out
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
+}
+
+# Read the libraries of the slow and the fast corner, for repair and reports against both
+proc read_corner_libraries {} {
+  read_lef $::env(TECH_LEF)
+  foreach lef [concat $::env(SC_LEF) $::env(LAYOUT_LEFS)] {
+    read_lef $lef
+  }
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_CORNER_LIBS) {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Open the database of a stage behind the clock tree at both corners, with propagated clocks
+proc open_stage_corners {name} {
+  read_corner_libraries
+  read_db $::env(RESULTS_DIR)/$name.odb
+  set ::clock_tree_built 1
+  read_constraints
+  set_clock_wires
+}
+
+# Price clock wires on the layer that the trees are routed on, in place of the platform's average of
+# all layers, which overstates their resistance by more than half
+proc set_clock_wires {} {
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+}
+
+# Routing layers of signals and of the upper levels of the clock trees
+proc set_layers {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(CLOCK_MIN_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Collect the clock network: the nets from each clock port (or from the nets given) through buffers,
+# inverters and clock gates, the cells on them, and the clock pins that they end at (registers, macros
+# and partitions)
+proc clock_network {{roots {}}} {
+  set block [ord::get_db_block]
+  set queue $roots
+  if {![llength $queue]} {
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend queue [[$block findBTerm [get_full_name $source]] getNet]
+      }
+    }
+  }
+  set nets {}
+  set cells {}
+  set sinks {}
+  set seen {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {![$master isBlock] && [regexp $::env(CLOCK_CELL_PATTERN) [$master getName]]} {
+        lappend cells $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend queue [$output getNet]
+          }
+        }
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [dict create nets $nets cells $cells sinks $sinks]
+}
+
+# Report insertion delay, skew and slew of the clock trees from the timer's rising edges: insertion and
+# skew of each clock by the late arrival at its clock pins (a partition's with the latency inside it),
+# slew at every pin of the network
+proc report_clock_tree {file} {
+  if {[llength $::env(BLOCK_LIBS)] && ![array exists ::block_latency]} {
+    read_block_latencies
+  }
+  set block [ord::get_db_block]
+  set network [clock_network]
+  set slews {}
+  foreach net [dict get $network nets] {
+    foreach iterm [$net getITerms] {
+      set pin [sta::db_to_sta_pin $iterm]
+      lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+    }
+  }
+  set slews [lsort -real -index 0 $slews]
+  set over 0
+  foreach slew $slews {
+    if {[lindex $slew 0] > $::env(CLOCK_SLEW_LIMIT)} {
+      incr over
+    }
+  }
+  set out [open $file w]
+  puts $out [format "clock_cells %d" [llength [dict get $network cells]]]
+  puts $out [format "clock_slew_max_ps %.1f %s" {*}[lindex $slews end]]
+  puts $out [format "clock_slew_over_limit %d" $over]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_full_name $source]
+      set prefix [expr {$port eq $::env(CLOCK_PORT) ? "" : "${port}_"}]
+      set late {}
+      foreach iterm [dict get [clock_network [list [[$block findBTerm $port] getNet]]] sinks] {
+        set pin [sta::db_to_sta_pin $iterm]
+        set arrival [get_property $pin arrival_max_rise]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] && [info exists ::block_latency([$master getName])]} {
+          set arrival [expr {$arrival + $::block_latency([$master getName])}]
+        }
+        lappend late [list $arrival [get_full_name $pin]]
+      }
+      set late [lsort -real -index 0 $late]
+      puts $out [format "%sclock_sinks %d" $prefix [llength $late]]
+      puts $out [format "%sinsertion_min_ps %.1f %s" $prefix {*}[lindex $late 0]]
+      puts $out [format "%sinsertion_max_ps %.1f %s" $prefix {*}[lindex $late end]]
+      puts $out [format "%sskew_ps %.1f" $prefix [expr {[lindex $late end 0] - [lindex $late 0 0]}]]
+    }
+  }
+  close $out
+  report_clock_latency -include_internal_latency >> $file
+  report_clock_skew -include_internal_latency >> $file
+}
+
+# Report setup and hold of each corner: worst and total negative slack
+proc report_corners {file} {
+  set out [open $file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_corner $corner]
+    foreach {check side} {setup max hold min} {
+      puts $out [format "%s_%s_wns_ps %.1f" $check $corner [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
+      puts $out [format "%s_%s_tns_ps %.1f" $check $corner [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene $side]}]]
+    }
+  }
+  close $out
+}
+
+# Read the clock latency inside each partition from its slow timing view: the late clock tree path at
+# the input slew nearest half the clock slew limit, kept in ::block_latency by cell name
+proc read_block_latencies {} {
+  foreach file $::env(BLOCK_LIBS) {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp {\n\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $text -> cell]} {
+      utl::error FLW 70 "no cell in $file"
+    }
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\s*\(\s*(\w+)\s*\)\s*\{\s*values\s*\(\s*"([^"]+)"} \
+      $text -> template values]} {
+      utl::error FLW 71 "no clock tree path in $file"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\s*\(\s*"([^"]+)"} $template]
+    regexp $pattern $text -> slews
+    set aim [expr {$::env(CLOCK_SLEW_LIMIT) / 2.0}]
+    set best ""
+    foreach slew [split $slews ,] value [split $values ,] {
+      if {$best eq "" || abs($slew - $aim) < $best} {
+        set best [expr {abs($slew - $aim)}]
+        set ::block_latency($cell) $value
+      }
+    }
+    puts [format "clock: %s has %.1f ps of clock latency inside" $cell $::block_latency($cell)]
+  }
 }

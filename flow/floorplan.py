@@ -80,10 +80,18 @@ def lane_plan(env, logic_area):
         beside = max(0.0, core_width - row_width - 2 * halo_x) * height
         return core_width * (core_height - height - halo_y) + channels + beside
 
+    # Also hold cells and macros together to the target over the whole core, the usual measure of utilization
+    macro_area = 2 * pairs * width * height
+
+    def too_small(core_width, core_height):
+        short_of_rows = row_area(core_width, core_height) < logic_area / utilization
+        short_of_core = core_width * core_height < (logic_area + macro_area) / utilization
+        return short_of_rows or short_of_core
+
     low, high = height, 1000.0
     while high - low > 0.01:
         core_height = (low + high) / 2
-        if row_area(max(aspect * core_height, row_width), core_height) < logic_area / utilization:
+        if too_small(max(aspect * core_height, row_width), core_height):
             low = core_height
         else:
             high = core_height

@@ -45,7 +45,9 @@ foreach box $plan_blockages {
 # Pins: groups in their stretch of an edge, single pins at a point
 foreach point $plan_pin_points {
   lassign $point port edge at
+  # Size each pin along its layer's direction: vertical wires on the top and bottom, horizontal on the sides
   set layer [expr {$edge in {top bottom} ? $::env(IO_PLACER_V) : $::env(IO_PLACER_H)}]
+  set size [expr {$edge in {top bottom} ? {0.024 0.096} : {0.096 0.024}}]
   lassign $plan_die dx0 dy0 dx1 dy1
   switch $edge {
     top { set location [list $at $dy1] }
@@ -53,7 +55,7 @@ foreach point $plan_pin_points {
     left { set location [list $dx0 $at] }
     right { set location [list $dx1 $at] }
   }
-  place_pin -pin_name $port -layer $layer -location $location -pin_size {0.024 0.096} -force_to_die_boundary
+  place_pin -pin_name $port -layer $layer -location $location -pin_size $size -force_to_die_boundary
 }
 foreach group $plan_pin_groups {
   lassign $group patterns edge begin end

@@ -17,6 +17,10 @@ gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
-# Size the picture to about 1,200 pixels across
+# Size the picture to about 1,200 pixels across, or PICTURE_PIXELS
+set pixels 1200
+if {[info exists ::env(PICTURE_PIXELS)]} {
+  set pixels $::env(PICTURE_PIXELS)
+}
 set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 1200.0}] $::env(PICTURE_FILE)
+save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_FILE)

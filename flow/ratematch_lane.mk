@@ -24,3 +24,8 @@ SUPPLY_PIN_LAYER = M6
 CHECK_BAD_MASTER = fakeregfile_128x64
 MAX_ROUTING_LAYER = M6
 SCAN_CHAINS = clk {0 1 2 3}
+
+# Routing: M6 above the macros is left to the top, which crosses the lane rows there, since the central
+# channel alone has too few tracks for the lanes' ingest and parameter buses
+TOP_CROSSING_LAYER = M6
+TOP_CROSSING_MARGIN = 6

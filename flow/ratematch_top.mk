@@ -13,6 +13,8 @@ ADDITIONAL_LEFS =
 PARTITIONS = ratematch_lane ratematch_output
 BLOCK_LEFS = $(foreach part,$(PARTITIONS),build/flow/$(part)/views/$(part).lef)
 BLOCK_LIBS = $(foreach part,$(PARTITIONS),build/flow/$(part)/views/$(part)_slow.lib)
+BLOCK_FAST_LIBS = $(foreach part,$(PARTITIONS),build/flow/$(part)/views/$(part)_fast.lib)
+BLOCK_GDS = $(foreach part,$(PARTITIONS),build/flow/$(part)/final.gds)
 LANE_PLAN = build/flow/ratematch_lane/plan.json
 OUTPUT_PLAN = build/flow/ratematch_output/plan.json
 PLAN_INPUTS = $(LANE_PLAN) $(OUTPUT_PLAN) $(BLOCK_LEFS) $(BLOCK_LIBS)
@@ -27,6 +29,24 @@ DIE_ASPECT = 2.0
 # Power grid: the top's own straps to M9, joined to the partitions' M6 pins
 PDN_TCL = flow/grid_top.tcl
 STRAP_PITCH = 10.8
+
+# Clock trunk from the clock corner along the channel, tapped at each partition, with the top's own
+# registers and the configuration clock on trees of their own
+CTS_SCRIPT = flow/cts_top.tcl
+CTS_INPUTS = $(BLOCK_LIBS)
+TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+TRUNK_SPACING = 60
+TAP_BUFFER = BUFx12f_ASAP7_75t_L
+DELAY_BUFFER = BUFx2_ASAP7_75t_R
+CTS_BUFFER_DISTANCE = 50
+BALANCE_ROUNDS = 4
+
+# Repair: buffer every long net while it is placed, since a net that routing sends over the partitions
+# has no rows beside it for a repeater later
+MAX_WIRE_LENGTH = 100
+
+# Routing: no wires in the strips between the partitions and the die edge, where no repeater can stand
+EDGE_STRIP_WIDTH = 5
 
 # Placement and scan: two chains on clk, one on pclk
 SUPPLY_PIN_LAYER = M9

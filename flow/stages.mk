@@ -16,6 +16,8 @@ SYNTH_NETLIST = $(RESULTS_DIR)/1_synth/netlist.v
 PLAN_JSON = $(RESULTS_DIR)/plan.json
 PLAN_TCL = $(RESULTS_DIR)/plan.tcl
 LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIBS) $(BLOCK_LIBS)
+FAST_CORNER_LIBS = $(FAST_LIB_FILES) $(MACRO_LIBS) $(BLOCK_FAST_LIBS)
+VIEW_SDC = $(RESULTS_DIR)/views.sdc
 LAYOUT_LEFS = $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 STAMP = $(PYTHON) flow/stamp.py
 
@@ -27,8 +29,14 @@ export TAP_CELL_NAME TAP_DISTANCE ROW_MIN_WIDTH PHYSICAL_CELLS PDN_TCL STRAP_PIT
 export PLACE_DENSITY CELL_PAD_IN_SITES SCAN_BAND SCAN_CHAINS
 export CORE_UTILIZATION CORE_MARGIN MACRO_PIN_CHANNEL MACRO_NAME MACRO_LEF CHANNEL_HEIGHT DIE_ASPECT
 export LANE_PLAN OUTPUT_PLAN
+export FAST_CORNER_LIBS CLOCK_PORT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOCK_WIRE_LAYER CLOCK_MIN_LAYER
+export CLOCK_CELL_PATTERN CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS VIEW_SDC TRUNK_BUFFER TRUNK_SPACING
+export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT BLOCK_LIBS DELAY_BUFFER BALANCE_ROUNDS
+export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
+export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH
 
 .PHONY: synth floorplan scan power place_global place_detail place picture views partitions equivalence check check_bad script FORCE
+.PHONY: cts repair route_global route final gds pictures
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
 scan: $(RESULTS_DIR)/3_scan.odb
@@ -36,7 +44,14 @@ power: $(RESULTS_DIR)/4_power.odb
 place_global: $(RESULTS_DIR)/5_place_global.odb
 place_detail place: $(RESULTS_DIR)/6_place_detail.odb
 picture: $(RESULTS_DIR)/6_place_detail.png
+cts: $(RESULTS_DIR)/7_cts.odb
+repair: $(RESULTS_DIR)/8_repair.odb
+route_global: $(RESULTS_DIR)/9_route_global.odb
+route: $(RESULTS_DIR)/10_route.odb
+final: $(RESULTS_DIR)/final.odb
+gds: $(RESULTS_DIR)/final.gds
 views: $(RESULTS_DIR)/views/$(DESIGN).lef
+pictures: $(RESULTS_DIR)/7_cts.clock.png $(RESULTS_DIR)/final.png $(RESULTS_DIR)/final.clock.png
 
 $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR):
 	mkdir -p $@
@@ -54,9 +69,9 @@ $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp | $(LOG_DIR)
 	$(RUN_SYNTHESIS) 2>&1 | tee $(LOG_DIR)/1_synth.log
 	@test -s $@
 
-# Views of the partitions that the top places
+# Views and layouts of the partitions that the top places
 partitions:
-	$(foreach part,$(PARTITIONS),$(MAKE) -f flow/stages.mk LEVEL=$(part) views &&) true
+	$(foreach part,$(PARTITIONS),$(MAKE) -f flow/stages.mk LEVEL=$(part) views gds &&) true
 
 # Floorplan
 $(RESULTS_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) $(if $(PARTITIONS),partitions) FORCE
@@ -110,12 +125,77 @@ $(RESULTS_DIR)/6_place_detail.odb: $(RESULTS_DIR)/6_place_detail.stamp
 	$(RUN_LAYOUT) flow/place_detail.tcl 2>&1 | tee $(LOG_DIR)/6_place_detail.log
 	@test -s $@
 
-# Abstract and timing views of a partition, one session for each corner
-$(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/6_place_detail.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/6_place_detail.odb flow/views.tcl flow/common.tcl
+# Clock tree
+$(RESULTS_DIR)/7_cts.stamp: $(RESULTS_DIR)/6_place_detail.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/6_place_detail.odb $(CTS_SCRIPT) flow/common.tcl $(SDC_FILE) $(CTS_INPUTS) -- \
+	  $(CLOCK_PORT) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_LAYER) \
+	  $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TAP_BUFFER) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_CANDIDATES) $(DELAY_BUFFER) \
+	  $(BALANCE_ROUNDS) $(CTS_BUFFER_DISTANCE)
+
+$(RESULTS_DIR)/7_cts.odb: $(RESULTS_DIR)/7_cts.stamp
+	rm -f $@
+	$(RUN_LAYOUT) $(CTS_SCRIPT) 2>&1 | tee $(LOG_DIR)/7_cts.log
+	@test -s $@
+
+# Timing repair behind the tree, at the slow and the fast corner
+$(RESULTS_DIR)/8_repair.stamp: $(RESULTS_DIR)/7_cts.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/7_cts.odb flow/repair.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) -- \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(MAX_WIRE_LENGTH)
+
+$(RESULTS_DIR)/8_repair.odb: $(RESULTS_DIR)/8_repair.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/repair.tcl 2>&1 | tee $(LOG_DIR)/8_repair.log
+	@test -s $@
+
+# Global routing and repair on its wires
+$(RESULTS_DIR)/9_route_global.stamp: $(RESULTS_DIR)/8_repair.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/8_repair.odb flow/route_global.tcl flow/common.tcl $(SDC_FILE) -- \
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTING_ADJUSTMENT) \
+	  $(MAX_WIRE_LENGTH) $(EDGE_STRIP_WIDTH) $(TOP_CROSSING_LAYER) $(TOP_CROSSING_MARGIN)
+
+$(RESULTS_DIR)/9_route_global.odb: $(RESULTS_DIR)/9_route_global.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/route_global.tcl 2>&1 | tee $(LOG_DIR)/9_route_global.log
+	@test -s $@
+
+# Detailed routing
+$(RESULTS_DIR)/10_route.stamp: $(RESULTS_DIR)/9_route_global.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl flow/common.tcl $(SDC_FILE) -- \
+	  $(ROUTED_HOLD_MARGIN)
+
+$(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/route_detail.tcl 2>&1 | tee $(LOG_DIR)/10_route.log
+	@test -s $@
+
+# Antennas, fill, the final database, DEF, netlist and parasitics
+$(RESULTS_DIR)/final.stamp: $(RESULTS_DIR)/10_route.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/10_route.odb flow/finish.tcl flow/common.tcl $(SDC_FILE) -- $(FILL_CELLS)
+
+$(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.stamp
+	rm -f $@
+	$(RUN_LAYOUT) flow/finish.tcl 2>&1 | tee $(LOG_DIR)/final.log
+	@test -s $@
+
+# Layout, with the cells' and partitions' layouts merged by KLayout
+$(RESULTS_DIR)/gds.stamp: $(RESULTS_DIR)/final.odb $(if $(PARTITIONS),partitions) FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/final.def flow/gds.py $(GDS_TECH) $(GDS_FILES) $(BLOCK_GDS) -- $(GDS_ALLOW_EMPTY)
+
+$(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/gds.stamp
+	rm -f $@
+	$(RUN_GDS) --def $(RESULTS_DIR)/final.def --tech $(GDS_TECH) --lef $(TECH_LEF) $(SC_LEF) $(LAYOUT_LEFS) \
+	  --gds $(GDS_FILES) $(BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
+	@test -s $@
+
+# Abstract and timing views of a routed partition, one session for each corner, from the constraints
+# without their driving cells
+$(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl flow/common.tcl $(SDC_FILE) -- \
+	  $(TOP_CROSSING_LAYER)
 
 $(RESULTS_DIR)/views/$(DESIGN).lef: $(RESULTS_DIR)/views.stamp
 	rm -rf $(RESULTS_DIR)/views
+	grep -v '^ *set_driving_cell ' $(SDC_FILE) > $(VIEW_SDC)
 	VIEW_CORNER=slow $(RUN_LAYOUT) flow/views.tcl 2>&1 | tee $(LOG_DIR)/views_slow.log
 	VIEW_CORNER=typical LIB_FILES="$(TYPICAL_LIB_FILES) $(MACRO_LIBS)" $(RUN_LAYOUT) flow/views.tcl 2>&1 \
 	  | tee $(LOG_DIR)/views_typical.log
@@ -148,6 +228,13 @@ check_bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 # Picture of the placed level
 $(RESULTS_DIR)/6_place_detail.png: $(RESULTS_DIR)/6_place_detail.odb
 	PICTURE_DEF=$(RESULTS_DIR)/6_place_detail.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl
+
+# Pictures of a later stage, and of its clock nets alone
+$(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.odb
+	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl
+
+$(RESULTS_DIR)/%.clock.png: $(RESULTS_DIR)/%.odb
+	PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture_clock.tcl
 
 FORCE:
 

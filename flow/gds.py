@@ -1,0 +1,74 @@
+#!/usr/bin/env python3
+"""Stream a routed DEF to GDS with the cells' and partitions' layouts merged in."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
+    parser.add_argument("--tech", required=True, help="KLayout technology file with the layer map")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
+    parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and partitions")
+    parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    # Read the DEF with the platform's layer map; cells stay empty until their layouts are read
+    technology = db.Technology()
+    technology.load(args.tech)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = args.lef
+    options.lefdef_config.macro_resolution_mode = 2
+    layout = db.Layout()
+    layout.read(args.def_file, options)
+    top = layout.top_cells()[0]
+    print("gds: read %s, top cell %s" % (args.def_file, top.name))
+
+    # Fill the cells from their layouts; a cell met again in a later file keeps its first layout
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    for path in args.gds:
+        layout.read(path, merge)
+        print("gds: merged %s" % path)
+
+    # Every cell below the top needs a layout, except those that are allowed to be empty
+    allowed = re.compile(args.allow_empty) if args.allow_empty else None
+    missing = []
+    for index in top.called_cells():
+        cell = layout.cell(index)
+        if cell.is_empty() or cell.bbox().empty():
+            if allowed and allowed.fullmatch(cell.name):
+                print("gds: %s has no layout, as allowed" % cell.name)
+            else:
+                missing.append(cell.name)
+    if missing:
+        sys.exit("gds: no layout for %d cells: %s" % (len(missing), " ".join(sorted(missing)[:20])))
+
+    # Draw each pin shape of the top cell as metal too, so that a wire of the level above that ends on
+    # the pin meets metal of this level
+    copied = 0
+    for info in list(layout.layer_infos()):
+        if info.datatype != 251:
+            continue
+        pins = layout.layer(info)
+        metal = layout.layer(info.layer, 0)
+        for shape in top.shapes(pins).each():
+            if shape.is_box() or shape.is_polygon() or shape.is_path():
+                top.shapes(metal).insert(shape)
+                copied += 1
+    print("gds: %d pin shapes drawn as metal" % copied)
+
+    # Write the top cell and what it calls
+    save = db.SaveLayoutOptions()
+    save.select_cell(top.cell_index())
+    layout.write(args.out, save)
+    print("gds: wrote %s" % args.out)
+
+
+if __name__ == "__main__":
+    main()

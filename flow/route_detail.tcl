@@ -1,0 +1,22 @@
+# Detailed routing
+
+source $::env(FLOW_DIR)/common.tcl
+open_stage_corners 9_route_global
+set_layers
+
+# Route on the tracks
+detailed_route -output_drc $::env(REPORTS_DIR)/10_route.drc.rpt -verbose 1
+
+# Repair slew, load, setup and hold on the extracted wires, and route again what the repair changed;
+# a long net that global routing sent round a partition is only seen for what it is here
+repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
+  -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+
+# Mend the markers left and count those that remain
+set violations [finish_route]
+
+save_stage 10_route
+report_stage 10_route
+set out [open $::env(REPORTS_DIR)/10_route.txt a]
+puts $out "router_violations $violations"
+close $out
