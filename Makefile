@@ -136,5 +136,26 @@ own-checks-bad:
 	@status=0; $(foreach check,$(OWN_CHECKS),$(MAKE) own-$(check)-bad || status=1;) \
 	  echo "own-checks-bad: finished with status $$status"; exit $$status
 
+# Sign-off: every level rebuilt from a clean build folder to GDS, the sign-off command on each level
+# (partitions first, then the top with them as hardened blocks), then the project's own checks.
+# RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_LEVELS = ratematch_lane ratematch_output ratematch_top
+.PHONY: signoff signoff-run
+signoff:
+	$(MAKE) clean
+	$(MAKE) top-gds
+	$(MAKE) signoff-run
+
+signoff-run:
+	@status=0; \
+	  for level in $(SIGNOFF_LEVELS); do \
+	    signoff run -j $(THREADS) $(RECORD) signoff/$$level.toml || status=1; \
+	  done; \
+	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
+	  $(MAKE) reset-xcheck || status=1; \
+	  $(MAKE) lint || status=1; \
+	  echo "signoff: finished with status $$status"; exit $$status
+
 clean:
 	rm -rf build/flow/ratematch_lane build/flow/ratematch_output build/flow/ratematch_top

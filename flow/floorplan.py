@@ -107,7 +107,8 @@ def lane_plan(env, logic_area):
     slots = []
     cursor = start
     for pair in range(pairs):
-        left = snap_up(cursor, SITE_WIDTH)
+        # Keep a whole site between back-to-back macros: a sliver gap breaks their metal spacing
+        left = snap_up(cursor + (SITE_WIDTH if pair else 0.0), SITE_WIDTH)
         right = snap_up(left + width + channel, SITE_WIDTH)
         cursor = right + width
         slots.append({"set": 0, "pair": pair, "x": left, "y": bottom, "orient": "MY"})
