@@ -154,29 +154,38 @@ module rm_lane_control (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !header_arrived || (blocks_held < 2'd2))
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !header_arrived || (blocks_held < 2'd2))
     else $error("lane header arrived while both sets are busy");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !block_start || (set_state[block_start_set] == SET_FREE))
     else $error("lane block started on a busy set");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !set_last_write[0] || (set_state[0] == SET_WRITING))
     else $error("set 0 completed outside a write");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !set_last_write[1] || (set_state[1] == SET_WRITING))
     else $error("set 1 completed outside a write");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !next_take || next_valid)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !next_take || next_valid)
     else $error("selector took a block that was not offered");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !block_finished || (set_state[finish_set] == SET_READING))
     else $error("selector finished a block that it was not reading");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !parameters_arrived || !parameters_full)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !parameters_arrived || !parameters_full)
     else $error("read parameters arrived without a credit");
 
 endmodule

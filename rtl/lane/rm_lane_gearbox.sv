@@ -103,13 +103,22 @@ module rm_lane_gearbox #(
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !group_take || group_valid)
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !group_take || group_valid)
     else $error("gearbox group taken while not valid");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !beat || ready)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !beat || ready)
     else $error("gearbox beat while not ready");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || !active)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !start || !active)
     else $error("gearbox started inside a block");
 
 endmodule

@@ -121,11 +121,20 @@ module rm_lane_ingest #(
     end
   end
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // Check that credits bound the occupancy
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !push || (count < 4'(DEPTH)))
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !push || (count < 4'(DEPTH)))
     else $error("ingest entry arrived without a credit");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !pop || head_valid)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !pop || head_valid)
     else $error("ingest pop from an empty buffer");
 
 endmodule

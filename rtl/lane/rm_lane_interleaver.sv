@@ -181,11 +181,20 @@ module rm_lane_interleaver #(
     .read2           (column2)
   );
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !start || !fill_active)
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !start || !fill_active)
     else $error("interleaver started inside a block");
 
   // Check that the base row lies below the pitch, as the address ORs it in
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !drain_valid || ((13'(bank_row_base[drain_bank]) >> bank_pitch_log2[drain_bank]) == 13'd0))
     else $error("tile row base outside the column pitch");
 

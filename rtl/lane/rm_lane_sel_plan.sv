@@ -479,8 +479,17 @@ module rm_lane_sel_plan (
                       column_v2_only,
                       next_tail, next_cross, next_head, next_ends, next_fresh, next_same, next_offset};
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // v1 and v2 give at most five bits a beat while F <= 63 keeps the v2 lead of a column at two bits or fewer
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !(advance && lte) || ((tail_stream[1] + head_stream[1] <= 4'd5) && (tail_stream[2] + head_stream[2] <= 4'd5)))
     else $error("selector turbo beat takes more than five bits of v1 or v2");
 

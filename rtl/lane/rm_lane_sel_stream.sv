@@ -132,9 +132,18 @@ module rm_lane_sel_stream #(
 
   assign ready = !need4 && (!need1 || logical_ready[0]) && (!need2 || logical_ready[1]) && (!need3 || logical_ready[2]);
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // A beat never needs a fourth word, because LDPC filler ends on an even position and turbo runs start
   // within the first bits of a word when a column spans words
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !present || !need4)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !present || !need4)
     else $error("selector beat needs a word beyond the three cached");
 
   always_ff @(posedge clk) begin

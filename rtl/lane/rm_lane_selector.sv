@@ -464,7 +464,16 @@ module rm_lane_selector (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(emit_credit && (credit == 5'd16)))
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !(emit_credit && (credit == 5'd16)))
     else $error("selector emit credit returned beyond 16");
 
   // Map the beat positions to stream bits beside the word trackers

@@ -122,8 +122,17 @@ module rm_lane_sequencer (
     end
   end
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // Check that every block starts with a header
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !(state == EXPECT_HEADER && head_valid) || head_header)
     else $error("lane data word without a header");
 

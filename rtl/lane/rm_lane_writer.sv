@@ -166,8 +166,17 @@ module rm_lane_writer #(
   assign wr_en = enable;
   assign set_last_write = last_write;
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // Check that the two writers never meet on one set
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !(ldpc_write && drain_valid && (ldpc_set == drain_set)))
     else $error("LDPC and turbo writes to one set");
 

@@ -386,10 +386,19 @@ module rm_top_descriptor (
   assign desc_filler_end = s1_nr ? s1_filler_end : 15'd0;
   assign desc_words = s1_words;
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // Keep the beat registers until resolved
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_first |-> (!stage2_valid | desc_resolve))
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) take_first |-> (!stage2_valid | desc_resolve))
     else $error("descriptor overwritten before it was resolved");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) take_second |-> !(stage1_valid | stage2_valid))
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) take_second |-> !(stage1_valid | stage2_valid))
     else $error("second descriptor beat while an older descriptor is unresolved");
 
 endmodule

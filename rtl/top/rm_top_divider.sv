@@ -86,7 +86,16 @@ module rm_top_divider (
 
   assign remainder = partial;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) loading |-> (load_partial < {6'd0, divisor_q}))
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) loading |-> (load_partial < {6'd0, divisor_q}))
     else $error("divider quotient wider than its steps");
 
 endmodule

@@ -371,10 +371,19 @@ module rm_top_queue (
     end
   end
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // Check the slot use
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pick_write |-> !occupied[write_index])
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) pick_write |-> !occupied[write_index])
     else $error("descriptor queue entry overwritten");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) result_valid |-> occupied[result_index])
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) result_valid |-> occupied[result_index])
     else $error("parameters written to an empty entry");
 
 endmodule

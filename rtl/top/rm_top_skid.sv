@@ -140,10 +140,19 @@ module rm_top_skid #(
   assign head_last = stored ? entry[read_index][64] : port_last;
   assign head_data = stored ? entry[read_index][63:0] : port_data;
 
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
   // Check the buffer use
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (push && !pop) |-> (count < DEPTH[DEPTH_LOG2:0]))
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) (push && !pop) |-> (count < DEPTH[DEPTH_LOG2:0]))
     else $error("skid buffer overflow");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid)
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) pop |-> head_valid)
     else $error("skid buffer underflow");
 
 endmodule

@@ -307,9 +307,18 @@ module rm_top_steer (
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) send |-> (send_header | (state != DRAIN_IDLE)))
+  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  logic [15:0] checks_key;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_key <= 16'hA5C3;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) send |-> (send_header | (state != DRAIN_IDLE)))
     else $error("send outside a block");
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|block_done) |-> ((block_done & ~lane_busy) == 4'd0))
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) (|block_done) |-> ((block_done & ~lane_busy) == 4'd0))
     else $error("block_done from a lane that holds no block");
 
 endmodule
