@@ -210,6 +210,10 @@ for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
     break
   }
 }
+
+# Stitch the scan chains again along the tree just built
+source $::env(FLOW_DIR)/restitch.tcl
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -19,6 +19,9 @@ add_pdn_connect -grid core -layers {M5 M6}
 set macros [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
 if {[llength $macros]} {
   define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo {1.0 1.0 1.0 1.0}
+  # Add M5 straps over the macros at a fifth of the core pitch: their thin M4 bars carry the current only
+  # across the macro, and the core straps alone left the lane's drop at 1.2%, above its 1% share
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$::env(STRAP_PITCH) / 5.0}] -offset 0.54
   add_pdn_connect -grid macros -layers {M4 M5}
   add_pdn_connect -grid macros -layers {M5 M6}
 }
