@@ -140,11 +140,17 @@ module rm_top_skid #(
   assign head_last = stored ? entry[read_index][64] : port_last;
   assign head_data = stored ? entry[read_index][63:0] : port_data;
 
-  // Arm the checks once this level's reset has been seen, so that a random start state cannot fire them
+  // Arm the checks only after 16 cycles of reset in a row. The reset trees hold random values for their
+  // first cycles from a random or all-ones start, and a false reset there must not arm checks on random state.
+  logic [15:0] reset_history;
   logic [15:0] checks_key;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_history <= {reset_history[14:0], rst_n};
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_history == 16'h0000) begin
       checks_key <= 16'hA5C3;
     end
   end
