@@ -32,12 +32,16 @@ test:
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
-# The bench on the RTL at every level; a partition's run is the top's bench by instance
+# The bench on the RTL at every level; a partition's run is the top's bench by instance. The top, whose RTL
+# holds every unit, also runs the mutants and the coverage.
 bench:
 	status=0; \
-	  for level in $(foreach level,$(LEVELS),$(call level_name,$(level))); do \
+	  for level in ratematch_lane ratematch_output; do \
 	    signoff run -j $(THREADS) signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || status=1; \
-	  done; exit $$status
+	  done; \
+	  signoff run -j $(THREADS) signoff/ratematch_top.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ratematch_top.bench || status=1; \
+	  exit $$status
 
 # Continuous integration: the lane through global placement with the flow's own checks, its floorplan
 # check and the check's failure on a bad layout, equivalence of that netlist with the RTL, and the early
