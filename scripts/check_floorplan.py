@@ -74,18 +74,21 @@ def unescape(name):
 
 
 def check_utilization(report, design, plan, sizes, slack):
-    """Cells over the area of the placement rows, as planned from synthesis and as placed."""
-    rows = sum(length * sizes[site][1] for site, x, y, length in design["rows"])
+    """Cells and macros over the core, as planned from synthesis and as placed."""
+    x0, y0, x1, y1 = plan["core"]
+    core = (x1 - x0) * (y1 - y0)
+    macro_width, macro_height = plan.get("macro_size", (0.0, 0.0))
+    macros = len(plan["macros"]) * macro_width * macro_height
     logic = 0.0
     for component in design["components"].values():
         width, height = sizes.get(component["master"], (0.0, 0.0))
         if height < 1.0:
             logic += width * height
-    planned = 100.0 * plan["cell_area_um2"] / rows
-    placed = 100.0 * logic / rows
+    planned = 100.0 * (plan["cell_area_um2"] + macros) / core
+    placed = 100.0 * (logic + macros) / core
     target = plan["target_utilization_pct"]
-    print("check_floorplan: utilization planned %.1f%%, placed %.1f%% of %.0f um2 of rows (target %.0f%%)"
-          % (planned, placed, rows, target))
+    print("check_floorplan: utilization planned %.1f%%, placed %.1f%% of %.0f um2 of core, macros included (target %.0f%%)"
+          % (planned, placed, core, target))
     if plan["level"] != "top":
         report.check(abs(planned - target) <= 3.0, "planned utilization %.1f%% is not within 3 points of %.0f%%"
                      % (planned, target))
