@@ -211,9 +211,6 @@ for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
   }
 }
 
-# Stitch the scan chains again along the tree just built
-source $::env(FLOW_DIR)/restitch.tcl
-
 global_connect
 detailed_placement
 check_placement -verbose

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells' LEFs")
     parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and partitions")
     parser.add_argument("--allow-empty", default="", help="regular expression of cells that may have no layout")
+    parser.add_argument("--blocks", nargs="*", default=[], help="partitions placed in the DEF, by master name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -35,6 +36,21 @@ def main():
     for path in args.gds:
         layout.read(path, merge)
         print("gds: merged %s" % path)
+
+    # Place each partition again from its DEF location and orientation and its LEF size. The DEF is read
+    # before the partitions' layouts are merged, so a flipped partition was placed as if it had no height.
+    if args.blocks:
+        sizes = lef_sizes(args.lef)
+        placements = def_placements(args.def_file, set(args.blocks))
+        for inst in top.each_inst():
+            name = inst.cell.name
+            if name not in args.blocks:
+                continue
+            key = (name, round(inst.dcplx_trans.disp.x, 3), round(inst.dcplx_trans.disp.y, 3))
+            x, y, orient = placements[key]
+            width, height = sizes[name]
+            inst.dcplx_trans = oriented(orient, x, y, width, height)
+            print("gds: %s placed %s at (%.3f, %.3f)" % (name, orient, x, y))
 
     # Every cell below the top needs a layout, except those that are allowed to be empty
     allowed = re.compile(args.allow_empty) if args.allow_empty else None
@@ -68,6 +84,45 @@ def main():
     save.select_cell(top.cell_index())
     layout.write(args.out, save)
     print("gds: wrote %s" % args.out)
+
+
+def lef_sizes(paths):
+    """Each macro's size from the LEF files."""
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def def_placements(path, masters):
+    """Location and orientation of each instance of the given masters, keyed by master and location."""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pattern = re.compile(r"-\s+\S+\s+(\S+)\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)")
+    placements = {}
+    for master, x, y, orient in pattern.findall(text):
+        if master in masters:
+            x = int(x) / units
+            y = int(y) / units
+            placements[(master, round(x, 3), round(y, 3))] = (x, y, orient)
+    return placements
+
+
+def oriented(orient, x, y, width, height):
+    """The transformation that puts a cell's lower-left corner at (x, y) in a DEF orientation."""
+    rotation, mirror, dx, dy = {
+        "N": (0, False, 0.0, 0.0),
+        "S": (180, False, width, height),
+        "FN": (180, True, width, 0.0),
+        "FS": (0, True, 0.0, height),
+    }[orient]
+    return db.DCplxTrans(1.0, rotation, mirror, x + dx, y + dy)
 
 
 if __name__ == "__main__":

@@ -184,7 +184,8 @@ $(RESULTS_DIR)/gds.stamp: $(RESULTS_DIR)/final.odb $(if $(PARTITIONS),partitions
 $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/gds.stamp
 	rm -f $@
 	$(RUN_GDS) --def $(RESULTS_DIR)/final.def --tech $(GDS_TECH) --lef $(TECH_LEF) $(SC_LEF) $(LAYOUT_LEFS) \
-	  --gds $(GDS_FILES) $(BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
+	  --gds $(GDS_FILES) $(BLOCK_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' $(if $(PARTITIONS),--blocks $(PARTITIONS)) \
+	  --out $@ 2>&1 | tee $(LOG_DIR)/gds.log
 	@test -s $@
 
 # Abstract and timing views of a routed partition, one session for each corner, from the constraints

@@ -38,5 +38,25 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [[allow]]
 what = "unread_input"
-names = ["test_mode"]
-reason = "the plan's test-mode input reaches every level for the SoC's test controller; resets are synchronous and the clock gates take scan_en, so no logic here depends on it yet"
+names = ["apb_pwdata[31:2]"]
+reason = "every writable register bit lies in bits 1:0, and the clearing writes ignore the data"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_handshake.acknowledge", "u_regs.irq_line"]
+reason = "the four-phase request and acknowledge and the interrupt line each pass two flip-flops into the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.rst_n_out[3]"]
+reason = "the core's reset state reaches the APB side through two flip-flops, so that an access during a core reset ends with PSLVERR"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_apb.paddr_q"]
+reason = "the request's address, direction and data are held from the request's rise until its acknowledge, and the core takes them only on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.response_rdata", "u_handshake.response_error"]
+reason = "the response is held from the acknowledge's rise until the request falls, and the APB side takes it only on its synchronized acknowledge"
