@@ -101,22 +101,30 @@ def workload(case):
 
 def lte_sweep(case):
     """LTE sizes, rv, Qm, filler, limited buffer and repetition."""
-    # cover the smallest sizes
-    case.lte(40, e=132, rv=0, qm=2, first=True)
+    # fill two blocks into each lane while the mapper port is closed, a long block first in each lane
+    case.lte(512, e=1206, rv=1, qm=6, first=True)
+    case.lte(40, e=132, rv=0, qm=2)
+    case.lte(1024, e=4000, rv=3, qm=8, ncb=2000)
     case.lte(40, e=400, rv=1, qm=4, f=8)
-    case.lte(40, e=100, rv=2, qm=2, f=32, ncb=64)
+
+    # read every column of the three streams in lane 2
+    case.lte(512, e=2000, rv=0, qm=4)
+    case.lte(1024, e=1500, rv=0, qm=6, f=40, ncb=96 * lte_rows(1024) - 1)
+
+    # end the buffer one position into an interlaced column, so that its v2 part is empty, and read past the wrap
+    case.lte(1024, e=2000, rv=3, qm=4, ncb=52 * lte_rows(1024) + 1)
+    case.lte(3072, e=6000, rv=0, qm=4, f=24, first=True)
+
+    # cover the smallest sizes
+    case.lte(40, e=100, rv=2, qm=2, f=32, ncb=64, first=True)
     case.lte(104, e=330, rv=2, qm=6)
     case.lte(104, e=1000, rv=3, qm=8, f=4)
     case.lte(248, e=502, rv=0, qm=2, f=16, first=True)
     case.lte(248, e=1200, rv=2, qm=4, ncb=512)
 
     # cover middle sizes and the buffer limits
-    case.lte(512, e=1206, rv=1, qm=6)
     case.lte(512, e=132, rv=2, qm=2, first=True)
     case.lte(512, e=900, rv=3, qm=4, ncb=32 * lte_rows(512))
-    case.lte(1024, e=4000, rv=3, qm=8, ncb=2000)
-    case.lte(1024, e=1500, rv=0, qm=6, f=40, ncb=96 * lte_rows(1024) - 1)
-    case.lte(3072, e=6000, rv=0, qm=4, f=24, first=True)
 
     # run the largest size at every rv, then limited buffer and repetition
     case.lte(6144, e=12000, rv=0, qm=2, first=True)
@@ -129,17 +137,26 @@ def lte_sweep(case):
 
 def nr_sweep(case):
     """NR base graphs, lifting sizes, rv, Qm, filler, limited buffer and wraps."""
-    # cover the smallest lifting sizes and k0 inside the filler range
+    # fill two blocks into each lane while the mapper port is closed, a long block first in each lane
+    case.nr(MODE_BG1, 64, e=3000, rv=2, qm=8, f=100, first=True)
     case.nr(MODE_BG1, 2, e=100, rv=0, qm=2, first=True)
+    case.nr(MODE_BG2, 96, e=6016, rv=3, qm=4, ncb=47 * 64 + 1, first=True)
     case.nr(MODE_BG2, 3, e=400, rv=1, qm=4, f=4)
+
+    # wrap many times around a buffer of one word in lane 2
+    case.nr(MODE_BG2, 4, e=1000, rv=1, qm=2, f=10, ncb=48, first=True)
+    case.nr(MODE_BG1, 2, e=600, rv=3, qm=2, ncb=64)
+
+    # start inside the filler range, and cross the filler and the wrap on every pointer, in lane 3
     case.nr(MODE_BG1, 16, e=600, rv=1, qm=6, f=70)
+    case.nr(MODE_BG2, 8, e=1000, rv=0, qm=2, f=20)
+
+    # cover the smallest lifting sizes
     case.nr(MODE_BG2, 8, e=200, rv=1, qm=2, f=50, ncb=80)
     case.nr(MODE_BG1, 11, e=1600, rv=3, qm=8, ncb=500, first=True)
     case.nr(MODE_BG2, 15, e=1206, rv=2, qm=6, f=30)
 
     # cover middle sizes, odd Ncb and repetition
-    case.nr(MODE_BG1, 64, e=3000, rv=2, qm=8, f=100)
-    case.nr(MODE_BG2, 96, e=6016, rv=3, qm=4, ncb=47 * 64 + 1, first=True)
     case.nr(MODE_BG1, 128, e=8000, rv=0, qm=2, f=64, ncb=100 * 64 + 2)
     case.nr(MODE_BG1, 36, e=5000, rv=1, qm=4)
     case.nr(MODE_BG2, 208, e=4000, rv=0, qm=2, f=300, first=True)
@@ -228,6 +245,10 @@ def latency(case):
     case.lte(6144, e=1600, rv=1, qm=4, f=16, first=True)
     case.lte(6144, e=1800, rv=2, qm=6, first=True)
     case.lte(6144, e=2400, rv=3, qm=8, first=True)
+
+    # read a buffer of v0 alone at the shortest column length that must emit one beat a cycle, in both sets
+    case.lte(320, e=3000, rv=1, qm=4, ncb=32 * lte_rows(320), first=True)
+    case.lte(320, e=3000, rv=0, qm=2, ncb=32 * lte_rows(320), first=True)
 
 
 def short(case):

@@ -16,6 +16,14 @@ module ratematch_tb;
   localparam int READ_TO_PORT = 15;
 
   localparam int WATCHDOG_IDLE = 3000;
+
+  // the mapper port stays closed at the start of a run until this many blocks are in, or ingest stalls this long
+  localparam int FILL_BLOCKS = 8;
+  localparam int FILL_IDLE = 300;
+
+  // blocks of at least this many rows emit one beat a cycle, as do all LDPC blocks
+  localparam int FULL_RATE_ROWS = 11;
+  localparam int ARBITER_WAIT = 3;
   localparam int ERROR_LIMIT = 30;
 
   // registers
@@ -113,8 +121,13 @@ module ratematch_tb;
   int     nr_failed_block = -1;
   longint lte_data_cycle = -1000000;
   int     pclk_since_release = 0;
+  bit     filling = 0;
+  int     fill_target = 0;
+  int     data_done_count = 0;
+  longint fill_progress_cycle = 0;
   longint trace_from = -1;
   longint trace_to = -1;
+  bit     show_blocks = 0;
 
   // Clock, with the period from +period_ns
   initial begin
@@ -425,7 +438,7 @@ module ratematch_tb;
 
     // Mapper port, closed until the first reset has acted
     m_ready = m_ready_force >= 0 ? m_ready_force[0] : !u_ready_stall.stall();
-    m_ready = m_ready && core_armed;
+    m_ready = m_ready && core_armed && !filling;
     m_axis_tready = m_ready;
     if (rst_n) begin
       u_m_check.observe(cycle, m_axis_tvalid, m_ready, {m_axis_tuser, m_axis_tkeep, m_axis_tlast, m_axis_tdata});
@@ -466,8 +479,12 @@ module ratematch_tb;
     end
     if (u_source.accepted && rst_n) begin
       progress_cycle = cycle;
+      fill_progress_cycle = cycle;
       if (u_source.accepted_kind == DATA && u_source.accepted_block >= 0) begin
         u_scoreboard.data_beat(u_source.accepted_block, cycle, u_source.accepted_last_data);
+        if (u_source.accepted_last_data) begin
+          data_done_count++;
+        end
         if (u_scoreboard.block_mode[u_source.accepted_block] != 0) begin
           nr_data_block = u_source.accepted_last_data ? -1 : u_source.accepted_block;
         end else begin
@@ -486,6 +503,12 @@ module ratematch_tb;
         && cycle > last_block_end_cycle + 1 && s_ready === 1'b1) begin
       fail("s_axis_tready high between blocks while CONTROL held ingest disabled");
       ingest_disabled_cycle = -1;
+    end
+
+    // Open the mapper port once every lane holds its blocks
+    if (filling && (data_done_count >= fill_target || cycle - fill_progress_cycle > FILL_IDLE)) begin
+      filling = 0;
+      $display("cycle %0d: mapper port opened with the data of %0d blocks in", cycle, data_done_count);
     end
 
     // Watchdog
@@ -599,9 +622,14 @@ module ratematch_tb;
 
   // Runs
 
-  task automatic run_stream(int ready_mode, int gap_mode);
+  // Stream the case; with fill set, the mapper port stays closed until the lanes hold FILL_BLOCKS blocks, so that
+  // lanes 2 and 3 take blocks too
+  task automatic run_stream(int ready_mode, int gap_mode, bit fill);
     u_ready_stall.configure(ready_mode, seed);
     u_gap_stall.configure(gap_mode, seed + 1000);
+    fill_target = data_done_count + FILL_BLOCKS;
+    fill_progress_cycle = cycle;
+    filling = fill;
     push_case(0, u_case.descriptor_count, 0);
     wait_done();
   endtask
@@ -674,26 +702,72 @@ module ratematch_tb;
              alone[1], worst_shared[1], shared[1]);
   endtask
 
+  // Every LDPC block, and every turbo block of at least FULL_RATE_ROWS rows, emits one beat a cycle. A block whose
+  // words met no port stall therefore spans its beats less the two of the first word, plus the arbiter's wait.
+  function automatic void check_rates();
+    int beat_width;
+    int beats;
+    int k;
+    int rows;
+    int span;
+    int excess;
+    int checked;
+    int worst;
+    checked = 0;
+    worst = 0;
+    for (int b = 0; b < u_scoreboard.block_count; b++) begin
+      k = u_case.desc_k[u_scoreboard.block_desc[b]];
+      rows = (k + 4 + 31) / 32;
+      if (show_blocks) begin
+        $write("block %0d: descriptor %0d, tag %0d, mode %0d, K %0d, E %0d, lane %0d, ", b, u_scoreboard.block_desc[b],
+               u_scoreboard.block_tag[b], u_scoreboard.block_mode[b], k, u_scoreboard.block_e[b],
+               u_scoreboard.block_lane[b]);
+        $display("words %0d to %0d, port stalls %0d", u_scoreboard.block_first_word[b], u_scoreboard.block_last_word[b],
+                 u_scoreboard.block_stalls[b]);
+      end
+      if (u_scoreboard.block_state[b] != BLOCK_DONE || u_scoreboard.block_words[b] < 2
+          || u_scoreboard.block_stalls[b] != 0) begin
+        continue;
+      end
+      if (u_scoreboard.block_mode[b] == 0 && rows < FULL_RATE_ROWS) begin
+        continue;
+      end
+      beat_width = u_scoreboard.block_qm[b] == 6 ? 6 : 8;
+      beats = (u_scoreboard.block_e[b] + beat_width - 1) / beat_width;
+      span = int'(u_scoreboard.block_last_word[b] - u_scoreboard.block_first_word[b]);
+      excess = span - (beats - 2);
+      checked++;
+      worst = excess > worst ? excess : worst;
+      if (excess > ARBITER_WAIT) begin
+        fail($sformatf("rate: tag %0d (descriptor %0d, lane %0d): %0d cycles from first to last word for %0d beats",
+                       u_scoreboard.block_tag[b], u_scoreboard.block_desc[b], u_scoreboard.block_lane[b], span,
+                       beats));
+      end
+    end
+    $display("rate: %0d blocks met no port stall, worst %0d cycles over one beat a cycle (limit %0d)", checked, worst,
+             ARBITER_WAIT);
+  endfunction
+
   task automatic test_workload();
-    run_stream(NEVER, NEVER);
+    run_stream(NEVER, NEVER, 0);
     report_workload();
   endtask
 
   task automatic test_sweep();
-    run_stream(MILD, MILD);
+    run_stream(MILD, MILD, 1);
     report_beats();
   endtask
 
   task automatic test_stalls();
-    run_stream(HARSH, HARSH);
+    run_stream(HARSH, HARSH, 1);
   endtask
 
   task automatic test_qm();
-    run_stream(MILD, MILD);
+    run_stream(MILD, MILD, 0);
   endtask
 
   task automatic test_malformed();
-    run_stream(MILD, MILD);
+    run_stream(MILD, MILD, 0);
     wait_cycles(40);
     apb_expect(DROP_COUNT, u_case.dropped_count, "dropped descriptors");
     apb_expect(LENGTH_ERROR_COUNT, u_case.length_error_count, "length errors");
@@ -1167,6 +1241,7 @@ module ratematch_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
+    show_blocks = $test$plusargs("show_blocks");
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("run %s on case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, period_ns);
 
@@ -1210,6 +1285,7 @@ module ratematch_tb;
     // Nothing more may come out
     m_ready_force = 1;
     wait_cycles(200);
+    check_rates();
     finishing = 1;
     u_scoreboard.final_check(cycle);
     verdict();

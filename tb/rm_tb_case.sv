@@ -39,6 +39,7 @@ module rm_tb_case;
   bit desc_first        [MAX_DESCRIPTORS];
   int desc_rv           [MAX_DESCRIPTORS];
   int desc_e            [MAX_DESCRIPTORS];
+  int desc_k            [MAX_DESCRIPTORS];
   int desc_conflicts    [MAX_DESCRIPTORS];
   int desc_checks       [MAX_DESCRIPTORS];
   bit desc_length_error [MAX_DESCRIPTORS];
@@ -179,6 +180,7 @@ module rm_tb_case;
     // Cross-check the descriptor fields against blocks.hex
     for (int d = 0; d < descriptor_count; d++) begin
       entry = data(desc_header0[d]);
+      desc_k[d] = int'(entry[17:4]);
       if (int'(entry[1:0]) != desc_mode[d] || int'(entry[55:52]) != desc_qm[d] || int'(entry[61:56]) != desc_tag[d]
           || int'(entry[49:32]) != desc_e[d] || entry[2] != desc_first[d] || int'(entry[51:50]) != desc_rv[d]) begin
         complain($sformatf("descriptor %0d at beat %0d differs from blocks.hex", d, desc_header0[d]));

@@ -6,13 +6,18 @@ import pytest
 
 import gen_cases
 from rmmodel import hexfiles, subsystem
-from rmmodel.descriptor import MODE_BG1
+from rmmodel.descriptor import MODE_BG1, lte_rows
 from rmmodel.ingest import Beat
 from rmmodel.layout import block_conflicts, nr_start_words, start_read_conflicts
 from rmmodel.packing import beat_width, keep_mask
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 MAX_OUTPUT_BEATS = 40000
+
+# The sweep runs keep the mapper port closed until eight blocks are in. A lane's first block must outlast the
+# beats that the output partition can take while the port is closed, or the lane frees and takes a third block.
+FILL_BLOCKS = 8
+FILL_HOLD_BEATS = 64
 
 
 @pytest.fixture(scope="module")
@@ -91,10 +96,26 @@ def test_latency_has_crowded_starts(built):
     nr_blocks = [r.desc for r in results if r.desc.is_nr]
     conflicts = [start_read_conflicts(nr_start_words(desc)) for desc in nr_blocks if desc.qm == 8]
     assert max(conflicts) >= 3
-    assert [block_conflicts(r.desc) for r in results if r.desc.is_lte] == [0, 0, 0, 0]
+    assert all(block_conflicts(r.desc) == 0 for r in results if r.desc.is_lte)
     assert any(d.e == 16384 and d.rv == 2 and d.qm == 8 for d in nr_blocks)
     assert {r.desc.qm for r in results if r.desc.is_lte} == {2, 4, 6, 8}
     assert {d.qm for d in nr_blocks} == {2, 4, 6, 8}
+
+
+def test_latency_reads_v0_alone_in_both_sets(built):
+    _, results = built["latency"]
+    positions = [index for index, r in enumerate(results)
+                 if r.desc.is_lte and 320 <= r.desc.k <= 344 and r.desc.ncb == 32 * lte_rows(r.desc.k)]
+    assert {index % 2 for index in positions} == {0, 1}
+
+
+@pytest.mark.parametrize("name", ["lte_sweep", "nr_sweep"])
+def test_sweep_fills_every_lane(built, name):
+    _, results = built[name]
+    assert all(not r.dropped for r in results[:FILL_BLOCKS])
+    for first in range(0, FILL_BLOCKS, 2):
+        desc = results[first].desc
+        assert -(-desc.e // beat_width(desc.qm)) >= FILL_HOLD_BEATS
 
 
 def test_malformed_covers_every_check(built):
