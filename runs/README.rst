@@ -19,6 +19,15 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 8      ratematch_lane      detailed place    +56.7     0         +21.4     0          n/a    7,015        02-placement-trial.rst
 9      ratematch_output    detailed place    +90.3     0         +21.3     0          n/a    n/a          02-placement-trial.rst
 10     ratematch_top       detailed place    +71.1     0         +21.5     0          n/a    2,953        02-placement-trial.rst
+11     ratematch_lane      GDS, sign-off     +37.4     0         +13.4     0          0      7,130        03-routed-signoff.rst
+12     ratematch_output    GDS, sign-off     +118.0    0         +12.4     0          0      2,087        03-routed-signoff.rst
+13     ratematch_top       GDS               +3.5      0         +12.2     0          1      n/a          03-routed-signoff.rst
+14     ratematch_lane      GDS, sign-off     +66.8     0         +11.5     0          0      7,130        03-routed-signoff.rst
+15     ratematch_top       GDS, restitched   +7.3      0         +15.3     0          0      3,213        03-routed-signoff.rst
+16     ratematch_top       GDS, sign-off     +38.5     0         +14.2     0          0      n/a          03-routed-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
-Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout.
+Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
+on, slack and hold are the flow's extracted figures after routing (sign-off's own appear in the records),
+and DRC counts the router's markers after fill. Run 15 was built in a scratch folder and its chain
+restitch was taken back out (run 16), because it broke equivalence.

@@ -38,7 +38,7 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[31:2]"]
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "every writable register bit lies in bits 1:0, and the clearing writes ignore the data"
 
 [[crossing]]
@@ -53,7 +53,7 @@ reason = "the core's reset state reaches the APB side through two flip-flops, so
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata", "u_apb.paddr_q"]
+from = ["u_apb.request_address", "u_apb.request_write", "u_apb.request_wdata"]
 reason = "the request's address, direction and data are held from the request's rise until its acknowledge, and the core takes them only on its synchronized request"
 
 [[crossing]]
