@@ -37,3 +37,24 @@ ratematch_output,setup_slack_ns,0.11803
 ratematch_output,synth_cells,8978
 ratematch_output,timed_endpoints,13890
 ratematch_output,wire_length_um,57100.8
+ratematch_top,bench_cycles,2772
+ratematch_top,bench_latency_lte_after_read_cycles,-16
+ratematch_top,bench_latency_lte_cycles,96
+ratematch_top,bench_latency_nr_after_read_cycles,5
+ratematch_top,bench_latency_nr_cycles,23
+ratematch_top,bench_ldpc_ingest_gbps,64
+ratematch_top,bench_output_gbps,32
+ratematch_top,cell_area_um2,3418.44
+ratematch_top,core_area_um2,91961.3
+ratematch_top,die_area_um2,94763.9
+ratematch_top,excepted_endpoints,664
+ratematch_top,exceptions,10
+ratematch_top,hold_slack_ns,0.012538
+ratematch_top,max_delays_ns,1
+ratematch_top,multicycles,19
+ratematch_top,period_ns,1
+ratematch_top,power_mw,6.74297
+ratematch_top,setup_slack_ns,0.036457
+ratematch_top,synth_cells,10519
+ratematch_top,timed_endpoints,20764
+ratematch_top,wire_length_um,253981

@@ -11,9 +11,9 @@ one `ratematch_output` partition.
 ![Routed top level](runs/pictures/ratematch_top_routed.png)
 
 The design is not signed off. Every level is built from RTL to GDS by `make`, and the sign-off command
-has run whole on each level. The output partition passes every check; the lane passes every check but
-its mutant draw; the top misses its static IR drop and its hold-buffer share, and waits on the lane
-(its `levels` check) and on its own mutant draw. The open items and their causes are in
+has run whole on each level. The output partition gives SIGNOFF PASS; the lane passes every check but
+its own mutant draw; the top passes every check but `levels`, which waits on the lane, and misses the
+hold-buffer share of the project's own check. The open items and their causes are in
 `signoff/pending`, and the runs that found them in `runs/`. The RTL is frozen at commit `5d71df2`
 (the specification, section RTL freeze). The B-stepping ECO has not started.
 
@@ -26,23 +26,23 @@ bench's workload and latency runs. Bold marks a miss. Slack is from the sign-off
 
 | Target (specification) | Limit | Lane | Output | Top |
 |---|---|---|---|---|
-| Setup slack, slow corner, `func` | >= 0 | +66.8 ps | +118.0 ps | TOP_SETUP |
-| Hold slack, fast corner | >= 0 | +11.5 ps | +12.4 ps | TOP_HOLD |
+| Setup slack, slow corner, `func` | >= 0 | +66.8 ps | +118.0 ps | +36.5 ps |
+| Hold slack, fast corner | >= 0 | +11.5 ps | +12.4 ps | +12.5 ps |
 | Flat timing across the levels (own check) | >= 0 | | | setup +32.3 ps, hold +13.7 ps |
 | Core clock insertion, flat (own check) | <= 595 ps | | | 543.0 ps |
 | Core clock skew, flat (own check) | <= 100 ps | | | 55.8 ps |
 | Clock slew at every tree pin (own check) | <= 80 ps | 56.1 ps | 52.8 ps | 60.4 ps |
-| Data slew | <= 120 ps | pass | pass | TOP_ELEC |
+| Data slew | <= 120 ps | pass | pass | pass |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% |
 | Hold buffers, share of cell area (own check) | < 8% | 3.2% | 2.5% | **10.8%** |
 | Starting utilization, cells and macros over the core (own check) | 52% / 58% | 51.7% | 57.8% | |
 | Top channel width (own check) | <= 12 um | | | 11.66 to 11.88 um |
-| Static IR drop (share of 3%) | 1% / 1% / 2% | 0.42% | 0.20% | TOP_IR |
-| DRC, routing markers, LVS | clean | pass | pass | TOP_DECKS |
+| Static IR drop (share of 3%) | 1% / 1% / 2% | 0.42% | 0.20% | 0.29% |
+| DRC, routing markers, LVS | clean | pass | pass | pass |
 | Output rate, workload run | >= 32.0 Gb/s | | | 32.0 Gb/s |
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | 64.0 Gb/s |
 | First read to first word (latency run) | <= 15 cycles + contention | | | 5 + c cycles |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 44,791 | 11,385 | TOP_CELLS |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 44,791 | 11,385 | 22,444 |
 | Die (um) | plan 128 x 80 / 42 x 84 / 346 x 174 | 159.8 x 100.4 | 41.0 x 81.5 | 435.5 x 217.6 |
 
 ## Layout of the repository
