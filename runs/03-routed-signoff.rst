@@ -68,6 +68,26 @@ row; the output level's gate simulation then passed all 24 runs.
 Sign-off verdicts
 -----------------
 
+Last whole runs, after the fixes above (output at the commit that listed the open mutant draws, lane and
+top at the commits that armed the assertions and placed the flipped partitions)::
+
+    SIGNOFF PASS ratematch_output: 27 passed
+    SIGNOFF FAIL ratematch_lane (not signed off): 26 passed; failed: mutants
+            fail all: 70 % (at least 85), 21 of 30 caught
+    SIGNOFF FAIL ratematch_top (not signed off): 25 passed; failed: mutants, structure, crossings; open: levels
+            PASS  slack        36 of 36 items passed
+            PASS  ir           2 of 2 items passed
+            PASS  lvs          7 of 7 items passed
+            PASS  drc          3 of 3 items passed
+            PASS  gatesim      24 of 24 items passed
+
+The top's mutant item failed only because the pending list still held its row after the improved tests
+had made the draw pass; structure and crossings failed on the configuration (a bus range in an allow
+entry, and one crossing entry that an earlier entry had already taken) and pass since it was corrected
+(``--only structure,crossings``: 7 of 7 and 6 of 6). ``levels`` stays open until the lane passes.
+
+Earlier runs:
+
 Output partition, whole run at the commit that restitched the top's chains::
 
     PASS  slack        30 of 30 items passed
