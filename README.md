@@ -43,7 +43,7 @@ bench's workload and latency runs. Bold marks a miss. Slack is from the sign-off
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | 64.0 Gb/s |
 | First read to first word (latency run) | <= 15 cycles + contention | | | 5 + c cycles |
 | Placed cells (plan) | 24,000 / 18,000 / 11,000 | 44,791 | 11,385 | 22,444 |
-| Die (um) | plan 128 x 80 / 42 x 84 / 346 x 174 | 159.8 x 100.4 | 41.0 x 81.5 | 435.5 x 217.6 |
+| Die (um) | plan 128 x 80 / 42 x 84 / 346 x 174 | 159.4 x 100.4 | 41.0 x 81.5 | 435.5 x 217.6 |
 
 ## Layout of the repository
 
