@@ -19,8 +19,8 @@ hold-buffer share of the project's own check. The open items and their causes ar
 
 ## Targets and measured results
 
-Figures come from the last whole sign-off run of each level (`runs/03-routed-signoff.rst`; the output
-partition gave SIGNOFF PASS), the project's own checks (`make own-checks`) on the same layouts, and the
+Figures come from the last whole sign-off run of each level (`runs/03-routed-signoff.rst`: the lane at
+commit `5d71df2`, the output partition and the top at `546f696`; the output partition gave SIGNOFF PASS), the project's own checks (`make own-checks`) on the same layouts, and the
 bench's workload and latency runs. Bold marks a miss. Slack is from the sign-off command's extracted timing with
 5% derates (10% on the typical-only register-file macros, so macro paths are estimates).
 
