@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 4.0 }
+
+# Outline fixed at RTL freeze, 159.4 x 100.4 um at the starting utilization of 52%
+[[goal]]
+figure = "die_area_um2"
+max = 16100.0

@@ -24,3 +24,8 @@ uncertainty_ns = [0.005, 0.030]
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# Outline fixed at RTL freeze, 41.0 x 81.5 um at the starting utilization of 58%
+[[goal]]
+figure = "die_area_um2"
+max = 3400.0
