@@ -163,3 +163,6 @@ signoff-run:
 
 clean:
 	rm -rf build/flow/ratematch_lane build/flow/ratematch_output build/flow/ratematch_top
+
+# Hand-off views of both steppings
+include flow/handoff.mk

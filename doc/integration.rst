@@ -5,7 +5,8 @@ Integration notes
 ``ratematch_top`` is delivered as a hardened block, together with the views of
 its two partition types. The SoC carries two instances. Each is complete in
 itself, with its own clocks, resets, streams, APB window, interrupt and scan
-chains, and the two share nothing.
+chains, and the two share nothing. The block is delivered in two steppings,
+A and B, which differ only in the cells of a timing ECO (see `Steppings`_).
 
 Clocks
 ======
@@ -14,14 +15,59 @@ Provide two clocks to each instance. The periods in each mode are in the
 specification, section Design.
 
 * ``clk`` comes from the end of the SoC's clock spine at the block's
-  southwest corner. The block's insertion delay and skew stay within the
-  specification's limits (section Timing targets), so that the encoder and the
-  mapper can be balanced against it.
+  southwest corner. Its pin is on M5 on the south edge, 4.0 um from the west
+  edge. The block's insertion delay and skew stay within the specification's
+  limits (section Timing targets), so that the encoder and the mapper can be
+  balanced against it.
 * ``pclk`` comes from the configuration fabric and may have any phase against
-  ``clk``. Every crossing between the two is inside the block.
+  ``clk``. Its pin is on M5 on the south edge, 8.1 um from the west edge.
+  Every crossing between the two clocks is inside the block.
 
 In scan shift both clocks run at the shift period. The ``pclk`` chain shifts
 on ``pclk`` and every other chain on ``clk``.
+
+The table gives the A stepping's clock arrival from the clock pin, on the
+extracted layout. The range and the skew cover every register and macro clock
+pin of all levels, timed flat by the project's own clock-tree check. The mean
+is over the top's own registers, as the sign-off command measures it, and the
+port budgets of the top count from that mean. The registers behind the top
+ports lie within 15.5 ps of it. The figures come from the top's last whole
+sign-off run and from the check on the same layout (run record First routed
+layouts and whole sign-off runs, section Sign-off verdicts).
+
+.. list-table:: Clock arrival, A stepping
+   :header-rows: 1
+   :widths: 16 16 30 18 20
+
+   * - Clock
+     - Corner
+     - Arrival, earliest to latest
+     - Skew
+     - Mean at the top's registers
+   * - ``clk``
+     - slow
+     - 487.3 to 543.0 ps
+     - 55.8 ps
+     - 493.7 ps
+   * - ``clk``
+     - fast
+     - 291.0 to 333.5 ps
+     - 42.4 ps
+     - 296.5 ps
+   * - ``pclk``
+     - slow
+     - 67.7 to 69.2 ps
+     - 1.5 ps
+     - 62.7 ps
+   * - ``pclk``
+     - fast
+     - 38.5 to 39.8 ps
+     - 1.4 ps
+     - 36.1 ps
+
+The timing models also give each clock's latency inside the level, as its
+clock tree path, so a timer that reads ``ratematch_top`` by its Liberty sees it
+too.
 
 Resets
 ======
@@ -41,11 +87,12 @@ beats that arrive while it expects a descriptor.
 Ports and budgets
 =================
 
-Ingest pins are on the west edge beside the central channel, mapper pins on
-the east edge, and APB, ``pclk`` and scan pins on the south edge near the clock
-corner. Every port except ``m_axis_tready`` is registered inside the block with
-no logic to the pin. The top and partition budgets are in the specification,
-section Timing budgets, and the port behaviour is in the interface.
+Ingest pins are on the west edge beside the central channel, on M4. Mapper
+pins are on the east edge, on M4. APB, ``pclk``, the resets and the scan pins
+are on the south edge near the clock corner, on M5. Every port except
+``m_axis_tready`` is registered inside the block with no logic to the pin. The
+top port budgets are in the specification (section Timing budgets), and the
+port behaviour is in the interface.
 
 The mapper port needs care. ``m_axis_tready`` drives the port stage's load
 enable inside ``u_output`` with no register on the way, because a registered
@@ -54,6 +101,74 @@ ready would take a word twice or lose one. The mapper must therefore present
 from the mean clock arrival. Do not insert a pipeline register in
 ``m_axis_tready`` or in the mapper stream unless it is a complete skid buffer
 that keeps the ready and valid handshake.
+
+Partition budgets
+-----------------
+
+The top leaves each partition port the budget below, so that a path from
+one partition to another across the top fits one ``clk`` period (the
+specification derives the split in section Partition budgets). The delay is
+the part of the period that lies outside the partition, counted from the mean
+clock arrival at the partition's registers. Every minimum is 0, every input is
+driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. The
+hand-off constraints of each partition (``ratematch_lane_func.sdc`` and the
+others) are these budgets, with the register that they count from named.
+
+.. list-table:: Partition port budgets, both steppings
+   :header-rows: 1
+   :widths: 20 40 14 13 13
+
+   * - Partition
+     - Ports
+     - Delay outside
+     - Left inside (``func``)
+     - Kind
+   * - ``ratematch_lane``
+     - ``rst_n``, ``ingest_valid``, ``ingest_header``, ``ingest_last``,
+       ``ingest_data``, ``block_*`` inputs, ``emit_credit``
+     - 550 ps
+     - 450 ps
+     - input
+   * - ``ratematch_lane``
+     - ``ingest_credit``, ``block_credit``, ``block_done``, ``emit_valid``,
+       ``emit_data``, ``emit_bits``, ``emit_first``, ``emit_last``,
+       ``emit_tag``
+     - 600 ps
+     - 400 ps
+     - output
+   * - ``ratematch_output``
+     - ``rst_n``, ``emit_*`` inputs, ``block_*`` inputs
+     - 550 ps
+     - 450 ps
+     - input
+   * - ``ratematch_output``
+     - ``emit_credit``, ``block_credit``, ``block_ready``
+     - 600 ps
+     - 400 ps
+     - output
+   * - ``ratematch_output``
+     - ``m_axis_tready``
+     - 550 ps
+     - 450 ps
+     - input
+   * - ``ratematch_output``
+     - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tkeep``, ``m_axis_tuser``
+     - 550 ps
+     - 450 ps
+     - output
+   * - both
+     - ``scan_en``, ``test_mode``, ``scan_in``
+     - half the period
+     - half the period
+     - input
+   * - both
+     - ``scan_out``
+     - half the period
+     - half the period
+     - output
+
+In ``shift`` the period is 10 ns, and the other budgets keep their values.
 
 Test
 ====
@@ -67,10 +182,73 @@ throughout scan test and low in functional operation.
 Power
 =====
 
-The top carries its supply on M8 and M9 and joins the partitions' M6 supply
-pins. Connect the SoC grid to the block's M9 straps. The block's static IR
-drop limit (specification, section Clocking, power and routing) counts from
-those straps, so the SoC's own drop to them comes on top of it.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 20
+``VDD`` and 20 ``VSS`` straps on M9, 1.6 um wide, which run north to south
+over the whole core at a pitch of 21.6 um. Connect the SoC grid to them.
+Below them the top carries M8 straps of the same size, M7 straps at 10.8 um
+and M5 and M6 straps at 5.4 um over its own rows. The M7 straps meet each
+partition's supply pins, which are east to west M6 straps of 0.288 um at
+5.4 um pitch.
+
+The static IR drop limit of 3% per rail (specification, section Clocking,
+power and routing) is shared between the levels, because a partition's grid
+hangs from the top's and their drops add. It counts from the M9 straps, so the
+SoC's own drop to them comes on top of it. Each register-file macro counts
+4 mW.
+
+.. list-table:: IR drop share of each level
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Level
+     - Share of the 3%
+     - At 0.63 V
+     - Last whole sign-off run
+   * - ``ratematch_lane``
+     - 1%
+     - 6.3 mV
+     - 0.42%
+   * - ``ratematch_output``
+     - 1%
+     - 6.3 mV
+     - 0.20%
+   * - ``ratematch_top``
+     - 2%
+     - 12.6 mV
+     - 0.29%
+
+The sign-off command feeds each level over its own supply pins. The top has
+not been analysed with the SoC's bump positions.
+
+Routing layers
+==============
+
+.. list-table:: Layers of each level
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Level
+     - Signals
+     - Signal pins
+     - Supply
+   * - ``ratematch_lane``
+     - M1 to M6
+     - M5, on the edge that faces the channel
+     - straps on M5 and M6, pins on M6
+   * - ``ratematch_output``
+     - M1 to M6
+     - M4, on the west and east edges
+     - straps on M5 and M6, pins on M6
+   * - ``ratematch_top``
+     - M1 to M7
+     - M4 and M5, as in `Ports and budgets`_
+     - straps on M5 to M9, pins on M9
+
+The top routes across the lanes on M6 above their macro rows, where the lanes
+leave the layer free. The lane's abstract therefore shows the lane's own M6
+shapes instead of blocking the whole layer. Every other abstract blocks each
+layer that its level uses over the whole outline, and the top's blocks M1 to
+M9, so route the SoC's signals around the block.
 
 Placement
 =========
@@ -80,35 +258,122 @@ spine, with the encoder on its west side and the mapper on its east side. A
 mirrored placement moves the clock corner and the pin sides with it, and then
 the spine end and the adjacent blocks must move with them.
 
+Steppings
+=========
+
+The B stepping raises two targets, after fast-silicon correlation on a
+neighbouring design. It is made by a timing ECO on each level's routed A
+database, which may add buffers and resize cells or change their threshold
+flavour. Everything else is frozen.
+
+.. list-table:: What changes from A to B
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - A stepping
+     - B stepping
+   * - Hold uncertainty, slow and fast corners
+     - 5 ps
+     - 10 ps
+   * - Maximum transition on data nets
+     - 120 ps
+     - 90 ps
+   * - Cells
+     - as routed
+     - ECO cells added, resized or changed in flavour, at most 3% of each
+       level's instances added or moved
+   * - Floorplan, pins, macros, clock tree, flop and clock-cell placement
+     - as routed
+     - unchanged
+   * - Port budgets, setup uncertainty and every other target
+     - as specified
+     - unchanged
+
+.. list-table:: B stepping results
+   :header-rows: 1
+   :widths: 20 16 16 16 16 16
+
+   * - Level
+     - Setup slack
+     - Hold slack
+     - Worst data transition
+     - Hold buffers, share of cell area
+     - Instances added or moved
+   * - measured by the B-stepping run
+     -
+     -
+     -
+     -
+     -
+
+The ECO is one script for every level, ``eco/eco.tcl``, which
+``eco/stages.mk`` runs on the level's routed database. ``eco/report.tcl``
+measures slew and hold under the B targets. Each level has its own B
+constraints, ``eco/ratematch_lane_b.sdc``, ``eco/ratematch_output_b.sdc`` and
+``eco/ratematch_top_b.sdc``, which read the level's A constraints and raise the
+two targets. The partitions are taken through the ECO first, and the top's ECO
+is timed against their B views.
+
+To rebuild both steppings from a clean checkout, run:
+
+.. code-block:: sh
+
+   make top-gds                                    # A databases of every level
+   make -f eco/stages.mk LEVEL=ratematch_top gds   # B databases, partitions first
+   make handoff                                    # views of both steppings
+
 Hand-off
 ========
 
-Each level (``ratematch_lane``, ``ratematch_output``, ``ratematch_top``) is
-handed off for both steppings. The Makefile builds every view from a clean
-checkout.
+``make handoff`` writes every view of both steppings, and ``make handoff-a``
+or ``make handoff-b`` writes one. The views go to
+``build/handoff/STEPPING/LEVEL/``, for each of ``ratematch_lane``,
+``ratematch_output`` and ``ratematch_top``, with ``build/handoff/STEPPING/MANIFEST``
+listing every file with its size and SHA-256 digest. The target builds a
+stepping's databases where they are missing, and takes existing ones as they
+are, so run the commands above first after any change. Nothing in
+``build/`` is committed.
 
-.. list-table:: Views for each level and stepping
+.. list-table:: Views of each level and stepping
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
-   * - View
-     - Use
-   * - GDS
-     - Layout, with fill, for the SoC's merge
-   * - LEF
-     - Abstract for placement and routing
-   * - Liberty
-     - Timing model at the slow and fast corners, one file for each corner
-       and mode
-   * - Netlist
-     - Gate-level Verilog after routing, with scan stitched
-   * - SPEF
-     - Extracted parasitics of the routed layout
-   * - SDC
-     - Constraints for ``func`` and ``shift``, with the port budgets
-   * - ECO script
-     - The B-stepping timing ECO on each level's routed database
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Layout with fill, merged with the cells' layouts and, for the top, the
+       partitions' layouts
+   * - ``LEVEL.lef``
+     - Abstract with outline, pins and blocked layers
+   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+   * - ``LEVEL.v``
+     - Routed netlist with the scan chains stitched, without fill and tap cells
+   * - ``LEVEL.spef``
+     - Parasitics of the routed layout, for every corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - Constraints of each mode, with the port budgets
 
-The partitions' port budgets go with their views, and the macros use the
-ASAP7 kit's own views of ``fakeregfile_128x64``. The README states which
-levels have passed sign-off.
+The ECO scripts are not copied there; they stay in ``eco/`` (see
+`Steppings`_). The partitions' abstracts and models are those that the top was
+built against. The top's are written the same way, each corner in a session of its
+own, from the constraints without their driving cells and with the clock tree
+propagated. Each model is written with ``scan_en`` free, so one model serves
+both modes.
+
+ASAP7 has one set of extraction rules, so the one SPEF of each level serves
+the slow, typical and fast corners. The sign-off command extracts its three
+corners from the same rules. The SPEF is the flow's own extraction, which on
+the A top reads 48.7 pF of wire capacitance against 45.2 pF in the sign-off
+command's extraction of the same layout, with net resistances within 2%.
+
+Each constraint file is the level's SDC read with its mode fixed, on the
+extracted layout at the slow and fast corners, and written out flat. Every
+port budget then names the register whose clock arrival lies nearest the mean,
+so the file needs neither the project's Tcl nor the sign-off command's own.
+The reasons for the timing exceptions are in the specification, section
+Timing exceptions.
+
+The macros use the ASAP7 kit's own views of ``fakeregfile_128x64``. The README
+states which levels have passed sign-off.
