@@ -13,6 +13,9 @@ LEVEL_TARGETS = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(s
 .PHONY: all $(LEVELS) $(LEVEL_TARGETS) test model-test bench ci ci-flow ci-early clean
 all: lane output top
 
+# Overview pictures of the routed levels
+include flow/pictures.mk
+
 # Stages of each level, such as make lane-floorplan or make lane-gds; each runs the stages before it that
 # changed
 $(LEVEL_TARGETS):

@@ -1,4 +1,4 @@
-# Picture of a placed level
+# Picture of a level
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(LAYOUT_LEFS)] {
@@ -6,21 +6,17 @@ foreach lef [concat $::env(SC_LEF) $::env(LAYOUT_LEFS)] {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros, pins and the power straps, without rows and tracks
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Misc/Instances/Names" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
+# Draw inside the viewer, which the picture script closes again. Without it, save_image draws the
+# default view and ignores display controls, highlights and heat maps.
+gui::show [list source [file join [file dirname [info script]] picture_overview.tcl]] false
 
-# Size the picture to about 1,200 pixels across, or PICTURE_PIXELS
-set pixels 1200
-if {[info exists ::env(PICTURE_PIXELS)]} {
-  set pixels $::env(PICTURE_PIXELS)
-}
-set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / double($pixels)}] $::env(PICTURE_FILE)
+# Name the generator in a text chunk behind the header, since the pictures are committed
+set design [[ord::get_db_block] getName]
+set text "Comment\0Drawn by flow/picture.tcl from [file tail $::env(PICTURE_DEF)] of $design"
+set chunk [binary format Ia*a*I [string length $text] tEXt $text [zlib crc32 tEXt$text]]
+set file [open $::env(PICTURE_FILE) rb]
+set png [read $file]
+close $file
+set file [open $::env(PICTURE_FILE) wb]
+puts -nonewline $file [string range $png 0 32]$chunk[string range $png 33 end]
+close $file

@@ -1,0 +1,41 @@
+# Overview pictures of the routed levels
+
+PICTURE_LEVELS = ratematch_lane ratematch_output ratematch_top
+PICTURE_ROOT ?= build/flow
+PICTURE_SCRIPTS = flow/picture.tcl flow/picture_overview.tcl
+PICTURE_COMMITTED = runs/pictures
+
+# Width of each picture in pixels. The output partition stands upright and gets fewer.
+picture_pixels = $(or $(PICTURE_PIXELS_$(1)),1400)
+PICTURE_PIXELS_ratematch_output = 1000
+PICTURE_PIXELS_small = 800
+
+.PHONY: pictures-all pictures-copy
+pictures-all: $(PICTURE_LEVELS:%=$(PICTURE_ROOT)/%/overview.png) $(PICTURE_ROOT)/ratematch_top/small.png
+
+# Draw each level from its routed DEF, in the level's own settings for the libraries
+$(PICTURE_ROOT)/%/overview.png: build/flow/%/final.def $(PICTURE_SCRIPTS)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f flow/stages.mk -f flow/pictures.mk picture-overview LEVEL=$* \
+	  PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_PIXELS=$(call picture_pixels,$*)
+
+# Draw the small picture of the top for the README
+$(PICTURE_ROOT)/ratematch_top/small.png: build/flow/ratematch_top/final.def $(PICTURE_SCRIPTS)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f flow/stages.mk -f flow/pictures.mk picture-overview LEVEL=ratematch_top \
+	  PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS_small)
+
+# Copy the pictures to the run records
+pictures-copy: pictures-all
+	for level in $(PICTURE_LEVELS); do \
+	  cp $(PICTURE_ROOT)/$$level/overview.png $(PICTURE_COMMITTED)/$${level}_overview.png; \
+	done
+	cp $(PICTURE_ROOT)/ratematch_top/small.png $(PICTURE_COMMITTED)/ratematch_top_small.png
+
+# One picture, run with the stages of a level, which give the library lists
+ifneq ($(DESIGN),)
+.PHONY: picture-overview
+picture-overview:
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(PICTURE_FILE) PICTURE_PIXELS=$(PICTURE_PIXELS) \
+	  $(RUN_VIEWER) flow/picture.tcl
+endif

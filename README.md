@@ -8,7 +8,7 @@ partition scrambles them with the block's Gold sequence and packs tagged 64-bit 
 modulation mapper. The design has three levels: `ratematch_top`, four `ratematch_lane` partitions and
 one `ratematch_output` partition.
 
-![Routed top level](runs/pictures/ratematch_top_routed.png)
+![Routed top level](runs/pictures/ratematch_top_small.png)
 
 The design is not signed off. Every level is built from RTL to GDS by `make`, and the sign-off command
 has run whole on each level. The output partition gives SIGNOFF PASS; the lane passes every check but
