@@ -211,6 +211,11 @@ for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
   }
 }
 
+# Stitch the scan chains again along the tree just built, gate by gate and leaf by leaf. The chains were
+# cut by place before the tree existed, so most hops joined registers under different clock gates and
+# took hold buffers.
+source $::env(FLOW_DIR)/restitch.tcl
+
 global_connect
 detailed_placement
 check_placement -verbose

@@ -31,9 +31,10 @@ PDN_TCL = flow/grid_top.tcl
 STRAP_PITCH = 10.8
 
 # Clock trunk from the clock corner along the channel, tapped at each partition, with the top's own
-# registers and the configuration clock on trees of their own
+# registers and the configuration clock on trees of their own, along which the scan chains are stitched
+# again
 CTS_SCRIPT = flow/cts_top.tcl
-CTS_INPUTS = $(BLOCK_LIBS)
+CTS_INPUTS = $(BLOCK_LIBS) flow/restitch.tcl
 TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 TRUNK_SPACING = 60
 TAP_BUFFER = BUFx12f_ASAP7_75t_L
