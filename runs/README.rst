@@ -25,9 +25,11 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 14     ratematch_lane      GDS, sign-off     +66.8     0         +11.5     0          0      7,130        03-routed-signoff.rst
 15     ratematch_top       GDS, restitched   +7.3      0         +15.3     0          0      3,213        03-routed-signoff.rst
 16     ratematch_top       GDS, sign-off     +38.5     0         +14.2     0          0      n/a          03-routed-signoff.rst
+17     ratematch_top       GDS, restitched   +8.4      0         +13.8     0          0      3,162        05-top-hold-buffers.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
 on, slack and hold are the flow's extracted figures after routing (sign-off's own appear in the records),
 and DRC counts the router's markers after fill. Run 15 was built in a scratch folder and its chain
-restitch was taken back out (run 16), because it broke equivalence.
+restitch was taken back out (run 16), because it broke equivalence. Run 17 restitches
+the chains with the tail walk fixed, and its slack and hold are sign-off's (``--only slack``).
