@@ -176,9 +176,8 @@ These groups have a cause in the floorplan or the flow:
   91 mapper ports therefore stand north (y 150 to 154 um) and south (y 64 to 66 um) of ``u_output``,
   while the ports lie between y 78 and 138 um. Each mapper net goes round a corner of the partition
   and back. This costs 232 repeaters and port buffers and 30 hold buffers (64 before), and it carries
-  the top's worst setup path (``m_axis_tready``). Leaving the buffers off the ports that a partition
-  pin drives or loads would fix it. That change belongs in the global-placement script and is not made
-  here.
+  the top's worst setup path (``m_axis_tready``). Leaving the buffers off these ports removes the
+  detour but fails the sign-off command's electrical check, as the next section shows.
 * Shared descriptor and ingest buses. Every lane has its ``block_*`` and ``ingest_*`` pins at the same
   offsets (R0 and MX), so each shared bit spans the 160 um between the two lane columns. The placer
   puts the ingest registers in the west strip (x about 48 um), 214 um from lanes 2 and 3 (9.0
@@ -191,6 +190,50 @@ These groups have a cause in the floorplan or the flow:
   in shift-only paths.
 * Layers. After repair, only 44 nets are longer than 80 um, and most of their length is on M6 and M7.
   No long bus was found kept off the upper layers.
+
+Mapper ports without port buffers
+---------------------------------
+
+The global-placement script was changed to find every port wired to a single partition pin, beyond
+the partition edge that holds the pin, with no placement row between port and pin. It matched the 91
+mapper ports and nothing at the lane or output level. Their nets were set dont_touch before
+``buffer_ports``, so they got no port buffer and no later repair put a cell on them. A first version
+without the edge test also took ``scan_in[0]``, whose straight line to ``u_lane0``'s pin in the channel
+crosses the lane and meets no row, so the edge test is needed.
+
+``make top-gds THREADS=4`` rebuilt the top, and ``signoff run --only electrical,slack,clocks,structure``
+on it gave::
+
+    PASS  structure    7 of 7 items passed
+    FAIL  electrical   12 of 13 items passed
+            fail port_buffers: 91 ports meet logic with no buffer or pad between: m_axis_tdata[0],
+            m_axis_tdata[10], m_axis_tdata[11], m_axis_tdata[12], m_axis_tdata[13] and 86 more
+    FAIL  slack        32 of 36 items passed
+            fail hold/func/FF: -0.013657 ns (at least 0), m_axis_tready to u_output/m_axis_tready
+    PASS  clocks       16 of 16 items passed
+
+A partition pin does not count as a port buffer in the electrical check, so every mapper port needs a
+buffer at the top. The hold miss comes from the same change, because ``m_axis_tready`` now reaches
+``u_output`` with no cell between, and dont_touch keeps the hold repair off the net. The change was
+taken out again, and the layout rebuilt from the unchanged scripts has the same final netlist as
+before.
+
+==============================================  ===========================  ===========================
+Top level                                       Port buffers on all ports    Mapper ports unbuffered
+==============================================  ===========================  ===========================
+Placed cells                                    19,697                       20,016
+Repeaters and port buffers, mapper group        232                          0
+Hold buffers on mapper paths / all              30 / 897, 2.37%              0 / 1,430, 3.68%
+Setup slack func, SS / TT / FF (sign-off)       +8.4 / +157.9 / +236.5 ps    +33.2 / +213.5 / +278.6 ps
+Hold slack func, SS / TT / FF (sign-off)        +35.8 / +21.3 / +13.8 ps     +17.5 / -2.1 / -13.7 ps
+Electrical check (sign-off)                     13 of 13                     12 of 13 (FAIL)
+==============================================  ===========================  ===========================
+
+The left column is the layout of the Results section. Without the mapper buffers the worst setup
+path moved to ``u_param.rank[3]`` into ``u_param.result_field[106]``. The other groups moved with the
+repair's path, as noted above, and the hold buffers on functional paths rose from 456 to 1,013.
+Equivalence, the routing check, the project's own checks and the scan shift were not run on this
+layout, because it was not kept.
 
 Not checked
 -----------
