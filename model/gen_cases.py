@@ -14,6 +14,7 @@ from rmmodel.packing import beat_width  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
+REFILL_DIGITS = 4
 
 
 class CaseBuilder:
@@ -25,6 +26,7 @@ class CaseBuilder:
         self.tag = 0
         self.c_init = 0
         self.expected_checks = []
+        self.refills = []
 
     def bits(self, count):
         return [self.random.getrandbits(1) for _ in range(count)]
@@ -68,6 +70,10 @@ class CaseBuilder:
         if ncb is None:
             ncb = (66 if mode == MODE_BG1 else 50) * zc
         self.block(mode, k, e, rv, qm, ncb, f=f, zc=zc, **options)
+
+    def refill(self):
+        """Let every earlier block out, then fill the lanes again from the next descriptor."""
+        self.refills.append(len(self.expected_checks))
 
     def stray(self, count, last=False):
         """Beats with tuser low where a descriptor is expected."""
@@ -134,6 +140,13 @@ def lte_sweep(case):
     case.lte(6144, e=13002, rv=2, qm=2, ncb=12000, first=True)
     case.lte(6144, e=20000, rv=1, qm=8, f=63)
 
+    # end the buffer one position into interlaced column 5, so that it holds only the NULL row 0 of v1, and read
+    # it twice in both sets of every lane
+    case.refill()
+    rows = lte_rows(1024)
+    for index, qm in enumerate([8, 6, 4, 8, 6, 8, 4, 6]):
+        case.lte(1024, e=2784, rv=index % 4, qm=qm, ncb=32 * rows + 5 * 2 * rows + 1, first=index % 2 == 0)
+
 
 def nr_sweep(case):
     """NR base graphs, lifting sizes, rv, Qm, filler, limited buffer and wraps."""
@@ -165,6 +178,23 @@ def nr_sweep(case):
     # add the stride and wrap cases
     case.nr(MODE_BG1, 384, e=16384, rv=2, qm=8, first=True)
     case.nr(MODE_BG1, 352, e=38006, rv=0, qm=2, ncb=19202, first=True)
+
+    # wrap every Qm 8 pointer through a buffer of two words whose filler ends in word 1, so that the run after
+    # the filler needs no read and ends on the last bit of word 1, in both sets of every lane
+    case.refill()
+    for index in range(8):
+        case.nr(MODE_BG1, 4, e=8 * (120 + 2 * index), rv=index % 4, qm=8, f=10, ncb=128, first=True)
+
+    # give the same sets a buffer whose filler crosses from word 0 to word 1, so that both runs read
+    case.refill()
+    for index in range(8):
+        case.nr(MODE_BG1, 4, e=8 * (112 + 2 * index), rv=(index + 2) % 4, qm=8, f=20, ncb=128, first=True)
+
+    # read from k0 of rv 3 past bit 8192 with pointer 4 and beyond, at Qm 8 and 6
+    case.refill()
+    for index in range(8):
+        qm = 8 if index % 2 == 0 else 6
+        case.nr(MODE_BG1, 128, e=qm * (230 + 4 * index), rv=3, qm=qm, f=40, ncb=66 * 128, first=True)
 
 
 def qm_mix(case):
@@ -272,8 +302,8 @@ CASES = {
 }
 
 
-def build(name):
-    """Beats and expected results of one case."""
+def build_case(name):
+    """The case's builder and the expected results of its descriptors."""
     function, seed = CASES[name]
     case = CaseBuilder(seed)
     function(case)
@@ -281,7 +311,18 @@ def build(name):
     checks = [result.checks for result in results]
     if checks != case.expected_checks:
         raise ValueError(f"{name}: model checks {checks} differ from the planned {case.expected_checks}")
+    return case, results
+
+
+def build(name):
+    """Beats and expected results of one case."""
+    case, results = build_case(name)
     return case.beats, results
+
+
+def refill_lines(refills):
+    """Text of refills.hex: a count line, then the descriptor index of each refill."""
+    return [f"{len(refills):0{REFILL_DIGITS}x}"] + [f"{index:0{REFILL_DIGITS}x}" for index in refills]
 
 
 def summary(beats, results):
@@ -298,10 +339,14 @@ def summary(beats, results):
 
 def main(names):
     for name in names or CASES:
-        beats, results = build(name)
+        case, results = build_case(name)
+        beats = case.beats
         directory = os.path.join(CASES_DIR, name)
         hexfiles.write_case(directory, beats, results)
+        with open(os.path.join(directory, "refills.hex"), "w") as handle:
+            handle.write("\n".join(refill_lines(case.refills)) + "\n")
         counts = summary(beats, results)
+        counts["refills"] = len(case.refills)
         print(f"{os.path.relpath(directory, ROOT)}: "
               + ", ".join(f"{key} {value}" for key, value in counts.items()))
 

@@ -10,9 +10,7 @@ module ratematch_tb;
   localparam int APB_RESET_SEEN = 4;
   localparam int LTE_DRAIN_CYCLES = 200;
 
-  // latency: ingest to first read, then 15 cycles to the port plus one per start-read conflict
-  localparam int NR_INGEST_TO_READ = 12;
-  localparam int LTE_INGEST_TO_READ = 112;
+  // latency: 15 cycles from the first macro read to the first word on the port, plus one per start-read conflict
   localparam int READ_TO_PORT = 15;
 
   localparam int WATCHDOG_IDLE = 3000;
@@ -386,6 +384,7 @@ module ratematch_tb;
     logic s_ready;
 
     cycle++;
+    rm_tb_macro_log::cycle = cycle;
 
     // Sequence the core reset
     if (!rst_n) begin
@@ -623,15 +622,26 @@ module ratematch_tb;
   // Runs
 
   // Stream the case; with fill set, the mapper port stays closed until the lanes hold FILL_BLOCKS blocks, so that
-  // lanes 2 and 3 take blocks too
+  // lanes 2 and 3 take blocks too. At each refill point of the case, every earlier block leaves first and the lanes
+  // are filled again, so that the next eight blocks also go to lanes 0, 0, 1, 1, 2, 2, 3 and 3.
   task automatic run_stream(int ready_mode, int gap_mode, bit fill);
+    int first;
+    int stop;
     u_ready_stall.configure(ready_mode, seed);
     u_gap_stall.configure(gap_mode, seed + 1000);
-    fill_target = data_done_count + FILL_BLOCKS;
-    fill_progress_cycle = cycle;
-    filling = fill;
-    push_case(0, u_case.descriptor_count, 0);
-    wait_done();
+    first = 0;
+    for (int group = 0; group <= (fill ? u_case.refill_count : 0); group++) begin
+      stop = fill && group < u_case.refill_count ? u_case.refill_at[group] : u_case.descriptor_count;
+      if (group > 0) begin
+        $display("cycle %0d: lanes refilled from descriptor %0d", cycle, first);
+      end
+      fill_target = data_done_count + FILL_BLOCKS;
+      fill_progress_cycle = cycle;
+      filling = fill;
+      push_case(first, stop, 0);
+      wait_done();
+      first = stop;
+    end
   endtask
 
   task automatic report_workload();
@@ -779,21 +789,35 @@ module ratematch_tb;
   endtask
 
   task automatic test_latency();
-    int latency;
     int limit;
-    int ingest;
+    int read_limit;
     int conflicts;
-    int after_read;
+    int set;
+    int from_ingest;
+    int from_read;
+    longint read_cycle;
     int worst [2];
-    int worst_after_read [2];
+    int worst_read [2];
     int counted [2];
+    read_limit = READ_TO_PORT;
+    void'($value$plusargs("read_to_port=%d", read_limit));
+    if (read_limit != READ_TO_PORT) begin
+      $display("latency limit lowered to %0d cycles from the first read, to test the check", read_limit);
+    end
     u_ready_stall.configure(NEVER, seed);
     u_gap_stall.configure(NEVER, seed);
+    rm_tb_macro_log::clear();
     push_case(0, u_case.descriptor_count, 1);
     wait_done();
+    $display("register-file macros: %0d placed of %0d, %0d read and write phases logged", rm_tb_macro_log::macros -
+             rm_tb_macro_log::unplaced, rm_tb_macro_log::macros, rm_tb_macro_log::event_count);
+    if (rm_tb_macro_log::macros != 32 || rm_tb_macro_log::unplaced != 0 || rm_tb_macro_log::lost != 0) begin
+      fail($sformatf("latency: %0d register-file macros, %0d not placed in a lane and set, %0d phases lost, need 32",
+                     rm_tb_macro_log::macros, rm_tb_macro_log::unplaced, rm_tb_macro_log::lost));
+    end
     for (int kind = 0; kind < 2; kind++) begin
       worst[kind] = -1;
-      worst_after_read[kind] = -1000;
+      worst_read[kind] = -1;
       counted[kind] = 0;
     end
     for (int b = 0; b < u_scoreboard.block_count; b++) begin
@@ -802,39 +826,48 @@ module ratematch_tb;
         continue;
       end
       kind = u_scoreboard.block_mode[b] == 0 ? 0 : 1;
-      ingest = kind == 0 ? LTE_INGEST_TO_READ : NR_INGEST_TO_READ;
       conflicts = u_case.desc_conflicts[u_scoreboard.block_desc[b]];
-      limit = ingest + READ_TO_PORT + conflicts;
-      latency = int'(u_scoreboard.block_first_word[b] - u_scoreboard.block_data_last[b]);
-      after_read = latency - ingest - conflicts;
-      $write("%s block tag %0d, Qm %0d, E %0d, %0d start-read conflicts: ", string'(kind == 0 ? "LTE" : "NR"),
-             u_scoreboard.block_tag[b], u_scoreboard.block_qm[b], u_scoreboard.block_e[b], conflicts);
-      $display("first word %0d cycles after the last data beat (limit %0d), %0d less ingest and conflicts (limit %0d)",
-               latency, limit, after_read, READ_TO_PORT);
-      if (latency > limit) begin
-        fail($sformatf("latency: tag %0d first word %0d cycles after its last data beat, limit %0d",
-                       u_scoreboard.block_tag[b], latency, limit));
+      limit = read_limit + conflicts;
+      from_ingest = int'(u_scoreboard.block_first_word[b] - u_scoreboard.block_data_last[b]);
+      read_cycle = rm_tb_macro_log::first_read(u_scoreboard.block_lane[b], u_scoreboard.block_data_first[b], set);
+      $write("%s block tag %0d, Qm %0d, E %0d, lane %0d, %0d start-read conflicts: ", string'(kind == 0 ? "LTE" : "NR"),
+             u_scoreboard.block_tag[b], u_scoreboard.block_qm[b], u_scoreboard.block_e[b],
+             u_scoreboard.block_lane[b], conflicts);
+      if (read_cycle < 0 || read_cycle > u_scoreboard.block_first_word[b]) begin
+        $display("no first read found");
+        fail($sformatf("latency: tag %0d, no read of its buffer set in lane %0d before its first word",
+                       u_scoreboard.block_tag[b], u_scoreboard.block_lane[b]));
+        continue;
+      end
+      if (u_scoreboard.block_shared[b]) begin
+        fail($sformatf("latency: tag %0d shared the port with another block, so its latency is not its own",
+                       u_scoreboard.block_tag[b]));
+      end
+
+      // Count the read's cycle and the transfer's cycle both
+      from_read = int'(u_scoreboard.block_first_word[b] - read_cycle) + 1;
+      $display("first read on set %0d %0d cycles after the last data beat, first word %0d cycles from it (limit %0d)",
+               set, int'(read_cycle - u_scoreboard.block_data_last[b]), from_read, limit);
+      if (from_read > limit) begin
+        fail($sformatf("latency: tag %0d first word %0d cycles from its first read, limit %0d",
+                       u_scoreboard.block_tag[b], from_read, limit));
       end
       counted[kind]++;
-      if (latency > worst[kind]) begin
-        worst[kind] = latency;
-      end
-      if (after_read > worst_after_read[kind]) begin
-        worst_after_read[kind] = after_read;
-      end
+      worst[kind] = from_ingest > worst[kind] ? from_ingest : worst[kind];
+      worst_read[kind] = from_read - conflicts > worst_read[kind] ? from_read - conflicts : worst_read[kind];
     end
     if (counted[0] == 0 || counted[1] == 0) begin
       fail($sformatf("latency: %0d NR and %0d LTE blocks measured, the case needs both modes", counted[1],
                      counted[0]));
     end
-    $display("worst latency: NR %0d cycles over %0d blocks, LTE %0d cycles over %0d blocks", worst[1], counted[1],
-             worst[0], counted[0]);
-    $display("worst latency less ingest and conflicts: NR %0d cycles, LTE %0d cycles, limit %0d", worst_after_read[1],
-             worst_after_read[0], READ_TO_PORT);
+    $write("worst latency from the first read, less conflicts: NR %0d cycles over %0d blocks, ", worst_read[1],
+           counted[1]);
+    $display("LTE %0d cycles over %0d blocks, limit %0d", worst_read[0], counted[0], read_limit);
+    $display("worst time from the last data beat to the first word: NR %0d cycles, LTE %0d cycles", worst[1], worst[0]);
+    $display("FIGURE latency_read_nr_cycles %0d", worst_read[1]);
+    $display("FIGURE latency_read_lte_cycles %0d", worst_read[0]);
     $display("FIGURE latency_nr_cycles %0d", worst[1]);
     $display("FIGURE latency_lte_cycles %0d", worst[0]);
-    $display("FIGURE latency_nr_after_read_cycles %0d", worst_after_read[1]);
-    $display("FIGURE latency_lte_after_read_cycles %0d", worst_after_read[0]);
   endtask
 
   // Register file with traffic running

@@ -14,6 +14,7 @@ module rm_tb_case;
   logic [67:0] input_file  [0:MAX_BEATS];
   logic [63:0] blocks_file [0:MAX_DESCRIPTORS];
   logic [11:0] checks_file [0:MAX_DESCRIPTORS];
+  logic [15:0] refills_file [0:MAX_DESCRIPTORS];
 
   string name = "";
   int    beat_count = 0;
@@ -44,6 +45,10 @@ module rm_tb_case;
   int desc_checks       [MAX_DESCRIPTORS];
   bit desc_length_error [MAX_DESCRIPTORS];
   int desc_expect_start [MAX_DESCRIPTORS];
+
+  // descriptors at which the sweep and stall runs fill the lanes again, from refills.hex
+  int refill_count = 0;
+  int refill_at [MAX_DESCRIPTORS];
 
   int dropped_count;
   int length_error_count;
@@ -83,10 +88,12 @@ module rm_tb_case;
     input_file[0] = '1;
     blocks_file[0] = '1;
     checks_file[0] = '1;
+    refills_file[0] = '1;
     $readmemh({folder, "input.hex"}, input_file);
     $readmemh({folder, "blocks.hex"}, blocks_file);
     $readmemh({folder, "checks.hex"}, checks_file);
-    if (input_file[0] === '1 || blocks_file[0] === '1 || checks_file[0] === '1) begin
+    $readmemh({folder, "refills.hex"}, refills_file);
+    if (input_file[0] === '1 || blocks_file[0] === '1 || checks_file[0] === '1 || refills_file[0] === '1) begin
       complain({"missing or empty files in ", folder});
       return;
     end
@@ -129,6 +136,20 @@ module rm_tb_case;
       end
     end
     word_total = expect_position;
+
+    // Refill points, in increasing order inside the case
+    refill_count = int'(refills_file[0]);
+    if (refill_count >= descriptor_count) begin
+      complain($sformatf("refills.hex lists %0d refills for %0d descriptors", refill_count, descriptor_count));
+      return;
+    end
+    for (int r = 0; r < refill_count; r++) begin
+      refill_at[r] = int'(refills_file[r + 1]);
+      if (refill_at[r] <= (r == 0 ? 0 : refill_at[r - 1]) || refill_at[r] >= descriptor_count) begin
+        complain($sformatf("refill %0d at descriptor %0d is out of order or range", r, refill_at[r]));
+        return;
+      end
+    end
 
     // Walk the beats: a descriptor needs two beats with tuser set, then data runs to tlast
     state = HEADER0;
@@ -186,8 +207,8 @@ module rm_tb_case;
         complain($sformatf("descriptor %0d at beat %0d differs from blocks.hex", d, desc_header0[d]));
       end
     end
-    $display("case %s: %0d beats, %0d descriptors (%0d dropped, %0d length errors), %0d words", name, beat_count,
-             descriptor_count, dropped_count, length_error_count, word_total);
+    $display("case %s: %0d beats, %0d descriptors (%0d dropped, %0d length errors), %0d words, %0d refills", name,
+             beat_count, descriptor_count, dropped_count, length_error_count, word_total, refill_count);
   endtask
 
   // Index of the first descriptor at or after d that opens a transport block, or -1

@@ -39,6 +39,13 @@ def test_files_are_current(built, name):
 
 
 @pytest.mark.parametrize("name", list(gen_cases.CASES))
+def test_refills_are_current(name):
+    case, _ = gen_cases.build_case(name)
+    with open(os.path.join(CASES_DIR, name, "refills.hex")) as handle:
+        assert handle.read().split() == gen_cases.refill_lines(case.refills), f"{name}/refills.hex is stale"
+
+
+@pytest.mark.parametrize("name", list(gen_cases.CASES))
 def test_files_reproduce_from_input(name):
     files = read_case(name)
     beats = [Beat(v & (2 ** 64 - 1), bool(v >> 64 & 1), bool(v >> 65 & 1)) for v in files["input.hex"]]
@@ -110,12 +117,22 @@ def test_latency_reads_v0_alone_in_both_sets(built):
 
 
 @pytest.mark.parametrize("name", ["lte_sweep", "nr_sweep"])
-def test_sweep_fills_every_lane(built, name):
-    _, results = built[name]
-    assert all(not r.dropped for r in results[:FILL_BLOCKS])
-    for first in range(0, FILL_BLOCKS, 2):
-        desc = results[first].desc
-        assert -(-desc.e // beat_width(desc.qm)) >= FILL_HOLD_BEATS
+def test_sweep_fills_every_lane(name):
+    case, results = gen_cases.build_case(name)
+    assert case.refills == sorted(set(case.refills))
+    for start in [0] + case.refills:
+        group = results[start:start + FILL_BLOCKS]
+        assert len(group) == FILL_BLOCKS
+        assert all(not r.dropped for r in group)
+        for first in range(0, FILL_BLOCKS, 2):
+            desc = group[first].desc
+            assert -(-desc.e // beat_width(desc.qm)) >= FILL_HOLD_BEATS
+
+
+@pytest.mark.parametrize("name", [name for name in gen_cases.CASES if name not in ("lte_sweep", "nr_sweep")])
+def test_only_sweeps_refill(name):
+    case, _ = gen_cases.build_case(name)
+    assert case.refills == []
 
 
 def test_malformed_covers_every_check(built):
