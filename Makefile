@@ -10,7 +10,7 @@ STAGES = synth floorplan scan power place_global place_detail picture cts repair
   views equivalence check check_bad script
 LEVEL_TARGETS = $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(level)-$(stage)))
 
-.PHONY: all $(LEVELS) $(LEVEL_TARGETS) test model-test bench ci ci-flow ci-early clean
+.PHONY: all $(LEVELS) $(LEVEL_TARGETS) test model-test bench ci ci-threads ci-flow ci-early clean
 all: lane output top
 
 # Overview pictures of the routed levels
@@ -24,27 +24,47 @@ $(LEVEL_TARGETS):
 # A level through detailed placement, with its picture and its floorplan check
 $(LEVELS): %: %-picture %-check
 
-# Everything that CI runs: the model's tests, the bench at every level, then the flow checks below
+# Everything that CI runs: the model's tests, the bench at every level, then the flow checks below. The three
+# parts run side by side, each at a pinned thread count, and their output is printed part by part.
+BENCH_THREADS ?= 2
+MUTANT_THREADS ?= 8
+FLOW_THREADS ?= 4
+.PHONY: test-parts test-partitions bench-partitions bench-top
 test:
 	@start=$$(date +%s); status=0; \
-	  $(MAKE) model-test || status=1; \
-	  $(MAKE) bench || status=1; \
-	  $(MAKE) ci || status=1; \
+	  $(MAKE) -j 3 --output-sync=target test-parts || status=1; \
 	  echo "test: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
+
+test-parts: test-partitions bench-top ci-threads
+
+test-partitions:
+	@start=$$(date +%s); status=0; \
+	  $(MAKE) model-test || status=1; \
+	  $(MAKE) bench-partitions THREADS=$(BENCH_THREADS) || status=1; \
+	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
+
+ci-threads:
+	@$(MAKE) ci THREADS=$(FLOW_THREADS)
 
 model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # The bench on the RTL at every level; a partition's run is the top's bench by instance. The top, whose RTL
 # holds every unit, also runs the mutants and the coverage.
-bench:
+bench: bench-partitions bench-top
+
+bench-partitions:
 	status=0; \
 	  for level in ratematch_lane ratematch_output; do \
 	    signoff run -j $(THREADS) signoff/$$level.toml --only lock,design,bench --out build/signoff/$$level.bench || status=1; \
 	  done; \
-	  signoff run -j $(THREADS) signoff/ratematch_top.toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ratematch_top.bench || status=1; \
 	  exit $$status
+
+bench-top:
+	@start=$$(date +%s); \
+	  signoff run -j $(MUTANT_THREADS) signoff/ratematch_top.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ratematch_top.bench; status=$$?; \
+	  echo "bench-top: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 # Continuous integration: the lane through global placement with the flow's own checks, its floorplan
 # check and the check's failure on a bad layout, equivalence of that netlist with the RTL, and the early
