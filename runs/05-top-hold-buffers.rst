@@ -242,3 +242,33 @@ The lane and output partitions were not rebuilt. No whole sign-off run was made.
 that the scan-shift check expects come from the place stitch's log line. The restitch cuts the same
 lengths, so a restitch that cut other lengths would show up as a failing shift, not as a wrong
 expectation.
+
+Row strip east of the output partition
+--------------------------------------
+
+A second trial kept the port buffers and gave them rows beside their pins. The partitions moved 4.32 um
+west together (ten steps of the placement grid, the narrowest strip that holds rows beside the
+macro halo), the die outline and every channel stayed as they were, and the top's west strip lost the
+same width. All 91 mapper port buffers then stood within 0.56 um of their pins' height, and sign-off's
+structure, placement, electrical, slack, routing, clocks, equiv, rtl and crossings checks passed on
+that layout. The project's own flat timing failed::
+
+    FAIL: flat fast func hold WNS -3.7 ps      (m_axis_tready into u_output/u_port.m_axis_tvalid)
+
+=================================================  ===========================  ===========================
+Top level                                          Restitched (run 17)          East strip of 4.32 um
+=================================================  ===========================  ===========================
+Placed cells                                       19,697                       21,500
+Repeaters and port buffers, mapper group           232                          91
+Hold buffers on mapper paths / all                 30 / 897, 2.37%              349 / 2,002, 5.05%
+Setup func SS / TT / FF (sign-off)                 +8.4 / +157.9 / +236.5 ps    +6.2 / +161.7 / +240.1 ps
+Flat setup slow / hold fast (own check)            +7.9 / +13.7 ps              +2.8 / -3.7 ps (FAIL)
+Flat clock insertion / skew, slow (own check)      543.1 / 58.2 ps              594.8 / 80.7 ps
+=================================================  ===========================  ===========================
+
+The mapper outputs have a minimum budget of 0 from the mean clock arrival, so the short path needed
+about four hold buffers a port in place of the detour's repeaters. The shift also changed the top's
+global placement and clock tree, which raised the flat insertion to within 0.2 ps of the limit. The
+trial was reverted, and the detour stays as the cause of the mapper group's cells and of the top's
+worst setup path. The trial also showed that the outline check compared partition edges in floating
+point, so that two abutting lanes read as overlapping; it now rounds them to the database grid.

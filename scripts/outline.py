@@ -47,7 +47,8 @@ def partition_boxes(path, masters, partitions):
             width, height = masters[master][:2]
             if orient in TURNED:
                 width, height = height, width
-            boxes[name] = (x, y, x + width, y + height)
+            # Round to the database grid, so that abutting partitions don't read as overlapping in floating point
+            boxes[name] = tuple(round(value, 4) for value in (x, y, x + width, y + height))
     return boxes
 
 
