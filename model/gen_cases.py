@@ -280,6 +280,11 @@ def latency(case):
     case.lte(320, e=3000, rv=1, qm=4, ncb=32 * lte_rows(320), first=True)
     case.lte(320, e=3000, rv=0, qm=2, ncb=32 * lte_rows(320), first=True)
 
+    # wrap both Qm 2 pointers every three or four beats through a buffer of one word and a few bits, with the run
+    # after the filler starting on bit 60, so that a cache keeps up only if it frees word 0 with bit 63
+    case.nr(MODE_BG1, 3, e=820, rv=0, qm=2, f=54, ncb=66, first=True)
+    case.nr(MODE_BG1, 3, e=820, rv=1, qm=2, f=54, ncb=68, first=True)
+
 
 def short(case):
     """A few small blocks of both modes."""

@@ -117,3 +117,119 @@ proof here covers. The control survivors 93, 99, 108 and 110 are not answered ei
 93 changes the walk's interlaced flag only before the first block after reset, 108 is another
 reset-only clock gate, and 110 changes a pointer that is idle at Qm 2 and 4, the only orders at which
 a beat is split. 99 was not analysed further, because the control draw passes.
+
+Third attempt
+-------------
+
+Mutant 9 is now caught. The other three still survive, so the lane's draw catches 25 of 30 and still
+fails against the 26 it needs.
+
+Survivor 9
+~~~~~~~~~~
+
+At Qm 2 a pointer's cache refills a slot three beats after the beat that frees it (the release, the
+fetch grant and the two-cycle fill). Three slots keep up with a word a beat only if every word leaves
+in the beat that takes its last bit. The mutant keeps word 0 one beat longer when the head of the run
+after the filler ends on bit 63, which delays the next fetch by a beat. A pointer that wraps every
+three or four beats meets this at every wrap and falls behind. Blocks that meet it less often showed
+no difference at the ports.
+
+The search used 22 cases of BG1 blocks at Zc = 3 and Qm 2 with random or swept F, Ncb, rv and E, about
+1,800 blocks, run on the RTL bench and on the draw's mutated bench with mutant 9 selected. The word
+cycles of each block were compared. In the swept cases (F = 40 to 56, Ncb = 66 to 80) the mutant
+added more than the rate check's 3 cycles only to blocks with Ncb of 66 to 70 and 4 to 11 bits before
+the filler. Two of them were added to the latency
+case. The latency run holds ``m_axis_tready`` high, and the rate check skips a block whose words met a
+port stall, which most blocks of the sweep runs do.
+
+================================  =====  ===============================  ===============================
+Block (BG1, Zc = 3, Qm 2)         Beats  RTL, first to last word          Mutant 9, first to last word
+================================  =====  ===============================  ===============================
+F = 54, Ncb = 66, rv 0, E = 820   103    101 cycles                       167 cycles
+F = 54, Ncb = 68, rv 1, E = 820   103    101 cycles                       128 cycles
+================================  =====  ===============================  ===============================
+
+The mutated bench fails both blocks, one in each buffer set of lane 0, and the RTL passes::
+
+    BENCH FAIL cycle 17489: rate: tag 11 (descriptor 11, lane 0): 167 cycles from first to last word for 103 beats
+    BENCH FAIL cycle 17489: rate: tag 12 (descriptor 12, lane 0): 128 cycles from first to last word for 103 beats
+
+Survivor 15
+~~~~~~~~~~~
+
+The specification (section Throughput) promises LDPC ingest at one beat a cycle only when the target
+lane is not still draining a turbo block. The interface document (section Ingest stream) lets
+``s_axis_tready`` fall during such an NR block until the lane has written the turbo block, which ends
+within S = 112 cycles of the turbo block's last data beat. That is the only bound given.
+
+The RTL holds back up to four ingest credits while the gearbox is active, except during LDPC data.
+The mutant holds them during LDPC data instead, and not between blocks. In a case where a turbo
+block of K = 6144 is followed in lane 0 by an NR block of 396 beats, the RTL dropped ``s_axis_tready``
+within the NR block up to 25 cycles after the turbo block's last data beat. The mutant added one low
+cycle, 28 cycles after it. For the mutant to break the bound, its extra low cycles would have to come
+more than 80 cycles later. Only this case was run, and the specification gives no tighter bound, so
+no test was written.
+
+The interface document also says that ``s_axis_tready`` falls once the lane's ingest buffer is full.
+The buffer is not visible at the ports, and the lane also holds credits back while the gearbox is
+active, so the wording describes the cause only loosely. No check was written on it.
+
+Survivors 17 and 26
+~~~~~~~~~~~~~~~~~~~
+
+Both mutants keep a clock gate shut during reset, so the register behind it (tile cells of bank 1,
+row 3, columns 16 to 19, or slot 0 of bank 1 in cache 1) keeps its value from before the reset
+instead of taking the data input. Neither register has a reset, and both are read only after a
+write:
+
+- A cache slot reaches the emit register only through a bit that the beat enables, and the stream
+  enables a bit only when the slot that holds it is present or filling.
+- Every tile row of a block is filled in full, apart from the dummy positions of row 0, which are
+  NULL. The only other tile cells that a drain writes without a fill are rows past R in the last
+  tile. They go to the padding rows R to 2\ :sup:`p` - 1, which are never read, and at R = 2 the
+  write slot holds two rows and skips row 3.
+
+The core reset run and the run with both resets were traced with each mutant and with the RTL. The
+port traces (valid, ready, ``tuser`` and ``tlast`` of both streams) were the same cycle for cycle, and
+the bench, which compares every word, passed all four. No test was added, and neither mutant has a
+proof.
+
+Blocks that miss one beat a cycle on the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The search also found NR blocks on which the RTL itself misses the rate that the specification
+promises for every NR block (section Throughput). They hold a run of 1 to 5 bits before the filler and
+a buffer of a few bits beyond K, at Qm 2 and 4. A sweep in the latency run with E = 800, rv 0 and F at
+its largest legal value and 2 and 4 below it, over BG1 and BG2, Zc = 2 to 8, Qm 2 and 4 and Ncb = K
+and K + 8, put 83 of 168 blocks more than 3 cycles over their beats. Some of them:
+
+================================  ===============================
+Block (E = 800)                   Cycles over beats less two
+================================  ===============================
+BG1, Zc = 3, F = 59, Ncb = 66     168 at Qm 2, 56 at Qm 4
+BG1, Zc = 3, F = 55, Ncb = 66     17 at Qm 2
+BG1, Zc = 8, F = 159, Ncb = 176   71 at Qm 2, 23 at Qm 4
+BG2, Zc = 2, F = 15, Ncb = 20     117 at Qm 2, 19 at Qm 4
+================================  ===============================
+
+This is a miss of the rate that the requirements give, found by this search. It stands in
+``signoff/pending`` with its figures and its own failing run (``make rate-short-prefix``), outside the
+bench runs that sign-off makes, and the specification lists it under Throughput.
+
+Results
+~~~~~~~
+
+==============================  ===================  ===================
+Draw                            All modules          Control logic
+==============================  ===================  ===================
+Lane, before                    24 of 30 (80%)       16 of 20 (80%)
+Lane, after                     25 of 30 (83.3%)     16 of 20 (80%)
+Top, after                      28 of 30 (93.3%)     16 of 20 (80%)
+==============================  ===================  ===================
+
+The lane's draw still fails, with 1, 7, 15, 17 and 26 left. The top's draw (``--only
+lock,design,bench,coverage,mutants``) passes with the same figures and survivors as before, and coverage
+passes. The model tests pass (164).
+
+The latency run grew from 16,607 to 17,396 cycles. The twelve runs took 7.0 s of simulation in the
+lane's bench check before the change and 6.8 s after it, and 8.1 s in the top's.
