@@ -8,7 +8,8 @@ finding below comes with a case that fails, and each is fixed in the
 specification. Findings DR-1 to DR-9 are from the review of the first plan,
 and R2-1 to R2-3 from the review of the revised plan. Rows C-1 to C-4 record
 changes to the architecture that the first synthesis and simulations brought
-after those reviews. No independent review has covered them yet.
+after those reviews, and C-5 a miss that a later simulation search found. No
+independent review has covered them yet.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -220,6 +221,18 @@ run has not been made.
        limitation, and every beat inside a block stays full.
      - ``+test=sweep +case=lte_sweep``, cycles of each block against E/b
      - pass, rate as recorded. Not yet reviewed
+   * - C-5
+     - medium
+     - NR blocks with a run of 1 to 5 bits before the filler and Ncb = K or
+       K + 8, at Qm 2 and 4 (E = 800, rv 0, Zc = 2 to 8, both base graphs).
+       Pointers that wrap every few beats outrun the three-beat refill of
+       their three-word caches. 83 of 168 blocks take more than 3 cycles over
+       their beats less two, worst 168 (BG1, Zc = 3, F = 59, Ncb = 66, Qm 2,
+       266 cycles for 100 beats).
+     - None in this release, because the RTL is frozen. The specification
+       records the miss under Throughput.
+     - ``make rate-short-prefix`` (latency run on case ``nr_short_prefix``)
+     - fails, listed in ``signoff/pending``
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of

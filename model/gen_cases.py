@@ -286,6 +286,23 @@ def latency(case):
     case.nr(MODE_BG1, 3, e=820, rv=1, qm=2, f=54, ncb=68, first=True)
 
 
+def nr_short_prefix(case):
+    """NR blocks with a run of 1 to 5 bits before the filler and Ncb at K or K + 8, one at a time."""
+    # give the latency run its LTE block
+    case.lte(1024, e=2000, rv=0, qm=2, first=True)
+
+    # sweep the largest legal filler count and 2 and 4 below it
+    for mode in (MODE_BG1, MODE_BG2):
+        k_columns = 22 if mode == MODE_BG1 else 10
+        for zc in range(2, 9):
+            k = k_columns * zc
+            largest = k - 2 * zc - 1
+            for f in (largest, largest - 2, largest - 4):
+                for qm in (2, 4):
+                    for ncb in (k, k + 8):
+                        case.nr(mode, zc, e=800, rv=0, qm=qm, f=f, ncb=ncb, first=True)
+
+
 def short(case):
     """A few small blocks of both modes."""
     case.lte(40, e=96, rv=0, qm=2, first=True)
@@ -304,6 +321,7 @@ CASES = {
     "malformed": (malformed, 105),
     "latency": (latency, 106),
     "short": (short, 107),
+    "nr_short_prefix": (nr_short_prefix, 108),
 }
 
 

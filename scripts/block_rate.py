@@ -1,0 +1,121 @@
+#!/usr/bin/env python3
+"""Emit rate of each block in a bench run"""
+
+import argparse
+import os
+import re
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from rmmodel import hexfiles  # noqa: E402
+from rmmodel.descriptor import MODE_BG1, MODE_LTE, lte_rows  # noqa: E402
+from rmmodel.ingest import Beat, parse  # noqa: E402
+from rmmodel.packing import beat_width  # noqa: E402
+
+# A turbo block below this many rows is exempt, because the specification gives it a lower rate
+FULL_RATE_ROWS = 11
+
+BLOCK_LINE = re.compile(r"^block (\d+): descriptor (\d+), tag (\d+), mode (\d+), K (\d+), E (\d+), lane (\d+), "
+                        r"words (\d+) to (\d+), port stalls (\d+)$")
+VERDICT_PASS = re.compile(r"^BENCH PASS$")
+VERDICT_FAIL = re.compile(r"^BENCH FAIL (\d+) errors in ")
+RATE_FAIL = re.compile(r"^BENCH FAIL cycle \d+: rate: ")
+
+
+def read_blocks(case_dir):
+    values = hexfiles.read_values(os.path.join(case_dir, "input.hex"))
+    beats = [Beat(value & (2 ** 64 - 1), bool(value >> 64 & 1), bool(value >> 65 & 1)) for value in values]
+    return parse(beats)
+
+
+def describe(desc):
+    if desc.mode == MODE_LTE:
+        return f"LTE K {desc.k} F {desc.f} Ncb {desc.ncb} rv {desc.rv} Qm {desc.qm} E {desc.e}"
+    graph = "BG1" if desc.mode == MODE_BG1 else "BG2"
+    return f"{graph} Zc {desc.zc} F {desc.f} Ncb {desc.ncb} rv {desc.rv} Qm {desc.qm} E {desc.e}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--log", required=True, help="bench log of a run with +show_blocks")
+    parser.add_argument("--case", required=True, help="case folder that the run read")
+    parser.add_argument("--limit", type=int, default=3, help="cycles over beats less two that a block may take")
+    args = parser.parse_args()
+
+    # Read the case and the log
+    problems = []
+    ingested = read_blocks(args.case)
+    accepted = sum(1 for block in ingested if not block.dropped)
+    with open(args.log) as handle:
+        lines = [line.rstrip("\n") for line in handle]
+    blocks = [match for match in map(BLOCK_LINE.match, lines) if match]
+    bench_errors = None
+    for line in lines:
+        if VERDICT_PASS.match(line):
+            bench_errors = 0
+        elif VERDICT_FAIL.match(line):
+            bench_errors = int(VERDICT_FAIL.match(line).group(1))
+    rate_lines = sum(1 for line in lines if RATE_FAIL.match(line))
+    print(f"block_rate: {len(blocks)} blocks in {args.log}, {accepted} descriptors in {args.case}")
+    if bench_errors is None:
+        problems.append("the log holds no verdict of the bench")
+    if not blocks:
+        problems.append("the log lists no blocks (was +show_blocks given?)")
+
+    # Measure each block from its first to its last word
+    checked = 0
+    over = 0
+    worst = None
+    for match in blocks:
+        number, index, tag, mode, k, e, lane, first, last, stalls = map(int, match.groups())
+        if index >= len(ingested):
+            problems.append(f"block {number}: descriptor {index} is not in the case")
+            continue
+        desc = ingested[index].desc
+        if (desc.mode, desc.k, desc.e) != (mode, k, e):
+            problems.append(f"block {number}: mode {mode}, K {k}, E {e} differ from descriptor {index} of the case")
+            continue
+        beats = -(-desc.e // beat_width(desc.qm))
+        label = f"descriptor {index:3d}, tag {tag:2d}, lane {lane}: {describe(desc)}, {beats} beats"
+        if desc.mode == MODE_LTE and lte_rows(desc.k) < FULL_RATE_ROWS:
+            print(f"{label}, exempt as a short turbo block")
+            continue
+        if stalls != 0 or last <= first:
+            problems.append(f"block {number} (tag {tag}): words {first} to {last} with {stalls} port stalls, "
+                            f"not measurable")
+            continue
+        span = last - first
+        excess = span - (beats - 2)
+        checked += 1
+        worst = excess if worst is None else max(worst, excess)
+        verdict = "over" if excess > args.limit else "ok"
+        if excess > args.limit:
+            over += 1
+        print(f"{label}, {span} cycles first to last word, {excess} over ({verdict})")
+
+    # Account for every error of the bench
+    if bench_errors is not None and bench_errors > over:
+        problems.append(f"the bench counts {bench_errors} errors, of which at most {over} are rate misses")
+    if bench_errors is not None and rate_lines > over:
+        problems.append(f"the bench printed {rate_lines} rate failures, this check finds {over}")
+    if len(blocks) != accepted:
+        problems.append(f"{len(blocks)} blocks in the log, {accepted} accepted descriptors in the case")
+
+    print(f"block_rate: {checked} blocks checked, {over} more than {args.limit} cycles over their beats less two, "
+          f"worst {worst}")
+    print(f"FIGURE rate_blocks_checked {checked}")
+    print(f"FIGURE rate_blocks_over {over}")
+    print(f"FIGURE rate_worst_cycles_over {worst if worst is not None else 'none'}")
+    for problem in problems:
+        print(f"block_rate: {problem}")
+    if problems or over or checked == 0:
+        print("RATE FAIL")
+        return 1
+    print("RATE PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

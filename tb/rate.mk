@@ -1,0 +1,22 @@
+# Rate of NR blocks with a short prefix
+
+RATE_DIR = build/rate
+RATE_CASE ?= nr_short_prefix
+RATE_LOG = $(RATE_DIR)/$(RATE_CASE).log
+RATE_FILES = $(RATE_DIR)/files.f
+RATE_SOURCES = $(sort $(wildcard rtl/*/*.sv)) tb/models/fakeregfile_128x64.sv \
+  $(sort $(wildcard tb/rm_tb_*.sv)) tb/ratematch_tb.sv
+RATE_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+.PHONY: rate-short-prefix
+
+# The latency run holds the mapper port open, so every block's words are timed without a stall. The bench's own
+# verdict is left to the script, which fails on any rate miss and on any other error of the run.
+rate-short-prefix:
+	mkdir -p $(RATE_DIR)
+	printf '%s\n' $(RATE_SOURCES) '-v $(RATE_CELL_MODELS)' > $(RATE_FILES)
+	@echo "rate-short-prefix: latency run on case $(RATE_CASE), log in $(RATE_LOG)"
+	@$(RUN_FOUR_STATE) -f $(RATE_FILES) --top ratematch_tb +test=latency +case=$(RATE_CASE) +show_blocks \
+	  +period_ns=1 > $(RATE_LOG) 2>&1; echo "rate-short-prefix: simulator exit status $$?"
+	@grep -E '^(BENCH|FIGURE cycles)' $(RATE_LOG) | tail -n 4 || true
+	python3 scripts/block_rate.py --log $(RATE_LOG) --case tests/cases/$(RATE_CASE)
