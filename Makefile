@@ -163,29 +163,62 @@ own-checks-bad:
 	@status=0; $(foreach check,$(OWN_CHECKS),$(MAKE) own-$(check)-bad || status=1;) \
 	  echo "own-checks-bad: finished with status $$status"; exit $$status
 
-# Sign-off: every level rebuilt from a clean build folder to GDS, the sign-off command on each level
-# (partitions first, then the top with them as hardened blocks), then the project's own checks.
-# RECORD=--record writes the figures to runs/signoff.csv.
-SIGNOFF_LEVELS = ratematch_lane ratematch_output ratematch_top
-.PHONY: signoff signoff-run
+# Sign-off of both steppings: every level rebuilt from a clean build folder to GDS, the B-stepping ECO on
+# each routed level, then the sign-off command on every configuration (the four partition runs side by side,
+# then both tops, whose levels check reads their partitions' runs), and the project's own checks of each
+# stepping. RECORD=--record writes the figures to runs/signoff.csv.
+SIGNOFF_PARTITIONS = ratematch_lane ratematch_output ratematch_lane_b ratematch_output_b
+SIGNOFF_TOPS = ratematch_top ratematch_top_b
+SIGNOFF_THREADS ?= 3
+SIGNOFF_TOP_THREADS ?= 6
+.PHONY: signoff signoff-build signoff-run signoff-configs signoff-own-checks
 signoff:
 	$(MAKE) clean
-	$(MAKE) top-gds
+	$(MAKE) signoff-build
 	$(MAKE) signoff-run
 
-signoff-run:
-	@status=0; \
-	  for level in $(SIGNOFF_LEVELS); do \
-	    signoff run -j $(THREADS) $(RECORD) signoff/$$level.toml || status=1; \
+signoff-build:
+	$(MAKE) top-gds
+	$(MAKE) eco
+
+# Each configuration's run prints to build/signoff/NAME.log; the verdict lines are shown at the end
+run_configs = for config in $(1); do \
+	    signoff run -j $(2) $(RECORD) signoff/$$config.toml > build/signoff/$$config.log 2>&1 & \
 	  done; \
+	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  for config in $(1); do tail -n 1 build/signoff/$$config.log; done
+
+signoff-configs:
+	@mkdir -p build/signoff; status=0; \
+	  $(call run_configs,$(SIGNOFF_PARTITIONS),$(SIGNOFF_THREADS)); \
+	  $(call run_configs,$(SIGNOFF_TOPS),$(SIGNOFF_TOP_THREADS)); \
+	  exit $$status
+
+signoff-own-checks:
+	@status=0; \
 	  $(MAKE) own-checks || status=1; \
+	  $(MAKE) eco-checks || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
 	  $(MAKE) reset-xcheck || status=1; \
 	  $(MAKE) lint || status=1; \
+	  $(MAKE) rate-short-prefix || status=1; \
+	  exit $$status
+
+signoff-run:
+	@status=0; \
+	  $(MAKE) signoff-configs || status=1; \
+	  $(MAKE) signoff-own-checks || status=1; \
 	  echo "signoff: finished with status $$status"; exit $$status
 
 clean:
 	rm -rf build/flow/ratematch_lane build/flow/ratematch_output build/flow/ratematch_top
+	rm -rf build/eco/ratematch_lane build/eco/ratematch_output build/eco/ratematch_top
+
+# B-stepping ECO of every level
+include eco/eco.mk
+
+# The listed rate miss of NR blocks with a short prefix
+include tb/rate.mk
 
 # Hand-off views of both steppings
 include flow/handoff.mk

@@ -1,0 +1,52 @@
+# B-stepping ECO of every level
+
+ECO_LEVELS = lane output top
+ECO_STAGES = views gds measure compare compare-bad equivalence
+ECO_TARGETS = $(foreach level,$(ECO_LEVELS),$(foreach stage,$(ECO_STAGES),$(level)-eco-$(stage)))
+ECO_STAGE_MAKE = $(MAKE) -f eco/stages.mk
+ECO_MAKE = $(MAKE) -f eco/eco.mk
+
+.PHONY: eco $(ECO_LEVELS:%=%-eco) $(ECO_TARGETS) eco-measure eco-measure-a eco-compare eco-compare-bad
+.PHONY: eco-equivalence eco-checks eco-checks-bad
+.PHONY: eco-flat-timing eco-flat-timing-bad eco-clock-tree eco-clock-tree-bad eco-cell-mix
+
+# One level's B stepping to GDS, such as make lane-eco; a partition also gets its B views
+$(ECO_LEVELS:%=%-eco):
+	$(ECO_STAGE_MAKE) LEVEL=ratematch_$(@:-eco=) eco gds $(if $(filter top-eco,$@),,views)
+
+# One stage of a level, such as make lane-eco-measure or make top-eco-compare
+$(ECO_TARGETS):
+	$(ECO_STAGE_MAKE) LEVEL=ratematch_$(firstword $(subst -, ,$@)) \
+	  $(subst compare-bad,compare_bad,$(lastword $(subst -eco-, ,$@)))
+
+eco: $(ECO_LEVELS:%=%-eco)
+
+# Slew and hold of every level under the B targets: the B layouts, and the A layouts that they start from
+eco-measure:
+	$(foreach level,$(ECO_LEVELS),$(ECO_STAGE_MAKE) LEVEL=ratematch_$(level) measure &&) true
+
+eco-measure-a:
+	$(foreach level,$(ECO_LEVELS),$(ECO_STAGE_MAKE) LEVEL=ratematch_$(level) measure ECO_SIDE=a &&) true
+
+eco-compare:
+	@status=0; $(foreach level,$(ECO_LEVELS),$(ECO_STAGE_MAKE) LEVEL=ratematch_$(level) compare || status=1;) \
+	  echo "eco-compare: finished with status $$status"; exit $$status
+
+eco-compare-bad:
+	$(ECO_STAGE_MAKE) LEVEL=ratematch_output compare_bad
+
+eco-equivalence:
+	@status=0; $(foreach level,$(ECO_LEVELS),$(ECO_STAGE_MAKE) LEVEL=ratematch_$(level) equivalence || status=1;) \
+	  echo "eco-equivalence: finished with status $$status"; exit $$status
+
+# Own checks of the B hierarchy: flat timing and clock trees with the B constraints, and the cell mix
+eco-flat-timing eco-flat-timing-bad eco-clock-tree eco-clock-tree-bad eco-cell-mix:
+	$(MAKE) -f eco/checks.mk $(@:eco-%=%)
+
+eco-checks:
+	@status=0; $(foreach check,compare flat-timing clock-tree cell-mix,$(ECO_MAKE) eco-$(check) || status=1;) \
+	  echo "eco-checks: finished with status $$status"; exit $$status
+
+eco-checks-bad:
+	@status=0; $(foreach check,compare flat-timing clock-tree,$(ECO_MAKE) eco-$(check)-bad || status=1;) \
+	  echo "eco-checks-bad: finished with status $$status"; exit $$status

@@ -1,0 +1,271 @@
+# B-stepping hold and slew ECO on a routed level
+
+source $::env(FLOW_DIR)/common.tcl
+set block_dir $::env(ECO_DIR)
+set reports $::env(ECO_REPORTS)
+
+# Open the A-stepping routed level at both corners, with its extracted parasitics. The top is read from
+# its DEF, so that the partitions' B abstracts stand in for the A ones.
+read_corner_libraries
+if {[string match *.def $::env(ECO_LAYOUT)]} {
+  read_def $::env(ECO_LAYOUT)
+} else {
+  read_db $::env(ECO_LAYOUT)
+}
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_clock_wires
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set_dont_use $::env(DONT_USE_CELLS)
+set_layers
+
+# Lift the case analysis on the inputs (test mode in the flow's reading), since sign-off judges the slew
+# of nets that it holds constant and the repair would pass them by
+foreach port [all_inputs] {
+  unset_case_analysis $port
+}
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+report_corners $reports/eco_before.txt
+
+# Freeze the clock tree, the registers and the macros: the repair may neither size nor buffer them
+set network [clock_network]
+foreach net [dict get $network nets] {
+  set_dont_touch [get_nets [$net getName]]
+}
+set clock_cells {}
+foreach inst [dict get $network cells] {
+  dict set clock_cells [$inst getName] 1
+}
+set frozen 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [dict exists $clock_cells [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    incr frozen
+  }
+}
+puts "eco: [llength [dict get $network nets]] clock nets and $frozen registers, clock cells and macros held"
+
+# Note every cell's master, place and nets
+proc note_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        lappend nets [[$iterm getNet] getName]
+      }
+    }
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+  }
+  return $cells
+}
+
+remove_fillers
+set before [note_cells]
+
+# Legalize with every unchanged cell locked, so that only new and resized cells move. A resized cell
+# that moved gets its old master and place back and is held, and its name is returned.
+proc legalize_changes {start} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start $name]} {
+      continue
+    }
+    lassign [dict get $start $name] master location orient
+    if {$master ne [[$inst getMaster] getName] && ($location ne [$inst getLocation] || $orient ne [$inst getOrient])} {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      set_dont_touch [get_cells $name]
+      lappend held $name
+    }
+  }
+  return $held
+}
+
+# One round of the ECO: repair, legalize the new and resized cells alone, route again what changed, and
+# time the result on extracted wires
+proc eco_round {round} {
+  set block [ord::get_db_block]
+  set reports $::env(ECO_REPORTS)
+
+  set start [note_cells]
+
+  # Repair data slew against the B limit with a margin, then hold at both corners
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+
+  # Aim hold repair past the B uncertainty by a margin, given as more uncertainty: a positive -hold_margin
+  # would also pad hundreds of ends that already meet it
+  set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(ECO_HOLD_MARGIN)}] [all_clocks]
+  repair_timing -hold -hold_margin -0.1 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+  set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [all_clocks]
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+
+  # Legalize the new and resized cells. A resized cell that has no room where it stands is put back as it
+  # was and held, and its net is buffered instead, so that no cell of the start moves.
+  set held [legalize_changes $start]
+  if {[llength $held]} {
+    puts "eco: round $round, [llength $held] resized cells put back: $held"
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
+    set held [legalize_changes $start]
+    if {[llength $held]} {
+      utl::error FLW 80 "[llength $held] resized cells still move in legalization: $held"
+    }
+  }
+  check_placement -verbose
+
+  # Collect the nets whose pins changed in this round
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start $name]} {
+      lassign [dict get $start $name] master location orient
+      if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && $orient eq [$inst getOrient]} {
+        continue
+      }
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        dict set touched [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  dict for {name record} $start {
+    if {[$block findInst $name] eq "NULL"} {
+      foreach net [lindex $record 3] {
+        dict set touched $net 1
+      }
+    }
+  }
+
+  # Take the wires off those nets, and route them again
+  set destroyed 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco: round $round, wires of $destroyed nets taken off"
+  global_route -end_incremental
+  detailed_route -output_drc $reports/eco_route_$round.drc.rpt -verbose 1
+  set violations [finish_route]
+
+  # Time the round on extracted wires
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $::env(ECO_DIR)/round.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_DIR)/round.spef
+  }
+
+  # Count the data slews over the limit less half the margin, to leave room for sign-off's own extraction
+  set_max_transition [expr {$::env(DATA_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 200.0)}] [current_design]
+  set slews [sta::max_slew_violation_count]
+  set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
+  set hold [sta::worst_slack -min]
+  puts [format "eco: round %d, %d nets rerouted, %d router violations, %d slew violations, hold %.1f ps" \
+    $round $destroyed $violations $slews $hold]
+  return [list $destroyed $violations $slews $hold]
+}
+
+# Run rounds until the slew and hold targets are met on extracted wires
+set rerouted 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  lassign [eco_round $round] destroyed violations slews hold
+  incr rerouted $destroyed
+  if {$slews == 0 && $hold >= 0} {
+    break
+  }
+}
+file delete $block_dir/round.spef
+
+# Sort the cells into added, resized and moved against the A layout
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend added $name
+    continue
+  }
+  lassign [dict get $before $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    lappend resized $name
+  } elseif {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    lappend moved $name
+  }
+}
+set removed {}
+dict for {name record} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, [llength $removed] removed"
+set out [open $reports/eco_cells.txt w]
+foreach kind {added resized moved removed} {
+  foreach name [set $kind] {
+    puts $out "$kind $name"
+  }
+}
+close $out
+
+# Check antennas, fill the rows again and join the new cells to the supplies
+set antennas [check_antennas -report_file $reports/final.antenna.rpt]
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+detailed_route -check_only -output_drc $reports/final.drc.rpt
+set violations_after_fill [regexp -all {violation type:} [read [open $reports/final.drc.rpt]]]
+
+# Save the B database, DEF and netlist before extraction
+write_db $block_dir/final.odb
+write_def $block_dir/final.def
+write_verilog -remove_cells $::env(PHYSICAL_CELLS) $block_dir/final.v
+
+# Time the B layout on extracted wires at each corner
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $block_dir/final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $block_dir/final.spef
+}
+report_stage final
+report_corners $reports/final.txt
+report_worst_paths $reports/final.paths.txt 20
+report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $reports/final.paths.txt
+report_clock_tree $reports/final.clock.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.limits.txt
+set out [open $reports/final.txt a]
+puts $out "cells_added [llength $added]"
+puts $out "cells_resized [llength $resized]"
+puts $out "cells_moved [llength $moved]"
+puts $out "cells_removed [llength $removed]"
+puts $out "nets_rerouted $rerouted"
+puts $out "eco_rounds [expr {min($round, $::env(ECO_ROUNDS))}]"
+puts $out "router_violations $violations"
+puts $out "antenna_violations $antennas"
+puts $out "router_violations_after_fill $violations_after_fill"
+close $out
