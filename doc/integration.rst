@@ -308,7 +308,8 @@ flavour. Everything else is frozen.
      -
 
 The ECO is one script for every level, ``eco/eco.tcl``, which
-``eco/stages.mk`` runs on the level's routed database. ``eco/report.tcl``
+``eco/stages.mk`` runs on the level's routed database (``make lane-eco``,
+``make output-eco``, ``make top-eco``, or ``make eco`` for all three). ``eco/report.tcl``
 measures slew and hold under the B targets. Each level has its own B
 constraints, ``eco/ratematch_lane_b.sdc``, ``eco/ratematch_output_b.sdc`` and
 ``eco/ratematch_top_b.sdc``, which read the level's A constraints and raise the
@@ -320,7 +321,7 @@ To rebuild both steppings from a clean checkout, run:
 .. code-block:: sh
 
    make top-gds                                    # A databases of every level
-   make -f eco/stages.mk LEVEL=ratematch_top gds   # B databases, partitions first
+   make eco                                        # B databases, partitions first
    make handoff                                    # views of both steppings
 
 Hand-off

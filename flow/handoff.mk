@@ -15,7 +15,7 @@ HANDOFF_STEPPINGS = a b
 LAYOUT_a = build/flow
 LAYOUT_b = build/eco
 LAYOUT_BUILD_a = $(MAKE) top-gds
-LAYOUT_BUILD_b = $(MAKE) -f eco/stages.mk LEVEL=ratematch_top gds
+LAYOUT_BUILD_b = $(MAKE) eco
 
 # Constraints of a level in each stepping; B's read A's and raise the hold uncertainty and the slew limit
 handoff_sdc_a = constraints/$(1).sdc
