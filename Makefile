@@ -198,6 +198,8 @@ signoff-own-checks:
 	@status=0; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) eco-checks || status=1; \
+	  $(MAKE) own-ir || status=1; \
+	  $(MAKE) own-ir-b || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
 	  $(MAKE) reset-xcheck || status=1; \
 	  $(MAKE) lint || status=1; \
@@ -219,6 +221,9 @@ include eco/eco.mk
 
 # The listed rate miss of NR blocks with a short prefix
 include tb/rate.mk
+
+# Static drop at the top with the partitions' current spread over their area
+include scripts/ir.mk
 
 # Hand-off views of both steppings
 include flow/handoff.mk
