@@ -18,3 +18,8 @@ lint_off -rule UNUSEDSIGNAL -file "rtl/top/ratematch_top.sv" -match "*'scan_in'[
 
 // The divider keeps its partial remainder below the divisor, so bit 15 of a taken difference is 0
 lint_off -rule UNUSEDSIGNAL -file "rtl/top/rm_top_divider.sv" -match "*'difference'[15]"
+
+// The macro model carries the testbench's read log beside the module that feeds it, and takes the lane and
+// set digits of its own instance path as characters
+lint_off -rule DECLFILENAME -file "tb/models/fakeregfile_128x64.sv" -match "*rm_tb_macro_log*"
+lint_off -rule WIDTHEXPAND -file "tb/models/fakeregfile_128x64.sv" -match "*GETCN*"
