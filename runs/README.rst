@@ -26,10 +26,21 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 15     ratematch_top       GDS, restitched   +7.3      0         +15.3     0          0      3,213        03-routed-signoff.rst
 16     ratematch_top       GDS, sign-off     +38.5     0         +14.2     0          0      n/a          03-routed-signoff.rst
 17     ratematch_top       GDS, restitched   +8.4      0         +13.8     0          0      3,162        05-top-hold-buffers.rst
+18     ratematch_lane      B ECO, sign-off   +52.2     0         +8.6      0          0      7,058        08-b-stepping-eco.rst
+19     ratematch_output    B ECO, sign-off   +118.0    0         +7.4      0          0      2,087        08-b-stepping-eco.rst
+20     ratematch_top       B ECO             +5.1      0         +8.8      0          0      3,162        08-b-stepping-eco.rst
+21     ratematch_lane      release, A        +52.0     0         +13.6     0          0      7,057        09-release-signoff.rst
+22     ratematch_output    release, A        +118.0    0         +12.4     0          0      2,087        09-release-signoff.rst
+23     ratematch_top       release, A        +8.4      0         +13.8     0          0      3,162        09-release-signoff.rst
+24     ratematch_lane      release, B        +52.2     0         +8.6      0          0      7,058        09-release-signoff.rst
+25     ratematch_output    release, B        +118.0    0         +7.4      0          0      2,087        09-release-signoff.rst
+26     ratematch_top       release, B        +5.1      0         +8.8      0          0      3,162        09-release-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
 on, slack and hold are the flow's extracted figures after routing (sign-off's own appear in the records),
 and DRC counts the router's markers after fill. Run 15 was built in a scratch folder and its chain
 restitch was taken back out (run 16), because it broke equivalence. Run 17 restitches
-the chains with the tail walk fixed, and its slack and hold are sign-off's (``--only slack``).
+the chains with the tail walk fixed, and its slack and hold are sign-off's (``--only slack``). Runs 18 to 26 give
+sign-off's slack, and B hold carries 10 ps of uncertainty. Runs 21 to 26 are the one ``make signoff`` of
+the release, at commit ``29819d6``.

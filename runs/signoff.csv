@@ -1,28 +1,47 @@
 name,figure,value
 ratematch_lane,bench_cycles,2772
-ratematch_lane,bench_latency_lte_after_read_cycles,-16
 ratematch_lane,bench_latency_lte_cycles,96
-ratematch_lane,bench_latency_nr_after_read_cycles,5
 ratematch_lane,bench_latency_nr_cycles,23
+ratematch_lane,bench_latency_read_lte_cycles,9
+ratematch_lane,bench_latency_read_nr_cycles,9
 ratematch_lane,bench_ldpc_ingest_gbps,64
 ratematch_lane,bench_output_gbps,32
-ratematch_lane,cell_area_um2,7033.68
-ratematch_lane,core_area_um2,15731.5
-ratematch_lane,die_area_um2,16010.9
+ratematch_lane,cell_area_um2,7056.92
+ratematch_lane,core_area_um2,15774.4
+ratematch_lane,die_area_um2,16054.3
 ratematch_lane,excepted_endpoints,0
 ratematch_lane,exceptions,2
-ratematch_lane,hold_slack_ns,0.011457
+ratematch_lane,hold_slack_ns,0.013558
 ratematch_lane,period_ns,1
-ratematch_lane,power_mw,84.3852
-ratematch_lane,setup_slack_ns,0.066754
-ratematch_lane,synth_cells,33682
+ratematch_lane,power_mw,83.9304
+ratematch_lane,setup_slack_ns,0.051966
+ratematch_lane,synth_cells,33792
 ratematch_lane,timed_endpoints,36610
-ratematch_lane,wire_length_um,367297
+ratematch_lane,wire_length_um,363787
+ratematch_lane_b,bench_cycles,2772
+ratematch_lane_b,bench_latency_lte_cycles,96
+ratematch_lane_b,bench_latency_nr_cycles,23
+ratematch_lane_b,bench_latency_read_lte_cycles,9
+ratematch_lane_b,bench_latency_read_nr_cycles,9
+ratematch_lane_b,bench_ldpc_ingest_gbps,64
+ratematch_lane_b,bench_output_gbps,32
+ratematch_lane_b,cell_area_um2,7058.48
+ratematch_lane_b,core_area_um2,15774.4
+ratematch_lane_b,die_area_um2,16054.3
+ratematch_lane_b,excepted_endpoints,0
+ratematch_lane_b,exceptions,2
+ratematch_lane_b,hold_slack_ns,0.008552
+ratematch_lane_b,period_ns,1
+ratematch_lane_b,power_mw,83.9302
+ratematch_lane_b,setup_slack_ns,0.052227
+ratematch_lane_b,synth_cells,33792
+ratematch_lane_b,timed_endpoints,36610
+ratematch_lane_b,wire_length_um,363250
 ratematch_output,bench_cycles,2772
-ratematch_output,bench_latency_lte_after_read_cycles,-16
 ratematch_output,bench_latency_lte_cycles,96
-ratematch_output,bench_latency_nr_after_read_cycles,5
 ratematch_output,bench_latency_nr_cycles,23
+ratematch_output,bench_latency_read_lte_cycles,9
+ratematch_output,bench_latency_read_nr_cycles,9
 ratematch_output,bench_ldpc_ingest_gbps,64
 ratematch_output,bench_output_gbps,32
 ratematch_output,cell_area_um2,2086.85
@@ -37,24 +56,64 @@ ratematch_output,setup_slack_ns,0.11803
 ratematch_output,synth_cells,8978
 ratematch_output,timed_endpoints,13890
 ratematch_output,wire_length_um,57100.8
+ratematch_output_b,bench_cycles,2772
+ratematch_output_b,bench_latency_lte_cycles,96
+ratematch_output_b,bench_latency_nr_cycles,23
+ratematch_output_b,bench_latency_read_lte_cycles,9
+ratematch_output_b,bench_latency_read_nr_cycles,9
+ratematch_output_b,bench_ldpc_ingest_gbps,64
+ratematch_output_b,bench_output_gbps,32
+ratematch_output_b,cell_area_um2,2086.85
+ratematch_output_b,core_area_um2,3215.18
+ratematch_output_b,die_area_um2,3346.4
+ratematch_output_b,excepted_endpoints,0
+ratematch_output_b,exceptions,2
+ratematch_output_b,hold_slack_ns,0.007447
+ratematch_output_b,period_ns,1
+ratematch_output_b,power_mw,3.15599
+ratematch_output_b,setup_slack_ns,0.11803
+ratematch_output_b,synth_cells,8978
+ratematch_output_b,timed_endpoints,13890
+ratematch_output_b,wire_length_um,57100.8
 ratematch_top,bench_cycles,2772
-ratematch_top,bench_latency_lte_after_read_cycles,-16
 ratematch_top,bench_latency_lte_cycles,96
-ratematch_top,bench_latency_nr_after_read_cycles,5
 ratematch_top,bench_latency_nr_cycles,23
+ratematch_top,bench_latency_read_lte_cycles,9
+ratematch_top,bench_latency_read_nr_cycles,9
 ratematch_top,bench_ldpc_ingest_gbps,64
 ratematch_top,bench_output_gbps,32
-ratematch_top,cell_area_um2,3418.44
+ratematch_top,cell_area_um2,3161.94
 ratematch_top,core_area_um2,91961.3
 ratematch_top,die_area_um2,94763.9
 ratematch_top,excepted_endpoints,664
 ratematch_top,exceptions,10
-ratematch_top,hold_slack_ns,0.012538
+ratematch_top,hold_slack_ns,0.013767
 ratematch_top,max_delays_ns,1
 ratematch_top,multicycles,19
 ratematch_top,period_ns,1
-ratematch_top,power_mw,6.74297
-ratematch_top,setup_slack_ns,0.036457
+ratematch_top,power_mw,342.489
+ratematch_top,setup_slack_ns,0.008369
 ratematch_top,synth_cells,10519
 ratematch_top,timed_endpoints,20764
-ratematch_top,wire_length_um,253981
+ratematch_top,wire_length_um,260791
+ratematch_top_b,bench_cycles,2772
+ratematch_top_b,bench_latency_lte_cycles,96
+ratematch_top_b,bench_latency_nr_cycles,23
+ratematch_top_b,bench_latency_read_lte_cycles,9
+ratematch_top_b,bench_latency_read_nr_cycles,9
+ratematch_top_b,bench_ldpc_ingest_gbps,64
+ratematch_top_b,bench_output_gbps,32
+ratematch_top_b,cell_area_um2,3162.34
+ratematch_top_b,core_area_um2,91961.3
+ratematch_top_b,die_area_um2,94763.9
+ratematch_top_b,excepted_endpoints,664
+ratematch_top_b,exceptions,10
+ratematch_top_b,hold_slack_ns,0.008763
+ratematch_top_b,max_delays_ns,1
+ratematch_top_b,multicycles,19
+ratematch_top_b,period_ns,1
+ratematch_top_b,power_mw,342.489
+ratematch_top_b,setup_slack_ns,0.005143
+ratematch_top_b,synth_cells,10519
+ratematch_top_b,timed_endpoints,20764
+ratematch_top_b,wire_length_um,260787
