@@ -10,40 +10,56 @@ one `ratematch_output` partition.
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-The design is not signed off. Every level is built from RTL to GDS by `make`, and the sign-off command
-has run whole on each level. The output partition gives SIGNOFF PASS; the lane passes every check but
-its own mutant draw; the top passes every check but `levels`, which waits on the lane, and misses the
-hold-buffer share of the project's own check. The open items and their causes are in
-`signoff/pending`, and the runs that found them in `runs/`. The RTL is frozen at commit `5d71df2`
-(the specification, section RTL freeze). The B-stepping ECO has not started.
+This is release 1.0, whose design and scripts are those of commit `29819d6`, where one `make signoff`
+from a clean clone rebuilt and judged both steppings (`runs/09-release-signoff.rst`). Later commits
+change records, documents and a lint waiver only.
+
+The design is not signed off. The output partition gives SIGNOFF PASS at both steppings. The lane
+passes every check but its mutant draw (25 of 30 caught, 26 needed). The top passes every check but
+two: `levels`, which waits on the lane, and `ir`, where the sign-off command puts each partition's
+whole current at the partition's centre (a fault of the command, stood in for by the project's own
+drop check, which passes). The frozen RTL also misses one beat a cycle on a class of small NR blocks
+(the specification, section Throughput). Each miss stands in `signoff/pending` with its figure and
+cause. The RTL is frozen at commit `5d71df2` (the specification, section RTL freeze).
+
+The subsystem places about 213,000 cells against the 125,000 that the plan estimated. The lane's
+selector and the cells that layout adds set the difference, and the specification's levels table gives
+each level's synthesized and placed counts and their causes. No function was added or removed to meet
+the estimate.
 
 ## Targets and measured results
 
-Figures come from the last whole sign-off run of each level (`runs/03-routed-signoff.rst`: the lane at
-commit `5d71df2`, the output partition and the top at `546f696`; the output partition gave SIGNOFF PASS), the project's own checks (`make own-checks`) on the same layouts, and the
-bench's workload and latency runs. Bold marks a miss. Slack is from the sign-off command's extracted timing with
-5% derates (10% on the typical-only register-file macros, so macro paths are estimates).
+All figures come from the release run at commit `29819d6`: the sign-off command's reports of the six
+configurations and the project's own checks in the same run (`runs/09-release-signoff.rst`,
+`runs/signoff.csv`). A is the first stepping and B the hold and transition ECO on A's routed layouts.
+Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only register-file
+macros, so macro paths are estimates). Bold marks a miss.
 
-| Target (specification) | Limit | Lane | Output | Top |
-|---|---|---|---|---|
-| Setup slack, slow corner, `func` | >= 0 | +66.8 ps | +118.0 ps | +36.5 ps |
-| Hold slack, fast corner | >= 0 | +11.5 ps | +12.4 ps | +12.5 ps |
-| Flat timing across the levels (own check) | >= 0 | | | setup +32.3 ps, hold +13.7 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | 543.0 ps |
-| Core clock skew, flat (own check) | <= 100 ps | | | 55.8 ps |
-| Clock slew at every tree pin (own check) | <= 80 ps | 56.1 ps | 52.8 ps | 60.4 ps |
-| Data slew | <= 120 ps | pass | pass | pass |
-| SLVT share of cells | <= 25% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 3.2% | 2.5% | **10.8%** |
-| Starting utilization, cells and macros over the core (own check) | 52% / 58% | 51.7% | 57.8% | |
-| Top channel width (own check) | <= 12 um | | | 11.66 to 11.88 um |
-| Static IR drop (share of 3%) | 1% / 1% / 2% | 0.42% | 0.20% | 0.29% |
-| DRC, routing markers, LVS | clean | pass | pass | pass |
-| Output rate, workload run | >= 32.0 Gb/s | | | 32.0 Gb/s |
-| LDPC ingest, workload run | >= 64.0 Gb/s | | | 64.0 Gb/s |
-| First read to first word (latency run) | <= 15 cycles + contention | | | 5 + c cycles |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 44,791 | 11,385 | 22,444 |
-| Die (um) | plan 128 x 80 / 42 x 84 / 346 x 174 | 159.4 x 100.4 | 41.0 x 81.5 | 435.5 x 217.6 |
+| Target (specification) | Limit A / B | Lane A | Lane B | Output A | Output B | Top A | Top B |
+|---|---|---|---|---|---|---|---|
+| Sign-off verdict | PASS | OPEN | OPEN | PASS | PASS | OPEN | OPEN |
+| Setup slack, slow corner, `func` | >= 0 | +52.0 ps | +52.2 ps | +118.0 ps | +118.0 ps | +8.4 ps | +5.1 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +13.6 ps | +8.6 ps | +12.4 ps | +7.4 ps | +13.8 ps | +8.8 ps |
+| Flat setup / hold across the levels (own check) | >= 0 | | | | | +7.9 / +13.7 ps | +4.1 / +8.8 ps |
+| Core clock insertion, flat (own check) | <= 595 ps | | | | | 543.1 ps | 543.1 ps |
+| Core clock skew, flat (own check) | <= 100 ps | | | | | 58.2 ps | 58.2 ps |
+| Clock slew at every tree pin (own check) | <= 80 ps | 56.1 ps | 56.1 ps | 52.8 ps | 52.8 ps | 63.7 ps | 63.7 ps |
+| Worst data slew | <= 120 / 90 ps | 107.3 ps | 84.6 ps | 79.5 ps | 79.5 ps | 107.1 ps | 88.7 ps |
+| SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% |
+| Hold buffers, share of cell area (own check) | < 8% | 3.18% | 3.18% | 2.46% | 2.46% | 2.37% | 2.37% |
+| Instances added plus moved by the ECO | <= 3% | | 0.04% | | 0% | | 0.03% |
+| Starting utilization (own check) | 52% / 58% | 51.7% | frozen | 57.8% | frozen | | |
+| Top channel width (own check) | <= 12 um | | | | | 11.66 to 11.88 um | frozen |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.37% | 0.37% | 0.20% | 0.20% | **6.04%** (tool) | **6.04%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | | | 1.83% | 1.83% |
+| DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass |
+| Mutants caught, all / control | 85% / 70% | **83.3%** / 80% | **83.3%** / 80% | 90% / 85% | 90% / 85% | 93.3% / 80% | 93.3% / 80% |
+| Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s |
+| LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s |
+| One beat a cycle, NR short-prefix blocks (own run) | every block | | | | | **83 of 168 miss** | **same RTL** |
+| First read to first word (latency run) | <= 15 + c cycles | | | | | 9 + c cycles | 9 + c cycles |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 44,946 | 44,966 | 11,385 | 11,385 | 19,697 | 19,702 |
+| Die (um), outline fixed at RTL freeze | 16,100 / 3,400 / 95,000 um2 | 159.8 x 100.4 | same | 41.0 x 81.5 | same | 435.5 x 217.6 | same |
 
 ## Layout of the repository
 
@@ -56,6 +72,7 @@ bench's workload and latency runs. Bold marks a miss. Slack is from the sign-off
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | the flow's stages (Tcl), floorplan and pin placement (Python), settings per level |
 | `tools/` | everything that names a particular synthesis, layout, simulation or equivalence program |
+| `eco/` | the B-stepping ECO of every level: its script, stages, report and constraints |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration and locked limits of each level, and the open items (`pending`) |
 | `doc/` | specification, interface, design review, integration notes |
@@ -72,9 +89,15 @@ equivalence programs that `tools/README.rst` names with their versions.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the bench at every level, the lane flow through global placement with its checks, equivalence, early sign-off of every level |
-| `make lane`, `make output`, `make top` | one level through detailed placement, with its picture and floorplan check |
-| `make lane-place_global` (and other stages) | one level up to one stage; stages rerun when their inputs' content changes |
+| `make test` | the CI test: model tests, the bench at every level with the top's coverage and mutants, the lane flow through global placement with its checks, equivalence, early sign-off of every level |
+| `make signoff` | rebuilds both steppings from an empty build folder, runs the sign-off command on all six configurations and the own checks of each stepping (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
+| `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
+| `make handoff` (and `handoff-a`, `handoff-b`) | the hand-off views of both steppings in `build/handoff/` (see `doc/integration.rst`) |
+| `make own-checks`, `make eco-checks`, `make own-ir`, `make own-ir-b` | the own checks of each stepping; each has a `-bad` target that must fail |
+| `make rate-short-prefix` | the listed rate miss of NR short-prefix blocks, which fails |
+| `make pictures-all` | overview pictures of the routed levels |
+| `make lane-place_global` (and other stages) | one level up to one stage |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
 
 `build/` holds every result and is not committed.
