@@ -40,8 +40,9 @@ run has not been made.
      - ``+test=latency``, every block that meets an idle lane and port, Qm =
        2, 4, 6 and 8 in both modes, including E = 16,384 at rv = 2 and a
        forced macro conflict
-     - pass. Worst first word 23 cycles after the last data beat in NR
-       (stride case, c = 6, limit 33) and 96 in LTE (limit 127)
+     - pass. The first word comes 9 + c cycles after the lane's first read
+       in both modes at every Qm (limit 15 + c), worst 15 in the NR stride
+       case with c = 6
    * - DR-2
      - high
      - The mapper drops ``m_axis_tready`` for one cycle with words back to
@@ -108,7 +109,8 @@ run has not been made.
        minimum reset length counts the gate's latch cycle.
      - Four-state reset simulation (no control output unknown after reset)
        and ``+test=reset_core`` (no word of the old traffic after reset)
-     - ``reset_core`` passes. The four-state simulation is to be run
+     - ``reset_core`` passes, and the four-state reset check (``make
+       reset-xcheck``) passes 22 of 22 in the release run
    * - DR-8
      - medium
      - ``TILE_ROWS`` = 12 puts rows 60 to 71 of a column across two words of
@@ -132,8 +134,8 @@ run has not been made.
        The engine as built is far smaller (C-2).
      - The first synthesis and floorplan of ``ratematch_output``, with its
        utilization against 58%
-     - synthesis done, with the basis changed as C-2 records. Utilization
-       is to be run
+     - synthesis done, with the basis changed as C-2 records. Starting
+       utilization 57.8% against 58% (own outline check, release run)
    * - R2-1
      - high
      - ``m_axis_tready`` registered at the pin. The port stage sees ready one
@@ -146,7 +148,9 @@ run has not been made.
      - ``+test=stalls`` (every word exactly once under single-cycle drops and
        bursts), and the ``m_axis_tready`` path in the timing sign-off of
        ``ratematch_output`` and ``ratematch_top``
-     - ``stalls`` passes. The timing sign-off is to be run
+     - ``stalls`` passes. In the release run the top's worst setup path is
+       ``m_axis_tready`` into ``u_output`` at +8.4 ps (B: +5.1 ps), and
+       ``ratematch_output`` gives SIGNOFF PASS
    * - R2-2
      - high
      - NR, Qm = 2, Ncb = 19,202, k0 = 0, F = 0, E = 38,006. Pointer 1 starts at
@@ -171,9 +175,9 @@ run has not been made.
      - ``+test=latency`` with Qm = 8 blocks whose start words meet on one
        macro, and ``+test=qm +case=qm_mix``
      - pass. In ``latency`` the block with E = 1,536 has c = 3, and its first
-       word comes 20 cycles after the last data beat against 30
+       word comes 12 cycles after its first read against 18
    * - C-1
-     - not yet reviewed
+     - medium
      - The first synthesis of the complete lane gave about 34,000 cells at
        four tile rows, and more at eight and sixteen, against the planned
        24,000. The selector dominates the lane with about 6,200 flops, 3,072
@@ -185,9 +189,13 @@ run has not been made.
        and are not yet derived again.
      - The synthesis record, and the floorplan check of utilization, channel
        widths and aspect ratio
-     - synthesis done. Floorplan check to be run. Not yet reviewed
+     - pass in the release run (commit ``29819d6``). Flat setup +7.9 ps
+       and hold +13.7 ps (B: +4.1 and +8.8), flat insertion 484.8 to
+       543.1 ps over all 41,823 core registers, far lanes included, and
+       skew 58.2 ps. Channels 11.88 and 11.66 um. The lanes' emit buses to
+       ``u_output`` carry 456 repeaters (run record 05)
    * - C-2
-     - not yet reviewed
+     - low
      - The jump-ahead engine computes x\ :sup:`n` mod p for each register and
        evaluates it on the start state by Horner's rule. It takes about 1,170
        cells in place of about 5,400 XOR2 of constant matrices, so the output
@@ -198,29 +206,30 @@ run has not been made.
        time.
      - Every testbench run compares the scrambled words bit for bit, and the
        floorplan check reports the utilization of ``ratematch_output``
-     - bit-exact in all twelve runs. Utilization to be run. Not yet
-       reviewed
+     - bit-exact in all twelve runs. Starting utilization 57.8% against
+       58%, and the output partition gives SIGNOFF PASS at both steppings
    * - C-3
-     - not yet reviewed
+     - medium
      - LTE K = 6144 at four tile rows. A turbo block takes
        32 ceil(R/4) cycles to write, and its set is complete 84 to 96 cycles
        after its last data word, so the first word came 96 cycles after the
        last data beat against the observable limit of 63, although the
        15-cycle rule from the first read holds.
-     - The observable bound is S + 15 + c from the last data beat, with
-       S = 12 in NR and 112 in LTE, and the start-read conflicts c of each
-       block in the bench vectors.
+     - The latency run measures each block from its lane's first macro read
+       to its first word, and fails above 15 + c, with the start-read
+       conflicts c of each block in the bench vectors.
      - ``+test=latency +case=latency``
-     - pass. Not yet reviewed
+     - pass. 9 cycles from the first read in LTE at K = 6144, which reads
+       88 cycles after its last data beat
    * - C-4
-     - not yet reviewed
+     - low
      - Short turbo blocks, R up to 10 (K up to 312). A beat can need more
        than one column crossing, and the lane emits 0.11 to 1.00 beats a
        cycle, lowest at R = 2 with the largest filler count.
      - None in the design. The specification records the rate as a measured
        limitation, and every beat inside a block stays full.
      - ``+test=sweep +case=lte_sweep``, cycles of each block against E/b
-     - pass, rate as recorded. Not yet reviewed
+     - pass, rate as recorded
    * - C-5
      - medium
      - NR blocks with a run of 1 to 5 bits before the filler and Ncb = K or
