@@ -300,12 +300,28 @@ flavour. Everything else is frozen.
      - Worst data transition
      - Hold buffers, share of cell area
      - Instances added or moved
-   * - measured by the B-stepping run
-     -
-     -
-     -
-     -
-     -
+   * - ``ratematch_lane``
+     - +52.2 ps
+     - +8.6 ps
+     - 84.6 ps
+     - 3.18%
+     - 20 added, 0 moved (0.04%)
+   * - ``ratematch_output``
+     - +118.0 ps
+     - +7.4 ps
+     - 79.5 ps
+     - 2.46%
+     - none
+   * - ``ratematch_top``
+     - +5.1 ps
+     - +8.8 ps
+     - 88.7 ps
+     - 2.37%
+     - 5 added, 0 moved (0.03%)
+
+The figures are the sign-off command's from the release run at commit ``29819d6``
+(``runs/09-release-signoff.rst``): setup at the slow corner, hold at the fast corner with
+10 ps of uncertainty, and the worst data pin at the slow corner.
 
 The ECO is one script for every level, ``eco/eco.tcl``, which
 ``eco/stages.mk`` runs on the level's routed database (``make lane-eco``,
