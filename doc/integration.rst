@@ -31,9 +31,9 @@ extracted layout. The range and the skew cover every register and macro clock
 pin of all levels, timed flat by the project's own clock-tree check. The mean
 is over the top's own registers, as the sign-off command measures it, and the
 port budgets of the top count from that mean. The registers behind the top
-ports lie within 15.5 ps of it. The figures come from the top's last whole
-sign-off run and from the check on the same layout (run record First routed
-layouts and whole sign-off runs, section Sign-off verdicts).
+ports lie within 15.4 ps of it. The figures come from the release run's
+sign-off of the top and from the check in the same run (run record Release
+sign-off of both steppings). The B stepping leaves the clock tree unchanged.
 
 .. list-table:: Clock arrival, A stepping
    :header-rows: 1
@@ -46,24 +46,24 @@ layouts and whole sign-off runs, section Sign-off verdicts).
      - Mean at the top's registers
    * - ``clk``
      - slow
-     - 487.3 to 543.0 ps
-     - 55.8 ps
-     - 493.7 ps
+     - 484.8 to 543.1 ps
+     - 58.2 ps
+     - 492.1 ps
    * - ``clk``
      - fast
-     - 291.0 to 333.5 ps
-     - 42.4 ps
-     - 296.5 ps
+     - 292.1 to 330.7 ps
+     - 38.6 ps
+     - 295.4 ps
    * - ``pclk``
      - slow
-     - 67.7 to 69.2 ps
-     - 1.5 ps
-     - 62.7 ps
+     - 67.5 to 68.9 ps
+     - 1.4 ps
+     - 62.2 ps
    * - ``pclk``
      - fast
-     - 38.5 to 39.8 ps
-     - 1.4 ps
-     - 36.1 ps
+     - 38.4 to 39.7 ps
+     - 1.3 ps
+     - 35.8 ps
 
 The timing models also give each clock's latency inside the level, as its
 clock tree path, so a timer that reads ``ratematch_top`` by its Liberty sees it
@@ -203,11 +203,11 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - Level
      - Share of the 3%
      - At 0.63 V
-     - Last whole sign-off run
+     - Release run
    * - ``ratematch_lane``
      - 1%
      - 6.3 mV
-     - 0.42%
+     - 0.37%
    * - ``ratematch_output``
      - 1%
      - 6.3 mV
@@ -215,10 +215,14 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - ``ratematch_top``
      - 2%
      - 12.6 mV
-     - 0.29%
+     - 1.36% (VDD), 1.83% (VSS), own check
 
-The sign-off command feeds each level over its own supply pins. The top has
-not been analysed with the SoC's bump positions.
+The sign-off command feeds each level over its own supply pins. At the top it
+places each partition's whole current at the partition's centre and reads
+6.04%, which the project lists as a fault of the command. The project's own
+check (``make own-ir``) spreads each partition's power over its M6 straps and
+gives the figures above, with 0.16 points to spare on VSS at the north edge of
+the north lanes. The top has not been analysed with the SoC's bump positions.
 
 Routing layers
 ==============
