@@ -96,7 +96,7 @@ LINT_RTL_output = $(sort $(wildcard rtl/common/*.sv rtl/output/*.sv))
 LINT_RTL_top = $(sort $(wildcard rtl/*/*.sv))
 LINT_BAD = build/verif/lint_bad
 
-.PHONY: lint lint-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-bad
+.PHONY: lint lint-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-b scan-shift-bad
 lint:
 	@start=$$(date +%s); status=0; \
 	  $(foreach level,$(LEVELS),echo "lint: $(call level_name,$(level))"; \
@@ -139,6 +139,11 @@ SCAN_SHIFT = RUN_GATE_SIM="$(RUN_GATE_SIM)" python3 scripts/scan_shift.py --cell
 SCAN_SHIFT_BAD = build/verif/scan_shift_bad
 scan-shift:
 	$(SCAN_SHIFT) $(LEVELS)
+
+# The same shift through the B stepping's netlists, whose ECO may buffer a chain's hops
+scan-shift-b:
+	$(SCAN_SHIFT) --work build/verif/scan_shift_b $(foreach level,$(LEVELS),--netlist ratematch_$(level)=build/eco/ratematch_$(level)/final.v) \
+	  $(LEVELS)
 
 # The check must fail on a copy of the output partition's netlist with two chain links exchanged
 scan-shift-bad:
@@ -201,6 +206,7 @@ signoff-own-checks:
 	  $(MAKE) own-ir || status=1; \
 	  $(MAKE) own-ir-b || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
+	  $(MAKE) scan-shift-b SCAN_STAGE=final || status=1; \
 	  $(MAKE) reset-xcheck || status=1; \
 	  $(MAKE) lint || status=1; \
 	  $(MAKE) rate-short-prefix || status=1; \

@@ -73,7 +73,7 @@ Hold buffers, lane / output / top              3.18% / 2.46% / 2.37%       3.18%
 SLVT share                                     0% at every level           0% at every level
 Static drop at the top, partitions spread      1.36% / 1.83%               1.36% / 1.83%
 Channel widths and starting utilization        pass                        (outline frozen)
-Scan shift through 21 chains                   33 passed                   not run on B
+Scan shift through 21 chains                   33 passed                   33 passed, after the run
 Four-state reset check                         22 passed
 Lint                                           fail, then pass (below)
 Rate of NR short-prefix blocks                 fail, listed                fail, listed
@@ -89,9 +89,10 @@ and ``make lint`` and ``make lint-bad`` then pass and fail as they must. The RTL
 are unchanged. ``make rate-short-prefix`` fails as expected on 83 of its 168 NR blocks (worst 168 cycles
 over 100 beats), the listed miss of the specification's Throughput section.
 
-Not run: the scan shift simulation on the B netlists, which ``make signoff`` does not yet include, and
-the own checks' ``-bad`` variants, which run with ``make own-checks-bad`` and ``make eco-checks-bad``
-outside ``make signoff``.
+The run made no scan shift simulation of the B netlists. ``make scan-shift-b``, added to ``make signoff``
+after it, shifted all 21 chains of the same B netlists (built again from the same commit's scripts)
+with 33 passed and 0 failed. The own checks' ``-bad`` variants run with ``make own-checks-bad`` and
+``make eco-checks-bad``, outside ``make signoff``.
 
 .. image:: pictures/ratematch_top_overview.png
    :width: 100%

@@ -12,7 +12,8 @@ one `ratematch_output` partition.
 
 This is release 1.0, whose design and scripts are those of commit `29819d6`, where one `make signoff`
 from a clean clone rebuilt and judged both steppings (`runs/09-release-signoff.rst`). Later commits
-change records, documents and a lint waiver only.
+change records and documents, waive two lint warnings on the testbench's macro model, and add the scan
+shift of the B netlists to `make signoff`.
 
 The design is not signed off. The output partition gives SIGNOFF PASS at both steppings. The lane
 passes every check but its mutant draw (25 of 30 caught, 26 needed). The top passes every check but
