@@ -122,9 +122,19 @@ module rm_lane_sel_stream #(
 
   assign queue_head = bank ? queue_heads[3:2] : queue_heads[1:0];
 
+  // Pick one of a bank's three slot flags. modulo3 returns 0 to 2 for every input, so the default arm takes
+  // only slot 2; it keeps the select total, so that no index reads past the bank's three flags.
+  function automatic logic slot_flag(input logic [2:0] flags, input logic [1:0] slot);
+    case (slot)
+      2'd0:    return flags[0];
+      2'd1:    return flags[1];
+      default: return flags[2];
+    endcase
+  endfunction
+
   for (genvar side = 0; side < 2; side++) begin : g_side
     for (genvar entry = 0; entry < 3; entry++) begin : g_ready
-      assign rotated[side][entry] = queue_ready[3 * side + 32'(modulo3(queue_heads[2 * side +: 2], 2'(entry)))];
+      assign rotated[side][entry] = slot_flag(queue_ready[3 * side +: 3], modulo3(queue_heads[2 * side +: 2], 2'(entry)));
     end
   end
 
