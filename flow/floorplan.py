@@ -59,6 +59,14 @@ def read_plan(path):
     return json.load(open(path))
 
 
+def frozen_outline(env):
+    """Return the die's width and height where the level's outline is frozen, else None."""
+    if not env.get("OUTLINE", "").strip():
+        return None
+    width, height = (float(value) for value in env["OUTLINE"].split())
+    return width, height
+
+
 def lane_plan(env, logic_area):
     """Eight macros in four facing pairs along the south edge, pins on the north edge toward the channel."""
     width, height = read_macro_size(env["MACRO_LEF"], env["MACRO_NAME"])
@@ -88,16 +96,20 @@ def lane_plan(env, logic_area):
         short_of_core = core_width * core_height < (logic_area + macro_area) / utilization
         return short_of_rows or short_of_core
 
-    low, high = height, 1000.0
-    while high - low > 0.01:
-        core_height = (low + high) / 2
-        if too_small(max(aspect * core_height, row_width), core_height):
-            low = core_height
-        else:
-            high = core_height
-    core_width = max(aspect * high, row_width + 2 * MACRO_GRID_X)
-    die_height = snap_up(high + 2 * margin, 2 * ROW_HEIGHT)
-    die_width = snap_up(core_width + 2 * margin, MACRO_GRID_X)
+    outline = frozen_outline(env)
+    if outline:
+        die_width, die_height = outline
+    else:
+        low, high = height, 1000.0
+        while high - low > 0.01:
+            core_height = (low + high) / 2
+            if too_small(max(aspect * core_height, row_width), core_height):
+                low = core_height
+            else:
+                high = core_height
+        core_width = max(aspect * high, row_width + 2 * MACRO_GRID_X)
+        die_height = snap_up(high + 2 * margin, 2 * ROW_HEIGHT)
+        die_width = snap_up(core_width + 2 * margin, MACRO_GRID_X)
     core = [margin, margin, die_width - margin, die_height - margin]
     free = row_area(core[2] - core[0], core[3] - core[1])
 
@@ -151,9 +163,13 @@ def output_plan(env, logic_area):
     utilization = float(env["CORE_UTILIZATION"]) / 100
     margin = float(env["CORE_MARGIN"])
     aspect = float(env["DIE_ASPECT"])
-    core_height = math.sqrt(logic_area / utilization / aspect)
-    die_height = snap_up(core_height + 2 * margin, 2 * ROW_HEIGHT)
-    die_width = snap_up(logic_area / utilization / (die_height - 2 * margin) + 2 * margin, MACRO_GRID_X)
+    outline = frozen_outline(env)
+    if outline:
+        die_width, die_height = outline
+    else:
+        core_height = math.sqrt(logic_area / utilization / aspect)
+        die_height = snap_up(core_height + 2 * margin, 2 * ROW_HEIGHT)
+        die_width = snap_up(logic_area / utilization / (die_height - 2 * margin) + 2 * margin, MACRO_GRID_X)
     span = die_height
     pin_groups = [
         {"ports": "block_*", "edge": "left", "begin": 0.08 * span, "end": 0.30 * span},
@@ -185,10 +201,14 @@ def top_plan(env, logic_area):
     aspect = float(env["DIE_ASPECT"])
 
     # Height from two lane rows and the channel, width from the aspect ratio or from the strip's area
-    die_height = snap_up(2 * lane_height + channel + 2 * margin, 2 * ROW_HEIGHT)
-    strip_width = logic_area / utilization / (die_height - 2 * margin)
-    die_width = snap_up(max(aspect * die_height, strip_width + 2 * lane_width + channel + output_width + 2 * margin),
-                        MACRO_GRID_X)
+    outline = frozen_outline(env)
+    if outline:
+        die_width, die_height = outline
+    else:
+        die_height = snap_up(2 * lane_height + channel + 2 * margin, 2 * ROW_HEIGHT)
+        strip_width = logic_area / utilization / (die_height - 2 * margin)
+        die_width = snap_up(max(aspect * die_height, strip_width + 2 * lane_width + channel + output_width + 2 * margin),
+                            MACRO_GRID_X)
 
     # Partitions, on the pin tracks of both directions: the output partition flush with the east edge, the
     # lanes west of it across a channel that its west pins face, and the top's own strip what is left at the west
@@ -272,6 +292,7 @@ def main():
     plan["cell_area_um2"] = round(logic_area, 1)
     plan["flops"] = flops
     plan["target_utilization_pct"] = float(env["CORE_UTILIZATION"])
+    plan["outline_frozen"] = frozen_outline(env) is not None
 
     print("floorplan: %s cells %.1f um2 with scan (%d flops), die %.3f x %.3f um, %.1f%% of the row area"
           % (args.level, logic_area, flops, plan["die"][2], plan["die"][3], 100 * logic_area / plan["row_area_um2"]))

@@ -42,6 +42,29 @@ foreach box $plan_blockages {
   }
 }
 
+# Pins of a frozen outline: each at its recorded place, so that the levels above see the same pins
+if {$::env(FROZEN_PINS) ne ""} {
+  source $::env(FROZEN_PINS)
+  set placed 0
+  foreach pin $frozen_pins {
+    lassign $pin port layer x y width height
+    place_pin -pin_name $port -layer $layer -location [list $x $y] -pin_size [list $width $height] -force_to_die_boundary
+    incr placed
+  }
+  set signals 0
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  if {$placed != $signals} {
+    utl::error FLW 11 "the frozen pin list has $placed pins and the design $signals signal ports"
+  }
+  puts "floorplan: $placed pins at their frozen places"
+  set plan_pin_points {}
+  set plan_pin_groups {}
+}
+
 # Pins: groups in their stretch of an edge, single pins at a point
 foreach point $plan_pin_points {
   lassign $point port edge at
@@ -62,7 +85,9 @@ foreach group $plan_pin_groups {
   set ports [get_ports $patterns]
   set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $begin $end]
 }
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+if {$plan_pin_groups ne ""} {
+  place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) -min_distance 2 -min_distance_in_tracks
+}
 
 save_stage 2_floorplan
 report_stage 2_floorplan

@@ -12,6 +12,9 @@ ADDITIONAL_LEFS = $(MACRO_LEF)
 FLOORPLAN = lane
 CORE_UTILIZATION = 52
 DIE_ASPECT = 1.6
+# Outline and pins frozen at release 1.0; the utilization above then only checks the synthesized area
+OUTLINE = 159.84 100.44
+FROZEN_PINS = flow/pins/ratematch_lane.tcl
 CORE_MARGIN = 0.54
 MACRO_PIN_CHANNEL = 14
 

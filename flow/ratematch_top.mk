@@ -25,6 +25,9 @@ CORE_UTILIZATION = 50
 CORE_MARGIN = 2.16
 CHANNEL_HEIGHT = 12
 DIE_ASPECT = 2.0
+# Outline and pins frozen at release 1.0; the utilization above then only checks the synthesized area
+OUTLINE = 435.456 217.62
+FROZEN_PINS = flow/pins/ratematch_top.tcl
 
 # Power grid: the top's own straps to M9, joined to the partitions' M6 pins
 PDN_TCL = flow/grid_top.tcl
