@@ -303,6 +303,23 @@ def nr_short_prefix(case):
                         case.nr(mode, zc, e=800, rv=0, qm=qm, f=f, ncb=ncb, first=True)
 
 
+def turbo_short_rate(case):
+    """Turbo blocks of 2 to 11 rows at their largest dummy count, one at a time, without filler and with the most."""
+    # give the latency run its NR block
+    case.nr(MODE_BG1, 8, e=800, rv=0, qm=2, first=True)
+
+    # read the full buffer twice at the smallest K of each row count
+    for rows in range(2, 12):
+        k = max(40, 32 * (rows - 1))
+        for f in (0, min(63, k - 1)):
+            positions = 3 * (k + 4) - 2 * f
+            e = 16 * -(-positions // 8)
+            case.lte(k, e=e, rv=0, qm=2, f=f, first=True)
+
+    # keep 12 of 64 positions in a limited buffer
+    case.lte(40, e=104, rv=0, qm=2, f=32, ncb=64, first=True)
+
+
 def short(case):
     """A few small blocks of both modes."""
     case.lte(40, e=96, rv=0, qm=2, first=True)
@@ -322,6 +339,7 @@ CASES = {
     "latency": (latency, 106),
     "short": (short, 107),
     "nr_short_prefix": (nr_short_prefix, 108),
+    "turbo_short_rate": (turbo_short_rate, 109),
 }
 
 

@@ -20,3 +20,9 @@ rate-short-prefix:
 	  +period_ns=1 > $(RATE_LOG) 2>&1; echo "rate-short-prefix: simulator exit status $$?"
 	@grep -E '^(BENCH|FIGURE cycles)' $(RATE_LOG) | tail -n 4 || true
 	python3 scripts/block_rate.py --log $(RATE_LOG) --case tests/cases/$(RATE_CASE)
+
+# Short turbo blocks, which the specification lists as a rate and latency miss; the run fails on the
+# bench's latency errors
+.PHONY: rate-short-turbo
+rate-short-turbo:
+	$(MAKE) rate-short-prefix RATE_CASE=turbo_short_rate
