@@ -264,7 +264,7 @@ def malformed(case):
 
 
 def latency(case):
-    """Blocks for the latency check, each with ingest long enough for the observable rule."""
+    """Blocks for the latency check in every lane, each with ingest long enough for the observable rule."""
     # put four start words in one macro with pointer starts 3 words apart
     case.nr(MODE_BG1, 384, e=1536, rv=0, qm=8, first=True)
     case.nr(MODE_BG1, 384, e=16384, rv=2, qm=8, first=True)
@@ -285,9 +285,35 @@ def latency(case):
     case.nr(MODE_BG1, 3, e=820, rv=0, qm=2, f=54, ncb=66, first=True)
     case.nr(MODE_BG1, 3, e=820, rv=1, qm=2, f=54, ncb=68, first=True)
 
+    # start blocks in lanes 1, 2 and 3, a round at a time, so that each mode meets both buffer sets of each lane
+    rounds = [
+        [lambda: case.nr(MODE_BG1, 384, e=1536, rv=0, qm=8),
+         lambda: case.nr(MODE_BG1, 288, e=1800, rv=2, qm=6),
+         lambda: case.nr(MODE_BG1, 384, e=16384, rv=2, qm=8)],
+        [lambda: case.lte(6144, e=1000, rv=0, qm=2),
+         lambda: case.lte(6144, e=1800, rv=2, qm=6),
+         lambda: case.lte(6144, e=2400, rv=3, qm=8, f=16)],
+        [lambda: case.lte(320, e=3000, rv=1, qm=4, ncb=32 * lte_rows(320)),
+         lambda: case.lte(320, e=3000, rv=0, qm=2, ncb=32 * lte_rows(320)),
+         lambda: case.lte(320, e=3000, rv=3, qm=6, ncb=32 * lte_rows(320))],
+        [lambda: case.nr(MODE_BG1, 3, e=820, rv=0, qm=2, f=54, ncb=66),
+         lambda: case.nr(MODE_BG1, 320, e=2400, rv=3, qm=4, f=100),
+         lambda: case.nr(MODE_BG1, 32, e=1600, rv=3, qm=8)],
+    ]
+    for blocks in rounds:
+        for lane, measured in enumerate(blocks, start=1):
+            hold_lower_lanes(case, lane)
+            measured()
+
+
+def hold_lower_lanes(case, lane):
+    """Open a transport block with two short NR blocks for each lane below lane, which the latency run holds."""
+    for index in range(2 * lane):
+        case.nr(MODE_BG2, 8, e=800, rv=index % 4, qm=2, first=index == 0)
+
 
 def nr_short_prefix(case):
-    """NR blocks with a run of 1 to 5 bits before the filler and Ncb at K or K + 8, one at a time."""
+    """NR blocks with a run of 1 to 5 bits before the filler, one at a time, short and long."""
     # give the latency run its LTE block
     case.lte(1024, e=2000, rv=0, qm=2, first=True)
 
@@ -301,6 +327,20 @@ def nr_short_prefix(case):
                 for qm in (2, 4):
                     for ncb in (k, k + 8):
                         case.nr(mode, zc, e=800, rv=0, qm=qm, f=f, ncb=ncb, first=True)
+
+    # repeat buffers of Ncb = K over a thousand beats or more, with every run length at every Qm, and Zc, base graph
+    # and rv spread over the blocks
+    for qm_index, qm in enumerate((2, 4, 6, 8)):
+        for run in range(1, 6):
+            step = run - 1
+            zc = 2 + (5 * qm_index + step) % 7
+            mode = MODE_BG1 if (step + qm_index) % 2 == 0 else MODE_BG2
+            k = (22 if mode == MODE_BG1 else 10) * zc
+            e = (8004 if qm == 6 else 8000) + 24 * step
+            case.nr(mode, zc, e=e, rv=(run + qm_index // 2) % 4, qm=qm, f=k - 2 * zc - run, ncb=k, first=True)
+
+    # put six of eight start words on word 1 of a buffer of two words, and the other two on word 0
+    case.nr(MODE_BG1, 4, e=8024, rv=0, qm=8, f=78, ncb=88, first=True)
 
 
 def turbo_short_rate(case):

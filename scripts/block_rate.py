@@ -17,6 +17,9 @@ from rmmodel.packing import beat_width  # noqa: E402
 # A turbo block below this many rows is exempt, because the specification gives it a lower rate
 FULL_RATE_ROWS = 11
 
+# NR blocks from this E on are summed up apart from the shorter ones
+LONG_E = 8000
+
 BLOCK_LINE = re.compile(r"^block (\d+): descriptor (\d+), tag (\d+), mode (\d+), K (\d+), E (\d+), lane (\d+), "
                         r"words (\d+) to (\d+), port stalls (\d+)$")
 VERDICT_PASS = re.compile(r"^BENCH PASS$")
@@ -68,6 +71,7 @@ def main():
     checked = 0
     over = 0
     worst = None
+    groups = {}
     for match in blocks:
         number, index, tag, mode, k, e, lane, first, last, stalls = map(int, match.groups())
         if index >= len(ingested):
@@ -94,6 +98,11 @@ def main():
         if excess > args.limit:
             over += 1
         print(f"{label}, {span} cycles first to last word, {excess} over ({verdict})")
+        if desc.mode != MODE_LTE:
+            group = groups.setdefault((desc.qm, desc.k - desc.f - 2 * desc.zc, desc.e >= LONG_E), [0, 0, None])
+            group[0] += 1
+            group[1] += excess > args.limit
+            group[2] = excess if group[2] is None else max(group[2], excess)
 
     # Account for every error of the bench
     if bench_errors is not None and bench_errors > over:
@@ -102,6 +111,12 @@ def main():
         problems.append(f"the bench printed {rate_lines} rate failures, this check finds {over}")
     if len(blocks) != accepted:
         problems.append(f"{len(blocks)} blocks in the log, {accepted} accepted descriptors in the case")
+
+    # Sum up NR blocks by Qm, bits before the filler and length
+    for (qm, run, long_block), (count, count_over, group_worst) in sorted(groups.items()):
+        length = f"E >= {LONG_E}" if long_block else f"E < {LONG_E}"
+        print(f"block_rate: NR Qm {qm}, run of {run} before the filler, {length}: {count_over} of {count} blocks over, "
+              f"worst {group_worst} cycles over")
 
     print(f"block_rate: {checked} blocks checked, {over} more than {args.limit} cycles over their beats less two, "
           f"worst {worst}")

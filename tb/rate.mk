@@ -11,13 +11,14 @@ RATE_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 .PHONY: rate-short-prefix
 
 # The latency run holds the mapper port open, so every block's words are timed without a stall. The bench's own
-# verdict is left to the script, which fails on any rate miss and on any other error of the run.
+# verdict is left to the script, which fails on any rate miss and on any other error of the run. Every block of the
+# case starts in lane 0, so the run asks for lane 0 alone.
 rate-short-prefix:
 	mkdir -p $(RATE_DIR)
 	printf '%s\n' $(RATE_SOURCES) '-v $(RATE_CELL_MODELS)' > $(RATE_FILES)
 	@echo "rate-short-prefix: latency run on case $(RATE_CASE), log in $(RATE_LOG)"
 	@$(RUN_FOUR_STATE) -f $(RATE_FILES) --top ratematch_tb +test=latency +case=$(RATE_CASE) +show_blocks \
-	  +period_ns=1 > $(RATE_LOG) 2>&1; echo "rate-short-prefix: simulator exit status $$?"
+	  +latency_lanes=1 +period_ns=1 > $(RATE_LOG) 2>&1; echo "rate-short-prefix: simulator exit status $$?"
 	@grep -E '^(BENCH|FIGURE cycles)' $(RATE_LOG) | tail -n 4 || true
 	python3 scripts/block_rate.py --log $(RATE_LOG) --case tests/cases/$(RATE_CASE)
 

@@ -13,6 +13,10 @@ module ratematch_tb;
   // latency: 15 cycles from the first macro read to the first word on the port, plus one per start-read conflict
   localparam int READ_TO_PORT = 15;
 
+  // The latency run opens the mapper port this many cycles after the descriptor of a block that lower lanes wait for,
+  // so that the block is steered while they still hold their blocks
+  localparam int HOLD_RELEASE = 16;
+
   localparam int WATCHDOG_IDLE = 3000;
 
   // the mapper port stays closed at the start of a run until this many blocks are in, or ingest stalls this long
@@ -126,6 +130,9 @@ module ratematch_tb;
   longint trace_from = -1;
   longint trace_to = -1;
   bit     show_blocks = 0;
+  bit     latency_run = 0;
+  bit     holding = 0;
+  longint hold_release_cycle = -1;
 
   // Clock, with the period from +period_ns
   initial begin
@@ -320,11 +327,34 @@ module ratematch_tb;
         end
       end
       last_data = u_case.beat_kind[b] == DATA && b == u_case.desc_data_last[d];
-      pause = latency_mode && u_case.beat_kind[b] == DATA && b == u_case.desc_data_first[d] ? 256 : 0;
-      wait_idle = latency_mode && u_case.beat_kind[b] == HEADER0;
+      pause = 0;
+      wait_idle = 0;
+      if (latency_mode && u_case.beat_kind[b] == HEADER0) begin
+        wait_idle = d == 0 || !lane_holder(d - 1);
+      end
+      if (latency_mode && u_case.beat_kind[b] == DATA && b == u_case.desc_data_first[d] && !lane_holder(d)) begin
+        pause = 256;
+        wait_idle = 1;
+      end
       u_source.push(u_case.data(b), u_case.last(b), u_case.user(b), u_case.beat_kind[b],
                     u_case.beat_kind[b] == STRAY ? -1 : block, last_data, pause, wait_idle);
     end
+  endfunction
+
+  // In the latency run every block of a transport block but its last holds a lower lane, so that the last block
+  // starts in the lane above them
+  function automatic bit lane_holder(int d);
+    return d + 1 < u_case.descriptor_count && u_case.next_first(d + 1) != d + 1;
+  endfunction
+
+  // First descriptor of the transport block of descriptor d
+  function automatic int group_start(int d);
+    int start;
+    start = d;
+    while (start > 0 && !u_case.desc_first[start]) begin
+      start--;
+    end
+    return start;
   endfunction
 
   // Queue one descriptor again, optionally with a pause before a data beat or a surplus beat
@@ -437,7 +467,7 @@ module ratematch_tb;
 
     // Mapper port, closed until the first reset has acted
     m_ready = m_ready_force >= 0 ? m_ready_force[0] : !u_ready_stall.stall();
-    m_ready = m_ready && core_armed && !filling;
+    m_ready = m_ready && core_armed && !filling && !holding;
     m_axis_tready = m_ready;
     if (rst_n) begin
       u_m_check.observe(cycle, m_axis_tvalid, m_ready, {m_axis_tuser, m_axis_tkeep, m_axis_tlast, m_axis_tdata});
@@ -493,6 +523,9 @@ module ratematch_tb;
       if (u_source.accepted_kind == DATA && s_axis_tlast) begin
         last_block_end_cycle = cycle;
       end
+      if (latency_run && u_source.accepted_block >= 0) begin
+        hold_lanes(u_scoreboard.block_desc[u_source.accepted_block], u_source.accepted_kind);
+      end
       if (u_source.accepted_kind == HEADER0 && ingest_disabled_cycle >= 0 && cycle > ingest_disabled_cycle + 4
           && cycle > last_block_end_cycle + 1) begin
         fail("a descriptor was accepted while CONTROL held ingest disabled");
@@ -502,6 +535,13 @@ module ratematch_tb;
         && cycle > last_block_end_cycle + 1 && s_ready === 1'b1) begin
       fail("s_axis_tready high between blocks while CONTROL held ingest disabled");
       ingest_disabled_cycle = -1;
+    end
+
+    // Open the mapper port once the block above the held lanes is steered
+    if (holding && hold_release_cycle >= 0 && cycle >= hold_release_cycle) begin
+      holding = 0;
+      hold_release_cycle = -1;
+      $display("cycle %0d: mapper port opened for the held lanes", cycle);
     end
 
     // Open the mapper port once every lane holds its blocks
@@ -526,6 +566,17 @@ module ratematch_tb;
     if (finishing) begin
       u_scoreboard.final_check(cycle);
       verdict();
+    end
+  endfunction
+
+  // Close the mapper port at the descriptor of a block that holds a lane, and plan to open it after the descriptor of
+  // the block that the held lanes make wait
+  function automatic void hold_lanes(int d, int kind);
+    if (kind == HEADER0 && lane_holder(d)) begin
+      holding = 1;
+    end
+    if (kind == HEADER1 && holding && !lane_holder(d)) begin
+      hold_release_cycle = cycle + HOLD_RELEASE;
     end
   endfunction
 
@@ -791,22 +842,32 @@ module ratematch_tb;
   task automatic test_latency();
     int limit;
     int read_limit;
+    int lanes_needed;
     int conflicts;
     int set;
+    int d;
+    int lane;
+    int expected_lane;
     int from_ingest;
     int from_read;
     longint read_cycle;
     int worst [2];
     int worst_read [2];
     int counted [2];
+    int lane_worst [4][2];
+    int lane_counted [4][2];
+    int lane_holds [4];
     read_limit = READ_TO_PORT;
     void'($value$plusargs("read_to_port=%d", read_limit));
     if (read_limit != READ_TO_PORT) begin
       $display("latency limit lowered to %0d cycles from the first read, to test the check", read_limit);
     end
+    lanes_needed = 4;
+    void'($value$plusargs("latency_lanes=%d", lanes_needed));
     u_ready_stall.configure(NEVER, seed);
     u_gap_stall.configure(NEVER, seed);
     rm_tb_macro_log::clear();
+    latency_run = 1;
     push_case(0, u_case.descriptor_count, 1);
     wait_done();
     $display("register-file macros: %0d placed of %0d, %0d read and write phases logged", rm_tb_macro_log::macros -
@@ -819,6 +880,13 @@ module ratematch_tb;
       worst[kind] = -1;
       worst_read[kind] = -1;
       counted[kind] = 0;
+      for (int l = 0; l < 4; l++) begin
+        lane_worst[l][kind] = -1;
+        lane_counted[l][kind] = 0;
+      end
+    end
+    for (int l = 0; l < 4; l++) begin
+      lane_holds[l] = 0;
     end
     for (int b = 0; b < u_scoreboard.block_count; b++) begin
       int kind;
@@ -826,17 +894,32 @@ module ratematch_tb;
         continue;
       end
       kind = u_scoreboard.block_mode[b] == 0 ? 0 : 1;
-      conflicts = u_case.desc_conflicts[u_scoreboard.block_desc[b]];
+      d = u_scoreboard.block_desc[b];
+      lane = u_scoreboard.block_lane[b];
+
+      // Count the blocks that only hold a lower lane
+      if (lane_holder(d)) begin
+        lane_holds[lane]++;
+        continue;
+      end
+
+      // Check that the held lanes moved the block up
+      expected_lane = (d - group_start(d)) / 2;
+      if (lane != expected_lane) begin
+        fail($sformatf("latency: tag %0d started in lane %0d, but %0d blocks held the lanes below lane %0d",
+                       u_scoreboard.block_tag[b], lane, d - group_start(d), expected_lane));
+      end
+
+      conflicts = u_case.desc_conflicts[d];
       limit = read_limit + conflicts;
       from_ingest = int'(u_scoreboard.block_first_word[b] - u_scoreboard.block_data_last[b]);
-      read_cycle = rm_tb_macro_log::first_read(u_scoreboard.block_lane[b], u_scoreboard.block_data_first[b], set);
+      read_cycle = rm_tb_macro_log::first_read(lane, u_scoreboard.block_data_first[b], set);
       $write("%s block tag %0d, Qm %0d, E %0d, lane %0d, %0d start-read conflicts: ", string'(kind == 0 ? "LTE" : "NR"),
-             u_scoreboard.block_tag[b], u_scoreboard.block_qm[b], u_scoreboard.block_e[b],
-             u_scoreboard.block_lane[b], conflicts);
+             u_scoreboard.block_tag[b], u_scoreboard.block_qm[b], u_scoreboard.block_e[b], lane, conflicts);
       if (read_cycle < 0 || read_cycle > u_scoreboard.block_first_word[b]) begin
         $display("no first read found");
         fail($sformatf("latency: tag %0d, no read of its buffer set in lane %0d before its first word",
-                       u_scoreboard.block_tag[b], u_scoreboard.block_lane[b]));
+                       u_scoreboard.block_tag[b], lane));
         continue;
       end
       if (u_scoreboard.block_shared[b]) begin
@@ -849,16 +932,27 @@ module ratematch_tb;
       $display("first read on set %0d %0d cycles after the last data beat, first word %0d cycles from it (limit %0d)",
                set, int'(read_cycle - u_scoreboard.block_data_last[b]), from_read, limit);
       if (from_read > limit) begin
-        fail($sformatf("latency: tag %0d first word %0d cycles from its first read, limit %0d",
-                       u_scoreboard.block_tag[b], from_read, limit));
+        fail($sformatf("latency: tag %0d (descriptor %0d, lane %0d) first word %0d cycles from its read, limit %0d",
+                       u_scoreboard.block_tag[b], d, lane, from_read, limit));
       end
       counted[kind]++;
       worst[kind] = from_ingest > worst[kind] ? from_ingest : worst[kind];
       worst_read[kind] = from_read - conflicts > worst_read[kind] ? from_read - conflicts : worst_read[kind];
+      lane_counted[lane][kind]++;
+      if (from_read - conflicts > lane_worst[lane][kind]) begin
+        lane_worst[lane][kind] = from_read - conflicts;
+      end
     end
-    if (counted[0] == 0 || counted[1] == 0) begin
-      fail($sformatf("latency: %0d NR and %0d LTE blocks measured, the case needs both modes", counted[1],
-                     counted[0]));
+
+    // Report each lane, and fail a lane that measured no block of a mode
+    for (int l = 0; l < 4; l++) begin
+      $display("lane %0d: NR %0d blocks, worst %0d cycles less conflicts, LTE %0d blocks, worst %0d, %0d holders",
+               l, lane_counted[l][1], lane_worst[l][1], lane_counted[l][0], lane_worst[l][0], lane_holds[l]);
+      for (int kind = 0; kind < 2; kind++) begin
+        if (l < lanes_needed && lane_counted[l][kind] == 0) begin
+          fail($sformatf("latency: no %s block measured in lane %0d", string'(kind == 0 ? "LTE" : "NR"), l));
+        end
+      end
     end
     $write("worst latency from the first read, less conflicts: NR %0d cycles over %0d blocks, ", worst_read[1],
            counted[1]);
