@@ -46,6 +46,9 @@ module rm_lane_sel_bank (
   output logic [8:0]   b_first,
   output logic [8:0]   b_last,
   output logic [47:0]  init_offset,
+  output logic         resident,
+  output logic [1:0]   period,
+  output logic         middle_fits,
 
   // Turbo geometry
   output logic [7:0]   rows,
@@ -96,6 +99,37 @@ module rm_lane_sel_bank (
   assign merged_a = b_last == 9'd0;
   assign merged_b = has_filler && (b_start == a_last);
   assign merged_b_first = b_start + {8'd0, merged_b};
+
+  // Count the words that a pointer fetches in one pass of the buffer. A pass of three words or fewer stays in
+  // the cache, because a pointer that wraps every few beats outruns the refill of its slots.
+  logic [9:0] words_a;
+  logic [9:0] words_b;
+  logic [9:0] words;
+
+  assign words_a = {1'b0, a_last} + 10'd1 - {9'd0, merged_a};
+  assign words_b = {1'b0, b_last} + 10'd1 - {1'b0, merged_b_first};
+  assign words = has_filler ? words_a + words_b : words_a;
+
+  // Mark a resident pass and its length. Let a beat take the whole run before the filler where its words fit
+  // the queue, which outside a resident pass needs a last word of at least two bits and a run after the
+  // filler that starts below bit 62, so that the tail and the head of the beat each stay in one word.
+  always_ff @(posedge clk) begin
+    if (!rst_n || load) begin
+      resident <= 1'b0;
+      period <= 2'd3;
+      middle_fits <= 1'b0;
+    end else if (setup1) begin
+      resident <= !lte && (words <= 10'd3);
+      middle_fits <= !lte && ((words <= 10'd3) || ((ncb[5:0] != 6'd1) && (offset_b <= 6'd61)));
+      if (lte || (words > 10'd3)) begin
+        period <= 2'd3;
+      end else if (words == 10'd0) begin
+        period <= 2'd1;
+      end else begin
+        period <= words[1:0];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (setup1) begin

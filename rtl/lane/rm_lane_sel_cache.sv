@@ -16,6 +16,8 @@ module rm_lane_sel_cache #(
   output logic [3:0]   allocated,
 
   // Queue state and release
+  input  logic [1:0]   resident,
+  input  logic [3:0]   period,
   output logic [3:0]   head,
   output logic [5:0]   ready,
   input  logic         release_valid,
@@ -59,15 +61,25 @@ module rm_lane_sel_cache #(
     logic [1:0] pops;
     logic [2:0] released;
 
-    assign tail = modulo3(queue_head[bank], queue_count[bank]);
+    logic [1:0] limit;
+    logic [2:0] moved;
+    logic [1:0] resident_head;
+
     assign pops = (release_valid && (release_bank == 1'(bank))) ? release_count : 2'd0;
+
+    // Keep every word of a resident pass and turn the queue head round it. The word tracker gives the count
+    // already reduced modulo the period, and the slots fill in fetch order.
+    assign limit = period[2 * bank +: 2];
+    assign moved = {1'b0, queue_head[bank]} + {1'b0, pops};
+    assign resident_head = (moved >= {1'b0, limit}) ? 2'(moved - {1'b0, limit}) : moved[1:0];
+    assign tail = resident[bank] ? queue_count[bank] : modulo3(queue_head[bank], queue_count[bank]);
 
     // Mark the slots that this release frees and the slot that the bus fills
     always_comb begin
       for (int slot = 0; slot < 3; slot++) begin
         released[slot] = 1'b0;
         for (int step = 0; step < 3; step++) begin
-          if ((2'(step) < pops) && (modulo3(queue_head[bank], 2'(step)) == 2'(slot))) begin
+          if (!resident[bank] && (2'(step) < pops) && (modulo3(queue_head[bank], 2'(step)) == 2'(slot))) begin
             released[slot] = 1'b1;
           end
         end
@@ -87,8 +99,13 @@ module rm_lane_sel_cache #(
         tag1_valid[bank] <= 1'b0;
         tag2_valid[bank] <= 1'b0;
       end else begin
-        queue_head[bank] <= modulo3(queue_head[bank], pops);
-        queue_count[bank] <= queue_count[bank] + {1'b0, grant[bank]} - pops;
+        if (resident[bank]) begin
+          queue_head[bank] <= resident_head;
+          queue_count[bank] <= queue_count[bank] + {1'b0, grant[bank]};
+        end else begin
+          queue_head[bank] <= modulo3(queue_head[bank], pops);
+          queue_count[bank] <= queue_count[bank] + {1'b0, grant[bank]} - pops;
+        end
         present[bank] <= (present[bank] | filling[bank]) & ~released;
         tag1_valid[bank] <= grant[bank];
         tag2_valid[bank] <= tag1_valid[bank];

@@ -17,6 +17,7 @@ module rm_lane_sel_plan (
   input  logic [5:0]   context_offset_b,
   input  logic         context_same_a,
   input  logic         context_same_b,
+  input  logic         context_middle_fits,
   input  logic [119:0] context_left,
   input  logic [7:0]   context_type,
   output logic         context_take,
@@ -63,7 +64,9 @@ module rm_lane_sel_plan (
   output logic [7:0]   desc_ends,
   output logic [7:0]   desc_fresh,
   output logic [7:0]   desc_same,
-  output logic [47:0]  desc_offset
+  output logic [47:0]  desc_offset,
+  output logic [15:0]  desc_middle,
+  output logic         desc_head_same
 );
 
   // Block state
@@ -91,6 +94,7 @@ module rm_lane_sel_plan (
   logic [5:0]  offset_b;
   logic        same_a;
   logic        same_b;
+  logic        middle_fits;
 
   // Turbo column state
   logic        current_interlaced;
@@ -120,8 +124,10 @@ module rm_lane_sel_plan (
     endcase
   endfunction
 
-  // Take the needed symbols from every LDPC pointer. When one pointer would reach a third run in this
-  // beat, every pointer takes a single symbol instead, and the beat completes over more cycles.
+  // Take the needed symbols from every LDPC pointer. A pointer in the run after the filler can take the whole
+  // run before the filler and go on into the run after it again, where the block's words allow it. When one
+  // pointer would reach a third run otherwise, every pointer takes a single symbol instead, and the beat
+  // completes over more cycles.
   logic [7:0]  pointer_active;
   logic [7:0]  pointer_ok;
   logic        full;
@@ -132,6 +138,7 @@ module rm_lane_sel_plan (
   logic [7:0]  ldpc_ends;
   logic [7:0]  ldpc_same;
   logic [5:0]  ldpc_offset [8];
+  logic [1:0]  ldpc_middle [8];
   logic [14:0] ldpc_left_next [8];
   logic [7:0]  ldpc_type_next;
 
@@ -147,22 +154,37 @@ module rm_lane_sel_plan (
     logic [2:0]  head_full;
     logic [14:0] left_full;
     logic [14:0] left_one;
+    logic        twice_allowed;
+    logic        twice_ok;
+    logic        cross_twice;
+    logic [2:0]  head_twice;
 
     assign next_type = has_filler && !run_type[pointer];
     assign next_length = next_type ? length_b : length_a;
     assign small_sum = {1'b0, left[pointer][2:0]} + {1'b0, next_length[2:0]};
     assign left_covers = (left[pointer][14:3] != 12'd0) || (left[pointer][2:0] >= need_symbols);
+
+    // Cross the run before the filler whole when the head of the next run after it covers the rest. Only
+    // pointers 0 to 3 take more than one symbol a beat, at Qm 2 and 4.
+    assign twice_allowed = (pointer < 4) && middle_fits && run_type[pointer] && !length_long[0]
+                        && (small_sum < {1'b0, need_symbols});
+    assign twice_ok = length_long[1] || ((small_sum + {1'b0, length_b[2:0]}) >= {1'b0, need_symbols});
     assign pointer_ok[pointer] = !pointer_active[pointer]
                                || left_covers
                                || (next_type ? length_long[1] : length_long[0])
-                               || (small_sum >= {1'b0, need_symbols});
+                               || (small_sum >= {1'b0, need_symbols})
+                               || (twice_allowed && twice_ok);
 
     // Form the full beat and the single symbol in parallel, so that the pointers' agreement only selects
     assign cross_full = pointer_active[pointer] && !left_covers;
     assign cross_one = pointer_active[pointer] && (left[pointer] == 15'd0);
+    assign cross_twice = cross_full && twice_allowed;
     assign head_full = need_symbols - left[pointer][2:0];
-    assign left_full = cross_full ? (next_type ? length_b_less[head_full[1:0] - 2'd1] : length_a_less[head_full[1:0] - 2'd1])
-                                  : left[pointer] - {12'd0, need_symbols};
+    assign head_twice = head_full - length_a[2:0];
+    assign left_full = cross_twice ? length_b_less[head_twice[1:0] - 2'd1]
+                     : (cross_full ? (next_type ? length_b_less[head_full[1:0] - 2'd1]
+                                                : length_a_less[head_full[1:0] - 2'd1])
+                                   : left[pointer] - {12'd0, need_symbols});
     assign left_one = cross_one ? (next_type ? length_b_less[0] : length_a_less[0]) : left[pointer] - 15'd1;
 
     always_comb begin
@@ -170,21 +192,26 @@ module rm_lane_sel_plan (
         ldpc_cross[pointer] = cross_full;
         ldpc_tail[pointer] = !pointer_active[pointer] ? 4'd0
                            : (cross_full ? {1'b0, left[pointer][2:0]} : {1'b0, need_symbols});
-        ldpc_head[pointer] = cross_full ? {1'b0, head_full} : 4'd0;
-        ldpc_ends[pointer] = cross_full ? (next_length == {12'd0, head_full}) : (left[pointer] == {12'd0, need_symbols});
+        ldpc_head[pointer] = cross_twice ? {1'b0, head_twice} : (cross_full ? {1'b0, head_full} : 4'd0);
+        ldpc_middle[pointer] = cross_twice ? length_a[1:0] : 2'd0;
+        ldpc_ends[pointer] = cross_twice ? (length_b == {12'd0, head_twice})
+                           : (cross_full ? (next_length == {12'd0, head_full})
+                                         : (left[pointer] == {12'd0, need_symbols}));
         ldpc_left_next[pointer] = left_full;
+        ldpc_type_next[pointer] = (cross_full && !cross_twice) ? next_type : run_type[pointer];
       end else begin
         ldpc_cross[pointer] = cross_one;
         ldpc_tail[pointer] = {3'd0, pointer_active[pointer] && !cross_one};
         ldpc_head[pointer] = {3'd0, cross_one};
+        ldpc_middle[pointer] = 2'd0;
         ldpc_ends[pointer] = cross_one ? (next_length == 15'd1) : (left[pointer] == 15'd1);
         ldpc_left_next[pointer] = left_one;
+        ldpc_type_next[pointer] = cross_one ? next_type : run_type[pointer];
       end
     end
 
     assign ldpc_same[pointer] = next_type ? same_b : same_a;
-    assign ldpc_offset[pointer] = next_type ? offset_b : 6'd0;
-    assign ldpc_type_next[pointer] = ldpc_cross[pointer] ? next_type : run_type[pointer];
+    assign ldpc_offset[pointer] = (next_type || (full && cross_twice)) ? offset_b : 6'd0;
   end
 
   assign full = &pointer_ok;
@@ -370,6 +397,7 @@ module rm_lane_sel_plan (
       offset_b <= 6'd0;
       same_a <= 1'b0;
       same_b <= 1'b0;
+      middle_fits <= 1'b0;
       for (int step = 0; step < 4; step++) begin
         length_a_less[step] <= 15'd0;
         length_b_less[step] <= 15'd0;
@@ -389,6 +417,7 @@ module rm_lane_sel_plan (
       offset_b <= context_offset_b;
       same_a <= context_same_a;
       same_b <= context_same_b;
+      middle_fits <= context_middle_fits;
       for (int step = 0; step < 4; step++) begin
         length_a_less[step] <= context_length_a - 15'(step + 1);
         length_b_less[step] <= context_length_b - 15'(step + 1);
@@ -433,7 +462,7 @@ module rm_lane_sel_plan (
   end
 
   // Pack the description of this beat
-  localparam int DESC = 182;
+  localparam int DESC = 199;
 
   logic [DESC-1:0] described;
   logic [31:0]     next_tail;
@@ -443,6 +472,7 @@ module rm_lane_sel_plan (
   logic [7:0]      next_fresh;
   logic [7:0]      next_same;
   logic [47:0]     next_offset;
+  logic [15:0]     next_middle;
 
   always_comb begin
     for (int cache = 0; cache < 8; cache++) begin
@@ -454,6 +484,7 @@ module rm_lane_sel_plan (
         next_fresh[cache] = 1'b0;
         next_same[cache] = ldpc_same[cache];
         next_offset[6 * cache +: 6] = ldpc_offset[cache];
+        next_middle[2 * cache +: 2] = ldpc_middle[cache];
       end else if (cache < 3) begin
         next_tail[4 * cache +: 4] = tail_stream[cache];
         next_cross[cache] = turbo_cross_stream[cache];
@@ -462,6 +493,7 @@ module rm_lane_sel_plan (
         next_fresh[cache] = fresh[cache];
         next_same[cache] = turbo_same[cache];
         next_offset[6 * cache +: 6] = column_offset[6 * cache +: 6];
+        next_middle[2 * cache +: 2] = 2'd0;
       end else begin
         next_tail[4 * cache +: 4] = 4'd0;
         next_cross[cache] = 1'b0;
@@ -470,6 +502,7 @@ module rm_lane_sel_plan (
         next_fresh[cache] = 1'b0;
         next_same[cache] = 1'b0;
         next_offset[6 * cache +: 6] = 6'd0;
+        next_middle[2 * cache +: 2] = 2'd0;
       end
     end
   end
@@ -477,7 +510,8 @@ module rm_lane_sel_plan (
   assign described = {bank, block_start, complete, beat_first, last_beat, beat_length, tag,
                       lte, qm, have, take, tail_count, current_interlaced, v2_left, phase, column_interlaced,
                       column_v2_only,
-                      next_tail, next_cross, next_head, next_ends, next_fresh, next_same, next_offset};
+                      next_tail, next_cross, next_head, next_ends, next_fresh, next_same, next_offset,
+                      next_middle, same_b};
 
   // Arm the checks only after 16 cycles of reset in a row. The reset trees hold random values for their
   // first cycles from a random or all-ones start, and a false reset there must not arm checks on random state.
@@ -526,7 +560,8 @@ module rm_lane_sel_plan (
   assign {desc_bank, desc_start, desc_complete, desc_first, desc_last, desc_bits, desc_tag,
           desc_lte, desc_qm, desc_have, desc_take, desc_tail_count, desc_tail_interlaced, desc_tail_v2_lead,
           desc_tail_phase, desc_head_interlaced, desc_head_v2_lead,
-          desc_tail, desc_cross, desc_head, desc_ends, desc_fresh, desc_same, desc_offset} = queue_head;
+          desc_tail, desc_cross, desc_head, desc_ends, desc_fresh, desc_same, desc_offset,
+          desc_middle, desc_head_same} = queue_head;
 
   // Stop the fetchers of a block when its last beat leaves the queue. Planning the last beat is too early,
   // because a block of one or two beats is planned before the fetchers have read every start word.

@@ -18,11 +18,15 @@ module rm_lane_sel_stream #(
   input  logic        fresh,
   input  logic        same_word,
   input  logic [5:0]  run_offset,
+  input  logic [1:0]  middle_bits,
+  input  logic        head_same,
 
   // Queues of both banks, and the bank being read
   input  logic        bank,
   input  logic [3:0]  queue_heads,
   input  logic [5:0]  queue_ready,
+  input  logic [1:0]  resident,
+  input  logic [3:0]  period,
   output logic        ready,
   output logic [1:0]  release_count,
 
@@ -45,6 +49,30 @@ module rm_lane_sel_stream #(
     end
     return sum[1:0];
   endfunction
+
+  // Step round a resident pass of one to three slots
+  function automatic logic [1:0] wrap(input logic [1:0] base, input logic [2:0] step, input logic [1:0] limit);
+    logic [3:0] sum;
+    sum = {2'b00, base} + {1'b0, step};
+    case (limit)
+      2'd1:    return 2'd0;
+      2'd2:    return {1'b0, sum[0]};
+      default: begin
+        for (int turn = 0; turn < 3; turn++) begin
+          if (sum >= 4'd3) begin
+            sum = sum - 4'd3;
+          end
+        end
+        return sum[1:0];
+      end
+    endcase
+  endfunction
+
+  logic       in_resident;
+  logic [1:0] in_period;
+
+  assign in_resident = bank ? resident[1] : resident[0];
+  assign in_period = bank ? period[3:2] : period[1:0];
 
   // Tail of the current run, then the head of the next run
   logic [6:0] base;
@@ -70,10 +98,20 @@ module rm_lane_sel_stream #(
   assign tail_spills = !block_start ? spill_candidates[0] : (bank ? spill_candidates[2] : spill_candidates[1]);
   assign run_entry = fresh ? 2'd0 : ({1'b0, (tail != 4'd0) && tail_spills} + {1'b0, !same_word});
 
+  // Take a whole short run between the tail and the head where the planner gives one. That middle run starts
+  // at bit 0 of its word and ends inside it.
+  logic [1:0] middle;
+  logic       has_middle;
+  logic [2:0] head_entry;
+
+  assign middle = (BITS > 1) ? middle_bits : 2'd0;
+  assign has_middle = middle != 2'd0;
+  assign head_entry = {1'b0, run_entry} + {2'b00, has_middle && !head_same};
+
   // Advance the head word past the consumed bits
   logic       step_tail;
   logic       step_head;
-  logic [1:0] new_entry;
+  logic [2:0] new_entry;
   logic [6:0] new_offset;
 
   assign step_tail = (tail_end > 8'd64) || ((tail_end == 8'd64) && !ends);
@@ -81,18 +119,18 @@ module rm_lane_sel_stream #(
 
   always_comb begin
     if (crossing) begin
-      new_entry = run_entry + {1'b0, step_head};
+      new_entry = head_entry + {2'b00, step_head};
       new_offset = step_head ? 7'(head_end - 8'd64) : head_end[6:0];
     end else if (tail != 4'd0) begin
-      new_entry = {1'b0, step_tail};
+      new_entry = {2'b00, step_tail};
       new_offset = step_tail ? 7'(tail_end - 8'd64) : tail_end[6:0];
     end else begin
-      new_entry = 2'd0;
+      new_entry = 3'd0;
       new_offset = base;
     end
   end
 
-  assign release_count = new_entry;
+  assign release_count = in_resident ? wrap(2'd0, new_entry, in_period) : new_entry[1:0];
 
   // Find how many queue entries this beat reads, written as flags to keep readiness shallow
   logic       has_tail;
@@ -100,6 +138,10 @@ module rm_lane_sel_stream #(
   logic       tail_carry;
   logic       entry_after;
   logic       entry_two;
+  logic       middle_step;
+  logic       head_after;
+  logic       head_two;
+  logic       head_three;
   logic       need1;
   logic       need2;
   logic       need3;
@@ -111,10 +153,16 @@ module rm_lane_sel_stream #(
   assign tail_carry = has_tail && tail_spills;
   assign entry_after = !fresh && (tail_carry || !same_word);
   assign entry_two = !fresh && tail_carry && !same_word;
+
+  // Move the head one entry further when a middle run ends in another word
+  assign middle_step = has_middle && !head_same;
+  assign head_after = entry_after || middle_step;
+  assign head_two = entry_two || (middle_step && entry_after);
+  assign head_three = middle_step && entry_two;
   assign need1 = has_tail || has_head;
-  assign need2 = tail_carry || (has_head && (entry_after || head_spills));
-  assign need3 = has_head && (entry_two || (entry_after && head_spills));
-  assign need4 = has_head && entry_two && head_spills;
+  assign need2 = tail_carry || (has_head && (head_after || head_spills));
+  assign need3 = has_head && (head_two || (head_after && head_spills));
+  assign need4 = has_head && (head_three || (head_two && head_spills));
 
   // Rotate both banks' presence to queue order before choosing the bank, to keep the bank off the front
   logic [1:0] queue_head;
@@ -132,15 +180,38 @@ module rm_lane_sel_stream #(
     endcase
   endfunction
 
+  logic [1:0] filled;
+
   for (genvar side = 0; side < 2; side++) begin : g_side
+    logic [1:0] side_head;
+    logic [1:0] side_period;
+    logic [2:0] side_ready;
+
+    assign side_head = queue_heads[2 * side +: 2];
+    assign side_period = period[2 * side +: 2];
+    assign side_ready = queue_ready[3 * side +: 3];
+
     for (genvar entry = 0; entry < 3; entry++) begin : g_ready
-      assign rotated[side][entry] = slot_flag(queue_ready[3 * side +: 3], modulo3(queue_heads[2 * side +: 2], 2'(entry)));
+      logic [1:0] slot;
+
+      assign slot = resident[side] ? wrap(side_head, 3'(entry), side_period) : modulo3(side_head, 2'(entry));
+      assign rotated[side][entry] = slot_flag(side_ready, slot);
     end
+
+    // Flag a resident pass whose slots all hold their words
+    assign filled[side] = side_ready[0] && ((side_period == 2'd1) || side_ready[1])
+                       && ((side_period != 2'd3) || side_ready[2]);
   end
 
   assign logical_ready = bank ? rotated[1] : rotated[0];
 
-  assign ready = !need4 && (!need1 || logical_ready[0]) && (!need2 || logical_ready[1]) && (!need3 || logical_ready[2]);
+  // Let a beat that needs a fourth entry of a resident pass wait until the whole pass is in
+  logic queue_ready_entries;
+
+  assign queue_ready_entries = (!need1 || logical_ready[0]) && (!need2 || logical_ready[1])
+                            && (!need3 || logical_ready[2]);
+  assign ready = in_resident ? ((bank ? filled[1] : filled[0]) || (!need4 && queue_ready_entries))
+                             : (!need4 && queue_ready_entries);
 
   // Arm the checks only after 16 cycles of reset in a row. The reset trees hold random values for their
   // first cycles from a random or all-ones start, and a false reset there must not arm checks on random state.
@@ -157,9 +228,10 @@ module rm_lane_sel_stream #(
     end
   end
 
-  // A beat never needs a fourth word, because LDPC filler ends on an even position and turbo runs start
-  // within the first bits of a word when a column spans words
-  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !present || !need4)
+  // Outside a resident pass a beat never needs a fourth word, because LDPC filler ends on an even position
+  // and turbo runs start within the first bits of a word when a column spans words
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
+                   !present || in_resident || !need4)
     else $error("selector beat needs a word beyond the three cached");
 
   always_ff @(posedge clk) begin
@@ -174,28 +246,36 @@ module rm_lane_sel_stream #(
   for (genvar stream_bit = 0; stream_bit < 8; stream_bit++) begin : g_bit
     if (stream_bit < BITS) begin : g_locate
       logic [7:0] tail_bit;
+      logic [3:0] middle_index;
       logic [3:0] head_index;
       logic [6:0] head_bit;
-      logic [1:0] entry;
+      logic [2:0] entry;
       logic [5:0] bit_offset;
+      logic [1:0] slot;
 
       assign tail_bit = {1'b0, base} + 8'(stream_bit);
-      assign head_index = 4'(stream_bit) - tail;
+      assign middle_index = 4'(stream_bit) - tail;
+      assign head_index = middle_index - {2'b00, middle};
       assign head_bit = {1'b0, run_offset} + {3'd0, head_index};
 
       always_comb begin
         if (4'(stream_bit) < tail) begin
-          entry = {1'b0, tail_bit >= 8'd64};
+          entry = {2'b00, tail_bit >= 8'd64};
           bit_offset = tail_bit[5:0];
+        end else if (has_middle && (middle_index < {2'b00, middle_bits})) begin
+          entry = {1'b0, run_entry};
+          bit_offset = 6'(middle_index);
         end else begin
-          entry = run_entry + {1'b0, head_bit >= 7'd64};
+          entry = head_entry + {2'b00, head_bit >= 7'd64};
           bit_offset = head_bit[5:0];
         end
       end
 
+      assign slot = in_resident ? wrap(queue_head, entry, in_period) : modulo3(queue_head, entry[1:0]);
+
       always_ff @(posedge clk) begin
         if (advance) begin
-          extract_slot[2 * stream_bit +: 2] <= modulo3(queue_head, entry);
+          extract_slot[2 * stream_bit +: 2] <= slot;
           extract_offset[6 * stream_bit +: 6] <= bit_offset;
         end
       end

@@ -68,6 +68,9 @@ module rm_lane_selector (
   logic [8:0]   bank_b_first [2];
   logic [8:0]   bank_b_last [2];
   logic [47:0]  bank_init_offset [2];
+  logic [1:0]   bank_resident;
+  logic [3:0]   bank_period;
+  logic [1:0]   bank_middle_fits;
   logic [7:0]   bank_rows [2];
   logic [8:0]   bank_double_rows [2];
   logic [3:0]   bank_pitch_log2 [2];
@@ -171,6 +174,9 @@ module rm_lane_selector (
       .b_first          (bank_b_first[bank]),
       .b_last           (bank_b_last[bank]),
       .init_offset      (bank_init_offset[bank]),
+      .resident         (bank_resident[bank]),
+      .period           (bank_period[2 * bank +: 2]),
+      .middle_fits      (bank_middle_fits[bank]),
       .rows             (bank_rows[bank]),
       .double_rows      (bank_double_rows[bank]),
       .pitch_log2       (bank_pitch_log2[bank]),
@@ -251,6 +257,8 @@ module rm_lane_selector (
   logic [7:0]  desc_fresh;
   logic [7:0]  desc_same;
   logic [47:0] desc_offset;
+  logic [15:0] desc_middle;
+  logic        desc_head_same;
 
   rm_lane_sel_plan u_plan (
     .clk               (clk),
@@ -267,6 +275,7 @@ module rm_lane_selector (
     .context_offset_b  (bank_offset_b[staged_bank]),
     .context_same_a    (bank_same_a[staged_bank]),
     .context_same_b    (bank_same_b[staged_bank]),
+    .context_middle_fits(bank_middle_fits[staged_bank]),
     .context_left      (staged_left),
     .context_type      (staged_type),
     .context_take      (context_take),
@@ -307,7 +316,9 @@ module rm_lane_selector (
     .desc_ends         (desc_ends),
     .desc_fresh        (desc_fresh),
     .desc_same         (desc_same),
-    .desc_offset       (desc_offset)
+    .desc_offset       (desc_offset),
+    .desc_middle       (desc_middle),
+    .desc_head_same    (desc_head_same)
   );
 
   // Fetch, arbitration, caches and word tracking
@@ -377,7 +388,7 @@ module rm_lane_selector (
         .null_v01       (bank_null_v01[bank]),
         .dummy          (bank_dummy[bank]),
         .interlaced_size(bank_interlaced_size[bank]),
-        .slot_free      (allocated[cache][2 * bank +: 2] != 2'd3),
+        .slot_free      (allocated[cache][2 * bank +: 2] != bank_period[2 * bank +: 2]),
         .grant          (grant[bank][cache]),
         .request        (request[bank][cache]),
         .request_macro  (request_macro[bank][2 * cache +: 2]),
@@ -412,6 +423,8 @@ module rm_lane_selector (
       .grant_macro   ({request_macro[1][2 * cache +: 2], request_macro[0][2 * cache +: 2]}),
       .rd_data       (rd_data),
       .allocated     (allocated[cache]),
+      .resident      (bank_resident),
+      .period        (bank_period),
       .head          (queue_head[cache]),
       .ready         (queue_ready[cache]),
       .release_valid (go),
@@ -439,9 +452,13 @@ module rm_lane_selector (
       .fresh         (desc_fresh[cache]),
       .same_word     (desc_same[cache]),
       .run_offset    (desc_offset[6 * cache +: 6]),
+      .middle_bits   (desc_middle[2 * cache +: 2]),
+      .head_same     (desc_head_same),
       .bank          (desc_bank),
       .queue_heads   (queue_head[cache]),
       .queue_ready   (queue_ready[cache]),
+      .resident      (bank_resident),
+      .period        (bank_period),
       .ready         (stream_ready[cache]),
       .release_count (release_count[cache]),
       .extract_slot  (extract_slot[cache]),
