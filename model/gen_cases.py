@@ -343,6 +343,33 @@ def nr_short_prefix(case):
     case.nr(MODE_BG1, 4, e=8024, rv=0, qm=8, f=78, ncb=88, first=True)
 
 
+def nr_prefix_mid(case):
+    """NR blocks with a short run before the filler and buffers from K up to the full buffer, one at a time."""
+    # give the latency run its LTE block
+    case.lte(1024, e=2000, rv=0, qm=2, first=True)
+
+    # take buffers that end inside and past the second and third words, and the full buffer, at lifting sizes up to 64
+    pick = random.Random(5)
+    for mode in (MODE_BG1, MODE_BG2):
+        k_columns = 22 if mode == MODE_BG1 else 10
+        full = 66 if mode == MODE_BG1 else 50
+        for zc in (2, 3, 5, 8, 12, 16, 26, 40, 64):
+            k = k_columns * zc
+            largest = k - 2 * zc - 1
+            buffers = sorted({k, k + 8, k + 64, k + 129, (k // 64 + 2) * 64 + 1, (k // 64 + 3) * 64 + 1, full * zc})
+            for f in (largest, largest - 1, largest - 2, largest - 4):
+                for ncb in buffers:
+                    if ncb > full * zc:
+                        continue
+                    qm = pick.choice((2, 2, 4, 4, 6, 8))
+                    rv = pick.randrange(4)
+                    candidate = Descriptor(mode=mode, k=k, f=f, e=576, rv=rv, qm=qm, ncb=ncb, zc=zc, c_init=1,
+                                           first=True, tag=0)
+                    if descriptor.check_bits(candidate):
+                        continue
+                    case.nr(mode, zc, e=576, rv=rv, qm=qm, f=f, ncb=ncb, first=True)
+
+
 def turbo_short_rate(case):
     """Turbo blocks of 2 to 11 rows at their largest dummy count, one at a time, without filler and with the most."""
     # give the latency run its NR block
@@ -380,6 +407,7 @@ CASES = {
     "short": (short, 107),
     "nr_short_prefix": (nr_short_prefix, 108),
     "turbo_short_rate": (turbo_short_rate, 109),
+    "nr_prefix_mid": (nr_prefix_mid, 110),
 }
 
 

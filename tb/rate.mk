@@ -27,3 +27,8 @@ rate-short-prefix:
 .PHONY: rate-short-turbo
 rate-short-turbo:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_short_rate
+
+# NR blocks with a short prefix and buffers above 192 bits, whose passes hold four words or more
+.PHONY: rate-prefix-mid
+rate-prefix-mid:
+	$(MAKE) rate-short-prefix RATE_CASE=nr_prefix_mid
