@@ -50,6 +50,24 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength [dict get $network nets]] clock nets and $frozen registers, clock cells and macros held"
 
+# Hold the nets that a partition's output pin drives. The pin stands over the partition, where no row lies,
+# so a repeater on such a net lands as far from the pin as its first load already is, and repair strings
+# repeaters on it without lowering the slew at that load.
+set partition_nets 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      set_dont_touch [get_nets [$net getName]]
+      incr partition_nets
+    }
+  }
+}
+puts "eco: $partition_nets nets driven by partition pins held"
+
 # Note every cell's master, place and nets
 proc note_cells {} {
   set cells {}
