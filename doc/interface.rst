@@ -208,11 +208,41 @@ draining a turbo block. It is low in these cases:
      - Low on the cycles in which the lane's gearbox cannot take a word,
        because turbo data moves at the turbo ingest rate of the
        specification (section Throughput)
-   * - NR block steered to a lane that is still draining a turbo block
-     - Low on some cycles once the lane's ingest buffer is full, until the
-       lane has written the turbo block. That write ends within the time S
-       that the specification gives for LTE (section Latency) after the turbo
-       block's last data beat.
+   * - NR block steered to the lane that took the turbo block before it
+     - Low on a bounded number of cycles early in the block's data, as
+       given below
+
+An NR block that follows a turbo block into the same lane waits behind the
+turbo beats that are still queued in the top's skid buffer and in the lane's
+ingest buffer. These pass the lane's gearbox at the turbo ingest rate, about
+5.3 cycles a beat, and the lane returns the six ingest credits that it held
+back during the turbo block one at a time. ``s_axis_tready`` can therefore be
+low on some cycles between the NR block's first and last data beats, and only
+near the start of its data. The bound depends on R of the turbo block, because
+a turbo block of fewer than 9 rows can still be queued in full when you send
+its last data beat.
+
+.. list-table:: ``s_axis_tready`` low inside the data of an NR block behind a turbo block
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Turbo block before it
+     - Low cycles, at most
+     - Last low cycle, at most this many cycles after the first data beat
+   * - R >= 9 (K >= 264)
+     - 15
+     - 22
+   * - R < 9
+     - 15 + 8 R
+     - 22 + 8 R
+
+The figures for R >= 9 are the largest measured in simulation over every
+legal K, with and without source gaps. Below 9 rows the bound adds the 8 R
+cycles in which the gearbox takes a whole turbo block, and the largest figure
+measured there was 39 low cycles, at R = 7 and 8. Both hold while ``CONTROL``
+bit 0 is set and the turbo block has its expected length. A short turbo block
+is completed with zero beats at the turbo ingest rate, and the NR block behind
+it also waits for them.
 
 At other times ``s_axis_tready`` can be low for a few cycles, for example while
 a descriptor is checked. Beats of a dropped block and stray beats are taken and

@@ -217,6 +217,9 @@ def qm_mix(case):
             case.nr(MODE_BG1 if index % 3 == 0 else MODE_BG2, 48, e=e, rv=index % 4, qm=qm,
                     f=case.random.randrange(0, 100))
 
+    # follow turbo blocks with NR blocks in the same lane, for the bound on ingest behind a turbo block
+    turbo_drain(case)
+
 
 def malformed(case):
     """Descriptors failing each range check, wrong lengths and stray beats between good blocks."""
@@ -305,6 +308,9 @@ def latency(case):
             hold_lower_lanes(case, lane)
             measured()
 
+    # time the NR blocks with a short run before the filler, in lane 0
+    short_prefix_blocks(case)
+
 
 def hold_lower_lanes(case, lane):
     """Open a transport block with two short NR blocks for each lane below lane, which the latency run holds."""
@@ -316,7 +322,11 @@ def nr_short_prefix(case):
     """NR blocks with a run of 1 to 5 bits before the filler, one at a time, short and long."""
     # give the latency run its LTE block
     case.lte(1024, e=2000, rv=0, qm=2, first=True)
+    short_prefix_blocks(case)
 
+
+def short_prefix_blocks(case):
+    """The short-prefix blocks, each a transport block of its own."""
     # sweep the largest legal filler count and 2 and 4 below it
     for mode in (MODE_BG1, MODE_BG2):
         k_columns = 22 if mode == MODE_BG1 else 10
@@ -385,6 +395,13 @@ def turbo_short_rate(case):
 
     # keep 12 of 64 positions in a limited buffer
     case.lte(40, e=104, rv=0, qm=2, f=32, ncb=64, first=True)
+
+
+def turbo_drain(case):
+    """Turbo blocks of several sizes, each followed by an NR block that lands in the same lane."""
+    for index, k in enumerate([264, 40, 440, 152, 1056, 224, 2016, 3072, 6144]):
+        case.lte(k, e=96 + 24 * index, rv=index % 4, qm=2, first=True)
+        case.nr(MODE_BG2, 64, e=96, rv=index % 4, qm=2, f=case.random.randrange(0, 100))
 
 
 def short(case):

@@ -230,10 +230,13 @@ module ratematch_tb;
 
   rm_tb_axis_check #(.WIDTH(66), .NAME("s_axis")) u_s_check ();
 
+  rm_tb_ingest_hold u_ingest_hold ();
+
   // Failures
 
   function automatic int error_total();
-    return errors + u_case.errors + u_scoreboard.errors + u_apb.errors + u_m_check.errors + u_s_check.errors;
+    return errors + u_case.errors + u_scoreboard.errors + u_apb.errors + u_m_check.errors + u_s_check.errors
+           + u_ingest_hold.errors;
   endfunction
 
   function automatic void fail(string text);
@@ -279,6 +282,7 @@ module ratematch_tb;
     core_resets++;
     u_source.flush();
     nr_data_block = -1;
+    u_ingest_hold.clear();
     u_s_check.clear();
     u_m_check.clear();
     ingest_disabled_cycle = -1;
@@ -501,6 +505,7 @@ module ratematch_tb;
     idle = u_scoreboard.first_open >= u_source.head_block() && cycle - last_mvalid_cycle > 16;
     s_ready = s_axis_tready;
     if (rst_n) begin
+      u_ingest_hold.observe(cycle, s_ready === 1'b1);
       u_source.step(s_ready === 1'b1, gap, idle);
       u_s_check.observe(cycle, s_axis_tvalid, s_ready === 1'b1, {s_axis_tuser, s_axis_tlast, s_axis_tdata});
     end else begin
@@ -510,6 +515,9 @@ module ratematch_tb;
       progress_cycle = cycle;
       fill_progress_cycle = cycle;
       if (u_source.accepted_kind == DATA && u_source.accepted_block >= 0) begin
+        u_ingest_hold.data_beat(u_source.accepted_block, cycle,
+                                u_scoreboard.block_data_beats[u_source.accepted_block] == 0,
+                                u_source.accepted_last_data);
         u_scoreboard.data_beat(u_source.accepted_block, cycle, u_source.accepted_last_data);
         if (u_source.accepted_last_data) begin
           data_done_count++;
@@ -1413,6 +1421,7 @@ module ratematch_tb;
     m_ready_force = 1;
     wait_cycles(200);
     check_rates();
+    u_ingest_hold.final_check(show_blocks);
     finishing = 1;
     u_scoreboard.final_check(cycle);
     verdict();

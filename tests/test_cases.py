@@ -12,7 +12,8 @@ from rmmodel.layout import block_conflicts, nr_start_words, start_read_conflicts
 from rmmodel.packing import beat_width, keep_mask
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
-MAX_OUTPUT_BEATS = 40000
+# Keep each case small enough that the bench's runs together stay within the sign-off command's 40 s
+MAX_OUTPUT_BEATS = 60000
 
 # The sweep runs keep the mapper port closed until eight blocks are in. A lane's first block must outlast the
 # beats that the output partition can take while the port is closed, or the lane frees and takes a third block.
