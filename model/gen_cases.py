@@ -310,6 +310,7 @@ def latency(case):
 
     # time the NR blocks with a short run before the filler, in lane 0
     short_prefix_blocks(case)
+    prefix_mid_extra(case)
 
 
 def hold_lower_lanes(case, lane):
@@ -378,6 +379,23 @@ def nr_prefix_mid(case):
                     if descriptor.check_bits(candidate):
                         continue
                     case.nr(mode, zc, e=576, rv=rv, qm=qm, f=f, ncb=ncb, first=True)
+
+    # add the blocks that crowd a macro or need four entries
+    prefix_mid_extra(case)
+
+
+def prefix_mid_extra(case):
+    """Short-prefix blocks whose passes crowd one macro or need four queue entries in a beat."""
+    # a last word of one bit after four words or more, where a middle run must not overfill the queue
+    case.nr(MODE_BG1, 4, e=198, rv=1, qm=2, f=79, ncb=257, first=True)
+    case.nr(MODE_BG1, 16, e=400, rv=0, qm=2, f=319, ncb=513, first=True)
+    case.nr(MODE_BG1, 16, e=400, rv=2, qm=4, f=319, ncb=513, first=True)
+    case.nr(MODE_BG2, 16, e=400, rv=1, qm=2, f=127, ncb=385, first=True)
+
+    # two pass words on macro 0 at Qm 8, so that the pass's one-time fetch crowds it
+    case.nr(MODE_BG1, 24, e=776, rv=3, qm=8, f=477, ncb=530, first=True)
+    case.nr(MODE_BG1, 24, e=584, rv=3, qm=8, f=478, ncb=535, first=True)
+    case.nr(MODE_BG1, 40, e=576, rv=3, qm=8, f=797, ncb=888, first=True)
 
 
 def turbo_short_rate(case):

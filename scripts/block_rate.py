@@ -45,6 +45,7 @@ def main():
     parser.add_argument("--log", required=True, help="bench log of a run with +show_blocks")
     parser.add_argument("--case", required=True, help="case folder that the run read")
     parser.add_argument("--limit", type=int, default=3, help="cycles over beats less two that a block may take")
+    parser.add_argument("--status", help="file that holds the simulator's exit status")
     args = parser.parse_args()
 
     # Read the case and the log
@@ -61,6 +62,16 @@ def main():
         elif VERDICT_FAIL.match(line):
             bench_errors = int(VERDICT_FAIL.match(line).group(1))
     rate_lines = sum(1 for line in lines if RATE_FAIL.match(line))
+
+    # Fail on an assertion or $error of the RTL, which the bench's own verdict does not count, and on a
+    # simulator that stopped with an error
+    error_lines = [line for line in lines if line.startswith("ERROR:")]
+    if error_lines:
+        problems.append(f"the simulator printed {len(error_lines)} errors, the first: {error_lines[0]}")
+    if args.status:
+        status = open(args.status).read().strip()
+        if status != "0":
+            problems.append(f"the simulator exited with status {status}")
     print(f"block_rate: {len(blocks)} blocks in {args.log}, {accepted} descriptors in {args.case}")
     if bench_errors is None:
         problems.append("the log holds no verdict of the bench")

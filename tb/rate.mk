@@ -18,9 +18,10 @@ rate-short-prefix:
 	printf '%s\n' $(RATE_SOURCES) '-v $(RATE_CELL_MODELS)' > $(RATE_FILES)
 	@echo "rate-short-prefix: latency run on case $(RATE_CASE), log in $(RATE_LOG)"
 	@$(RUN_FOUR_STATE) -f $(RATE_FILES) --top ratematch_tb +test=latency +case=$(RATE_CASE) +show_blocks \
-	  +latency_lanes=1 +period_ns=1 > $(RATE_LOG) 2>&1; echo "rate-short-prefix: simulator exit status $$?"
+	  +latency_lanes=1 +period_ns=1 > $(RATE_LOG) 2>&1; echo $$? > $(RATE_LOG:.log=.status); \
+	  echo "rate-short-prefix: simulator exit status $$(cat $(RATE_LOG:.log=.status))"
 	@grep -E '^(BENCH|FIGURE cycles)' $(RATE_LOG) | tail -n 4 || true
-	python3 scripts/block_rate.py --log $(RATE_LOG) --case tests/cases/$(RATE_CASE)
+	python3 scripts/block_rate.py --log $(RATE_LOG) --case tests/cases/$(RATE_CASE) --status $(RATE_LOG:.log=.status)
 
 # Short turbo blocks, which the specification lists as a rate and latency miss; the run fails on the
 # bench's latency errors

@@ -7,6 +7,7 @@ module rm_lane_sel_arbiter (
   input  logic [15:0] request_macro,
   input  logic [55:0] request_address,
   input  logic [7:0]  request_empty,
+  input  logic [7:0]  request_short,
   output logic [7:0]  grant,
   output logic [3:0]  rd_en,
   output logic [27:0] rd_addr
@@ -17,7 +18,9 @@ module rm_lane_sel_arbiter (
     return bits & (~bits + 8'd1);
   endfunction
 
-  // Serve caches with an empty queue first, then the lowest index
+  // Serve caches with an empty queue first, then caches that hold one word, then the lowest index. A pointer
+  // whose first word gives it one bit needs its next word a beat later, and the index order alone kept the
+  // higher caches waiting on a crowded macro.
   logic [7:0] chosen [4];
   logic [3:0] granted;
   logic [6:0] address [4];
@@ -26,12 +29,20 @@ module rm_lane_sel_arbiter (
     for (int macro = 0; macro < 4; macro++) begin
       logic [7:0] asking;
       logic [7:0] urgent;
+      logic [7:0] short;
 
       for (int cache = 0; cache < 8; cache++) begin
         asking[cache] = request[cache] && (request_macro[2 * cache +: 2] == 2'(macro));
       end
       urgent = asking & request_empty;
-      chosen[macro] = (urgent != 8'd0) ? lowest(urgent) : lowest(asking);
+      short = asking & request_short;
+      if (urgent != 8'd0) begin
+        chosen[macro] = lowest(urgent);
+      end else if (short != 8'd0) begin
+        chosen[macro] = lowest(short);
+      end else begin
+        chosen[macro] = lowest(asking);
+      end
       granted[macro] = asking != 8'd0;
       address[macro] = '0;
       for (int cache = 0; cache < 8; cache++) begin

@@ -100,8 +100,9 @@ module rm_lane_sel_bank (
   assign merged_b = has_filler && (b_start == a_last);
   assign merged_b_first = b_start + {8'd0, merged_b};
 
-  // Count the words that a pointer fetches in one pass of the buffer. A pass of three words or fewer stays in
-  // the cache, because a pointer that wraps every few beats outruns the refill of its slots.
+  // Count the words that a pointer fetches in one pass of the buffer. A pass of four words or fewer stays in
+  // the caches of four words, and one of three words or fewer in every cache, because a pointer that wraps
+  // every few beats outruns the refill of its slots.
   logic [9:0] words_a;
   logic [9:0] words_b;
   logic [9:0] words;
@@ -110,19 +111,20 @@ module rm_lane_sel_bank (
   assign words_b = {1'b0, b_last} + 10'd1 - {1'b0, merged_b_first};
   assign words = has_filler ? words_a + words_b : words_a;
 
-  // Mark a resident pass and its length. Let a beat take the whole run before the filler where its words fit
-  // the queue, which outside a resident pass needs a last word of at least two bits and a run after the
-  // filler that starts below bit 62, so that the tail and the head of the beat each stay in one word.
+  // Mark a resident pass and its length, where a period of 0 stands for all four slots. Let a beat take the
+  // whole run before the filler where its words fit the queue. Outside a resident pass that needs a last word
+  // of at least two bits or a run after the filler that starts below bit 62, so that the tail or the head of
+  // the beat stays in one word.
   always_ff @(posedge clk) begin
     if (!rst_n || load) begin
       resident <= 1'b0;
-      period <= 2'd3;
+      period <= 2'd0;
       middle_fits <= 1'b0;
     end else if (setup1) begin
-      resident <= !lte && (words <= 10'd3);
-      middle_fits <= !lte && ((words <= 10'd3) || ((ncb[5:0] != 6'd1) && (offset_b <= 6'd61)));
+      resident <= !lte && (words <= 10'd4);
+      middle_fits <= !lte && ((words <= 10'd4) || (ncb[5:0] != 6'd1) || (offset_b <= 6'd61));
       if (lte || (words > 10'd3)) begin
-        period <= 2'd3;
+        period <= 2'd0;
       end else if (words == 10'd0) begin
         period <= 2'd1;
       end else begin

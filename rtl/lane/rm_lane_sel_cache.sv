@@ -1,8 +1,10 @@
-// Pointer cache with two banks of three words
+// Pointer cache with two banks of queued words
 
 module rm_lane_sel_cache #(
   // Stream bits that this cache can supply in one cycle
-  parameter int BITS = 8
+  parameter int BITS = 8,
+  // Words that each bank holds, 3 or 4
+  parameter int SLOTS = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -13,16 +15,17 @@ module rm_lane_sel_cache #(
   input  logic [1:0]   grant,
   input  logic [3:0]   grant_macro,
   input  logic [511:0] rd_data,
-  output logic [3:0]   allocated,
+  output logic [5:0]   allocated,
 
-  // Queue state and release
+  // Queue state and release. The period of a bank is the length of its resident pass, or its slot count
+  // outside one, where 0 stands for four.
   input  logic [1:0]   resident,
   input  logic [3:0]   period,
   output logic [3:0]   head,
-  output logic [5:0]   ready,
+  output logic [7:0]   ready,
   input  logic         release_valid,
   input  logic         release_bank,
-  input  logic [1:0]   release_count,
+  input  logic [2:0]   release_count,
 
   // Bit extraction
   input  logic         extract_bank,
@@ -32,61 +35,67 @@ module rm_lane_sel_cache #(
 );
 
   logic [1:0] queue_head [2];
-  logic [1:0] queue_count [2];
-  logic [2:0] present [2];
+  logic [2:0] queue_count [2];
+  logic [SLOTS-1:0] present [2];
   logic       tag1_valid [2];
   logic [1:0] tag1_macro [2];
   logic [1:0] tag1_slot [2];
   logic       tag2_valid [2];
   logic [1:0] tag2_macro [2];
   logic [1:0] tag2_slot [2];
-  logic [2:0] filling [2];
+  logic [SLOTS-1:0] filling [2];
   logic [63:0] bus [2];
-  logic [191:0] bank_data [2];
+  logic [64*SLOTS-1:0] bank_data [2];
 
-  // Add two values modulo 3
-  function automatic logic [1:0] modulo3(input logic [1:0] base, input logic [1:0] step);
-    logic [2:0] sum;
-    sum = {1'b0, base} + {1'b0, step};
-    if (sum >= 3'd6) begin
-      return 2'(sum - 3'd6);
-    end else if (sum >= 3'd3) begin
-      return 2'(sum - 3'd3);
-    end
-    return sum[1:0];
+  // Step round a ring of one to four slots
+  function automatic logic [1:0] wrap(input logic [1:0] base, input logic [2:0] step, input logic [1:0] limit);
+    logic [3:0] sum;
+    sum = {2'b00, base} + {1'b0, step};
+    case (limit)
+      2'd0:    return sum[1:0];
+      2'd1:    return 2'd0;
+      2'd2:    return {1'b0, sum[0]};
+      default: begin
+        for (int turn = 0; turn < 3; turn++) begin
+          if (sum >= 4'd3) begin
+            sum = sum - 4'd3;
+          end
+        end
+        return sum[1:0];
+      end
+    endcase
   endfunction
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_bank
     logic [1:0] tail;
-    logic [1:0] pops;
-    logic [2:0] released;
+    logic       releasing;
+    logic [SLOTS-1:0] freed;
 
     logic [1:0] limit;
-    logic [2:0] moved;
-    logic [1:0] resident_head;
+    logic [1:0] released_head;
 
-    assign pops = (release_valid && (release_bank == 1'(bank))) ? release_count : 2'd0;
+    // Release the entries that the beat used up
+    assign releasing = release_valid && (release_bank == 1'(bank));
 
     // Keep every word of a resident pass and turn the queue head round it. The word tracker gives the count
     // already reduced modulo the period, and the slots fill in fetch order.
     assign limit = period[2 * bank +: 2];
-    assign moved = {1'b0, queue_head[bank]} + {1'b0, pops};
-    assign resident_head = (moved >= {1'b0, limit}) ? 2'(moved - {1'b0, limit}) : moved[1:0];
-    assign tail = resident[bank] ? queue_count[bank] : modulo3(queue_head[bank], queue_count[bank]);
+    assign released_head = wrap(queue_head[bank], release_count, limit);
+    assign tail = resident[bank] ? queue_count[bank][1:0] : wrap(queue_head[bank], queue_count[bank], limit);
 
-    // Mark the slots that this release frees and the slot that the bus fills
+    // Mark the slots that a release would free and the slot that the bus fills
     always_comb begin
-      for (int slot = 0; slot < 3; slot++) begin
-        released[slot] = 1'b0;
-        for (int step = 0; step < 3; step++) begin
-          if (!resident[bank] && (2'(step) < pops) && (modulo3(queue_head[bank], 2'(step)) == 2'(slot))) begin
-            released[slot] = 1'b1;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        freed[slot] = 1'b0;
+        for (int step = 0; step < SLOTS; step++) begin
+          if (!resident[bank] && (3'(step) < release_count) && (wrap(queue_head[bank], 3'(step), limit) == 2'(slot))) begin
+            freed[slot] = 1'b1;
           end
         end
       end
     end
 
-    for (genvar slot = 0; slot < 3; slot++) begin : g_filling
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_filling
       assign filling[bank][slot] = tag2_valid[bank] && (tag2_slot[bank] == 2'(slot));
     end
 
@@ -94,19 +103,14 @@ module rm_lane_sel_cache #(
     always_ff @(posedge clk) begin
       if (!rst_n || clear[bank]) begin
         queue_head[bank] <= 2'd0;
-        queue_count[bank] <= 2'd0;
-        present[bank] <= 3'b000;
+        queue_count[bank] <= 3'd0;
+        present[bank] <= '0;
         tag1_valid[bank] <= 1'b0;
         tag2_valid[bank] <= 1'b0;
       end else begin
-        if (resident[bank]) begin
-          queue_head[bank] <= resident_head;
-          queue_count[bank] <= queue_count[bank] + {1'b0, grant[bank]};
-        end else begin
-          queue_head[bank] <= modulo3(queue_head[bank], pops);
-          queue_count[bank] <= queue_count[bank] + {1'b0, grant[bank]} - pops;
-        end
-        present[bank] <= (present[bank] | filling[bank]) & ~released;
+        queue_head[bank] <= releasing ? released_head : queue_head[bank];
+        queue_count[bank] <= queue_count[bank] + {2'b00, grant[bank]} - ((releasing && !resident[bank]) ? release_count : 3'd0);
+        present[bank] <= (present[bank] | filling[bank]) & ~(freed & {SLOTS{releasing}});
         tag1_valid[bank] <= grant[bank];
         tag2_valid[bank] <= tag1_valid[bank];
       end
@@ -123,7 +127,7 @@ module rm_lane_sel_cache #(
     assign bus[bank] = rd_data[64 * (4 * bank + 32'(tag2_macro[bank])) +: 64];
 
     // Capture each slot behind its own clock gate
-    for (genvar slot = 0; slot < 3; slot++) begin : g_slot
+    for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
       logic        slot_clk;
       logic [63:0] slot_data;
 
@@ -142,13 +146,13 @@ module rm_lane_sel_cache #(
       assign bank_data[bank][64 * slot +: 64] = slot_data;
     end
 
-    assign allocated[2 * bank +: 2] = queue_count[bank];
+    assign allocated[3 * bank +: 3] = queue_count[bank];
     assign head[2 * bank +: 2] = queue_head[bank];
-    assign ready[3 * bank +: 3] = present[bank] | filling[bank];
+    assign ready[4 * bank +: 4] = 4'(present[bank] | filling[bank]);
   end
 
   // Extract the stream bits of this cycle from the bank being read
-  logic [191:0] window;
+  logic [64*SLOTS-1:0] window;
 
   assign window = extract_bank ? bank_data[1] : bank_data[0];
 
@@ -159,7 +163,11 @@ module rm_lane_sel_cache #(
 
       // Select the word first, then the bit, which maps to fewer cells than one wide select
       assign slot = extract_slot[2 * stream_bit +: 2];
-      assign word = (slot == 2'd0) ? window[63:0] : ((slot == 2'd1) ? window[127:64] : window[191:128]);
+      if (SLOTS == 3) begin : g_three
+        assign word = (slot == 2'd0) ? window[63:0] : ((slot == 2'd1) ? window[127:64] : window[191:128]);
+      end else begin : g_four
+        assign word = window[64 * slot +: 64];
+      end
       assign extract_bit[stream_bit] = word[extract_offset[6 * stream_bit +: 6]];
     end else begin : g_none
       assign extract_bit[stream_bit] = 1'b0;

@@ -1,7 +1,9 @@
 // Word tracking of one pointer cache
 
 module rm_lane_sel_stream #(
-  parameter int BITS = 8
+  parameter int BITS = 8,
+  // Words that each bank of the cache holds, 3 or 4
+  parameter int SLOTS = 4
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -24,11 +26,11 @@ module rm_lane_sel_stream #(
   // Queues of both banks, and the bank being read
   input  logic        bank,
   input  logic [3:0]  queue_heads,
-  input  logic [5:0]  queue_ready,
+  input  logic [7:0]  queue_ready,
   input  logic [1:0]  resident,
   input  logic [3:0]  period,
   output logic        ready,
-  output logic [1:0]  release_count,
+  output logic [2:0]  release_count,
 
   // Registered bit selects
   output logic [15:0] extract_slot,
@@ -39,22 +41,12 @@ module rm_lane_sel_stream #(
   // of its word, whose word must stay in the queue until the next run starts.
   logic [6:0] offset;
 
-  function automatic logic [1:0] modulo3(input logic [1:0] base, input logic [1:0] step);
-    logic [2:0] sum;
-    sum = {1'b0, base} + {1'b0, step};
-    if (sum >= 3'd6) begin
-      return 2'(sum - 3'd6);
-    end else if (sum >= 3'd3) begin
-      return 2'(sum - 3'd3);
-    end
-    return sum[1:0];
-  endfunction
-
-  // Step round a resident pass of one to three slots
+  // Step round a resident pass or the queue's ring of one to four slots, where a period of 0 stands for four
   function automatic logic [1:0] wrap(input logic [1:0] base, input logic [2:0] step, input logic [1:0] limit);
     logic [3:0] sum;
     sum = {2'b00, base} + {1'b0, step};
     case (limit)
+      2'd0:    return sum[1:0];
       2'd1:    return 2'd0;
       2'd2:    return {1'b0, sum[0]};
       default: begin
@@ -130,7 +122,7 @@ module rm_lane_sel_stream #(
     end
   end
 
-  assign release_count = in_resident ? wrap(2'd0, new_entry, in_period) : new_entry[1:0];
+  assign release_count = in_resident ? {1'b0, wrap(2'd0, new_entry, in_period)} : new_entry;
 
   // Find how many queue entries this beat reads, written as flags to keep readiness shallow
   logic       has_tail;
@@ -146,7 +138,8 @@ module rm_lane_sel_stream #(
   logic       need2;
   logic       need3;
   logic       need4;
-  logic [2:0] logical_ready;
+  logic       need5;
+  logic [3:0] logical_ready;
 
   assign has_tail = tail != 4'd0;
   assign has_head = crossing && (head_bits != 4'd0);
@@ -163,55 +156,50 @@ module rm_lane_sel_stream #(
   assign need2 = tail_carry || (has_head && (head_after || head_spills));
   assign need3 = has_head && (head_two || (head_after && head_spills));
   assign need4 = has_head && (head_three || (head_two && head_spills));
+  assign need5 = has_head && head_three && head_spills;
 
   // Rotate both banks' presence to queue order before choosing the bank, to keep the bank off the front
   logic [1:0] queue_head;
-  logic [2:0] rotated [2];
+  logic [3:0] rotated [2];
 
   assign queue_head = bank ? queue_heads[3:2] : queue_heads[1:0];
-
-  // Pick one of a bank's three slot flags. modulo3 returns 0 to 2 for every input, so the default arm takes
-  // only slot 2; it keeps the select total, so that no index reads past the bank's three flags.
-  function automatic logic slot_flag(input logic [2:0] flags, input logic [1:0] slot);
-    case (slot)
-      2'd0:    return flags[0];
-      2'd1:    return flags[1];
-      default: return flags[2];
-    endcase
-  endfunction
 
   logic [1:0] filled;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic [1:0] side_head;
     logic [1:0] side_period;
-    logic [2:0] side_ready;
+    logic [3:0] side_ready;
 
     assign side_head = queue_heads[2 * side +: 2];
     assign side_period = period[2 * side +: 2];
-    assign side_ready = queue_ready[3 * side +: 3];
+    assign side_ready = queue_ready[4 * side +: 4];
 
-    for (genvar entry = 0; entry < 3; entry++) begin : g_ready
+    for (genvar entry = 0; entry < 4; entry++) begin : g_ready
       logic [1:0] slot;
 
-      assign slot = resident[side] ? wrap(side_head, 3'(entry), side_period) : modulo3(side_head, 2'(entry));
-      assign rotated[side][entry] = slot_flag(side_ready, slot);
+      assign slot = wrap(side_head, 3'(entry), side_period);
+      assign rotated[side][entry] = side_ready[slot];
     end
 
     // Flag a resident pass whose slots all hold their words
     assign filled[side] = side_ready[0] && ((side_period == 2'd1) || side_ready[1])
-                       && ((side_period != 2'd3) || side_ready[2]);
+                       && ((side_period == 2'd1) || (side_period == 2'd2) || side_ready[2])
+                       && ((side_period != 2'd0) || side_ready[3]);
   end
 
   assign logical_ready = bank ? rotated[1] : rotated[0];
 
-  // Let a beat that needs a fourth entry of a resident pass wait until the whole pass is in
+  // Let a beat that needs more entries than the slots of a resident pass wait until the whole pass is in
   logic queue_ready_entries;
+  logic beyond;
+
+  assign beyond = (SLOTS == 3) ? need4 : need5;
 
   assign queue_ready_entries = (!need1 || logical_ready[0]) && (!need2 || logical_ready[1])
-                            && (!need3 || logical_ready[2]);
-  assign ready = in_resident ? ((bank ? filled[1] : filled[0]) || (!need4 && queue_ready_entries))
-                             : (!need4 && queue_ready_entries);
+                            && (!need3 || logical_ready[2]) && (!need4 || logical_ready[3]);
+  assign ready = in_resident ? ((bank ? filled[1] : filled[0]) || (!beyond && queue_ready_entries))
+                             : (!beyond && queue_ready_entries);
 
   // Arm the checks only after 16 cycles of reset in a row. The reset trees hold random values for their
   // first cycles from a random or all-ones start, and a false reset there must not arm checks on random state.
@@ -228,11 +216,11 @@ module rm_lane_sel_stream #(
     end
   end
 
-  // Outside a resident pass a beat never needs a fourth word, because LDPC filler ends on an even position
-  // and turbo runs start within the first bits of a word when a column spans words
+  // Outside a resident pass a beat never needs more words than the cache holds. The planner gives a middle
+  // run only to caches of four words, and only where the tail or the head of the beat stays in one word.
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
-                   !present || in_resident || !need4)
-    else $error("selector beat needs a word beyond the three cached");
+                   !present || in_resident || !beyond)
+    else $error("selector beat needs a word beyond those cached");
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -240,6 +228,13 @@ module rm_lane_sel_stream #(
     end else if (advance) begin
       offset <= new_offset;
     end
+  end
+
+  // Map every queue entry to its slot ahead of the bits, to keep the pass length off the bit selects
+  logic [1:0] entry_slot [8];
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_entry
+    assign entry_slot[entry] = wrap(queue_head, 3'(entry), in_period);
   end
 
   // Locate each stream bit of this cycle
@@ -251,7 +246,6 @@ module rm_lane_sel_stream #(
       logic [6:0] head_bit;
       logic [2:0] entry;
       logic [5:0] bit_offset;
-      logic [1:0] slot;
 
       assign tail_bit = {1'b0, base} + 8'(stream_bit);
       assign middle_index = 4'(stream_bit) - tail;
@@ -271,11 +265,9 @@ module rm_lane_sel_stream #(
         end
       end
 
-      assign slot = in_resident ? wrap(queue_head, entry, in_period) : modulo3(queue_head, entry[1:0]);
-
       always_ff @(posedge clk) begin
         if (advance) begin
-          extract_slot[2 * stream_bit +: 2] <= slot;
+          extract_slot[2 * stream_bit +: 2] <= entry_slot[entry];
           extract_offset[6 * stream_bit +: 6] <= bit_offset;
         end
       end

@@ -43,6 +43,10 @@ module rm_lane_selector (
   // LDPC pointer i gives 8 / Qm.
   localparam int BITS [8] = '{8, 5, 5, 2, 1, 1, 1, 1};
 
+  // Give the caches that take more than one bit a beat a fourth word. A cache of one bit reads at most two
+  // words in a beat, and three slots keep up with it.
+  localparam int SLOTS [8] = '{4, 4, 4, 4, 3, 3, 3, 3};
+
   // Bank b holds the block read from set b
   logic [1:0]   bank_load;
   logic [1:0]   bank_finished;
@@ -326,16 +330,36 @@ module rm_lane_selector (
   logic [15:0]  request_macro [2];
   logic [55:0]  request_address [2];
   logic [7:0]   request_empty [2];
+  logic [7:0]   request_short [2];
   logic [7:0]   grant [2];
-  logic [3:0]   allocated [8];
+  logic [5:0]   allocated [8];
   logic [3:0]   queue_head [8];
-  logic [5:0]   queue_ready [8];
+  logic [7:0]   queue_ready [8];
   logic [7:0]   stream_ready;
-  logic [1:0]   release_count [8];
+  logic [2:0]   release_count [8];
+  logic [1:0]   cache_resident [8];
+  logic [3:0]   cache_period [8];
   logic [15:0]  extract_slot [8];
   logic [47:0]  extract_offset [8];
   logic [7:0]   extract_bit [8];
   logic         sel_bank;
+
+  // Hold a pass of four words resident only in caches of four words. The others queue three words as usual.
+  for (genvar cache = 0; cache < 8; cache++) begin : g_queue
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      logic [1:0] length;
+
+      assign length = bank_period[2 * bank +: 2];
+
+      if (SLOTS[cache] == 4) begin : g_four
+        assign cache_resident[cache][bank] = bank_resident[bank];
+        assign cache_period[cache][2 * bank +: 2] = length;
+      end else begin : g_three
+        assign cache_resident[cache][bank] = bank_resident[bank] && (length != 2'd0);
+        assign cache_period[cache][2 * bank +: 2] = cache_resident[cache][bank] ? length : 2'd3;
+      end
+    end
+  end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     for (genvar cache = 0; cache < 8; cache++) begin : g_fetch
@@ -388,14 +412,16 @@ module rm_lane_selector (
         .null_v01       (bank_null_v01[bank]),
         .dummy          (bank_dummy[bank]),
         .interlaced_size(bank_interlaced_size[bank]),
-        .slot_free      (allocated[cache][2 * bank +: 2] != bank_period[2 * bank +: 2]),
+        .slot_free      (allocated[cache][3 * bank +: 3] != {cache_period[cache][2 * bank +: 2] == 2'd0,
+                                                             cache_period[cache][2 * bank +: 2]}),
         .grant          (grant[bank][cache]),
         .request        (request[bank][cache]),
         .request_macro  (request_macro[bank][2 * cache +: 2]),
         .request_address(request_address[bank][7 * cache +: 7])
       );
 
-      assign request_empty[bank][cache] = allocated[cache][2 * bank +: 2] == 2'd0;
+      assign request_empty[bank][cache] = allocated[cache][3 * bank +: 3] == 3'd0;
+      assign request_short[bank][cache] = allocated[cache][3 * bank +: 3] == 3'd1;
     end
 
     rm_lane_sel_arbiter u_arbiter (
@@ -405,6 +431,7 @@ module rm_lane_selector (
       .request_macro  (request_macro[bank]),
       .request_address(request_address[bank]),
       .request_empty  (request_empty[bank]),
+      .request_short  (request_short[bank]),
       .grant          (grant[bank]),
       .rd_en          (rd_en[4 * bank +: 4]),
       .rd_addr        (rd_addr[28 * bank +: 28])
@@ -413,7 +440,8 @@ module rm_lane_selector (
 
   for (genvar cache = 0; cache < 8; cache++) begin : g_cache
     rm_lane_sel_cache #(
-      .BITS(BITS[cache])
+      .BITS (BITS[cache]),
+      .SLOTS(SLOTS[cache])
     ) u_cache (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -423,8 +451,8 @@ module rm_lane_selector (
       .grant_macro   ({request_macro[1][2 * cache +: 2], request_macro[0][2 * cache +: 2]}),
       .rd_data       (rd_data),
       .allocated     (allocated[cache]),
-      .resident      (bank_resident),
-      .period        (bank_period),
+      .resident      (cache_resident[cache]),
+      .period        (cache_period[cache]),
       .head          (queue_head[cache]),
       .ready         (queue_ready[cache]),
       .release_valid (go),
@@ -437,7 +465,8 @@ module rm_lane_selector (
     );
 
     rm_lane_sel_stream #(
-      .BITS(BITS[cache])
+      .BITS (BITS[cache]),
+      .SLOTS(SLOTS[cache])
     ) u_stream (
       .clk           (clk),
       .rst_n         (rst_n),
@@ -457,8 +486,8 @@ module rm_lane_selector (
       .bank          (desc_bank),
       .queue_heads   (queue_head[cache]),
       .queue_ready   (queue_ready[cache]),
-      .resident      (bank_resident),
-      .period        (bank_period),
+      .resident      (cache_resident[cache]),
+      .period        (cache_period[cache]),
       .ready         (stream_ready[cache]),
       .release_count (release_count[cache]),
       .extract_slot  (extract_slot[cache]),
