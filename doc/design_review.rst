@@ -8,8 +8,13 @@ finding below comes with a case that fails, and each is fixed in the
 specification. Findings DR-1 to DR-9 are from the review of the first plan,
 and R2-1 to R2-3 from the review of the revised plan. Rows C-1 to C-4 record
 changes to the architecture that the first synthesis and simulations brought
-after those reviews, and C-5 a miss that a later simulation search found. No
-independent review has covered them yet.
+after those reviews, and C-5 and C-6 misses that later simulation searches
+found. The changes of the selector that close C-5 were reviewed in the same
+way, by a reviewer who worked cases through them from the requirements, the
+specification and the change alone. Findings RV3-1 to RV3-5 are from that
+review, and RV4-1 to RV4-4 from a second review, of the fourth cache word and
+the arbiter's order, by another reviewer. No independent review has covered
+C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -222,26 +227,139 @@ run has not been made.
      - pass. 9 cycles from the first read in LTE at K = 6144, which reads
        88 cycles after its last data beat
    * - C-4
-     - low
-     - Short turbo blocks, R up to 10 (K up to 312). A beat can need more
-       than one column crossing, and the lane emits 0.11 to 1.00 beats a
-       cycle, lowest at R = 2 with the largest filler count.
-     - None in the design. The specification records the rate as a measured
-       limitation, and every beat inside a block stays full.
-     - ``+test=sweep +case=lte_sweep``, cycles of each block against E/b
-     - pass, rate as recorded
+     - medium
+     - Short turbo blocks, R up to 10 (K up to 312). The planner crosses one
+       column a cycle and the column walk steps one column a cycle, empty
+       columns included, so the lane emits 0.26 beats a cycle at K = 40 with
+       no filler and 0.10 with F = 39, against the one beat a cycle that the
+       requirements ask of every block.
+     - None in this release. A cycle model of the beat path
+       (``scripts/turbo_rate_model.py``) showed that a second crossing a
+       cycle reaches only 0.44 at R = 2, and that compacting a short block
+       into macro 3 reaches one beat a cycle at about 3,000 cells and a new
+       read mode. The specification states the miss.
+     - ``make rate-short-turbo`` (latency run on case ``turbo_short_rate``)
+     - fails, listed in ``signoff/pending``
    * - C-5
      - medium
      - NR blocks with a run of 1 to 5 bits before the filler and Ncb = K or
        K + 8, at Qm 2 and 4 (E = 800, rv 0, Zc = 2 to 8, both base graphs).
-       Pointers that wrap every few beats outrun the three-beat refill of
-       their three-word caches. 83 of 168 blocks take more than 3 cycles over
-       their beats less two, worst 168 (BG1, Zc = 3, F = 59, Ncb = 66, Qm 2,
-       266 cycles for 100 beats).
-     - None in this release, because the RTL is frozen. The specification
-       records the miss under Throughput.
-     - ``make rate-short-prefix`` (latency run on case ``nr_short_prefix``)
+       83 of 168 blocks took more than 3 cycles over their beats less two,
+       worst 168 (BG1, Zc = 3, F = 59, Ncb = 66, Qm 2, 266 cycles for 100
+       beats). Beats fell back to one symbol a cycle where a pointer would
+       reach a third run, and passes of two or three words were read again
+       at every wrap. With Ncb above 192 bits, 38 of 464 blocks still missed
+       because the word after the filler came two beats late.
+     - A pass of up to three words (four in caches 0 to 3) stays resident
+       in the cache, and a beat may take the short run before the filler
+       whole. Caches 0 to 3 hold four words, and the read arbiter serves
+       empty queues first, then caches that hold one word.
+     - ``make rate-short-prefix``, ``make rate-prefix-mid``, and
+       ``+test=latency +case=latency``, which ends with the same blocks
+     - pass. 0 of 189 and 0 of 471 blocks over the limit, worst 2 cycles
+   * - C-6
+     - medium
+     - The slowest short turbo blocks emit their first two beats over many
+       cycles, so their first word misses the 15 cycles from the first read:
+       19 cycles at K = 40, 43 at K = 40 with F = 39, 46 at K = 40, F = 32,
+       Ncb = 64.
+     - None in this release, with C-4. The specification states the miss
+       under Latency.
+     - ``make rate-short-turbo``
      - fails, listed in ``signoff/pending``
+   * - RV3-1
+     - high
+     - NR, Qm 8, a resident pass whose words share macro 0 with the start
+       words (BG1, Zc = 40, F = 797, Ncb = 888, rv 3, E = 576). The eight
+       pointers' one-time fetch of the pass queued on macro 0 in index order,
+       and the first word came 21 cycles after the first read against 20.
+     - The read arbiter serves empty queues first, then caches that hold one
+       word, then the lowest index.
+     - ``make rate-prefix-mid`` and ``+test=latency +case=latency`` with this
+       block and two more of its kind
+     - pass. 19 cycles against 20, the worst NR latency in the bench
+       (14 + c)
+   * - RV3-2
+     - medium
+     - The specification said that resident pointers never meet on a read
+       port and that every short-prefix block runs at one beat a cycle. BG1,
+       Zc = 24, F = 478, Ncb = 535, rv 3, Qm 8 took 9 cycles over.
+     - The arbiter of RV3-1, and the text now names the port contention of
+       the one-time fetch.
+     - ``make rate-prefix-mid`` with this block
+     - pass. 2 cycles over, within the limit of 3
+   * - RV3-3
+     - medium
+     - The rule that keeps a non-resident beat within the cache (a last word
+       of at least two bits) was covered by no test: without it the lane hung
+       on BG1, Zc = 4, F = 79, Ncb = 257, rv 1, Qm 2, E = 198, and every
+       committed run passed.
+     - The block and two more that end a pass of four words or more with a
+       word of one bit join the cases. The rate runs also fail on an RTL
+       assertion, which the bench's verdict line did not count.
+     - ``make rate-prefix-mid`` and ``+test=latency +case=latency``
+     - pass
+   * - RV3-4
+     - low
+     - ``twice_ok`` is true for every accepted descriptor (the run after the
+       filler holds at least 2 Zc >= 4 bits), and ``offset_b <= 61`` is never
+       false, yet both sit on the recurrence's worst path.
+     - None. Tying ``twice_ok`` gave 7 ps of synthesis slack against 6, within
+       the spread of equivalent rewrites, so the RTL keeps the terms as
+       written.
+     - Lane synthesis
+     - open, low
+   * - RV3-5
+     - low
+     - The pending row of the short-prefix misses gave one cause for all of
+       them, which held only at Qm 2 and 4.
+     - The misses are closed and the row is gone.
+     - ``make rate-prefix-mid``
+     - pass
+   * - RV4-1
+     - high
+     - NR, Qm 8, passes whose pointers ask one macro for the same words: BG1
+       with Zc = 20, F = 398, Ncb = 449 (6 cycles over at rv 1, 4 to 6 at
+       every rv), BG1 with Zc = 11, F = 219, Ncb = 321 (5 over), BG2 with
+       Zc = 18, F = 143, Ncb = 384 (4 over), after the fourth cache word. The
+       specification and the pending list said the short-prefix rate was
+       closed.
+     - The read arbiter grants every cache that asks the chosen macro for the
+       chosen word in the same cycle, since each cache captures the shared
+       bus by its own tag.
+     - ``make rate-prefix-mid`` with these blocks at every rv, and the case
+       ``latency`` with one rv of each
+     - pass. 0 of 484 blocks over, worst 1
+   * - RV4-2
+     - medium
+     - BG1, Zc = 20, F = 396, Ncb = 511, rv 2, Qm 8, E = 1,368 (a resident pass
+       of three words on macro 0) took 20 cycles to its first word against
+       its limit of 20, not the 14 + c that the specification gave.
+     - The shared reads of RV4-1. The specification now gives 10 + c.
+     - ``+test=latency +case=latency`` with this block
+     - pass. Every block of the latency run comes at least 5 cycles inside its
+       limit
+   * - RV4-3
+     - low
+     - For every accepted descriptor the run after the filler starts at a
+       multiple of 4 no higher than 60 in its word, so ``offset_b <= 61``
+       always holds, ``middle_fits`` equals ``!lte``, the planner's
+       one-symbol fallback never acts in NR, and the fifth-entry guard of the
+       four-word caches is never reached. A probe assertion on the fallback
+       fired 0 times on every NR case, and 37 times with the old rule.
+     - None. The terms stay as a guard for descriptors outside the checked
+       ranges, and mutants on them cannot be caught by a legal input.
+     - The probe, run on the review's cases
+     - open, low
+   * - RV4-4
+     - low
+     - The change lengthens the one-cycle loop from a cache's queue head
+       through readiness to ``go`` and the emit credit, which became the
+       lane's worst estimated path at synthesis (+7.4 ps), about 180 ps of it
+       in the credit adder.
+     - None before layout. The routed lane is judged by the sign-off slack.
+     - Lane synthesis and the sign-off slack check
+     - see the release record
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of

@@ -310,7 +310,7 @@ def latency(case):
 
     # time the NR blocks with a short run before the filler, in lane 0
     short_prefix_blocks(case)
-    prefix_mid_extra(case)
+    prefix_mid_extra(case, every_rv=False)
 
 
 def hold_lower_lanes(case, lane):
@@ -384,7 +384,7 @@ def nr_prefix_mid(case):
     prefix_mid_extra(case)
 
 
-def prefix_mid_extra(case):
+def prefix_mid_extra(case, every_rv=True):
     """Short-prefix blocks whose passes crowd one macro or need four queue entries in a beat."""
     # a last word of one bit after four words or more, where a middle run must not overfill the queue
     case.nr(MODE_BG1, 4, e=198, rv=1, qm=2, f=79, ncb=257, first=True)
@@ -396,6 +396,13 @@ def prefix_mid_extra(case):
     case.nr(MODE_BG1, 24, e=776, rv=3, qm=8, f=477, ncb=530, first=True)
     case.nr(MODE_BG1, 24, e=584, rv=3, qm=8, f=478, ncb=535, first=True)
     case.nr(MODE_BG1, 40, e=576, rv=3, qm=8, f=797, ncb=888, first=True)
+    case.nr(MODE_BG1, 20, e=1368, rv=2, qm=8, f=396, ncb=511, first=True)
+
+    # Qm 8 passes whose pointers ask one macro for the same words, at every rv or at one
+    for mode, zc, f, ncb, e in ((MODE_BG1, 11, 219, 321, 3808), (MODE_BG1, 20, 398, 449, 2384),
+                                (MODE_BG2, 18, 143, 384, 4496)):
+        for rv in (range(4) if every_rv else (1,)):
+            case.nr(mode, zc, e=e, rv=rv, qm=8, f=f, ncb=ncb, first=True)
 
 
 def turbo_short_rate(case):

@@ -49,7 +49,12 @@ module rm_lane_sel_arbiter (
         address[macro] = address[macro] | ({7{chosen[macro][cache]}} & request_address[7 * cache +: 7]);
       end
     end
-    grant = chosen[0] | chosen[1] | chosen[2] | chosen[3];
+
+    // Grant every cache that asks its macro for the chosen word too, since each cache captures the shared
+    // read bus by its own tag. The pointers of a short pass ask for the same few words.
+    for (int cache = 0; cache < 8; cache++) begin
+      grant[cache] = request[cache] && (request_address[7 * cache +: 7] == address[request_macro[2 * cache +: 2]]);
+    end
   end
 
   // Register the macro read ports
