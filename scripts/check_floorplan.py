@@ -73,7 +73,7 @@ def unescape(name):
     return name.replace("\\", "")
 
 
-def check_utilization(report, design, plan, sizes, slack):
+def check_utilization(report, design, plan, sizes, slack, waiver):
     """Cells and macros over the core, as planned from synthesis and as placed."""
     x0, y0, x1, y1 = plan["core"]
     core = (x1 - x0) * (y1 - y0)
@@ -90,8 +90,13 @@ def check_utilization(report, design, plan, sizes, slack):
     print("check_floorplan: utilization planned %.1f%%, placed %.1f%% of %.0f um2 of core, macros included (target %.0f%%)"
           % (planned, placed, core, target))
     if plan["level"] != "top":
-        report.check(abs(planned - target) <= 3.0, "planned utilization %.1f%% is not within 3 points of %.0f%%"
-                     % (planned, target))
+        within = abs(planned - target) <= 3.0
+        if not within and waiver and plan.get("outline_frozen"):
+            # A frozen outline keeps its die while the RTL grows, so a waiver with its written reason stands in
+            print("check_floorplan: WAIVED planned utilization %.1f%% is not within 3 points of %.0f%%: %s"
+                  % (planned, target, waiver))
+        else:
+            report.check(within, "planned utilization %.1f%% is not within 3 points of %.0f%%" % (planned, target))
     report.check(placed <= target + slack, "placed utilization %.1f%% exceeds %.0f%% by more than %.0f points"
                  % (placed, target, slack))
     report.check(design["die"] == plan["die"], "die %s differs from the plan %s" % (design["die"], plan["die"]))
@@ -287,6 +292,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chains by clock, as in the flow settings")
     parser.add_argument("--halo", nargs=2, type=float, required=True, help="macro halo in x and y, um")
     parser.add_argument("--utilization-slack", type=float, default=15.0)
+    parser.add_argument("--utilization-waiver", default="",
+                        help="reason that a frozen outline's planned utilization may leave the band")
     parser.add_argument("--legalized", action="store_true", help="cells are legalized, so each is held to the keep-outs")
     args = parser.parse_args()
 
@@ -298,7 +305,7 @@ def main():
     expected_top = {"lane": "M6", "output": "M6", "top": "M7"}[plan["level"]]
     report.check(args.top_layer == expected_top, "routing limit %s, the level routes to %s" % (args.top_layer, expected_top))
 
-    check_utilization(report, design, plan, sizes, args.utilization_slack)
+    check_utilization(report, design, plan, sizes, args.utilization_slack, args.utilization_waiver)
     macros = check_macros(report, design, plan, sizes)
     print("check_floorplan: %d macros checked" % len(macros))
     check_keep_outs(report, design, plan, sizes, macros, *args.halo, args.legalized)
