@@ -24,6 +24,12 @@ proc read_constraints {} {
     utl::error FLW 1 "constraints $::env(SDC_FILE): [llength $faults] lines match nothing or do nothing"
   }
   source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # Hold the named output ports to a tighter slew in the flow alone, where a later stepping's ECO has no
+  # room to mend them
+  if {[info exists ::env(PORT_SLEW_LIMIT)] && $::env(PORT_SLEW_LIMIT) ne ""} {
+    set_max_transition $::env(PORT_SLEW_LIMIT) [get_ports $::env(PORT_SLEW_PORTS)]
+  }
 }
 
 # Open the database of the previous stage with its constraints
@@ -321,5 +327,21 @@ proc read_block_latencies {} {
       }
     }
     puts [format "clock: %s has %.1f ps of clock latency inside" $cell $::block_latency($cell)]
+  }
+}
+
+# Pad hold on the data inputs INPUT_HOLD_PORTS by INPUT_HOLD_PAD ps while on, for the repair that follows,
+# by lowering their minimum input delay from the SDC's 0. The SoC times the ports against the mean clock
+# arrival at all of the level's registers, partitions' included, which lies earlier than the mean over the
+# registers that a level's own session sees.
+proc pad_input_hold {on} {
+  if {$::env(INPUT_HOLD_PAD) eq ""} {
+    return
+  }
+  set ports [get_ports $::env(INPUT_HOLD_PORTS)]
+  set delay [expr {$on ? -$::env(INPUT_HOLD_PAD) : 0}]
+  set_input_delay {*}[at_mean_arrival clk] -min $delay $ports
+  if {$on} {
+    puts "repair: hold on [llength $ports] inputs padded by $::env(INPUT_HOLD_PAD) ps"
   }
 }

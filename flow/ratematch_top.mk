@@ -45,6 +45,20 @@ DELAY_BUFFER = BUFx2_ASAP7_75t_R
 CTS_BUFFER_DISTANCE = 50
 BALANCE_ROUNDS = 4
 
+# Placement: a port buffer placed more than 50 um from its port goes back beside it, unless a partition lies there
+PORT_BUFFER_PULL = 50
+
+# Repair: pad hold on the data inputs by 50 ps. The flat timing of release 1.1's first top builds put the
+# ports' reference 40 to 50 ps earlier than the top's own session does, and s_axis_tuser and m_axis_tready
+# missed hold there by up to 3 ps in A and 5 ps in B.
+INPUT_HOLD_PAD = 50
+INPUT_HOLD_PORTS = s_axis_* m_axis_tready
+
+# Repair: the mapper port's outputs stand beside u_output, where the B ECO can add no repeater, so the flow
+# holds them to 80 ps against the B stepping's 90 (the B ECO left m_axis_tdata[16] at 95 ps without this)
+PORT_SLEW_LIMIT = 80
+PORT_SLEW_PORTS = m_axis_*
+
 # Repair: buffer every long net while it is placed, since a net that routing sends over the partitions
 # has no rows beside it for a repeater later
 MAX_WIRE_LENGTH = 100

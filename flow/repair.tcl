@@ -9,7 +9,9 @@ set_layers
 estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+pad_input_hold 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+pad_input_hold 0
 
 # Legalize what the repair added or resized, and join new cells to the supplies
 detailed_placement

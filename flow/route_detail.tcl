@@ -9,8 +9,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/10_route.drc.rpt -verbose 1
 
 # Repair slew, load, setup and hold on the extracted wires, and route again what the repair changed;
 # a long net that global routing sent round a partition is only seen for what it is here
+pad_input_hold 1
 repair_routed_timing -setup_margin 0 -hold_margin $::env(ROUTED_HOLD_MARGIN) \
   -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
+pad_input_hold 0
 
 # Mend the markers left and count those that remain
 set violations [finish_route]

@@ -132,7 +132,9 @@ report_corners $::env(REPORTS_DIR)/9_route_global.before.txt
 global_route -start_incremental
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+pad_input_hold 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+pad_input_hold 0
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
