@@ -210,6 +210,8 @@ signoff-own-checks:
 	  $(MAKE) reset-xcheck || status=1; \
 	  $(MAKE) lint || status=1; \
 	  $(MAKE) rate-short-prefix || status=1; \
+	  $(MAKE) rate-prefix-mid || status=1; \
+	  $(MAKE) rate-short-turbo || status=1; \
 	  exit $$status
 
 signoff-run:
@@ -225,7 +227,7 @@ clean:
 # B-stepping ECO of every level
 include eco/eco.mk
 
-# The listed rate miss of NR blocks with a short prefix
+# Rate runs of NR blocks with a short prefix, and the listed rate miss of short turbo blocks
 include tb/rate.mk
 
 # Static drop at the top with the partitions' current spread over their area

@@ -312,6 +312,11 @@ def latency(case):
     short_prefix_blocks(case)
     prefix_mid_extra(case, every_rv=False)
 
+    # end the run after the filler inside the last word of the run before it, in a pass of four words that pointer 4
+    # queues as usual, so that the pointer must skip the run's fetch while macro 1 is free, in both sets
+    for _ in range(2):
+        case.nr(MODE_BG1, 10, e=1416, rv=3, qm=8, f=7, ncb=256, first=True)
+
 
 def hold_lower_lanes(case, lane):
     """Open a transport block with two short NR blocks for each lane below lane, which the latency run holds."""
