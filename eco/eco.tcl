@@ -90,14 +90,27 @@ set before [note_cells]
 # that moved gets its old master and place back and is held, and its name is returned.
 proc legalize_changes {start} {
   set block [ord::get_db_block]
+
+  # Put back the unchanged cells that the repair shifted to make room for its buffers (25 cells of the
+  # lane by one site in release 1.1's first ECO), then lock them
   set locked {}
+  set shifted 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start $name] && [lindex [dict get $start $name] 0] eq [[$inst getMaster] getName] \
         && [$inst getPlacementStatus] eq "PLACED"} {
+      lassign [dict get $start $name] master location orient
+      if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        incr shifted
+      }
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  if {$shifted} {
+    puts "eco: $shifted cells that the repair shifted put back"
   }
   detailed_placement
   foreach inst $locked {
@@ -140,13 +153,13 @@ proc eco_round {round} {
   set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [all_clocks]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 
-  # Legalize the new and resized cells. A resized cell that has no room where it stands is put back as it
-  # was and held, and its net is buffered instead, so that no cell of the start moves.
-  set held [legalize_changes $start]
+  # Legalize the new and resized cells against the A layout. A resized cell that has no room where it stands
+  # is put back as it was in A and held, and its net is buffered instead, so that no cell of A moves.
+  set held [legalize_changes $::before]
   if {[llength $held]} {
     puts "eco: round $round, [llength $held] resized cells put back: $held"
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
-    set held [legalize_changes $start]
+    set held [legalize_changes $::before]
     if {[llength $held]} {
       utl::error FLW 80 "[llength $held] resized cells still move in legalization: $held"
     }
