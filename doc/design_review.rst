@@ -194,11 +194,11 @@ run has not been made.
        and are not yet derived again.
      - The synthesis record, and the floorplan check of utilization, channel
        widths and aspect ratio
-     - pass in the release run (commit ``29819d6``). Flat setup +7.9 ps
-       and hold +13.7 ps (B: +4.1 and +8.8), flat insertion 484.8 to
-       543.1 ps over all 41,823 core registers, far lanes included, and
-       skew 58.2 ps. Channels 11.88 and 11.66 um. The lanes' emit buses to
-       ``u_output`` carry 456 repeaters (run record 05)
+     - pass in the release 1.1 run (commit ``46bf67b``). Flat setup
+       +26.6 ps and hold +9.3 ps (B: +26.6 and +4.3), flat insertion 493.5
+       to 552.7 ps over all 44,075 core clock pins, far lanes included, and
+       skew 59.2 ps. Channels 11.88 and 11.66 um. The lane's starting
+       utilization is 55.9% inside the frozen outline, a listed miss
    * - C-2
      - low
      - The jump-ahead engine computes x\ :sup:`n` mod p for each register and

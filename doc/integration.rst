@@ -31,9 +31,9 @@ extracted layout. The range and the skew cover every register and macro clock
 pin of all levels, timed flat by the project's own clock-tree check. The mean
 is over the top's own registers, as the sign-off command measures it, and the
 port budgets of the top count from that mean. The registers behind the top
-ports lie within 15.4 ps of it. The figures come from the release run's
+ports lie within 15.7 ps of it. The figures come from the release run's
 sign-off of the top and from the check in the same run (run record Release
-sign-off of both steppings). The B stepping leaves the clock tree unchanged.
+1.1: layout and sign-off). The B stepping leaves the clock tree unchanged.
 
 .. list-table:: Clock arrival, A stepping
    :header-rows: 1
@@ -46,24 +46,24 @@ sign-off of both steppings). The B stepping leaves the clock tree unchanged.
      - Mean at the top's registers
    * - ``clk``
      - slow
-     - 484.8 to 543.1 ps
-     - 58.2 ps
-     - 492.1 ps
+     - 493.5 to 552.7 ps
+     - 59.2 ps
+     - 505.3 ps
    * - ``clk``
      - fast
-     - 292.1 to 330.7 ps
-     - 38.6 ps
-     - 295.4 ps
+     - 293.7 to 335.4 ps
+     - 41.7 ps
+     - 299.7 ps
    * - ``pclk``
      - slow
-     - 67.5 to 68.9 ps
-     - 1.4 ps
-     - 62.2 ps
+     - 71.1 to 71.9 ps
+     - 0.8 ps
+     - 65.6 ps
    * - ``pclk``
      - fast
-     - 38.4 to 39.7 ps
-     - 1.3 ps
-     - 35.8 ps
+     - 40.4 to 41.2 ps
+     - 0.8 ps
+     - 37.7 ps
 
 The timing models also give each clock's latency inside the level, as its
 clock tree path, so a timer that reads ``ratematch_top`` by its Liberty sees it
@@ -207,7 +207,7 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - ``ratematch_lane``
      - 1%
      - 6.3 mV
-     - 0.37%
+     - 0.41%
    * - ``ratematch_output``
      - 1%
      - 6.3 mV
@@ -215,13 +215,13 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - ``ratematch_top``
      - 2%
      - 12.6 mV
-     - 1.36% (VDD), 1.83% (VSS), own check
+     - 1.28% (VDD), 1.81% (VSS), own check
 
 The sign-off command feeds each level over its own supply pins. At the top it
 places each partition's whole current at the partition's centre and reads
-6.04%, which the project lists as a fault of the command. The project's own
+6.01%, which the project lists as a fault of the command. The project's own
 check (``make own-ir``) spreads each partition's power over its M6 straps and
-gives the figures above, with 0.16 points to spare on VSS at the north edge of
+gives the figures above, with 0.19 points to spare on VSS at the north edge of
 the north lanes. The top has not been analysed with the SoC's bump positions.
 
 Routing layers
@@ -305,27 +305,28 @@ flavour. Everything else is frozen.
      - Hold buffers, share of cell area
      - Instances added or moved
    * - ``ratematch_lane``
-     - +52.2 ps
-     - +8.6 ps
-     - 84.6 ps
-     - 3.18%
-     - 20 added, 0 moved (0.04%)
+     - +39.0 ps
+     - +7.5 ps
+     - 85.6 ps
+     - 3.24%
+     - 87 added, 69 resized, 0 moved (0.17%)
    * - ``ratematch_output``
      - +118.0 ps
      - +7.4 ps
-     - 79.5 ps
+     - 81.2 ps
      - 2.46%
      - none
    * - ``ratematch_top``
-     - +5.1 ps
-     - +8.8 ps
-     - 88.7 ps
-     - 2.37%
-     - 5 added, 0 moved (0.03%)
+     - +27.0 ps
+     - +10.4 ps
+     - 84.4 ps (ECO), 90.8 ps at one pin (sign-off)
+     - 3.06%
+     - 1 added, 2 resized, 0 moved (0.01%)
 
-The figures are the sign-off command's from the release run at commit ``29819d6``
-(``runs/09-release-signoff.rst``): setup at the slow corner, hold at the fast corner with
-10 ps of uncertainty, and the worst data pin at the slow corner.
+The figures are the sign-off command's from the release run at commit ``46bf67b``
+(run record Release 1.1: layout and sign-off): setup at the slow corner, hold at the fast corner with
+10 ps of uncertainty, and the worst data pin at the slow corner as the ECO's own extraction measures
+it. The B top's sign-off reads one data pin at 90.77 ps, over the 90 ps limit (``signoff/pending``).
 
 The ECO is one script for every level, ``eco/eco.tcl``, which
 ``eco/stages.mk`` runs on the level's routed database (``make lane-eco``,

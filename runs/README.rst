@@ -35,6 +35,25 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 24     ratematch_lane      release, B        +52.2     0         +8.6      0          0      7,058        09-release-signoff.rst
 25     ratematch_output    release, B        +118.0    0         +7.4      0          0      2,087        09-release-signoff.rst
 26     ratematch_top       release, B        +5.1      0         +8.8      0          0      3,162        09-release-signoff.rst
+27     ratematch_lane      GDS, f2f9a03      +40.0     0         +8.7      0          0      n/a          11-release-1-1-signoff.rst
+28     ratematch_top       GDS, f2f9a03      +2.8      0         +15.8     0          0      n/a          11-release-1-1-signoff.rst
+29     ratematch_lane      GDS, 87712ef      +42.6     0         +12.3     0          0      n/a          11-release-1-1-signoff.rst
+30     ratematch_top       GDS, 87712ef      +23.0     0         +15.4     0          0      n/a          11-release-1-1-signoff.rst
+31     ratematch_lane      GDS, 0f7ceaf      +40.6     0         +10.4     0          0      n/a          11-release-1-1-signoff.rst
+32     ratematch_top       GDS, 0f7ceaf      +10.8     0         +15.3     0          0      n/a          11-release-1-1-signoff.rst
+33     ratematch_top       GDS, port buf.    +23.1     0         +15.7     0          0      n/a          11-release-1-1-signoff.rst
+34     ratematch_lane      GDS, feab63d      +39.0     0         +12.5     0          0        n/a        11-release-1-1-signoff.rst
+35     ratematch_top       GDS, feab63d      +29.0     0         +14.0     0          0      n/a          11-release-1-1-signoff.rst
+36     ratematch_top       GDS, reg. pad     +0.8      0         +30.5     0          0      n/a          11-release-1-1-signoff.rst
+37     ratematch_top       GDS, 67 pads      +18.2     0         +14.9     0          0      n/a          11-release-1-1-signoff.rst
+38     ratematch_top       GDS, port slew    +34.0     0         +16.1     0          0      n/a          11-release-1-1-signoff.rst
+39     ratematch_top       GDS, input pad    +26.1     0         +15.4     0          0        n/a        11-release-1-1-signoff.rst
+40     ratematch_lane      release 1.1, A    +39.0     0         +12.5     0          0        n/a        11-release-1-1-signoff.rst
+41     ratematch_output    release 1.1, A    +118.0    0         +12.4     0          0        n/a        11-release-1-1-signoff.rst
+42     ratematch_top       release 1.1, A    +26.1     0         +15.4     0          0        n/a        11-release-1-1-signoff.rst
+43     ratematch_lane      release 1.1, B    +39.0     0         +7.5      0          0      n/a          11-release-1-1-signoff.rst
+44     ratematch_output    release 1.1, B    +118.0    0         +7.4      0          0        n/a        11-release-1-1-signoff.rst
+45     ratematch_top       release 1.1, B    +27.0     0         +10.4     0          0      n/a          11-release-1-1-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -43,4 +62,8 @@ and DRC counts the router's markers after fill. Run 15 was built in a scratch fo
 restitch was taken back out (run 16), because it broke equivalence. Run 17 restitches
 the chains with the tail walk fixed, and its slack and hold are sign-off's (``--only slack``). Runs 18 to 26 give
 sign-off's slack, and B hold carries 10 ps of uncertainty. Runs 21 to 26 are the one ``make signoff`` of
-the release, at commit ``29819d6``.
+the release, at commit ``29819d6``. Runs 27 to 39 lay out release 1.1's RTL (the commit, or the flow
+change, in the stage column): runs 30, 34, 35 and 39 give sign-off's slack (``--only
+slack,electrical,clocks``), the others the flow's. Run 36 padded every register that an input reaches,
+rst_n's included, and was taken back. Runs 40 to 45 are the one ``make signoff`` of release 1.1, at
+commit ``46bf67b``, with sign-off's slack.
