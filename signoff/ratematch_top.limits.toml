@@ -68,7 +68,5 @@ min = 32.0
 figure = "bench_ldpc_ingest_gbps" # LDPC data beats accepted per block
 min = 64.0
 
-# Outline fixed at RTL freeze, 435.5 x 217.6 um for four lanes, the output partition, the top strip and 12 um channels
-[[goal]]
-figure = "die_area_um2"
-max = 95000.0
+# No die-area goal while the lanes' outline is derived again: the top's outline follows four lanes, the
+# output partition, the top strip and channels of at most 12 um, and the goal returns at its new figure
