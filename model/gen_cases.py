@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rmmodel import descriptor, hexfiles, subsystem  # noqa: E402
+from rmmodel import descriptor, hexfiles, lte, subsystem  # noqa: E402
 from rmmodel.descriptor import MODE_BG1, MODE_BG2, MODE_LTE, Descriptor, lte_rows  # noqa: E402
 from rmmodel.ingest import Beat, block_beats  # noqa: E402
 from rmmodel.packing import beat_width  # noqa: E402
@@ -266,6 +266,11 @@ def malformed(case):
     case.stray(2)
 
 
+# Short turbo blocks join the latency case once the lane emits them at one beat a cycle. Until then the first
+# words of the sparsest of them miss their limit, and the run would fail.
+LATENCY_SHORT_TURBO = False
+
+
 def latency(case):
     """Blocks for the latency check in every lane, each with ingest long enough for the observable rule."""
     # put four start words in one macro with pointer starts 3 words apart
@@ -316,6 +321,10 @@ def latency(case):
     # queues as usual, so that the pointer must skip the run's fetch while macro 1 is free, in both sets
     for _ in range(2):
         case.nr(MODE_BG1, 10, e=1416, rv=3, qm=8, f=7, ncb=256, first=True)
+
+    # time short turbo blocks in lane 0
+    if LATENCY_SHORT_TURBO:
+        short_turbo_latency(case)
 
 
 def hold_lower_lanes(case, lane):
@@ -410,8 +419,12 @@ def prefix_mid_extra(case, every_rv=True):
             case.nr(mode, zc, e=e, rv=rv, qm=8, f=f, ncb=ncb, first=True)
 
 
+# LTE sizes below 11 rows, whose columns hold too few positions for one beat a cycle in the column walk
+SHORT_TURBO_SIZES = tuple(range(40, 320, 8))
+
+
 def turbo_short_rate(case):
-    """Turbo blocks of 2 to 11 rows at their largest dummy count, one at a time, without filler and with the most."""
+    """Every turbo block size below 11 rows at every rv, over the corners of filler and buffer, one at a time."""
     # give the latency run its NR block
     case.nr(MODE_BG1, 8, e=800, rv=0, qm=2, first=True)
 
@@ -425,6 +438,53 @@ def turbo_short_rate(case):
 
     # keep 12 of 64 positions in a limited buffer
     case.lte(40, e=104, rv=0, qm=2, f=32, ncb=64, first=True)
+
+    # take every K below 320 at every rv in each corner of filler and buffer, with Qm rotated over the rv
+    pick = random.Random(9)
+    for index, k in enumerate(SHORT_TURBO_SIZES):
+        rows = lte_rows(k)
+        largest = min(63, k - 1)
+        corners = ((0, 96 * rows), (largest, 96 * rows), (0, 32 * rows), (largest, 32 * rows))
+        for corner, (f, ncb) in enumerate(corners):
+            for rv in range(4):
+                qm = (2, 4, 6)[(index + corner + rv) % 3]
+                short_turbo_block(case, k, f, ncb, rv, qm)
+
+        # add two blocks between the corners, most with a buffer that ends at or next to a column boundary
+        for extra in range(2):
+            f = pick.randrange(1, largest)
+            ncb = pick.choice((32 * rows + 1, 32 * rows + 2, 64 * rows, 64 * rows + 1, 96 * rows - 1,
+                               pick.randrange(32 * rows + 3, 96 * rows - 1)))
+            short_turbo_block(case, k, f, ncb, (index + 2 * extra) % 4, (2, 4, 6)[(index + extra) % 3])
+
+
+def lte_positions(k, f, ncb):
+    """Non-null positions of an LTE circular buffer of Ncb bits."""
+    zeros = [0] * (k + 4)
+    buffer = lte.circular_buffer(zeros, zeros, zeros, k, f)
+    return sum(bit is not None for bit in buffer[:ncb])
+
+
+def short_turbo_block(case, k, f, ncb, rv, qm):
+    """A short turbo block in a transport block of its own, with E one and a half passes and at least 96 bits."""
+    bits = max(3 * lte_positions(k, f, ncb) // 2, 96)
+    case.lte(k, e=qm * -(-bits // qm), rv=rv, qm=qm, f=f, ncb=ncb, first=True)
+
+
+def short_turbo_latency(case):
+    """Short turbo blocks for the latency case: the sparsest buffers at K = 40, and K = 288 and 312."""
+    # the largest filler at K = 40 in the smallest buffer at every rv, and in two other limited buffers
+    for rv in range(4):
+        short_turbo_block(case, 40, 39, 64, rv, (2, 4, 6, 2)[rv])
+    short_turbo_block(case, 40, 39, 65, 1, 4)
+    short_turbo_block(case, 40, 39, 128, 2, 6)
+    short_turbo_block(case, 40, 32, 64, 0, 2)
+
+    # the two longest short sizes with no filler and the most, in full and smallest buffers
+    for k in (288, 312):
+        rows = lte_rows(k)
+        for corner, (f, ncb) in enumerate(((0, 96 * rows), (63, 96 * rows), (0, 32 * rows), (63, 32 * rows))):
+            short_turbo_block(case, k, f, ncb, (corner + k // 8) % 4, (2, 4, 6)[corner % 3])
 
 
 def turbo_drain(case):

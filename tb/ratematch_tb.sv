@@ -130,6 +130,7 @@ module ratematch_tb;
   longint trace_from = -1;
   longint trace_to = -1;
   bit     show_blocks = 0;
+  int     error_limit = ERROR_LIMIT;
   bit     latency_run = 0;
   bit     holding = 0;
   longint hold_release_cycle = -1;
@@ -568,7 +569,7 @@ module ratematch_tb;
       fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
       finishing = 1;
     end
-    if (error_total() >= ERROR_LIMIT) begin
+    if (error_total() >= error_limit) begin
       finishing = 1;
     end
     if (finishing) begin
@@ -1377,6 +1378,7 @@ module ratematch_tb;
     void'($value$plusargs("trace_from=%d", trace_from));
     void'($value$plusargs("trace_to=%d", trace_to));
     show_blocks = $test$plusargs("show_blocks");
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("period_ns=%f", period_ns));
     $display("run %s on case %s, seed %0d, clk period %.3f ns", test_name, case_name, seed, period_ns);
 

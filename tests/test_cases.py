@@ -141,3 +141,32 @@ def test_malformed_covers_every_check(built):
     dropped_bits = {r.checks for r in results if r.dropped}
     assert dropped_bits == {1 << bit for bit in range(7)}
     assert sum(r.length_error for r in results) == 4
+
+
+def test_turbo_short_rate_covers_short_sizes(built):
+    _, results = built["turbo_short_rate"]
+    assert all(r.desc.first and not r.dropped for r in results)
+    short_blocks = [r.desc for r in results if r.desc.is_lte and lte_rows(r.desc.k) < 11]
+    for k in gen_cases.SHORT_TURBO_SIZES:
+        rows = lte_rows(k)
+        largest = min(63, k - 1)
+        blocks = [desc for desc in short_blocks if desc.k == k]
+        assert {desc.qm for desc in blocks} == {2, 4, 6}
+        for corner in ((0, 96 * rows), (largest, 96 * rows), (0, 32 * rows), (largest, 32 * rows)):
+            assert {desc.rv for desc in blocks if (desc.f, desc.ncb) == corner} == set(range(4))
+        assert any(0 < desc.f < largest and 32 * rows < desc.ncb < 96 * rows for desc in blocks)
+    assert {desc.k for desc in short_blocks} == set(gen_cases.SHORT_TURBO_SIZES)
+    assert all(desc.e > gen_cases.lte_positions(desc.k, desc.f, desc.ncb) for desc in short_blocks)
+
+
+def test_short_turbo_latency_blocks():
+    case = gen_cases.CaseBuilder(1)
+    gen_cases.short_turbo_latency(case)
+    descs = [r.desc for r in subsystem.run(case.beats)]
+    assert 12 <= len(descs) <= 20
+    assert all(desc.is_lte and desc.first for desc in descs)
+    sparse = [desc for desc in descs if desc.k == 40 and desc.f == 39 and desc.ncb < 96 * lte_rows(40)]
+    assert {desc.qm for desc in sparse} == {2, 4, 6}
+    assert {desc.rv for desc in sparse} == set(range(4))
+    for k in (288, 312):
+        assert {desc.f for desc in descs if desc.k == k} == {0, 63}
