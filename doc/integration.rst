@@ -386,9 +386,11 @@ both modes.
 
 ASAP7 has one set of extraction rules, so the one SPEF of each level serves
 the slow, typical and fast corners. The sign-off command extracts its three
-corners from the same rules. The SPEF is the flow's own extraction, which on
+corners from the same rules. The A stepping's SPEF is the flow's own extraction, which on
 the A top reads 48.7 pF of wire capacitance against 45.2 pF in the sign-off
-command's extraction of the same layout, with net resistances within 2%.
+command's extraction of the same layout, with net resistances within 2%. The B
+stepping's SPEF is extracted as the sign-off command extracts it, and is the same
+file apart from its date line.
 
 Each constraint file is the level's SDC read with its mode fixed, on the
 extracted layout at the slow and fast corners, and written out flat. Every

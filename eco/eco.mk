@@ -1,7 +1,7 @@
 # B-stepping ECO of every level
 
 ECO_LEVELS = lane output top
-ECO_STAGES = views gds measure compare compare-bad equivalence
+ECO_STAGES = views gds measure compare compare-bad equivalence slew-compare
 ECO_TARGETS = $(foreach level,$(ECO_LEVELS),$(foreach stage,$(ECO_STAGES),$(level)-eco-$(stage)))
 ECO_STAGE_MAKE = $(MAKE) -f eco/stages.mk
 ECO_MAKE = $(MAKE) -f eco/eco.mk
@@ -14,10 +14,9 @@ ECO_MAKE = $(MAKE) -f eco/eco.mk
 $(ECO_LEVELS:%=%-eco):
 	$(ECO_STAGE_MAKE) LEVEL=ratematch_$(@:-eco=) eco gds $(if $(filter top-eco,$@),,views)
 
-# One stage of a level, such as make lane-eco-measure or make top-eco-compare
+# One stage of a level, such as make lane-eco-measure or make top-eco-slew-compare
 $(ECO_TARGETS):
-	$(ECO_STAGE_MAKE) LEVEL=ratematch_$(firstword $(subst -, ,$@)) \
-	  $(subst compare-bad,compare_bad,$(lastword $(subst -eco-, ,$@)))
+	$(ECO_STAGE_MAKE) LEVEL=ratematch_$(firstword $(subst -, ,$@)) $(subst -,_,$(lastword $(subst -eco-, ,$@)))
 
 eco: $(ECO_LEVELS:%=%-eco)
 

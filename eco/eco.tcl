@@ -4,8 +4,21 @@ source $::env(FLOW_DIR)/common.tcl
 set block_dir $::env(ECO_DIR)
 set reports $::env(ECO_REPORTS)
 
-# Open the A-stepping routed level at both corners, with its extracted parasitics. The top is read from
-# its DEF, so that the partitions' B abstracts stand in for the A ones.
+# Extract the layout as sign-off does, in a session of its own, and time it on those parasitics. The
+# router's own extraction read the top's mapper nets up to 10 ps of slew lower than sign-off's.
+proc extract_layout {spef} {
+  set ::env(EXTRACT_DEF) $::env(ECO_DIR)/extract.def
+  set ::env(EXTRACT_SPEF) $spef
+  write_def $::env(EXTRACT_DEF)
+  exec {*}$::env(RUN_EXTRACTION) eco/extract.tcl >@ stdout 2>@ stderr
+  file delete $::env(EXTRACT_DEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Open the A-stepping routed level at both corners, and extract it. The top is read from its DEF, so that
+# the partitions' B abstracts stand in for the A ones.
 read_corner_libraries
 if {[string match *.def $::env(ECO_LAYOUT)]} {
   read_def $::env(ECO_LAYOUT)
@@ -16,9 +29,12 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 set_clock_wires
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
+
+# Load the named output ports with the wires that they drive at the top, where the top's ECO holds them
+if {$::env(ECO_PORT_LOAD) ne ""} {
+  set_load $::env(ECO_PORT_LOAD) [get_ports $::env(ECO_PORT_LOAD_PORTS)]
 }
+extract_layout $block_dir/round.spef
 set_dont_use $::env(DONT_USE_CELLS)
 set_layers
 
@@ -205,13 +221,10 @@ proc eco_round {round} {
   set violations [finish_route]
 
   # Time the round on extracted wires
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $::env(ECO_DIR)/round.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_DIR)/round.spef
-  }
+  extract_layout $::env(ECO_DIR)/round.spef
 
-  # Count the data slews over the limit less half the margin, to leave room for sign-off's own extraction
+  # Count the data slews over the limit less half the margin. The parasitics are sign-off's, and its timer
+  # read up to 0.1 ps more slew on them than this one.
   set_max_transition [expr {$::env(DATA_SLEW_LIMIT) * (1.0 - $::env(ECO_SLEW_MARGIN) / 200.0)}] [current_design]
   set slews [sta::max_slew_violation_count]
   set_max_transition $::env(DATA_SLEW_LIMIT) [current_design]
@@ -278,11 +291,7 @@ write_def $block_dir/final.def
 write_verilog -remove_cells $::env(PHYSICAL_CELLS) $block_dir/final.v
 
 # Time the B layout on extracted wires at each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $block_dir/final.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $block_dir/final.spef
-}
+extract_layout $block_dir/final.spef
 report_stage final
 report_corners $reports/final.txt
 report_worst_paths $reports/final.paths.txt 20

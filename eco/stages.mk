@@ -14,7 +14,7 @@ ECO_LOGS = $(ECO_DIR)/logs
 ECO_REPORTS = $(ECO_DIR)/reports
 A_SDC = constraints/$(DESIGN).sdc
 B_SDC = eco/$(DESIGN)_b.sdc
-ECO_SCRIPTS = eco/eco.tcl flow/common.tcl
+ECO_SCRIPTS = eco/eco.tcl eco/extract.tcl flow/common.tcl
 MODES = func shift
 
 # B-stepping targets
@@ -24,6 +24,17 @@ ECO_HOLD_MARGIN = 6
 ECO_SLEW_MARGIN = 5
 ECO_SHARE_LIMIT = 3
 ECO_ROUNDS = 3
+
+# Extraction of the ECO's layouts, as sign-off runs it: the platform's rules, and the via resistances of the
+# platform's RC settings in ohms
+EXTRACTION_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+CUT_RESISTANCE = V0 0.0 V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3
+
+# The top's ECO holds the nets that partition pins drive, so the output partition's ECO repairs its mapper
+# pins against the top's wires on them: up to 9.9 fF in sign-off's extraction of release 1.1's top, with a
+# repeater's input pin, 11 fF
+ECO_PORT_LOAD = $(if $(filter ratematch_output,$(DESIGN)),11)
+ECO_PORT_LOAD_PORTS = m_axis_*
 
 # The partitions' B views and layouts stand in for their A ones at the top
 B_BLOCK_LEFS = $(foreach part,$(PARTITIONS),build/eco/$(part)/views/$(part).lef)
@@ -45,9 +56,10 @@ LAYOUT_ENV = FLOW_DIR=flow DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LE
   FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" THREADS=$(THREADS) ECO_DIR=$(ECO_DIR) \
   ECO_REPORTS=$(ECO_REPORTS) REPORTS_DIR=$(ECO_REPORTS) HOLD_UNCERTAINTY=$(HOLD_UNCERTAINTY) \
   DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
-  ECO_ROUNDS=$(ECO_ROUNDS)
+  ECO_ROUNDS=$(ECO_ROUNDS) RUN_EXTRACTION="$(RUN_EXTRACTION)" EXTRACTION_RULES=$(EXTRACTION_RULES) \
+  CUT_RESISTANCE="$(CUT_RESISTANCE)" ECO_PORT_LOAD="$(ECO_PORT_LOAD)" ECO_PORT_LOAD_PORTS="$(ECO_PORT_LOAD_PORTS)"
 
-.PHONY: a_database partitions measure eco views gds compare compare_bad equivalence FORCE
+.PHONY: a_database partitions measure eco views gds compare compare_bad equivalence slew_compare FORCE
 
 $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS):
 	mkdir -p $@
@@ -67,13 +79,14 @@ measure: | $(ECO_REPORTS)
 # The ECO: the A database, repaired for the B targets, routed, filled and extracted
 eco_layout = $(A_DIR)/final.$(if $(PARTITIONS),def,odb)
 $(ECO_DIR)/eco.stamp: a_database $(if $(PARTITIONS),partitions) FORCE | $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
-	@$(STAMP) $@ $(eco_layout) $(A_DIR)/final.spef $(ECO_SCRIPTS) $(A_SDC) $(B_SDC) \
+	@$(STAMP) $@ $(eco_layout) $(ECO_SCRIPTS) $(A_SDC) $(B_SDC) $(EXTRACTION_RULES) \
 	  $(if $(PARTITIONS),$(B_BLOCK_LEFS) $(B_BLOCK_LIBS) $(B_BLOCK_FAST_LIBS)) -- $(HOLD_UNCERTAINTY) $(DATA_SLEW_LIMIT) \
-	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS)
+	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) \
+	  $(ECO_PORT_LOAD) $(ECO_PORT_LOAD_PORTS)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
 	rm -f $@
-	$(LAYOUT_ENV) ECO_LAYOUT=$(eco_layout) ECO_SPEF=$(A_DIR)/final.spef $(RUN_LAYOUT) eco/eco.tcl 2>&1 \
+	$(LAYOUT_ENV) ECO_LAYOUT=$(eco_layout) $(RUN_LAYOUT) eco/eco.tcl 2>&1 \
 	  | tee $(ECO_LOGS)/eco.log
 	@test -s $@
 
@@ -129,6 +142,20 @@ ECO_COMPARE = $(PYTHON) scripts/eco_compare.py --level $(DESIGN) --lef $(COMPARE
   --limit $(ECO_SHARE_LIMIT)
 compare: $(ECO_DIR)/final.odb
 	$(ECO_COMPARE) --start $(A_DIR)/final.def --eco $(ECO_DIR)/final.def 2>&1 | tee $(ECO_REPORTS)/compare.txt
+
+# Data slews of the B layout from the ECO's own parasitics against sign-off's, pin by pin, in both modes
+SIGNOFF_SPEF ?= build/signoff/$(DESIGN)_b/parasitics/SS.spef
+SLEW_DIR = $(ECO_DIR)/slews
+slew_compare: | $(ECO_LOGS)
+	mkdir -p $(SLEW_DIR)
+	$(foreach mode,$(MODES),$(foreach side,own signoff,$(LAYOUT_ENV) SIGNOFF_MODE=$(mode) \
+	  ECO_LAYOUT=$(ECO_DIR)/final.$(if $(PARTITIONS),def,odb) \
+	  ECO_SPEF=$(if $(filter own,$(side)),$(ECO_DIR)/final.spef,$(SIGNOFF_SPEF)) \
+	  SLEW_TABLE=$(SLEW_DIR)/$(side)_$(mode).tsv $(RUN_LAYOUT) eco/slews.tcl 2>&1 \
+	  | tee $(ECO_LOGS)/slews_$(side)_$(mode).log &&)) true
+	$(foreach mode,$(MODES),$(PYTHON) eco/slew_compare.py --name "$(DESIGN) $(mode)" --limit $(DATA_SLEW_LIMIT) \
+	  --own $(SLEW_DIR)/own_$(mode).tsv --signoff $(SLEW_DIR)/signoff_$(mode).tsv 2>&1 \
+	  | tee $(ECO_REPORTS)/slew_compare_$(mode).txt &&) true
 
 # The comparison must fail on a copy of the B layout with one flip-flop moved by one site
 COMPARE_BAD = build/eco_runs/compare_bad/$(DESIGN)
