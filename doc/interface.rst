@@ -214,13 +214,10 @@ draining a turbo block. It is low in these cases:
 
 An NR block that follows a turbo block into the same lane waits behind the
 turbo beats that are still queued in the top's skid buffer and in the lane's
-ingest buffer. These pass the lane's gearbox at the turbo ingest rate, about
-5.3 cycles a beat, and the lane returns the six ingest credits that it held
-back during the turbo block one at a time. ``s_axis_tready`` can therefore be
-low on some cycles between the NR block's first and last data beats, and only
-near the start of its data. The bound depends on R of the turbo block, because
-a turbo block of fewer than 9 rows can still be queued in full when you send
-its last data beat.
+ingest buffer. These leave through the lane's gearbox at the turbo ingest rate,
+and the NR block's header and data enter the lane only after the last of them.
+``s_axis_tready`` can therefore be low on some cycles between the NR block's
+first and last data beats, and only near the start of its data.
 
 .. list-table:: ``s_axis_tready`` low inside the data of an NR block behind a turbo block
    :header-rows: 1
@@ -229,20 +226,75 @@ its last data beat.
    * - Turbo block before it
      - Low cycles, at most
      - Last low cycle, at most this many cycles after the first data beat
-   * - R >= 9 (K >= 264)
+   * - R >= 9 (K >= 256)
      - 15
      - 22
    * - R < 9
      - 15 + 8 R
      - 22 + 8 R
 
-The figures for R >= 9 are the largest measured in simulation over every
-legal K, with and without source gaps. Below 9 rows the bound adds the 8 R
-cycles in which the gearbox takes a whole turbo block, and the largest figure
-measured there was 39 low cycles, at R = 7 and 8. Both hold while ``CONTROL``
-bit 0 is set and the turbo block has its expected length. A short turbo block
-is completed with zero beats at the turbo ingest rate, and the NR block behind
-it also waits for them.
+Both bounds hold while ``CONTROL`` bit 0 is set and the turbo block has its
+expected length. A short turbo block is completed with zero beats at the turbo
+ingest rate, and the NR block behind it also waits for them.
+
+The bound for R >= 9 follows from the design. The skid buffer takes at most
+3 beats of turbo data, and the lane holds back one ingest credit for each of
+the first 6 turbo beats that it passes to the gearbox, so fewer than 12 beats
+of a block fit in both before the lane holds back 6 of its 8 credits. A block
+of 9 rows or more has at least 13 beats, so at most 5 of them (3 in the skid
+buffer and 2 in the lane) are still queued when the encoder's last turbo beat
+is accepted. That beat is accepted 4 cycles after the gearbox pop that
+made room for it, at the earliest, and the first NR data beat 4 cycles later,
+because the skid buffer's turbo limit still applies in the next cycle and the
+descriptor takes two beats. The gearbox takes one group of the tile's rows in
+each stream a cycle (12 bits), so the fifth queued beat leaves it at most 27
+cycles after that pop. The header's pop then ends the credit hold, the lane
+returns a credit in every cycle, and the NR data move into the lane one beat a
+cycle from 2 cycles after the last turbo pop. ``s_axis_tready`` rises again 4
+cycles after that pop, and until then the skid buffer holds 8 NR beats.
+
+.. list-table:: Terms of the bound for R >= 9
+   :header-rows: 1
+   :widths: 38 12 50
+
+   * - Term
+     - Value
+     - Source
+   * - Q, turbo beats queued at the last turbo beat
+     - 5
+     - Skid buffer limit in turbo data (3), plus the lane's 8 ingest entries
+       less its 6 held credits
+   * - G, cycles from the pop before the last turbo beat to the last turbo pop
+     - 27
+     - (76 + (Q - 1) x 64 - 12) / 12, rounded up. 76 bits are in the
+       gearbox after a pop, and the next pop needs 12 bits or fewer left.
+   * - A, cycles from that pop to the first NR data beat
+     - 8
+     - 4 to the last turbo beat, then 4 to the first NR data beat
+   * - B, cycles from the last turbo pop to ``s_axis_tready`` high
+     - 4
+     - 2 for the credit to reach the top's send, 2 for the skid buffer's
+       count and its registered ready to follow the send
+   * - S, NR beats that the skid buffer holds
+     - 8
+     - Depth of the skid buffer
+
+``s_axis_tready`` is therefore low on at most G + B - A - S = 15 cycles of the
+NR data, and the last of them comes at most G + B - 1 - A = 22 cycles after the
+first data beat.
+
+If the turbo path changes, redo G first. It assumes that the tile takes a group
+in every cycle, which holds while filling one tile bank takes as long as
+draining the other. A tile that drains more slowly near the end of a block,
+for example one that compacts its columns or spans both banks, adds its stall
+cycles to G. Q changes with the number of held credits and with the skid
+buffer's turbo limit, and the 9-row threshold with Q.
+
+Below 9 rows up to the whole turbo block can still be queued when you send its
+last beat, because the block is too short for the lane to have held back all
+6 credits. The bound then adds the 8 R cycles in which the gearbox takes a whole
+block (96 R bits at 12 bits a cycle). This part is not derived cycle by cycle.
+The largest figure measured there is 39 low cycles, at R = 7 and 8.
 
 At other times ``s_axis_tready`` can be low for a few cycles, for example while
 a descriptor is checked. Beats of a dropped block and stray beats are taken and

@@ -322,6 +322,11 @@ def latency(case):
     for _ in range(2):
         case.nr(MODE_BG1, 10, e=1416, rv=3, qm=8, f=7, ncb=256, first=True)
 
+    # start pointer 4 in word 2 of such a pass at Qm 6, so that its queue still has a free slot when it reaches the
+    # run after the filler, which has no word of its own, in both sets
+    for _ in range(2):
+        case.nr(MODE_BG1, 10, e=528, rv=0, qm=6, f=1, ncb=220, first=True)
+
     # time short turbo blocks in lane 0
     if LATENCY_SHORT_TURBO:
         short_turbo_latency(case)

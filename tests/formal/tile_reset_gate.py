@@ -1,5 +1,9 @@
 #!/usr/bin/env python3
-"""Proof that a tile cell group whose clock gate stays shut in reset is never drained into a real row.
+"""Proof that a tile cell group whose clock gate stays shut in reset never reaches a selected bit.
+
+The drain is proved equal for every row below R, the writer is proved to put row r of column c at bit c x 2^p + r
+only, and the selector's column runs are proved to name no row at or above R, so the padding rows that the drain
+also writes are never selected.
 
 Run from the repository root, outside CI: python3 tests/formal/tile_reset_gate.py [WORK_DIR]
 """
@@ -185,16 +189,205 @@ prep -top rm_lane_interleaver_formal
     return status, os.path.join(directory, "logfile.txt")
 
 
+def column_copy():
+    """The column describer with the first and last row and the length of each stream's run brought out."""
+    with open(os.path.join(ROOT, "rtl/lane/rm_lane_sel_column.sv")) as handle:
+        text = handle.read()
+    text = text.replace("module rm_lane_sel_column", "module rm_lane_sel_column_formal")
+    text = text.replace("  output logic [20:0] last_word\n);",
+                        "  output logic [20:0] last_word,\n"
+                        "  output logic [23:0] run_first,\n"
+                        "  output logic [23:0] run_last,\n"
+                        "  output logic [23:0] run_length\n);")
+    text = text.replace("endmodule\n", "  assign run_first = {first_row[2], first_row[1], first_row[0]};\n"
+                        "  assign run_last = {last_row[2], last_row[1], last_row[0]};\n"
+                        "  assign run_length = {length2, length1, length0};\n\nendmodule\n")
+    if text.count("run_length") != 2:
+        raise SystemExit("column: the ports or the end of the module were not found")
+    return text
+
+
+# The walk gives a v0 column the width R and an interlaced column at most 2 R, which it cuts short only at the end of
+# the buffer. The bad contract lets an interlaced column be one position wider.
+COLUMN_CONTRACT = ("(rows >= 8'd2) && (rows <= 8'd193) && "
+                   "(interlaced ? (width <= {rows, 1'b0}) : (width == {1'b0, rows}))")
+COLUMN_BAD = ("(rows >= 8'd2) && (rows <= 8'd193) && "
+              "(interlaced ? (width <= {rows, 1'b1}) : (width == {1'b0, rows}))")
+
+
+def column_rows(work, name, contract):
+    """Prove with yosys sat that every stream's run ends on its last row, below R."""
+    os.makedirs(work, exist_ok=True)
+    copy = os.path.join(work, "column_formal.sv")
+    with open(copy, "w") as handle:
+        handle.write(column_copy())
+    miter = os.path.join(work, f"{name}.sv")
+    with open(miter, "w") as handle:
+        handle.write(f"""module {name} (
+  input  logic [7:0] rows,
+  input  logic [3:0] pitch_log2,
+  input  logic [6:0] null_v01,
+  input  logic [4:0] dummy,
+  input  logic       interlaced,
+  input  logic [4:0] column,
+  input  logic [8:0] width
+);
+  logic [8:0]  count;
+  logic [1:0]  v2_only;
+  logic [2:0]  nonempty;
+  logic [17:0] start_offset;
+  logic [20:0] first_word;
+  logic [20:0] last_word;
+  logic [23:0] run_first;
+  logic [23:0] run_last;
+  logic [23:0] run_length;
+
+  rm_lane_sel_column_formal u_column (.*);
+
+  always_comb begin
+    assume ({contract});
+    for (int stream = 0; stream < 3; stream++) begin
+      if (nonempty[stream]) begin
+        assert (run_first[8 * stream +: 8] + run_length[8 * stream +: 8] - 8'd1 == run_last[8 * stream +: 8]);
+        assert (run_last[8 * stream +: 8] < rows);
+      end
+    end
+  end
+endmodule
+""")
+    log = os.path.join(work, f"{name}.log")
+    script = (f"read_verilog -sv -formal {copy} {miter}; hierarchy -top {name}; proc; flatten; opt_clean; "
+              "chformal -lower; sat -prove-asserts -set-assumes -verify -show-inputs")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    with open(log) as handle:
+        text = handle.read()
+    if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in text:
+        return "PASS", log
+    if "SAT proof finished - model found: FAIL!" in text:
+        return "FAIL", log
+    return "ERROR", log
+
+
+def writer_copy():
+    """The writer with its write mask and replicated columns brought out."""
+    with open(os.path.join(ROOT, "rtl/lane/rm_lane_writer.sv")) as handle:
+        text = strip_checks(handle.read())
+    text = text.replace("module rm_lane_writer", "module rm_lane_writer_formal")
+    text = text.replace("  output logic [511:0]         wr_mask\n);",
+                        "  output logic [511:0]         wr_mask,\n"
+                        "  output logic [63:0]          place_mask,\n"
+                        "  output logic [191:0]         place_data\n);")
+    text = text.replace("endmodule\n", "  assign place_mask = mask;\n"
+                        "  assign place_data = {replicated[2], replicated[1], replicated[0]};\n\nendmodule\n")
+    if text.count("place_data") != 2:
+        raise SystemExit("writer: the ports or the end of the module were not found")
+    return text
+
+
+# The interleaver drains column c of a tile whose first row is base at bit c x 2^p + base, with base a multiple of
+# the tile rows and below the pitch. The bad contract lets base fall on any even row.
+WRITER_CONTRACT = "(pitch_log2 >= 4'd1) && (pitch_log2 <= 4'd8) && (base[1:0] == 2'd0) && ({5'd0, base} < pitch)"
+WRITER_BAD = "(pitch_log2 >= 4'd1) && (pitch_log2 <= 4'd8) && (base[0] == 1'b0) && ({5'd0, base} < pitch)"
+
+
+def writer_places(work, name, contract):
+    """Prove with yosys sat that the writer puts row r of column c at bit c x 2^p + r and nowhere else."""
+    os.makedirs(work, exist_ok=True)
+    copy = os.path.join(work, "writer_formal.sv")
+    with open(copy, "w") as handle:
+        handle.write(writer_copy())
+    miter = os.path.join(work, f"{name}.sv")
+    with open(miter, "w") as handle:
+        handle.write(f"""module {name} (
+  input  logic       clk,
+  input  logic [4:0] column,
+  input  logic [7:0] base,
+  input  logic [3:0] pitch_log2,
+  input  logic [3:0] column0,
+  input  logic [3:0] column1,
+  input  logic [3:0] column2
+);
+  logic [12:0]  pitch;
+  logic [12:0]  address;
+  logic [63:0]  place_mask;
+  logic [191:0] place_data;
+  logic [1:0]   set_last_write;
+  logic [7:0]   wr_en;
+  logic [55:0]  wr_addr;
+  logic [511:0] wr_data;
+  logic [511:0] wr_mask;
+
+  assign pitch = 13'd1 << pitch_log2;
+  assign address = ({{8'd0, column}} << pitch_log2) | {{5'd0, base}};
+
+  rm_lane_writer_formal #(.TILE_ROWS(4)) u_writer (
+    .clk(clk), .rst_n(1'b1), .scan_en(1'b0), .block_start(1'b0), .block_start_set(1'b0), .block_start_ldpc(1'b0),
+    .ldpc_write(1'b0), .ldpc_data(64'd0), .ldpc_word(9'd0), .ldpc_set(1'b0), .ldpc_last(1'b0),
+    .drain_valid(1'b1), .column0(column0), .column1(column1), .column2(column2), .drain_word(address[12:6]),
+    .drain_offset(address[5:0]), .drain_pitch_log2(pitch_log2), .drain_set(1'b0), .drain_last(1'b0),
+    .set_last_write(set_last_write), .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .wr_mask(wr_mask),
+    .place_mask(place_mask), .place_data(place_data));
+
+  // Every written bit lies in the column's own rows from base on, and holds the tile row that belongs there
+  always_comb begin
+    assume ({contract});
+    for (int position = 0; position < 64; position++) begin
+      if (place_mask[position]) begin
+        logic [12:0] row;
+
+        row = {{address[12:6], 6'(position)}} - ({{8'd0, column}} << pitch_log2);
+        assert ((row >= {{5'd0, base}}) && (row < {{5'd0, base}} + 13'd4) && (row < pitch));
+        assert (place_data[position] == column0[row[1:0]]);
+        assert (place_data[64 + position] == column1[row[1:0]]);
+        assert (place_data[128 + position] == column2[row[1:0]]);
+      end
+    end
+  end
+endmodule
+""")
+    log = os.path.join(work, f"{name}.log")
+    script = (f"read_slang --top {name} {copy} {miter} {os.path.join(ROOT, 'rtl/common/rm_clock_gate.sv')} "
+              f"{os.path.join(work, 'cell_models.v')}; proc; flatten; opt_clean; chformal -lower; "
+              "sat -prove-asserts -set-assumes -verify -show-inputs")
+    with open(os.path.join(work, "cell_models.v"), "w") as handle:
+        handle.write("module ICGx1_ASAP7_75t_R(output GCLK, input CLK, input ENA, input SE);\n"
+                     "  assign GCLK = CLK & (ENA | SE);\nendmodule\n")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    with open(log) as handle:
+        text = handle.read()
+    if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in text:
+        return "PASS", log
+    if "SAT proof finished - model found: FAIL!" in text:
+        return "FAIL", log
+    return "ERROR", log
+
+
 def main():
-    work = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build", "formal", "tile_reset_gate")
+    default = os.path.join(ROOT, "build", "formal", "tile_reset_gate")
+    work = os.path.abspath(sys.argv[1]) if len(sys.argv) > 1 else default
     print(f"tile cell bank {MUTANT_BANK}, row {MUTANT_ROW}, group {MUTANT_GROUP}: gate shut during reset")
+
+    # Prove the selected rows below R, then show that a column one position too wide breaks the proof
+    rows_held, rows_log = column_rows(work, "column_rows", COLUMN_CONTRACT)
+    print(f"  selector runs end below R: {rows_held}, log {os.path.relpath(rows_log, ROOT)}")
+    rows_bad, rows_bad_log = column_rows(work, "column_rows_wide", COLUMN_BAD)
+    print(f"  with an interlaced column of 2 R + 1: {rows_bad}, log {os.path.relpath(rows_bad_log, ROOT)}")
+
+    # Prove the writer's placement of each drained row, then show that a misaligned tile row base breaks it
+    placed, placed_log = writer_places(work, "writer_places", WRITER_CONTRACT)
+    print(f"  writer puts row r of column c at c x 2^p + r: {placed}, log {os.path.relpath(placed_log, ROOT)}")
+    misplaced, misplaced_log = writer_places(work, "writer_places_odd", WRITER_BAD)
+    print(f"  with a tile row base on an odd pair of rows: {misplaced}, log {os.path.relpath(misplaced_log, ROOT)}")
 
     # Prove the real rows equal, then show that padding rows differ, which shows that the miter can fail
     held, log = run(work, "real_rows", False, "abc pdr")
     print(f"  drained rows below R: {held}, log {os.path.relpath(log, ROOT)}")
     padding, padding_log = run(work, "all_rows", True, "abc pdr")
     print(f"  drained rows including padding: {padding}, log {os.path.relpath(padding_log, ROOT)}")
-    passed = held == "PASS" and padding == "FAIL"
+    passed = (rows_held == "PASS" and rows_bad == "FAIL" and placed == "PASS" and misplaced == "FAIL"
+              and held == "PASS" and padding == "FAIL")
     print("PROOF PASS" if passed else "PROOF FAIL")
     return 0 if passed else 1
 
