@@ -28,6 +28,11 @@ SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_BITS = 16
 
+# Outlines: the output partition's as frozen at release 1.0, the lane's and the top's as derived from their
+# synthesized area
+OUTPUT_OUTLINE = 41.04 81.54
+include flow/outlines.mk
+
 # Floorplan and pins; the levels set what they use, and the rest stays empty here so that the settings of a
 # level that calls another one's make cannot leak into it
 IO_PLACER_H = M4

@@ -67,12 +67,10 @@ def frozen_outline(env):
     return width, height
 
 
-def lane_plan(env, logic_area):
-    """Eight macros in four facing pairs along the south edge, pins on the north edge toward the channel."""
+def lane_geometry(env, logic_area):
+    """Macro size, pin channel, macro row width, and the row area and size test of a lane core."""
     width, height = read_macro_size(env["MACRO_LEF"], env["MACRO_NAME"])
     utilization = float(env["CORE_UTILIZATION"]) / 100
-    margin = float(env["CORE_MARGIN"])
-    aspect = float(env["DIE_ASPECT"])
     halo_x = float(env["MACRO_ROWS_HALO_X"])
     halo_y = float(env["MACRO_ROWS_HALO_Y"])
     channel = snap_up(float(env["MACRO_PIN_CHANNEL"]), MACRO_GRID_X)
@@ -96,20 +94,34 @@ def lane_plan(env, logic_area):
         short_of_core = core_width * core_height < (logic_area + macro_area) / utilization
         return short_of_rows or short_of_core
 
-    outline = frozen_outline(env)
-    if outline:
-        die_width, die_height = outline
-    else:
-        low, high = height, 1000.0
-        while high - low > 0.01:
-            core_height = (low + high) / 2
-            if too_small(max(aspect * core_height, row_width), core_height):
-                low = core_height
-            else:
-                high = core_height
-        core_width = max(aspect * high, row_width + 2 * MACRO_GRID_X)
-        die_height = snap_up(high + 2 * margin, 2 * ROW_HEIGHT)
-        die_width = snap_up(core_width + 2 * margin, MACRO_GRID_X)
+    return width, height, channel, row_width, row_area, too_small
+
+
+def lane_die(env, logic_area):
+    """Smallest lane die at the level's aspect that holds the cells and macros at the target utilization."""
+    aspect = float(env["DIE_ASPECT"])
+    margin = float(env["CORE_MARGIN"])
+    _, height, _, row_width, _, too_small = lane_geometry(env, logic_area)
+    low, high = height, 1000.0
+    while high - low > 0.01:
+        core_height = (low + high) / 2
+        if too_small(max(aspect * core_height, row_width), core_height):
+            low = core_height
+        else:
+            high = core_height
+    core_width = max(aspect * high, row_width + 2 * MACRO_GRID_X)
+    die_height = snap_up(high + 2 * margin, 2 * ROW_HEIGHT)
+    die_width = snap_up(core_width + 2 * margin, MACRO_GRID_X)
+    return die_width, die_height
+
+
+def lane_plan(env, logic_area):
+    """Eight macros in four facing pairs along the south edge, pins on the north edge toward the channel."""
+    width, height, channel, row_width, row_area, too_small = lane_geometry(env, logic_area)
+    margin = float(env["CORE_MARGIN"])
+    halo_x = float(env["MACRO_ROWS_HALO_X"])
+    pairs = 4
+    die_width, die_height = frozen_outline(env) or lane_die(env, logic_area)
     core = [margin, margin, die_width - margin, die_height - margin]
     free = row_area(core[2] - core[0], core[3] - core[1])
 
@@ -189,6 +201,21 @@ def output_plan(env, logic_area):
     }
 
 
+def top_die(env, logic_area, lane_size, output_size):
+    """Top die around two lane rows and the channel, at the level's aspect or wider if its own strip needs it."""
+    lane_width, lane_height = lane_size
+    output_width = output_size[0]
+    margin = float(env["CORE_MARGIN"])
+    channel = float(env["CHANNEL_HEIGHT"])
+    utilization = float(env["CORE_UTILIZATION"]) / 100
+    aspect = float(env["DIE_ASPECT"])
+    die_height = snap_up(2 * lane_height + channel + 2 * margin, 2 * ROW_HEIGHT)
+    strip_width = logic_area / utilization / (die_height - 2 * margin)
+    die_width = snap_up(max(aspect * die_height, strip_width + 2 * lane_width + channel + output_width + 2 * margin),
+                        MACRO_GRID_X)
+    return die_width, die_height
+
+
 def top_plan(env, logic_area):
     """Top logic strip at the west, lanes 2 x 2 around the central channel, the output partition on the east edge."""
     lane = read_plan(env["LANE_PLAN"])
@@ -197,18 +224,8 @@ def top_plan(env, logic_area):
     output_width, output_height = output["die"][2], output["die"][3]
     margin = float(env["CORE_MARGIN"])
     channel = float(env["CHANNEL_HEIGHT"])
-    utilization = float(env["CORE_UTILIZATION"]) / 100
-    aspect = float(env["DIE_ASPECT"])
-
-    # Height from two lane rows and the channel, width from the aspect ratio or from the strip's area
-    outline = frozen_outline(env)
-    if outline:
-        die_width, die_height = outline
-    else:
-        die_height = snap_up(2 * lane_height + channel + 2 * margin, 2 * ROW_HEIGHT)
-        strip_width = logic_area / utilization / (die_height - 2 * margin)
-        die_width = snap_up(max(aspect * die_height, strip_width + 2 * lane_width + channel + output_width + 2 * margin),
-                            MACRO_GRID_X)
+    die_width, die_height = frozen_outline(env) or top_die(env, logic_area, (lane_width, lane_height),
+                                                           (output_width, output_height))
 
     # Partitions, on the pin tracks of both directions: the output partition flush with the east edge, the
     # lanes west of it across a channel that its west pins face, and the top's own strip what is left at the west

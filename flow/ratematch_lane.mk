@@ -12,12 +12,10 @@ ADDITIONAL_LEFS = $(MACRO_LEF)
 FLOORPLAN = lane
 CORE_UTILIZATION = 52
 DIE_ASPECT = 1.6
-# Outline and pins frozen at release 1.0; the utilization above then only checks the synthesized area
-OUTLINE = 159.84 100.44
-FROZEN_PINS = flow/pins/ratematch_lane.tcl
-# The selector's fix of release 1.1 added about 4,300 cells inside the frozen outline, which the die-area goal
-# holds; the starting utilization is listed as a miss in signoff/pending
-UTILIZATION_WAIVER = release 1.1 keeps the release 1.0 outline under the die-area goal; listed in signoff/pending
+# Outline derived by make new-outline at the utilization and aspect above, and pins frozen from its routed
+# layout; NEW_PINS=1 places the pins again from the plan
+OUTLINE = $(LANE_OUTLINE)
+FROZEN_PINS = $(if $(NEW_PINS),,flow/pins/ratematch_lane.tcl)
 CORE_MARGIN = 0.54
 MACRO_PIN_CHANNEL = 14
 

@@ -13,7 +13,7 @@ FLOORPLAN = output
 CORE_UTILIZATION = 58
 DIE_ASPECT = 0.5
 # Outline and pins frozen at release 1.0; the utilization above then only checks the synthesized area
-OUTLINE = 41.04 81.54
+OUTLINE = $(OUTPUT_OUTLINE)
 FROZEN_PINS = flow/pins/ratematch_output.tcl
 CORE_MARGIN = 0.54
 

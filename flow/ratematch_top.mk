@@ -25,9 +25,10 @@ CORE_UTILIZATION = 50
 CORE_MARGIN = 2.16
 CHANNEL_HEIGHT = 12
 DIE_ASPECT = 2.0
-# Outline and pins frozen at release 1.0; the utilization above then only checks the synthesized area
-OUTLINE = 435.456 217.62
-FROZEN_PINS = flow/pins/ratematch_top.tcl
+# Outline derived by make new-outline around the lanes and the output partition, and pins frozen from its
+# routed layout; NEW_PINS=1 places the pins again from the plan
+OUTLINE = $(TOP_OUTLINE)
+FROZEN_PINS = $(if $(NEW_PINS),,flow/pins/ratematch_top.tcl)
 
 # Power grid: the top's own straps to M9, joined to the partitions' M6 pins
 PDN_TCL = flow/grid_top.tcl
@@ -37,6 +38,9 @@ STRAP_PITCH = 10.8
 # registers and the configuration clock on trees of their own, along which the scan chains are stitched
 # again
 CTS_SCRIPT = flow/cts_top.tcl
+# Build the top's own tree from BUFx8 up. It crosses the west strip and the channel in long hops of one
+# load each, where a BUFx4 took 45 to 50 ps a hop, and the flat insertion came to 629.5 ps with it.
+CTS_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 CTS_INPUTS = $(BLOCK_LIBS) flow/restitch.tcl
 TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
 TRUNK_SPACING = 60

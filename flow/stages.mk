@@ -33,9 +33,9 @@ export FAST_CORNER_LIBS CLOCK_PORT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOC
 export CLOCK_CELL_PATTERN CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS VIEW_SDC TRUNK_BUFFER TRUNK_SPACING
 export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT BLOCK_LIBS DELAY_BUFFER BALANCE_ROUNDS
 export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
-export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH
+export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE
 
-.PHONY: synth floorplan scan power place_global place_detail place picture views partitions equivalence check check_bad script FORCE
+.PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence check check_bad script FORCE
 .PHONY: cts repair route_global route final gds pictures
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -68,6 +68,10 @@ $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp | $(LOG_DIR)
 	rm -rf $(RESULTS_DIR)/1_synth
 	$(RUN_SYNTHESIS) 2>&1 | tee $(LOG_DIR)/1_synth.log
 	@test -s $@
+
+# Outline of the lane or the top from its synthesized area, into the generated settings
+outline: $(SYNTH_NETLIST)
+	$(PYTHON) flow/derive_outline.py $(FLOORPLAN) $(RESULTS_DIR)/1_synth/cells.txt flow/outlines.mk
 
 # Views and layouts of the partitions that the top places
 partitions:
