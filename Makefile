@@ -242,7 +242,7 @@ clean:
 # B-stepping ECO of every level
 include eco/eco.mk
 
-# Rate runs of NR blocks with a short prefix, and the listed rate miss of short turbo blocks
+# Rate runs of NR blocks with a short prefix and of short turbo blocks
 include tb/rate.mk
 
 # Static drop at the top with the partitions' current spread over their area

@@ -10,6 +10,7 @@
     "rtl/lane/rm_lane_gearbox.sv",
     "rtl/lane/rm_lane_ingest.sv",
     "rtl/lane/rm_lane_interleaver.sv",
+    "rtl/lane/rm_lane_packer.sv",
     "rtl/lane/rm_lane_sel_arbiter.sv",
     "rtl/lane/rm_lane_sel_bank.sv",
     "rtl/lane/rm_lane_sel_beat.sv",
@@ -17,12 +18,15 @@
     "rtl/lane/rm_lane_sel_column.sv",
     "rtl/lane/rm_lane_sel_columns.sv",
     "rtl/lane/rm_lane_sel_fetch.sv",
+    "rtl/lane/rm_lane_sel_nulls.sv",
+    "rtl/lane/rm_lane_sel_packed.sv",
     "rtl/lane/rm_lane_sel_plan.sv",
     "rtl/lane/rm_lane_sel_runs.sv",
     "rtl/lane/rm_lane_sel_stream.sv",
     "rtl/lane/rm_lane_sel_walk.sv",
     "rtl/lane/rm_lane_selector.sv",
     "rtl/lane/rm_lane_sequencer.sv",
+    "rtl/lane/rm_lane_span.sv",
     "rtl/lane/rm_lane_tile.sv",
     "rtl/lane/rm_lane_writer.sv",
     "rtl/lane/ratematch_lane.sv"

@@ -695,7 +695,11 @@ starting with set 0 after reset.
      - p, the log2 of the column pitch (LTE)
    * - 18:14
      - N_D (LTE)
-   * - 63:19
+   * - 25:19
+     - N_D + F (LTE)
+   * - 40:26
+     - Ncb
+   * - 63:41
      - 0
 
 Read parameters arrive in block order, at most one block ahead, and only after

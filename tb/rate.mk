@@ -26,8 +26,8 @@ rate-short-prefix:
 	python3 scripts/block_rate.py --log $(RATE_LOG) --case tests/cases/$(RATE_CASE) --status $(RATE_LOG:.log=.status) \
 	  $(RATE_OPTIONS)
 
-# Every short turbo block size, held to one beat a cycle and the 15-cycle latency with no exemption. The
-# specification lists both as misses of this release, so the run fails until the lane is mended.
+# Every short turbo block size, held to one beat a cycle and the 15-cycle latency with no exemption: packed
+# up to 10 rows, and read by the column path from 11
 .PHONY: rate-short-turbo
 rate-short-turbo:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_short_rate RATE_OPTIONS="--exempt-rows 0"

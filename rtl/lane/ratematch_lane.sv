@@ -101,22 +101,24 @@ module ratematch_lane #(
   );
 
   // Sequence blocks at the buffer head
-  logic       gearbox_active;
-  logic       gearbox_ready;
-  logic       turbo_start;
-  logic [7:0] turbo_rows;
-  logic [3:0] turbo_pitch_log2;
-  logic [4:0] turbo_dummy;
-  logic       turbo_set;
-  logic       turbo_beat;
-  logic       turbo_beat_last;
-  logic       ldpc_write;
-  logic [8:0] ldpc_word;
-  logic       ldpc_set;
-  logic       ldpc_last;
-  logic       block_start;
-  logic       block_start_set;
-  logic       block_start_ldpc;
+  logic        gearbox_active;
+  logic        gearbox_ready;
+  logic        turbo_start;
+  logic [7:0]  turbo_rows;
+  logic [3:0]  turbo_pitch_log2;
+  logic [4:0]  turbo_dummy;
+  logic [6:0]  turbo_null_v01;
+  logic [14:0] turbo_ncb;
+  logic        turbo_set;
+  logic        turbo_beat;
+  logic        turbo_beat_last;
+  logic        ldpc_write;
+  logic [8:0]  ldpc_word;
+  logic        ldpc_set;
+  logic        ldpc_last;
+  logic        block_start;
+  logic        block_start_set;
+  logic        block_start_ldpc;
 
   rm_lane_sequencer u_sequencer (
     .clk             (clk),
@@ -124,7 +126,7 @@ module ratematch_lane #(
     .head_valid      (head_valid),
     .head_header     (head_header),
     .head_last       (head_last),
-    .head_fields     (head_data[18:0]),
+    .head_fields     (head_data[40:0]),
     .pop             (pop),
     .gearbox_active  (gearbox_active),
     .gearbox_ready   (gearbox_ready),
@@ -132,6 +134,8 @@ module ratematch_lane #(
     .turbo_rows      (turbo_rows),
     .turbo_pitch_log2(turbo_pitch_log2),
     .turbo_dummy     (turbo_dummy),
+    .turbo_null_v01  (turbo_null_v01),
+    .turbo_ncb       (turbo_ncb),
     .turbo_set       (turbo_set),
     .turbo_beat      (turbo_beat),
     .turbo_beat_last (turbo_beat_last),
@@ -182,6 +186,8 @@ module ratematch_lane #(
   logic [6:0]           drain_word;
   logic [5:0]           drain_offset;
   logic [3:0]           drain_pitch_log2;
+  logic [4:0]           drain_index;
+  logic [7:0]           drain_row;
   logic                 drain_set;
   logic                 drain_last;
 
@@ -209,6 +215,8 @@ module ratematch_lane #(
     .drain_word      (drain_word),
     .drain_offset    (drain_offset),
     .drain_pitch_log2(drain_pitch_log2),
+    .drain_index     (drain_index),
+    .drain_row       (drain_row),
     .drain_set       (drain_set),
     .drain_last      (drain_last)
   );
@@ -219,6 +227,8 @@ module ratematch_lane #(
   logic [55:0]  wr_addr;
   logic [511:0] wr_data;
   logic [511:0] wr_mask;
+  logic [19:0]  set_packed_interlaced;
+  logic [17:0]  set_packed_head;
 
   rm_lane_writer #(
     .TILE_ROWS(TILE_ROWS)
@@ -229,6 +239,10 @@ module ratematch_lane #(
     .block_start     (block_start),
     .block_start_set (block_start_set),
     .block_start_ldpc(block_start_ldpc),
+    .block_start_rows(turbo_rows),
+    .block_start_null_v01(turbo_null_v01),
+    .block_start_dummy   (turbo_dummy),
+    .block_start_ncb     (turbo_ncb),
     .ldpc_write      (ldpc_write),
     .ldpc_data       (head_data),
     .ldpc_word       (ldpc_word),
@@ -241,9 +255,13 @@ module ratematch_lane #(
     .drain_word      (drain_word),
     .drain_offset    (drain_offset),
     .drain_pitch_log2(drain_pitch_log2),
+    .drain_index     (drain_index),
+    .drain_row       (drain_row),
     .drain_set       (drain_set),
     .drain_last      (drain_last),
     .set_last_write  (set_last_write),
+    .set_packed_interlaced(set_packed_interlaced),
+    .set_packed_head (set_packed_head),
     .wr_en           (wr_en),
     .wr_addr         (wr_addr),
     .wr_data         (wr_data),
@@ -359,6 +377,8 @@ module ratematch_lane #(
     .next_start_pos   (next_start_pos),
     .next_filler_start(next_filler_start),
     .next_filler_end  (next_filler_end),
+    .next_packed_interlaced(set_packed_interlaced[10 * next_set +: 10]),
+    .next_packed_head (set_packed_head[9 * next_set +: 9]),
     .next_take        (next_take),
     .block_finished   (block_finished),
     .rd_en            (rd_en),

@@ -33,6 +33,8 @@ module rm_lane_interleaver #(
   output logic [6:0]                  drain_word,
   output logic [5:0]                  drain_offset,
   output logic [3:0]                  drain_pitch_log2,
+  output logic [4:0]                  drain_index,
+  output logic [7:0]                  drain_row,
   output logic                        drain_set,
   output logic                        drain_last
 );
@@ -157,6 +159,8 @@ module rm_lane_interleaver #(
   assign drain_address = ({8'd0, drain_column} << drain_pitch_log2) | {5'd0, bank_row_base[drain_bank]};
   assign drain_word = drain_address[12:6];
   assign drain_offset = drain_address[5:0];
+  assign drain_index = drain_column;
+  assign drain_row = bank_row_base[drain_bank];
   assign drain_set = bank_set[drain_bank];
   assign drain_last = bank_last[drain_bank] & (drain_column == 5'd31);
 

@@ -8,6 +8,8 @@ module rm_lane_sel_arbiter (
   input  logic [55:0] request_address,
   input  logic [7:0]  request_empty,
   input  logic [7:0]  request_short,
+  input  logic [3:0]  direct,
+  input  logic [27:0] direct_address,
   output logic [7:0]  grant,
   output logic [3:0]  rd_en,
   output logic [27:0] rd_addr
@@ -57,18 +59,20 @@ module rm_lane_sel_arbiter (
     end
   end
 
-  // Register the macro read ports
+  // Register the macro read ports. Direct reads of a packed block come only while no cache of the set asks.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_en <= '0;
     end else begin
-      rd_en <= granted;
+      rd_en <= granted | direct;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int macro = 0; macro < 4; macro++) begin
-      if (granted[macro]) begin
+      if (direct[macro]) begin
+        rd_addr[7 * macro +: 7] <= direct_address[7 * macro +: 7];
+      end else if (granted[macro]) begin
         rd_addr[7 * macro +: 7] <= address[macro];
       end
     end

@@ -19,6 +19,9 @@ module rm_lane_sel_bank (
   input  logic [47:0]  next_start_offset,
   input  logic [14:0]  next_filler_start,
   input  logic [14:0]  next_filler_end,
+  input  logic [9:0]   next_packed_interlaced,
+  input  logic [8:0]   next_packed_head,
+  input  logic [7:0]   next_start_nulls,
 
   output logic         busy,
   output logic         ready,
@@ -60,7 +63,14 @@ module rm_lane_sel_bank (
   output logic [14:0]  interlaced_size,
   output logic         start_interlaced,
   output logic [4:0]   start_column,
-  output logic [14:0]  start_remaining
+  output logic [14:0]  start_remaining,
+
+  // Packed short turbo block
+  output logic         packed_block,
+  output logic [9:0]   packed_split,
+  output logic [9:0]   packed_length,
+  output logic [9:0]   packed_start,
+  output logic [6:0]   packed_head
 );
 
   logic setup1;
@@ -184,6 +194,57 @@ module rm_lane_sel_bank (
     end
   end
 
+  // A packed block holds v0's non-null bits, K + 4 - F of them, and then the interlaced bits below Ncb
+  logic [9:0] interlaced_bits;
+  logic [8:0] head_bits;
+  logic [7:0] start_nulls;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      packed_block <= 1'b0;
+    end else if (load) begin
+      packed_block <= (next_mode == 2'd0) && (next_rows <= 8'd10);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      packed_split <= {next_rows[4:0], 5'd0} - {3'd0, next_null_v01};
+      interlaced_bits <= next_packed_interlaced;
+      head_bits <= next_packed_head;
+      start_nulls <= next_start_nulls;
+    end
+  end
+
+  // Count the stream bits ahead of k0, which starts a column of v0 or of the interlaced part
+  always_ff @(posedge clk) begin
+    if (setup1) begin
+      packed_length <= packed_split + interlaced_bits;
+      if (k0_col >= 7'd32) begin
+        packed_start <= packed_split + k0[9:0] - {rows[4:0], 5'd0} - {2'd0, start_nulls};
+      end else begin
+        packed_start <= k0[9:0] - {2'd0, start_nulls};
+      end
+    end
+  end
+
+  // Repeat the stream's first bits past its end, bit i being stream bit i mod L', for beats that wrap. The
+  // interlaced part starts at L_A >= 5, so bits 0 and 1 of its head are enough.
+  for (genvar index = 0; index < 7; index++) begin : g_head
+    logic [9:0] wrapped;
+    logic       second;
+
+    assign wrapped = (10'(index) < packed_length) ? 10'(index) : 10'(index) - packed_length;
+    assign second = wrapped[0] ^ packed_split[0];
+
+    always_ff @(posedge clk) begin
+      if (setup2) begin
+        packed_head[index] <= (wrapped < packed_split) ? head_bits[{1'b0, wrapped[2:0]}]
+                                                       : (second ? head_bits[8] : head_bits[7]);
+      end
+    end
+  end
+
   // Start LDPC fetch a cycle after the load, and the turbo walks two cycles after it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -209,6 +270,6 @@ module rm_lane_sel_bank (
   end
 
   assign fetch_start = lte ? setup2 : setup1;
-  assign column_start = lte && setup2;
+  assign column_start = lte && !packed_block && setup2;
 
 endmodule

@@ -34,6 +34,7 @@ module rm_lane_sel_plan (
   output logic         column_pop,
 
   // Block progress
+  output logic         idle,
   output logic         plan_bank,
   output logic         finish,
   output logic         finish_bank,
@@ -557,6 +558,7 @@ module rm_lane_sel_plan (
   end
 
   assign desc_valid = queued != 2'd0;
+  assign idle = !active && (queued == 2'd0);
   assign {desc_bank, desc_start, desc_complete, desc_first, desc_last, desc_bits, desc_tag,
           desc_lte, desc_qm, desc_have, desc_take, desc_tail_count, desc_tail_interlaced, desc_tail_v2_lead,
           desc_tail_phase, desc_head_interlaced, desc_head_v2_lead,

@@ -21,6 +21,8 @@ module rm_lane_selector (
   input  logic [119:0] next_start_pos,
   input  logic [14:0]  next_filler_start,
   input  logic [14:0]  next_filler_end,
+  input  logic [9:0]   next_packed_interlaced,
+  input  logic [8:0]   next_packed_head,
   output logic         next_take,
   output logic         block_finished,
 
@@ -46,6 +48,9 @@ module rm_lane_selector (
   // Give the caches that take more than one bit a beat a fourth word. A cache of one bit reads at most two
   // words in a beat, and three slots keep up with it.
   localparam int SLOTS [8] = '{4, 4, 4, 4, 3, 3, 3, 3};
+
+  // Emit credit, shared by the planned and the packed beats
+  logic [4:0]   credit;
 
   // Bank b holds the block read from set b
   logic [1:0]   bank_load;
@@ -85,11 +90,17 @@ module rm_lane_selector (
   logic [1:0]   bank_start_interlaced;
   logic [4:0]   bank_start_column [2];
   logic [14:0]  bank_start_remaining [2];
+  logic [1:0]   bank_packed;
+  logic [9:0]   bank_packed_split [2];
+  logic [9:0]   bank_packed_length [2];
+  logic [9:0]   bank_packed_start [2];
+  logic [6:0]   bank_packed_head [2];
 
   // Take the next block when no block waits to start and its bank has drained
   logic staged_valid;
   logic staged_bank;
   logic context_take;
+  logic packed_take;
 
   assign next_take = next_valid && !staged_valid && !bank_busy[next_set];
   assign bank_load = {next_take && next_set, next_take && !next_set};
@@ -101,10 +112,20 @@ module rm_lane_selector (
     end else if (next_take) begin
       staged_valid <= 1'b1;
       staged_bank <= next_set;
-    end else if (context_take) begin
+    end else if (context_take || packed_take) begin
       staged_valid <= 1'b0;
     end
   end
+
+  // Count the nulls ahead of a packed block's start column while its parameters are offered
+  logic [7:0] start_nulls;
+
+  rm_lane_sel_nulls u_nulls (
+    .k0_col  (next_k0_col),
+    .null_v01(next_null_v01),
+    .dummy   (next_dummy),
+    .nulls   (start_nulls)
+  );
 
   // Start state of the LDPC pointers of the waiting block, held once for both banks
   logic [119:0] staged_left;
@@ -156,6 +177,9 @@ module rm_lane_selector (
       .next_start_offset(start_offset),
       .next_filler_start(next_filler_start),
       .next_filler_end  (next_filler_end),
+      .next_packed_interlaced(next_packed_interlaced),
+      .next_packed_head      (next_packed_head),
+      .next_start_nulls      (start_nulls),
       .busy             (bank_busy[bank]),
       .ready            (bank_ready[bank]),
       .fetch_start      (fetch_start[bank]),
@@ -190,7 +214,12 @@ module rm_lane_selector (
       .interlaced_size  (bank_interlaced_size[bank]),
       .start_interlaced (bank_start_interlaced[bank]),
       .start_column     (bank_start_column[bank]),
-      .start_remaining  (bank_start_remaining[bank])
+      .start_remaining  (bank_start_remaining[bank]),
+      .packed_block     (bank_packed[bank]),
+      .packed_split     (bank_packed_split[bank]),
+      .packed_length    (bank_packed_length[bank]),
+      .packed_start     (bank_packed_start[bank]),
+      .packed_head      (bank_packed_head[bank])
     );
   end
 
@@ -233,6 +262,9 @@ module rm_lane_selector (
   end
 
   // Planner
+  logic        plan_idle;
+  logic        packed_busy;
+  logic        packed_closing;
   logic        finish;
   logic        finish_bank;
   logic        go;
@@ -267,7 +299,7 @@ module rm_lane_selector (
   rm_lane_sel_plan u_plan (
     .clk               (clk),
     .rst_n             (rst_n),
-    .context_valid     (staged_valid && bank_ready[staged_bank]),
+    .context_valid     (staged_valid && bank_ready[staged_bank] && !bank_packed[staged_bank] && !packed_busy),
     .context_bank      (staged_bank),
     .context_lte       (bank_lte[staged_bank]),
     .context_qm        (bank_qm[staged_bank]),
@@ -292,6 +324,7 @@ module rm_lane_selector (
     .column_first      (column_first[plan_bank]),
     .column_last       (column_last[plan_bank]),
     .column_pop        (column_pop),
+    .idle              (plan_idle),
     .plan_bank         (plan_bank),
     .finish            (finish),
     .finish_bank       (finish_bank),
@@ -361,6 +394,51 @@ module rm_lane_selector (
     end
   end
 
+  // Read a packed block's words straight from its set, one beat a cycle
+  logic         packed_issue;
+  logic         packed_read_bank;
+  logic [3:0]   packed_read_enable;
+  logic [27:0]  packed_read_address;
+  logic         packed_valid;
+  logic [7:0]   packed_data;
+  logic [3:0]   packed_bits;
+  logic         packed_first;
+  logic         packed_last;
+  logic [5:0]   packed_tag;
+  logic         packed_bank;
+
+  assign packed_take = staged_valid && bank_ready[staged_bank] && bank_packed[staged_bank] && plan_idle
+                    && (!packed_busy || packed_closing);
+
+  rm_lane_sel_packed u_packed (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .take         (packed_take),
+    .take_bank    (staged_bank),
+    .take_beat6   (bank_qm[staged_bank] == 4'd6),
+    .take_e       (bank_e[staged_bank]),
+    .take_tag     (bank_tag[staged_bank]),
+    .take_split   (bank_packed_split[staged_bank]),
+    .take_length  (bank_packed_length[staged_bank]),
+    .take_start   (bank_packed_start[staged_bank]),
+    .take_head    (bank_packed_head[staged_bank]),
+    .busy         (packed_busy),
+    .closing      (packed_closing),
+    .credit_ready (credit != 5'd0),
+    .issue        (packed_issue),
+    .read_bank    (packed_read_bank),
+    .read_enable  (packed_read_enable),
+    .read_address (packed_read_address),
+    .rd_data      (rd_data),
+    .beat_valid   (packed_valid),
+    .beat_data    (packed_data),
+    .beat_bits    (packed_bits),
+    .beat_first   (packed_first),
+    .beat_last    (packed_last),
+    .beat_tag     (packed_tag),
+    .beat_bank    (packed_bank)
+  );
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_read
     for (genvar cache = 0; cache < 8; cache++) begin : g_fetch
       logic        interlaced_start;
@@ -378,9 +456,9 @@ module rm_lane_selector (
         if (!bank_lte[bank]) begin
           used = 4'(cache) < bank_qm[bank];
         end else if (cache == 0) begin
-          used = 1'b1;
+          used = !bank_packed[bank];
         end else if (cache < 3) begin
-          used = bank_has_interlaced[bank];
+          used = bank_has_interlaced[bank] && !bank_packed[bank];
         end else begin
           used = 1'b0;
         end
@@ -432,6 +510,8 @@ module rm_lane_selector (
       .request_address(request_address[bank]),
       .request_empty  (request_empty[bank]),
       .request_short  (request_short[bank]),
+      .direct         (packed_read_enable & {4{packed_read_bank == 1'(bank)}}),
+      .direct_address (packed_read_address),
       .grant          (grant[bank]),
       .rd_en          (rd_en[4 * bank +: 4]),
       .rd_addr        (rd_addr[28 * bank +: 28])
@@ -495,18 +575,20 @@ module rm_lane_selector (
     );
   end
 
-  // Spend one emit credit on each completed beat
-  logic [4:0] credit;
+  // Spend one emit credit on each completed beat. A packed beat never meets a planned one, and its count is
+  // taken off ahead of the adder to keep it off the path from go.
   logic       beat_out;
+  logic [4:0] credit_left;
 
   assign go = desc_valid && (&stream_ready) && (!desc_complete || (credit != 5'd0));
   assign beat_out = go && desc_complete;
+  assign credit_left = credit - {4'd0, packed_issue};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit <= 5'd16;
     end else begin
-      credit <= credit - {4'd0, beat_out} + {4'd0, emit_credit};
+      credit <= credit_left - {4'd0, beat_out} + {4'd0, emit_credit};
     end
   end
 
@@ -527,6 +609,9 @@ module rm_lane_selector (
 
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !(emit_credit && (credit == 5'd16)))
     else $error("selector emit credit returned beyond 16");
+
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !(go && packed_issue))
+    else $error("selector planned and packed beats in one cycle");
 
   // Map the beat positions to stream bits beside the word trackers
   logic [7:0]  beat_enable;
@@ -599,6 +684,8 @@ module rm_lane_selector (
       for (int position = 0; position < 8; position++) begin
         if (sel_valid && sel_enable[position]) begin
           emit_data[position] <= beat[position];
+        end else if (packed_valid) begin
+          emit_data[position] <= packed_data[position];
         end
       end
     end
@@ -613,17 +700,21 @@ module rm_lane_selector (
       emit_tag <= 6'd0;
       block_finished <= 1'b0;
     end else begin
-      emit_valid <= sel_valid && sel_complete;
-      block_finished <= sel_valid && sel_complete && sel_last;
-      emit_first <= sel_valid && sel_complete && sel_first;
-      emit_last <= sel_valid && sel_complete && sel_last;
+      emit_valid <= (sel_valid && sel_complete) || packed_valid;
+      block_finished <= (sel_valid && sel_complete && sel_last) || (packed_valid && packed_last);
+      emit_first <= (sel_valid && sel_complete && sel_first) || (packed_valid && packed_first);
+      emit_last <= (sel_valid && sel_complete && sel_last) || (packed_valid && packed_last);
       if (sel_valid && sel_complete) begin
         emit_bits <= sel_bits;
         emit_tag <= sel_tag;
+      end else if (packed_valid) begin
+        emit_bits <= packed_bits;
+        emit_tag <= packed_tag;
       end
     end
   end
 
-  assign bank_finished = {2{sel_valid && sel_complete && sel_last}} & {sel_bank, !sel_bank};
+  assign bank_finished = ({2{sel_valid && sel_complete && sel_last}} & {sel_bank, !sel_bank})
+                       | ({2{packed_valid && packed_last}} & {packed_bank, !packed_bank});
 
 endmodule

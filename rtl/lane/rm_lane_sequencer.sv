@@ -8,7 +8,7 @@ module rm_lane_sequencer (
   input  logic        head_valid,
   input  logic        head_header,
   input  logic        head_last,
-  input  logic [18:0] head_fields,
+  input  logic [40:0] head_fields,
   output logic        pop,
 
   // Turbo path
@@ -18,6 +18,8 @@ module rm_lane_sequencer (
   output logic [7:0]  turbo_rows,
   output logic [3:0]  turbo_pitch_log2,
   output logic [4:0]  turbo_dummy,
+  output logic [6:0]  turbo_null_v01,
+  output logic [14:0] turbo_ncb,
   output logic        turbo_set,
   output logic        turbo_beat,
   output logic        turbo_beat_last,
@@ -53,6 +55,8 @@ module rm_lane_sequencer (
   assign turbo_rows = head_fields[9:2];
   assign turbo_pitch_log2 = head_fields[13:10];
   assign turbo_dummy = head_fields[18:14];
+  assign turbo_null_v01 = head_fields[25:19];
+  assign turbo_ncb = head_fields[40:26];
   assign turbo_set = write_set;
 
   // Pop words at the buffer head, a turbo header only once the gearbox is free

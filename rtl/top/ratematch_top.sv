@@ -214,6 +214,8 @@ module ratematch_top (
     .desc_rows        (desc_rows),
     .desc_pitch_log2  (desc_pitch_log2),
     .desc_dummy       (desc_dummy),
+    .desc_null_v01    (desc_null_v01),
+    .desc_ncb         (desc_ncb),
     .desc_words       (desc_words),
     .desc_resolve     (desc_resolve),
     .pick             (pick),

@@ -11,6 +11,8 @@ module rm_top_steer (
   input  logic [7:0]  desc_rows,
   input  logic [3:0]  desc_pitch_log2,
   input  logic [4:0]  desc_dummy,
+  input  logic [6:0]  desc_null_v01,
+  input  logic [14:0] desc_ncb,
   input  logic [8:0]  desc_words,
   output logic        desc_resolve,
 
@@ -103,14 +105,14 @@ module rm_top_steer (
   end
 
   // Queue the decisions
-  logic [30:0] decision [2];
+  logic [52:0] decision [2];
   logic        decision_write_index;
   logic        decision_read_index;
-  logic [30:0] decision_head;
+  logic [52:0] decision_head;
   logic        head_drop;
   logic [1:0]  head_lane;
   logic [8:0]  head_words;
-  logic [18:0] head_header;
+  logic [40:0] head_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -130,15 +132,16 @@ module rm_top_steer (
 
   always_ff @(posedge clk) begin
     if (decision_push) begin
-      decision[decision_write_index] <= {failed, pick_lane, desc_words, desc_dummy, desc_pitch_log2, desc_rows, desc_mode};
+      decision[decision_write_index] <= {failed, pick_lane, desc_words, desc_ncb, desc_null_v01, desc_dummy,
+                                         desc_pitch_log2, desc_rows, desc_mode};
     end
   end
 
   assign decision_head = decision[decision_read_index];
-  assign head_drop = decision_head[30];
-  assign head_lane = decision_head[29:28];
-  assign head_words = decision_head[27:19];
-  assign head_header = decision_head[18:0];
+  assign head_drop = decision_head[52];
+  assign head_lane = decision_head[51:50];
+  assign head_words = decision_head[49:41];
+  assign head_header = decision_head[40:0];
 
   // Count ingest credits
   logic [3:0] credit [4];
@@ -299,7 +302,7 @@ module rm_top_steer (
 
   always_ff @(posedge data_clk) begin
     if (send_header) begin
-      ingest_data <= {45'd0, head_header};
+      ingest_data <= {23'd0, head_header};
     end else if (send_zero) begin
       ingest_data <= 64'd0;
     end else begin
