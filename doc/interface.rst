@@ -186,8 +186,8 @@ the handling of short and long blocks are given in the specification, section
 Descriptor.
 
 ``s_axis_tready`` stays high from the first to the last data beat of an
-accepted NR block when the lane that the block is steered to is not still
-draining a turbo block. It is low in these cases:
+accepted NR block when no turbo block was accepted before it since the last
+core reset. It is low in these cases:
 
 .. list-table:: When ``s_axis_tready`` is low
    :header-rows: 1
@@ -201,29 +201,47 @@ draining a turbo block. It is low in these cases:
      - Low between blocks. A block whose first descriptor beat was taken
        completes first, and a block whose first beat was not waits until the
        bit is set again.
-   * - No lane has a free write set
+   * - No lane has a free write set, or two steered blocks are still waiting
+       for their headers to be sent
      - Low from the cycle after the second descriptor beat of an accepted
        block until the block can be steered (see `Where requests meet`_)
    * - Turbo block
      - Low on the cycles in which the lane's gearbox cannot take a word,
        because turbo data moves at the turbo ingest rate of the
        specification (section Throughput)
-   * - NR block steered to the lane that took the turbo block before it
+   * - NR block behind a turbo block
      - Low on a bounded number of cycles early in the block's data, as
        given below
 
-An NR block that follows a turbo block into the same lane waits behind the
-turbo beats that are still queued in the top's skid buffer and in the lane's
-ingest buffer. These leave through the lane's gearbox at the turbo ingest rate,
-and the NR block's header and data enter the lane only after the last of them.
-``s_axis_tready`` can therefore be low on some cycles between the NR block's
-first and last data beats, and only near the start of its data.
+NR blocks behind a turbo block
+------------------------------
+
+The top sends blocks to the lanes one at a time, in the order of their
+descriptors. A block's header waits for an ingest credit from its lane, and
+its data waits in the skid buffer behind the data of the blocks ahead of it. A
+lane holds back credits while its gearbox still has turbo beats to take. An NR
+block's data can therefore be held by a turbo block in three ways:
+
+* The turbo block is the previous block of the NR block's own lane. The NR
+  block's header enters that lane only after the last turbo beat has left the
+  lane's gearbox.
+* The turbo block is just ahead of the NR block and goes to another lane. The
+  NR block's header waits until the last turbo beats have left the skid
+  buffer, which they do at the turbo ingest rate.
+* One or more NR blocks lie between the turbo block and the NR block, and the
+  first of them is held in one of the two ways above. The NR block's data
+  waits behind theirs in the skid buffer.
+
+Only the first way needs the NR block to go to the lane that took the turbo
+block. R below is that of the last turbo block
+accepted before the NR block, or of the previous block of its own lane if
+that is a turbo block with the larger figure.
 
 .. list-table:: ``s_axis_tready`` low inside the data of an NR block behind a turbo block
    :header-rows: 1
    :widths: 30 30 40
 
-   * - Turbo block before it
+   * - Turbo block of R rows
      - Low cycles, at most
      - Last low cycle, at most this many cycles after the first data beat
    * - R >= 9 (K >= 256)
@@ -235,15 +253,16 @@ first and last data beats, and only near the start of its data.
 
 Both bounds hold while ``CONTROL`` bit 0 is set and the turbo block has its
 expected length. A short turbo block is completed with zero beats at the turbo
-ingest rate, and the NR block behind it also waits for them.
+ingest rate, and the NR blocks behind it also wait for them.
 
-The bound for R >= 9 follows from the design. The skid buffer takes at most
-3 beats of turbo data, and the lane holds back one ingest credit for each of
-the first 6 turbo beats that it passes to the gearbox, so fewer than 12 beats
-of a block fit in both before the lane holds back 6 of its 8 credits. A block
-of 9 rows or more has at least 13 beats, so at most 5 of them (3 in the skid
-buffer and 2 in the lane) are still queued when the encoder's last turbo beat
-is accepted. That beat is accepted 4 cycles after the gearbox pop that
+The bound for R >= 9 follows from the design, first for an NR block that
+directly follows the turbo block into the same lane. The skid buffer takes at
+most 3 beats of turbo data, and the lane holds back one ingest credit for each
+of the first 6 turbo beats that it passes to the gearbox, so fewer than 12
+beats of a block fit in both before the lane holds back 6 of its 8 credits. A
+block of 9 rows or more has at least 13 beats, so at most 5 of them (3 in the
+skid buffer and 2 in the lane) are still queued when the encoder's last turbo
+beat is accepted. That beat is accepted 4 cycles after the gearbox pop that
 made room for it, at the earliest, and the first NR data beat 4 cycles later,
 because the skid buffer's turbo limit still applies in the next cycle and the
 descriptor takes two beats. The gearbox takes one group of the tile's rows in
@@ -262,19 +281,21 @@ cycles after that pop, and until then the skid buffer holds 8 NR beats.
      - Source
    * - Q, turbo beats queued at the last turbo beat
      - 5
-     - Skid buffer limit in turbo data (3), plus the lane's 8 ingest entries
-       less its 6 held credits
+     - Skid buffer limit in turbo data (3, ``SHALLOW`` of ``rm_top_skid``),
+       plus the lane's 8 ingest entries less its 6 held credits
+       (``rm_lane_ingest``)
    * - G, cycles from the pop before the last turbo beat to the last turbo pop
      - 27
      - (76 + (Q - 1) x 64 - 12) / 12, rounded up. 76 bits are in the
-       gearbox after a pop, and the next pop needs 12 bits or fewer left.
+       gearbox after a pop, and the next pop needs 12 bits or fewer left
+       (``rm_lane_gearbox``, which takes one tile group a cycle).
    * - A, cycles from that pop to the first NR data beat
      - 8
      - 4 to the last turbo beat, then 4 to the first NR data beat
    * - B, cycles from the last turbo pop to ``s_axis_tready`` high
      - 4
-     - 2 for the credit to reach the top's send, 2 for the skid buffer's
-       count and its registered ready to follow the send
+     - 2 for the credit to reach the top's send (``rm_top_steer``), 2 for
+       the skid buffer's count and its registered ready to follow the send
    * - S, NR beats that the skid buffer holds
      - 8
      - Depth of the skid buffer
@@ -282,6 +303,27 @@ cycles after that pop, and until then the skid buffer holds 8 NR beats.
 ``s_axis_tready`` is therefore low on at most G + B - A - S = 15 cycles of the
 NR data, and the last of them comes at most G + B - 1 - A = 22 cycles after the
 first data beat.
+
+The other two ways give no more. An NR block just behind a turbo block of
+another lane waits only until the last turbo beat has been sent out of the
+skid buffer, which happens before that beat's gearbox pop, so
+``s_axis_tready`` rises at most B cycles after the last turbo pop and A is
+unchanged. Behind NR blocks that are held, count the low cycles over the data
+of all NR blocks from the first one on. Until the hold ends, the skid buffer
+takes S beats of their data. After it, the steering moves one beat a cycle to
+the lanes, except in the one cycle in which it sends each further block's
+header. Each further block also brings two descriptor beats, which take two
+cycles of the stream without a data beat, so every block boundary frees more
+of the skid buffer than it costs. The low cycles over the whole run of NR
+blocks are then at most G + B - A - S, and a later block's first data beat
+comes later, so its window bound holds as well. At most two steered blocks
+wait for their headers to be sent, and a third block waits before its first
+data beat (see the table above), so this counts only low cycles inside data.
+
+The packing of short turbo blocks (specification, section Packed short turbo
+blocks) happens in the writer, after the tile has drained. It neither stalls
+the gearbox or the tile nor changes the tile's bank use, so G is the same for
+packed blocks at R = 9 and 10 as for longer ones.
 
 If the turbo path changes, redo G first. It assumes that the tile takes a group
 in every cycle, which holds while filling one tile bank takes as long as
@@ -294,7 +336,20 @@ Below 9 rows up to the whole turbo block can still be queued when you send its
 last beat, because the block is too short for the lane to have held back all
 6 credits. The bound then adds the 8 R cycles in which the gearbox takes a whole
 block (96 R bits at 12 bits a cycle). This part is not derived cycle by cycle.
-The largest figure measured there is 39 low cycles, at R = 7 and 8.
+The largest figure measured there is 39 low cycles, the last of them 46
+cycles into the data, behind a turbo block of R = 8 in the NR block's own
+lane.
+
+These figures come from 219 runs of the testbench: its standard runs and its
+stall run on seeds 1 to 30 with the cases ``qm_mix``, ``latency``,
+``lte_sweep``, ``short``, ``turbo_short_rate``, ``malformed`` and
+``nr_sweep``. The stall run of ``malformed`` on seed 9 stopped at a
+scoreboard error before its end and is not counted. The runs checked 10,563
+NR blocks, 9,083 of them behind a turbo block. Behind a turbo block of
+another lane the worst was 30 low cycles (R = 8). Behind queued NR blocks it
+was 5, and every such case followed a turbo block of 9 rows or more. The
+packed blocks at R = 9 left at most 14 low cycles, within the 15 of longer
+blocks.
 
 At other times ``s_axis_tready`` can be low for a few cycles, for example while
 a descriptor is checked. Beats of a dropped block and stray beats are taken and

@@ -1,4 +1,4 @@
-// LDPC ingest behind a turbo block
+// NR ingest behind a turbo block
 
 module rm_tb_ingest_hold;
 
@@ -6,12 +6,12 @@ module rm_tb_ingest_hold;
   localparam int LTE = 0;
   localparam int DONE = 2;
 
-  // Limits on s_axis_tready low inside the data of an NR block whose lane took a turbo block just before it. From
-  // R = 9 up the lane's credit hold leaves only a few turbo beats queued when the last one is taken, so the limits
-  // are fixed. A shorter turbo block can still be queued whole, and the limits grow by the 8 R cycles that the
-  // gearbox takes for it.
-  localparam int HOLD_LIMIT = 15;
-  localparam int HOLD_WINDOW = 22;
+  // Limits on s_axis_tready low inside the data of an NR block behind a turbo block, in its own lane or anywhere
+  // ahead of it in the ingest. From R = 9 up the lane's credit hold leaves only a few turbo beats queued when the
+  // last one is taken, so the limits are fixed. A shorter turbo block can still be queued whole, and the limits grow
+  // by the 8 R cycles that the gearbox takes for it.
+  int hold_limit = 15;
+  int hold_window = 22;
   localparam int QUEUED_ROWS = 9;
   localparam int GEARBOX_CYCLES_PER_ROW = 8;
 
@@ -21,9 +21,17 @@ module rm_tb_ingest_hold;
   longint block_data_last  [MAX_BLOCKS];
   int     block_epoch      [MAX_BLOCKS];
 
+  // Lower the limits only to see the check fail
+  initial begin
+    void'($value$plusargs("hold_limit=%d", hold_limit));
+    void'($value$plusargs("hold_window=%d", hold_window));
+  end
+
   int     open_block = -1;
   int     epoch = 0;
   int     checked = 0;
+  int     held = 0;
+  int     skipped = 0;
   int     worst = 0;
   longint latest = -1;
   int     errors = 0;
@@ -68,66 +76,116 @@ module rm_tb_ingest_hold;
     epoch++;
   endfunction
 
-  // Check every NR block that follows a turbo block in the same lane
+  // Hold limits behind a turbo block of R rows
+  function automatic int turbo_limit(int rows);
+    return rows >= QUEUED_ROWS ? hold_limit : hold_limit + GEARBOX_CYCLES_PER_ROW * rows;
+  endfunction
+
+  function automatic int turbo_window(int rows);
+    return rows >= QUEUED_ROWS ? hold_window : hold_window + GEARBOX_CYCLES_PER_ROW * rows;
+  endfunction
+
+  function automatic bit counted(int b);
+    return ratematch_tb.u_scoreboard.block_state[b] == DONE && ratematch_tb.u_scoreboard.block_lane[b] >= 0
+           && block_data_last[b] >= 0;
+  endfunction
+
+  function automatic bit turbo(int b);
+    return ratematch_tb.u_scoreboard.block_mode[b] == LTE;
+  endfunction
+
+  function automatic int rows_of(int b);
+    return (ratematch_tb.u_case.desc_k[ratematch_tb.u_scoreboard.block_desc[b]] + 4 + 31) / 32;
+  endfunction
+
+  function automatic bit short_block(int b);
+    return ratematch_tb.u_case.desc_length_error[ratematch_tb.u_scoreboard.block_desc[b]];
+  endfunction
+
+  // Check every NR block against the last turbo block ahead of it in the ingest and the last one of its lane
   function automatic void final_check(bit show);
-    int previous [4];
-    int lane;
-    int earlier;
-    int k;
-    int rows;
-    int desc;
-    int limit;
-    int window;
+    int     previous [4];
+    int     last_turbo;
+    int     lane;
+    int     source;
+    bit     short_ahead;
+    int     limit;
+    int     window;
     longint after_start;
 
     for (int i = 0; i < 4; i++) begin
       previous[i] = -1;
     end
+    last_turbo = -1;
     for (int b = 0; b < ratematch_tb.u_scoreboard.block_count && b < MAX_BLOCKS; b++) begin
+      if (!counted(b)) begin
+        continue;
+      end
       lane = ratematch_tb.u_scoreboard.block_lane[b];
-      if (ratematch_tb.u_scoreboard.block_state[b] != DONE || lane < 0) begin
+      if (turbo(b)) begin
+        last_turbo = b;
+        previous[lane] = b;
         continue;
       end
-      earlier = previous[lane];
+
+      // Take the larger limit of the two turbo blocks, and none where neither exists since the last core reset
+      source = -1;
+      short_ahead = 0;
+      limit = 0;
+      window = -1;
+      foreach (previous[i]) begin
+        if (previous[i] >= 0 && block_epoch[previous[i]] != block_epoch[b]) begin
+          previous[i] = -1;
+        end
+      end
+      if (last_turbo >= 0 && block_epoch[last_turbo] != block_epoch[b]) begin
+        last_turbo = -1;
+      end
+      if (last_turbo >= 0) begin
+        short_ahead = short_block(last_turbo);
+        source = last_turbo;
+        limit = turbo_limit(rows_of(source));
+        window = turbo_window(rows_of(source));
+      end
+      if (previous[lane] >= 0 && turbo(previous[lane]) && short_block(previous[lane])) begin
+        short_ahead = 1;
+      end
+      if (previous[lane] >= 0 && turbo(previous[lane]) && turbo_limit(rows_of(previous[lane])) > limit) begin
+        source = previous[lane];
+        limit = turbo_limit(rows_of(source));
+        window = turbo_window(rows_of(source));
+      end
       previous[lane] = b;
-      if (ratematch_tb.u_scoreboard.block_mode[b] == LTE || earlier < 0
-          || ratematch_tb.u_scoreboard.block_mode[earlier] != LTE || block_epoch[b] != block_epoch[earlier]
-          || block_data_last[b] < 0 || block_data_last[earlier] < 0) begin
+
+      // Leave out a block behind a short turbo block, whose zero padding still passes the gearbox at the turbo rate
+      if (short_ahead) begin
+        skipped++;
         continue;
       end
 
-      // Skip a short turbo block, whose zero padding still passes the gearbox at the turbo rate
-      desc = ratematch_tb.u_scoreboard.block_desc[earlier];
-      if (ratematch_tb.u_case.desc_length_error[desc]) begin
-        continue;
-      end
-
-      k = ratematch_tb.u_case.desc_k[desc];
-      rows = (k + 4 + 31) / 32;
-      limit = rows >= QUEUED_ROWS ? HOLD_LIMIT : HOLD_LIMIT + GEARBOX_CYCLES_PER_ROW * rows;
-      window = rows >= QUEUED_ROWS ? HOLD_WINDOW : HOLD_WINDOW + GEARBOX_CYCLES_PER_ROW * rows;
       after_start = block_last_low[b] < 0 ? -1 : block_last_low[b] - block_data_first[b];
       checked++;
+      held += (source >= 0);
       worst = block_low[b] > worst ? block_low[b] : worst;
       latest = after_start > latest ? after_start : latest;
-      if (show) begin
-        $display("ingest hold: tag %0d (lane %0d) after turbo tag %0d, K %0d, R %0d: %0d low cycles, last %0d cycles into its data, data from cycle %0d, turbo data to %0d",
-                 ratematch_tb.u_scoreboard.block_tag[b], lane, ratematch_tb.u_scoreboard.block_tag[earlier], k,
-                 rows, block_low[b], after_start, block_data_first[b], block_data_last[earlier]);
+      if (show && block_low[b] > 0) begin
+        $display("ingest hold: tag %0d (lane %0d, %0d blocks after turbo tag %0d in lane %0d, R %0d): %0d low cycles (limit %0d), last %0d cycles into its data (limit %0d)",
+                 ratematch_tb.u_scoreboard.block_tag[b], lane, source < 0 ? -1 : b - source,
+                 source < 0 ? -1 : ratematch_tb.u_scoreboard.block_tag[source],
+                 source < 0 ? -1 : ratematch_tb.u_scoreboard.block_lane[source], source < 0 ? 0 : rows_of(source),
+                 block_low[b], limit, after_start, window);
       end
       if (block_low[b] > limit) begin
-        complain($sformatf("tag %0d (lane %0d, after turbo tag %0d, K %0d): tready low on %0d cycles of its data, limit %0d",
-                           ratematch_tb.u_scoreboard.block_tag[b], lane, ratematch_tb.u_scoreboard.block_tag[earlier], k,
-                           block_low[b], limit));
+        complain($sformatf("tag %0d (lane %0d): tready low on %0d cycles of its data, limit %0d",
+                           ratematch_tb.u_scoreboard.block_tag[b], lane, block_low[b], limit));
       end
       if (after_start > window) begin
-        complain($sformatf("tag %0d (lane %0d, after turbo tag %0d, K %0d): tready low %0d cycles after its first data beat, limit %0d",
-                           ratematch_tb.u_scoreboard.block_tag[b], lane, ratematch_tb.u_scoreboard.block_tag[earlier], k,
-                           after_start, window));
+        complain($sformatf("tag %0d (lane %0d): tready low %0d cycles after its first data beat, limit %0d",
+                           ratematch_tb.u_scoreboard.block_tag[b], lane, after_start, window));
       end
     end
-    $display("ingest hold: %0d NR blocks behind a turbo block, worst %0d low cycles, last %0d cycles into the data",
-             checked, worst, latest);
+    $display("ingest hold: %0d NR blocks, %0d behind a turbo block, %0d behind a short one left out, worst %0d low cycles, last %0d cycles into the data",
+             checked, held, skipped, worst, latest);
   endfunction
 
 endmodule

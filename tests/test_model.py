@@ -177,4 +177,13 @@ def test_stray_beats_and_descriptor_last():
 
 def test_read_params_word_count():
     assert params.read_params(GOOD_NR)["words"] == packing.word_count(600, 4)
-    assert params.header_word(GOOD_LTE) == (0 | 4 << 2 | 2 << 10 | 20 << 14)
+    assert params.header_word(GOOD_LTE) == (0 | 4 << 2 | 2 << 10 | 20 << 14 | 20 << 19 | 384 << 26)
+
+
+def test_header_word_fields():
+    # Check the smallest turbo and NR blocks, whose N_D + F and Ncb fill the upper fields
+    short_lte = Descriptor(mode=MODE_LTE, k=40, f=0, e=120, rv=0, qm=2, ncb=192, c_init=1, tag=3)
+    assert params.header_word(short_lte) == 0x0000000300A50408
+    short_nr = Descriptor(mode=MODE_BG2, k=40, f=0, e=120, rv=0, qm=2, ncb=200, zc=4, c_init=1, tag=4)
+    assert params.header_word(short_nr) == 0x0000000320000002
+    assert params.header_word(short_nr) >> 41 == 0

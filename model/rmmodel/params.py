@@ -22,13 +22,15 @@ def lte_read_params(desc):
 
 
 def header_word(desc):
+    word = desc.mode | desc.ncb << 26
     if not desc.is_lte:
-        return desc.mode
+        return word
     params = lte_read_params(desc)
-    return (desc.mode
+    return (word
             | params["rows"] << 2
             | params["pitch_log2"] << 10
-            | params["dummy"] << 14)
+            | params["dummy"] << 14
+            | params["null_v01"] << 19)
 
 
 def nr_position_of(desc, index):

@@ -3,7 +3,8 @@
 
 The drain is proved equal for every row below R, the writer is proved to put row r of column c at bit c x 2^p + r
 only, and the selector's column runs are proved to name no row at or above R, so the padding rows that the drain
-also writes are never selected.
+also writes are never selected. A packed short block skips the column runs, and its packer is proved to write the
+same bits whatever the rows at or above R hold.
 
 Run from the repository root, outside CI: python3 tests/formal/tile_reset_gate.py [WORK_DIR]
 """
@@ -317,17 +318,21 @@ def writer_places(work, name, contract):
   logic [55:0]  wr_addr;
   logic [511:0] wr_data;
   logic [511:0] wr_mask;
+  logic [19:0]  set_packed_interlaced;
+  logic [17:0]  set_packed_head;
 
   assign pitch = 13'd1 << pitch_log2;
   assign address = ({{8'd0, column}} << pitch_log2) | {{5'd0, base}};
 
   rm_lane_writer_formal #(.TILE_ROWS(4)) u_writer (
     .clk(clk), .rst_n(1'b1), .scan_en(1'b0), .block_start(1'b0), .block_start_set(1'b0), .block_start_ldpc(1'b0),
+    .block_start_rows(8'd0), .block_start_null_v01(7'd0), .block_start_dummy(5'd0), .block_start_ncb(15'd0),
     .ldpc_write(1'b0), .ldpc_data(64'd0), .ldpc_word(9'd0), .ldpc_set(1'b0), .ldpc_last(1'b0),
     .drain_valid(1'b1), .column0(column0), .column1(column1), .column2(column2), .drain_word(address[12:6]),
-    .drain_offset(address[5:0]), .drain_pitch_log2(pitch_log2), .drain_set(1'b0), .drain_last(1'b0),
-    .set_last_write(set_last_write), .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data), .wr_mask(wr_mask),
-    .place_mask(place_mask), .place_data(place_data));
+    .drain_offset(address[5:0]), .drain_pitch_log2(pitch_log2), .drain_index(column), .drain_row(base),
+    .drain_set(1'b0), .drain_last(1'b0), .set_last_write(set_last_write),
+    .set_packed_interlaced(set_packed_interlaced), .set_packed_head(set_packed_head), .wr_en(wr_en),
+    .wr_addr(wr_addr), .wr_data(wr_data), .wr_mask(wr_mask), .place_mask(place_mask), .place_data(place_data));
 
   // Every written bit lies in the column's own rows from base on, and holds the tile row that belongs there
   always_comb begin
@@ -347,12 +352,96 @@ def writer_places(work, name, contract):
 endmodule
 """)
     log = os.path.join(work, f"{name}.log")
-    script = (f"read_slang --top {name} {copy} {miter} {os.path.join(ROOT, 'rtl/common/rm_clock_gate.sv')} "
+    sources = [copy, miter] + [os.path.join(ROOT, path) for path in ("rtl/common/rm_clock_gate.sv",
+                                                                      "rtl/lane/rm_lane_packer.sv",
+                                                                      "rtl/lane/rm_lane_span.sv")]
+    script = (f"read_slang --top {name} {' '.join(sources)} "
               f"{os.path.join(work, 'cell_models.v')}; proc; flatten; opt_clean; chformal -lower; "
               "sat -prove-asserts -set-assumes -verify -show-inputs")
     with open(os.path.join(work, "cell_models.v"), "w") as handle:
         handle.write("module ICGx1_ASAP7_75t_R(output GCLK, input CLK, input ENA, input SE);\n"
                      "  assign GCLK = CLK & (ENA | SE);\nendmodule\n")
+    result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], cwd=ROOT, stdout=subprocess.PIPE,
+                            stderr=subprocess.STDOUT, text=True)
+    with open(log) as handle:
+        text = handle.read()
+    if result.returncode == 0 and "SAT proof finished - no model found: SUCCESS!" in text:
+        return "PASS", log
+    if "SAT proof finished - model found: FAIL!" in text:
+        return "FAIL", log
+    return "ERROR", log
+
+
+# A packed short block takes its bits from the drained column through the packer. The column's tile rows from R on
+# hold padding, so the packer's writes must not depend on them. A packed block has at most 10 rows, and a tile's
+# first row is a multiple of the tile rows below the pitch of 16. The bad contract leaves row R - 1 free as well.
+PACKER_GEOMETRY = "(rows >= 8'd2) && (rows <= 8'd10) && (row_base[1:0] == 2'd0) && (row_base < 8'd16)"
+PACKER_CONTRACT = "({1'b0, row_base} + {6'd0, k}) < {1'b0, rows}"
+PACKER_BAD = "({1'b0, row_base} + {6'd0, k} + 9'd1) < {1'b0, rows}"
+
+
+def packer_rows(work, name, contract):
+    """Prove with yosys sat that the packer writes the same bits whatever the column holds from row R on."""
+    os.makedirs(work, exist_ok=True)
+    miter = os.path.join(work, f"{name}.sv")
+    ports = ", ".join(f".{port}({port})" for port in ("column", "row_base", "rows", "null_v01", "dummy",
+                                                      "interlaced_size", "start_a", "start_b", "start_pair"))
+    outputs = ("column_a", "column_b", "count_b", "mask", "address", "enable")
+    with open(miter, "w") as handle:
+        handle.write(f"""module {name} (
+  input  logic [4:0] column,
+  input  logic [7:0] row_base,
+  input  logic [7:0] rows,
+  input  logic [6:0] null_v01,
+  input  logic [4:0] dummy,
+  input  logic [9:0] interlaced_size,
+  input  logic [9:0] start_a,
+  input  logic [9:0] start_b,
+  input  logic [9:0] start_pair,
+  input  logic [1:0][2:0][3:0] columns
+);
+  logic [1:0][9:0]       column_a;
+  logic [1:0][9:0]       column_b;
+  logic [1:0][3:0]       count_b;
+  logic [1:0][63:0]      data_a;
+  logic [1:0][63:0]      data_b;
+  logic [1:0][3:0][63:0] mask;
+  logic [1:0][3:0][3:0]  address;
+  logic [1:0][3:0]       enable;
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_copy
+    rm_lane_packer #(.TILE_ROWS(4)) u_packer (
+      {ports}, .column0(columns[copy][0]), .column1(columns[copy][1]), .column2(columns[copy][2]),
+      .column_a(column_a[copy]), .column_b(column_b[copy]), .count_b(count_b[copy]), .data_a(data_a[copy]),
+      .data_b(data_b[copy]), .mask(mask[copy]), .address(address[copy]), .enable(enable[copy]));
+  end
+
+  // Both copies see the same tile rows below R, and write the same bits under their masks
+  always_comb begin
+    assume ({PACKER_GEOMETRY});
+    for (logic [2:0] k = 0; k < 4; k++) begin
+      if ({contract}) begin
+        for (int stream = 0; stream < 3; stream++) begin
+          assume (columns[0][stream][k[1:0]] == columns[1][stream][k[1:0]]);
+        end
+      end
+    end
+    assert ({" && ".join(f"({output}[0] == {output}[1])" for output in outputs)});
+    for (int macro = 0; macro < 4; macro++) begin
+      if (macro < 2) begin
+        assert ((data_a[0] & mask[0][macro]) == (data_a[1] & mask[0][macro]));
+      end else begin
+        assert ((data_b[0] & mask[0][macro]) == (data_b[1] & mask[0][macro]));
+      end
+    end
+  end
+endmodule
+""")
+    log = os.path.join(work, f"{name}.log")
+    sources = [miter] + [os.path.join(ROOT, path) for path in ("rtl/lane/rm_lane_packer.sv",
+                                                                "rtl/lane/rm_lane_span.sv")]
+    script = (f"read_slang --top {name} {' '.join(sources)}; proc; flatten; opt_clean; chformal -lower; "
+              "sat -prove-asserts -set-assumes -verify -show-inputs")
     result = subprocess.run(["yosys", "-q", "-l", log, "-p", script], cwd=ROOT, stdout=subprocess.PIPE,
                             stderr=subprocess.STDOUT, text=True)
     with open(log) as handle:
@@ -381,13 +470,19 @@ def main():
     misplaced, misplaced_log = writer_places(work, "writer_places_odd", WRITER_BAD)
     print(f"  with a tile row base on an odd pair of rows: {misplaced}, log {os.path.relpath(misplaced_log, ROOT)}")
 
+    # Prove that a packed short block's writes ignore the padding rows, then free row R - 1 to break the proof
+    packed, packed_log = packer_rows(work, "packer_rows", PACKER_CONTRACT)
+    print(f"  packer writes ignore rows from R on: {packed}, log {os.path.relpath(packed_log, ROOT)}")
+    packed_bad, packed_bad_log = packer_rows(work, "packer_rows_short", PACKER_BAD)
+    print(f"  with row R - 1 left free as well: {packed_bad}, log {os.path.relpath(packed_bad_log, ROOT)}")
+
     # Prove the real rows equal, then show that padding rows differ, which shows that the miter can fail
     held, log = run(work, "real_rows", False, "abc pdr")
     print(f"  drained rows below R: {held}, log {os.path.relpath(log, ROOT)}")
     padding, padding_log = run(work, "all_rows", True, "abc pdr")
     print(f"  drained rows including padding: {padding}, log {os.path.relpath(padding_log, ROOT)}")
     passed = (rows_held == "PASS" and rows_bad == "FAIL" and placed == "PASS" and misplaced == "FAIL"
-              and held == "PASS" and padding == "FAIL")
+              and packed == "PASS" and packed_bad == "FAIL" and held == "PASS" and padding == "FAIL")
     print("PROOF PASS" if passed else "PROOF FAIL")
     return 0 if passed else 1
 
