@@ -191,14 +191,16 @@ delay_tap [dict get $taps $earliest] $earliest
 set step [expr {[tap_arrival $earliest [dict get $taps $earliest]] - [dict get $arrivals $earliest]}]
 puts [format "trunk: one %s adds %.1f ps" $::env(DELAY_BUFFER) $step]
 
-# Balance the taps: give each tap as many delay buffers as bring its registers within three quarters of
-# a buffer of the latest ones, and measure again
+# Balance the taps: give each tap the whole number of delay buffers nearest to what brings its registers
+# to the latest ones, and measure again. Rounding down from three quarters of a buffer left a lane 26 ps
+# early and the flat skew at 79 ps. The aim stays at the first round's latest arrival, so that a tap that
+# a buffer takes past it by less than half a buffer does not raise every other tap in the next round.
+set aim [tcl::mathfunc::max {*}[dict values [tap_arrivals $taps]]]
 for {set round 0} {$round < $::env(BALANCE_ROUNDS)} {incr round} {
   set arrivals [tap_arrivals $taps]
-  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
   set added 0
   dict for {name tap} $taps {
-    set count [expr {int(($latest - [dict get $arrivals $name]) / $step + 0.25)}]
+    set count [expr {int(($aim - [dict get $arrivals $name]) / $step + 0.5)}]
     for {set index 0} {$index < $count} {incr index} {
       delay_tap $tap $name
       incr added

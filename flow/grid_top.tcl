@@ -6,6 +6,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Block M5 and M6 over the partitions while the grid is built, and remove the blockages in the power
+# stage. Unblocked, a top strap runs on into a partition's free M6 until it meets the partition's own
+# shapes, and where it ends under an M7 strap the core and partition grids stack overlapping via arrays.
+set grid_blockages {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    foreach layer {M5 M6} {
+      lappend grid_blockages [odb::dbObstruction_create [ord::get_db_block] [[ord::get_db_tech] findLayer $layer] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+
 # Standard-cell rows and straps
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

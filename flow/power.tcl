@@ -11,5 +11,12 @@ tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL_NAME) -en
 source $::env(PDN_TCL)
 pdngen
 
+# Remove the blockages that the grid script set for the grid alone
+if {[info exists grid_blockages]} {
+  foreach blockage $grid_blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+}
+
 save_stage 4_power
 report_stage 4_power

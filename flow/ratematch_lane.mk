@@ -29,6 +29,11 @@ CHECK_BAD_MASTER = fakeregfile_128x64
 MAX_ROUTING_LAYER = M6
 SCAN_CHAINS = clk {0 1 2 3}
 
+# Repair: keep 20 ps of setup in hand behind the tree and at global route. With no margin, the repair's
+# sizing for area spent the lane's slack down to 11 ps at global route, and its worst path (through
+# clockgate$_154 into the selector's fetch logic) ended at 22 ps once routed.
+SETUP_MARGIN = 20
+
 # Routing: M6 above the macros is left to the top, which crosses the lane rows there, since the central
 # channel alone has too few tracks for the lanes' ingest and parameter buses
 TOP_CROSSING_LAYER = M6

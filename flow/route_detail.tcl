@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/common.tcl
 open_stage_corners 9_route_global
+set_dont_use $::env(DONT_USE_CELLS)
 set_layers
 
 # Route on the tracks

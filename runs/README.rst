@@ -54,6 +54,12 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 43     ratematch_lane      release 1.1, B    +39.0     0         +7.5      0          0      n/a          11-release-1-1-signoff.rst
 44     ratematch_output    release 1.1, B    +118.0    0         +7.4      0          0        n/a        11-release-1-1-signoff.rst
 45     ratematch_top       release 1.1, B    +27.0     0         +10.4     0          0      n/a          11-release-1-1-signoff.rst
+46     ratematch_lane      GDS, new outline  +22.2     0         +12.3     0          0      7,898        14-new-outline-closure.rst
+47     ratematch_top       GDS, new outline  +2.8      0         +15.3     0          8      3,335        14-new-outline-closure.rst
+48     ratematch_lane      GDS, margin 20    +44.3     0         +11.7     0          0      7,918        14-new-outline-closure.rst
+49     ratematch_top       GDS, grid, taps   +21.0     0         +15.2     0          0      3,320        14-new-outline-closure.rst
+50     ratematch_lane      GDS, 3ea6ef0      +44.7     0         +13.1     0          0      8,743        14-new-outline-closure.rst
+51     ratematch_top       GDS, 3ea6ef0      +33.9     0         +15.3     0          0      3,348        14-new-outline-closure.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -66,4 +72,7 @@ the release, at commit ``29819d6``. Runs 27 to 39 lay out release 1.1's RTL (the
 change, in the stage column): runs 30, 34, 35 and 39 give sign-off's slack (``--only
 slack,electrical,clocks``), the others the flow's. Run 36 padded every register that an input reaches,
 rst_n's included, and was taken back. Runs 40 to 45 are the one ``make signoff`` of release 1.1, at
-commit ``46bf67b``, with sign-off's slack.
+commit ``46bf67b``, with sign-off's slack. Runs 46 and 47 are the derived outlines as ``make
+new-outline`` left them (the flow's figures), and runs 48 and 49 the same outlines after the fixes of
+their record (sign-off's slack, ``--only slack,electrical,clocks``). Runs 50 and 51 lay out the lane RTL
+of commit ``3ea6ef0`` on its derived outlines and frozen pins, with sign-off's slack.
