@@ -1,6 +1,6 @@
-=====================================
+======================================
 Closing the layout on derived outlines
-=====================================
+======================================
 
 ``make new-outline`` on commit ``4cf7257`` gave the lane a die of 165.888 x 104.22 um and the top one of
 450.576 x 225.18 um, with pins placed from the plan and frozen. That layout left four faults against
@@ -107,21 +107,21 @@ slack,electrical,clocks`` on the lane and the top (``build/so_lane_quick``, ``bu
 ``make own-flat-timing own-clock-tree own-cell-mix own-outline``. The before column is the layout of
 ``make new-outline``, and its sign-off figures are those measured on it before this work.
 
-=====================================  ====================  ====================  ====================
-Figure                                 Release 1.1           New outline, before   After
-=====================================  ====================  ====================  ====================
-Lane setup / hold, sign-off            +39.0 / +12.5 ps      +28.2 / +12.3 ps      +44.3 / +11.7 ps
-Top setup / hold, sign-off             +26.1 / +15.4 ps      +19.7 / +14.5 ps      +21.0 / +15.2 ps
-Flat setup / hold (own check)          +26.6 / +9.3 ps       -23.2 / +12.3 ps      +9.8 / +12.8 ps
-Flat insertion, skew (own check)       552.7 ps, 59.2 ps     491.8-564.2, 72.4 ps  476.9-530.4, 53.4 ps
-Hold-buffer share, lane / output / top 3.25 / 2.46 / 3.06%   not measured          3.05 / 2.46 / 3.29%
-Router markers after fill, top         0                     8                     0
-Disallowed cells, top routed netlist   not measured          50                    0
-Clock slew, lane / top (own check)     67.0 / 59.6 ps        67.7 / 54.6 ps        68.3 / 54.5 ps
-Data slew, lane / top (sign-off)       110.4 / 106.3 ps      not measured          113.4 / 98.6 ps
-Lane setup, flow after routing         not measured          +22.2 ps              +38.0 ps
-Lane cell area, flow                   not measured          7,898.3 um2           7,917.6 um2
-=====================================  ====================  ====================  ====================
+======================================  ====================  ====================  ====================
+Figure                                  Release 1.1           New outline, before   After
+======================================  ====================  ====================  ====================
+Lane setup / hold, sign-off             +39.0 / +12.5 ps      +28.2 / +12.3 ps      +44.3 / +11.7 ps
+Top setup / hold, sign-off              +26.1 / +15.4 ps      +19.7 / +14.5 ps      +21.0 / +15.2 ps
+Flat setup / hold (own check)           +26.6 / +9.3 ps       -23.2 / +12.3 ps      +9.8 / +12.8 ps
+Flat insertion, skew (own check)        552.7 ps, 59.2 ps     491.8-564.2, 72.4 ps  476.9-530.4, 53.4 ps
+Hold-buffer share, lane / output / top  3.25 / 2.46 / 3.06%   not measured          3.05 / 2.46 / 3.29%
+Router markers after fill, top          0                     8                     0
+Disallowed cells, top routed netlist    not measured          50                    0
+Clock slew, lane / top (own check)      67.0 / 59.6 ps        67.7 / 54.6 ps        68.3 / 54.5 ps
+Data slew, lane / top (sign-off)        110.4 / 106.3 ps      not measured          113.4 / 98.6 ps
+Lane setup, flow after routing          not measured          +22.2 ps              +38.0 ps
+Lane cell area, flow                    not measured          7,898.3 um2           7,917.6 um2
+======================================  ====================  ====================  ====================
 
 Every slew is within its limit (80 ps on clock pins, 120 ps on data pins). The output partition's
 figures did not change (clock slew 52.8 ps, hold-buffer share 2.46%).
@@ -156,18 +156,18 @@ disallowed cell. The tap balance::
 The two quick sign-off runs went side by side at ``-j 2`` each (``build/so_lane_quick_rtl2``,
 ``build/so_top_quick_rtl2``), and the own checks' sessions ran one at a time, to keep to four threads.
 
-=====================================  ====================  ====================
-Figure                                 Release 1.1           Commit ``3ea6ef0``
-=====================================  ====================  ====================
-Lane setup / hold, sign-off            +39.0 / +12.5 ps      +44.7 / +13.1 ps
-Top setup / hold, sign-off             +26.1 / +15.4 ps      +33.9 / +15.3 ps
-Flat setup / hold (own check)          +26.6 / +9.3 ps       +9.2 / +13.1 ps
-Flat insertion, skew (own check)       552.7 ps, 59.2 ps     490.2-539.0, 48.8 ps
-Hold-buffer share, lane / output / top 3.25 / 2.46 / 3.06%   2.23 / 2.46 / 3.21%
-Clock slew, lane / top (own check)     67.0 / 59.6 ps        63.6 / 61.3 ps
-Data slew, lane / top (sign-off)       110.4 / 106.3 ps      112.0 / 114.7 ps
-Lane cells, cell area, LVT share       not measured          57,808, 8,742.5 um2, 33.7%
-=====================================  ====================  ====================
+======================================  ====================  ============================
+Figure                                  Release 1.1           Commit ``3ea6ef0``
+======================================  ====================  ============================
+Lane setup / hold, sign-off             +39.0 / +12.5 ps      +44.7 / +13.1 ps
+Top setup / hold, sign-off              +26.1 / +15.4 ps      +33.9 / +15.3 ps
+Flat setup / hold (own check)           +26.6 / +9.3 ps       +9.2 / +13.1 ps
+Flat insertion, skew (own check)        552.7 ps, 59.2 ps     490.2-539.0, 48.8 ps
+Hold-buffer share, lane / output / top  3.25 / 2.46 / 3.06%   2.23 / 2.46 / 3.21%
+Clock slew, lane / top (own check)      67.0 / 59.6 ps        63.6 / 61.3 ps
+Data slew, lane / top (sign-off)        110.4 / 106.3 ps      112.0 / 114.7 ps
+Lane cells, cell area, LVT share        not measured          57,808, 8,742.5 um2, 33.7%
+======================================  ====================  ============================
 
 Flat setup now binds on the mapper outputs (``m_axis_tdata[42]`` +9.2 ps, ``m_axis_tuser[12]``
 +9.8 ps), whose paths run round ``u_output`` to the port buffers north and south of it. The top's worst
