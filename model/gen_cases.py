@@ -147,6 +147,10 @@ def lte_sweep(case):
     for index, qm in enumerate([8, 6, 4, 8, 6, 8, 4, 6]):
         case.lte(1024, e=2784, rv=index % 4, qm=qm, ncb=32 * rows + 5 * 2 * rows + 1, first=index % 2 == 0)
 
+    # pack short turbo blocks in every lane and both sets, after NR and long turbo blocks
+    packed_rounds(case)
+    packed_corners(case)
+
 
 def nr_sweep(case):
     """NR base graphs, lifting sizes, rv, Qm, filler, limited buffer and wraps."""
@@ -266,11 +270,6 @@ def malformed(case):
     case.stray(2)
 
 
-# Short turbo blocks join the latency case once the lane emits them at one beat a cycle. Until then the first
-# words of the sparsest of them miss their limit, and the run would fail.
-LATENCY_SHORT_TURBO = False
-
-
 def latency(case):
     """Blocks for the latency check in every lane, each with ingest long enough for the observable rule."""
     # put four start words in one macro with pointer starts 3 words apart
@@ -328,8 +327,7 @@ def latency(case):
         case.nr(MODE_BG1, 10, e=528, rv=0, qm=6, f=1, ncb=220, first=True)
 
     # time short turbo blocks in lane 0
-    if LATENCY_SHORT_TURBO:
-        short_turbo_latency(case)
+    short_turbo_latency(case)
 
 
 def hold_lower_lanes(case, lane):
@@ -490,6 +488,84 @@ def short_turbo_latency(case):
         rows = lte_rows(k)
         for corner, (f, ncb) in enumerate(((0, 96 * rows), (63, 96 * rows), (0, 32 * rows), (63, 32 * rows))):
             short_turbo_block(case, k, f, ncb, (corner + k // 8) % 4, (2, 4, 6)[corner % 3])
+
+
+def packed_block(case, k, f, ncb, rv, qm, first=True, minimum_bits=96):
+    """A packed turbo block whose E reads its packed stream at least twice and holds at least minimum_bits."""
+    bits = max(2 * lte_positions(k, f, ncb), minimum_bits)
+    case.lte(k, e=qm * -(-bits // qm), rv=rv, qm=qm, f=f, ncb=ncb, first=first)
+
+
+# Blocks of a fill carry more bits than the lane and its output queue hold, so that none of them leaves while the
+# mapper port is closed, and each fill gives every lane exactly two blocks
+FILL_BITS = 1600
+
+
+def packed_rounds(case):
+    """Packed blocks of 5 to 10 rows after NR and long turbo blocks, in both sets of every lane."""
+    # A fill gives each lane its first and then its second block, so the first blocks of every fill take one
+    # set of a lane and the second blocks the other. A packed block meets an NR or a long turbo block ahead of it
+    # in the same lane, in the same fill or at the end of the one before.
+    fills = (("nr", "packed"), ("turbo", "packed"), ("turbo", "nr"), ("packed", "turbo"), ("packed", "nr"))
+    count = 0
+    for fill, kinds in enumerate(fills):
+        case.refill()
+        for lane in range(4):
+            for slot, kind in enumerate(kinds):
+                index = 8 * fill + 2 * lane + slot
+                if kind != "packed":
+                    other_block(case, kind, index, lane)
+                    continue
+
+                # An NR block that follows a packed block into another lane waits for its turbo beats, which the
+                # interface bounds by the packed block's rows
+                rows = 5 + (count + lane) % 6
+                packed_fill_block(case, count, rows, lane)
+                count += 1
+
+
+def packed_fill_block(case, index, rows, lane):
+    """A packed block with row 1 of its first columns null, and row 2 where N_D + F > 64, read from rv 1 to 3."""
+    dummy = 4 + 8 * ((index + lane) % 4)
+    k = 32 * rows - 4 - dummy
+    f = 33 - dummy + (7 * index) % (31 + dummy)
+    ncb = (96 * rows, 96 * rows - 1, 96 * rows - 2, 64 * rows + 1, 48 * rows + 3, 32 * rows + 5)[index % 6]
+    packed_block(case, k, f, ncb, rv=1 + index % 3, qm=(2, 4, 6, 8)[(index + lane) % 4], first=index % 3 == 0,
+                 minimum_bits=FILL_BITS)
+
+
+def other_block(case, kind, index, lane):
+    """An NR block or a turbo block of 11 rows or more."""
+    qm = (2, 4, 8)[index % 3]
+    e = FILL_BITS + 8 * (7 * index % 50)
+    if kind == "nr":
+        mode = MODE_BG1 if index % 2 == 0 else MODE_BG2
+        case.nr(mode, (8, 16, 32, 64)[lane], e=e, rv=index % 4, qm=qm, f=3 * index % 40)
+    else:
+        k = (320, 512, 1056, 2048)[(index + lane) % 4]
+        case.lte(k, e=e, rv=index % 4, qm=qm, f=index % 64)
+
+
+def packed_corners(case):
+    """Packed blocks with the sparsest streams and with buffers cut inside the last interlaced column."""
+    # K = 40 with 38 and 39 filler bits at every Qm and rv
+    for f in (38, 39):
+        for qm in (2, 4, 6, 8):
+            for rv in range(4):
+                packed_block(case, 40, f, 192, rv, qm, first=rv == 0)
+
+    # end the buffer one and two positions before 96 R at every packed row count
+    pick = random.Random(12)
+    for rows in range(2, 11):
+        for cut in (1, 2):
+            k = max(40, 32 * rows - 8 - 8 * pick.randrange(4))
+            f = pick.randrange(0, min(63, k - 1) + 1)
+            packed_block(case, k, f, 96 * rows - cut, rv=(rows + cut) % 4, qm=(2, 4, 6, 8)[(rows + 2 * cut) % 4])
+
+    # start at rv 3 in a buffer of 32 R + 1 bits, whose one position from k0 on is the null row 0 of v1, so that
+    # the block starts at stream bit 0
+    for rows, f in ((2, 0), (5, 20), (10, 63)):
+        packed_block(case, 32 * rows - 16, f, 32 * rows + 1, rv=3, qm=(4, 6, 8)[rows % 3])
 
 
 def turbo_drain(case):

@@ -14,9 +14,6 @@ from rmmodel.descriptor import MODE_BG1, MODE_LTE, lte_rows  # noqa: E402
 from rmmodel.ingest import Beat, parse  # noqa: E402
 from rmmodel.packing import beat_width  # noqa: E402
 
-# A turbo block below this many rows is exempt by default, because the specification gives it a lower rate
-FULL_RATE_ROWS = 11
-
 # Longest time from a block's last data beat to the first read of its buffer, by mode
 INGEST_TO_READ = {"LTE": 112, "NR": 12}
 
@@ -60,8 +57,9 @@ def main():
     parser.add_argument("--case", required=True, help="case folder that the run read")
     parser.add_argument("--limit", type=int, default=3, help="cycles over beats less two that a block may take")
     parser.add_argument("--status", help="file that holds the simulator's exit status")
-    parser.add_argument("--exempt-rows", type=int, default=FULL_RATE_ROWS,
-                        help="turbo blocks below this many rows are not held to the rate (0 holds every block)")
+    parser.add_argument("--exempt-rows", type=int, default=0,
+                        help="turbo blocks below this many rows are not held to the rate (0, the default, holds every "
+                             "block)")
     args = parser.parse_args()
 
     # Read the case and the log

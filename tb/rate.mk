@@ -30,7 +30,7 @@ rate-short-prefix:
 # up to 10 rows, and read by the column path from 11
 .PHONY: rate-short-turbo
 rate-short-turbo:
-	$(MAKE) rate-short-prefix RATE_CASE=turbo_short_rate RATE_OPTIONS="--exempt-rows 0"
+	$(MAKE) rate-short-prefix RATE_CASE=turbo_short_rate
 
 # NR blocks with a short prefix and buffers above 192 bits, whose passes hold four words or more
 .PHONY: rate-prefix-mid

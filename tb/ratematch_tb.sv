@@ -23,8 +23,6 @@ module ratematch_tb;
   localparam int FILL_BLOCKS = 8;
   localparam int FILL_IDLE = 300;
 
-  // blocks of at least this many rows emit one beat a cycle, as do all LDPC blocks
-  localparam int FULL_RATE_ROWS = 11;
   localparam int ARBITER_WAIT = 3;
   localparam int ERROR_LIMIT = 30;
 
@@ -772,13 +770,12 @@ module ratematch_tb;
              alone[1], worst_shared[1], shared[1]);
   endtask
 
-  // Every LDPC block, and every turbo block of at least FULL_RATE_ROWS rows, emits one beat a cycle. A block whose
-  // words met no port stall therefore spans its beats less the two of the first word, plus the arbiter's wait.
+  // Every block emits one beat a cycle, short turbo blocks included. A block whose words met no port stall therefore
+  // spans its beats less the two of the first word, plus the arbiter's wait.
   function automatic void check_rates();
     int beat_width;
     int beats;
     int k;
-    int rows;
     int span;
     int excess;
     int checked;
@@ -787,7 +784,6 @@ module ratematch_tb;
     worst = 0;
     for (int b = 0; b < u_scoreboard.block_count; b++) begin
       k = u_case.desc_k[u_scoreboard.block_desc[b]];
-      rows = (k + 4 + 31) / 32;
       if (show_blocks) begin
         $write("block %0d: descriptor %0d, tag %0d, mode %0d, K %0d, E %0d, lane %0d, ", b, u_scoreboard.block_desc[b],
                u_scoreboard.block_tag[b], u_scoreboard.block_mode[b], k, u_scoreboard.block_e[b],
@@ -797,9 +793,6 @@ module ratematch_tb;
       end
       if (u_scoreboard.block_state[b] != BLOCK_DONE || u_scoreboard.block_words[b] < 2
           || u_scoreboard.block_stalls[b] != 0) begin
-        continue;
-      end
-      if (u_scoreboard.block_mode[b] == 0 && rows < FULL_RATE_ROWS) begin
         continue;
       end
       beat_width = u_scoreboard.block_qm[b] == 6 ? 6 : 8;
