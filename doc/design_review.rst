@@ -13,8 +13,9 @@ found. The changes of the selector that close C-5 were reviewed in the same
 way, by a reviewer who worked cases through them from the requirements, the
 specification and the change alone. Findings RV3-1 to RV3-5 are from that
 review, and RV4-1 to RV4-4 from a second review, of the fourth cache word and
-the arbiter's order, by another reviewer. No independent review has covered
-C-1 to C-4 and C-6.
+the arbiter's order, by another reviewer. Findings RV5-1 to RV5-6 are from a
+review of the packed mode of short turbo blocks by a third reviewer, who had no
+part in it. No independent review has covered C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -360,6 +361,63 @@ run has not been made.
      - None before layout. The routed lane is judged by the sign-off slack.
      - Lane synthesis and the sign-off slack check
      - see the release record
+   * - RV5-1
+     - high
+     - The packed mode's first bench added a thirteenth run, and the sign-off
+       command's design check allows twelve, so the bench at every level
+       failed before any run.
+     - The packed blocks go into the cases of the twelve runs.
+     - ``make bench``
+     - closed. The bench keeps 12 runs and passes at every level
+   * - RV5-2
+     - medium
+     - The bench's own rate check and ``scripts/block_rate.py`` still exempted
+       turbo blocks below 11 rows, so a packed block slower than one beat a
+       cycle would pass every run. With the exemption removed, the change
+       passed 22 of 22 blocks and release 1.1's RTL failed 17 of 22.
+     - The exemption is removed in both.
+     - ``make rate-short-turbo`` and the rate check of every bench run
+     - closed. ``make rate-short-turbo`` passes with no exemption: 652 blocks at 1.00 beats a cycle
+   * - RV5-3
+     - medium
+     - No bench run aimed at packed blocks. Two hand mutants survived every
+       run: one never wrote the interlaced head bits, the other dropped the
+       last column from the packer's room count. Both were caught by blocks of
+       K = 40 at F = 38 and 39, and by every K from 40 to 312.
+     - Packed blocks join the latency case and ``lte_sweep``: K = 40 at the
+       largest fillers at every Qm and rv, Ncb cut inside the last interlaced
+       column, nulls of rows 1 and 2 ahead of k0, and packed blocks behind NR
+       and long turbo blocks in every lane and both sets.
+     - ``+test=latency``, ``+test=sweep`` on ``lte_sweep``, and the mutant
+       draws
+     - closed. The top's draw catches 26 of 30, including the three packed-mode mutants that had survived
+   * - RV5-4
+     - medium
+     - ``tests/formal/lane_mutants.py`` stopped on the writer's proof, which
+       did not read the new packer or the writer's new ports.
+     - The proof reads the packer and the new ports.
+     - ``python3 tests/formal/lane_mutants.py``
+     - closed. PROOFS PASS, and each proof still fails on its bad input
+   * - RV5-5
+     - low
+     - The reference model's header word kept 19 bits, while the RTL sends
+       N_D + F and Ncb (LTE K = 40, Ncb = 192: ``0x0000000300a50408`` against
+       the model's ``0x50408``), and the interface did not say that NR blocks
+       carry Ncb.
+     - The model's word and the interface follow the RTL.
+     - The model's tests
+     - closed. The model's tests pass
+   * - RV5-6
+     - medium
+     - Not from this change. With random stalls, an NR block of base graph 2,
+       Zc = 384, in lane 3 saw ``s_axis_tready`` low for 22 cycles, against the
+       15 that the interface promised, while the steering still sent the NR
+       block before it, queued behind a short turbo block in lane 2. Release
+       1.1's RTL fails the same way (27 cycles).
+     - The interface states the wait behind a block queued for another lane,
+       with its bound.
+     - ``tb/rm_tb_ingest_hold.sv`` in every run
+     - closed. The bench checks every NR block against the stated bound
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
