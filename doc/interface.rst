@@ -910,6 +910,12 @@ Where requests meet
        limit (section Latency).
    * - Two blocks need the parameter unit or the jump-ahead engine
      - Each unit serves one block at a time, in descriptor order
+   * - A block with more data beats than its descriptor gives, and its words
+       on ``m_axis``
+     - The beats after the expected count, up to ``tlast``, are discarded, and
+       the block is read as soon as its expected beats are written. Its words
+       can therefore leave on ``m_axis`` before the surplus beats are
+       accepted. The order is free.
 
 Resets at the ports
 ===================
