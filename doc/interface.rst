@@ -731,6 +731,12 @@ not override it.
      - 1
      - One pulse for each beat freed in ``u_output``
 
+``emit_bits`` and ``emit_tag`` change only in a cycle with ``emit_valid`` = 1,
+and hold their values between beats and after reset, so that the emit bus does
+not toggle across the top while the lane is idle. ``emit_data`` can change
+while ``emit_valid`` is low, because a beat can be assembled over several
+cycles.
+
 Each block reaches a lane as one header word and then its data words, the last
 with ``ingest_last`` = 1. The top pads or truncates the data to exactly the
 expected count. The lane writes its blocks into its two buffer sets alternately,

@@ -326,7 +326,8 @@ module ratematch_tb;
         block = -1;
         if (!u_case.desc_dropped[d]) begin
           block = u_scoreboard.add_block(d, u_case.desc_tag[d], u_case.desc_mode[d], u_case.desc_qm[d],
-                                         u_case.desc_e[d], u_case.desc_expect_start[d], u_case.desc_words[d]);
+                                         u_case.desc_e[d], u_case.desc_expect_start[d], u_case.desc_words[d],
+                                         u_case.desc_beats[d]);
         end
       end
       last_data = u_case.beat_kind[b] == DATA && b == u_case.desc_data_last[d];
@@ -360,13 +361,13 @@ module ratematch_tb;
     return start;
   endfunction
 
-  // Queue one descriptor again, optionally with a pause before a data beat or a surplus beat
-  function automatic int push_block(int d, int pause_beat, int pause, bit surplus);
+  // Queue one descriptor again, optionally with a pause before a data beat and a surplus beat with its own pause
+  function automatic int push_block(int d, int pause_beat, int pause, bit surplus, int surplus_pause);
     int block;
     int data_beat;
     bit is_last;
     block = u_scoreboard.add_block(d, u_case.desc_tag[d], u_case.desc_mode[d], u_case.desc_qm[d], u_case.desc_e[d],
-                                   u_case.desc_expect_start[d], u_case.desc_words[d]);
+                                   u_case.desc_expect_start[d], u_case.desc_words[d], u_case.desc_beats[d]);
     u_source.push(u_case.data(u_case.desc_header0[d]), 0, 1, HEADER0, block, 0, 0, 0);
     u_source.push(u_case.data(u_case.desc_header1[d]), 0, 1, HEADER1, block, 0, 0, 0);
     data_beat = 0;
@@ -377,7 +378,7 @@ module ratematch_tb;
       data_beat++;
     end
     if (surplus) begin
-      u_source.push(64'hA5A5_0F0F_3C3C_9696, 1, 0, DATA, block, 1, 0, 0);
+      u_source.push(64'hA5A5_0F0F_3C3C_9696, 1, 0, DATA, block, 1, surplus_pause, 0);
     end
     return block;
   endfunction
@@ -914,7 +915,7 @@ module ratematch_tb;
 
       conflicts = u_case.desc_conflicts[d];
       limit = read_limit + conflicts;
-      from_ingest = int'(u_scoreboard.block_first_word[b] - u_scoreboard.block_data_last[b]);
+      from_ingest = int'(u_scoreboard.block_first_word[b] - u_scoreboard.block_data_end[b]);
       read_cycle = rm_tb_macro_log::first_read(lane, u_scoreboard.block_data_first[b], set);
       $write("%s block tag %0d, Qm %0d, E %0d, lane %0d, %0d start-read conflicts: ", string'(kind == 0 ? "LTE" : "NR"),
              u_scoreboard.block_tag[b], u_scoreboard.block_qm[b], u_scoreboard.block_e[b], lane, conflicts);
@@ -932,7 +933,7 @@ module ratematch_tb;
       // Count the read's cycle and the transfer's cycle both
       from_read = int'(u_scoreboard.block_first_word[b] - read_cycle) + 1;
       $display("first read on set %0d %0d cycles after the last data beat, first word %0d cycles from it (limit %0d)",
-               set, int'(read_cycle - u_scoreboard.block_data_last[b]), from_read, limit);
+               set, int'(read_cycle - u_scoreboard.block_data_end[b]), from_read, limit);
       if (from_read > limit) begin
         fail($sformatf("latency: tag %0d (descriptor %0d, lane %0d) first word %0d cycles from its read, limit %0d",
                        u_scoreboard.block_tag[b], d, lane, from_read, limit));
@@ -979,6 +980,8 @@ module ratematch_tb;
     int lower;
     int upper;
     longint accepted_before;
+    int first;
+    int block;
 
     u_ready_stall.configure(MILD, seed);
     u_gap_stall.configure(MILD, seed + 1000);
@@ -1069,7 +1072,7 @@ module ratematch_tb;
       apb_read(BLOCK_COUNT, value);
       upper = 0;
       for (int b = 0; b < u_scoreboard.block_count; b++) begin
-        if (u_scoreboard.block_data_done[b] && u_scoreboard.block_data_last[b] < cycle) begin
+        if (u_scoreboard.block_data_end[b] >= 0 && u_scoreboard.block_data_end[b] < cycle) begin
           upper++;
         end
       end
@@ -1102,10 +1105,10 @@ module ratematch_tb;
     end
     $display("cycle %0d: ingest disable and enable done, %0d blocks out", cycle, u_scoreboard.done_count);
 
-    // STATUS inside a paused block, then a block with a surplus beat
+    // Read STATUS inside a paused block
     keep_traffic = 0;
     wait_done();
-    void'(push_block(u_case.next_first(0), 1, 600, 0));
+    void'(push_block(u_case.next_first(0), 1, 600, 0, 0));
     while (!u_source.pausing) begin
       @(posedge clk);
     end
@@ -1114,8 +1117,16 @@ module ratematch_tb;
       fail($sformatf("STATUS 0x%08h inside a paused block, expected bit 4 and a lane bit", value));
     end
     wait_done();
-    void'(push_block(u_case.next_first(0), -1, 0, 1));
+
+    // Hold the last expected beat and then the surplus beat. The block must not come out before its last expected
+    // beat, and it may come out before the surplus beat, which the ingest discards.
+    first = u_case.next_first(0);
+    block = push_block(first, u_case.desc_beats[first] - 1, 600, 1, 600);
     wait_done();
+    $display("cycle %0d: long block tag %0d, last expected beat at %0d, words %0d to %0d, surplus beat at %0d", cycle,
+             u_scoreboard.block_tag[block], u_scoreboard.block_data_end[block],
+             u_scoreboard.block_first_word[block], u_scoreboard.block_last_word[block],
+             u_scoreboard.block_data_last[block]);
     apb_poll(LENGTH_ERROR_COUNT, 32'hFFFF, 32'h1, 20, "length error count");
     apb_expect(IRQ_STATUS, 32'h2, "IRQ_STATUS after a length error");
     expect_irq(0, "length error with IRQ_ENABLE 1");
@@ -1131,7 +1142,7 @@ module ratematch_tb;
     lower = 0;
     upper = 0;
     for (int b = 0; b < u_scoreboard.block_count; b++) begin
-      if (u_scoreboard.block_state[b] == BLOCK_DONE && u_scoreboard.block_data_last[b] > clear_end) begin
+      if (u_scoreboard.block_state[b] == BLOCK_DONE && u_scoreboard.block_data_end[b] > clear_end) begin
         lower++;
       end
       if (u_scoreboard.block_state[b] == BLOCK_DONE && u_scoreboard.block_last_word[b] > clear_start) begin

@@ -30,6 +30,7 @@ module rm_tb_case;
   int desc_header1    [MAX_DESCRIPTORS];
   int desc_data_first [MAX_DESCRIPTORS];
   int desc_data_last  [MAX_DESCRIPTORS];
+  int desc_data_count [MAX_DESCRIPTORS];
 
   // per descriptor, from blocks.hex and checks.hex
   bit desc_dropped      [MAX_DESCRIPTORS];
@@ -44,6 +45,7 @@ module rm_tb_case;
   int desc_conflicts    [MAX_DESCRIPTORS];
   int desc_checks       [MAX_DESCRIPTORS];
   bit desc_length_error [MAX_DESCRIPTORS];
+  int desc_beats        [MAX_DESCRIPTORS];
   int desc_expect_start [MAX_DESCRIPTORS];
 
   // descriptors at which the sweep and stall runs fill the lanes again, from refills.hex
@@ -182,7 +184,9 @@ module rm_tb_case;
         default: begin
           if (desc_data_first[index] < 0) begin
             desc_data_first[index] = b;
+            desc_data_count[index] = 0;
           end
+          desc_data_count[index]++;
           beat_descriptor[b] = index;
           beat_kind[b] = DATA;
           if (last(b)) begin
@@ -202,6 +206,11 @@ module rm_tb_case;
     for (int d = 0; d < descriptor_count; d++) begin
       entry = data(desc_header0[d]);
       desc_k[d] = int'(entry[17:4]);
+      desc_beats[d] = expected_beats(entry, data(desc_header1[d]));
+      if (!desc_dropped[d] && desc_length_error[d] != (desc_data_count[d] != desc_beats[d])) begin
+        complain($sformatf("descriptor %0d has %0d data beats for %0d expected, but checks.hex gives length error %b",
+                           d, desc_data_count[d], desc_beats[d], desc_length_error[d]));
+      end
       if (int'(entry[1:0]) != desc_mode[d] || int'(entry[55:52]) != desc_qm[d] || int'(entry[61:56]) != desc_tag[d]
           || int'(entry[49:32]) != desc_e[d] || entry[2] != desc_first[d] || int'(entry[51:50]) != desc_rv[d]) begin
         complain($sformatf("descriptor %0d at beat %0d differs from blocks.hex", d, desc_header0[d]));
@@ -210,6 +219,14 @@ module rm_tb_case;
     $display("case %s: %0d beats, %0d descriptors (%0d dropped, %0d length errors), %0d words, %0d refills", name,
              beat_count, descriptor_count, dropped_count, length_error_count, word_total, refill_count);
   endtask
+
+  // Data beats that the ingest expects for a descriptor: ceil(3 (K + 4) / 64) in LTE, ceil(Ncb / 64) in NR
+  function automatic int expected_beats(logic [63:0] beat0, logic [63:0] beat1);
+    if (beat0[1:0] == 2'd0) begin
+      return (3 * (int'(beat0[17:4]) + 4) + 63) / 64;
+    end
+    return (int'(beat1[14:0]) + 63) / 64;
+  endfunction
 
   // Index of the first descriptor at or after d that opens a transport block, or -1
   function automatic int next_first(int d);

@@ -31,6 +31,8 @@ module rm_tb_scoreboard;
   bit     block_data_done   [MAX_BLOCKS];
   longint block_data_first  [MAX_BLOCKS];
   longint block_data_last   [MAX_BLOCKS];
+  int     block_beats       [MAX_BLOCKS];
+  longint block_data_end    [MAX_BLOCKS];
   longint block_first_word  [MAX_BLOCKS];
   longint block_last_word   [MAX_BLOCKS];
   bit     block_shared      [MAX_BLOCKS];
@@ -76,7 +78,7 @@ module rm_tb_scoreboard;
   endfunction
 
   // Register a block that is about to be sent and return its number
-  function automatic int add_block(int desc, int tag, int mode, int qm, int e, int expect_start, int words);
+  function automatic int add_block(int desc, int tag, int mode, int qm, int e, int expect_start, int words, int beats);
     int b;
     b = block_count;
     if (b >= MAX_BLOCKS) begin
@@ -98,6 +100,8 @@ module rm_tb_scoreboard;
     block_data_done[b] = 0;
     block_data_first[b] = -1;
     block_data_last[b] = -1;
+    block_beats[b] = beats;
+    block_data_end[b] = -1;
     block_first_word[b] = -1;
     block_last_word[b] = -1;
     block_shared[b] = 0;
@@ -115,6 +119,12 @@ module rm_tb_scoreboard;
       block_data_first[b] = cycle;
     end
     block_data_beats[b]++;
+
+    // Mark the end of the block's data at its expected count or at an early tlast. The ingest discards the beats
+    // of a long block after its expected count, so the block can come out before its tlast beat is accepted.
+    if (block_data_end[b] < 0 && (block_data_beats[b] == block_beats[b] || last_data)) begin
+      block_data_end[b] = cycle;
+    end
     if (last_data) begin
       block_data_last[b] = cycle;
       block_data_done[b] = 1;
@@ -174,7 +184,7 @@ module rm_tb_scoreboard;
       if (block_state[b] != WAITING) begin
         continue;
       end
-      if (block_data_done[b] && block_data_last[b] < cycle) begin
+      if (block_data_end[b] >= 0 && block_data_end[b] < cycle) begin
         if (same_word(expected(b, 0), data, keep, last, user)) begin
           return b;
         end
@@ -192,7 +202,7 @@ module rm_tb_scoreboard;
       complain(cycle, $sformatf("tag %0d: word on lane %0d while the block is in progress on lane %0d: %s", tag, lane,
                                 block_lane[elsewhere], describe(data, keep, last, user)));
     end else if (early >= 0) begin
-      complain(cycle, $sformatf("tag %0d: word on lane %0d before the block's last data beat was accepted: %s", tag,
+      complain(cycle, $sformatf("tag %0d: word on lane %0d before the block's data was complete at the ingest: %s", tag,
                                 lane, describe(data, keep, last, user)));
     end else begin
       complain(cycle, $sformatf("tag %0d: unexpected word on lane %0d, no block of this tag is due: %s", tag, lane,

@@ -613,6 +613,11 @@ module rm_lane_selector (
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3)) !(go && packed_issue))
     else $error("selector planned and packed beats in one cycle");
 
+  // Check that the emit bus holds its bit count and tag between beats, as the partition interface promises
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
+                   emit_valid || ($stable(emit_bits) && $stable(emit_tag)))
+    else $error("selector emit bus changed without a beat");
+
   // Map the beat positions to stream bits beside the word trackers
   logic [7:0]  beat_enable;
   logic [23:0] beat_source;
