@@ -84,10 +84,12 @@ def tiles_of(master, width, height, straps, tile_um, pin_um):
         fail(f"{master}: the M6 straps are not evenly spaced, so no tile fits them all")
     pitch = pitches.pop()
     left, right = spans.pop()
+
+    # Take the most tiles of at least the tile width that divide the strap length exactly
     columns = max(1, (right - left) // round(tile_um * 1000))
+    while (right - left) % columns:
+        columns -= 1
     tile_width = (right - left) // columns
-    if tile_width * columns != right - left:
-        fail(f"{master}: {columns} tiles do not divide the strap length {right - left} nm")
 
     # Centre each strap pair in a tile of one strap pitch, with a short pin on each strap at the tile's centre
     pin_left = (tile_width - round(pin_um * 1000)) // 2
