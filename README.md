@@ -10,67 +10,64 @@ one `ratematch_output` partition.
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.1, whose design and scripts are those of commit `46bf67b`, where one `make signoff`
-from a clean clone rebuilt and judged both steppings (`runs/11-release-1-1-signoff.rst`). Against
-release 1.0 the lane's selector keeps short NR passes resident in its caches, lets a beat take a short
-run before the filler whole, gives caches 0 to 3 a fourth word and shares one read among the caches
-that ask a macro for the same word (`runs/10-release-1-1-rate.rst`). Every NR block with a short prefix
-now runs at one beat a cycle. Two independent reviews of these changes are in `doc/design_review.rst`.
-Every level was laid out again on release 1.0's outline, pins, floorplan and grid, and the B ECO was
-run again on the new A layouts.
+This is release 1.2, whose design and scripts are those of commit `e1dbce4`, where one `make signoff`
+from a clean clone rebuilt and judged both steppings (`runs/16-release-1-2-signoff.rst`). Against
+release 1.1 the lane packs turbo blocks of up to 10 rows into a null-free stream while its tile drains
+and reads them at one beat a cycle (`runs/15-short-turbo-packing.rst`), so every block of both modes
+now runs at one beat a cycle and within the latency. A third independent review of that change is in
+`doc/design_review.rst`. The lane's outline was derived again from its synthesized area at 52% and the
+top grown around it (`runs/14-new-outline-closure.rst`), and the B ECO now extracts its layouts as
+sign-off does (`runs/12-b-eco-slew.rst`).
 
 The design is not signed off. The output partition gives SIGNOFF PASS at both steppings. The lane
-passes every check but its mutant draw (22 of 30 caught, 26 needed; control passes), whose survivors
-are proved or argued unobservable except one. The top passes every check but `levels`, which waits on
-the lane, and `ir`, where the sign-off command puts each partition's whole current at the partition's
-centre (a fault of the command, stood in for by the project's own drop check, which passes). The B top
-also fails the electrical check on one data pin, at 90.77 ps against 90 ps, where the ECO's own
-extraction read under its 87.5 ps stop. Turbo blocks below 11 rows still emit fewer than one beat a cycle (0.26 at K = 40, 0.05 in the worst limited
-buffer), and the slowest of them miss the 15-cycle latency (up to 46 cycles), because the selector
-crosses one column a cycle; a model of the fixes is in `runs/10-release-1-1-rate.rst`. The lane's
-starting utilization is 55.9% against 52%, because its outline stays frozen while its RTL grew. Each
-miss stands in `signoff/pending` with its figure and cause, and `make signoff` exits non-zero on the
-own checks that show them (`make rate-short-turbo` and the outline check).
+passes every check but its mutant draw (25 of 30 caught, 26 needed; control passes), whose five
+survivors show at no port for any input that the specification allows: four are proved so under the
+legal ranges and one is argued (`signoff/pending`, `runs/13-lane-mutant-survivors.rst`). The top
+passes every check but `levels`, which waits on the lane, and `ir`, where the sign-off command puts each partition's whole current at the partition's centre (a fault of the command, stood in for by the
+project's own drop check, which passes). The B stepping passes the same checks as A, its raised
+transition and hold targets included. Each miss stands in `signoff/pending` with its figure and cause.
 
-The subsystem places about 235,000 cells against the 125,000 that the plan estimated. The lane's
-selector and the cells that layout adds set the difference, and the specification's levels table gives
-each level's synthesized and placed counts and their causes. No function was added or removed to meet
-the estimate.
+The subsystem places about 262,000 cells against the 125,000 that the plan estimated. The lane's
+selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
+specification's levels table gives each level's synthesized and placed counts and their causes. No
+function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commit `46bf67b`: the sign-off command's reports of the six
-configurations and the project's own checks in the same run (`runs/11-release-1-1-signoff.rst`,
-`runs/signoff.csv`). A is the first stepping and B the hold and transition ECO on A's routed layouts.
+All figures come from the release run at commit `e1dbce4`: the sign-off command's reports of the six
+configurations and the project's own checks in the same run (`runs/16-release-1-2-signoff.rst`,
+`runs/signoff.csv`). The own top drop check stopped in that run on the new lane outline and was rerun on
+the same build after its fix (commit `c43532f`). A is the first stepping and B the hold and transition
+ECO on A's routed layouts.
 Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only register-file
 macros, so macro paths are estimates). Bold marks a miss.
 
 | Target (specification) | Limit A / B | Lane A | Lane B | Output A | Output B | Top A | Top B |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | PASS | OPEN | OPEN | PASS | PASS | OPEN | **FAIL** |
-| Setup slack, slow corner, `func` | >= 0 | +39.0 ps | +39.0 ps | +118.0 ps | +118.0 ps | +26.1 ps | +27.0 ps |
-| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +12.5 ps | +7.5 ps | +12.4 ps | +7.4 ps | +15.4 ps | +10.4 ps |
-| Flat setup / hold across the levels (own check) | >= 0 | | | | | +26.6 / +9.3 ps | +26.6 / +4.3 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | | | 552.7 ps | 552.7 ps |
-| Core clock skew, flat (own check) | <= 100 ps | | | | | 59.2 ps | 59.2 ps |
-| Clock slew at every tree pin (own check) | <= 80 ps | 67.0 ps | 67.0 ps | 52.8 ps | 52.8 ps | 59.6 ps | 59.6 ps |
-| Worst data slew | <= 120 / 90 ps | 110.4 ps | 85.6 ps | 81.2 ps | 81.2 ps | 106.3 ps | **90.8 ps (one pin)** |
+| Sign-off verdict | PASS | OPEN | OPEN | PASS | PASS | OPEN | OPEN |
+| Setup slack, slow corner, `func` | >= 0 | +44.7 ps | +44.7 ps | +118.0 ps | +118.1 ps | +33.9 ps | +35.9 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +13.1 ps | +6.8 ps | +12.4 ps | +8.0 ps | +15.3 ps | +10.3 ps |
+| Flat setup / hold across the levels (own check) | >= 0 | | | | | +9.2 / +13.1 ps | +17.2 / +6.7 ps |
+| Core clock insertion, flat (own check) | <= 595 ps | | | | | 539.0 ps | 543.8 ps |
+| Core clock skew, flat (own check) | <= 100 ps | | | | | 48.8 ps | 44.9 ps |
+| Clock slew at every tree pin (own check) | <= 80 ps | 63.6 ps | 64.1 ps | 52.8 ps | 50.7 ps | 61.3 ps | 58.0 ps |
+| Worst data slew | <= 120 / 90 ps | 112.0 ps | 86.9 ps | 79.5 ps | 79.5 ps | 114.7 ps | 84.4 ps |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 3.25% | 3.24% | 2.46% | 2.46% | 3.06% | 3.06% |
-| Instances added plus moved by the ECO | <= 3% | | 0.17% | | 0% | | 0.01% |
-| Starting utilization (own check) | 52% / 58% | **55.9%** | frozen | 57.8% | frozen | | |
-| Top channel width (own check) | <= 12 um | | | | | 11.66 to 11.88 um | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.41% | 0.41% | 0.20% | 0.20% | **6.01%** (tool) | **6.01%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | | | 1.28% / 1.81% | 1.28% / 1.81% |
+| Hold buffers, share of cell area (own check) | < 8% | 2.23% | 2.23% | 2.46% | 2.46% | 3.21% | 3.21% |
+| Instances added plus moved by the ECO | <= 3% | | 0.01% | | 0% | | 0.01% |
+| Starting utilization (own check) | 52% / 58% | 51.9% | frozen | 57.8% | frozen | | |
+| Top channel width (own check) | <= 12 um | | | | | 11.664 um | frozen |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.75% | 0.75% | 0.20% | 0.20% | **5.75%** (tool) | **5.75%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | | | 0.85% / 0.81% | 0.85% / 0.81% |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass |
-| Mutants caught, all / control | 85% / 70% | **73.3%** / 75% | **73.3%** / 75% | 90% / 85% | 90% / 85% | 86.7% / 75% | 86.7% / 75% |
+| Mutants caught, all / control | 85% / 70% | **83.3%** / 80% | **83.3%** / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% |
 | Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s |
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s |
-| One beat a cycle, NR blocks with a short prefix (own runs) | every block | | | | | 0 of 189 and 0 of 484 over | same RTL |
-| One beat a cycle, turbo blocks below 11 rows (own run) | every block | | | | | **down to 0.05 beats a cycle** | **same RTL** |
-| First read to first word (latency run) | <= 15 + c cycles | | | | | 10 + c cycles (**up to 46 in short turbo blocks**) | same RTL |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 50,889 | 50,976 | 11,385 | 11,385 | 19,941 | 19,942 |
-| Die (um), outline fixed at release 1.0 | 16,100 / 3,400 / 95,000 um2 | 159.8 x 100.4 | same | 41.0 x 81.5 | same | 435.5 x 217.6 | same |
+| One beat a cycle, NR blocks with a short prefix (own runs) | every block | | | | | 0 of 190 and 0 of 485 over | same RTL |
+| One beat a cycle, turbo blocks below 11 rows (own run) | every block | | | | | 0 of 652 over | same RTL |
+| First read to first word (latency and rate runs) | <= 15 + c cycles | | | | | 10 + c cycles (9 in short turbo blocks) | same RTL |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 57,808 | 57,811 | 11,385 | 11,385 | 19,553 | 19,554 |
+| Die (um), outline derived at release 1.2 | 52% / 58% start | 172.4 x 108.0 | same | 41.0 x 81.5 | same | 465.7 x 232.7 | same |
 
 ## Layout of the repository
 
@@ -107,7 +104,8 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make handoff` (and `handoff-a`, `handoff-b`) | the hand-off views of both steppings in `build/handoff/` (see `doc/integration.rst`) |
 | `make own-checks`, `make eco-checks`, `make own-ir`, `make own-ir-b` | the own checks of each stepping; each has a `-bad` target that must fail |
 | `make rate-short-prefix`, `make rate-prefix-mid` | the rate runs of NR blocks with a short prefix |
-| `make rate-short-turbo` | the listed rate and latency miss of short turbo blocks, which fails |
+| `make rate-short-turbo` | the rate and latency run of every short turbo block size (652 blocks) |
+| `make new-outline` | derives the lane's and the top's outlines from the synthesized area, routes with pins placed from the plan, and freezes the pins |
 | `make pictures-all` | overview pictures of the routed levels |
 | `make lane-place_global` (and other stages) | one level up to one stage |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
