@@ -31,9 +31,9 @@ extracted layout. The range and the skew cover every register and macro clock
 pin of all levels, timed flat by the project's own clock-tree check. The mean
 is over the top's own registers, as the sign-off command measures it, and the
 port budgets of the top count from that mean. The registers behind the top
-ports lie within 15.7 ps of it. The figures come from the release run's
+ports lie within 12.3 ps of it. The figures come from the release run's
 sign-off of the top and from the check in the same run (run record Release
-1.1: layout and sign-off). The B stepping leaves the clock tree unchanged.
+1.2: layout and sign-off). The B stepping leaves the clock tree unchanged.
 
 .. list-table:: Clock arrival, A stepping
    :header-rows: 1
@@ -46,24 +46,24 @@ sign-off of the top and from the check in the same run (run record Release
      - Mean at the top's registers
    * - ``clk``
      - slow
-     - 493.5 to 552.7 ps
-     - 59.2 ps
-     - 505.3 ps
+     - 490.2 to 539.0 ps
+     - 48.8 ps
+     - 494.9 ps
    * - ``clk``
      - fast
-     - 293.7 to 335.4 ps
-     - 41.7 ps
-     - 299.7 ps
+     - 303.8 to 338.6 ps
+     - 34.8 ps
+     - 302.8 ps
    * - ``pclk``
      - slow
-     - 71.1 to 71.9 ps
-     - 0.8 ps
-     - 65.6 ps
+     - 74.1 to 75.3 ps
+     - 1.3 ps
+     - 69.0 ps
    * - ``pclk``
      - fast
-     - 40.4 to 41.2 ps
-     - 0.8 ps
-     - 37.7 ps
+     - 41.9 to 42.9 ps
+     - 1.0 ps
+     - 39.4 ps
 
 The timing models also give each clock's latency inside the level, as its
 clock tree path, so a timer that reads ``ratematch_top`` by its Liberty sees it
@@ -305,28 +305,28 @@ flavour. Everything else is frozen.
      - Hold buffers, share of cell area
      - Instances added or moved
    * - ``ratematch_lane``
-     - +39.0 ps
-     - +7.5 ps
-     - 85.6 ps
-     - 3.24%
-     - 87 added, 69 resized, 0 moved (0.17%)
+     - +44.7 ps
+     - +6.8 ps
+     - 86.9 ps
+     - 2.23%
+     - 3 added, 2 resized, 0 moved (0.01%)
    * - ``ratematch_output``
-     - +118.0 ps
-     - +7.4 ps
-     - 81.2 ps
+     - +118.1 ps
+     - +8.0 ps
+     - 79.5 ps
      - 2.46%
-     - none
+     - 86 given the low threshold in place, none added or moved
    * - ``ratematch_top``
-     - +27.0 ps
-     - +10.4 ps
-     - 84.4 ps (ECO), 90.8 ps at one pin (sign-off)
-     - 3.06%
-     - 1 added, 2 resized, 0 moved (0.01%)
+     - +35.9 ps
+     - +10.3 ps
+     - 84.4 ps
+     - 3.21%
+     - 1 added, 2 re-Vt'd, 0 moved (0.01%)
 
-The figures are the sign-off command's from the release run at commit ``46bf67b``
-(run record Release 1.1: layout and sign-off): setup at the slow corner, hold at the fast corner with
-10 ps of uncertainty, and the worst data pin at the slow corner as the ECO's own extraction measures
-it. The B top's sign-off reads one data pin at 90.77 ps, over the 90 ps limit (``signoff/pending``).
+The figures are the sign-off command's from the release run at commit ``e1dbce4``
+(run record Release 1.2: layout and sign-off): setup at the slow corner, hold at the fast corner with
+10 ps of uncertainty, and the worst data pin at the slow corner. The ECO extracts its layouts as the
+sign-off command does, so its own figures and the command's agree.
 
 The ECO is one script for every level, ``eco/eco.tcl``, which
 ``eco/stages.mk`` runs on the level's routed database (``make lane-eco``,
