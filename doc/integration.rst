@@ -182,8 +182,8 @@ throughout scan test and low in functional operation.
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 20
-``VDD`` and 20 ``VSS`` straps on M9, 1.6 um wide, which run north to south
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 22
+``VDD`` and 22 ``VSS`` straps on M9, 1.6 um wide, which run north to south
 over the whole core at a pitch of 21.6 um. Connect the SoC grid to them.
 Below them the top carries M8 straps of the same size, M7 straps at 10.8 um
 and M5 and M6 straps at 5.4 um over its own rows. The M7 straps meet each
