@@ -60,6 +60,12 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 49     ratematch_top       GDS, grid, taps   +21.0     0         +15.2     0          0      3,320        14-new-outline-closure.rst
 50     ratematch_lane      GDS, 3ea6ef0      +44.7     0         +13.1     0          0      8,743        14-new-outline-closure.rst
 51     ratematch_top       GDS, 3ea6ef0      +33.9     0         +15.3     0          0      3,348        14-new-outline-closure.rst
+52     ratematch_lane      GDS, sign-off     +44.7     0         +13.1     0          0      8,658        16-release-1-2-signoff.rst
+53     ratematch_output    GDS, sign-off     +118.0    0         +12.4     0          0      2,087        16-release-1-2-signoff.rst
+54     ratematch_top       GDS, sign-off     +33.9     0         +15.3     0          0      3,203        16-release-1-2-signoff.rst
+55     ratematch_lane      B ECO, sign-off   +44.7     0         +6.8      0          0      8,659        16-release-1-2-signoff.rst
+56     ratematch_output    B ECO, sign-off   +118.1    0         +8.0      0          0      2,087        16-release-1-2-signoff.rst
+57     ratematch_top       B ECO, sign-off   +35.9     0         +10.3     0          0      3,203        16-release-1-2-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -75,4 +81,5 @@ rst_n's included, and was taken back. Runs 40 to 45 are the one ``make signoff``
 commit ``46bf67b``, with sign-off's slack. Runs 46 and 47 are the derived outlines as ``make
 new-outline`` left them (the flow's figures), and runs 48 and 49 the same outlines after the fixes of
 their record (sign-off's slack, ``--only slack,electrical,clocks``). Runs 50 and 51 lay out the lane RTL
-of commit ``3ea6ef0`` on its derived outlines and frozen pins, with sign-off's slack.
+of commit ``3ea6ef0`` on its derived outlines and frozen pins, with sign-off's slack. Runs 52 to 57 are
+the one ``make signoff`` of release 1.2, at commit ``e1dbce4``, with sign-off's slack.
