@@ -28,6 +28,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw = { fakeregfile_128x64 = 4.0 }
 
-# No die-area goal while the outline is derived again from the 52% starting utilization: the RTL has
-# grown since the outline was fixed (34,011 synthesized cells at release 1.0), and the goal returns at
-# the figure that the new outline gives
+# Outline at the 52% starting utilization, derived from the synthesized lane of 43,334 cells:
+# 172.368 x 108.0 um (18,615.7 um2); the ceiling leaves 1.5% for row and pin-pitch rounding
+[[goal]]
+figure = "die_area_um2"
+max = 18900.0

@@ -68,5 +68,8 @@ min = 32.0
 figure = "bench_ldpc_ingest_gbps" # LDPC data beats accepted per block
 min = 64.0
 
-# No die-area goal while the lanes' outline is derived again: the top's outline follows four lanes, the
-# output partition, the top strip and channels of at most 12 um, and the goal returns at its new figure
+# Outline of about 2:1 around four lanes, the output partition, the top's own strip and channels of at
+# most 12 um: 465.696 x 232.74 um (108,386 um2); the ceiling leaves 1.5% for row and pin-pitch rounding
+[[goal]]
+figure = "die_area_um2"
+max = 110000.0
