@@ -7,13 +7,14 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rmmodel import descriptor, hexfiles, lte, subsystem  # noqa: E402
+from rmmodel import descriptor, hexfiles, lane, lte, subsystem  # noqa: E402
 from rmmodel.descriptor import MODE_BG1, MODE_BG2, MODE_LTE, Descriptor, lte_rows  # noqa: E402
 from rmmodel.ingest import Beat, block_beats  # noqa: E402
 from rmmodel.packing import beat_width  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
+LANE_DIR = os.path.join(CASES_DIR, "lane")
 REFILL_DIGITS = 4
 
 
@@ -575,6 +576,26 @@ def turbo_drain(case):
         case.nr(MODE_BG2, 64, e=96, rv=index % 4, qm=2, f=case.random.randrange(0, 100))
 
 
+def nr_wide(case):
+    """Large NR buffers with every pointer high in both sets, and E at the top of its range."""
+    # repeat each shape so that it lands in both buffer sets, every Qm 8 pointer from word 256 on at rv 3
+    shapes = [
+        (384, 3, 8, 3840, 60),
+        (352, 3, 8, 3840, 120),
+        (384, 2, 8, 7440, 60),
+        (352, 2, 8, 9544, 200),
+        (352, 3, 6, 2520, 30),
+        (384, 3, 6, 2880, 0),
+    ]
+    for zc, rv, qm, e, f in shapes:
+        for repeat in range(2):
+            case.nr(MODE_BG1, zc, e=e, rv=rv, qm=qm, f=f, first=repeat == 0)
+
+    # set bits 17 and 16 of E at Qm 8, with pointer 7 from word 256 on, and bit 16 at Qm 6
+    case.nr(MODE_BG1, 384, e=196616, rv=3, qm=8, f=100, first=True)
+    case.nr(MODE_BG1, 352, e=65538, rv=2, qm=6, f=40, first=True)
+
+
 def short(case):
     """A few small blocks of both modes."""
     case.lte(40, e=96, rv=0, qm=2, first=True)
@@ -596,6 +617,7 @@ CASES = {
     "nr_short_prefix": (nr_short_prefix, 108),
     "turbo_short_rate": (turbo_short_rate, 109),
     "nr_prefix_mid": (nr_prefix_mid, 110),
+    "nr_wide": (nr_wide, 111),
 }
 
 
@@ -609,6 +631,28 @@ def build_case(name):
     if checks != case.expected_checks:
         raise ValueError(f"{name}: model checks {checks} differ from the planned {case.expected_checks}")
     return case, results
+
+
+# Cases that the lane testbench also takes, every accepted block in order into one lane
+LANE_CASES = ("workload", "lte_sweep", "nr_sweep", "qm_mix", "malformed", "latency", "short", "turbo_short_rate",
+              "nr_wide")
+
+
+def lane_files(beats):
+    """Text of the lane vector files of a case."""
+    return lane.case_files(lane.lane_blocks(beats))
+
+
+def write_lane_case(name, beats):
+    directory = os.path.join(LANE_DIR, name)
+    os.makedirs(directory, exist_ok=True)
+    counts = {}
+    for file, lines in lane_files(beats).items():
+        with open(os.path.join(directory, file), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        counts[file] = len(lines) - 1
+    print(f"{os.path.relpath(directory, ROOT)}: "
+          + ", ".join(f"{key} {value}" for key, value in counts.items()))
 
 
 def build(name):
@@ -646,6 +690,8 @@ def main(names):
         counts["refills"] = len(case.refills)
         print(f"{os.path.relpath(directory, ROOT)}: "
               + ", ".join(f"{key} {value}" for key, value in counts.items()))
+        if name in LANE_CASES:
+            write_lane_case(name, beats)
 
 
 if __name__ == "__main__":

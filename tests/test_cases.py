@@ -5,11 +5,11 @@ import os
 import pytest
 
 import gen_cases
-from rmmodel import hexfiles, subsystem
+from rmmodel import descriptor, gold, hexfiles, lane, subsystem
 from rmmodel.descriptor import MODE_BG1, lte_rows
 from rmmodel.ingest import Beat
 from rmmodel.layout import block_conflicts, nr_start_words, start_read_conflicts
-from rmmodel.packing import beat_width, keep_mask
+from rmmodel.packing import beat_width, keep_mask, pack
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 # Keep each case small enough that the bench's runs together stay within the sign-off command's 40 s
@@ -170,3 +170,82 @@ def test_short_turbo_latency_blocks():
     assert {desc.rv for desc in sparse} == set(range(4))
     for k in (288, 312):
         assert {desc.f for desc in descs if desc.k == k} == {0, 63}
+
+
+def read_lane_case(name):
+    return {file: hexfiles.read_values(os.path.join(CASES_DIR, "lane", name, file))
+            for file in ("ingest.hex", "params.hex", "emit.hex")}
+
+
+@pytest.mark.parametrize("name", gen_cases.LANE_CASES)
+def test_lane_files_are_current(built, name):
+    beats, _ = built[name]
+    for file, lines in gen_cases.lane_files(beats).items():
+        with open(os.path.join(CASES_DIR, "lane", name, file)) as handle:
+            assert handle.read().split() == lines, f"lane/{name}/{file} is stale: run model/gen_cases.py"
+
+
+def test_lane_cases_are_listed():
+    assert sorted(os.listdir(os.path.join(CASES_DIR, "lane"))) == sorted(gen_cases.LANE_CASES)
+
+
+@pytest.mark.parametrize("name", gen_cases.LANE_CASES)
+def test_lane_files_are_consistent(built, name):
+    _, results = built[name]
+    accepted = [r for r in results if not r.dropped]
+    files = read_lane_case(name)
+    assert len(files["params.hex"]) == len(accepted)
+
+    # one header per block, then its data words, the last one marked
+    headers = [index for index, value in enumerate(files["ingest.hex"]) if value >> 65 & 1]
+    assert len(headers) == len(accepted)
+    for number, start in enumerate(headers):
+        stop = headers[number + 1] if number + 1 < len(headers) else len(files["ingest.hex"])
+        marks = [value >> 64 & 3 for value in files["ingest.hex"][start:stop]]
+        assert marks == [2] + [0] * (stop - start - 2) + [1]
+        assert stop - start - 1 == descriptor.expected_data_beats(accepted[number].desc)
+
+    # beats of b bits with the block's tag, the last one short
+    beats = iter(files["emit.hex"])
+    for result, record in zip(accepted, files["params.hex"]):
+        desc = result.desc
+        assert record >> 183 & 0x3F == desc.tag
+        width = beat_width(desc.qm)
+        count = -(-desc.e // width)
+        block = [next(beats) for _ in range(count)]
+        assert [value >> 14 for value in block] == [desc.tag] * count
+        flags = [value >> 12 & 3 for value in block]
+        assert flags == ([1] + [0] * (count - 2) + [2] if count > 1 else [3])
+        sizes = [value >> 8 & 0xF for value in block]
+        assert sizes[:-1] == [width] * (count - 1) and sum(sizes) == desc.e
+        assert all(value & 0xFF < 1 << size for value, size in zip(block, sizes))
+    assert next(beats, None) is None
+
+
+@pytest.mark.parametrize("name", gen_cases.LANE_CASES)
+def test_lane_beats_give_the_mapper_words(built, name):
+    """Scrambled and packed, the lane's beats give the subsystem's words of each block."""
+    beats, results = built[name]
+    accepted = [r for r in results if not r.dropped]
+    for result, block in zip(accepted, lane.lane_blocks(beats)):
+        bits = [data >> position & 1 for data, size, _, _ in block.beats for position in range(size)]
+        scrambled = gold.scramble(bits, result.desc.c_init, result.offset)
+        assert pack(scrambled, result.desc.qm, result.desc.tag) == result.words
+
+
+def test_lane_fields_reach_their_top_bits():
+    """Every bit of E and of each pointer's start that a legal block can set is set in some lane vector."""
+    largest_start = descriptor.nr_columns(MODE_BG1) * 384 - 1
+    e_bits = set(range(1, 18))  # E is a multiple of an even Qm
+    start_bits = set(range(largest_start.bit_length()))
+    seen_e = 0
+    seen_starts = [0] * 8
+    for name in gen_cases.LANE_CASES:
+        for record in read_lane_case(name)["params.hex"]:
+            seen_e |= record >> 150 & (1 << 18) - 1
+            for pointer in range(8):
+                seen_starts[pointer] |= record >> 15 * pointer & (1 << 15) - 1
+    assert {bit for bit in range(18) if seen_e >> bit & 1} >= e_bits
+    for pointer, seen in enumerate(seen_starts):
+        missing = {bit for bit in start_bits if not seen >> bit & 1}
+        assert not missing, f"pointer {pointer} never starts with bits {sorted(missing)} set"
