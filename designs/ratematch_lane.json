@@ -45,59 +45,34 @@
     "sync": true
   },
   "bench": {
-    "top": "ratematch_tb",
+    "top": "ratematch_lane_tb",
     "files": [
-      "rtl/output/rm_out_arbiter.sv",
-      "rtl/output/rm_out_gold.sv",
-      "rtl/output/rm_out_jump.sv",
-      "rtl/output/rm_out_lane_fifo.sv",
-      "rtl/output/rm_out_packer.sv",
-      "rtl/output/rm_out_port.sv",
-      "rtl/output/ratematch_output.sv",
-      "rtl/top/rm_top_apb.sv",
-      "rtl/top/rm_top_descriptor.sv",
-      "rtl/top/rm_top_divider.sv",
-      "rtl/top/rm_top_handshake_core.sv",
-      "rtl/top/rm_top_offset.sv",
-      "rtl/top/rm_top_param.sv",
-      "rtl/top/rm_top_queue.sv",
-      "rtl/top/rm_top_regs.sv",
-      "rtl/top/rm_top_skid.sv",
-      "rtl/top/rm_top_steer.sv",
-      "rtl/top/ratematch_top.sv",
       "tb/models/fakeregfile_128x64.sv",
-      "tb/rm_tb_apb.sv",
-      "tb/rm_tb_axis_check.sv",
-      "tb/rm_tb_case.sv",
-      "tb/rm_tb_ingest_hold.sv",
-      "tb/rm_tb_scoreboard.sv",
-      "tb/rm_tb_source.sv",
       "tb/rm_tb_stall.sv",
-      "tb/ratematch_tb.sv"
+      "tb/lane/ratematch_lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lane"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +case=workload",
       "+test=sweep +case=lte_sweep",
       "+test=sweep +case=nr_sweep",
-      "+test=stalls +case=nr_sweep +seed=7",
+      "+test=packed +case=turbo_short_rate",
       "+test=qm +case=qm_mix",
-      "+test=malformed +case=malformed",
-      "+test=apb +case=short",
-      "+test=reset_core +case=short",
-      "+test=reset_apb +case=short",
-      "+test=reset_both +case=short",
+      "+test=modes +case=malformed",
       "+test=latency +case=latency",
-      "+test=stalls +case=lte_sweep +seed=11"
-    ],
-    "instance": "dut.u_lane0"
+      "+test=reset +case=qm_mix",
+      "+test=reset +case=lte_sweep +seed=2",
+      "+test=stalls +case=nr_wide +seed=7",
+      "+test=stalls +case=lte_sweep +seed=11",
+      "+test=stalls +case=qm_mix +seed=3"
+    ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/rmmodel/subsystem.py",
+  "model": "model/rmmodel/lane.py",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -43,3 +43,42 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 what = "unread_input"
 names = ["test_mode"]
 reason = "the plan's test-mode input reaches every level for the SoC's test controller; resets are synchronous and the clock gates take scan_en, so no logic here depends on it yet"
+
+# Power on the lane's own workload run, over its steady window of one beat a cycle
+[power]
+workload = "+test=workload +case=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
+
+# Deliberately broken lanes that the lane testbench must fail
+[[fault]]
+patch = "tests/faults/lane_emit_bits_hold.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_credit_hold_nr_data.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_e_16bit.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_set_complete_late8.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_block_done_late6.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_params_late_capture.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_emit_credit_in_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/lane_set1_after_reset.patch"
+fails = "bench"

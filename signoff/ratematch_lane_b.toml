@@ -63,3 +63,9 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 what = "unread_input"
 names = ["test_mode"]
 reason = "the plan's test-mode input reaches every level for the SoC's test controller; resets are synchronous and the clock gates take scan_en, so no logic here depends on it yet"
+
+# Power on the lane's own workload run, over its steady window of one beat a cycle
+[power]
+workload = "+test=workload +case=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"

@@ -110,12 +110,23 @@ module fakeregfile_128x64 (
 
   initial begin
     string path;
+    bit    named;
     path = $sformatf("%m");
+    named = 0;
     for (int index = 0; index + 6 < path.len(); index++) begin
+      if (path.substr(index, index + 5) == "u_lane") begin
+        named = 1;
+      end
       if (lane < 0 && path.substr(index, index + 5) == "u_lane" && path[index + 6] inside {["0":"3"]}) begin
         lane = path[index + 6] - "0";
       end
     end
+
+    // A lane tested alone has no u_laneN above its macros and counts as lane 0
+    if (!named) begin
+      lane = 0;
+    end
+
     for (int index = 0; index + 7 < path.len(); index++) begin
       if (set < 0 && path.substr(index, index + 6) == "g_macro") begin
         for (int digit = index + 7; digit < path.len() && digit < index + 16; digit++) begin
