@@ -15,7 +15,10 @@ specification and the change alone. Findings RV3-1 to RV3-5 are from that
 review, and RV4-1 to RV4-4 from a second review, of the fourth cache word and
 the arbiter's order, by another reviewer. Findings RV5-1 to RV5-6 are from a
 review of the packed mode of short turbo blocks by a third reviewer, who had no
-part in it. No independent review has covered C-1 to C-4 and C-6.
+part in it. Findings RV6-1 to RV6-10 are from a review of the lane partition's
+own testbench (``tb/lane/``) by a fourth reviewer, who wrote none of it and
+backed most findings with a deliberately broken lane that the bench passed. No
+independent review has covered C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -418,6 +421,103 @@ run has not been made.
        with its bound.
      - ``tb/rm_tb_ingest_hold.sv`` in every run
      - closed. The bench checks every NR block against the stated bound
+   * - RV6-1
+     - high
+     - No bench vector had E of 65,536 or more (the largest was 38,006), though
+       E is 18 bits wide, and no NR pointer 7 started above bit 3,723. A lane
+       that kept only 16 bits of E passed the lane bench, and no subsystem run
+       has such a block either.
+     - A lane case ``nr_wide``: full NR buffers (base graph 1, Zc = 352 and 384,
+       rv 2 and 3, Qm 6 and 8) in both buffer sets, E = 196,616 at Qm 8 and
+       65,538 at Qm 6. A model test requires every bit of E and of each
+       pointer's start field that a legal block can set to be set in some
+       lane vector.
+     - ``+test=stalls +case=nr_wide +seed=7`` of the lane bench, fault
+       ``lane_e_16bit``
+     - closed for the lane. The fault fails the ``nr_wide`` run
+   * - RV6-2
+     - high
+     - The bound from a block's last data word to the lane's first read
+       (specification, section Ingest to first read) was never checked on its
+       own. A lane that read 8 cycles late passed every run.
+     - The latency run checks 8 cycles (NR) and 108 (LTE) from the last data
+       word to the first read, and every run fails a first read at or before
+       the last data word.
+     - ``+test=latency`` of the lane bench, fault ``lane_set_complete_late8``
+     - closed. 7 and 75 cycles. The NR figure leaves one cycle. The top's
+       latency run reads 9 cycles at the top, which would leave 5 to the lane
+       if the top took all 4 of its cycles, so the top's path seems to take
+       fewer. Its share was not measured
+   * - RV6-3
+     - medium
+     - ``block_done`` could come any number of cycles after the block's last
+       beat. A lane 6 cycles late passed.
+     - ``block_done`` within 5 cycles of the last beat, derived from the
+       interface's 6-cycle rule for ``s_axis_tready`` (section Where requests
+       meet) and the registered ready.
+     - Every run of the lane bench, fault ``lane_block_done_late6``
+     - closed. The fault fails all 12 runs
+   * - RV6-4
+     - medium
+     - A change between a packed block and a block of another kind is exempt
+       from the missing-beat check. A lane that idled 40 cycles there passed.
+     - None in the bench. The specification (section Packed blocks) gives no
+       number for these idle cycles, so the bench lists the exemption as not
+       checked.
+     - none
+     - open. A figure in the specification is needed first
+   * - RV6-5
+     - medium
+     - The read parameter fields and ``ingest_data`` kept their values after a
+       transfer, so a lane that took them a cycle late passed.
+     - Random values, drawn from the seed, on every ``block_`` field without
+       ``block_valid`` and on the ingest fields without ``ingest_valid``.
+     - Every run of the lane bench, fault ``lane_params_late_capture``
+     - closed. The fault fails all 12 runs
+   * - RV6-6
+     - low
+     - Read parameter fields that the block's mode does not use were always 0.
+     - ``block_k0_col``, which the interface marks unused in NR, is random in
+       NR blocks. The interface says nothing of the other unused fields, so
+       they stay 0 and the bench lists them as not checked.
+     - Every run of the lane bench
+     - partly closed
+   * - RV6-7
+     - low
+     - The unknown-value checks cannot fire, because the bench runs on a
+       two-state simulator in sign-off.
+     - The bench's documentation says so. No four-state run of the lane bench
+       is made.
+     - none
+     - open
+   * - RV6-8
+     - low
+     - The bench never offered a transfer during reset or in the 2 cycles after
+       it, so a lane that took one there passed.
+     - The reset runs offer random ingest words, read parameters and
+       ``emit_credit`` pulses in every cycle of each reset and the 2 release
+       cycles, and hold the output model for 40 cycles after it so that an
+       extra credit shows as a seventeenth beat.
+     - ``+test=reset`` runs of the lane bench, fault
+       ``lane_emit_credit_in_reset``
+     - closed. The fault fails both reset runs
+   * - RV6-9
+     - low
+     - The interface's rule that a lane writes its two buffer sets in turn,
+       from set 0 after reset, was not checked.
+     - The bench follows each block's set through the macro model's log.
+     - Every run of the lane bench, fault ``lane_set1_after_reset``
+     - closed. The fault fails all 12 runs
+   * - RV6-10
+     - low
+     - The lane's design file named the subsystem model, the workload run had
+       no bar on NR ingest, and NR ingest behind a turbo block had no check.
+     - The design file names the lane model, the workload run fails below 64
+       bits a cycle, and NR data behind a turbo block of 9 rows or more must
+       find a credit from 12 cycles after the turbo block's last data word,
+       derived from the interface (section NR blocks behind a turbo block).
+     - Every run of the lane bench, fault ``lane_credit_hold_nr_data``
+     - closed. Worst 10 cycles against 11, and the fault fails 5 runs
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
