@@ -431,10 +431,13 @@ run has not been made.
        rv 2 and 3, Qm 6 and 8) in both buffer sets, E = 196,616 at Qm 8 and
        65,538 at Qm 6. A model test requires every bit of E and of each
        pointer's start field that a legal block can set to be set in some
-       lane vector.
-     - ``+test=stalls +case=nr_wide +seed=7`` of the lane bench, fault
+       lane vector. The subsystem bench's stall run on seed 7 takes the same
+       case in place of ``nr_sweep``, which its sweep run still runs.
+     - ``+test=stalls +case=nr_wide +seed=7`` of both benches, fault
        ``lane_e_16bit``
-     - closed for the lane. The fault fails the ``nr_wide`` run
+     - closed. The fault fails the lane bench's ``nr_wide`` run. With the
+       case, the top's draw stays at 26 of 30 and the output partition's at
+       27 of 30
    * - RV6-2
      - high
      - The bound from a block's last data word to the lane's first read
@@ -471,9 +474,12 @@ run has not been made.
      - The read parameter fields and ``ingest_data`` kept their values after a
        transfer, so a lane that took them a cycle late passed.
      - Random values, drawn from the seed, on every ``block_`` field without
-       ``block_valid`` and on the ingest fields without ``ingest_valid``.
-     - Every run of the lane bench, fault ``lane_params_late_capture``
-     - closed. The fault fails all 12 runs
+       ``block_valid`` and on the ingest fields without ``ingest_valid``, in
+       every run but the workload run, which holds them as the top does
+       because it gives the lane's power.
+     - Every run of the lane bench but the workload run, fault
+       ``lane_params_late_capture``
+     - closed. The fault fails
    * - RV6-6
      - low
      - Read parameter fields that the block's mode does not use were always 0.

@@ -201,6 +201,7 @@ module ratematch_lane_tb;
   int    trace_to = -1;
   bit    one_at_a_time = 0;
   bit    gaps = 0;
+  bit    idle_values = 1;
 
   // cycle engine
   longint cycle = 0;
@@ -865,7 +866,7 @@ module ratematch_lane_tb;
         word_next++;
       end
     end
-    if (!ingest_valid) begin
+    if (!ingest_valid && idle_values) begin
       scramble_ingest();
     end
 
@@ -876,7 +877,7 @@ module ratematch_lane_tb;
       param_next++;
       param_credits--;
       progress_cycle = cycle;
-    end else begin
+    end else if (idle_values) begin
       scramble_params();
     end
 
@@ -1092,7 +1093,12 @@ module ratematch_lane_tb;
     // choose the run
     stall_mode = NEVER;
     case (test_name)
-      "workload", "latency": stall_mode = NEVER;
+      "workload": begin
+        // Hold the inputs between transfers, as the top does, so that the power run sees the top's activity
+        stall_mode = NEVER;
+        idle_values = 0;
+      end
+      "latency": stall_mode = NEVER;
       "sweep", "qm", "modes", "packed": stall_mode = MILD;
       "stalls": begin
         stall_mode = HARSH;
