@@ -89,7 +89,7 @@
       "+test=workload +case=workload",
       "+test=sweep +case=lte_sweep",
       "+test=sweep +case=nr_sweep",
-      "+test=stalls +case=nr_sweep +seed=7",
+      "+test=stalls +case=nr_wide +seed=7",
       "+test=qm +case=qm_mix",
       "+test=malformed +case=malformed",
       "+test=apb +case=short",
