@@ -457,7 +457,8 @@ run has not been made.
        beat. A lane 6 cycles late passed.
      - ``block_done`` within 5 cycles of the last beat, derived from the
        interface's 6-cycle rule for ``s_axis_tready`` (section Where requests
-       meet) and the registered ready.
+       meet) and the registered ready, and now stated in the interface
+       (section Partition ports, ``ratematch_lane``).
      - Every run of the lane bench, fault ``lane_block_done_late6``
      - closed. The fault fails all 12 runs
    * - RV6-4

@@ -737,6 +737,11 @@ not toggle across the top while the lane is idle. ``emit_data`` can change
 while ``emit_valid`` is low, because a beat can be assembled over several
 cycles.
 
+``block_done`` comes at most 5 cycles after the block's last beat, and the
+lane sends it in the next cycle. The top learns that a set is free only from
+``block_done``, and its registered ``s_axis_tready`` must rise within 6 cycles
+of that beat when no lane had a free set (section Where requests meet).
+
 Each block reaches a lane as one header word and then its data words, the last
 with ``ingest_last`` = 1. The top pads or truncates the data to exactly the
 expected count. The lane writes its blocks into its two buffer sets alternately,
