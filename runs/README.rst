@@ -66,6 +66,12 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 55     ratematch_lane      B ECO, sign-off   +44.7     0         +6.8      0          0      8,659        16-release-1-2-signoff.rst
 56     ratematch_output    B ECO, sign-off   +118.1    0         +8.0      0          0      2,087        16-release-1-2-signoff.rst
 57     ratematch_top       B ECO, sign-off   +35.9     0         +10.3     0          0      3,203        16-release-1-2-signoff.rst
+58     ratematch_lane      GDS, sign-off     +44.7     0         +13.1     0          0      8,658        17-release-1-3-signoff.rst
+59     ratematch_output    GDS, sign-off     +118.0    0         +12.4     0          0      2,087        17-release-1-3-signoff.rst
+60     ratematch_top       GDS, sign-off     +33.9     0         +15.3     0          0      3,203        17-release-1-3-signoff.rst
+61     ratematch_lane      B ECO, sign-off   +44.7     0         +6.8      0          0      8,659        17-release-1-3-signoff.rst
+62     ratematch_output    B ECO, sign-off   +118.1    0         +8.0      0          0      2,087        17-release-1-3-signoff.rst
+63     ratematch_top       B ECO, sign-off   +35.9     0         +10.3     0          0      3,203        17-release-1-3-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -82,4 +88,6 @@ commit ``46bf67b``, with sign-off's slack. Runs 46 and 47 are the derived outlin
 new-outline`` left them (the flow's figures), and runs 48 and 49 the same outlines after the fixes of
 their record (sign-off's slack, ``--only slack,electrical,clocks``). Runs 50 and 51 lay out the lane RTL
 of commit ``3ea6ef0`` on its derived outlines and frozen pins, with sign-off's slack. Runs 52 to 57 are
-the one ``make signoff`` of release 1.2, at commit ``e1dbce4``, with sign-off's slack.
+the one ``make signoff`` of release 1.2, at commit ``e1dbce4``, with sign-off's slack. Runs 58 to 63 are
+the one ``make signoff`` of release 1.3, at commit ``9c3d098``, with sign-off's slack; its layouts equal
+those of release 1.2.
