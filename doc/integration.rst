@@ -203,11 +203,11 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - Level
      - Share of the 3%
      - At 0.63 V
-     - Release run
+     - Release 1.3 run
    * - ``ratematch_lane``
      - 1%
      - 6.3 mV
-     - 0.41%
+     - 0.75% (VDD), 0.57% (VSS)
    * - ``ratematch_output``
      - 1%
      - 6.3 mV
@@ -215,14 +215,14 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - ``ratematch_top``
      - 2%
      - 12.6 mV
-     - 1.28% (VDD), 1.81% (VSS), own check
+     - 0.85% (VDD), 0.81% (VSS), own check
 
 The sign-off command feeds each level over its own supply pins. At the top it
 places each partition's whole current at the partition's centre and reads
-6.01%, which the project lists as a fault of the command. The project's own
+5.74%, which the project lists as a fault of the command. The project's own
 check (``make own-ir``) spreads each partition's power over its M6 straps and
-gives the figures above, with 0.19 points to spare on VSS at the north edge of
-the north lanes. The top has not been analysed with the SoC's bump positions.
+gives the figures above, with each lane at the 84.35 mW of its own workload
+run. The top has not been analysed with the SoC's bump positions.
 
 Routing layers
 ==============
