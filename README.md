@@ -10,22 +10,27 @@ one `ratematch_output` partition.
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.2, whose design and scripts are those of commit `e1dbce4`, where one `make signoff`
-from a clean clone rebuilt and judged both steppings (`runs/16-release-1-2-signoff.rst`). Against
-release 1.1 the lane packs turbo blocks of up to 10 rows into a null-free stream while its tile drains
-and reads them at one beat a cycle (`runs/15-short-turbo-packing.rst`), so every block of both modes
-now runs at one beat a cycle and within the latency. A third independent review of that change is in
-`doc/design_review.rst`. The lane's outline was derived again from its synthesized area at 52% and the
-top grown around it (`runs/14-new-outline-closure.rst`), and the B ECO now extracts its layouts as
-sign-off does (`runs/12-b-eco-slew.rst`).
+This is release 1.3, whose design and scripts are those of commit `9c3d098`, where one `make signoff`
+from a clean clone rebuilt and judged both steppings (`runs/17-release-1-3-signoff.rst`). Against
+release 1.2 the RTL and the layouts are unchanged. The lane partition now has a self-checking testbench
+of its own (`tb/lane/`), which drives its ports as the top and the output partition do and checks every
+lane output in every cycle, and which is the bench of the lane's sign-off. A fourth independent review,
+of that bench, is in `doc/design_review.rst` (RV6-1 to RV6-10). The subsystem bench's seed-7 stall run
+now takes full NR buffers with E up to 196,616.
 
-The design is not signed off. The output partition gives SIGNOFF PASS at both steppings. The lane
-passes every check but its mutant draw (25 of 30 caught, 26 needed; control passes), whose five
-survivors show at no port for any input that the specification allows: four are proved so under the
-legal ranges and one is argued (`signoff/pending`, `runs/13-lane-mutant-survivors.rst`). The top
-passes every check but `levels`, which waits on the lane, and `ir`, where the sign-off command puts each partition's whole current at the partition's centre (a fault of the command, stood in for by the
-project's own drop check, which passes). The B stepping passes the same checks as A, its raised
-transition and hold targets included. Each miss stands in `signoff/pending` with its figure and cause.
+The lane and the output partition give SIGNOFF PASS at both steppings. The lane's own bench catches 26 of
+30 in the lane's mutant draw (control 16 of 20), with 98.5% of lines and 97.4% of branches covered; the
+four survivors are each proved unobservable under the legal ranges (`tests/formal`). The top passes every
+check but `ir`, where the sign-off command puts each partition's whole current at the partition's centre
+and reads 5.74% VDD, a fault of the command (a `tool:` row in `signoff/pending`). The project's own drop
+check, which spreads each partition's current over its straps, stands in for it and passes. The B
+stepping passes the same checks as A, its raised transition and hold targets included.
+
+What remains open: the top's two `tool:` drop rows; two review findings on the lane bench, RV6-4 (the
+specification gives no number for the idle cycles at a change between a packed block and another kind,
+so the bench does not bound them) and RV6-7 (the lane bench runs only on a two-state simulator, so its
+unknown-value checks cannot fire); and the bounds in the lane bench that leave one cycle on the RTL (NR
+ingest to first read, 7 of 8 cycles, and NR data behind a turbo block, 10 of 11).
 
 The subsystem places about 262,000 cells against the 125,000 that the plan estimated. The lane's
 selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
@@ -34,17 +39,15 @@ function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commit `e1dbce4`: the sign-off command's reports of the six
-configurations and the project's own checks in the same run (`runs/16-release-1-2-signoff.rst`,
-`runs/signoff.csv`). The own top drop check stopped in that run on the new lane outline and was rerun on
-the same build after its fix (commit `c43532f`). A is the first stepping and B the hold and transition
-ECO on A's routed layouts.
+All figures come from the release run at commit `9c3d098`: the sign-off command's reports of the six
+configurations and the project's own checks in the same run (`runs/17-release-1-3-signoff.rst`,
+`runs/signoff.csv`). A is the first stepping and B the hold and transition ECO on A's routed layouts.
 Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only register-file
 macros, so macro paths are estimates). Bold marks a miss.
 
 | Target (specification) | Limit A / B | Lane A | Lane B | Output A | Output B | Top A | Top B |
 |---|---|---|---|---|---|---|---|
-| Sign-off verdict | PASS | OPEN | OPEN | PASS | PASS | OPEN | OPEN |
+| Sign-off verdict | PASS | PASS | PASS | PASS | PASS | OPEN (`ir`, tool) | OPEN (`ir`, tool) |
 | Setup slack, slow corner, `func` | >= 0 | +44.7 ps | +44.7 ps | +118.0 ps | +118.1 ps | +33.9 ps | +35.9 ps |
 | Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +13.1 ps | +6.8 ps | +12.4 ps | +8.0 ps | +15.3 ps | +10.3 ps |
 | Flat setup / hold across the levels (own check) | >= 0 | | | | | +9.2 / +13.1 ps | +17.2 / +6.7 ps |
@@ -57,10 +60,12 @@ macros, so macro paths are estimates). Bold marks a miss.
 | Instances added plus moved by the ECO | <= 3% | | 0.01% | | 0% | | 0.01% |
 | Starting utilization (own check) | 52% / 58% | 51.9% | frozen | 57.8% | frozen | | |
 | Top channel width (own check) | <= 12 um | | | | | 11.664 um | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.75% | 0.75% | 0.20% | 0.20% | **5.75%** (tool) | **5.75%** (tool) |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.75% | 0.75% | 0.20% | 0.20% | **5.74%** (tool) | **5.74%** (tool) |
 | Static IR drop, partitions spread (own check) | 2% | | | | | 0.85% / 0.81% | 0.85% / 0.81% |
+| Lane power, its own workload run (TT) | | 84.35 mW | 84.35 mW | | | | |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass |
-| Mutants caught, all / control | 85% / 70% | **83.3%** / 80% | **83.3%** / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% |
+| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% |
+| Line / branch coverage, the level's bench | 90% | 98.5% / 97.4% | same | 100% / 100% | same | 99.2% / 98.5% | same |
 | Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s |
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s |
 | One beat a cycle, NR blocks with a short prefix (own runs) | every block | | | | | 0 of 190 and 0 of 485 over | same RTL |
@@ -97,7 +102,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the bench at every level with the top's coverage and mutants, the lane flow through global placement with its checks, equivalence, early sign-off of every level |
+| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and the top with the top's coverage and mutants, the lane flow through global placement with its checks, equivalence, early sign-off of every level |
 | `make signoff` | rebuilds both steppings from an empty build folder, runs the sign-off command on all six configurations and the own checks of each stepping (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
 | `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
