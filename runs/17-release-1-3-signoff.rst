@@ -57,7 +57,7 @@ Release run
 -----------
 
 One ``make signoff RECORD=--record`` ran from a clean clone of commit ``9c3d098`` with an empty build
-folder (104 minutes on 15 cores; a CI run of 6 minutes shared the machine early on). It rebuilt every
+folder (104 minutes on 15 cores; a CI run shared the machine for its first 17 minutes). It rebuilt every
 level to GDS and the B stepping, ran the sign-off command on the six configurations and the own checks
 of both steppings, and wrote ``runs/signoff.csv``. The layouts came out the same as in release 1.2, to
 the picosecond of every slack, and the pictures drawn from them (``make pictures-copy``) are byte for
@@ -128,7 +128,8 @@ Lint                                                         pass
 ``make signoff`` ended with status 0. The hand-off views of both steppings were rebuilt from the same
 build folder (``make handoff``, 27 files a stepping, with their manifests). CI's test command ran on a
 clean clone of ``dd2387a`` (the release commit with CI's installation of pytest mended) with an empty
-home folder and passed in 361 s, alongside the release run.
+home folder and passed in 998 s, alongside the release run, and again on the clone of ``4d3faf3``, the
+commit of this record's figures in the README, in 903 s.
 
 What was not done: no four-state run of the lane bench (RV6-7), no bound on the idle cycles at a change
 between a packed block and another kind (RV6-4), and the subsystem bench was not run with the
