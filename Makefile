@@ -24,17 +24,20 @@ $(LEVEL_TARGETS):
 # A level through detailed placement, with its picture and its floorplan check
 $(LEVELS): %: %-picture %-check
 
-# New outlines once the lane's RTL changes: the lane's and the top's outlines derived from their synthesized
-# area, every level routed with the lane's and the top's pins placed again from the plan, and those pins frozen
-# from the routed layouts. The frozen pins change the floorplan's inputs, so the next build of the lane and the
-# top starts again from the floorplan.
+# New outlines once the lane's RTL changes: every level's outline derived from its synthesized
+# area, every level routed with its pins placed again from the plan, and those pins frozen
+# from the routed layouts. The frozen pins change the floorplan's inputs, so the next build of every level
+# starts again from the floorplan.
 PIN_SOURCE = the routed layout of make new-outline on commit $$(git describe --always --dirty)
 .PHONY: new-outline
 new-outline:
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_lane outline
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_output outline
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top outline
 	$(MAKE) top-gds NEW_PINS=1
 	python3 scripts/freeze_pins.py build/flow/ratematch_lane/final.def flow/pins/ratematch_lane.tcl \
+	  --source "$(PIN_SOURCE)"
+	python3 scripts/freeze_pins.py build/flow/ratematch_output/final.def flow/pins/ratematch_output.tcl \
 	  --source "$(PIN_SOURCE)"
 	python3 scripts/freeze_pins.py build/flow/ratematch_top/final.def flow/pins/ratematch_top.tcl \
 	  --source "$(PIN_SOURCE)"

@@ -28,9 +28,7 @@ SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) SDF*
 CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 CLOCK_GATE_MIN_BITS = 16
 
-# Outlines: the output partition's as frozen at release 1.0, the lane's and the top's as derived from their
-# synthesized area
-OUTPUT_OUTLINE = 41.04 81.54
+# Outlines of every level, as derived from their synthesized area
 include flow/outlines.mk
 
 # Floorplan and pins; the levels set what they use, and the rest stays empty here so that the settings of a
@@ -41,6 +39,9 @@ MACRO_ROWS_HALO_X = 2.0
 MACRO_ROWS_HALO_Y = 1.08
 MACRO_PIN_CHANNEL =
 CHANNEL_HEIGHT =
+DIE_ASPECT =
+OUTPUT_EAST_GAP =
+OUTPUT_PIN_SPAN =
 PARTITIONS =
 BLOCK_LEFS =
 BLOCK_LIBS =

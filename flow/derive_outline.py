@@ -1,14 +1,14 @@
 #!/usr/bin/env python3
-"""Derive the lane's or the top's outline and write it into the generated outline settings."""
+"""Derive a level's outline and write it into the generated outline settings."""
 
 import argparse
 import os
 import re
 import sys
 
-from floorplan import SCAN_AREA_PER_FLOP, lane_die, lane_geometry, read_cells, top_die
+from floorplan import SCAN_AREA_PER_FLOP, lane_die, lane_geometry, output_die, read_cells, top_die
 
-KEYS = {"lane": "LANE_OUTLINE", "top": "TOP_OUTLINE"}
+KEYS = {"lane": "LANE_OUTLINE", "output": "OUTPUT_OUTLINE", "top": "TOP_OUTLINE"}
 
 
 def read_settings(path):
@@ -74,16 +74,26 @@ def main():
               % (width, height, width / height, 100 * (logic_area + macro_area) / core, env["CORE_UTILIZATION"]))
         comment = ["# Lane: %d synthesized cells, %.0f um2 with scan, and %.0f um2 of macros at %s%% of the core, "
                    "aspect %s" % (count, logic_area, macro_area, env["CORE_UTILIZATION"], env["DIE_ASPECT"])]
+    elif args.level == "output":
+        width, height = output_die(env, logic_area)
+        core = (width - 2 * margin) * (height - 2 * margin)
+        print("derive_outline: output %.3f x %.3f um, aspect %.3f, %.1f%% of the core (target %s%%)"
+              % (width, height, width / height, 100 * logic_area / core, env["CORE_UTILIZATION"]))
+        comment = ["# Output partition: %d synthesized cells, %.0f um2 with scan at %s%% of the core, aspect %s"
+                   % (count, logic_area, env["CORE_UTILIZATION"], env["DIE_ASPECT"])]
     else:
         lane = size(env.get("LANE_OUTLINE", ""), "LANE_OUTLINE")
         output = size(env.get("OUTPUT_OUTLINE", ""), "OUTPUT_OUTLINE")
         width, height = top_die(env, logic_area, lane, output)
-        strip = width - 2 * margin - 2 * lane[0] - float(env["CHANNEL_HEIGHT"]) - output[0]
-        print("derive_outline: top %.3f x %.3f um, aspect %.2f, around lanes of %g x %g um and an output partition "
-              "of %g x %g um, with a strip of about %.1f um for its own %d cells"
-              % (width, height, width / height, *lane, *output, strip, count))
-        comment = ["# Top: lanes of %g x %g um and an output partition of %g x %g um around %s um channels, "
-                   "aspect %s or wider" % (*lane, *output, env["CHANNEL_HEIGHT"], env["DIE_ASPECT"])]
+        strip = width - 2 * margin - 2 * lane[0] - float(env["CHANNEL_HEIGHT"]) - output[0] \
+            - float(env["OUTPUT_EAST_GAP"])
+        print("derive_outline: top %.3f x %.3f um (%.0f um2), aspect %.3f, around lanes of %g x %g um and an output "
+              "partition of %g x %g um, with a west strip of about %.1f um for its own %d cells"
+              % (width, height, width * height, width / height, *lane, *output, strip, count))
+        comment = ["# Top: lanes of %g x %g um and an output partition of %g x %g um around %s um channels, a %s um "
+                   "port strip east of the output partition, and a west strip for %.0f um2 of cells at %s%%"
+                   % (*lane, *output, env["CHANNEL_HEIGHT"], env["OUTPUT_EAST_GAP"], logic_area,
+                      env["CORE_UTILIZATION"])]
 
     # Write the level's entry, keeping the other
     entries = read_settings(args.settings)

@@ -170,26 +170,33 @@ def lane_plan(env, logic_area):
     }
 
 
-def output_plan(env, logic_area):
-    """No macros; lane buses and block parameters on the west edge, the mapper port on the east edge."""
+def output_die(env, logic_area):
+    """Output die at the level's aspect, its width on the partition grid and its rows holding the cells at the target."""
     utilization = float(env["CORE_UTILIZATION"]) / 100
     margin = float(env["CORE_MARGIN"])
     aspect = float(env["DIE_ASPECT"])
-    outline = frozen_outline(env)
-    if outline:
-        die_width, die_height = outline
-    else:
-        core_height = math.sqrt(logic_area / utilization / aspect)
-        die_height = snap_up(core_height + 2 * margin, 2 * ROW_HEIGHT)
-        die_width = snap_up(logic_area / utilization / (die_height - 2 * margin) + 2 * margin, MACRO_GRID_X)
-    span = die_height
+    core_area = logic_area / utilization
+    die_width = snap(math.sqrt(core_area * aspect) + 2 * margin, MACRO_GRID_X)
+    die_height = snap(core_area / (die_width - 2 * margin) + 2 * margin, 2 * ROW_HEIGHT)
+    return die_width, die_height
+
+
+def output_plan(env, logic_area):
+    """No macros; lane buses and block parameters on the west edge, the mapper port on the east edge."""
+    margin = float(env["CORE_MARGIN"])
+    die_width, die_height = frozen_outline(env) or output_die(env, logic_area)
+
+    # Pins in a stretch of each long edge centred on the partition, which faces the channel's mouth at the top
+    span = min(float(env["OUTPUT_PIN_SPAN"]), die_height)
+    start = (die_height - span) / 2
     pin_groups = [
-        {"ports": "block_*", "edge": "left", "begin": 0.08 * span, "end": 0.30 * span},
-        {"ports": "emit_*", "edge": "left", "begin": 0.30 * span, "end": 0.70 * span},
-        {"ports": "rst_n scan_en test_mode scan_in* scan_out*", "edge": "left", "begin": 0.72 * span, "end": 0.80 * span},
-        {"ports": "m_axis_*", "edge": "right", "begin": 0.20 * span, "end": 0.80 * span},
+        {"ports": "block_*", "edge": "left", "begin": start + 0.08 * span, "end": start + 0.30 * span},
+        {"ports": "emit_*", "edge": "left", "begin": start + 0.30 * span, "end": start + 0.70 * span},
+        {"ports": "rst_n scan_en test_mode scan_in* scan_out*", "edge": "left", "begin": start + 0.72 * span,
+         "end": start + 0.80 * span},
+        {"ports": "m_axis_*", "edge": "right", "begin": start + 0.20 * span, "end": start + 0.80 * span},
     ]
-    pin_points = [{"port": "clk", "edge": "left", "at": snap(span / 2, 0.048)}]
+    pin_points = [{"port": "clk", "edge": "left", "at": snap(die_height / 2, 0.048)}]
     return {
         "die": [0.0, 0.0, die_width, die_height],
         "core": [margin, margin, die_width - margin, die_height - margin],
@@ -202,17 +209,18 @@ def output_plan(env, logic_area):
 
 
 def top_die(env, logic_area, lane_size, output_size):
-    """Top die around two lane rows and the channel, at the level's aspect or wider if its own strip needs it."""
+    """Top die around two lane rows, the channels, the output partition with its port strip, and the top's own
+    west strip, which holds the top's synthesized cells at the level's utilization"""
     lane_width, lane_height = lane_size
     output_width = output_size[0]
     margin = float(env["CORE_MARGIN"])
     channel = float(env["CHANNEL_HEIGHT"])
     utilization = float(env["CORE_UTILIZATION"]) / 100
-    aspect = float(env["DIE_ASPECT"])
+    halo = float(env["MACRO_ROWS_HALO_X"])
+    east_gap = float(env["OUTPUT_EAST_GAP"])
     die_height = snap_up(2 * lane_height + channel + 2 * margin, 2 * ROW_HEIGHT)
-    strip_width = logic_area / utilization / (die_height - 2 * margin)
-    die_width = snap_up(max(aspect * die_height, strip_width + 2 * lane_width + channel + output_width + 2 * margin),
-                        MACRO_GRID_X)
+    strip_width = logic_area / utilization / (die_height - 2 * margin) + halo
+    die_width = snap_up(2 * margin + strip_width + 2 * lane_width + channel + output_width + east_gap, MACRO_GRID_X)
     return die_width, die_height
 
 
@@ -227,11 +235,12 @@ def top_plan(env, logic_area):
     die_width, die_height = frozen_outline(env) or top_die(env, logic_area, (lane_width, lane_height),
                                                            (output_width, output_height))
 
-    # Partitions, on the pin tracks of both directions: the output partition flush with the east edge, the
-    # lanes west of it across a channel that its west pins face, and the top's own strip what is left at the west
+    # Partitions, on the pin tracks of both directions: the output partition a strip of rows short of the east
+    # edge, for the mapper port's buffers, the lanes west of it across a channel that its west pins face, and the
+    # top's own strip what is left at the west
     south = snap_up(margin, PARTITION_GRID)
     north = snap_down(south + lane_height + channel, PARTITION_GRID)
-    output_x = snap_down(die_width - margin - output_width, PARTITION_GRID)
+    output_x = snap_down(die_width - margin - float(env["OUTPUT_EAST_GAP"]) - output_width, PARTITION_GRID)
     east = snap_up(output_x - channel - lane_width, PARTITION_GRID)
     west = snap_down(east - lane_width, PARTITION_GRID)
     channel_middle = (south + lane_height + north) / 2
@@ -244,13 +253,15 @@ def top_plan(env, logic_area):
          "y": snap(channel_middle - output_height / 2, PARTITION_GRID), "orient": "R0"},
     ]
 
-    # Pins: ingest beside the channel on the west edge, mapper on the east edge, configuration and test by the clock corner
+    # Pins: ingest beside the channel on the west edge, mapper on the east edge, configuration on the south edge
+    # by the clock corner, and reset and test on the west edge below the ingest, since the narrow strip's south
+    # edge holds the configuration port alone
     pin_groups = [
         {"ports": "s_axis_*", "edge": "left", "begin": channel_middle - 30, "end": channel_middle + 30},
         {"ports": "m_axis_*", "edge": "right", "begin": channel_middle - 30, "end": channel_middle + 30},
-        {"ports": "apb_* irq presetn", "edge": "bottom", "begin": 12.0, "end": (12.0 + west) / 2},
-        {"ports": "rst_n scan_en test_mode scan_in* scan_out*", "edge": "bottom", "begin": (12.0 + west) / 2,
-         "end": west - 2.0},
+        {"ports": "apb_* irq presetn", "edge": "bottom", "begin": 10.0, "end": west - 2.0},
+        {"ports": "rst_n scan_en test_mode scan_in* scan_out*", "edge": "left", "begin": 10.0,
+         "end": channel_middle - 32},
     ]
     pin_points = [
         {"port": "clk", "edge": "bottom", "at": 4.032},

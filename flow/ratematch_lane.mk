@@ -8,10 +8,10 @@ BLACKBOXES =
 MACRO_LIBS = $(MACRO_LIB)
 ADDITIONAL_LEFS = $(MACRO_LEF)
 
-# Floorplan: the plan's 128 x 80 um outline, scaled to the synthesized area
+# Floorplan: the plan's lane, scaled to the synthesized area at an aspect that brings the top to 2:1
 FLOORPLAN = lane
 CORE_UTILIZATION = 52
-DIE_ASPECT = 1.6
+DIE_ASPECT = 1.85
 # Outline derived by make new-outline at the utilization and aspect above, and pins frozen from its routed
 # layout; NEW_PINS=1 places the pins again from the plan
 OUTLINE = $(LANE_OUTLINE)

@@ -8,13 +8,15 @@ BLACKBOXES =
 MACRO_LIBS =
 ADDITIONAL_LEFS =
 
-# Floorplan: the plan's 42 x 84 um outline, scaled to the synthesized area
+# Floorplan: a tall, narrow outline along the east strip of the top, its pins in the middle of the long edges
 FLOORPLAN = output
 CORE_UTILIZATION = 58
-DIE_ASPECT = 0.5
-# Outline and pins frozen at release 1.0; the utilization above then only checks the synthesized area
+DIE_ASPECT = 0.125
+OUTPUT_PIN_SPAN = 81.54
+# Outline derived by make new-outline at the utilization and aspect above, and pins frozen from its routed
+# layout; NEW_PINS=1 places the pins again from the plan
 OUTLINE = $(OUTPUT_OUTLINE)
-FROZEN_PINS = flow/pins/ratematch_output.tcl
+FROZEN_PINS = $(if $(NEW_PINS),,flow/pins/ratematch_output.tcl)
 CORE_MARGIN = 0.54
 
 # Power grid to M6

@@ -19,12 +19,13 @@ LANE_PLAN = build/flow/ratematch_lane/plan.json
 OUTPUT_PLAN = build/flow/ratematch_output/plan.json
 PLAN_INPUTS = $(LANE_PLAN) $(OUTPUT_PLAN) $(BLOCK_LEFS) $(BLOCK_LIBS)
 
-# Floorplan: two lane rows around a 12 um channel, about 2:1
+# Floorplan: two lane rows around a 12 um channel, a west strip for the top's own cells at 50%, and rows
+# east of the output partition for the mapper port's buffers
 FLOORPLAN = top
 CORE_UTILIZATION = 50
 CORE_MARGIN = 2.16
 CHANNEL_HEIGHT = 12
-DIE_ASPECT = 2.0
+OUTPUT_EAST_GAP = 6.5
 # Outline derived by make new-outline around the lanes and the output partition, and pins frozen from its
 # routed layout; NEW_PINS=1 places the pins again from the plan
 OUTLINE = $(TOP_OUTLINE)
