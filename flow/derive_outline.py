@@ -84,16 +84,17 @@ def main():
     else:
         lane = size(env.get("LANE_OUTLINE", ""), "LANE_OUTLINE")
         output = size(env.get("OUTPUT_OUTLINE", ""), "OUTPUT_OUTLINE")
-        width, height = top_die(env, logic_area, lane, output)
+        width, height = top_die(env, lane, output)
         strip = width - 2 * margin - 2 * lane[0] - float(env["CHANNEL_HEIGHT"]) - output[0] \
             - float(env["OUTPUT_EAST_GAP"])
         print("derive_outline: top %.3f x %.3f um (%.0f um2), aspect %.3f, around lanes of %g x %g um and an output "
               "partition of %g x %g um, with a west strip of about %.1f um for its own %d cells"
               % (width, height, width * height, width / height, *lane, *output, strip, count))
         comment = ["# Top: lanes of %g x %g um and an output partition of %g x %g um around %s um channels, a %s um "
-                   "port strip east of the output partition, and a west strip for %.0f um2 of cells at %s%%"
-                   % (*lane, *output, env["CHANNEL_HEIGHT"], env["OUTPUT_EAST_GAP"], logic_area,
-                      env["CORE_UTILIZATION"])]
+                   "port strip east of the output partition, and a west strip whose rows hold %s um2 of cells in "
+                   "%s um beside the channel at %s%%"
+                   % (*lane, *output, env["CHANNEL_HEIGHT"], env["OUTPUT_EAST_GAP"], env["TOP_STRIP_CELLS"],
+                      env["TOP_STRIP_BAND"], env["CORE_UTILIZATION"])]
 
     # Write the level's entry, keeping the other
     entries = read_settings(args.settings)

@@ -208,9 +208,9 @@ def output_plan(env, logic_area):
     }
 
 
-def top_die(env, logic_area, lane_size, output_size):
+def top_die(env, lane_size, output_size):
     """Top die around two lane rows, the channels, the output partition with its port strip, and the top's own
-    west strip, which holds the top's synthesized cells at the level's utilization"""
+    west strip, whose rows hold the top's placed cells beside the channel at the level's utilization"""
     lane_width, lane_height = lane_size
     output_width = output_size[0]
     margin = float(env["CORE_MARGIN"])
@@ -218,8 +218,10 @@ def top_die(env, logic_area, lane_size, output_size):
     utilization = float(env["CORE_UTILIZATION"]) / 100
     halo = float(env["MACRO_ROWS_HALO_X"])
     east_gap = float(env["OUTPUT_EAST_GAP"])
-    die_height = snap_up(2 * lane_height + channel + 2 * margin, 2 * ROW_HEIGHT)
-    strip_width = logic_area / utilization / (die_height - 2 * margin) + halo
+    south = snap_up(margin, PARTITION_GRID)
+    north = snap_down(south + lane_height + channel, PARTITION_GRID)
+    die_height = snap_up(north + lane_height + margin, 2 * ROW_HEIGHT)
+    strip_width = float(env["TOP_STRIP_CELLS"]) / utilization / float(env["TOP_STRIP_BAND"]) + halo
     die_width = snap_up(2 * margin + strip_width + 2 * lane_width + channel + output_width + east_gap, MACRO_GRID_X)
     return die_width, die_height
 
@@ -232,8 +234,7 @@ def top_plan(env, logic_area):
     output_width, output_height = output["die"][2], output["die"][3]
     margin = float(env["CORE_MARGIN"])
     channel = float(env["CHANNEL_HEIGHT"])
-    die_width, die_height = frozen_outline(env) or top_die(env, logic_area, (lane_width, lane_height),
-                                                           (output_width, output_height))
+    die_width, die_height = frozen_outline(env) or top_die(env, (lane_width, lane_height), (output_width, output_height))
 
     # Partitions, on the pin tracks of both directions: the output partition a strip of rows short of the east
     # edge, for the mapper port's buffers, the lanes west of it across a channel that its west pins face, and the
@@ -267,14 +268,36 @@ def top_plan(env, logic_area):
         {"port": "clk", "edge": "bottom", "at": 4.032},
         {"port": "pclk", "edge": "bottom", "at": 8.064},
     ]
+    # Keep cells out of the east column beyond the stretches where u_output's pins face the channel and the
+    # mapper port: with rows there, placement spread the queue along u_output, 300 um from its other half
+    core = [margin, margin, die_width - margin, die_height - margin]
+    output_y = slots[-1]["y"]
+    west_pins = [group for group in output["pin_groups"] if group["edge"] == "left"]
+    pins_low = output_y + min(group["begin"] for group in west_pins) - 5.0
+    pins_high = output_y + max(group["end"] for group in west_pins) + 5.0
+    mapper_low = channel_middle - 35.0
+    mapper_high = channel_middle + 35.0
+    column = [east + lane_width, output_x, output_x + output_width, core[2]]
+    blockages = [
+        [column[0], core[1], column[1], pins_low],
+        [column[0], pins_high, column[1], core[3]],
+        [column[1], core[1], column[2], output_y],
+        [column[1], output_y + output_height, column[2], core[3]],
+        [column[2], core[1], column[3], mapper_low],
+        [column[2], mapper_high, column[3], core[3]],
+    ]
+
     core_area = (die_width - 2 * margin) * (die_height - 2 * margin)
     partitions = 4 * lane_width * lane_height + output_width * output_height
     return {
         "die": [0.0, 0.0, die_width, die_height],
-        "core": [margin, margin, die_width - margin, die_height - margin],
+        "core": core,
         "row_area_um2": round(core_area - partitions, 1),
         "macros": slots,
-        "blockages": [],
+        "blockages": [[round(value, 3) for value in box] for box in blockages],
+        "strip_band": [round(value, 3) for value in (core[0], channel_middle - float(env["TOP_STRIP_BAND"]) / 2,
+                                                      west - float(env["MACRO_ROWS_HALO_X"]),
+                                                      channel_middle + float(env["TOP_STRIP_BAND"]) / 2)],
         "channels": [[west, south + lane_height, output_x, north], [east + lane_width, south, output_x, north + lane_height]],
         "pin_groups": pin_groups,
         "pin_points": pin_points,

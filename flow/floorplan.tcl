@@ -33,12 +33,36 @@ foreach slot $plan_macros name $macros {
   puts "floorplan: $name at $x $y $orientation"
 }
 
-# Keep cells out of strips too narrow for taps
+# Keep cells out of the keep-outs, and cut the rows under them so that no tap or end cap stands there
 foreach box $plan_blockages {
   set units [$block getDbUnitsPerMicron]
   lassign [lmap value $box {expr {round($value * $units)}}] x0 y0 x1 y1
-  if {$x1 > $x0 && $y1 > $y0} {
-    odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    continue
+  }
+  odb::dbBlockage_create $block $x0 $y0 $x1 $y1
+  foreach row [$block getRows] {
+    set bounds [$row getBBox]
+    if {[$bounds yMax] <= $y0 || [$bounds yMin] >= $y1 || [$bounds xMax] <= $x0 || [$bounds xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set pitch [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set left [$bounds xMin]
+    set right [$bounds xMax]
+    set y [lindex [$row getOrigin] 1]
+    odb::dbRow_destroy $row
+    set west_sites [expr {max(0, ($x0 - $left) / $pitch)}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $left $y $orient HORIZONTAL $west_sites $pitch
+    }
+    set start [expr {$left + (($x1 - $left + $pitch - 1) / $pitch) * $pitch}]
+    set east_sites [expr {max(0, ($right - $start) / $pitch)}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $start $y $orient HORIZONTAL $east_sites $pitch
+    }
   }
 }
 

@@ -6,5 +6,5 @@ LANE_OUTLINE = 185.328 100.98
 # Output partition: 8978 synthesized cells, 1857 um2 with scan at 58% of the core, aspect 0.125
 OUTPUT_OUTLINE = 21.168 160.38
 
-# Top: lanes of 185.328 x 100.98 um and an output partition of 21.168 x 160.38 um around 12 um channels, a 6.5 um port strip east of the output partition, and a west strip for 2283 um2 of cells at 50%
-TOP_OUTLINE = 438.048 218.7
+# Top: lanes of 185.328 x 100.98 um and an output partition of 21.168 x 160.38 um around 12 um channels, a 6.5 um port strip east of the output partition, and a west strip whose rows hold 1408 um2 of cells in 100 um beside the channel at 54%
+TOP_OUTLINE = 442.8 218.16

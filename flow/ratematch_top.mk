@@ -19,13 +19,17 @@ LANE_PLAN = build/flow/ratematch_lane/plan.json
 OUTPUT_PLAN = build/flow/ratematch_output/plan.json
 PLAN_INPUTS = $(LANE_PLAN) $(OUTPUT_PLAN) $(BLOCK_LEFS) $(BLOCK_LIBS)
 
-# Floorplan: two lane rows around a 12 um channel, a west strip for the top's own cells at 50%, and rows
-# east of the output partition for the mapper port's buffers
+# Floorplan: two lane rows around a 12 um channel, rows east of the output partition for the mapper port's
+# buffers, and a west strip sized from the cells that release 1.3's layout placed in its west strip. These
+# gather within 50 um of the channel on either side, and the strip holds them there at 54%, the placement
+# density of 0.62 less the one-site padding.
 FLOORPLAN = top
-CORE_UTILIZATION = 50
+CORE_UTILIZATION = 54
 CORE_MARGIN = 2.16
 CHANNEL_HEIGHT = 12
 OUTPUT_EAST_GAP = 6.5
+TOP_STRIP_CELLS = 1408
+TOP_STRIP_BAND = 100
 # Outline derived by make new-outline around the lanes and the output partition, and pins frozen from its
 # routed layout; NEW_PINS=1 places the pins again from the plan
 OUTLINE = $(TOP_OUTLINE)
