@@ -112,7 +112,7 @@ $(RESULTS_DIR)/4_power.odb: $(RESULTS_DIR)/4_power.stamp
 # Global placement, scan chains and repair
 $(RESULTS_DIR)/5_place_global.stamp: $(RESULTS_DIR)/4_power.odb FORCE
 	@$(STAMP) $@ $(RESULTS_DIR)/4_power.odb flow/place_global.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl \
-	  $(SDC_FILE) -- $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(SCAN_BAND) $(SCAN_CHAINS) $(DONT_USE_CELLS) \
+	  $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(SCAN_BAND) $(SCAN_CHAINS) $(DONT_USE_CELLS) \
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PORT_BUFFER_PULL)
 
 $(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
@@ -122,7 +122,7 @@ $(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
 
 # Detailed placement and the placed timing
 $(RESULTS_DIR)/6_place_detail.stamp: $(RESULTS_DIR)/5_place_global.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE)
+	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS)
 
 $(RESULTS_DIR)/6_place_detail.odb: $(RESULTS_DIR)/6_place_detail.stamp
 	rm -f $@
@@ -143,7 +143,7 @@ $(RESULTS_DIR)/7_cts.odb: $(RESULTS_DIR)/7_cts.stamp
 
 # Timing repair behind the tree, at the slow and the fast corner
 $(RESULTS_DIR)/8_repair.stamp: $(RESULTS_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/7_cts.odb flow/repair.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/7_cts.odb flow/repair.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(MAX_WIRE_LENGTH) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
 $(RESULTS_DIR)/8_repair.odb: $(RESULTS_DIR)/8_repair.stamp
@@ -153,7 +153,7 @@ $(RESULTS_DIR)/8_repair.odb: $(RESULTS_DIR)/8_repair.stamp
 
 # Global routing and repair on its wires
 $(RESULTS_DIR)/9_route_global.stamp: $(RESULTS_DIR)/8_repair.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/8_repair.odb flow/route_global.tcl flow/common.tcl $(SDC_FILE) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/8_repair.odb flow/route_global.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTING_ADJUSTMENT) \
 	  $(MAX_WIRE_LENGTH) $(EDGE_STRIP_WIDTH) $(TOP_CROSSING_LAYER) $(TOP_CROSSING_MARGIN) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
@@ -164,7 +164,7 @@ $(RESULTS_DIR)/9_route_global.odb: $(RESULTS_DIR)/9_route_global.stamp
 
 # Detailed routing
 $(RESULTS_DIR)/10_route.stamp: $(RESULTS_DIR)/9_route_global.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl flow/common.tcl $(SDC_FILE) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(ROUTED_HOLD_MARGIN) $(DONT_USE_CELLS) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
 $(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.stamp
@@ -174,7 +174,7 @@ $(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.stamp
 
 # Antennas, fill, the final database, DEF, netlist and parasitics
 $(RESULTS_DIR)/final.stamp: $(RESULTS_DIR)/10_route.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/10_route.odb flow/finish.tcl flow/common.tcl $(SDC_FILE) -- $(FILL_CELLS)
+	@$(STAMP) $@ $(RESULTS_DIR)/10_route.odb flow/finish.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- $(FILL_CELLS)
 
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.stamp
 	rm -f $@
