@@ -23,6 +23,11 @@ CORE_MARGIN = 0.54
 PDN_TCL = flow/grid_partition.tcl
 STRAP_PITCH = 5.4
 
+# Repair: keep 60 ps of setup in hand. The tall outline spreads the four packers along 160 um, and
+# m_axis_tready reaches each packer's word-valid register through eight cells, so with no margin the pin's
+# setup arc rose from 150 to 193 ps and left the top's mapper input 8 ps. With the margin it is 134 to 147 ps.
+SETUP_MARGIN = 60
+
 # Placement and scan: two chains on clk
 PLACE_DENSITY = 0.72
 SUPPLY_PIN_LAYER = M6
