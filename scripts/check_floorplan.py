@@ -99,6 +99,21 @@ def check_utilization(report, design, plan, sizes, slack, waiver):
             report.check(within, "planned utilization %.1f%% is not within 3 points of %.0f%%" % (planned, target))
     report.check(placed <= target + slack, "placed utilization %.1f%% exceeds %.0f%% by more than %.0f points"
                  % (placed, target, slack))
+
+    # The top's west strip is sized to hold its cells beside the channel at the target
+    if "strip_band" in plan:
+        bx0, by0, bx1, by1 = plan["strip_band"]
+        band = 0.0
+        for component in design["components"].values():
+            width, height = sizes.get(component["master"], (0.0, 0.0))
+            if height < 1.0 and not component["master"].startswith(("TAP", "FILLER", "DECAP")) \
+                    and bx0 <= component["x"] < bx1 and by0 <= component["y"] < by1:
+                band += width * height
+        density = 100.0 * band / ((bx1 - bx0) * (by1 - by0))
+        print("check_floorplan: west strip beside the channel holds %.1f um2 of cells, %.1f%% of its rows"
+              % (band, density))
+        report.check(density <= target + slack, "the west strip beside the channel is %.1f%% full, over %.0f%% by "
+                     "more than %.0f points" % (density, target, slack))
     report.check(design["die"] == plan["die"], "die %s differs from the plan %s" % (design["die"], plan["die"]))
 
 
