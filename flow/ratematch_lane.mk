@@ -29,10 +29,12 @@ CHECK_BAD_MASTER = fakeregfile_128x64
 MAX_ROUTING_LAYER = M6
 SCAN_CHAINS = clk {0 1 2 3}
 
-# Repair: keep 20 ps of setup in hand behind the tree and at global route. With no margin, the repair's
+# Repair: keep 40 ps of setup in hand behind the tree and at global route. With no margin, the repair's
 # sizing for area spent the lane's slack down to 11 ps at global route, and its worst path (through
-# clockgate$_154 into the selector's fetch logic) ended at 22 ps once routed.
-SETUP_MARGIN = 20
+# clockgate$_154 into the selector's fetch logic) ended at 22 ps once routed. On the wider outline of
+# release 1.4 the read of macro 4 into the selector's emit register ended at 21.5 ps with 20 ps in hand,
+# its macro clocked 48 ps after the register, and at 32.2 ps with 40.
+SETUP_MARGIN = 40
 
 # Routing: M6 above the macros is left to the top, which crosses the lane rows there, since the central
 # channel alone has too few tracks for the lanes' ingest and parameter buses
