@@ -17,8 +17,11 @@ the arbiter's order, by another reviewer. Findings RV5-1 to RV5-6 are from a
 review of the packed mode of short turbo blocks by a third reviewer, who had no
 part in it. Findings RV6-1 to RV6-10 are from a review of the lane partition's
 own testbench (``tb/lane/``) by a fourth reviewer, who wrote none of it and
-backed most findings with a deliberately broken lane that the bench passed. No
-independent review has covered C-1 to C-4 and C-6.
+backed most findings with a deliberately broken lane that the bench passed.
+Findings RV7-1 to RV7-7 are from a review of release 1.4's outlines and
+floorplan by a fifth reviewer, who wrote none of the plan and worked its cases
+on the plan's first layout to global route. No independent review has covered
+C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -525,6 +528,89 @@ run has not been made.
        derived from the interface (section NR blocks behind a turbo block).
      - Every run of the lane bench, fault ``lane_credit_hold_nr_data``
      - closed. Worst 10 cycles against 11, and the fault fails 5 runs
+   * - RV7-1
+     - high
+     - The west strip was sized from all of the top's synthesized cells at
+       50%, spread over its whole height (23.3 um), but the top's logic
+       gathers within 50 um of the channel, where the strip's rows filled to
+       60 to 68%. Placement split the descriptor queue into two clusters
+       300 um apart, and the top's setup at global route was -167.8 ps.
+     - The strip holds the 1,408 um\ :sup:`2` that release 1.3 placed in its
+       strip, within the 100 um band about the channel, at 54%: 28.1 um. The
+       lanes keep their aspect of 1.85, and the top is 442.8 x 218.16 um
+       (96,601 um\ :sup:`2`, aspect 2.03).
+     - The top's global placement and global route, and the floorplan check
+       of the band (``make top-check``)
+     - closed. The band holds 1,283 um\ :sup:`2`, 49.2% of its rows, no queue
+       flop stands east of x = 350 um, and the top's setup at global route is
+       +3.5 ps
+   * - RV7-2
+     - high
+     - With the queue split, the top's own registers were clocked at 586 ps
+       at the clock stage, the tap balance raised every partition to 589 to
+       593 ps, and the insertion at global route reached 704 ps, against
+       595 ps. The plan quoted release 1.3's flat insertion as if measured on
+       the new outlines.
+     - The RV7-1 fix keeps the own registers west of the channel's east end.
+       The specification gives the flat figures of the outline that they were
+       measured on.
+     - ``make own-clock-tree`` on the routed layouts
+     - closed. Own tree 367 to 386 ps at the clock stage, taps balanced at
+       530 to 544 ps, flat insertion at most 545.0 ps and skew 60.7 ps
+   * - RV7-3
+     - medium
+     - The channel's 442 bus nets take 88% of the 500 tracks that global
+       routing uses in an 11.772 um channel, not 59% of 748. Global routing
+       left 484 tracks of overflow, 1,797 of its congested edges in the
+       channel.
+     - The specification gives the count with the router's reserve, the
+       rails and the top's M6 straps, and states that the lanes' free M6
+       carries the rest. The queue stays in one place (RV7-1), so no long
+       internal nets run along the channel. No partial blockage was put on
+       the channel.
+     - The top's global route and detailed route
+     - open. Global routing still reports 1,361 tracks of overflow, all
+       within the quarter that it keeps in hand and none beyond the tracks
+       that exist, and detailed routing ends with no marker
+   * - RV7-4
+     - medium
+     - Nothing kept cells out of the channel before ``u_output``. Placement put
+       1,322 flops of the queue and the parameter unit there, up to 338 um from
+       the lane pins that they drive.
+     - Placement blockages, with the rows under them cut, over the channel
+       before ``u_output`` beyond 5 um from its west pins, over the port strip
+       beyond 35 um from the channel's middle, and north and south of
+       ``u_output``.
+     - The floorplan check of keep-outs and rows (``make top-check``)
+     - closed. The channel before ``u_output`` holds 9.3 um\ :sup:`2` of cells
+   * - RV7-5
+     - low
+     - CI's floorplan check held the top's cells only over the whole core
+       (3.4% against 50%), so it passed the split queue.
+     - The check holds the cells in the west strip's band beside the channel
+       to the planned utilization plus 15 points, and the keep-outs of RV7-4
+       to no cell and no row.
+     - ``make top-check``, which fails on a plan that asks for 30%
+     - closed
+   * - RV7-6
+     - low
+     - The height added the nominal 12 um channel where the placed lanes stand
+       11.772 um apart, which made the die one row pair taller than needed
+       (236.5 um\ :sup:`2`).
+     - The height is derived from the lanes as the partition grid places
+       them.
+     - ``make new-outline``
+     - closed. 218.16 um in place of 218.7 um
+   * - RV7-7
+     - low
+     - The plan kept release 1.0's clock budget per um, release 1.3's flat
+       insertion, an emit route of 150 um, and a stretch for the scan pins
+       that read as overlapping the ingest pins.
+     - Restated from the new outlines: 0.97 ps a um, emit buses about 240 um,
+       scan and test pins from 10 um above the south edge to 32 um below the
+       channel's middle.
+     - Reading of the specification against the plan and the pin plan
+     - closed
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
@@ -534,3 +620,11 @@ ratio and channel widths, the macro pin channels, the lane area at 52%, the
 macro read and the emit wire within one cycle, a clock path of about 465 um
 under the insertion cap, the IR split, the 21 scan chains and the port at half
 load.
+
+The review of release 1.4's outlines found these sound: the outline
+arithmetic and the region table, the lane at 51.6% and the output partition at
+58.0%, every pin group facing its loads, the APB port in its stretch of the
+south edge, the port strip, which took all 91 mapper buffers with no detour
+round ``u_output``, and the clock routes of about 603 um to the far lanes and
+614 um to ``u_output``. It could not check static drop or the hold-buffer
+share, because no top had been routed on the new die.
