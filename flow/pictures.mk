@@ -11,7 +11,8 @@ PICTURE_PIXELS_ratematch_output = 1000
 PICTURE_PIXELS_small = 800
 
 .PHONY: pictures-all pictures-copy
-pictures-all: $(PICTURE_LEVELS:%=$(PICTURE_ROOT)/%/overview.png) $(PICTURE_ROOT)/ratematch_top/small.png
+pictures-all: $(PICTURE_LEVELS:%=$(PICTURE_ROOT)/%/overview.png) $(PICTURE_ROOT)/ratematch_top/small.png \
+  $(PICTURE_ROOT)/ratematch_top/congestion.png
 
 # Draw each level from its routed DEF, in the level's own settings for the libraries
 $(PICTURE_ROOT)/%/overview.png: build/flow/%/final.def $(PICTURE_SCRIPTS)
@@ -25,12 +26,19 @@ $(PICTURE_ROOT)/ratematch_top/small.png: build/flow/ratematch_top/final.def $(PI
 	$(MAKE) --no-print-directory -f flow/stages.mk -f flow/pictures.mk picture-overview LEVEL=ratematch_top \
 	  PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_PIXELS=$(PICTURE_PIXELS_small)
 
+# Draw the top's congestion after global routing from the router's report
+$(PICTURE_ROOT)/ratematch_top/congestion.png: build/flow/ratematch_top/9_route_global.def flow/picture_congestion.py
+	mkdir -p $(@D)
+	python3 flow/picture_congestion.py --def $< --report build/flow/ratematch_top/reports/9_route_global.congestion.rpt \
+	  --lef build/flow/ratematch_lane/views/ratematch_lane.lef build/flow/ratematch_output/views/ratematch_output.lef --out $@
+
 # Copy the pictures to the run records
 pictures-copy: pictures-all
 	for level in $(PICTURE_LEVELS); do \
 	  cp $(PICTURE_ROOT)/$$level/overview.png $(PICTURE_COMMITTED)/$${level}_overview.png; \
 	done
 	cp $(PICTURE_ROOT)/ratematch_top/small.png $(PICTURE_COMMITTED)/ratematch_top_small.png
+	cp $(PICTURE_ROOT)/ratematch_top/congestion.png $(PICTURE_COMMITTED)/ratematch_top_congestion.png
 
 # One picture, run with the stages of a level, which give the library lists
 ifneq ($(DESIGN),)
