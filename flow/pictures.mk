@@ -5,9 +5,9 @@ PICTURE_ROOT ?= build/flow
 PICTURE_SCRIPTS = flow/picture.tcl flow/picture_overview.tcl
 PICTURE_COMMITTED = runs/pictures
 
-# Width of each picture in pixels. The output partition stands upright and gets fewer.
+# Width of each picture in pixels. The output partition stands upright and narrow, and gets fewer.
 picture_pixels = $(or $(PICTURE_PIXELS_$(1)),1400)
-PICTURE_PIXELS_ratematch_output = 1000
+PICTURE_PIXELS_ratematch_output = 260
 PICTURE_PIXELS_small = 800
 
 .PHONY: pictures-all pictures-copy

@@ -28,6 +28,9 @@ STRAP_PITCH = 5.4
 # setup arc rose from 150 to 193 ps and left the top's mapper input 8 ps. With the margin it is 134 to 147 ps.
 SETUP_MARGIN = 60
 
+# Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
+PICTURE_WIDTH = 260
+
 # Placement and scan: two chains on clk
 PLACE_DENSITY = 0.72
 SUPPLY_PIN_LAYER = M6

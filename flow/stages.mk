@@ -232,14 +232,14 @@ check_bad: $(RESULTS_DIR)/$(CHECK_STAGE).odb
 
 # Picture of the placed level
 $(RESULTS_DIR)/6_place_detail.png: $(RESULTS_DIR)/6_place_detail.odb
-	PICTURE_DEF=$(RESULTS_DIR)/6_place_detail.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/6_place_detail.def PICTURE_FILE=$@ PICTURE_PIXELS=$(or $(PICTURE_WIDTH),1400) $(RUN_VIEWER) flow/picture.tcl
 
 # Pictures of a later stage, and of its clock nets alone
 $(RESULTS_DIR)/final.png: $(RESULTS_DIR)/final.odb
-	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/final.def PICTURE_FILE=$@ PICTURE_PIXELS=$(or $(PICTURE_WIDTH),1400) $(RUN_VIEWER) flow/picture.tcl
 
 $(RESULTS_DIR)/%.clock.png: $(RESULTS_DIR)/%.odb
-	PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ $(RUN_VIEWER) flow/picture_clock.tcl
+	PICTURE_DEF=$(RESULTS_DIR)/$*.def PICTURE_FILE=$@ PICTURE_PIXELS=$(or $(PICTURE_WIDTH),1400) $(RUN_VIEWER) flow/picture_clock.tcl
 
 FORCE:
 
