@@ -72,6 +72,21 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 61     ratematch_lane      B ECO, sign-off   +44.7     0         +6.8      0          0      8,659        17-release-1-3-signoff.rst
 62     ratematch_output    B ECO, sign-off   +118.1    0         +8.0      0          0      2,087        17-release-1-3-signoff.rst
 63     ratematch_top       B ECO, sign-off   +35.9     0         +10.3     0          0      3,203        17-release-1-3-signoff.rst
+64     ratematch_lane      GDS, 9caad02      +21.5     0         +14.5     0          0      8,956        18-release-1-4-outlines.rst
+65     ratematch_output    GDS, 9caad02      +63.7     0         +14.0     0          0      2,149        18-release-1-4-outlines.rst
+66     ratematch_top       global route      -167.8    -20,312   +15.4     484        n/a    3,756        18-release-1-4-outlines.rst
+67     ratematch_top       detail place      n/a       n/a       n/a       n/a        n/a    n/a          18-release-1-4-outlines.rst
+68     ratematch_top       global route      -242.9    -21,508   +15.1     1,428      n/a    3,342        18-release-1-4-outlines.rst
+69     ratematch_output    GDS, margin 60    +102.5    0         +14.0     0          0      2,156        18-release-1-4-outlines.rst
+70     ratematch_top       GDS, cb4cf7a      +14.6     0         +13.9     1,361      0      3,375        18-release-1-4-outlines.rst
+71     ratematch_lane      GDS, margin 40    +32.2     0         +9.2      0          0      9,054        18-release-1-4-outlines.rst
+72     ratematch_top       GDS, 489d633      +14.0     0         +13.8     1,370      0      3,364        18-release-1-4-outlines.rst
+73     ratematch_lane      GDS, sign-off     +37.3     0         +5.3      0          0      8,966        19-release-1-4-signoff.rst
+74     ratematch_output    GDS, sign-off     +111.0    0         +13.3     0          0      2,122        19-release-1-4-signoff.rst
+75     ratematch_top       GDS, sign-off     +16.5     0         +13.3     0          0      3,270        19-release-1-4-signoff.rst
+76     ratematch_lane      B ECO, sign-off   +37.4     0         +7.3      0          0      8,966        19-release-1-4-signoff.rst
+77     ratematch_output    B ECO, sign-off   +111.1    0         +8.3      0          0      2,123        19-release-1-4-signoff.rst
+78     ratematch_top       B ECO, sign-off   +17.9     0         +8.6      0          0      3,270        19-release-1-4-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -91,3 +106,7 @@ of commit ``3ea6ef0`` on its derived outlines and frozen pins, with sign-off's s
 the one ``make signoff`` of release 1.2, at commit ``e1dbce4``, with sign-off's slack. Runs 58 to 63 are
 the one ``make signoff`` of release 1.3, at commit ``9c3d098``, with sign-off's slack; its layouts equal
 those of release 1.2.
+Runs 64 to 72 lay out release 1.4's outlines with the flow's figures, and their overflow is global
+routing's count of tracks used from the quarter that it keeps in hand (release 1.3's top had 349 there).
+Run 67 stopped in detailed placement on taps under the new keep-outs. Runs 73 to 78 are the one ``make
+signoff`` of release 1.4, at commit ``eb81444``, with sign-off's slack.
