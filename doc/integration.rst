@@ -31,9 +31,10 @@ extracted layout. The range and the skew cover every register and macro clock
 pin of all levels, timed flat by the project's own clock-tree check. The mean
 is over the top's own registers, as the sign-off command measures it, and the
 port budgets of the top count from that mean. The registers behind the top
-ports lie within 12.3 ps of it. The figures come from the release run's
+ports lie within 14.0 ps of it. The figures come from the release run's
 sign-off of the top and from the check in the same run (run record Release
-1.2: layout and sign-off). The B stepping leaves the clock tree unchanged.
+1.4: outlines, layout and sign-off). The B stepping leaves the clock tree
+unchanged.
 
 .. list-table:: Clock arrival, A stepping
    :header-rows: 1
@@ -46,24 +47,24 @@ sign-off of the top and from the check in the same run (run record Release
      - Mean at the top's registers
    * - ``clk``
      - slow
-     - 490.2 to 539.0 ps
-     - 48.8 ps
-     - 494.9 ps
+     - 490.0 to 550.1 ps
+     - 60.2 ps
+     - 492.3 ps
    * - ``clk``
      - fast
-     - 303.8 to 338.6 ps
-     - 34.8 ps
-     - 302.8 ps
+     - 291.6 to 343.9 ps
+     - 52.4 ps
+     - 294.9 ps
    * - ``pclk``
      - slow
-     - 74.1 to 75.3 ps
-     - 1.3 ps
-     - 69.0 ps
+     - 69.2 to 70.1 ps
+     - 0.9 ps
+     - 64.0 ps
    * - ``pclk``
      - fast
-     - 41.9 to 42.9 ps
+     - 39.3 to 40.2 ps
      - 1.0 ps
-     - 39.4 ps
+     - 36.8 ps
 
 The timing models also give each clock's latency inside the level, as its
 clock tree path, so a timer that reads ``ratematch_top`` by its Liberty sees it
@@ -88,8 +89,9 @@ Ports and budgets
 =================
 
 Ingest pins are on the west edge beside the central channel, on M4. Mapper
-pins are on the east edge, on M4. APB, ``pclk``, the resets and the scan pins
-are on the south edge near the clock corner, on M5. Every port except
+pins are on the east edge, on M4. APB and ``pclk`` are on the south edge near
+the clock corner, on M5, and the resets, scan and test pins on the west edge
+below the ingest pins, on M4 (see `Outline and pins`_). Every port except
 ``m_axis_tready`` is registered inside the block with no logic to the pin. The
 top port budgets are in the specification (section Timing budgets), and the
 port behaviour is in the interface.
@@ -182,8 +184,8 @@ throughout scan test and low in functional operation.
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 22
-``VDD`` and 22 ``VSS`` straps on M9, 1.6 um wide, which run north to south
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 20
+``VDD`` and 21 ``VSS`` straps on M9, 1.6 um wide, which run north to south
 over the whole core at a pitch of 21.6 um. Connect the SoC grid to them.
 Below them the top carries M8 straps of the same size, M7 straps at 10.8 um
 and M5 and M6 straps at 5.4 um over its own rows. The M7 straps meet each
@@ -203,25 +205,26 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - Level
      - Share of the 3%
      - At 0.63 V
-     - Release 1.3 run
+     - Release 1.4 run
    * - ``ratematch_lane``
      - 1%
      - 6.3 mV
-     - 0.75% (VDD), 0.57% (VSS)
+     - 0.58%
    * - ``ratematch_output``
      - 1%
      - 6.3 mV
-     - 0.20%
+     - 0.24%
    * - ``ratematch_top``
      - 2%
      - 12.6 mV
-     - 0.85% (VDD), 0.81% (VSS), own check
+     - 1.03% (VDD), 1.38% (VSS), own check
 
 The sign-off command feeds each level over its own supply pins. At the top it
 places each partition's whole current at the partition's centre and reads
-5.74%, which the project lists as a fault of the command. The project's own
+4.65% (VDD) and 4.85% (VSS), which the project lists as a fault of the
+command. The project's own
 check (``make own-ir``) spreads each partition's power over its M6 straps and
-gives the figures above, with each lane at the 84.35 mW of its own workload
+gives the figures above, with each lane at the 85.04 mW of its own workload
 run. The top has not been analysed with the SoC's bump positions.
 
 Routing layers
@@ -253,6 +256,79 @@ leave the layer free. The lane's abstract therefore shows the lane's own M6
 shapes instead of blocking the whole layer. Every other abstract blocks each
 layer that its level uses over the whole outline, and the top's blocks M1 to
 M9, so route the SoC's signals around the block.
+
+Outline and pins
+================
+
+The block is 442.8 x 218.16 um (96,601 um\ :sup:`2`) since release 1.4, and
+its lower left corner is its origin. Release 1.3's outline of 465.696 x
+232.74 um is rebuilt from commit ``9c3d098``. The partitions stand as the
+table gives, with their origins in the block's coordinates.
+
+.. list-table:: Partition instances
+   :header-rows: 1
+   :widths: 20 24 16 40
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+     - Size (um)
+   * - ``u_lane0``
+     - (30.24, 2.16)
+     - R0
+     - 185.328 x 100.98
+   * - ``u_lane2``
+     - (215.568, 2.16)
+     - R0
+     - 185.328 x 100.98
+   * - ``u_lane1``
+     - (30.24, 114.912)
+     - MX
+     - 185.328 x 100.98
+   * - ``u_lane3``
+     - (215.568, 114.912)
+     - MX
+     - 185.328 x 100.98
+   * - ``u_output``
+     - (412.56, 28.944)
+     - R0
+     - 21.168 x 160.38
+
+.. list-table:: Top pins (centre of each pin shape, um)
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Ports
+     - Layer
+     - Place
+   * - ``clk``
+     - M5
+     - south edge, x = 4.044
+   * - ``pclk``
+     - M5
+     - south edge, x = 8.076
+   * - ``apb_*``, ``irq``, ``presetn``
+     - M5
+     - south edge, x = 10.044 to 28.188
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - M4
+     - west edge, y = 10.044 to 76.956
+   * - ``s_axis_*``
+     - M4
+     - west edge, y = 95.58 to 118.14
+   * - ``m_axis_*``
+     - M4
+     - east edge, y = 109.02 to 133.5
+
+The place of every pin is in ``flow/pins/ratematch_top.tcl`` and in the
+block's abstract. The partitions' pins face the central channel. A lane's
+pins are on M5 along its north edge in its own coordinates (``ingest_`` at
+x = 22.2 to 39.7 um, ``block_`` at 44.5 to 85.2 um, the test pins at 87.1
+to 98.2 um, ``clk`` at 92.652 um and ``emit_`` at 144.6 to 146.7 um), which
+the north row's mirroring turns to face south. The output partition's pins
+are on M4, its lane and parameter pins on its west edge at y = 45.9 to
+96.4 um with ``clk`` at 80.22 um, and its mapper pins on its east edge at
+y = 80.1 to 104.6 um, about 9 um from the block's mapper pins.
 
 Placement
 =========
@@ -305,27 +381,27 @@ flavour. Everything else is frozen.
      - Hold buffers, share of cell area
      - Instances added or moved
    * - ``ratematch_lane``
-     - +44.7 ps
-     - +6.8 ps
-     - 86.9 ps
-     - 2.23%
-     - 3 added, 2 resized, 0 moved (0.01%)
+     - +37.4 ps
+     - +7.3 ps
+     - 84.7 ps
+     - 3.11%
+     - 7 added, 8 resized or re-Vt'd, 0 moved (0.01%)
    * - ``ratematch_output``
-     - +118.1 ps
-     - +8.0 ps
-     - 79.5 ps
-     - 2.46%
-     - 86 given the low threshold in place, none added or moved
+     - +111.1 ps
+     - +8.3 ps
+     - 76.0 ps
+     - 2.40%
+     - 22 added, 69 resized or re-Vt'd, 0 moved (0.19%)
    * - ``ratematch_top``
-     - +35.9 ps
-     - +10.3 ps
-     - 84.4 ps
-     - 3.21%
-     - 1 added, 2 re-Vt'd, 0 moved (0.01%)
+     - +17.9 ps
+     - +8.6 ps
+     - 51.8 ps, against the 55.0 ps limit of ``u_output/emit_data[15]``
+     - 3.82%
+     - 3 added, 3 resized or re-Vt'd, 0 moved (0.01%)
 
-The figures are the sign-off command's from the release run at commit ``e1dbce4``
-(run record Release 1.2: layout and sign-off): setup at the slow corner, hold at the fast corner with
-10 ps of uncertainty, and the worst data pin at the slow corner. The ECO extracts its layouts as the
+The figures are the sign-off command's from the release run at commit ``eb81444``
+(run record Release 1.4: outlines, layout and sign-off): setup at the slow corner, hold at the fast corner with
+10 ps of uncertainty, and the worst data pin at the slow corner against its limit. The ECO extracts its layouts as the
 sign-off command does, so its own figures and the command's agree.
 
 The ECO is one script for every level, ``eco/eco.tcl``, which
@@ -387,7 +463,7 @@ both modes.
 ASAP7 has one set of extraction rules, so the one SPEF of each level serves
 the slow, typical and fast corners. The sign-off command extracts its three
 corners from the same rules. The A stepping's SPEF is the flow's own extraction, which on
-the A top reads 48.7 pF of wire capacitance against 45.2 pF in the sign-off
+release 1.2's A top read 48.7 pF of wire capacitance against 45.2 pF in the sign-off
 command's extraction of the same layout, with net resistances within 2%. The B
 stepping's SPEF is extracted as the sign-off command extracts it, and is the same
 file apart from its date line.
