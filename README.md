@@ -10,37 +10,40 @@ one `ratematch_output` partition.
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.3, whose design and scripts are those of commit `9c3d098`, where one `make signoff`
-from a clean clone rebuilt and judged both steppings (`runs/17-release-1-3-signoff.rst`). Against
-release 1.2 the RTL and the layouts are unchanged. The lane partition now has a self-checking testbench
-of its own (`tb/lane/`), which drives its ports as the top and the output partition do and checks every
-lane output in every cycle, and which is the bench of the lane's sign-off. A fourth independent review,
-of that bench, is in `doc/design_review.rst` (RV6-1 to RV6-10). The subsystem bench's seed-7 stall run
-now takes full NR buffers with E up to 196,616.
+This is release 1.4, whose design and scripts are those of commit `eb81444`, where one `make signoff`
+from a clean clone rebuilt and judged both steppings (`runs/19-release-1-4-signoff.rst`). Against
+release 1.3 the RTL, the benches and the limits are unchanged, and every outline is fitted to what the
+level holds. The top is 442.8 x 218.16 um (96,601 um2, aspect 2.03), 10.9% smaller than release 1.3's
+465.696 x 232.74 um, which you can rebuild from commit `9c3d098`. The lanes are 185.328 x 100.98 um
+(aspect 1.85) and the output partition 21.168 x 160.38 um, a tall strip beside the channel with a row of
+port buffers between it and the mapper pins. The specification derives the outlines (section Outlines
+after synthesis), and a fifth independent review, of this plan, is in `doc/design_review.rst` (RV7-1 to
+RV7-7).
 
-The lane and the output partition give SIGNOFF PASS at both steppings. The lane's own bench catches 26 of
-30 in the lane's mutant draw (control 16 of 20), with 98.5% of lines and 97.4% of branches covered; the
-four survivors are each proved unobservable under the legal ranges (`tests/formal`). The top passes every
-check but `ir`, where the sign-off command puts each partition's whole current at the partition's centre
-and reads 5.74% VDD, a fault of the command (a `tool:` row in `signoff/pending`). The project's own drop
-check, which spreads each partition's current over its straps, stands in for it and passes. The B
-stepping passes the same checks as A, its raised transition and hold targets included.
+The lane and the output partition give SIGNOFF PASS at both steppings. The top passes every check but
+`ir`, where the sign-off command puts each partition's whole current at the partition's centre and reads
+4.65% VDD, a fault of the command (a `tool:` row in `signoff/pending`). The project's own drop check,
+which spreads each partition's current over its straps, stands in for it and passes. The B stepping
+passes the same checks as A, its raised transition and hold targets included.
 
-What remains open: the top's two `tool:` drop rows; two review findings on the lane bench, RV6-4 (the
-specification gives no number for the idle cycles at a change between a packed block and another kind,
-so the bench does not bound them) and RV6-7 (the lane bench runs only on a two-state simulator, so its
-unknown-value checks cannot fire); and the bounds in the lane bench that leave one cycle on the RTL (NR
-ingest to first read, 7 of 8 cycles, and NR data behind a turbo block, 10 of 11).
+What remains open: the top's two `tool:` drop rows; flat setup of +23.6 ps against the +26.6 ps of
+release 1.1 that this release aimed at, limited by the mapper's `m_axis_tready`, whose setup and hold
+share about 40 ps inside the specification's budgets (run record 19); the channel's congestion at global
+route, 1,370 tracks used from the router's reserve (RV7-3), which detailed routing clears; two review
+findings on the lane bench, RV6-4 (no number in the specification for the idle cycles at a change between
+a packed block and another kind) and RV6-7 (the lane bench runs only on a two-state simulator); and the
+bounds in the lane bench that leave one cycle on the RTL (NR ingest to first read, 7 of 8 cycles, and NR
+data behind a turbo block, 10 of 11).
 
-The subsystem places about 262,000 cells against the 125,000 that the plan estimated. The lane's
+The subsystem places about 275,000 cells against the 125,000 that the plan estimated. The lane's
 selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
 specification's levels table gives each level's synthesized and placed counts and their causes. No
 function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commit `9c3d098`: the sign-off command's reports of the six
-configurations and the project's own checks in the same run (`runs/17-release-1-3-signoff.rst`,
+All figures come from the release run at commit `eb81444`: the sign-off command's reports of the six
+configurations and the project's own checks in the same run (`runs/19-release-1-4-signoff.rst`,
 `runs/signoff.csv`). A is the first stepping and B the hold and transition ECO on A's routed layouts.
 Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only register-file
 macros, so macro paths are estimates). Bold marks a miss.
@@ -48,21 +51,21 @@ macros, so macro paths are estimates). Bold marks a miss.
 | Target (specification) | Limit A / B | Lane A | Lane B | Output A | Output B | Top A | Top B |
 |---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | PASS | PASS | OPEN (`ir`, tool) | OPEN (`ir`, tool) |
-| Setup slack, slow corner, `func` | >= 0 | +44.7 ps | +44.7 ps | +118.0 ps | +118.1 ps | +33.9 ps | +35.9 ps |
-| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +13.1 ps | +6.8 ps | +12.4 ps | +8.0 ps | +15.3 ps | +10.3 ps |
-| Flat setup / hold across the levels (own check) | >= 0 | | | | | +9.2 / +13.1 ps | +17.2 / +6.7 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | | | 539.0 ps | 543.8 ps |
-| Core clock skew, flat (own check) | <= 100 ps | | | | | 48.8 ps | 44.9 ps |
-| Clock slew at every tree pin (own check) | <= 80 ps | 63.6 ps | 64.1 ps | 52.8 ps | 50.7 ps | 61.3 ps | 58.0 ps |
-| Worst data slew | <= 120 / 90 ps | 112.0 ps | 86.9 ps | 79.5 ps | 79.5 ps | 114.7 ps | 84.4 ps |
+| Setup slack, slow corner, `func` | >= 0 | +37.3 ps | +37.4 ps | +111.0 ps | +111.1 ps | +16.5 ps | +17.9 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +5.3 ps | +7.3 ps | +13.3 ps | +8.3 ps | +13.3 ps | +8.6 ps |
+| Flat setup / hold across the levels (own check) | >= 0 | | | | | +23.6 / +12.8 ps | +25.0 / +8.3 ps |
+| Core clock insertion, flat (own check) | <= 595 ps | | | | | 550.1 ps | 553.1 ps |
+| Core clock skew, flat (own check) | <= 100 ps | | | | | 60.2 ps | 60.0 ps |
+| Clock slew at every tree pin (own check) | <= 80 ps | 63.1 ps | 64.0 ps | 62.6 ps | 62.8 ps | 67.0 ps | 66.7 ps |
+| Worst data slew | <= 120 / 90 ps | 93.1 ps | 84.7 ps | 76.0 ps | 76.0 ps | 114.1 ps | 51.8 ps (pin limit 55.0) |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 2.23% | 2.23% | 2.46% | 2.46% | 3.21% | 3.21% |
-| Instances added plus moved by the ECO | <= 3% | | 0.01% | | 0% | | 0.01% |
-| Starting utilization (own check) | 52% / 58% | 51.9% | frozen | 57.8% | frozen | | |
-| Top channel width (own check) | <= 12 um | | | | | 11.664 um | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.75% | 0.75% | 0.20% | 0.20% | **5.74%** (tool) | **5.74%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | | | 0.85% / 0.81% | 0.85% / 0.81% |
-| Lane power, its own workload run (TT) | | 84.35 mW | 84.35 mW | | | | |
+| Hold buffers, share of cell area (own check) | < 8% | 3.11% | 3.11% | 2.40% | 2.40% | 3.82% | 3.82% |
+| Instances added plus moved by the ECO | <= 3% | | 0.01% | | 0.19% | | 0.01% |
+| Starting utilization (own check) | 52% / 58% | 51.6% | frozen | 58.0% | frozen | | |
+| Top channel width (own check) | <= 12 um | | | | | 11.772 um | frozen |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.58% | 0.58% | 0.24% | 0.24% | **4.85%** (tool) | **4.85%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | | | 1.03% / 1.38% | 1.03% / 1.38% |
+| Power, the sign-off command's workload (TT) | | 85.04 mW | 85.04 mW | 3.32 mW | 3.32 mW | 347.15 mW, all levels | 347.14 mW |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% |
 | Line / branch coverage, the level's bench | 90% | 98.5% / 97.4% | same | 100% / 100% | same | 99.2% / 98.5% | same |
@@ -71,8 +74,8 @@ macros, so macro paths are estimates). Bold marks a miss.
 | One beat a cycle, NR blocks with a short prefix (own runs) | every block | | | | | 0 of 190 and 0 of 485 over | same RTL |
 | One beat a cycle, turbo blocks below 11 rows (own run) | every block | | | | | 0 of 652 over | same RTL |
 | First read to first word (latency and rate runs) | <= 15 + c cycles | | | | | 10 + c cycles (9 in short turbo blocks) | same RTL |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 57,808 | 57,811 | 11,385 | 11,385 | 19,553 | 19,554 |
-| Die (um), outline derived at release 1.2 | 52% / 58% start | 172.4 x 108.0 | same | 41.0 x 81.5 | same | 465.7 x 232.7 | same |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 60,720 | 60,727 | 11,684 | 11,706 | 20,614 | 20,617 |
+| Die (um), release 1.4 outlines | top at most 97,000 um2, 1.8 to 2.2 | 185.328 x 100.98 | same | 21.168 x 160.38 | same | 442.8 x 218.16 (96,601 um2, 2.03) | same |
 
 ## Layout of the repository
 
