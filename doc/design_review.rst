@@ -541,9 +541,9 @@ run has not been made.
        (96,601 um\ :sup:`2`, aspect 2.03).
      - The top's global placement and global route, and the floorplan check
        of the band (``make top-check``)
-     - closed. The band holds 1,283 um\ :sup:`2`, 49.2% of its rows, no queue
-       flop stands east of x = 350 um, and the top's setup at global route is
-       +3.5 ps
+     - closed. In the release run the band holds 1,305 um\ :sup:`2`, 50.1% of
+       its rows, no queue flop stands east of x = 348 um, and the top's setup
+       at global route is +8.1 ps
    * - RV7-2
      - high
      - With the queue split, the top's own registers were clocked at 586 ps
@@ -555,8 +555,9 @@ run has not been made.
        The specification gives the flat figures of the outline that they were
        measured on.
      - ``make own-clock-tree`` on the routed layouts
-     - closed. Own tree 367 to 386 ps at the clock stage, taps balanced at
-       530 to 544 ps, flat insertion at most 545.0 ps and skew 60.7 ps
+     - closed. In the release run the own tree is 430 to 447 ps at the clock
+       stage, the taps are balanced at 520 to 526 ps, and the flat insertion is
+       490.0 to 550.1 ps with a skew of 60.2 ps
    * - RV7-3
      - medium
      - The channel's 442 bus nets take 88% of the 500 tracks that global
@@ -569,7 +570,7 @@ run has not been made.
        internal nets run along the channel. No partial blockage was put on
        the channel.
      - The top's global route and detailed route
-     - open. Global routing still reports 1,361 tracks of overflow, all
+     - open. Global routing still reports 1,370 tracks of overflow, all
        within the quarter that it keeps in hand and none beyond the tracks
        that exist, and detailed routing ends with no marker
    * - RV7-4
@@ -582,7 +583,8 @@ run has not been made.
        beyond 35 um from the channel's middle, and north and south of
        ``u_output``.
      - The floorplan check of keep-outs and rows (``make top-check``)
-     - closed. The channel before ``u_output`` holds 9.3 um\ :sup:`2` of cells
+     - closed. The channel before ``u_output`` holds 11.5 um\ :sup:`2` of cells
+       in the release run
    * - RV7-5
      - low
      - CI's floorplan check held the top's cells only over the whole core

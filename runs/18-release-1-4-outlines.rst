@@ -87,11 +87,12 @@ Top die (um)                               438.048 x 218.7   442.8 x 218.16    4
 Top setup / hold                           -167.8 / +15.4    +14.6 / +13.9     +14.0 / +13.8
                                            (global route)
 Global route overflow, top (tracks)        484               1,361             1,370
-Own registers at the clock stage           519 to 541 ps     367 to 386 ps     367 to 386 ps
-Taps after balance                         589 to 593 ps     530 to 544 ps     530 to 544 ps
+Own registers at the clock stage           519 to 541 ps     367 to 386 ps     430 to 447 ps
+Taps after balance                         589 to 593 ps     530 to 544 ps     520 to 526 ps
 Lane setup / hold                          +21.5 / +14.5     +21.5 / +14.5     +32.2 / +9.2
 Output setup / hold                        +63.7 / +14.0     +102.5 / +14.0    +102.5 / +14.0
 =========================================  ================  ================  ================
 
 The layouts of the last column, with pins frozen from them at commit ``eb81444``, are those of the
-release run (``runs/19-release-1-4-signoff.rst``).
+release run (``runs/19-release-1-4-signoff.rst``), and its clock-stage figures are read from that run's
+build, whose reports match this layout's line for line.
