@@ -169,6 +169,12 @@ Hand-off
 ``make handoff`` rebuilt the views of both steppings from the release run's build folder, 27 files a
 stepping, listed in ``build/handoff/a/MANIFEST`` and ``build/handoff/b/MANIFEST``.
 
+Continuous integration
+----------------------
+
+``.ci/run`` passed on a clean clone of commit ``b324f37``, which holds this release's design and all but
+its last notes, with an empty ``HOME``, in 871 s (``test: finished in 871 s with status 0``).
+
 Not checked
 -----------
 
