@@ -75,6 +75,7 @@
       "tb/rm_tb_axis_check.sv",
       "tb/rm_tb_case.sv",
       "tb/rm_tb_ingest_hold.sv",
+      "tb/rm_tb_queue.sv",
       "tb/rm_tb_scoreboard.sv",
       "tb/rm_tb_source.sv",
       "tb/rm_tb_stall.sv",

@@ -36,7 +36,15 @@ module ratematch_tb;
   localparam logic [11:0] IRQ_STATUS = 12'h018;
   localparam logic [11:0] IRQ_ENABLE = 12'h01C;
   localparam logic [11:0] LAST_DROP = 12'h020;
+
+  // stepping: C reads revision 1 in ID and sets STATUS bit 5 while the descriptor queue is full
+`ifdef RM_STEPPING_AB
   localparam logic [31:0] ID_VALUE = 32'h524D_0100;
+  localparam bit QUEUE_FULL_BIT = 0;
+`else
+  localparam logic [31:0] ID_VALUE = 32'h524D_0101;
+  localparam bit QUEUE_FULL_BIT = 1;
+`endif
 
   // beat kinds and stall modes
   localparam int STRAY = 0;
@@ -132,6 +140,8 @@ module ratematch_tb;
   bit     latency_run = 0;
   bit     holding = 0;
   longint hold_release_cycle = -1;
+  bit     status_watch = 0;
+  bit     status_watching = 0;
 
   // Clock, with the period from +period_ns
   initial begin
@@ -231,11 +241,13 @@ module ratematch_tb;
 
   rm_tb_ingest_hold u_ingest_hold ();
 
+  rm_tb_queue #(.FULL_BIT(QUEUE_FULL_BIT)) u_queue ();
+
   // Failures
 
   function automatic int error_total();
     return errors + u_case.errors + u_scoreboard.errors + u_apb.errors + u_m_check.errors + u_s_check.errors
-           + u_ingest_hold.errors;
+           + u_ingest_hold.errors + u_queue.errors;
   endfunction
 
   function automatic void fail(string text);
@@ -284,6 +296,7 @@ module ratematch_tb;
     u_ingest_hold.clear();
     u_s_check.clear();
     u_m_check.clear();
+    u_queue.clear();
     ingest_disabled_cycle = -1;
     progress_cycle = cycle;
   endfunction
@@ -416,6 +429,7 @@ module ratematch_tb;
     bit gap;
     bit idle;
     logic s_ready;
+    int started_before;
 
     cycle++;
     rm_tb_macro_log::cycle = cycle;
@@ -473,6 +487,7 @@ module ratematch_tb;
     m_ready = m_ready_force >= 0 ? m_ready_force[0] : !u_ready_stall.stall();
     m_ready = m_ready && core_armed && !filling && !holding;
     m_axis_tready = m_ready;
+    started_before = u_scoreboard.started_count;
     if (rst_n) begin
       u_m_check.observe(cycle, m_axis_tvalid, m_ready, {m_axis_tuser, m_axis_tkeep, m_axis_tlast, m_axis_tdata});
     end else begin
@@ -483,6 +498,9 @@ module ratematch_tb;
       if (m_ready) begin
         u_scoreboard.word(cycle, m_axis_tdata, m_axis_tkeep, m_axis_tlast, m_axis_tuser);
         progress_cycle = cycle;
+        if (u_scoreboard.started_count != started_before) begin
+          u_queue.block_started(u_scoreboard.last_started);
+        end
       end else begin
         u_scoreboard.stall_count++;
       end
@@ -514,6 +532,9 @@ module ratematch_tb;
     if (u_source.accepted && rst_n) begin
       progress_cycle = cycle;
       fill_progress_cycle = cycle;
+      if (u_source.accepted_kind == HEADER1 && u_source.accepted_block >= 0) begin
+        u_queue.descriptor(u_source.accepted_block);
+      end
       if (u_source.accepted_kind == DATA && u_source.accepted_block >= 0) begin
         u_ingest_hold.data_beat(u_source.accepted_block, cycle,
                                 u_scoreboard.block_data_beats[u_source.accepted_block] == 0,
@@ -551,6 +572,9 @@ module ratematch_tb;
       hold_release_cycle = -1;
       $display("cycle %0d: mapper port opened for the held lanes", cycle);
     end
+
+    // Record the descriptor queue's bounds
+    u_queue.sample(cycle);
 
     // Open the mapper port once every lane holds its blocks
     if (filling && (data_done_count >= fill_target || cycle - fill_progress_cycle > FILL_IDLE)) begin
@@ -657,6 +681,40 @@ module ratematch_tb;
     end
   endtask
 
+  // Read STATUS and check bit 5 against the descriptor queue over the read's cycles
+  task automatic status_read(output logic [31:0] value, input string what);
+    longint start;
+    bit error;
+    bit completed;
+    start = cycle;
+    u_apb.transfer(1, 0, STATUS, '0, -1, 0, value, error, completed);
+    if (completed && error) begin
+      fail($sformatf("%s: read of STATUS ended with PSLVERR", what));
+    end else if (completed) begin
+      check_length(4, 8, what);
+      u_queue.check(value, start, cycle, what);
+    end
+  endtask
+
+  task automatic status_expect(input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    status_read(value, what);
+    if (value !== expected) begin
+      fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", what, STATUS, value, expected));
+    end
+  endtask
+
+  // Read STATUS over and over while the stream runs
+  task automatic watch_status();
+    logic [31:0] value;
+    status_watching = 1;
+    while (status_watch) begin
+      status_read(value, "STATUS during traffic");
+      wait_pclk(2);
+    end
+    status_watching = 0;
+  endtask
+
   // Poll a register until its masked value matches, for up to count reads
   task automatic apb_poll(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] expected,
                           input int count, input string what);
@@ -688,6 +746,11 @@ module ratematch_tb;
     int stop;
     u_ready_stall.configure(ready_mode, seed);
     u_gap_stall.configure(gap_mode, seed + 1000);
+    status_watch = 1;
+    fork
+      watch_status();
+    join_none
+    wait_pclk(1);
     first = 0;
     for (int group = 0; group <= (fill ? u_case.refill_count : 0); group++) begin
       stop = fill && group < u_case.refill_count ? u_case.refill_at[group] : u_case.descriptor_count;
@@ -700,6 +763,10 @@ module ratematch_tb;
       push_case(first, stop, 0);
       wait_done();
       first = stop;
+    end
+    status_watch = 0;
+    while (status_watching) begin
+      @(posedge pclk);
     end
   endtask
 
@@ -989,7 +1056,7 @@ module ratematch_tb;
     // Reset values
     apb_expect(ID, ID_VALUE, "ID after reset");
     apb_expect(CONTROL, 32'h1, "CONTROL after reset");
-    apb_expect(STATUS, 32'h0, "STATUS after reset");
+    status_expect(32'h0, "STATUS after reset");
     apb_expect(DROP_COUNT, 32'h0, "DROP_COUNT after reset");
     apb_expect(LENGTH_ERROR_COUNT, 32'h0, "LENGTH_ERROR_COUNT after reset");
     apb_expect(BLOCK_COUNT, 32'h0, "BLOCK_COUNT after reset");
@@ -1023,7 +1090,7 @@ module ratematch_tb;
     apb_write(ID, 32'h0);
     apb_write(STATUS, 32'hFFFF_FFFF);
     apb_expect(ID, ID_VALUE, "ID after a write");
-    apb_expect(STATUS, 32'h0, "STATUS after a write");
+    status_expect(32'h0, "STATUS after a write");
 
     // Read-write registers hold only their own bits
     apb_write(IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -1092,7 +1159,7 @@ module ratematch_tb;
     apb_write(CONTROL, 32'h0);
     ingest_disabled_cycle = cycle;
     wait_cycles(400);
-    apb_read(STATUS, value);
+    status_read(value, "STATUS with ingest disabled");
     if (value[4] !== 1'b0) begin
       fail($sformatf("STATUS 0x%08h shows ingest inside a block with ingest disabled", value));
     end
@@ -1112,7 +1179,7 @@ module ratematch_tb;
     while (!u_source.pausing) begin
       @(posedge clk);
     end
-    apb_read(STATUS, value);
+    status_read(value, "STATUS inside a paused block");
     if (value[4] !== 1'b1 || value[3:0] == 4'h0) begin
       fail($sformatf("STATUS 0x%08h inside a paused block, expected bit 4 and a lane bit", value));
     end
@@ -1153,7 +1220,7 @@ module ratematch_tb;
     if (int'(value) < lower || int'(value) > upper) begin
       fail($sformatf("BLOCK_COUNT reads %0d after a clear during traffic, expected %0d to %0d", value, lower, upper));
     end
-    apb_expect(STATUS, 32'h0, "STATUS when idle");
+    status_expect(32'h0, "STATUS when idle");
     apb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS at the end");
     apb_expect(DROP_COUNT, 32'h0, "DROP_COUNT at the end");
     $display("cycle %0d: %0d replays, %0d blocks out, BLOCK_COUNT %0d", cycle, replays, u_scoreboard.done_count, value);
@@ -1203,6 +1270,7 @@ module ratematch_tb;
     end
     wait_apb_sees_release();
     apb_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after a write during the core reset");
+    status_read(data, "STATUS after a core reset in a block's data");
 
     // At a descriptor, with a read in the first pclk cycle after the reset
     while (u_scoreboard.done_count < done_at_release + 3) begin
@@ -1219,6 +1287,7 @@ module ratematch_tb;
     end
     $display("read in the first pclk cycle after rst_n ended %s", string'(error ? "with PSLVERR" : "normally"));
     wait_apb_sees_release();
+    status_read(data, "STATUS after a core reset at a descriptor");
     apb_write(IRQ_ENABLE, 32'h1);
     apb_expect(IRQ_ENABLE, 32'h1, "IRQ_ENABLE written after the core reset");
 
@@ -1356,6 +1425,7 @@ module ratematch_tb;
       end
       wait_apb_sees_release();
       apb_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after both resets");
+      status_read(data, "STATUS after both resets");
       $display("cycle %0d: both resets at transfer cycle %0d done, %0d blocks out", cycle, offset,
                u_scoreboard.done_count);
     end
@@ -1423,9 +1493,11 @@ module ratematch_tb;
       default: fail({"unknown test ", test_name});
     endcase
 
-    // Nothing more may come out
+    // Nothing more may come out, and STATUS shows the design idle
     m_ready_force = 1;
     wait_cycles(200);
+    status_expect(32'h0, "STATUS at the end of the run");
+    u_queue.report();
     check_rates();
     u_ingest_hold.final_check(show_blocks);
     finishing = 1;

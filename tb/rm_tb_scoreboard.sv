@@ -43,6 +43,8 @@ module rm_tb_scoreboard;
   int lane_previous [4] = '{-1, -1, -1, -1};
   int first_open = 0;
   int done_count = 0;
+  int started_count = 0;
+  int last_started = -1;
   int abandoned_count = 0;
   int outstanding = 0;
   int errors = 0;
@@ -258,6 +260,8 @@ module rm_tb_scoreboard;
       block_state[b] = ACTIVE;
       block_lane[b] = lane;
       block_first_word[b] = cycle;
+      started_count++;
+      last_started = b;
       block_stalls[b] = stall_count;
       lane_block[lane] = b;
       for (int other = 0; other < 4; other++) begin
