@@ -68,7 +68,8 @@ model-test:
 	python3 -m pytest -q -p no:cacheprovider tests
 
 # The bench on the RTL at every level; a partition's run is the top's bench by instance. The top, whose RTL
-# holds every unit, also runs the mutants and the coverage.
+# holds every unit, also runs the mutants and the coverage on the live C stepping, and the bench alone on the
+# A and B steppings.
 bench: bench-partitions bench-top
 
 bench-partitions:
@@ -79,9 +80,14 @@ bench-partitions:
 	  exit $$status
 
 bench-top:
-	@start=$$(date +%s); \
-	  signoff run -j $(MUTANT_THREADS) signoff/ratematch_top.toml --only lock,design,bench,coverage,mutants \
-	    --out build/signoff/ratematch_top.bench; status=$$?; \
+	@start=$$(date +%s); status=0; \
+	  signoff run -j $(MUTANT_THREADS) signoff/ratematch_top_c.toml --only lock,design,bench,coverage,mutants \
+	    --out build/signoff/ratematch_top_c.bench || status=1; \
+	  echo "bench-top: C stepping finished in $$(( $$(date +%s) - start )) s"; \
+	  start_ab=$$(date +%s); \
+	  signoff run -j $(MUTANT_THREADS) signoff/ratematch_top.toml --only lock,design,bench \
+	    --out build/signoff/ratematch_top.bench || status=1; \
+	  echo "bench-top: A and B steppings finished in $$(( $$(date +%s) - start_ab )) s"; \
 	  echo "bench-top: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 # Continuous integration: the lane through global placement with the flow's own checks, its floorplan
