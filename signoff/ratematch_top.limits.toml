@@ -68,8 +68,8 @@ min = 32.0
 figure = "bench_ldpc_ingest_gbps" # LDPC data beats accepted per block
 min = 64.0
 
-# Outline of about 2:1 around four lanes, the output partition, the top's own strip and channels of at
-# most 12 um: 465.696 x 232.74 um (108,386 um2); the ceiling leaves 1.5% for row and pin-pitch rounding
+# Outline of about 2:1 fitted to what the top holds: four lanes, the output partition in the east strip,
+# the top's own west strip and channels of at most 12 um: 442.8 x 218.16 um (96,601 um2)
 [[goal]]
 figure = "die_area_um2"
-max = 110000.0
+max = 97000.0
