@@ -108,17 +108,23 @@ ci-early: ci-flow
 # file does not waive fails
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 LINT = verilator --lint-only -Wall rtl/lint_waivers.vlt
-LINT_MODELS = tb/models/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_MODELS = tb/models/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 LINT_RTL_lane = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 LINT_RTL_output = $(sort $(wildcard rtl/common/*.sv rtl/output/*.sv))
 LINT_RTL_top = $(sort $(wildcard rtl/*/*.sv))
 LINT_BAD = build/verif/lint_bad
+
+# The RTL holds the C stepping's function, and this define selects the A and B function in the register file
+AB_DEFINE = RM_STEPPING_AB
 
 .PHONY: lint lint-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-b scan-shift-bad
 lint:
 	@start=$$(date +%s); status=0; \
 	  $(foreach level,$(LEVELS),echo "lint: $(call level_name,$(level))"; \
 	    $(LINT) --top-module $(call level_name,$(level)) $(LINT_RTL_$(level)) $(LINT_MODELS) || status=1;) \
+	  echo "lint: ratematch_top with $(AB_DEFINE)"; \
+	  $(LINT) -D$(AB_DEFINE) --top-module ratematch_top $(LINT_RTL_top) $(LINT_MODELS) || status=1; \
 	  echo "lint: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 # The lint must fail on a copy of the port stage that selects one bit too few of a word's bit count
@@ -133,11 +139,12 @@ lint-bad:
 	@echo "lint-bad: the lint failed on the bad copy, as it must"
 
 # Four-state simulation of the top's RTL from an unknown state through both resets at their minimum lengths,
-# idle ports and a short case: no control output may be unknown
+# idle ports and a short case: no control output may be unknown, in the C function and in the A and B one
 RESET_XCHECK = RUN_FOUR_STATE="$(RUN_FOUR_STATE)" python3 scripts/reset_xcheck.py --cell-models $(CELL_MODELS)
 RESET_XCHECK_BAD = build/verif/reset_xcheck_bad
 reset-xcheck:
 	$(RESET_XCHECK)
+	$(RESET_XCHECK) --work build/verif/reset_xcheck_ab --define $(AB_DEFINE)
 
 # The check must fail on a copy of the port stage whose valid flag keeps its value in reset
 reset-xcheck-bad:

@@ -3,6 +3,7 @@
   "files": [
     "rtl/common/rm_clock_gate.sv",
     "rtl/common/rm_reset_tree.sv",
+    "rtl/common/rm_revision_bit.sv",
     "rtl/common/rm_sram_128x64.sv",
     "rtl/common/rm_sync_bit.sv",
     "rtl/lane/rm_lane_buffer.sv",

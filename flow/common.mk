@@ -8,7 +8,11 @@ MACRO_NAME = fakeregfile_128x64
 MACRO_LEF = $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef
 MACRO_LIB = $(PLATFORM_DIR)/lib/NLDM/$(MACRO_NAME).lib
 RTL_PARAMETERS =
-COMMON_RTL = rtl/common/rm_clock_gate.sv rtl/common/rm_reset_tree.sv rtl/common/rm_sram_128x64.sv rtl/common/rm_sync_bit.sv
+RTL_DEFINES =
+KEEP_CELLS =
+LEVEL_RESULTS =
+COMMON_RTL = rtl/common/rm_clock_gate.sv rtl/common/rm_reset_tree.sv rtl/common/rm_revision_bit.sv \
+  rtl/common/rm_sram_128x64.sv rtl/common/rm_sync_bit.sv
 
 # Threshold flavours: regular cells first, low threshold where timing needs it
 VT = RVT LVT

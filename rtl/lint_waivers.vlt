@@ -4,6 +4,7 @@
 
 // The kit's cell models are not project code. Their specify blocks are the only ones in the sources.
 lint_off -file "*/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+lint_off -file "*/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
 lint_off -rule SPECIFYIGN
 
 // The kit's cell models set a timescale, which the project's sources leave to the tools

@@ -12,7 +12,7 @@ import time
 
 HARNESS = "tests/harness/rm_reset_xcheck_tb.sv"
 MACRO_MODEL = "tb/models/fakeregfile_128x64.sv"
-CLOCK_GATE_MODEL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CELL_MODELS = ["asap7sc7p5t_SEQ_RVT_TT_220101.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 RTL_FOLDERS = ["rtl/common", "rtl/top", "rtl/lane", "rtl/output"]
 CLOSING = re.compile(r"(\d+) passed, (\d+) failed")
 
@@ -29,7 +29,7 @@ def main():
     parser.add_argument("--replace", action="append", default=[], metavar="FILE=COPY",
                         help="simulate COPY in place of the RTL file FILE")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
-                        help="define for the harness, such as CORE_RESET_CYCLES=1")
+                        help="define for the harness and the RTL, such as CORE_RESET_CYCLES=1 or a stepping")
     args = parser.parse_args()
     if not args.simulator:
         sys.exit("reset_xcheck: no simulator command (set RUN_FOUR_STATE)")
@@ -44,8 +44,8 @@ def main():
             sys.exit(f"reset_xcheck: {original} is not a design file")
         files[files.index(original)] = copy
         print(f"reset_xcheck: {copy} stands in for {original}")
-    clock_gate_model = os.path.join(args.cell_models, CLOCK_GATE_MODEL)
-    for path in files + [HARNESS, MACRO_MODEL, clock_gate_model]:
+    cell_models = [os.path.join(args.cell_models, name) for name in CELL_MODELS]
+    for path in files + [HARNESS, MACRO_MODEL] + cell_models:
         if not os.path.isfile(path):
             sys.exit(f"reset_xcheck: missing {path}")
 
@@ -57,7 +57,7 @@ def main():
         for define in args.define:
             out.write(f"+define+{define}\n")
         out.write("\n".join([HARNESS] + files) + "\n")
-        out.write(f"-v {MACRO_MODEL}\n-v {clock_gate_model}\n")
+        out.write("".join(f"-v {path}\n" for path in [MACRO_MODEL] + cell_models))
 
     # Run the simulation and keep its log
     command = shlex.split(args.simulator) + ["-f", file_list, f"+case={args.case}"]

@@ -289,6 +289,7 @@ module ratematch_top (
   logic [119:0] block_start_pos;
   logic [14:0]  block_filler_start;
   logic [14:0]  block_filler_end;
+  logic         queue_full;
 
   rm_top_queue u_queue (
     .clk               (clk),
@@ -348,7 +349,8 @@ module ratematch_top (
     .lane_k0_col       (block_k0_col),
     .lane_start_pos    (block_start_pos),
     .lane_filler_start (block_filler_start),
-    .lane_filler_end   (block_filler_end)
+    .lane_filler_end   (block_filler_end),
+    .full              (queue_full)
   );
 
   rm_top_param u_param (
@@ -444,6 +446,7 @@ module ratematch_top (
     .block_done    (block_done_q),
     .lane_busy     (lane_busy),
     .in_block      (in_block),
+    .queue_full    (queue_full),
     .ingest_enable (ingest_enable),
     .irq_line      (irq_line)
   );

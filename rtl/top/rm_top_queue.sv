@@ -63,7 +63,9 @@ module rm_top_queue (
   output logic [6:0]   lane_k0_col,
   output logic [119:0] lane_start_pos,
   output logic [14:0]  lane_filler_start,
-  output logic [14:0]  lane_filler_end
+  output logic [14:0]  lane_filler_end,
+
+  output logic         full
 );
 
   typedef struct packed {
@@ -251,6 +253,9 @@ module rm_top_queue (
 
   assign send = |send_ready;
   assign send_index = {send_lane, read_slot[send_lane]};
+
+  // Flag a queue with every entry occupied
+  assign full = &occupied;
 
   // Update flags and pointers
   always_ff @(posedge clk) begin

@@ -17,6 +17,7 @@ module rm_top_regs (
   input  logic [3:0]  block_done,
   input  logic [3:0]  lane_busy,
   input  logic        in_block,
+  input  logic        queue_full,
 
   output logic        ingest_enable,
   output logic        irq_line
@@ -31,7 +32,29 @@ module rm_top_regs (
   localparam logic [11:0] ADDR_IRQ_STATUS   = 12'h018;
   localparam logic [11:0] ADDR_IRQ_ENABLE   = 12'h01C;
   localparam logic [11:0] ADDR_LAST_DROP    = 12'h020;
-  localparam logic [31:0] ID_VALUE          = 32'h524D_0100;
+  localparam logic [23:0] ID_BASE           = 24'h524D_01;
+
+  // Select the stepping
+`ifdef RM_STEPPING_AB
+  localparam logic [7:0]  METAL_REVISION    = 8'h00;
+  localparam logic        HAS_QUEUE_FULL    = 1'b0;
+`else
+  localparam logic [7:0]  METAL_REVISION    = 8'h01;
+  localparam logic        HAS_QUEUE_FULL    = 1'b1;
+`endif
+
+  // Metal revision from tie cells
+  logic [7:0] revision;
+
+  for (genvar i = 0; i < 8; i++) begin : g_revision
+    rm_revision_bit #(.VALUE(METAL_REVISION[i])) u_bit (
+      .value(revision[i])
+    );
+  end
+
+  // Report a full descriptor queue from the C stepping on
+  logic status_queue_full;
+  assign status_queue_full = HAS_QUEUE_FULL & queue_full;
 
   logic        control;
   logic [15:0] drop_count;
@@ -121,9 +144,9 @@ module rm_top_regs (
     access_rdata = 32'd0;
     access_error = 1'b0;
     case (access_address)
-      ADDR_ID: access_rdata = ID_VALUE;
+      ADDR_ID: access_rdata = {ID_BASE, revision};
       ADDR_CONTROL: access_rdata = {31'd0, control};
-      ADDR_STATUS: access_rdata = {27'd0, in_block, lane_busy};
+      ADDR_STATUS: access_rdata = {26'd0, status_queue_full, in_block, lane_busy};
       ADDR_DROP_COUNT: access_rdata = {16'd0, drop_count};
       ADDR_LENGTH_COUNT: access_rdata = {16'd0, length_count};
       ADDR_BLOCK_COUNT: access_rdata = block_count;
