@@ -158,6 +158,36 @@ reset-xcheck-bad:
 	grep -q 'FAIL m_axis_tvalid' $(RESET_XCHECK_BAD)/check.log
 	@echo "reset-xcheck-bad: the check failed on the bad copy, as it must"
 
+# Synthesis of the C stepping's top, the RTL without the A and B define, with the A synthesis's script and
+# settings. Its netlist lands in build/eco/ratematch_top_c, where the C stepping's metal-only change starts.
+.PHONY: top-c-synth
+top-c-synth:
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C synth
+
+# Equivalence of the A and B top's synthesized netlist with release 1.4's RTL, taken from commit eb81444 by git
+# archive. It needs the repository's history, so it runs outside CI. The -bad target must fail: it holds the C
+# netlist, whose ID and STATUS differ, against the same RTL.
+BASE_RELEASE = eb81444
+BASE_DIR = build/verif/base_equivalence
+.PHONY: base-rtl base-equivalence base-equivalence-bad
+base-rtl:
+	rm -rf $(BASE_DIR)/release
+	mkdir -p $(BASE_DIR)/release
+	git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_DIR)/release
+	@echo "base-rtl: release RTL of $(BASE_RELEASE) in $(BASE_DIR)/release/rtl"
+
+base-equivalence: base-rtl
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top synth
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl \
+	  BASE_WORK=$(BASE_DIR)/ab
+
+base-equivalence-bad: base-rtl top-c-synth
+	if $(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl \
+	    BASE_WORK=$(BASE_DIR)/c 2>&1 | tee $(BASE_DIR)/c.log; then \
+	  echo "base-equivalence-bad: the check passed the C netlist"; exit 1; fi
+	grep -q 'equivalence: NOT equivalent' $(BASE_DIR)/c.log
+	@echo "base-equivalence-bad: the check failed on the C netlist, as it must"
+
 # Scan shift through every chain of the placed netlists, the top with its partitions in place
 SCAN_STAGE ?= 6_place_detail
 SCAN_SHIFT = RUN_GATE_SIM="$(RUN_GATE_SIM)" python3 scripts/scan_shift.py --cell-models $(CELL_MODELS) --stage $(SCAN_STAGE)

@@ -129,11 +129,12 @@ $(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/views.stamp
 
 views: $(ECO_DIR)/views/$(DESIGN).lef
 
-# Equivalence of the B netlist with the RTL, scan held off, with the A synthesis stages as hints
+# Equivalence of the B netlist with the A and B RTL, scan held off, with the A synthesis stages as hints
 equivalence: $(ECO_DIR)/final.odb
 	$(RUN_EQUIVALENCE) --top $(DESIGN) --netlist $(ECO_DIR)/final.v --stages $(A_DIR)/1_synth/stages \
 	  --work $(ECO_DIR)/equivalence --lib $(SLOW_LIB_FILES) $(MACRO_LIBS) --clock $(CLOCKS) \
-	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) -- $(RTL_FILES) 2>&1 | tee $(ECO_LOGS)/equivalence.log
+	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) $(if $(RTL_DEFINES),--define $(RTL_DEFINES)) -- $(RTL_FILES) 2>&1 \
+	  | tee $(ECO_LOGS)/equivalence.log
 
 # Cells added, moved, resized and re-Vt'd against the A layout, with the frozen cells held in place
 COMPARE_LEFS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \

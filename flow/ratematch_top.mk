@@ -9,6 +9,15 @@ BLACKBOXES = ratematch_lane ratematch_output
 MACRO_LIBS =
 ADDITIONAL_LEFS =
 
+# Stepping: the A and B function by default, whose layout the B ECO and the C metal-only change start from.
+# STEPPING=C synthesizes the C function into the C stepping's own folder, with the same script and settings.
+STEPPING ?= AB
+RTL_DEFINES = $(if $(filter C,$(STEPPING)),,RM_STEPPING_AB)
+LEVEL_RESULTS = $(if $(filter C,$(STEPPING)),build/eco/ratematch_top_c)
+
+# Keep both tie cells of every metal revision bit, the open one too, so that a metal-only change can swap it
+KEEP_CELLS = u_regs.g_revision[*].u_bit.u_high u_regs.g_revision[*].u_bit.u_low
+
 # Partition views from their placed databases
 PARTITIONS = ratematch_lane ratematch_output
 BLOCK_LEFS = $(foreach part,$(PARTITIONS),build/flow/$(part)/views/$(part).lef)

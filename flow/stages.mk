@@ -7,7 +7,7 @@ include flow/$(LEVEL).mk
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 PYTHON ?= python3
-RESULTS_DIR = build/flow/$(DESIGN)
+RESULTS_DIR = $(or $(LEVEL_RESULTS),build/flow/$(DESIGN))
 REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR = $(RESULTS_DIR)/logs
 FLOW_DIR = flow
@@ -22,7 +22,7 @@ LAYOUT_LEFS = $(ADDITIONAL_LEFS) $(BLOCK_LEFS)
 STAMP = $(PYTHON) flow/stamp.py
 
 export PLATFORM_DIR TECH_LEF SC_LEF ADDITIONAL_LEFS LAYOUT_LEFS LIB_FILES MACRO_LIBS PLACE_SITE DESIGN RTL_FILES BLACKBOXES
-export RTL_PARAMETERS
+export RTL_PARAMETERS RTL_DEFINES KEEP_CELLS
 export SDC_FILE RESULTS_DIR REPORTS_DIR FLOW_DIR SYNTH_NETLIST PLAN_TCL THREADS VT DONT_USE_CELLS SYNTH_DONT_USE_CELLS
 export CLOCK_GATE_CELL CLOCK_GATE_MIN_BITS IO_PLACER_H IO_PLACER_V MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 export TAP_CELL_NAME TAP_DISTANCE ROW_MIN_WIDTH PHYSICAL_CELLS PDN_TCL STRAP_PITCH MIN_ROUTING_LAYER MAX_ROUTING_LAYER
@@ -35,7 +35,8 @@ export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT B
 export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
 export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE
 
-.PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence check check_bad script FORCE
+.PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence base_equivalence
+.PHONY: check check_bad script FORCE
 .PHONY: cts repair route_global route final gds pictures
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS_DIR)/2_floorplan.odb
@@ -62,7 +63,7 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR):
 # Synthesis
 $(RESULTS_DIR)/1_synth.stamp: FORCE | $(RESULTS_DIR)
 	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) -- $(DESIGN) $(VT) $(SYNTH_DONT_USE_CELLS) \
-	  $(BLACKBOXES) $(RTL_PARAMETERS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)
+	  $(BLACKBOXES) $(RTL_PARAMETERS) $(RTL_DEFINES) $(KEEP_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp | $(LOG_DIR)
 	rm -rf $(RESULTS_DIR)/1_synth
@@ -208,11 +209,18 @@ $(RESULTS_DIR)/views/$(DESIGN).lef: $(RESULTS_DIR)/views.stamp
 	  | tee $(LOG_DIR)/views_fast.log
 	@test -s $@
 
-# Equivalence of the globally placed netlist with the RTL, scan held off
+# Equivalence of the globally placed netlist with the RTL of its stepping, scan held off
 equivalence: $(RESULTS_DIR)/5_place_global.odb
 	$(RUN_EQUIVALENCE) --top $(DESIGN) --netlist $(RESULTS_DIR)/5_place_global.v --stages $(RESULTS_DIR)/1_synth/stages \
 	  --work $(RESULTS_DIR)/equivalence --lib $(SLOW_LIB_FILES) $(MACRO_LIBS) --clock $(CLOCKS) \
-	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) -- $(RTL_FILES)
+	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) $(if $(RTL_DEFINES),--define $(RTL_DEFINES)) -- $(RTL_FILES)
+
+# Equivalence of the synthesized netlist with another release's RTL, which the caller puts into BASE_RTL
+base_equivalence: $(SYNTH_NETLIST)
+	test -d $(BASE_RTL)
+	$(RUN_EQUIVALENCE) --top $(DESIGN) --netlist $(SYNTH_NETLIST) --stages $(RESULTS_DIR)/1_synth/stages \
+	  --work $(BASE_WORK) --lib $(SLOW_LIB_FILES) $(MACRO_LIBS) --clock $(CLOCKS) \
+	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) -- $(sort $(wildcard $(BASE_RTL)/*/*.sv))
 
 # Floorplan and scan targets held against a placed layout (the detailed one unless CHECK_STAGE names another)
 CHECK_STAGE ?= 6_place_detail
