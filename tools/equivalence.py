@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the reference, the job and the report")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--blackbox", nargs="*", default=[])
+    parser.add_argument("--define", nargs="*", default=[], help="preprocessor defines of the RTL, such as a stepping")
     parser.add_argument("--clock", nargs="+", required=True)
     parser.add_argument("--threads", type=int, default=6)
     parser.add_argument("--wall", type=int, default=1800)
@@ -51,6 +52,8 @@ def main():
         command += ["--lib", lib]
     for box in args.blackbox:
         command += ["--blackbox", box]
+    for define in args.define:
+        command += ["-D", define]
     subprocess.run(command + rtl, cwd=work, check=True)
     strip_port(os.path.abspath(args.netlist), "scan_out", os.path.join(inputs, "net.v"))
     shutil.copytree(os.path.abspath(args.stages), os.path.join(inputs, "stages"))

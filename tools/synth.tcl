@@ -32,6 +32,9 @@ foreach box $::env(BLACKBOXES) {
 foreach parameter $::env(RTL_PARAMETERS) {
   read_rtl -parameter $parameter
 }
+foreach define $::env(RTL_DEFINES) {
+  read_rtl -define $define
+}
 read_rtl -top $design {*}$::env(RTL_FILES)
 
 # Registers as written, for sign-off and equivalence
@@ -41,6 +44,11 @@ set_design_rules -same_polarity
 
 # Clock gates for wide enables; their test enable is tied off until the scan stage
 set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+
+# Cells kept although nothing reads them, such as the open tie cell of a revision bit
+foreach pattern $::env(KEEP_CELLS) {
+  set_dont_touch [get_cells $pattern]
+}
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 synthesize -stages $out/stages
