@@ -1,5 +1,5 @@
 include = "signoff/ratematch_top.limits.toml"
-design = "design.json"
+design = "designs/ratematch_top_ab.json"
 
 [files]
 synth = "build/flow/ratematch_top/1_synth/netlist.v"

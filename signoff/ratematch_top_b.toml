@@ -1,5 +1,5 @@
 include = "signoff/ratematch_top.limits.toml"
-design = "design.json"
+design = "designs/ratematch_top_ab.json"
 
 # B stepping: the A-stepping RTL and synthesized netlist, and the layout after the hold and slew ECO, with
 # the partitions' B views and layouts
