@@ -474,8 +474,8 @@ after ``presetn`` can take up to 2 cycles more (see `Resets at the ports`_).
    * - 0x000
      - ``ID``
      - RO
-     - 0x524D0100
-     - Identification
+     - 0x524D0101
+     - Identification and metal revision
    * - 0x004
      - ``CONTROL``
      - RW
@@ -485,7 +485,7 @@ after ``presetn`` can take up to 2 cycles more (see `Resets at the ports`_).
      - ``STATUS``
      - RO
      - 0x00000000
-     - Lanes and ingest busy
+     - Lanes and ingest busy, descriptor queue full
    * - 0x00C
      - ``DROP_COUNT``
      - RO, any write clears
@@ -517,7 +517,10 @@ after ``presetn`` can take up to 2 cycles more (see `Resets at the ports`_).
      - 0x00000000
      - Failed checks of the last dropped descriptor
 
-Unlisted bits read as 0, and writes to them have no effect.
+Unlisted bits read as 0, and writes to them have no effect. The map is that of
+the C stepping. The A and B steppings read ``ID`` as 0x524D0100 and ``STATUS``
+bit 5 as 0, and are the same in every other bit (specification, section
+Steppings and metal revision).
 
 .. list-table:: Fields
    :header-rows: 1
@@ -526,6 +529,12 @@ Unlisted bits read as 0, and writes to them have no effect.
    * - Register
      - Bits
      - Meaning
+   * - ``ID``
+     - 31:8
+     - 0x524D01
+   * - ``ID``
+     - 7:0
+     - Metal revision: 0x01 in the C stepping, 0x00 in the A and B steppings
    * - ``CONTROL``
      - 0
      - Ingest enable (see `Ingest stream`_)
@@ -536,6 +545,11 @@ Unlisted bits read as 0, and writes to them have no effect.
      - 4
      - 1 while the ingest is inside a block, from the first descriptor beat to
        the last data beat
+   * - ``STATUS``
+     - 5
+     - 1 while every entry of the descriptor queue holds a descriptor, that is
+       while each lane has two accepted blocks whose read parameters the top
+       has not yet sent. Read-only. Always 0 in the A and B steppings.
    * - ``DROP_COUNT``
      - 15:0
      - Descriptors dropped by a range check, saturating at 0xFFFF
@@ -580,6 +594,10 @@ Unlisted bits read as 0, and writes to them have no effect.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is set in
 both. It follows the core's value through two ``pclk`` flops.
+
+``STATUS`` bits 5:0 are sampled in the ``clk`` cycle in which the core side
+performs the read, some ``pclk`` cycles before ``apb_pready`` rises, so a read
+shows the lanes, the ingest and the descriptor queue as they were then.
 
 Partition ports
 ===============
