@@ -6,7 +6,8 @@ RATE_LOG = $(RATE_DIR)/$(RATE_CASE).log
 RATE_FILES = $(RATE_DIR)/files.f
 RATE_SOURCES = $(sort $(wildcard rtl/*/*.sv)) tb/models/fakeregfile_128x64.sv \
   $(sort $(wildcard tb/rm_tb_*.sv)) tb/ratematch_tb.sv
-RATE_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+RATE_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 
 .PHONY: rate-short-prefix
 
@@ -17,7 +18,7 @@ RATE_CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_
 RATE_OPTIONS ?=
 rate-short-prefix:
 	mkdir -p $(RATE_DIR)
-	printf '%s\n' $(RATE_SOURCES) '-v $(RATE_CELL_MODELS)' > $(RATE_FILES)
+	printf '%s\n' $(RATE_SOURCES) $(foreach model,$(RATE_CELL_MODELS),'-v $(model)') > $(RATE_FILES)
 	@echo "rate-short-prefix: latency run on case $(RATE_CASE), log in $(RATE_LOG)"
 	@$(RUN_FOUR_STATE) -f $(RATE_FILES) --top ratematch_tb +test=latency +case=$(RATE_CASE) +show_blocks \
 	  +latency_lanes=1 +error_limit=1000000 +period_ns=1 > $(RATE_LOG) 2>&1; echo $$? > $(RATE_LOG:.log=.status); \
