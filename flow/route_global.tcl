@@ -130,7 +130,24 @@ if {![regexp -line {^Total\s+\d+\s+\d+\s+([\d.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} 
 estimate_parasitics -global_routing
 report_corners $::env(REPORTS_DIR)/9_route_global.before.txt
 global_route -start_incremental
+
+# Repair slew and load with the case analysis on the inputs lifted, and put it back for the timing repair.
+# The timer passes over a net that the constraints hold constant, so a test control's repeaters would be
+# sized for no slew, yet the net switches on entering test mode and sign-off holds it to the slew limit.
+set case_ports {}
+foreach port [get_ports -filter "direction == input" *] {
+  set value [sta::pin_case_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend case_ports $port $value
+    unset_case_analysis $port
+  }
+}
+puts "route_global: [expr {[llength $case_ports] / 2}] inputs under case analysis lifted for the slew repair"
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
+foreach {port value} $case_ports {
+  set_case_analysis $value $port
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 pad_input_hold 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
