@@ -9,6 +9,10 @@ RUN_SYNTHESIS = SYNTH_DIR=$(RESULTS_DIR)/1_synth gatesyn $(SYNTHESIS_SCRIPT)
 # Floorplan, placement and the later layout steps: laypnr, on OpenROAD's Tcl
 RUN_LAYOUT = laypnr -threads $(THREADS) -no_splash -exit
 
+# laypnr's own commands for the routed repair and the route finish, which the routing stages and the ECO call
+ROUTE_HOOKS = tools/route_hooks.tcl
+export ROUTE_HOOKS
+
 # Parasitics of the B ECO's layouts: OpenROAD, whose extraction sign-off runs. laypnr's own extraction, with
 # the same rules and via resistances, read the top's mapper nets up to 10 ps of slew lower.
 RUN_EXTRACTION = openroad -threads 1 -no_splash -exit
