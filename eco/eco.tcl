@@ -1,6 +1,7 @@
 # B-stepping hold and slew ECO on a routed level
 
 source $::env(FLOW_DIR)/common.tcl
+source $::env(ROUTE_HOOKS)
 set block_dir $::env(ECO_DIR)
 set reports $::env(ECO_REPORTS)
 
@@ -218,7 +219,7 @@ proc eco_round {round} {
   puts "eco: round $round, wires of $destroyed nets taken off"
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_route_$round.drc.rpt -verbose 1
-  set violations [finish_route]
+  set violations [mend_routes]
 
   # Time the round on extracted wires
   extract_layout $::env(ECO_DIR)/round.spef

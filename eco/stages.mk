@@ -14,7 +14,7 @@ ECO_LOGS = $(ECO_DIR)/logs
 ECO_REPORTS = $(ECO_DIR)/reports
 A_SDC = constraints/$(DESIGN).sdc
 B_SDC = eco/$(DESIGN)_b.sdc
-ECO_SCRIPTS = eco/eco.tcl eco/extract.tcl flow/common.tcl
+ECO_SCRIPTS = eco/eco.tcl eco/extract.tcl flow/common.tcl $(ROUTE_HOOKS)
 MODES = func shift
 
 # B-stepping targets

@@ -165,7 +165,7 @@ $(RESULTS_DIR)/9_route_global.odb: $(RESULTS_DIR)/9_route_global.stamp
 
 # Detailed routing
 $(RESULTS_DIR)/10_route.stamp: $(RESULTS_DIR)/9_route_global.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl $(ROUTE_HOOKS) flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(ROUTED_HOLD_MARGIN) $(DONT_USE_CELLS) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
 $(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.stamp
