@@ -79,6 +79,7 @@
       "tb/rm_tb_axis_check.sv",
       "tb/rm_tb_case.sv",
       "tb/rm_tb_ingest_hold.sv",
+      "tb/rm_tb_queue.sv",
       "tb/rm_tb_scoreboard.sv",
       "tb/rm_tb_source.sv",
       "tb/rm_tb_stall.sv",
@@ -99,7 +100,7 @@
       "+test=stalls +case=nr_wide +seed=7",
       "+test=qm +case=qm_mix",
       "+test=malformed +case=malformed",
-      "+test=apb +case=short",
+      "+test=apb +case=queue_full",
       "+test=reset_core +case=short",
       "+test=reset_apb +case=short",
       "+test=reset_both +case=short",
