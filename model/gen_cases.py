@@ -606,6 +606,18 @@ def short(case):
     case.nr(MODE_BG2, 6, e=90, rv=0, qm=2, f=6)
 
 
+def queue_full(case):
+    """The blocks of short, then a burst of eight short NR blocks that fills the descriptor queue."""
+    short(case)
+
+    # one data beat each, so that eight descriptors arrive before the parameter unit frees the first entry
+    case.refill()
+    for index in range(8):
+        qm = (2, 4, 6, 8)[index % 4]
+        case.nr(MODE_BG2, 2, e=qm * case.random.randrange(6, 25), rv=index % 4, qm=qm,
+                ncb=case.random.randrange(20, 65), f=case.random.randrange(0, 8), first=index == 0)
+
+
 CASES = {
     "workload": (workload, 101),
     "lte_sweep": (lte_sweep, 102),
@@ -618,6 +630,7 @@ CASES = {
     "turbo_short_rate": (turbo_short_rate, 109),
     "nr_prefix_mid": (nr_prefix_mid, 110),
     "nr_wide": (nr_wide, 111),
+    "queue_full": (queue_full, 112),
 }
 
 

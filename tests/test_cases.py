@@ -130,10 +130,23 @@ def test_sweep_fills_every_lane(name):
             assert -(-desc.e // beat_width(desc.qm)) >= FILL_HOLD_BEATS
 
 
-@pytest.mark.parametrize("name", [name for name in gen_cases.CASES if name not in ("lte_sweep", "nr_sweep")])
+@pytest.mark.parametrize("name", [name for name in gen_cases.CASES
+                                  if name not in ("lte_sweep", "nr_sweep", "queue_full")])
 def test_only_sweeps_refill(name):
     case, _ = gen_cases.build_case(name)
     assert case.refills == []
+
+
+# The apb run sends the group after the refill point of queue_full into idle lanes, again and again. Eight
+# descriptors must arrive before the parameter unit releases the first, so each block has one data beat.
+def test_queue_full_burst():
+    case, results = gen_cases.build_case("queue_full")
+    assert len(case.refills) == 1
+    group = results[case.refills[0]:]
+    assert len(group) == FILL_BLOCKS
+    assert all(not r.dropped and r.desc.is_nr for r in group)
+    assert all(-(-r.desc.ncb // 64) == 1 for r in group)
+    assert len({r.desc.tag for r in group}) == FILL_BLOCKS
 
 
 def test_malformed_covers_every_check(built):
