@@ -23,6 +23,14 @@ module ratematch_tb;
   localparam int FILL_BLOCKS = 8;
   localparam int FILL_IDLE = 300;
 
+  // The apb run fills the descriptor queue in bursts. The queue stays full for only a few clk cycles of each burst,
+  // and a STATUS read samples one cycle, so each burst starts BURST_SHIFT cycles later against pclk than the one
+  // before, and its reads start READ_WAIT pclk cycles after the burst's first pclk edge.
+  localparam int BURSTS = 14;
+  localparam int BURST_SHIFT = 3;
+  localparam int READ_WAIT = 2;
+  localparam int BURST_READS = 2;
+
   localparam int ARBITER_WAIT = 3;
   localparam int ERROR_LIMIT = 30;
 
@@ -1224,6 +1232,62 @@ module ratematch_tb;
     apb_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS at the end");
     apb_expect(DROP_COUNT, 32'h0, "DROP_COUNT at the end");
     $display("cycle %0d: %0d replays, %0d blocks out, BLOCK_COUNT %0d", cycle, replays, u_scoreboard.done_count, value);
+
+    queue_bursts();
+  endtask
+
+  // Fill the descriptor queue with the case's burst group, sent into idle lanes again and again
+  task automatic queue_bursts();
+    logic [31:0] value;
+    int first;
+    int set_before;
+    int set_in_burst;
+    longint start;
+    if (u_case.refill_count == 0) begin
+      fail({"case ", case_name, " has no burst group to fill the descriptor queue"});
+      return;
+    end
+    first = u_case.refill_at[0];
+    u_gap_stall.configure(NEVER, seed);
+    set_before = u_queue.set_reads;
+    for (int burst = 0; burst < BURSTS; burst++) begin
+
+      // Send the burst at its own phase of pclk, and read STATUS while it fills the queue
+      u_queue.restart_peak();
+      set_in_burst = u_queue.set_reads;
+      @(negedge pclk);
+      fork
+        begin
+          wait_cycles(burst * BURST_SHIFT);
+          start = cycle;
+          push_case(first, u_case.descriptor_count, 0);
+        end
+        begin
+          wait_pclk(READ_WAIT);
+          for (int i = 0; i < BURST_READS; i++) begin
+            status_read(value, $sformatf("STATUS in queue burst %0d", burst));
+          end
+        end
+      join
+      set_in_burst = u_queue.set_reads - set_in_burst;
+
+      // Drain, then STATUS must be idle with bit 5 clear
+      wait_done();
+      wait_cycles(40);
+      status_expect(32'h0, $sformatf("STATUS after queue burst %0d", burst));
+      if (!u_queue.reached_full()) begin
+        fail($sformatf("queue burst %0d: at most %0d descriptors queued, so the burst never filled the queue", burst,
+                       u_queue.peak));
+      end
+      $display("cycle %0d: queue burst %0d from cycle %0d, bit 5 set in %0d of %0d reads", cycle, burst, start,
+               set_in_burst, BURST_READS);
+    end
+
+    // C must have shown the full queue at least once
+    if (QUEUE_FULL_BIT && u_queue.set_reads == set_before) begin
+      fail($sformatf("STATUS bit 5 never read 1 in %0d bursts that filled the descriptor queue", BURSTS));
+    end
+    $display("cycle %0d: %0d queue bursts, bit 5 set in %0d reads", cycle, BURSTS, u_queue.set_reads - set_before);
   endtask
 
   // Wait in the rising-edge thread until the source is in the given part of a block

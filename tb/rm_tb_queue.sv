@@ -18,6 +18,9 @@ module rm_tb_queue #(
   int freed = 0;
   int upper [HISTORY];
 
+  // most descriptors queued since the last restart
+  int peak = 0;
+
   // read counts
   int reads = 0;
   int set_reads = 0;
@@ -52,6 +55,15 @@ module rm_tb_queue #(
 
   function automatic void sample(longint cycle);
     upper[int'(cycle % HISTORY)] = taken - freed;
+    peak = taken - freed > peak ? taken - freed : peak;
+  endfunction
+
+  function automatic void restart_peak();
+    peak = taken - freed;
+  endfunction
+
+  function automatic bit reached_full();
+    return peak >= ENTRIES;
   endfunction
 
   // Check a STATUS value that the core read between two cycles. Bit 5 may be 1 only if the queue could have been
