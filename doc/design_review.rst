@@ -630,3 +630,69 @@ south edge, the port strip, which took all 91 mapper buffers with no detour
 round ``u_output``, and the clock routes of about 603 um to the far lanes and
 614 um to ``u_output``. It could not check static drop or the hold-buffer
 share, because no top had been routed on the new die.
+
+Bench changes for the C stepping
+================================
+
+The C stepping adds ``STATUS`` bit 5 and a metal revision in ``ID``. The
+testbench and its vectors changed as listed below against release 1.4's design
+commit ``eb81444``. Each change adds a check or the stimulus for one. No check
+was removed or weakened, and every run keeps its earlier checks.
+
+.. list-table:: Bench changes since ``eb81444``
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Change
+     - Reason
+     - Earlier checks
+   * - ``design.json`` lists ``rtl/common/rm_revision_bit.sv``
+     - The metal revision's tie-cell wrapper is part of the RTL of every
+       stepping.
+     - Unchanged
+   * - ``designs/ratematch_top_ab.json``, a copy of ``design.json`` with
+       ``RM_STEPPING_AB`` for the RTL and the bench
+     - The A and B top is signed off on its own function, and
+       ``design.json`` holds the C function.
+     - The A and B bench runs the same twelve runs as C.
+   * - ``tb/rm_tb_queue.sv`` in the bench files of both descriptions
+     - It holds the ``STATUS`` bit 5 check, which both steppings need.
+     - Unchanged
+   * - ``ID`` expected per stepping in ``tb/ratematch_tb.sv``: 0x524D0101 in
+       C, 0x524D0100 under ``RM_STEPPING_AB``
+     - The low byte of ``ID`` is the metal revision, 1 in C.
+     - Every read of ``ID`` is still compared in full.
+   * - Every ``STATUS`` read goes through one task, which also checks bits
+       31:6 and bit 5 against the bench's count of queued descriptors
+     - Bit 5 is new, and bits 31:6 must stay 0.
+     - The earlier reads keep their expected values and bit tests.
+   * - ``STATUS`` read throughout the stream runs, after each core reset and
+       at the end of every run, where it must read 0
+     - Bit 5 must be 0 outside a full queue, in traffic and after a reset.
+     - Added reads only. The stream runs' word checks are the same.
+   * - Count of queued descriptors in ``tb/rm_tb_queue.sv``, with
+       ``started_count`` and ``last_started`` in ``tb/rm_tb_scoreboard.sv``
+     - The count takes a descriptor at its second beat and frees it at its
+       block's first word, an upper bound on the queue's occupancy.
+     - The scoreboard's matching is unchanged. It only counts started
+       blocks.
+   * - ``tb/rate.mk`` reads the kit's simple-cell model as well
+     - The revision's tie cells are simple cells, and the rate runs'
+       four-state simulation needs their model.
+     - Unchanged
+   * - Case ``queue_full`` from ``model/gen_cases.py``: ``short``'s blocks,
+       then eight one-beat NR blocks after one refill point
+     - Eight descriptors must reach idle lanes faster than the parameter unit
+       frees the first entry.
+     - The other cases are unchanged, byte for byte.
+   * - The apb run takes ``queue_full`` in place of ``short`` and ends with
+       14 queue bursts
+     - Bit 5 must read 1 in at least one burst in C and 0 in A and B, and
+       ``STATUS`` must read 0 after each burst.
+     - The earlier part of the apb run is unchanged. A bit 5 stuck at 0 now
+       fails it.
+   * - ``tests/test_cases.py``: ``test_queue_full_burst`` added, and
+       ``test_only_sweeps_refill`` skips ``queue_full``
+     - ``queue_full`` uses its refill point to mark the burst group, which the
+       new test checks.
+     - Every other case must still have no refill.
