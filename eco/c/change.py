@@ -1,0 +1,455 @@
+#!/usr/bin/env python3
+"""Derive the C-stepping change on the B layout, choose its spare cells and write the patched DEF."""
+
+import argparse
+import json
+import re
+import sys
+
+from layout import Def, Liberty, unescape
+
+# Register and cell names of the change
+TARGET = r"u_handshake\.response_rdata\[5\]"
+OCCUPIED = r"u_queue\.occupied\[(\d)\]"
+ADDRESS = r"u_apb\.request_address\[(\d+)\]"
+REVISION = r"u_regs\.g_revision\[0\]\.u_bit\.u_(high|low)$"
+STATUS_ADDRESS = 0x008
+ADDRESS_BITS = 12
+
+# Reach of a spare's output at the slow corner, from Liberty's transition tables: an x1 gate reaches 90 ps at
+# about 6 fF and a BUFx2 at about 12 fF, some 30 and 60 um of wire on M2 to M4. The reach leaves room for the router's
+# detours.
+GATE_REACH_UM = 15.0
+REPEATER = "BUFx2"
+REPEATER_REACH_UM = 30.0
+
+# Gates of the change: the queue is full when all eight flags are set, which the flip-flops give inverted
+# on QN, and the full flag is read in bit 5 of STATUS. Each gate has the spare kind that implements it, its
+# inputs by pin, and the sources that it is placed near: the last gate sits by the register, so that the
+# one long net is the full flag's.
+GATES = [
+    ("full_01", "NOR2x1", {"A": "occupied_n[0]", "B": "occupied_n[1]"}, ["occupied_n[0]", "occupied_n[1]"]),
+    ("full_23", "NOR2x1", {"A": "occupied_n[2]", "B": "occupied_n[3]"}, ["occupied_n[2]", "occupied_n[3]"]),
+    ("full_45", "NOR2x1", {"A": "occupied_n[4]", "B": "occupied_n[5]"}, ["occupied_n[4]", "occupied_n[5]"]),
+    ("full_67", "NOR2x1", {"A": "occupied_n[6]", "B": "occupied_n[7]"}, ["occupied_n[6]", "occupied_n[7]"]),
+    ("full_03_n", "NAND2x1", {"A": "full_01", "B": "full_23"}, ["full_01", "full_23"]),
+    ("full_47_n", "NAND2x1", {"A": "full_45", "B": "full_67"}, ["full_45", "full_67"]),
+    ("full", "NOR2x1", {"A": "full_03_n", "B": "full_47_n"}, ["full_03_n", "full_47_n"]),
+    ("rdata_5", "AO22x1", {"A1": "full", "A2": "status_read", "B1": "rdata_5_b", "B2": "rdata_5_b"},
+     ["status_read", "rdata_5_b", "register"]),
+]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True, help="routed B layout")
+    parser.add_argument("--liberty", nargs="+", required=True, help="cell libraries, for functions and pins")
+    parser.add_argument("--patched", required=True, help="DEF with the change connected and the old wiring")
+    parser.add_argument("--nets", required=True, help="changed nets, to be routed again, one a line")
+    parser.add_argument("--record", required=True, help="the change in JSON: spares, edits and proof")
+    args = parser.parse_args()
+
+    layout = Def(args.def_file)
+    library = Liberty(args.liberty)
+    netlist = Netlist(layout, library)
+    print("change: %d cells and %d nets in %s" % (len(layout.components), len(layout.nets), args.def_file))
+
+    # Find the register that takes the new bit, the queue's flags and the request address
+    target = netlist.one(TARGET)
+    old_data = netlist.net_of(target, "D")
+    occupied = netlist.indexed(OCCUPIED, 8)
+    address = netlist.indexed(ADDRESS, ADDRESS_BITS)
+    sources = {"rdata_5_b": old_data}
+    for index, inst in occupied.items():
+        sources["occupied_n[%d]" % index] = netlist.net_of(inst, "QN")
+    print("change: %s takes the new bit from %s" % (unescape(target), old_data))
+
+    # Find a net that decodes the STATUS address, proved over every address
+    cases = 1 << ADDRESS_BITS
+    address_nets = {netlist.net_of(inst, "QN"): index for index, inst in address.items()}
+    decode = netlist.tables(address_nets, ADDRESS_BITS, inverted=True)
+    wanted = 1 << STATUS_ADDRESS
+    found = sorted((netlist.distance(net, target), net) for net, table in decode.items() if table == wanted)
+    if not found:
+        blocker("no net decodes address 0x%03X among the %d nets that depend on the address alone"
+                % (STATUS_ADDRESS, len(decode)))
+    sources["status_read"] = found[0][1]
+    print("change: %s is 1 for address 0x%03X alone, of %d addresses (%d such nets)"
+          % (found[0][1], STATUS_ADDRESS, cases, len(found)))
+
+    # Choose the nearest free spare of each gate's kind to the middle of its sources
+    spares = netlist.free_spares()
+    print("change: %d free spares in %d kinds" % (sum(len(cells) for cells in spares.values()), len(spares)))
+    places = {name: netlist.driver_place(net) for name, net in sources.items()}
+    places["register"] = netlist.place(target)
+    chosen = {}
+    for gate, kind, inputs, near in GATES:
+        points = [places[source] for source in near]
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        free = spares.get(kind, [])
+        if not free:
+            blocker("no free %s spare is left for %s" % (kind, gate))
+        best = min(free, key=lambda inst: abs(netlist.place(inst)[0] - x) + abs(netlist.place(inst)[1] - y))
+        free.remove(best)
+        chosen[gate] = best
+        places[gate] = netlist.place(best)
+        print("change: %-10s %-22s %-30s at (%.3f, %.3f) um, %.1f um from its aim"
+              % (gate, layout.components[best]["master"], best, places[gate][0] / layout.units,
+                 places[gate][1] / layout.units, (abs(places[gate][0] - x) + abs(places[gate][1] - y)) / layout.units))
+
+    # Chain free buffers from a gate to a load beyond its reach, each buffer the free one within reach that
+    # lies nearest the load
+    repeaters = {}
+    for gate, kind, inputs, near in GATES:
+        for source in set(inputs.values()) & set(chosen):
+            chain = []
+            here = places[source]
+            reach = GATE_REACH_UM * layout.units
+            while distance(here, places[gate]) > reach:
+                ahead = [inst for inst in spares.get(REPEATER, [])
+                         if distance(netlist.place(inst), places[gate]) < distance(here, places[gate])]
+                within = [inst for inst in ahead if distance(here, netlist.place(inst)) <= reach]
+                if not ahead:
+                    blocker("no free %s lies between %s at (%.3f, %.3f) um and %s, %.0f um apart"
+                            % (REPEATER, source, here[0] / layout.units, here[1] / layout.units, gate,
+                               distance(here, places[gate]) / layout.units))
+                if not within:
+                    best = min(ahead, key=lambda inst: distance(here, netlist.place(inst)))
+                    print("change: no free %s within %.0f um of %s's net; the nearest is %.1f um away" % (
+                        REPEATER, reach / layout.units, source, distance(here, netlist.place(best)) / layout.units))
+                    if distance(here, netlist.place(best)) >= distance(here, places[gate]):
+                        break
+                    ahead = [best]
+                else:
+                    ahead = within
+                best = min(ahead, key=lambda inst: distance(netlist.place(inst), places[gate]))
+                spares[REPEATER].remove(best)
+                chain.append(best)
+                here = netlist.place(best)
+                reach = REPEATER_REACH_UM * layout.units
+                print("change: repeater %-22s %-30s at (%.3f, %.3f) um on %s" % (
+                    layout.components[best]["master"], best, here[0] / layout.units, here[1] / layout.units, source))
+            repeaters[source] = chain
+
+    # Connect the spares: inputs off their tie nets onto the sources, outputs onto new nets, and the register's
+    # D pin onto the last gate
+    edits = []
+    nets = {}
+    feeds = {}
+    for gate, kind, inputs, near in GATES:
+        inst = chosen[gate]
+        output = library.outputs(layout.components[inst]["master"])[0]
+        name = "eco_c_" + gate.replace("_n", "_inverted")
+        nets[gate] = netlist.output_net(inst, output, name)
+        if netlist.net_of(inst, output) != nets[gate]:
+            edits.append(netlist.connect(inst, output, nets[gate]))
+        feeds[gate] = nets[gate]
+        for index, repeater in enumerate(repeaters.get(gate, [])):
+            edits.append(netlist.connect(repeater, "A", feeds[gate]))
+            feeds[gate] = netlist.output_net(repeater, "Y", "%s_repeated_%d" % (name, index + 1))
+            edits.append(netlist.connect(repeater, "Y", feeds[gate]))
+    for gate, kind, inputs, near in GATES:
+        for pin, source in inputs.items():
+            net = sources.get(source) or feeds[source]
+            edits.append(netlist.connect(chosen[gate], pin, net))
+    edits.append(netlist.connect(target, "D", nets["rdata_5"]))
+    edits = [edit for edit in edits if edit["from"] != edit["to"]]
+
+    # Move the revision's bit 0 from its low tie cell to the high one beside it, which leaves the low one on the
+    # high one's open net
+    ties = {}
+    for name in layout.components:
+        match = re.match(REVISION, unescape(name))
+        if match:
+            ties[match.group(1)] = name
+    if set(ties) != {"high", "low"}:
+        blocker("the revision's bit 0 has no pair of tie cells (found %s)" % sorted(ties))
+    revision_net = netlist.net_of(ties["low"], "L")
+    if revision_net is None:
+        blocker("the low tie cell of the revision's bit 0 drives nothing")
+    open_net = netlist.net_of(ties["high"], "H")
+    if open_net is not None and netlist.loads(open_net):
+        blocker("the high tie cell of the revision's bit 0 already drives %s" % open_net)
+    edits.append(netlist.connect(ties["high"], "H", revision_net))
+    if open_net is not None:
+        edits.append(netlist.connect(ties["low"], "L", open_net))
+    else:
+        edits.append(netlist.disconnect(ties["low"], "L"))
+    print("change: %s moves from %s to %s" % (revision_net, unescape(ties["low"]), unescape(ties["high"])))
+
+    # Prove the new D function over the address, the eight flags and the old D value
+    proof = netlist.prove(target, address_nets, [sources["occupied_n[%d]" % index] for index in range(8)], old_data)
+    print("change: %s" % proof)
+
+    # Write the patched DEF, the nets to route and the record
+    changed = netlist.write_patched(args.patched)
+    with open(args.nets, "w") as handle:
+        handle.write("".join(name + "\n" for name in changed))
+    record = {
+        "start": args.def_file,
+        "target": {"register": unescape(target), "pin": "D", "old_net": old_data, "new_net": nets["rdata_5"]},
+        "status_read": sources["status_read"],
+        "spares": [{"gate": gate, "instance": unescape(chosen[gate]), "master": layout.components[chosen[gate]]["master"],
+                    "x_um": places[gate][0] / layout.units, "y_um": places[gate][1] / layout.units,
+                    "output": nets[gate]} for gate, kind, inputs, near in GATES]
+        + [{"gate": "repeater %d of %s" % (index + 1, gate), "instance": unescape(inst),
+            "master": layout.components[inst]["master"], "x_um": netlist.place(inst)[0] / layout.units,
+            "y_um": netlist.place(inst)[1] / layout.units, "output": netlist.net_of(inst, "Y")}
+           for gate in repeaters for index, inst in enumerate(repeaters[gate])],
+        "revision": {"net": revision_net, "from": unescape(ties["low"]), "to": unescape(ties["high"]),
+                     "places_um": [[value / layout.units for value in netlist.place(ties[side])] for side in ("low", "high")]},
+        "edits": edits,
+        "nets": changed,
+        "proof": proof,
+    }
+    with open(args.record, "w") as handle:
+        json.dump(record, handle, indent=2)
+    print("change: %d pin edits, %d nets to route, written to %s" % (len(edits), len(changed), args.patched))
+
+
+def distance(here, there):
+    return abs(here[0] - there[0]) + abs(here[1] - there[1])
+
+
+def blocker(message):
+    sys.exit("change: cannot make the change: %s" % message)
+
+
+class Netlist:
+    """Connections of a DEF, which the change edits, with the cells' functions."""
+
+    def __init__(self, layout, library):
+        self.layout = layout
+        self.library = library
+        self.pins = {name: list(net["pins"]) for name, net in layout.nets.items()}
+        self.original = {name: list(pins) for name, pins in self.pins.items()}
+        self.pin_net = {}
+        for name, pins in self.pins.items():
+            for inst, pin in pins:
+                self.pin_net[(inst, pin)] = name
+
+    def direction(self, inst, pin):
+        if inst == "PIN":
+            return "input"
+        master = self.layout.components[inst]["master"]
+        if master not in self.library.cells:
+            return None
+        return self.library.cells[master]["pins"].get(pin, {}).get("direction")
+
+    def driver(self, net):
+        for inst, pin in self.pins[net]:
+            if self.direction(inst, pin) == "output":
+                return inst, pin
+        return None
+
+    def loads(self, net):
+        return [(inst, pin) for inst, pin in self.pins[net] if self.direction(inst, pin) == "input"]
+
+    def matching(self, pattern):
+        return [name for name in self.layout.components if re.match(pattern, unescape(name))]
+
+    def one(self, pattern):
+        found = self.matching(pattern)
+        if len(found) != 1:
+            blocker("%d cells match %s" % (len(found), pattern))
+        return found[0]
+
+    def indexed(self, pattern, count):
+        found = {}
+        for name in self.layout.components:
+            match = re.match(pattern, unescape(name))
+            if match:
+                found.setdefault(int(match.group(1)), []).append(name)
+        if sorted(found) != list(range(count)) or any(len(names) != 1 for names in found.values()):
+            blocker("the registers %s are not exactly bits 0 to %d" % (pattern, count - 1))
+        return {index: names[0] for index, names in found.items()}
+
+    def net_of(self, inst, pin):
+        return self.pin_net.get((inst, pin))
+
+    def place(self, inst):
+        return self.layout.components[inst]["place"]
+
+    def driver_place(self, net):
+        driver = self.driver(net)
+        if driver is None:
+            blocker("net %s has no driving cell" % net)
+        return self.place(driver[0])
+
+    def distance(self, net, inst):
+        here = self.driver_place(net)
+        there = self.place(inst)
+        return abs(here[0] - there[0]) + abs(here[1] - there[1])
+
+    def tie_nets(self):
+        return {net for net in self.pins if self.driver(net) and
+                self.layout.components[self.driver(net)[0]]["master"].startswith("TIELO")}
+
+    def free_spares(self):
+        """Spare cells whose inputs are all tied low and whose outputs drive nothing, by kind."""
+        ties = self.tie_nets()
+        spares = {}
+        for name, component in self.layout.components.items():
+            if not unescape(name).startswith("spare") or component["master"] not in self.library.cells:
+                continue
+            if self.library.cells[component["master"]]["sequential"]:
+                continue
+            inputs = self.library.inputs(component["master"])
+            outputs = self.library.outputs(component["master"])
+            if not inputs or any(self.net_of(name, pin) not in ties for pin in inputs):
+                continue
+            if any(self.net_of(name, pin) and self.loads(self.net_of(name, pin)) for pin in outputs):
+                continue
+            kind = component["master"].split("_")[0]
+            spares.setdefault(kind, []).append(name)
+        return spares
+
+    def output_net(self, inst, pin, name):
+        """The spare output's own net if it has one with nothing else on it, or a new net."""
+        net = self.net_of(inst, pin)
+        if net and self.pins[net] == [(inst, pin)]:
+            return net
+        if name in self.pins:
+            blocker("a net named %s is already in the layout" % name)
+        self.pins[name] = []
+        return name
+
+    def disconnect(self, inst, pin):
+        net = self.pin_net.pop((inst, pin), None)
+        if net is None:
+            return {"instance": unescape(inst), "pin": pin, "from": None, "to": None}
+        self.pins[net].remove((inst, pin))
+        return {"instance": unescape(inst), "pin": pin, "from": net, "to": None}
+
+    def connect(self, inst, pin, net):
+        old = self.pin_net.get((inst, pin))
+        if old is not None:
+            self.pins[old].remove((inst, pin))
+        self.pins.setdefault(net, []).append((inst, pin))
+        self.pin_net[(inst, pin)] = net
+        return {"instance": unescape(inst), "pin": pin, "from": old, "to": net}
+
+    def evaluate(self, inputs, mask):
+        """Truth tables of every net that the given input nets alone decide, through combinational cells."""
+        tables = dict(inputs)
+        for net in self.tie_nets():
+            tables[net] = 0
+        for net in self.pins:
+            driver = self.driver(net)
+            if driver and self.layout.components[driver[0]]["master"].startswith("TIEHI"):
+                tables[net] = mask
+        frontier = list(tables)
+        while frontier:
+            following = []
+            for net in frontier:
+                for inst, pin in self.loads(net) if net in self.pins else []:
+                    if inst == "PIN":
+                        continue
+                    master = self.layout.components[inst]["master"]
+                    if self.library.cells[master]["sequential"]:
+                        continue
+                    values = {}
+                    for input_pin in self.library.inputs(master):
+                        input_net = self.net_of(inst, input_pin)
+                        if input_net not in tables:
+                            break
+                        values[input_pin] = tables[input_net]
+                    else:
+                        for output in self.library.outputs(master):
+                            output_net = self.net_of(inst, output)
+                            if output_net and output_net not in tables:
+                                tables[output_net] = self.library.evaluate(master, output, values, mask)
+                                following.append(output_net)
+            frontier = following
+        return tables
+
+    def tables(self, variables, count, inverted=False):
+        """Tables over 2**count cases of the nets that only the variable nets decide."""
+        mask = (1 << (1 << count)) - 1
+        inputs = {}
+        for net, index in variables.items():
+            table = variable(index, count)
+            inputs[net] = (~table & mask) if inverted else table
+        tables = self.evaluate(inputs, mask)
+        return {net: table for net, table in tables.items() if net not in inputs and table not in (0, mask)}
+
+    def prove(self, target, address_nets, occupied_nets, old_data):
+        """Check the new D net of the target register against the C function, over every case."""
+        count = ADDRESS_BITS + 8 + 1
+        mask = (1 << (1 << count)) - 1
+        inputs = {}
+        for net, index in address_nets.items():
+            inputs[net] = ~variable(index, count) & mask
+        occupied_all = mask
+        for position, net in enumerate(occupied_nets):
+            occupied = variable(ADDRESS_BITS + position, count)
+            inputs[net] = ~occupied & mask
+            occupied_all &= occupied
+        old = variable(ADDRESS_BITS + 8, count)
+        inputs[old_data] = old
+        status = mask
+        for bit in range(ADDRESS_BITS):
+            status &= variable(bit, count) if (STATUS_ADDRESS >> bit) & 1 else ~variable(bit, count) & mask
+        wanted = old | (occupied_all & status)
+        tables = self.evaluate(inputs, mask)
+        net = self.net_of(target, "D")
+        if tables.get(net) != wanted:
+            blocker("the new D net %s is not D | (full & address == 0x%03X)" % (net, STATUS_ADDRESS))
+        return ("%s is D | (all eight flags & address == 0x%03X) in all %d cases of the address, the flags and D"
+                % (net, STATUS_ADDRESS, 1 << count))
+
+    def write_patched(self, path):
+        """Write the DEF with the new connections; return the nets whose pins changed."""
+        changed = [name for name, pins in self.pins.items()
+                   if sorted(pins) != sorted(self.original.get(name, [None]))]
+        lines = self.layout.lines
+        start, end = self.layout.sections["NETS"]
+        dropped = {name for name in changed if not self.pins[name] and name in self.original}
+        out = lines[:start]
+        out.append("NETS %d ;" % (len(self.pins) - len(dropped)))
+        index = start + 1
+        nets = self.layout.nets
+        by_first = {net["first"]: name for name, net in nets.items()}
+        while index < end:
+            name = by_first.get(index)
+            if name is None:
+                out.append(lines[index])
+                index += 1
+                continue
+            net = nets[name]
+            if name in changed:
+                if name not in dropped:
+                    out.append(net_header(name, self.pins[name]) + " + USE SIGNAL ;")
+            else:
+                out.extend(lines[net["first"]:net["last"] + 1])
+            index = net["last"] + 1
+        for name in changed:
+            if name not in self.original:
+                out.append(net_header(name, self.pins[name]) + " + USE SIGNAL ;")
+        out.extend(lines[end:])
+        with open(path, "w") as handle:
+            handle.write("\n".join(out))
+        return [name for name in changed if name not in dropped]
+
+
+def net_header(name, pins):
+    return "    - %s %s" % (name, " ".join("( %s %s )" % pin for pin in pins))
+
+
+def variable(index, count):
+    """The truth table of variable index over 2**count cases."""
+    block = 1 << index
+    pattern = ((1 << block) - 1) << block
+    period = block * 2
+    table = pattern
+    width = period
+    total = 1 << count
+    while width < total:
+        table |= table << width
+        width *= 2
+    return table
+
+
+if __name__ == "__main__":
+    main()
