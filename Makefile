@@ -108,17 +108,23 @@ ci-early: ci-flow
 # file does not waive fails
 CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 LINT = verilator --lint-only -Wall rtl/lint_waivers.vlt
-LINT_MODELS = tb/models/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
+LINT_MODELS = tb/models/fakeregfile_128x64.sv $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+  $(CELL_MODELS)/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
 LINT_RTL_lane = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
 LINT_RTL_output = $(sort $(wildcard rtl/common/*.sv rtl/output/*.sv))
 LINT_RTL_top = $(sort $(wildcard rtl/*/*.sv))
 LINT_BAD = build/verif/lint_bad
+
+# The RTL holds the C stepping's function, and this define selects the A and B function in the register file
+AB_DEFINE = RM_STEPPING_AB
 
 .PHONY: lint lint-bad reset-xcheck reset-xcheck-bad scan-shift scan-shift-b scan-shift-bad
 lint:
 	@start=$$(date +%s); status=0; \
 	  $(foreach level,$(LEVELS),echo "lint: $(call level_name,$(level))"; \
 	    $(LINT) --top-module $(call level_name,$(level)) $(LINT_RTL_$(level)) $(LINT_MODELS) || status=1;) \
+	  echo "lint: ratematch_top with $(AB_DEFINE)"; \
+	  $(LINT) -D$(AB_DEFINE) --top-module ratematch_top $(LINT_RTL_top) $(LINT_MODELS) || status=1; \
 	  echo "lint: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 # The lint must fail on a copy of the port stage that selects one bit too few of a word's bit count
@@ -133,11 +139,12 @@ lint-bad:
 	@echo "lint-bad: the lint failed on the bad copy, as it must"
 
 # Four-state simulation of the top's RTL from an unknown state through both resets at their minimum lengths,
-# idle ports and a short case: no control output may be unknown
+# idle ports and a short case: no control output may be unknown, in the C function and in the A and B one
 RESET_XCHECK = RUN_FOUR_STATE="$(RUN_FOUR_STATE)" python3 scripts/reset_xcheck.py --cell-models $(CELL_MODELS)
 RESET_XCHECK_BAD = build/verif/reset_xcheck_bad
 reset-xcheck:
 	$(RESET_XCHECK)
+	$(RESET_XCHECK) --work build/verif/reset_xcheck_ab --define $(AB_DEFINE)
 
 # The check must fail on a copy of the port stage whose valid flag keeps its value in reset
 reset-xcheck-bad:
@@ -150,6 +157,36 @@ reset-xcheck-bad:
 	  echo "reset-xcheck-bad: the check passed a bad copy"; exit 1; fi
 	grep -q 'FAIL m_axis_tvalid' $(RESET_XCHECK_BAD)/check.log
 	@echo "reset-xcheck-bad: the check failed on the bad copy, as it must"
+
+# Synthesis of the C stepping's top, the RTL without the A and B define, with the A synthesis's script and
+# settings. Its netlist lands in build/eco/ratematch_top_c, where the C stepping's metal-only change starts.
+.PHONY: top-c-synth
+top-c-synth:
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C synth
+
+# Equivalence of the A and B top's synthesized netlist with release 1.4's RTL, taken from commit eb81444 by git
+# archive. It needs the repository's history, so it runs outside CI. The -bad target must fail: it holds the C
+# netlist, whose ID and STATUS differ, against the same RTL.
+BASE_RELEASE = eb81444
+BASE_DIR = build/verif/base_equivalence
+.PHONY: base-rtl base-equivalence base-equivalence-bad
+base-rtl:
+	rm -rf $(BASE_DIR)/release
+	mkdir -p $(BASE_DIR)/release
+	git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_DIR)/release
+	@echo "base-rtl: release RTL of $(BASE_RELEASE) in $(BASE_DIR)/release/rtl"
+
+base-equivalence: base-rtl
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top synth
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl \
+	  BASE_WORK=$(BASE_DIR)/ab
+
+base-equivalence-bad: base-rtl top-c-synth
+	if $(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl \
+	    BASE_WORK=$(BASE_DIR)/c 2>&1 | tee $(BASE_DIR)/c.log; then \
+	  echo "base-equivalence-bad: the check passed the C netlist"; exit 1; fi
+	grep -q 'equivalence: NOT equivalent' $(BASE_DIR)/c.log
+	@echo "base-equivalence-bad: the check failed on the C netlist, as it must"
 
 # Scan shift through every chain of the placed netlists, the top with its partitions in place
 SCAN_STAGE ?= 6_place_detail
