@@ -229,6 +229,7 @@ own-checks-bad:
 # stepping. RECORD=--record writes the figures to runs/signoff.csv.
 SIGNOFF_PARTITIONS = ratematch_lane ratematch_output ratematch_lane_b ratematch_output_b
 SIGNOFF_TOPS = ratematch_top ratematch_top_b
+SIGNOFF_C_TOP = ratematch_top_c
 SIGNOFF_THREADS ?= 3
 SIGNOFF_TOP_THREADS ?= 6
 .PHONY: signoff signoff-build signoff-run signoff-configs signoff-own-checks
@@ -240,6 +241,7 @@ signoff:
 signoff-build:
 	$(MAKE) top-gds
 	$(MAKE) eco
+	$(MAKE) top-eco-c
 
 # Each configuration's run prints to build/signoff/NAME.log; the verdict lines are shown at the end
 run_configs = for config in $(1); do \
@@ -252,12 +254,14 @@ signoff-configs:
 	@mkdir -p build/signoff; status=0; \
 	  $(call run_configs,$(SIGNOFF_PARTITIONS),$(SIGNOFF_THREADS)); \
 	  $(call run_configs,$(SIGNOFF_TOPS),$(SIGNOFF_TOP_THREADS)); \
+	  $(call run_configs,$(SIGNOFF_C_TOP),$(SIGNOFF_TOP_THREADS)); \
 	  exit $$status
 
 signoff-own-checks:
 	@status=0; \
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) eco-checks || status=1; \
+	  $(MAKE) eco-checks-c || status=1; \
 	  $(MAKE) own-ir || status=1; \
 	  $(MAKE) own-ir-b || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
@@ -277,7 +281,7 @@ signoff-run:
 
 clean:
 	rm -rf build/flow/ratematch_lane build/flow/ratematch_output build/flow/ratematch_top
-	rm -rf build/eco/ratematch_lane build/eco/ratematch_output build/eco/ratematch_top
+	rm -rf build/eco/ratematch_lane build/eco/ratematch_output build/eco/ratematch_top build/eco/ratematch_top_c
 
 # B-stepping ECO of every level
 include eco/eco.mk

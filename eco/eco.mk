@@ -49,3 +49,29 @@ eco-checks:
 eco-checks-bad:
 	@status=0; $(foreach check,compare flat-timing clock-tree,$(ECO_MAKE) eco-$(check)-bad || status=1;) \
 	  echo "eco-checks-bad: finished with status $$status"; exit $$status
+
+# C stepping of the top: the metal-only change on B's routed top, with the C RTL's own synthesis for its
+# sign-off, and its own checks: the nets and layers that differ from B, and flat timing with the B partitions
+C_STAGE_MAKE = $(MAKE) -f eco/c/stages.mk
+.PHONY: top-eco-c top-eco-c-compare top-eco-c-compare-bad eco-flat-timing-c eco-flat-timing-c-bad
+.PHONY: eco-checks-c eco-checks-c-bad
+top-eco-c:
+	$(MAKE) top-c-synth
+	$(C_STAGE_MAKE) final gds compare
+
+top-eco-c-compare:
+	$(C_STAGE_MAKE) compare
+
+top-eco-c-compare-bad:
+	$(C_STAGE_MAKE) compare_bad
+
+eco-flat-timing-c eco-flat-timing-c-bad:
+	$(MAKE) -f eco/checks.mk $(@:eco-%=%)
+
+eco-checks-c:
+	@status=0; $(foreach check,top-eco-c-compare eco-flat-timing-c,$(ECO_MAKE) $(check) || status=1;) \
+	  echo "eco-checks-c: finished with status $$status"; exit $$status
+
+eco-checks-c-bad:
+	@status=0; $(foreach check,top-eco-c-compare-bad eco-flat-timing-c-bad,$(ECO_MAKE) $(check) || status=1;) \
+	  echo "eco-checks-c-bad: finished with status $$status"; exit $$status

@@ -8,18 +8,26 @@ HANDOFF_PARTITIONS = ratematch_lane ratematch_output
 HANDOFF_LEVELS = $(HANDOFF_PARTITIONS) ratematch_top
 HANDOFF_CORNERS = slow typical fast
 HANDOFF_MODES = func shift
-HANDOFF_STEPPINGS = a b
+HANDOFF_STEPPINGS = a b c
 
 # Routed databases of each stepping, with final.odb, .v, .spef, .gds and the partitions' views/ in
-# LAYOUT_S/LEVEL, and the command that builds them all: A from the flow, B from the timing ECO
+# LAYOUT_S/LEVEL, and the command that builds them all: A from the flow, B from the timing ECO, and C, whose
+# top alone changes, from the metal-only change on the B top
 LAYOUT_a = build/flow
 LAYOUT_b = build/eco
+LAYOUT_c = build/eco
 LAYOUT_BUILD_a = $(MAKE) top-gds
 LAYOUT_BUILD_b = $(MAKE) eco
+LAYOUT_BUILD_c = $(MAKE) top-eco-c
+levels_a = $(HANDOFF_LEVELS)
+levels_b = $(HANDOFF_LEVELS)
+levels_c = ratematch_top
+level_dir = $(LAYOUT_$(1))/$(2)$(if $(and $(filter c,$(1)),$(filter ratematch_top,$(2))),_c)
 
 # Constraints of a level in each stepping; B's read A's and raise the hold uncertainty and the slew limit
 handoff_sdc_a = constraints/$(1).sdc
 handoff_sdc_b = eco/$(1)_b.sdc
+handoff_sdc_c = eco/$(1)_b.sdc
 
 # Kit libraries of each corner
 HANDOFF_LIBS_slow = $(SLOW_LIB_FILES)
@@ -45,18 +53,18 @@ $(HANDOFF_STEPPINGS:%=handoff-%): handoff-%: $(HANDOFF_DIR)/%/MANIFEST
 
 # Copy a file of the routed database
 define handoff_copy
-$(HANDOFF_DIR)/$(1)/$(2)/$(4): $(LAYOUT_$(1))/$(2)/$(3)
+$(HANDOFF_DIR)/$(1)/$(2)/$(4): $(call level_dir,$(1),$(2))/$(3)
 	@mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
 # Constraints of one mode, written with the mode fixed and every budget against a named register
 define handoff_constraints
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(LAYOUT_$(1))/$(2)/final.odb $(LAYOUT_$(1))/$(2)/final.spef \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(call level_dir,$(1),$(2))/final.odb $(call level_dir,$(1),$(2))/final.spef \
   $(call handoff_sdc_$(1),$(2)) $(if $(filter ratematch_top,$(2)),$(call part_libs,$(1),slow) $(call part_libs,$(1),fast)) \
   flow/handoff_sdc.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SCRATCH)/$(1)
-	SIGNOFF_MODE=$(3) HANDOFF_DATABASE=$(LAYOUT_$(1))/$(2)/final.odb HANDOFF_SPEF=$(LAYOUT_$(1))/$(2)/final.spef \
+	SIGNOFF_MODE=$(3) HANDOFF_DATABASE=$(call level_dir,$(1),$(2))/final.odb HANDOFF_SPEF=$(call level_dir,$(1),$(2))/final.spef \
 	  HANDOFF_OUTPUT=$$@ $(call handoff_session,$(1),$(2)) SCRIPT=flow/handoff_sdc.tcl \
 	  2>&1 | tee $(HANDOFF_SCRATCH)/$(1)/$(2)_$(3).sdc.log
 	@test -s $$@
@@ -66,27 +74,27 @@ endef
 # models of the same corner
 define handoff_top_view
 $(HANDOFF_DIR)/$(1)/ratematch_top/ratematch_top_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/ratematch_top/ratematch_top.lef) &: \
-  $(LAYOUT_$(1))/ratematch_top/final.odb $(LAYOUT_$(1))/ratematch_top/final.spef $(call handoff_sdc_$(1),ratematch_top) \
+  $(call level_dir,$(1),ratematch_top)/final.odb $(call level_dir,$(1),ratematch_top)/final.spef $(call handoff_sdc_$(1),ratematch_top) \
   $(call part_lefs,$(1)) $(call part_libs,$(1),$(2)) flow/handoff_views.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SCRATCH)/$(1)
-	VIEW_CORNER=$(2) HANDOFF_DATABASE=$(LAYOUT_$(1))/ratematch_top/final.odb \
-	  HANDOFF_SPEF=$(LAYOUT_$(1))/ratematch_top/final.spef HANDOFF_FOLDER=$$(@D) \
+	VIEW_CORNER=$(2) HANDOFF_DATABASE=$(call level_dir,$(1),ratematch_top)/final.odb \
+	  HANDOFF_SPEF=$(call level_dir,$(1),ratematch_top)/final.spef HANDOFF_FOLDER=$$(@D) \
 	  $(call handoff_session,$(1),ratematch_top) SCRIPT=flow/handoff_views.tcl \
 	  LIB_FILES="$(HANDOFF_LIBS_$(2)) $(call part_libs,$(1),$(2))" 2>&1 | tee $(HANDOFF_SCRATCH)/$(1)/ratematch_top_$(2).views.log
 	@test -s $$@
 endef
 
 # Build a stepping's routed databases where they are missing. Existing ones are taken as they are, so
-# bring them up to date with their own targets first.
+# bring them up to date with their own targets first. C's top folder is the more specific pattern beside B's.
 define handoff_layout
-$(LAYOUT_$(1))/%:
+$(if $(filter c,$(1)),$(call level_dir,$(1),ratematch_top),$(LAYOUT_$(1)))/%:
 	$(LAYOUT_BUILD_$(1))
 	@test -s $$@
 endef
 
 # List every file with its size and digest
 define handoff_manifest
-$(HANDOFF_DIR)/$(1)/MANIFEST: $(foreach level,$(HANDOFF_LEVELS),$(call handoff_files,$(1),$(level))) flow/handoff_manifest.py
+$(HANDOFF_DIR)/$(1)/MANIFEST: $(foreach level,$(levels_$(1)),$(call handoff_files,$(1),$(level))) flow/handoff_manifest.py
 	python3 flow/handoff_manifest.py --root $(HANDOFF_DIR)/$(1) --out $$@ \
 	  --title "Hand-off of the rate matcher, stepping $(1)" $$(filter-out %.py,$$^)
 endef
@@ -94,12 +102,12 @@ endef
 $(foreach stepping,$(HANDOFF_STEPPINGS), \
   $(eval $(call handoff_layout,$(stepping))) \
   $(eval $(call handoff_manifest,$(stepping))) \
-  $(foreach level,$(HANDOFF_LEVELS), \
+  $(foreach level,$(levels_$(stepping)), \
     $(eval $(call handoff_copy,$(stepping),$(level),final.gds,$(level).gds)) \
     $(eval $(call handoff_copy,$(stepping),$(level),final.v,$(level).v)) \
     $(eval $(call handoff_copy,$(stepping),$(level),final.spef,$(level).spef)) \
     $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(stepping),$(level),$(mode))))) \
-  $(foreach level,$(HANDOFF_PARTITIONS), \
+  $(foreach level,$(filter $(HANDOFF_PARTITIONS),$(levels_$(stepping))), \
     $(eval $(call handoff_copy,$(stepping),$(level),views/$(level).lef,$(level).lef)) \
     $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(stepping),$(level),views/$(level)_$(corner).lib,$(level)_$(corner).lib)))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(stepping),$(corner)))))

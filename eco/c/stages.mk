@@ -45,7 +45,7 @@ LAYOUT_ENV = FLOW_DIR=flow DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LE
   ECO_C_TOP_LAYER=$(C_TOP_LAYER) DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT)
 
 .DELETE_ON_ERROR:
-.PHONY: b_database change route final gds compare compare_bad FORCE
+.PHONY: b_database change route final gds compare compare_bad picture FORCE
 
 $(C_WORK) $(C_LOGS) $(C_REPORTS):
 	mkdir -p $@
@@ -123,5 +123,14 @@ compare_bad: $(C_DIR)/final.def
 	  | tee $(COMPARE_BAD)/compare.log; then echo "compare_bad: the comparison passed a bad layout"; exit 1; fi
 	grep -q 'FAIL net .* changed outside the change' $(COMPARE_BAD)/compare.log
 	@echo "compare_bad: the comparison failed on the bad layout, as it must"
+
+# Picture of the top with the rerouted nets and their cells highlighted, for the run record
+PICTURE_FILE = $(C_DIR)/change.png
+$(PICTURE_FILE): $(C_DIR)/final.def eco/c/picture.tcl eco/c/picture_change.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF="$(SC_LEF)" LAYOUT_LEFS="$(B_BLOCK_LEFS)" PICTURE_DEF=$(C_DIR)/final.def \
+	  PICTURE_NETS=$(C_WORK)/nets.txt PICTURE_FILE=$@ $(RUN_VIEWER) eco/c/picture.tcl 2>&1 | tee $(C_LOGS)/picture.log
+	@test -s $@
+
+picture: $(PICTURE_FILE)
 
 FORCE:
