@@ -6,7 +6,8 @@ Integration notes
 its two partition types. The SoC carries two instances. Each is complete in
 itself, with its own clocks, resets, streams, APB window, interrupt and scan
 chains, and the two share nothing. The block is delivered in two steppings,
-A and B, which differ only in the cells of a timing ECO (see `Steppings`_).
+A and B, which differ only in the cells of a timing ECO, and C, whose top adds a
+register bit and the metal revision by a metal-only change (see `Steppings`_).
 
 Clocks
 ======
@@ -413,13 +414,43 @@ constraints, ``eco/ratematch_lane_b.sdc``, ``eco/ratematch_output_b.sdc`` and
 two targets. The partitions are taken through the ECO first, and the top's ECO
 is timed against their B views.
 
-To rebuild both steppings from a clean checkout, run:
+C stepping
+----------
+
+The C stepping reads ``ID`` as 0x524D0101, whose low byte is the metal
+revision, and sets ``STATUS`` bit 5 while all eight entries of the descriptor
+queue hold a descriptor. It is a metal-only change of the B top: spare cells
+and the revision's tie cells are reconnected, and no cell is added, removed,
+moved or resized. The partitions are the B ones. The masks of M7 to M9 and V6
+to V8 and the base layers are unchanged, and those of M1 to M6 and V1 to V5 are
+remade (see the run record C-stepping metal-only change of the top).
+
+.. list-table:: ``ID`` of each stepping
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Stepping
+     - ``ID``
+     - ``STATUS`` bit 5
+   * - A and B
+     - 0x524D0100
+     - 0
+   * - C
+     - 0x524D0101
+     - 1 while the descriptor queue is full
+
+To rebuild every stepping from a clean checkout, run:
 
 .. code-block:: sh
 
    make top-gds                                    # A databases of every level
    make eco                                        # B databases, partitions first
-   make handoff                                    # views of both steppings
+   make top-eco-c                                  # C top from the B top
+   make handoff                                    # views of every stepping
+
+The flow sets ``RM_STEPPING_AB`` for the A and B builds. ``make top-eco-c``
+synthesizes the C RTL without it for the C sign-off, and makes the C layout
+from the routed B top. ``make handoff-c`` writes the C top's views alone.
 
 Hand-off
 ========

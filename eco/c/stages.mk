@@ -24,9 +24,10 @@ A_SDC = constraints/ratematch_top.sdc
 # B targets, which C keeps
 DATA_SLEW_LIMIT = 90
 
-# Layers of the rerouted nets: below the frozen M7 and as few as route
+# Layers of the rerouted nets: below the frozen M7, and M4 at the top, where the prototype on release 1.4 routed
+# clean with the slew and slack of M6
 C_BOTTOM_LAYER = M2
-C_TOP_LAYER = M6
+C_TOP_LAYER = M4
 
 # Libraries of both corners and the partitions' B views
 B_BLOCK_LEFS = $(foreach part,$(PARTITIONS),$(B_DIR)/$(part)/views/$(part).lef)
