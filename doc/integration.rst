@@ -5,7 +5,7 @@ Integration notes
 ``ratematch_top`` is delivered as a hardened block, together with the views of
 its two partition types. The SoC carries two instances. Each is complete in
 itself, with its own clocks, resets, streams, APB window, interrupt and scan
-chains, and the two share nothing. The block is delivered in two steppings,
+chains, and the two share nothing. The block is delivered in three steppings,
 A and B, which differ only in the cells of a timing ECO, and C, whose top adds a
 register bit and the metal revision by a metal-only change (see `Steppings`_).
 
