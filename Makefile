@@ -194,6 +194,21 @@ base-equivalence-bad: base-rtl top-c-synth
 	grep -q 'equivalence: NOT equivalent' $(BASE_DIR)/c.log
 	@echo "base-equivalence-bad: the check failed on the C netlist, as it must"
 
+# The bench's apb run must fail on a copy of the descriptor queue whose full flag is stuck at 0
+STATUS_BAD = build/verif/status_bad
+.PHONY: bench-status-bad
+bench-status-bad:
+	mkdir -p $(STATUS_BAD)
+	sed "s/assign full = &occupied;/assign full = 1'b0;/" rtl/top/rm_top_queue.sv > $(STATUS_BAD)/rm_top_queue.sv
+	! cmp -s rtl/top/rm_top_queue.sv $(STATUS_BAD)/rm_top_queue.sv
+	printf '%s\n' $(filter-out rtl/top/rm_top_queue.sv,$(RATE_SOURCES)) $(STATUS_BAD)/rm_top_queue.sv \
+	  $(foreach model,$(RATE_CELL_MODELS),'-v $(model)') > $(STATUS_BAD)/files.f
+	$(RUN_FOUR_STATE) -f $(STATUS_BAD)/files.f --top ratematch_tb +test=apb +case=queue_full +period_ns=1 \
+	  > $(STATUS_BAD)/bench.log 2>&1 || true
+	if grep -q '^BENCH PASS' $(STATUS_BAD)/bench.log; then echo "bench-status-bad: the bench passed a bad copy"; exit 1; fi
+	grep -q 'STATUS bit 5 never read 1' $(STATUS_BAD)/bench.log
+	@echo "bench-status-bad: the bench failed on the bad copy, as it must"
+
 # Scan shift through every chain of the placed netlists, the top with its partitions in place
 SCAN_STAGE ?= 6_place_detail
 SCAN_SHIFT = RUN_GATE_SIM="$(RUN_GATE_SIM)" python3 scripts/scan_shift.py --cell-models $(CELL_MODELS) --stage $(SCAN_STAGE)
