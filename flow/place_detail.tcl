@@ -8,6 +8,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 optimize_mirroring
 detailed_placement
+
+# Fix the spares and the metal-revision tie cells where they were legalized. The detailed placer moves
+# no FIRM cell, so the later legalizations, the ECO's and fill leave them where they stand.
+set block [ord::get_db_block]
+set spares 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || [string match *u_bit.u_high [$inst getName]] \
+      || [string match *u_bit.u_low [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spares
+  }
+}
+puts "place_detail: $spares spare and revision cells fixed"
 check_placement -verbose
 set checks_legalized 1
 source $::env(FLOW_DIR)/checks.tcl

@@ -57,6 +57,9 @@ if {$::env(PORT_BUFFER_PULL) ne ""} {
   puts "place_global: $moved port buffers brought back beside their ports"
 }
 
+# Spare cell groups on the level's grid
+source $::env(FLOW_DIR)/spares.tcl
+
 # Repair slew, load and fan-out, then setup, with ideal clocks
 estimate_parasitics -placement
 repair_design

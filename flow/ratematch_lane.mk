@@ -29,6 +29,9 @@ CHECK_BAD_MASTER = fakeregfile_128x64
 MAX_ROUTING_LAYER = M6
 SCAN_CHAINS = clk {0 1 2 3}
 
+# Spares: one group in each 20 um tile that holds rows, 1.3% of the cells, every cell within 17 um of a group
+SPARE_PITCH = 20
+
 # Repair: keep 40 ps of setup in hand behind the tree and at global route. With no margin, the repair's
 # sizing for area spent the lane's slack down to 11 ps at global route, and its worst path (through
 # clockgate$_154 into the selector's fetch logic) ended at 22 ps once routed. On the wider outline of

@@ -36,3 +36,7 @@ PLACE_DENSITY = 0.72
 SUPPLY_PIN_LAYER = M6
 MAX_ROUTING_LAYER = M6
 SCAN_CHAINS = clk {0 1}
+
+# Spares: tiles 21 um across, the whole core's width, and 16 um high give ten groups up the partition, 1.4%
+# of its cells. A square pitch of 16 um would add a second column in the last 4 um and double that share.
+SPARE_PITCH = 21 16

@@ -80,3 +80,7 @@ SUPPLY_PIN_LAYER = M9
 CHECK_BAD_MASTER = ratematch_lane
 MAX_ROUTING_LAYER = M7
 SCAN_CHAINS = clk {18 19} pclk {20}
+
+# Spares: 32 um tiles give a column of groups on the west strip's centre line, a row along the channel and
+# groups on the channel before u_output and on the mapper port's strip east of it
+SPARE_PITCH = 32

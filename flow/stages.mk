@@ -33,7 +33,7 @@ export FAST_CORNER_LIBS CLOCK_PORT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOC
 export CLOCK_CELL_PATTERN CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS VIEW_SDC TRUNK_BUFFER TRUNK_SPACING
 export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT BLOCK_LIBS DELAY_BUFFER BALANCE_ROUNDS
 export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
-export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE
+export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE SPARE_PITCH
 
 .PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence check check_bad script FORCE
 .PHONY: cts repair route_global route final gds pictures
@@ -111,9 +111,9 @@ $(RESULTS_DIR)/4_power.odb: $(RESULTS_DIR)/4_power.stamp
 
 # Global placement, scan chains and repair
 $(RESULTS_DIR)/5_place_global.stamp: $(RESULTS_DIR)/4_power.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/4_power.odb flow/place_global.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl \
+	@$(STAMP) $@ $(RESULTS_DIR)/4_power.odb flow/place_global.tcl flow/stitch.tcl flow/spares.tcl flow/checks.tcl flow/common.tcl \
 	  $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(SCAN_BAND) $(SCAN_CHAINS) $(DONT_USE_CELLS) \
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PORT_BUFFER_PULL)
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PORT_BUFFER_PULL) $(SPARE_PITCH)
 
 $(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
 	rm -f $@
