@@ -64,10 +64,10 @@ proc nearest_group {groups x y} {
   return $best
 }
 
-# Collect the scan registers of each clock domain by gate and leaf
+# Collect the scan registers of each clock domain by gate and leaf; spare flip-flops stay off the chains
 set domains {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set place [clock_place $inst]

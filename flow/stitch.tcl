@@ -35,7 +35,7 @@ set block [ord::get_db_block]
 set domains {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL"} {
+  if {$si eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set clock [clock_source [$inst findITerm CLK]]

@@ -256,7 +256,8 @@ def trace_chains(report, design, chains):
             net = net_of.get((driver[0], "CLK")) or net_of.get((driver[0], "A"))
         return None
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF")}
+    # Spare flip-flops stand outside the chains with their inputs tied
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDF") and not name.startswith("spare_")}
     seen = {}
     for clock, bits in chains:
         for bit in bits:

@@ -17,7 +17,8 @@ SEQUENTIAL_MODEL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 SHIFT_PERIOD_NS = 10.0
 MARGIN_CYCLES = 256
 WINDOW = 64
-SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\w+)\s+(\S+)\s*\(", re.M)
+# Spare flip-flops, named spare_*, stand outside the chains with their inputs tied
+SCAN_FLOP = re.compile(r"^\s*(SDF[HL]x\w+)\s+(?!spare_)(\S+)\s*\(", re.M)
 INSTANCE = re.compile(r"^ (\w+) (\\\S+|\w+)\s*\(((?:\\\S+\s|[^;\\])*)\);", re.M)
 PIN = re.compile(r"\.(\w+)\(((?:\\\S+\s|[^()\\])*)\)")
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"\.meta\$")
