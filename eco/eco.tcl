@@ -66,6 +66,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength [dict get $network nets]] clock nets and $frozen registers, clock cells and macros held"
 
+# Hold the spares, the metal-revision tie cells and the nets that these drive, since a DEF carries no
+# dont_touch. The spare flip-flops are held with the registers above.
+set spares_held 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] || [string match *u_bit.u_high $name] || [string match *u_bit.u_low $name]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr spares_held
+  }
+}
+puts "eco: $spares_held spare and revision cells held"
+
 # Hold the nets that a partition's output pin drives. The pin stands over the partition, where no row lies,
 # so a repeater on such a net lands as far from the pin as its first load already is, and repair strings
 # repeaters on it without lowering the slew at that load.

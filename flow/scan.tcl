@@ -7,6 +7,13 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
 
+# Hold the metal-revision tie cells, which the tie cells' removal below must pass by
+foreach inst [$block getInsts] {
+  if {[string match *u_bit.u_high [$inst getName]] || [string match *u_bit.u_low [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Find a library master by name
 proc find_master {db name} {
   foreach lib [$db getLibs] {
@@ -69,7 +76,7 @@ foreach inst [$block getInsts] {
   # Remove the tie cell and its net once nothing else reads them
   if {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
     set tie [[lindex [$net getITerms] 0] getInst]
-    if {[string match TIE* [[$tie getMaster] getName]]} {
+    if {[string match TIE* [[$tie getMaster] getName]] && ![$tie isDoNotTouch]} {
       odb::dbInst_destroy $tie
       odb::dbNet_destroy $net
     }
