@@ -85,7 +85,7 @@ bench-top:
 	  echo "bench-top: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 # Continuous integration: the lane through global placement with the flow's own checks, its floorplan
-# check and the check's failure on a bad layout, equivalence of that netlist with the RTL, and the early
+# check and the check's failure on a bad layout, its spare groups, equivalence of that netlist with the RTL, and the early
 # sign-off of every level (all three run, and any failure fails the target)
 ci:
 	@start=$$(date +%s); $(MAKE) ci-flow ci-early && echo "ci: passed in $$(( $$(date +%s) - start )) s"
@@ -93,6 +93,7 @@ ci:
 ci-flow:
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_lane place_global
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_lane check check_bad CHECK_STAGE=5_place_global
+	$(MAKE) -f scripts/checks.mk spares-placed
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_lane equivalence
 
 ci-early: ci-flow
@@ -171,12 +172,16 @@ scan-shift-bad:
 	grep -q 'FAIL ratematch_output chain' $(SCAN_SHIFT_BAD)/check.log
 	@echo "scan-shift-bad: the check failed on the bad netlist, as it must"
 
-# Own checks of the routed levels: flat timing, clock trees, cell mix and outline, with results in build/checks.
-# Each -bad target runs a check on a doctored copy of its input, on which it must fail.
-OWN_CHECKS = flat-timing clock-tree cell-mix outline
-.PHONY: own-checks own-checks-bad $(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad)
+# Own checks of the routed levels: flat timing, clock trees, cell mix, outline and spare groups, with results
+# in build/checks. Each -bad target runs a check on a doctored copy of its input, on which it must fail.
+OWN_CHECKS = flat-timing clock-tree cell-mix outline spares
+.PHONY: own-checks own-checks-bad own-spares-b $(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad)
 $(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad):
 	$(MAKE) -f scripts/checks.mk $(@:own-%=%)
+
+# Spare groups of the B layouts, unmoved since A
+own-spares-b:
+	$(MAKE) -f scripts/checks.mk spares-b
 
 own-checks:
 	@status=0; $(foreach check,$(OWN_CHECKS),$(MAKE) own-$(check) || status=1;) \

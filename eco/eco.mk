@@ -8,7 +8,7 @@ ECO_MAKE = $(MAKE) -f eco/eco.mk
 
 .PHONY: eco $(ECO_LEVELS:%=%-eco) $(ECO_TARGETS) eco-measure eco-measure-a eco-compare eco-compare-bad
 .PHONY: eco-equivalence eco-checks eco-checks-bad
-.PHONY: eco-flat-timing eco-flat-timing-bad eco-clock-tree eco-clock-tree-bad eco-cell-mix
+.PHONY: eco-flat-timing eco-flat-timing-bad eco-clock-tree eco-clock-tree-bad eco-cell-mix eco-spares
 
 # One level's B stepping to GDS, such as make lane-eco; a partition also gets its B views
 $(ECO_LEVELS:%=%-eco):
@@ -42,8 +42,12 @@ eco-equivalence:
 eco-flat-timing eco-flat-timing-bad eco-clock-tree eco-clock-tree-bad eco-cell-mix:
 	$(MAKE) -f eco/checks.mk $(@:eco-%=%)
 
+# Spare groups of the B layouts, unmoved since A
+eco-spares:
+	$(MAKE) -f scripts/checks.mk spares-b
+
 eco-checks:
-	@status=0; $(foreach check,compare flat-timing clock-tree cell-mix,$(ECO_MAKE) eco-$(check) || status=1;) \
+	@status=0; $(foreach check,compare flat-timing clock-tree cell-mix spares,$(ECO_MAKE) eco-$(check) || status=1;) \
 	  echo "eco-checks: finished with status $$status"; exit $$status
 
 eco-checks-bad:

@@ -32,6 +32,11 @@ SESSIONS = $(PYTHON) scripts/sessions.py --run '$(RUN_TIMING)' --top $(TOP_LEVEL
 CLOCK_LIMITS = --set CORE_CLOCK=clk INSERTION_LIMIT=$(INSERTION_LIMIT_PS) SKEW_LIMIT=$(SKEW_LIMIT_PS) \
   CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT_PS)
 
+# Spare groups: every cell within 25 um of a whole group, spares 1% to 2% of the placed cells
+SPARE_REACH_UM = 25
+SPARE_SHARE_PCT = 1 2
+ECO_RESULTS = build/eco
+
 # Layout checks: cells of every threshold flavour, the register file and the partitions' abstracts
 layout_lefs = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
   $(MACRO_LEF) $(foreach level,$(PARTITION_LEVELS),$(1)/$(level)/views/$(level).lef)
@@ -49,6 +54,7 @@ require = grep -q -E '$(strip $(2))' $(BAD_DIR)/$(1).log || \
   { echo "$(1): no '$(strip $(2))' among its verdicts"; exit 1; }
 
 .PHONY: flat-timing clock-tree cell-mix outline flat-timing-bad clock-tree-bad cell-mix-bad outline-bad
+.PHONY: spares spares-b spares-bad spares-placed
 
 flat-timing:
 	mkdir -p $(CHECKS_DIR)
@@ -68,6 +74,40 @@ cell-mix:
 outline:
 	mkdir -p $(CHECKS_DIR)
 	$(OUTLINE) --flow $(FLOW_RESULTS) --lef $(call layout_lefs,$(FLOW_RESULTS)) 2>&1 | tee $(CHECKS_DIR)/outline.log
+
+# Spare groups of the final layouts, unmoved since detailed placement; those of the B layouts, unmoved since A
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --reach $(SPARE_REACH_UM) --share $(SPARE_SHARE_PCT) \
+  --lef $(call layout_lefs,$(FLOW_RESULTS))
+spares:
+	mkdir -p $(CHECKS_DIR)
+	{ status=0; \
+	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) --level $(level) \
+	    --def $(FLOW_RESULTS)/$(level)/final.def --reference $(FLOW_RESULTS)/$(level)/6_place_detail.def || status=1;) \
+	  exit $$status; } 2>&1 | tee $(CHECKS_DIR)/spares.log
+
+spares-b:
+	mkdir -p $(CHECKS_DIR)
+	{ status=0; \
+	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) --level $(level) \
+	    --def $(ECO_RESULTS)/$(level)/final.def --reference $(FLOW_RESULTS)/$(level)/final.def || status=1;) \
+	  exit $$status; } 2>&1 | tee $(CHECKS_DIR)/spares_b.log
+
+# Spare groups of the lane as globally placed
+spares-placed:
+	$(CHECK_SPARES) --level ratematch_lane --def $(FLOW_RESULTS)/ratematch_lane/5_place_global.def
+
+# Spare groups of a lane with every group of an even tile column taken out
+spares-bad:
+	mkdir -p $(BAD_DIR)
+	awk '$$1 == "COMPONENTS" { inside = 1 } $$1 == "END" { inside = 0 } \
+	  NR == FNR { removed += inside && $$1 == "-" && $$2 ~ /^spare_[0-9]*[02468]_[0-9]+_/; next } \
+	  $$1 == "COMPONENTS" { $$2 -= removed } inside && $$1 == "-" && $$2 ~ /^spare_[0-9]*[02468]_[0-9]+_/ { next } \
+	  { print }' \
+	  $(FLOW_RESULTS)/ratematch_lane/final.def $(FLOW_RESULTS)/ratematch_lane/final.def > $(BAD_DIR)/spares.def
+	! cmp -s $(FLOW_RESULTS)/ratematch_lane/final.def $(BAD_DIR)/spares.def
+	@$(call run_bad,spares,$(CHECK_SPARES) --level ratematch_lane --def $(BAD_DIR)/spares.def)
+	@$(call require,spares,FAIL ratematch_lane cell .* from the nearest whole group)
+	@echo "$@: the check failed on the doctored input, as it must"
 
 # Flat timing on the output partition's parasitics with every capacitance twenty times larger
 flat-timing-bad:
