@@ -10,7 +10,7 @@ picture_pixels = $(or $(PICTURE_PIXELS_$(1)),1400)
 PICTURE_PIXELS_ratematch_output = 260
 PICTURE_PIXELS_small = 800
 
-.PHONY: pictures-all pictures-copy
+.PHONY: pictures-all pictures-copy pictures-spares
 pictures-all: $(PICTURE_LEVELS:%=$(PICTURE_ROOT)/%/overview.png) $(PICTURE_ROOT)/ratematch_top/small.png \
   $(PICTURE_ROOT)/ratematch_top/congestion.png
 
@@ -32,6 +32,17 @@ $(PICTURE_ROOT)/ratematch_top/congestion.png: build/flow/ratematch_top/9_route_g
 	python3 flow/picture_congestion.py --def $< --report build/flow/ratematch_top/reports/9_route_global.congestion.rpt \
 	  --lef build/flow/ratematch_lane/views/ratematch_lane.lef build/flow/ratematch_output/views/ratematch_output.lef --out $@
 
+# Draw each level as placed, with its spare groups marked, and copy the pictures to the run records
+$(PICTURE_ROOT)/%/spares.png: build/flow/%/6_place_detail.def flow/picture.tcl flow/picture_spares.tcl
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f flow/stages.mk -f flow/pictures.mk picture-overview LEVEL=$* \
+	  PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_PIXELS=$(call picture_pixels,$*) PICTURE_VIEW=picture_spares.tcl
+
+pictures-spares: $(PICTURE_LEVELS:%=$(PICTURE_ROOT)/%/spares.png)
+	for level in $(PICTURE_LEVELS); do \
+	  cp $(PICTURE_ROOT)/$$level/spares.png $(PICTURE_COMMITTED)/$${level}_spares.png; \
+	done
+
 # Copy the pictures to the run records
 pictures-copy: pictures-all
 	for level in $(PICTURE_LEVELS); do \
@@ -45,5 +56,5 @@ ifneq ($(DESIGN),)
 .PHONY: picture-overview
 picture-overview:
 	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=$(PICTURE_FILE) PICTURE_PIXELS=$(PICTURE_PIXELS) \
-	  $(RUN_VIEWER) flow/picture.tcl
+	  $(if $(PICTURE_VIEW),PICTURE_VIEW=$(PICTURE_VIEW)) $(RUN_VIEWER) flow/picture.tcl
 endif
