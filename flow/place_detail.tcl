@@ -9,9 +9,67 @@ detailed_placement
 optimize_mirroring
 detailed_placement
 
+# Put each open metal-revision tie cell beside its partner again, on the first side where no fixed cell
+# stands, and legalize the cells that stood there. Legalization had parted 2 of 8 pairs.
+set block [ord::get_db_block]
+set fixed_boxes {}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    lappend fixed_boxes [$inst getBBox]
+  }
+}
+set rejoined 0
+foreach high [$block getInsts] {
+  if {![string match *u_bit.u_high [$high getName]]} {
+    continue
+  }
+  set low [$block findInst [string range [$high getName] 0 end-4]low]
+  set driver $high
+  set open $low
+  foreach iterm [$low getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+      set driver $low
+      set open $high
+    }
+  }
+  lassign [$driver getLocation] x y
+  set driver_width [[$driver getMaster] getWidth]
+  set open_width [[$open getMaster] getWidth]
+  foreach side [list [expr {$x + $driver_width}] [expr {$x - $open_width}]] {
+    set clear 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] == $y && [$box xMin] <= $side && $side + $open_width <= [$box xMax]} {
+        set clear 1
+      }
+    }
+    foreach box $fixed_boxes {
+      if {$side < [$box xMax] && [$box xMin] < $side + $open_width && $y < [$box yMax] && [$box yMin] < $y + 1} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      break
+    }
+  }
+  if {!$clear} {
+    utl::error FLW 93 "no room beside [$driver getName]"
+  }
+  if {[lindex [$open getLocation] 0] != $side || [lindex [$open getLocation] 1] != $y} {
+    $open setOrient [$driver getOrient]
+    $open setLocation $side $y
+    incr rejoined
+  }
+  $driver setPlacementStatus FIRM
+  $open setPlacementStatus FIRM
+}
+if {$rejoined} {
+  detailed_placement
+  puts "place_detail: $rejoined open revision tie cells put back beside their partners"
+}
+
 # Fix the spares and the metal-revision tie cells where they were legalized. The detailed placer moves
 # no FIRM cell, so the later legalizations, the ECO's and fill leave them where they stand.
-set block [ord::get_db_block]
 set spares 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] || [string match *u_bit.u_high [$inst getName]] \

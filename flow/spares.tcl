@@ -160,13 +160,15 @@ foreach high [$block getInsts] {
   foreach inst [list $high $low] {
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        if {[$iterm getNet] eq "NULL"} {
-          set open $inst
-        } else {
-          set driver $inst
-          [$iterm getNet] setDoNotTouch 1
-        }
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        set open $inst
+      } else {
+        set driver $inst
+        $net setDoNotTouch 1
       }
     }
   }
