@@ -147,18 +147,38 @@ def main():
                                                                        if p[0].startswith("spare_"))))
         print("check_spares: %s tie nets of %d groups checked" % (args.level, len(groups)), flush=True)
 
+        # Metal-revision bits: both tie cells of each bit, side by side in one row
+        pairs = 0
+        for name, record in sorted(components.items()):
+            if not name.endswith("u_bit.u_high"):
+                continue
+            partner = components.get(name[:-len("high")] + "low")
+            if partner is None:
+                faults.append("revision cell %s has no low half" % name)
+                continue
+            width = sizes[record[0]][0] if record[2] < partner[2] else sizes[partner[0]][0]
+            if record[3] != partner[3] or abs(abs(record[2] - partner[2]) - width) > 0.001:
+                faults.append("revision cells %s and its low half stand apart: (%.3f, %.3f) and (%.3f, %.3f)"
+                              % ((name,) + record[2:4] + partner[2:4]))
+            pairs += 1
+        lows = sum(1 for name in components if name.endswith("u_bit.u_low"))
+        if lows != pairs:
+            faults.append("%d low revision cells for %d high ones" % (lows, pairs))
+        if pairs:
+            print("check_spares: %s %d metal-revision bits, each pair side by side" % (args.level, pairs), flush=True)
+
         # Places against the reference layout
         if args.reference:
             reference, _ = read_def(args.reference)
             changed = 0
             for name, record in reference.items():
-                if not SPARE_NAME.match(name):
+                if not SPARE_NAME.match(name) and not name.endswith(("u_bit.u_high", "u_bit.u_low")):
                     continue
                 now = components.get(name)
                 if now is None:
-                    faults.append("spare %s is gone" % name)
+                    faults.append("held cell %s is gone" % name)
                 elif now[0] != record[0] or now[2:] != record[2:]:
-                    faults.append("spare %s changed from %s at (%.3f, %.3f) %s to %s at (%.3f, %.3f) %s"
+                    faults.append("held cell %s changed from %s at (%.3f, %.3f) %s to %s at (%.3f, %.3f) %s"
                                   % ((name,) + record[:1] + record[2:] + now[:1] + now[2:]))
                 else:
                     continue
@@ -169,7 +189,7 @@ def main():
             fixed = [name for name in components if SPARE_NAME.match(name) and components[name][1] != "FIXED"]
             if fixed:
                 faults.append("%d spares are not fixed, such as %s" % (len(fixed), fixed[:3]))
-            print("check_spares: %s %d spares moved, resized or removed against %s"
+            print("check_spares: %s %d spare and revision cells moved, resized or removed against %s"
                   % (args.level, changed, args.reference), flush=True)
     except (LayoutError, OSError, ValueError, KeyError) as error:
         faults.append(str(error))
