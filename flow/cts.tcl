@@ -20,9 +20,13 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "cts: [llength $macro_pins] macro clock pins held off the tree"
 
-# Build the tree
+# Build the tree, with a buffer at least every CTS_BUFFER_DISTANCE um where the level sets it
+set distance {}
+if {$::env(CTS_BUFFER_DISTANCE) ne ""} {
+  set distance [list -distance_between_buffers $::env(CTS_BUFFER_DISTANCE)]
+}
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
+  -max_skew $::env(CTS_MAX_SKEW) {*}$distance -apply_ndr none
 
 # Find the buffers of the ungated tree: those reached from the clock port through buffers alone
 set tree_buffers {}

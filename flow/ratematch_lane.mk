@@ -32,6 +32,12 @@ SCAN_CHAINS = clk {0 1 2 3}
 # Spares: one group in each 20 um tile that holds rows, 1.3% of the cells, every cell within 17 um of a group
 SPARE_PITCH = 20
 
+# Clock tree: a buffer at least every 50 um. The tree builder prices clock wires on M5, but above the
+# logic the tree's horizontal wires run on M4, since M6 is left to the top there. With spares in, a tree
+# whose root landed just above the macros drove 200 um of M4 from it and reached 96 ps at its second level
+# once routed, against 80.
+CTS_BUFFER_DISTANCE = 50
+
 # Repair: keep 40 ps of setup in hand behind the tree and at global route. With no margin, the repair's
 # sizing for area spent the lane's slack down to 11 ps at global route, and its worst path (through
 # clockgate$_154 into the selector's fetch logic) ended at 22 ps once routed. On the wider outline of
