@@ -87,6 +87,10 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 76     ratematch_lane      B ECO, sign-off   +37.4     0         +7.3      0          0      8,966        19-release-1-4-signoff.rst
 77     ratematch_output    B ECO, sign-off   +111.1    0         +8.3      0          0      2,123        19-release-1-4-signoff.rst
 78     ratematch_top       B ECO, sign-off   +17.9     0         +8.6      0          0      3,270        19-release-1-4-signoff.rst
+79     ratematch_lane      GDS, 084c254      +47.0     0         +11.9     1,146      0      9,031        20-release-1-5-spares.rst
+80     ratematch_lane      GDS, d4c37eb      +54.5     0         +12.6     899        0      9,122        20-release-1-5-spares.rst
+81     ratematch_output    GDS, d4c37eb      +97.6     0         +11.1     0          0      2,119        20-release-1-5-spares.rst
+82     ratematch_top       GDS, d4c37eb      +12.9     0         +15.0     1,162      0      3,281        20-release-1-5-spares.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -110,3 +114,6 @@ Runs 64 to 72 lay out release 1.4's outlines with the flow's figures, and their 
 routing's count of tracks used from the quarter that it keeps in hand (release 1.3's top had 349 there).
 Run 67 stopped in detailed placement on taps under the new keep-outs. Runs 73 to 78 are the one ``make
 signoff`` of release 1.4, at commit ``eb81444``, with sign-off's slack.
+Runs 79 to 82 lay out release 1.5's spare groups, with sign-off's slack (``--only
+slack,electrical,placement,routing``) and global routing's overflow as in runs 64 to 72. Run 79 broke
+the lane's clock slew limit and was built again with a buffered tree (run 80).
