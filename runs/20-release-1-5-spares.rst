@@ -144,13 +144,16 @@ B stepping
 The ECO ran on the A layouts above, with every spare held and fixed. It added 54 cells and resized 39 in
 the lane (release 1.4: 7 and 8), added 14 and resized 70 in the output partition (22 and 69), and added 4
 and resized 4 at the top (3 and 3). It touched 0.15%, 0.72% and 0.04% of the instances, and added or
-moved 0.09%, 0.12% and 0.02%, against 3% (``make eco-compare``). The flow's figures of the B layouts:
+moved 0.09%, 0.12% and 0.02%, against 3% (``make eco-compare``). Sign-off's readings of the B layouts,
+with the same ``--only`` list:
 
 =======================================  =================  =================  =================
-B stepping, the flow's figures           Lane               Output             Top
+B stepping, sign-off                     Lane               Output             Top
 =======================================  =================  =================  =================
-Setup / hold (10 ps hold uncertainty)    +52.8 / +7.6 ps    +67.2 / +7.4 ps    +14.8 / +10.1 ps
-Release 1.4, the same figures            +37.3 / +8.6 ps    +84.5 / +8.3 ps    +18.4 / +8.8 ps
+Setup / hold (10 ps hold uncertainty)    +53.1 / +6.8 ps    +97.9 / +6.1 ps    +11.6 / +10.0 ps
+Release 1.4                              +37.4 / +7.3 ps    +111.1 / +8.3 ps   +17.9 / +8.6 ps
+Worst data slew (90 ps)                  85.4 ps            77.2 ps            85.0 ps
+Cell area                                9,127 um2          2,120 um2          3,282 um2
 =======================================  =================  =================  =================
 
 The output partition's report lists the mapper outputs up to 109.2 ps of slew against 90, with the
@@ -160,6 +163,7 @@ Not checked
 -----------
 
 The full sign-off (``make signoff``) has not run on these layouts, nor the own checks other than the
-spare, floorplan and ECO comparison checks. The B layouts' sign-off readings are not in this record.
+spare, floorplan and ECO comparison checks, so flat timing, the clock trees across the hierarchy, the
+scan shift with the spare flip-flops in the netlists and the drop are still to be seen.
 Power is not sign-off's workload figure. The top's C stepping, which uses the spares, has not been built
 on this B layout.
