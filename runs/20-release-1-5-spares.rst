@@ -44,7 +44,11 @@ must::
     check_spares: FAIL ratematch_lane cell rebuffer12577 at (1.00, 100.31) um lies 32.1 um from the nearest whole group, over 25 um
 
 The floorplan checks (``make lane-check``, ``output-check`` and ``top-check``) pass with the spare
-flip-flops left off the chains.
+flip-flops left off the chains, and so does the top's check on its final DEF, after the chains were
+stitched again along its tree (2,194, 2,194 and 77 flip-flops). ``make scan-shift SCAN_STAGE=final``
+passed 33 of 33 (``the chains hold 46620 flip-flops of 46620``), and the lane's globally placed netlist,
+spares included, is equivalent to its RTL (``make -f flow/stages.mk LEVEL=ratematch_lane equivalence``,
+as CI runs it).
 
 A spare flip-flop marked dont_touch did not stop the tree builder here. On a copy of the output
 partition's placed database with its ten spare flip-flops marked, ``flow/cts.tcl`` built the tree
@@ -163,7 +167,7 @@ Not checked
 -----------
 
 The full sign-off (``make signoff``) has not run on these layouts, nor the own checks other than the
-spare, floorplan and ECO comparison checks, so flat timing, the clock trees across the hierarchy, the
-scan shift with the spare flip-flops in the netlists and the drop are still to be seen.
+spare, floorplan, scan shift and ECO comparison checks, so flat timing, the clock trees across the
+hierarchy, the B scan shift and the drop are still to be seen.
 Power is not sign-off's workload figure. The top's C stepping, which uses the spares, has not been built
 on this B layout.
