@@ -40,7 +40,7 @@ since the ECO adds buffers, and their spare figures are otherwise the same. ``ma
 takes every group of an even tile column out of the lane's final DEF, and the check fails on it, as it
 must::
 
-    check_spares: FAIL ratematch_lane spare share 0.66% is outside 1% to 2%
+    check_spares: FAIL ratematch_lane spare share 0.65% is outside 1% to 2%
     check_spares: FAIL ratematch_lane cell rebuffer12577 at (1.00, 100.31) um lies 32.1 um from the nearest whole group, over 25 um
 
 The floorplan checks (``make lane-check``, ``output-check`` and ``top-check``) pass with the spare
