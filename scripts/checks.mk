@@ -38,8 +38,8 @@ SPARE_SHARE_PCT = 1 2
 ECO_RESULTS = build/eco
 
 # Layout checks: cells of every threshold flavour, the register file and the partitions' abstracts
-layout_lefs = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) \
-  $(MACRO_LEF) $(foreach level,$(PARTITION_LEVELS),$(1)/$(level)/views/$(level).lef)
+CELL_LEFS = $(foreach vt,RVT LVT SLVT,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(VT_TAG_$(vt))_1x_220121a.lef) $(MACRO_LEF)
+layout_lefs = $(CELL_LEFS) $(foreach level,$(PARTITION_LEVELS),$(1)/$(level)/views/$(level).lef)
 CELL_MIX = $(PYTHON) scripts/cell_mix.py --slvt-limit $(SLVT_LIMIT_PCT) --hold-limit $(HOLD_BUFFER_LIMIT_PCT)
 OUTLINE = $(PYTHON) scripts/outline.py --partitions $(UTILIZATION_TARGETS) --stage $(UTILIZATION_STAGE) \
   --band $(UTILIZATION_BAND) --top $(TOP_LEVEL) --channel-limit $(CHANNEL_LIMIT_UM)
@@ -76,25 +76,26 @@ outline:
 	$(OUTLINE) --flow $(FLOW_RESULTS) --lef $(call layout_lefs,$(FLOW_RESULTS)) 2>&1 | tee $(CHECKS_DIR)/outline.log
 
 # Spare groups of the final layouts, unmoved since detailed placement; those of the B layouts, unmoved since A
-CHECK_SPARES = $(PYTHON) scripts/check_spares.py --reach $(SPARE_REACH_UM) --share $(SPARE_SHARE_PCT) \
-  --lef $(call layout_lefs,$(FLOW_RESULTS))
+CHECK_SPARES = $(PYTHON) scripts/check_spares.py --reach $(SPARE_REACH_UM) --share $(SPARE_SHARE_PCT)
+SPARE_LEFS = --lef $(call layout_lefs,$(FLOW_RESULTS))
 spares:
 	mkdir -p $(CHECKS_DIR)
 	{ status=0; \
-	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) --level $(level) \
+	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) $(SPARE_LEFS) --level $(level) \
 	    --def $(FLOW_RESULTS)/$(level)/final.def --reference $(FLOW_RESULTS)/$(level)/6_place_detail.def || status=1;) \
 	  exit $$status; } 2>&1 | tee $(CHECKS_DIR)/spares.log
 
 spares-b:
 	mkdir -p $(CHECKS_DIR)
 	{ status=0; \
-	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) --level $(level) \
+	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) $(SPARE_LEFS) --level $(level) \
 	    --def $(ECO_RESULTS)/$(level)/final.def --reference $(FLOW_RESULTS)/$(level)/final.def || status=1;) \
 	  exit $$status; } 2>&1 | tee $(CHECKS_DIR)/spares_b.log
 
-# Spare groups of the lane as globally placed
+# Spare groups of the lane as globally placed, which needs no partition's views
 spares-placed:
-	$(CHECK_SPARES) --level ratematch_lane --def $(FLOW_RESULTS)/ratematch_lane/5_place_global.def
+	$(CHECK_SPARES) --lef $(CELL_LEFS) --level ratematch_lane \
+	  --def $(FLOW_RESULTS)/ratematch_lane/5_place_global.def
 
 # Spare groups of a lane with every group of an even tile column taken out
 spares-bad:
@@ -105,7 +106,7 @@ spares-bad:
 	  { print }' \
 	  $(FLOW_RESULTS)/ratematch_lane/final.def $(FLOW_RESULTS)/ratematch_lane/final.def > $(BAD_DIR)/spares.def
 	! cmp -s $(FLOW_RESULTS)/ratematch_lane/final.def $(BAD_DIR)/spares.def
-	@$(call run_bad,spares,$(CHECK_SPARES) --level ratematch_lane --def $(BAD_DIR)/spares.def)
+	@$(call run_bad,spares,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane --def $(BAD_DIR)/spares.def)
 	@$(call require,spares,FAIL ratematch_lane cell .* from the nearest whole group)
 	@echo "$@: the check failed on the doctored input, as it must"
 
