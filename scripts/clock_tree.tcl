@@ -50,7 +50,7 @@ foreach pin $network {
   }
 }
 
-# Every register must be reached by a clock
+# Every register must be reached by a clock, but the spare flip-flops, whose clock pins are tied low
 set reached {}
 dict for {clock pins} $sinks {
   foreach pin $pins {
@@ -59,7 +59,8 @@ dict for {clock pins} $sinks {
 }
 set unclocked 0
 foreach pin [all_registers -clock_pins] {
-  if {[get_property [$pin instance] ref_name] in $::env(CHECK_BLOCKS)} {
+  if {[get_property [$pin instance] ref_name] in $::env(CHECK_BLOCKS)
+      || [regexp {(^|/)spare_\d+_\d+_flop$} [get_full_name [$pin instance]]]} {
     continue
   }
   if {![dict exists $reached [get_full_name $pin]]} {

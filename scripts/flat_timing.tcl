@@ -4,15 +4,26 @@ source [file join [file dirname [info script]] session.tcl]
 load_design
 set name $::env(CHECK_NAME)
 
-# Count what the constraints leave open in the flat design
+# Count what the constraints leave open in the flat design. Registers without a clock are counted apart,
+# since the spare flip-flops have their clock pins tied low.
 sta::redirect_string_begin
-check_setup
+check_setup -unconstrained_endpoints -multiple_clock -no_input_delay -loops -generated_clocks
 set open_text [string trim [sta::redirect_string_end]]
 set open_lines [llength [regexp -all -inline -line {^.*[Ww]arning.*$} $open_text]]
 if {$open_lines} {
   puts $open_text
 }
 judge "$name constraint warnings" $open_lines <= 0
+
+# Count the registers that no clock reaches, but the spare flip-flops
+set unclocked 0
+foreach pin [all_registers -clock_pins] {
+  if {![llength [get_property $pin clocks]] && ![regexp {(^|/)spare_\d+_\d+_flop$} [get_full_name [$pin instance]]]} {
+    incr unclocked
+    puts "flat_timing: $name register clock pin [get_full_name $pin] has no clock"
+  }
+}
+judge "$name registers without a clock" $unclocked <= 0
 
 # Judge setup and hold slack over every path group
 foreach {check side} {setup max hold min} {
