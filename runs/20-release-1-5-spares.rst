@@ -142,6 +142,27 @@ judged at the top, where the partition's own margin does not reach. The build be
 change read +2.2 ps in the flow on the same path, with the same output partition and another top
 placement, so the top's own buffers on the ready move this figure by about 8 ps.
 
+Flat timing
+-----------
+
+``make own-flat-timing`` fails on the same ready, across the hierarchy::
+
+    flat_timing: flat slow func setup path -8.6 ps from m_axis_tready to u_output/g_lane[3].u_packer.word_valid$_DFF_P_/D
+    FAIL: flat slow func setup WNS -8.6 ps >= 0 ps
+
+Release 1.4 read +23.6 ps there. The output partition's hold repair now puts a buffer on the ready at its
+pin (``hold3188``, 28.6 ps), in front of the port buffer that the ready drove directly in release 1.4,
+and the top still pads the ready's hold by its own two buffers (58 ps). The buffer came with the output
+partition's first build with spares and is in every later one. The lane's buffered tree also puts every
+partition's registers later, and the flat insertion now runs from 497.6 to 543.1 ps (484.3 to 545.0 in
+release 1.4), which moves the ports' reference, the mean arrival over all registers, to 536.6 ps. This
+is open: the ready's hold is padded twice, once in the partition and once at the top, and one of the
+two must go, with its hold proved at both steppings.
+
+The flat check and the clock-tree check counted the spare flip-flops as registers without a clock
+(230 across the hierarchy). Both now leave out the flip-flops named as spares, and the flat check counts
+the remaining registers without a clock apart from the constraint warnings.
+
 B stepping
 ----------
 
@@ -167,7 +188,7 @@ Not checked
 -----------
 
 The full sign-off (``make signoff``) has not run on these layouts, nor the own checks other than the
-spare, floorplan, scan shift and ECO comparison checks, so flat timing, the clock trees across the
-hierarchy, the B scan shift and the drop are still to be seen.
+spare, floorplan, scan shift, flat timing, clock tree and ECO comparison checks, so the B stepping's own
+checks, the B scan shift and the drop are still to be seen.
 Power is not sign-off's workload figure. The top's C stepping, which uses the spares, has not been built
 on this B layout.
