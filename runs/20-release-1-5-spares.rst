@@ -157,7 +157,10 @@ partition's first build with spares and is in every later one. The lane's buffer
 partition's registers later, and the flat insertion now runs from 497.6 to 543.1 ps (484.3 to 545.0 in
 release 1.4), which moves the ports' reference, the mean arrival over all registers, to 536.6 ps. This
 is open: the ready's hold is padded twice, once in the partition and once at the top, and one of the
-two must go, with its hold proved at both steppings.
+two must go, with its hold proved at both steppings. In the output partition's own session on its final
+layout, the ready's worst hold path runs through ``hold3188`` (11.6 ps at the fast corner) into
+``u_port.m_axis_tvalid`` with +28.4 ps, so without that buffer it would keep about +17 ps, over the
+flow's 15 ps margin, against 5 ps of uncertainty in A and 10 ps in B.
 
 The flat check and the clock-tree check counted the spare flip-flops as registers without a clock
 (230 across the hierarchy). Both now leave out the flip-flops named as spares, and the flat check counts
