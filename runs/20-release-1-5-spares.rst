@@ -35,8 +35,8 @@ layouts, and none was resized or removed::
     check_spares: ratematch_top 8 metal-revision bits, each pair side by side
     check_spares: ratematch_top 0 spare and revision cells moved, resized or removed against build/flow/ratematch_top/final.def
 
-The B layouts hold one cell more or fewer than these counts (lane 61,732, output 11,628, top 20,757),
-since the ECO adds buffers, and their spare figures are otherwise the same. ``make own-spares-bad``
+The B layouts hold the ECO's added buffers as well (lane 61,732 placed cells, output 11,628, top
+20,757), and their shares and reaches are the same to the given digits. ``make own-spares-bad``
 takes every group of an even tile column out of the lane's final DEF, and the check fails on it, as it
 must::
 
