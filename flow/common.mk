@@ -93,6 +93,7 @@ CTS_BUFFER_DISTANCE =
 SETUP_MARGIN = 0
 MAX_WIRE_LENGTH = 0
 HOLD_MARGIN = 15
+HOLD_FREE_PORTS =
 ROUTED_HOLD_MARGIN = 5
 
 # Routing: share of each layer's tracks that global routing leaves free

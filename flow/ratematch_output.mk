@@ -28,6 +28,11 @@ STRAP_PITCH = 5.4
 # setup arc rose from 150 to 193 ps and left the top's mapper input 8 ps. With the margin it is 134 to 147 ps.
 SETUP_MARGIN = 60
 
+# Repair: no hold buffer on m_axis_tready's own net, whose hold the top pads at its port. The first build
+# with spares put one there (28.6 ps) in front of the port buffer, on every setup path from the ready, and
+# the flat slack of the ready into the packers fell to -8.6 ps; the ready's own hold then kept 28.4 ps.
+HOLD_FREE_PORTS = m_axis_tready
+
 # Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
 PICTURE_WIDTH = 260
 

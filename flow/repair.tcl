@@ -10,6 +10,14 @@ estimate_parasitics -placement
 repair_design -max_wire_length $::env(MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 pad_input_hold 1
+
+# Keep hold buffers off the nets of the ports in HOLD_FREE_PORTS, whose hold the top pads at its own
+# port. A buffer there delays every path from the port, the setup-critical ones too.
+if {$::env(HOLD_FREE_PORTS) ne ""} {
+  foreach port [get_ports $::env(HOLD_FREE_PORTS)] {
+    set_dont_touch [get_nets -of_objects $port]
+  }
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 pad_input_hold 0
 
