@@ -30,7 +30,8 @@ SETUP_MARGIN = 60
 
 # Repair: no hold buffer on m_axis_tready's own net, whose hold the top pads at its port. The first build
 # with spares put one there (28.6 ps) in front of the port buffer, on every setup path from the ready, and
-# the flat slack of the ready into the packers fell to -8.6 ps; the ready's own hold then kept 28.4 ps.
+# the flat slack of the ready into the packers fell to -8.6 ps. The ready's worst hold inside the partition
+# was 28.4 ps with that buffer's 11.6 ps at the fast corner.
 HOLD_FREE_PORTS = m_axis_tready
 
 # Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
