@@ -67,6 +67,7 @@ MIN_ROUTING_LAYER = M2
 PLACE_DENSITY = 0.62
 CELL_PAD_IN_SITES = 1
 SCAN_BAND = 5.0
+SPARE_PITCH =
 
 # Clock tree: low-threshold buffers keep the partitions' trees short
 CTS_SCRIPT = flow/cts.tcl
@@ -92,6 +93,7 @@ CTS_BUFFER_DISTANCE =
 SETUP_MARGIN = 0
 MAX_WIRE_LENGTH = 0
 HOLD_MARGIN = 15
+HOLD_FREE_PORTS =
 ROUTED_HOLD_MARGIN = 5
 
 # Routing: share of each layer's tracks that global routing leaves free

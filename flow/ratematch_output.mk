@@ -28,6 +28,12 @@ STRAP_PITCH = 5.4
 # setup arc rose from 150 to 193 ps and left the top's mapper input 8 ps. With the margin it is 134 to 147 ps.
 SETUP_MARGIN = 60
 
+# Repair: no hold buffer on m_axis_tready's own net, whose hold the top pads at its port. The first build
+# with spares put one there (28.6 ps) in front of the port buffer, on every setup path from the ready, and
+# the flat slack of the ready into the packers fell to -8.6 ps. The ready's worst hold inside the partition
+# was 28.4 ps with that buffer's 11.6 ps at the fast corner.
+HOLD_FREE_PORTS = m_axis_tready
+
 # Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
 PICTURE_WIDTH = 260
 
@@ -36,3 +42,7 @@ PLACE_DENSITY = 0.72
 SUPPLY_PIN_LAYER = M6
 MAX_ROUTING_LAYER = M6
 SCAN_CHAINS = clk {0 1}
+
+# Spares: tiles 21 um across, the whole core's width, and 16 um high give ten groups up the partition, 1.4%
+# of its cells. A square pitch of 16 um would add a second column in the last 4 um and double that share.
+SPARE_PITCH = 21 16

@@ -33,7 +33,7 @@ export FAST_CORNER_LIBS CLOCK_PORT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOC
 export CLOCK_CELL_PATTERN CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS VIEW_SDC TRUNK_BUFFER TRUNK_SPACING
 export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT BLOCK_LIBS DELAY_BUFFER BALANCE_ROUNDS
 export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
-export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE
+export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE SPARE_PITCH HOLD_FREE_PORTS
 
 .PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence base_equivalence
 .PHONY: check check_bad script FORCE
@@ -112,9 +112,9 @@ $(RESULTS_DIR)/4_power.odb: $(RESULTS_DIR)/4_power.stamp
 
 # Global placement, scan chains and repair
 $(RESULTS_DIR)/5_place_global.stamp: $(RESULTS_DIR)/4_power.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/4_power.odb flow/place_global.tcl flow/stitch.tcl flow/checks.tcl flow/common.tcl \
+	@$(STAMP) $@ $(RESULTS_DIR)/4_power.odb flow/place_global.tcl flow/stitch.tcl flow/spares.tcl flow/checks.tcl flow/common.tcl \
 	  $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(SCAN_BAND) $(SCAN_CHAINS) $(DONT_USE_CELLS) \
-	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PORT_BUFFER_PULL)
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(PORT_BUFFER_PULL) $(SPARE_PITCH)
 
 $(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
 	rm -f $@
@@ -145,7 +145,7 @@ $(RESULTS_DIR)/7_cts.odb: $(RESULTS_DIR)/7_cts.stamp
 # Timing repair behind the tree, at the slow and the fast corner
 $(RESULTS_DIR)/8_repair.stamp: $(RESULTS_DIR)/7_cts.odb FORCE
 	@$(STAMP) $@ $(RESULTS_DIR)/7_cts.odb flow/repair.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
-	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE_CELLS) $(MAX_WIRE_LENGTH) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
+	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_FREE_PORTS) $(DONT_USE_CELLS) $(MAX_WIRE_LENGTH) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
 $(RESULTS_DIR)/8_repair.odb: $(RESULTS_DIR)/8_repair.stamp
 	rm -f $@
