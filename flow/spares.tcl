@@ -12,7 +12,8 @@ set members {
   tiehi TIEHIx1_ASAP7_75t_R
   inv0 INVx1_ASAP7_75t_R
   inv1 INVx1_ASAP7_75t_R
-  buf BUFx2_ASAP7_75t_R
+  buf0 BUFx4_ASAP7_75t_R
+  buf1 BUFx4_ASAP7_75t_R
   nand0 NAND2x1_ASAP7_75t_R
   nand1 NAND2x1_ASAP7_75t_R
   nor0 NOR2x1_ASAP7_75t_R
@@ -22,7 +23,6 @@ set members {
   aoi22 AOI22x1_ASAP7_75t_R
   mux AO22x1_ASAP7_75t_R
   xor XOR2x1_ASAP7_75t_R
-  xnor XNOR2x1_ASAP7_75t_R
   flop SDFHx1_ASAP7_75t_R
 }
 

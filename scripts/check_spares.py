@@ -8,8 +8,8 @@ import sys
 
 import numpy
 
-MEMBERS = ("tielo", "tiehi", "inv0", "inv1", "buf", "nand0", "nand1", "nor0", "nor1", "aoi21", "oai21", "aoi22",
-           "mux", "xor", "xnor", "flop")
+MEMBERS = ("tielo", "tiehi", "inv0", "inv1", "buf0", "buf1", "nand0", "nand1", "nor0", "nor1", "aoi21", "oai21",
+           "aoi22", "mux", "xor", "flop")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 COMPONENT = re.compile(r"^- (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ WEIGHT \d+)?\s+\+ (PLACED|FIXED|COVER) "

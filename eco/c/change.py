@@ -17,11 +17,11 @@ STATUS_ADDRESS = 0x008
 ADDRESS_BITS = 12
 
 # Reach of a spare's output at the slow corner, from Liberty's transition tables: an x1 gate reaches 90 ps at
-# about 6 fF and a BUFx2 at about 12 fF, some 30 and 60 um of wire on M2 to M4. The reach leaves room for the router's
-# detours.
+# about 6 fF and a BUFx4 at about 23 fF, some 30 and 115 um of wire on M2 to M4. The reach is half of that, which
+# leaves room for the router's detours.
 GATE_REACH_UM = 15.0
-REPEATER = "BUFx2"
-REPEATER_REACH_UM = 30.0
+REPEATER = "BUFx4"
+REPEATER_REACH_UM = 57.0
 
 # Gates of the change: the queue is full when all eight flags are set, which the flip-flops give inverted
 # on QN, and the full flag is read in bit 5 of STATUS. Each gate has the spare kind that implements it, its
