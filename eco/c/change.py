@@ -98,8 +98,9 @@ def main():
               % (gate, layout.components[best]["master"], best, places[gate][0] / layout.units,
                  places[gate][1] / layout.units, (abs(places[gate][0] - x) + abs(places[gate][1] - y)) / layout.units))
 
-    # Chain free buffers from a gate to a load beyond its reach, each buffer the free one within reach that
-    # lies nearest the load
+    # Chain free buffers from a gate to a load beyond its reach. The first buffer may stand on any side of the
+    # gate, its own group's included, and each later one must bring the net nearer its load. Every buffer is the
+    # free one within reach that lies nearest the load, and with none in reach the change stops.
     repeaters = {}
     for gate, kind, inputs, near in GATES:
         for source in set(inputs.values()) & set(chosen):
@@ -107,23 +108,15 @@ def main():
             here = places[source]
             reach = GATE_REACH_UM * layout.units
             while distance(here, places[gate]) > reach:
-                ahead = [inst for inst in spares.get(REPEATER, [])
-                         if distance(netlist.place(inst), places[gate]) < distance(here, places[gate])]
-                within = [inst for inst in ahead if distance(here, netlist.place(inst)) <= reach]
-                if not ahead:
-                    blocker("no free %s lies between %s at (%.3f, %.3f) um and %s, %.0f um apart"
-                            % (REPEATER, source, here[0] / layout.units, here[1] / layout.units, gate,
-                               distance(here, places[gate]) / layout.units))
+                within = [inst for inst in spares.get(REPEATER, []) if distance(here, netlist.place(inst)) <= reach]
+                if chain:
+                    within = [inst for inst in within
+                              if distance(netlist.place(inst), places[gate]) < distance(here, places[gate])]
                 if not within:
-                    best = min(ahead, key=lambda inst: distance(here, netlist.place(inst)))
-                    print("change: no free %s within %.0f um of %s's net; the nearest is %.1f um away" % (
-                        REPEATER, reach / layout.units, source, distance(here, netlist.place(best)) / layout.units))
-                    if distance(here, netlist.place(best)) >= distance(here, places[gate]):
-                        break
-                    ahead = [best]
-                else:
-                    ahead = within
-                best = min(ahead, key=lambda inst: distance(netlist.place(inst), places[gate]))
+                    blocker("no free %s lies within %.0f um of %s at (%.3f, %.3f) um on its way to %s, %.0f um off"
+                            % (REPEATER, reach / layout.units, source, here[0] / layout.units, here[1] / layout.units,
+                               gate, distance(here, places[gate]) / layout.units))
+                best = min(within, key=lambda inst: distance(netlist.place(inst), places[gate]))
                 spares[REPEATER].remove(best)
                 chain.append(best)
                 here = netlist.place(best)
