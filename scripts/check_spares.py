@@ -21,17 +21,23 @@ class LayoutError(Exception):
 
 
 def read_lef_sizes(paths):
-    """Width and height of every cell and macro, by name."""
+    """Width, height and signal input pins of every cell and macro, by name."""
     sizes = {}
+    inputs = {}
     for path in paths:
         text = open(path).read()
         for name, body in re.findall(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
             match = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
             if match:
                 sizes.setdefault(name, (float(match[1]), float(match[2])))
+            pins = set()
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+                if re.search(r"DIRECTION\s+INPUT", pin_body) and not re.search(r"USE\s+(POWER|GROUND)", pin_body):
+                    pins.add(pin)
+            inputs.setdefault(name, pins)
     if not sizes:
         raise LayoutError("no cell sizes in %s" % " ".join(paths))
-    return sizes
+    return sizes, inputs
 
 
 def read_def(path):
@@ -77,7 +83,7 @@ def main():
     faults = []
     try:
         print("check_spares: %s reading %s" % (args.level, args.def_file), flush=True)
-        sizes = read_lef_sizes(args.lef)
+        sizes, inputs = read_lef_sizes(args.lef)
         components, spare_nets = read_def(args.def_file)
         unknown = sorted({c[0] for c in components.values()} - set(sizes))
         if unknown:
@@ -138,9 +144,16 @@ def main():
                 faults.append("group %s has no tie net" % prefix[:-1])
                 continue
             outside = [inst for inst, pin in low if not inst.startswith(prefix)]
-            tied = {inst[len(prefix):] for inst, pin in low}
-            if outside or (prefix + "tielo", "L") not in low or tied != set(MEMBERS) - {"tiehi"}:
-                faults.append("group %s tie net holds %s" % (prefix[:-1], " ".join("%s/%s" % p for p in low)))
+            expected = {(prefix + "tielo", "L")}
+            for member in MEMBERS:
+                name = prefix + member
+                if member != "tiehi" and name in components:
+                    expected |= {(name, pin) for pin in inputs.get(components[name][0], ())}
+            if outside or set(low) != expected:
+                open_pins = sorted(expected - set(low))
+                faults.append("group %s tie net holds %s%s" % (
+                    prefix[:-1], " ".join("%s/%s" % p for p in low),
+                    ", and not %s" % " ".join("%s/%s" % p for p in open_pins) if open_pins else ""))
         for net, pins in spare_nets.items():
             if not SPARE_NAME.match(net) or not net.endswith("_low"):
                 faults.append("spare pins on net %s: %s" % (net, " ".join("%s/%s" % p for p in pins

@@ -54,7 +54,7 @@ require = grep -q -E '$(strip $(2))' $(BAD_DIR)/$(1).log || \
   { echo "$(1): no '$(strip $(2))' among its verdicts"; exit 1; }
 
 .PHONY: flat-timing clock-tree cell-mix outline flat-timing-bad clock-tree-bad cell-mix-bad outline-bad
-.PHONY: spares spares-b spares-bad spares-placed
+.PHONY: spares spares-b spares-bad spares-open-bad spares-placed
 
 flat-timing:
 	mkdir -p $(CHECKS_DIR)
@@ -108,6 +108,16 @@ spares-bad:
 	! cmp -s $(FLOW_RESULTS)/ratematch_lane/final.def $(BAD_DIR)/spares.def
 	@$(call run_bad,spares,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane --def $(BAD_DIR)/spares.def)
 	@$(call require,spares,FAIL ratematch_lane cell .* from the nearest whole group)
+	@echo "$@: the check failed on the doctored input, as it must"
+	$(MAKE) -f scripts/checks.mk spares-open-bad
+
+# Spare groups of a lane with one input of one spare taken off its tie net
+spares-open-bad:
+	mkdir -p $(BAD_DIR)
+	sed -E '0,/ \( spare_0_0_nand0 B \)/s///' $(FLOW_RESULTS)/ratematch_lane/final.def > $(BAD_DIR)/spares_open.def
+	! cmp -s $(FLOW_RESULTS)/ratematch_lane/final.def $(BAD_DIR)/spares_open.def
+	@$(call run_bad,spares_open,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane --def $(BAD_DIR)/spares_open.def)
+	@$(call require,spares_open,FAIL ratematch_lane group spare_0_0 tie net holds .* and not spare_0_0_nand0/B)
 	@echo "$@: the check failed on the doctored input, as it must"
 
 # Flat timing on the output partition's parasitics with every capacitance twenty times larger
