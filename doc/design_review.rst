@@ -20,8 +20,11 @@ own testbench (``tb/lane/``) by a fourth reviewer, who wrote none of it and
 backed most findings with a deliberately broken lane that the bench passed.
 Findings RV7-1 to RV7-7 are from a review of release 1.4's outlines and
 floorplan by a fifth reviewer, who wrote none of the plan and worked its cases
-on the plan's first layout to global route. No independent review has covered
-C-1 to C-4 and C-6.
+on the plan's first layout to global route. Findings RV8-1 to RV8-4 are from a
+review of the spare plan and the C stepping's metal-only change by a reviewer
+who wrote neither, who ran the change's scripts on the top of the first build
+with two BUFx4 in every spare group. No independent review has covered C-1 to
+C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -613,6 +616,63 @@ run has not been made.
        channel's middle.
      - Reading of the specification against the plan and the pin plan
      - closed
+   * - RV8-1
+     - high
+     - The C change on the top of the build with two BUFx4 a group routes its
+       33 nets with 3 end-of-line violations on M2 at (114.47, 108.72) um,
+       between the flag net ``_03983_`` and ``eco_c_full_45``. Both are pins
+       of ``spare_3_3_nor0`` and ``spare_3_3_nor1``, which legalization put
+       side by side with no free site (x = 114.156 and 114.480 um, each
+       0.324 um wide). Routing up to M6 and a second detailed routing pass
+       leave the same 3. Legalization closed the gaps that the group's layout
+       leaves, and 59 pairs of members in 13 of the top's 24 groups now abut.
+     - Give every spare a free site on each side through detailed placement
+       (placement padding on the spare instances), so that a change can use
+       two neighbours. On layouts already built, the change takes no two
+       abutting members of one group.
+     - ``make -f eco/c/stages.mk route`` on the spare build
+     - open. 3 violations, on M2 to M4 and on M2 to M6
+   * - RV8-2
+     - high
+     - In the same run, ``full_03_n`` (``spare_2_3_nand1``) drives 8.6 fF to
+       ``spare_1_3_buf1`` 31 um away with a slew of 142.6 ps at the slow
+       corner, and ``full_47_n`` (``spare_3_3_nand1``) drives
+       ``spare_2_3_buf1`` with 143.5 ps, against 90 ps. The change takes a
+       repeater only if it lies nearer the load than the driver, so the free
+       BUFx4 of the driver's own group, 1 um east of the NAND2 with the load
+       to the west, is passed over. When no buffer lies within the gate's
+       15 um, it takes the nearest buffer ahead, however far, and does not
+       stop. The four NOR2 of the two groups beside the queue go to the first
+       level, so the last NOR2 is in the next group and each NAND2 output
+       crosses one 32 um pitch.
+     - Let an x1 gate drive a repeater of its own group in any direction,
+       and stop the change when none lies within the gate's reach, before
+       routing. The repeater of the NAND2 output then drives the 31 um with
+       about 41 ps at the measured 8.6 fF by the BUFx4 table.
+     - The final stage's slew measure on the changed nets (limit 90 ps)
+     - open. 143.5 ps. The new path meets setup by +273.5 ps at the slow
+       corner and hold by +68.0 ps at the fast corner
+   * - RV8-3
+     - medium
+     - The spare check passes a group with an open input. With pin B of
+       ``spare_3_3_nand0`` taken off its tie net in the top's final layout,
+       it reports 24 whole groups and PASS, because it checks which cells
+       are on the tie net and not that every input pin is.
+     - Check every input pin of every spare against its group's tie net, and
+       add a -bad target that opens one pin.
+     - ``make own-spares`` and a new ``own-spares-bad`` case
+     - open
+   * - RV8-4
+     - low
+     - The C stepping's run record describes repeaters as BUFx2 at most
+       30 um apart, where the change now takes BUFx4 with a reach of 57 um
+       and gates with 15 um. It does not say that the change uses no spare
+       flip-flop, which the change's choice of free spares (combinational
+       cells only) ensures.
+     - Restate the record from the first run on a B top with spares, and
+       say that no spare flip-flop is used.
+     - Reading of the record against the change's script
+     - open
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
@@ -630,6 +690,21 @@ south edge, the port strip, which took all 91 mapper buffers with no detour
 round ``u_output``, and the clock routes of about 603 um to the far lanes and
 614 um to ``u_output``. It could not check static drop or the hold-buffer
 share, because no top had been routed on the new die.
+
+The review of the spare plan and the C change found these parts sound. The
+register ``u_handshake.response_rdata`` sits behind a clock gate on the capture
+enable, and its D pin takes the read data directly, so the changed D function
+(the old D or all eight flags at address 0x008) is the C function. The new path
+runs from the queue's flags to that register within one core clock cycle and
+needs no exception. The address path into the register stays under the
+existing 1,000 ps bound between the clocks (+417.2 ps). The metal-revision pairs
+stand side by side, and the spare flip-flops stay off the chains and are not
+used by the change. The reroute on this layout changes M1 to M5 only, with M5
+and V4 from the old D net ``_10951_``, which had a wire on M5, so the held
+layers M7 to M9 and V6 to V8 are kept. The run was made on the rebuilt top's
+final A layout, since its B layout had not been written. The spares are fixed,
+and the top's B change added 4 cells in the last build, so the B layout holds
+the same groups.
 
 Bench changes for the C stepping
 ================================
