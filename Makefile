@@ -288,6 +288,8 @@ signoff-own-checks:
 	  $(MAKE) own-checks || status=1; \
 	  $(MAKE) eco-checks || status=1; \
 	  $(MAKE) eco-checks-c || status=1; \
+	  $(MAKE) own-spares-b || status=1; \
+	  $(MAKE) base-equivalence || status=1; \
 	  $(MAKE) own-ir || status=1; \
 	  $(MAKE) own-ir-b || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
