@@ -24,9 +24,10 @@ A_SDC = constraints/ratematch_top.sdc
 # B targets, which C keeps
 DATA_SLEW_LIMIT = 90
 
-# Layers of the rerouted nets: below the frozen M7, and M4 at the top, where the prototype on release 1.4 routed
-# clean with the slew and slack of M6
-C_BOTTOM_LAYER = M2
+# Layers of the rerouted nets: below the frozen M7, M4 at the top, where the prototype on release 1.4 routed
+# clean with the slew and slack of M6, and M1 at the bottom. From M2 up, the NOR2 and NAND2 spares of one group
+# left an end-of-line violation on M2 between the nets at their pins, which M1 clears.
+C_BOTTOM_LAYER = M1
 C_TOP_LAYER = M4
 
 # Libraries of both corners and the partitions' B views
