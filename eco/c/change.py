@@ -2,6 +2,7 @@
 """Derive the C-stepping change on the B layout, choose its spare cells and write the patched DEF."""
 
 import argparse
+import itertools
 import json
 import re
 import sys
@@ -23,6 +24,9 @@ GATE_REACH_UM = 15.0
 REPEATER = "BUFx4"
 REPEATER_REACH_UM = 57.0
 
+# Reach of a flag's driver, which already drives its own loads, for each unit of drive strength
+DRIVE_REACH_UM = 10.0
+
 # Gates of the change: the queue is full when all eight flags are set, which the flip-flops give inverted
 # on QN, and the full flag is read in bit 5 of STATUS. Each gate has the spare kind that implements it, its
 # inputs by pin, and the sources that it is placed near: the last gate sits by the register, so that the
@@ -34,10 +38,35 @@ GATES = [
     ("full_67", "NOR2x1", {"A": "occupied_n[6]", "B": "occupied_n[7]"}, ["occupied_n[6]", "occupied_n[7]"]),
     ("full_03_n", "NAND2x1", {"A": "full_01", "B": "full_23"}, ["full_01", "full_23"]),
     ("full_47_n", "NAND2x1", {"A": "full_45", "B": "full_67"}, ["full_45", "full_67"]),
-    ("full", "NOR2x1", {"A": "full_03_n", "B": "full_47_n"}, ["full_03_n", "full_47_n"]),
+    ("full", "NOR2x1", {"A": "full_03_n", "B": "full_47_n"}, ["full_03_n", "full_47_n", "register"]),
     ("rdata_5", "AO22x1", {"A1": "full", "A2": "status_read", "B1": "rdata_5_b", "B2": "rdata_5_b"},
      ["status_read", "rdata_5_b", "register"]),
 ]
+
+
+def drive_reach(netlist, net, layout):
+    """Reach of a net's driver in DEF units, from the drive strength in its master's name."""
+    master = layout.components[netlist.driver(net)[0]]["master"]
+    match = re.search(r"x(\d+)", master.split("_")[0])
+    strength = int(match.group(1)) if match else 1
+    return DRIVE_REACH_UM * min(strength, 4) * layout.units
+
+
+def group_of(inst):
+    """The spare group of a spare cell, from its name."""
+    return "_".join(unescape(inst).split("_")[:3])
+
+
+def pairings(items):
+    """Every way to cut a list of even length into pairs."""
+    if not items:
+        yield []
+        return
+    first = items[0]
+    for index in range(1, len(items)):
+        rest = items[1:index] + items[index + 1:]
+        for tail in pairings(rest):
+            yield [(first, items[index])] + tail
 
 
 def main():
@@ -83,7 +112,47 @@ def main():
     places = {name: netlist.driver_place(net) for name, net in sources.items()}
     places["register"] = netlist.place(target)
     chosen = {}
+
+    # Pair the flags on the first NOR2 level and give each pair a spare, over every pairing and every order of
+    # the free NOR2 spares nearest the flags, with the two NOR2 that feed one NAND2 in one group, so that the flag lying farthest beyond its driver's reach lies least
+    # far. A flag is taken from its flip-flop's QN net or from a buffer of the design that the net drives,
+    # whichever reaches the spare best. The flags are ANDed, so any pairing gives the same function, which the
+    # proof below checks.
+    flags = ["occupied_n[%d]" % index for index in range(8)]
+    copies = {flag: netlist.buffered_copies(sources[flag]) for flag in flags}
+
+    def flag_cost(flag, inst):
+        return min(distance(netlist.driver_place(copy), netlist.place(inst)) / drive_reach(netlist, copy, layout)
+                   for copy in copies[flag])
+
+    first_level = [entry for entry in GATES if entry[0].startswith("full_") and entry[0][5:].isdigit()]
+    kind = first_level[0][1]
+    centre = (sum(places[flag][0] for flag in flags) / 8, sum(places[flag][1] for flag in flags) / 8)
+    nearby = sorted(spares.get(kind, []), key=lambda inst: distance(netlist.place(inst), centre))[:6]
+    if len(nearby) < len(first_level):
+        blocker("fewer than %d free %s spares are left for the flags" % (len(first_level), kind))
+    costs = {(flag, inst): flag_cost(flag, inst) for flag in flags for inst in nearby}
+    best = None
+    for pairing in pairings(flags):
+        for order in itertools.permutations(nearby, len(first_level)):
+            if group_of(order[0]) != group_of(order[1]) or group_of(order[2]) != group_of(order[3]):
+                continue
+            cost = max(max(costs[(one, inst)], costs[(two, inst)]) for (one, two), inst in zip(pairing, order))
+            if best is None or cost < best[0]:
+                best = (cost, pairing, order)
+    cost, pairing, order = best
+    for (gate, kind, inputs, near), (one, two), inst in zip(first_level, pairing, order):
+        spares[kind].remove(inst)
+        GATES[GATES.index((gate, kind, inputs, near))] = (gate, kind, {"A": one, "B": two}, [one, two])
+        chosen[gate] = inst
+        places[gate] = netlist.place(inst)
+        print("change: %-10s %-22s %-30s at (%.3f, %.3f) um, for %s and %s, %.2f and %.2f of their reach"
+              % (gate, layout.components[inst]["master"], inst, places[gate][0] / layout.units,
+                 places[gate][1] / layout.units, one, two, costs[(one, inst)], costs[(two, inst)]))
+
     for gate, kind, inputs, near in GATES:
+        if gate in chosen:
+            continue
         points = [places[source] for source in near]
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
@@ -142,10 +211,21 @@ def main():
             edits.append(netlist.connect(repeater, "A", feeds[gate]))
             feeds[gate] = netlist.output_net(repeater, "Y", "%s_repeated_%d" % (name, index + 1))
             edits.append(netlist.connect(repeater, "Y", feeds[gate]))
+    # Take each flag from the copy nearest its gate: the flip-flop's QN net or the output of a buffer that the
+    # net already drives. A QN output with its own loads reached 122 ps of slew at the slow corner when it also
+    # drove a spare 20 um away.
+    taps = {}
     for gate, kind, inputs, near in GATES:
         for pin, source in inputs.items():
             net = sources.get(source) or feeds[source]
+            if source.startswith("occupied_n"):
+                net = min(copies[source], key=lambda copy: distance(netlist.driver_place(copy), places[gate])
+                          / drive_reach(netlist, copy, layout))
+                taps[source] = net
             edits.append(netlist.connect(chosen[gate], pin, net))
+    for source in sorted(taps):
+        if taps[source] != sources[source]:
+            print("change: %s taken from %s, a buffered copy of %s" % (source, taps[source], sources[source]))
     edits.append(netlist.connect(target, "D", nets["rdata_5"]))
     edits = [edit for edit in edits if edit["from"] != edit["to"]]
 
@@ -257,6 +337,18 @@ class Netlist:
         if sorted(found) != list(range(count)) or any(len(names) != 1 for names in found.values()):
             blocker("the registers %s are not exactly bits 0 to %d" % (pattern, count - 1))
         return {index: names[0] for index, names in found.items()}
+
+    def buffered_copies(self, net):
+        """The net and every net that buffers of the design drive from it, through chains of buffers."""
+        copies = [net]
+        for copy in copies:
+            for inst, pin in self.loads(copy):
+                master = self.layout.components[inst]["master"]
+                if master.startswith("BUF") and not unescape(inst).startswith("spare"):
+                    output = self.net_of(inst, "Y")
+                    if output and output not in copies:
+                        copies.append(output)
+        return copies
 
     def net_of(self, inst, pin):
         return self.pin_net.get((inst, pin))
