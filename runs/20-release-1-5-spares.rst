@@ -13,8 +13,8 @@ Build
 
 The build started from a copy of release 1.4's build folder, so that the stamps reused what had not
 changed. ``make top-gds THREADS=8`` and then ``make eco THREADS=8`` built the lane, the output partition
-and the top to GDS and the B stepping of every level, on commit ``d4c37eb`` (the spares, the revision
-bits of the top's RTL and the lane's clock tree setting below). The revision bits change the top's RTL,
+and the top to GDS and the B stepping of every level, on commit ``790849e`` (the spares, the revision
+bits of the top's RTL, and the lane's clock tree and the output partition's hold setting below). The revision bits change the top's RTL,
 and their module lies among the common sources, so every level was synthesized again. The figures are
 the flow's own reports unless marked as sign-off's, which come from ``signoff run ... --only
 slack,electrical,placement,routing`` on each level's A layout.
@@ -28,15 +28,15 @@ layouts, and none was resized or removed::
 
     check_spares: ratematch_lane 49 whole groups of 49, 784 spare cells, 1.27% of 61678 placed cells
     check_spares: ratematch_lane worst reach 17.3 um from _65112_ at (157.30, 20.66) um, over 60894 cells
-    check_spares: ratematch_output 10 whole groups of 10, 160 spare cells, 1.38% of 11614 placed cells
-    check_spares: ratematch_output worst reach 13.6 um from _12254_ at (20.06, 16.07) um, over 11454 cells
-    check_spares: ratematch_top 24 whole groups of 24, 384 spare cells, 1.85% of 20753 placed cells
-    check_spares: ratematch_top worst reach 21.6 um from input45 at (2.40, 129.47) um, over 20369 cells
+    check_spares: ratematch_output 10 whole groups of 10, 160 spare cells, 1.38% of 11616 placed cells
+    check_spares: ratematch_output worst reach 13.6 um from _12254_ at (20.06, 16.07) um, over 11456 cells
+    check_spares: ratematch_top 24 whole groups of 24, 384 spare cells, 1.82% of 21051 placed cells
+    check_spares: ratematch_top worst reach 21.3 um from hold8894 at (2.46, 129.73) um, over 20667 cells
     check_spares: ratematch_top 8 metal-revision bits, each pair side by side
     check_spares: ratematch_top 0 spare and revision cells moved, resized or removed against build/flow/ratematch_top/final.def
 
-The B layouts hold the ECO's added buffers as well (lane 61,732 placed cells, output 11,628, top
-20,757), and their shares and reaches are the same to the given digits. ``make own-spares-bad``
+The B layouts hold the ECO's added buffers as well (lane 61,732 placed cells, output 11,631, top
+21,051), and their shares and reaches are the same to the given digits. ``make own-spares-bad``
 takes every group of an even tile column out of the lane's final DEF, and the check fails on it, as it
 must::
 
@@ -76,6 +76,30 @@ at least every 50 um (``CTS_BUFFER_DISTANCE``). The rebuilt lane's worst clock s
 insertion 259.8 to 293.5 ps (245.0 to 285.3 ps in release 1.4) and its skew 33.7 ps. The tree has
 1,120 clock cells.
 
+Output partition's ready
+------------------------
+
+The same first build also put a hold buffer on the output partition's ``m_axis_tready`` net, in front of
+its port buffer (``hold3188``, 28.6 ps at the slow corner), on every setup path from the ready. The
+partition's own slack on the ready into ``g_lane[3].u_packer.word_valid`` fell from +110.1 to +95.8 ps in
+the flow, the ready's setup arc in the partition's timing view grew from 149.9 to 163.0 ps, and
+``make own-flat-timing`` failed on it across the hierarchy::
+
+    flat_timing: flat slow func setup path -8.6 ps from m_axis_tready to u_output/g_lane[3].u_packer.word_valid$_DFF_P_/D
+    FAIL: flat slow func setup WNS -8.6 ps >= 0 ps
+
+Release 1.4 read +23.6 ps there. The top already pads the ready's hold at its own port (two buffers,
+58 ps), and in the partition's own session the ready's worst hold path, into ``u_port.m_axis_tvalid``,
+kept +28.4 ps with that buffer's 11.6 ps at the fast corner. The output partition's hold repair now
+leaves the ready's own net alone (``HOLD_FREE_PORTS``), so the ready drives its port buffer directly as
+in release 1.4, and the partition's slack on it is +118.6 ps in the flow. ``make own-flat-timing`` then
+passed 24 of 24, with the worst flat setup path at +23.0 ps (``u_param.u_divider.partial[6]`` into
+``u_param.result_field[111]``) and the worst flat hold at +12.5 ps (release 1.4: +23.6 and +12.8 ps).
+
+The flat check and the clock-tree check had also counted the spare flip-flops as registers without a
+clock (230 across the hierarchy). Both now leave out the flip-flops named as spares, and the flat check
+counts the remaining registers without a clock apart from the constraint warnings.
+
 What the spares cost
 --------------------
 
@@ -103,26 +127,26 @@ Routing usage / overflow, placed         26.07% / 0             26.07% / 0
 Routing usage / overflow, global route   40.80% / 720           41.94% / 899
 **Output partition**
 Spare cells, share                       none                   160 in 10 groups, 1.38%
-Placed cells                             11,684                 11,614
+Placed cells                             11,684                 11,616
 Cell area, sign-off                      2,122 um2              2,119 um2
 Core utilization, start / routed         58.0% / 67.4%          58.0% / 67.3%
-Wire length, sign-off                    63,614 um              64,259 um
+Wire length, sign-off                    63,614 um              64,295 um
 Leakage / power at activity 0.1          32.8 uW / 12.94 mW     34.4 uW / 12.89 mW
-Setup / hold, sign-off                   +111.0 / +13.3 ps      +97.6 / +11.1 ps
-Worst data slew, sign-off                76.0 ps                77.2 ps
+Setup / hold, sign-off                   +111.0 / +13.3 ps      +123.3 / +11.2 ps
+Worst data slew, sign-off                76.0 ps                76.2 ps
 Routing usage / overflow, placed         18.85% / 0             19.01% / 0
 Routing usage / overflow, global route   27.53% / 0             27.75% / 0
 **Top**
-Spare cells, share                       none                   384 in 24 groups, 1.85%
-Placed cells of its own                  20,614                 20,753
-Cell area of its own, sign-off           3,270 um2              3,281 um2
-Row utilization, routed                  33.8%                  33.9%
-Wire length of its own, sign-off         264,341 um             255,952 um
-Leakage / power at activity 0.1          105.2 uW / 24.13 mW    118.2 uW / 22.39 mW
-Setup / hold, sign-off                   +16.5 / +13.3 ps       +12.9 / +15.0 ps
-Worst data slew, sign-off                114.1 ps               100.7 ps
-Routing usage / overflow, placed         6.06% / 0              6.02% / 0
-Routing usage / overflow, global route   10.30% / 1,370         9.99% / 1,162
+Spare cells, share                       none                   384 in 24 groups, 1.82%
+Placed cells of its own                  20,614                 21,051
+Cell area of its own, sign-off           3,270 um2              3,302 um2
+Row utilization, routed                  33.8%                  34.1%
+Wire length of its own, sign-off         264,341 um             251,774 um
+Leakage / power at activity 0.1          105.2 uW / 24.13 mW    120.3 uW / 21.81 mW
+Setup / hold, sign-off                   +16.5 / +13.3 ps       +29.7 / +14.0 ps
+Worst data slew, sign-off                114.1 ps               90.1 ps
+Routing usage / overflow, placed         6.06% / 0              5.92% / 0
+Routing usage / overflow, global route   10.30% / 1,370         9.75% / 1,856
 =======================================  =====================  =====================
 
 A group has 1.82 um\ :sup:`2` of cells, so the spares take 89 um\ :sup:`2` in the lane, 18 um\ :sup:`2`
@@ -130,68 +154,38 @@ in the output partition and 44 um\ :sup:`2` at the top. Their own leakage is sma
 a regular-threshold cell with its inputs held low: 0.85 uW in the lane and 0.42 uW at the top by the
 same session. The lane's cell area grows 156 um\ :sup:`2` (1.7%). The first build, with the old tree
 setting, had 9,031 um\ :sup:`2` at sign-off (+47.0 / +11.9 ps), so the buffered tree and the repair
-behind it add 91 um\ :sup:`2`, and raise the lane's setup to +54.5 ps. The top's leakage rises 13 uW
-with its low-threshold share, 28.3% of its cells against 22.3%, which its timing repair chose on the new
-placement and RTL.
-
-The top's worst setup path is still the mapper's ``m_axis_tready`` into ``u_output``, now +12.9 ps at
-sign-off (+10.7 ps in the flow). The output partition's setup arc on that pin grew from 149.9 to
-163.0 ps in the flow, and the partition's own slack on the ready into ``g_lane[3].u_packer.word_valid``
-fell from +110.1 to +97.6 ps. The spares in the partition change its placement there, and the arc is
-judged at the top, where the partition's own margin does not reach. The build before the lane's tree
-change read +2.2 ps in the flow on the same path, with the same output partition and another top
-placement, so the top's own buffers on the ready move this figure by about 8 ps.
-
-Flat timing
------------
-
-``make own-flat-timing`` fails on the same ready, across the hierarchy::
-
-    flat_timing: flat slow func setup path -8.6 ps from m_axis_tready to u_output/g_lane[3].u_packer.word_valid$_DFF_P_/D
-    FAIL: flat slow func setup WNS -8.6 ps >= 0 ps
-
-Release 1.4 read +23.6 ps there. The output partition's hold repair now puts a buffer on the ready at its
-pin (``hold3188``, 28.6 ps), in front of the port buffer that the ready drove directly in release 1.4,
-and the top still pads the ready's hold by its own two buffers (58 ps). The buffer came with the output
-partition's first build with spares and is in every later one. The lane's buffered tree also puts every
-partition's registers later, and the flat insertion now runs from 497.6 to 543.1 ps (484.3 to 545.0 in
-release 1.4), which moves the ports' reference, the mean arrival over all registers, to 536.6 ps. This
-is open: the ready's hold is padded twice, once in the partition and once at the top, and one of the
-two must go, with its hold proved at both steppings. In the output partition's own session on its final
-layout, the ready's worst hold path runs through ``hold3188`` (11.6 ps at the fast corner) into
-``u_port.m_axis_tvalid`` with +28.4 ps, so without that buffer it would keep about +17 ps, over the
-flow's 15 ps margin, against 5 ps of uncertainty in A and 10 ps in B.
-
-The flat check and the clock-tree check counted the spare flip-flops as registers without a clock
-(230 across the hierarchy). Both now leave out the flip-flops named as spares, and the flat check counts
-the remaining registers without a clock apart from the constraint warnings.
+behind it add 91 um\ :sup:`2`. The top's leakage rises 15 uW with its low-threshold share, 27.4% of its
+cells against 22.3%, which its timing repair chose on the new placement and RTL. The top's worst setup
+path is still the mapper's ``m_axis_tready`` into ``u_output``, now +29.7 ps at sign-off. Its global
+route uses more of the tracks kept in hand (1,856 against 1,370), and routed with no violation.
 
 B stepping
 ----------
 
 The ECO ran on the A layouts above, with every spare held and fixed. It added 54 cells and resized 39 in
-the lane (release 1.4: 7 and 8), added 14 and resized 70 in the output partition (22 and 69), and added 4
-and resized 4 at the top (3 and 3). It touched 0.15%, 0.72% and 0.04% of the instances, and added or
-moved 0.09%, 0.12% and 0.02%, against 3% (``make eco-compare``). Sign-off's readings of the B layouts,
-with the same ``--only`` list:
+the lane (release 1.4: 7 and 8), added 15 and resized 70 in the output partition (22 and 69), and
+resized 1 at the top (3 added and 3 resized). It touched 0.15%, 0.73% and under 0.01% of the instances,
+and added or moved 0.09%, 0.13% and none, against 3% (``make eco-compare``). Sign-off's readings of the
+B layouts, with the same ``--only`` list:
 
 =======================================  =================  =================  =================
 B stepping, sign-off                     Lane               Output             Top
 =======================================  =================  =================  =================
-Setup / hold (10 ps hold uncertainty)    +53.1 / +6.8 ps    +97.9 / +6.1 ps    +11.6 / +10.0 ps
+Setup / hold (10 ps hold uncertainty)    +53.1 / +6.8 ps    +123.4 / +6.2 ps   +30.0 / +9.0 ps
 Release 1.4                              +37.4 / +7.3 ps    +111.1 / +8.3 ps   +17.9 / +8.6 ps
-Worst data slew (90 ps)                  85.4 ps            77.2 ps            85.0 ps
-Cell area                                9,127 um2          2,120 um2          3,282 um2
+Worst data slew (90 ps)                  85.4 ps            76.2 ps            82.7 ps
+Cell area                                9,127 um2          2,120 um2          3,302 um2
 =======================================  =================  =================  =================
 
-The output partition's report lists the mapper outputs up to 109.2 ps of slew against 90, with the
+The output partition's report lists the mapper outputs up to 110.8 ps of slew against 90, with the
 11 fF of the top's wires that the flow puts on them, as release 1.4's did (108.8 ps).
 
 Not checked
 -----------
 
-The full sign-off (``make signoff``) has not run on these layouts, nor the own checks other than the
-spare, floorplan, scan shift, flat timing, clock tree and ECO comparison checks, so the B stepping's own
-checks, the B scan shift and the drop are still to be seen.
+The full sign-off (``make signoff``) has not run on these layouts. Of the own checks, the spare,
+floorplan, flat timing, clock tree, cell mix (hold buffers 3.43%, 2.00% and 3.51% of the cell area),
+scan shift and ECO comparison checks ran on the final build; the clock-tree check passed 96 of 96. The B stepping's flat timing, clock trees
+and scan shift, and the drop, were not run on these layouts.
 Power is not sign-off's workload figure. The top's C stepping, which uses the spares, has not been built
 on this B layout.

@@ -94,6 +94,10 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 83     ratematch_lane      B ECO, d4c37eb    +53.1     0         +6.8      0          0      9,127        20-release-1-5-spares.rst
 84     ratematch_output    B ECO, d4c37eb    +97.9     0         +6.1      0          0      2,120        20-release-1-5-spares.rst
 85     ratematch_top       B ECO, d4c37eb    +11.6     0         +10.0     0          0      3,282        20-release-1-5-spares.rst
+86     ratematch_output    GDS, 790849e      +123.3    0         +11.2     0          0      2,119        20-release-1-5-spares.rst
+87     ratematch_top       GDS, 790849e      +29.7     0         +14.0     1,856      0      3,302        20-release-1-5-spares.rst
+88     ratematch_output    B ECO, 790849e    +123.4    0         +6.2      0          0      2,120        20-release-1-5-spares.rst
+89     ratematch_top       B ECO, 790849e    +30.0     0         +9.0      0          0      3,302        20-release-1-5-spares.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -117,7 +121,9 @@ Runs 64 to 72 lay out release 1.4's outlines with the flow's figures, and their 
 routing's count of tracks used from the quarter that it keeps in hand (release 1.3's top had 349 there).
 Run 67 stopped in detailed placement on taps under the new keep-outs. Runs 73 to 78 are the one ``make
 signoff`` of release 1.4, at commit ``eb81444``, with sign-off's slack.
-Runs 79 to 85 lay out release 1.5's spare groups, with sign-off's slack (``--only
-slack,electrical,placement,routing``), and runs 79 to 82 give global routing's overflow as in runs 64 to
-72. Run 79 broke the lane's clock slew limit and was built again with a buffered tree (run 80). B hold
-carries 10 ps of uncertainty.
+Runs 79 to 89 lay out release 1.5's spare groups, with sign-off's slack (``--only
+slack,electrical,placement,routing``), and the A runs give global routing's overflow as in runs 64 to
+72. Run 79 broke the lane's clock slew limit and was built again with a buffered tree (run 80). Runs 81
+and 82 failed the flat timing on the mapper's ready (-8.6 ps), and runs 86 to 89 keep the output
+partition's hold buffers off the ready's net; the lane of commit ``790849e`` equals runs 80 and 83. B
+hold carries 10 ps of uncertainty.
