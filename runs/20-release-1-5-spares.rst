@@ -14,8 +14,9 @@ Build
 The build started from a copy of release 1.4's build folder, so that the stamps reused what had not
 changed. ``make top-gds THREADS=8`` and then ``make eco THREADS=8`` built the lane, the output partition
 and the top to GDS and the B stepping of every level, on commit ``790849e`` (the spares, the revision
-bits of the top's RTL, and the lane's clock tree and the output partition's hold setting below). The revision bits change the top's RTL,
-and their module lies among the common sources, so every level was synthesized again. The figures are
+bits of the top's RTL, and the lane's clock tree and the output partition's hold setting below). The
+revision bits change the top's RTL, and their module lies among the common sources, so every level was
+synthesized again. The figures are
 the flow's own reports unless marked as sign-off's, which come from ``signoff run ... --only
 slack,electrical,placement,routing`` on each level's A layout.
 
@@ -82,8 +83,8 @@ Output partition's ready
 The same first build also put a hold buffer on the output partition's ``m_axis_tready`` net, in front of
 its port buffer (``hold3188``, 28.6 ps at the slow corner), on every setup path from the ready. The
 partition's own slack on the ready into ``g_lane[3].u_packer.word_valid`` fell from +110.1 to +95.8 ps in
-the flow, the ready's setup arc in the partition's timing view grew from 149.9 to 163.0 ps, and
-``make own-flat-timing`` failed on it across the hierarchy::
+the flow, and the ready's setup arc in the partition's timing view grew from 149.9 to 163.0 ps. On the
+build of commit ``d4c37eb``, ``make own-flat-timing`` failed on it across the hierarchy::
 
     flat_timing: flat slow func setup path -8.6 ps from m_axis_tready to u_output/g_lane[3].u_packer.word_valid$_DFF_P_/D
     FAIL: flat slow func setup WNS -8.6 ps >= 0 ps
