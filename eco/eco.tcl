@@ -187,6 +187,10 @@ proc eco_round {round} {
   set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [all_clocks]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 
+  # Win back setup that the buffers took. On the lane of the first spare build, slew buffers on a macro's
+  # write data took a path to -75.7 ps.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+
   # Legalize the new and resized cells against the A layout. A resized cell that has no room where it stands
   # is put back as it was in A and held, and its net is buffered instead, so that no cell of A moves.
   set held [legalize_changes $::before]

@@ -22,6 +22,7 @@ HOLD_UNCERTAINTY = 10
 DATA_SLEW_LIMIT = 90
 ECO_HOLD_MARGIN = 6
 ECO_SLEW_MARGIN = 5
+ECO_SETUP_MARGIN = 10
 ECO_SHARE_LIMIT = 3
 ECO_ROUNDS = 3
 
@@ -55,7 +56,7 @@ LAYOUT_ENV = FLOW_DIR=flow DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LE
   MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
   FILL_CELLS="$(FILL_CELLS)" PHYSICAL_CELLS="$(PHYSICAL_CELLS)" THREADS=$(THREADS) ECO_DIR=$(ECO_DIR) \
   ECO_REPORTS=$(ECO_REPORTS) REPORTS_DIR=$(ECO_REPORTS) HOLD_UNCERTAINTY=$(HOLD_UNCERTAINTY) \
-  DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) \
+  DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
   ECO_ROUNDS=$(ECO_ROUNDS) RUN_EXTRACTION="$(RUN_EXTRACTION)" EXTRACTION_RULES=$(EXTRACTION_RULES) \
   CUT_RESISTANCE="$(CUT_RESISTANCE)" ECO_PORT_LOAD="$(ECO_PORT_LOAD)" ECO_PORT_LOAD_PORTS="$(ECO_PORT_LOAD_PORTS)"
 
@@ -81,7 +82,7 @@ eco_layout = $(A_DIR)/final.$(if $(PARTITIONS),def,odb)
 $(ECO_DIR)/eco.stamp: a_database $(if $(PARTITIONS),partitions) FORCE | $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
 	@$(STAMP) $@ $(eco_layout) $(ECO_SCRIPTS) $(A_SDC) $(B_SDC) $(EXTRACTION_RULES) \
 	  $(if $(PARTITIONS),$(B_BLOCK_LEFS) $(B_BLOCK_LIBS) $(B_BLOCK_FAST_LIBS)) -- $(HOLD_UNCERTAINTY) $(DATA_SLEW_LIMIT) \
-	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) \
+	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) \
 	  $(ECO_PORT_LOAD) $(ECO_PORT_LOAD_PORTS)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp

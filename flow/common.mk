@@ -68,6 +68,7 @@ PLACE_DENSITY = 0.62
 CELL_PAD_IN_SITES = 1
 SCAN_BAND = 5.0
 SPARE_PITCH =
+SPARE_PADDING = 0
 
 # Clock tree: low-threshold buffers keep the partitions' trees short
 CTS_SCRIPT = flow/cts.tcl

@@ -4,8 +4,11 @@ source $::env(FLOW_DIR)/common.tcl
 open_stage 5_place_global
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Keep a free site on each side of every spare, so that a change can reach the pins of two neighbours
-set_placement_padding -instances [get_cells spare_*] -left 1 -right 1
+# Keep free sites on each side of every spare where the level asks for it, so that a change can reach the
+# pins of two neighbours
+if {$::env(SPARE_PADDING) > 0} {
+  set_placement_padding -instances [get_cells spare_*] -left $::env(SPARE_PADDING) -right $::env(SPARE_PADDING)
+}
 
 # Legalize, then shorten wires by mirroring cells in their rows
 detailed_placement

@@ -93,3 +93,7 @@ SCAN_CHAINS = clk {18 19} pclk {20}
 # Spares: 32 um tiles give a column of groups on the west strip's centre line, a row along the channel and
 # groups on the channel before u_output and on the mapper port's strip east of it
 SPARE_PITCH = 32
+
+# A free site on each side of every spare: the C change's route left 3 violations between the pins of two
+# abutting NOR2 spares
+SPARE_PADDING = 1

@@ -33,7 +33,7 @@ export FAST_CORNER_LIBS CLOCK_PORT CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CLOC
 export CLOCK_CELL_PATTERN CLOCK_SLEW_LIMIT SETUP_MARGIN HOLD_MARGIN FILL_CELLS VIEW_SDC TRUNK_BUFFER TRUNK_SPACING
 export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT BLOCK_LIBS DELAY_BUFFER BALANCE_ROUNDS
 export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
-export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE SPARE_PITCH HOLD_FREE_PORTS
+export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE SPARE_PITCH SPARE_PADDING HOLD_FREE_PORTS
 
 .PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence base_equivalence
 .PHONY: check check_bad script FORCE
@@ -123,7 +123,8 @@ $(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
 
 # Detailed placement and the placed timing
 $(RESULTS_DIR)/6_place_detail.stamp: $(RESULTS_DIR)/5_place_global.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS)
+	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
+	  $(SPARE_PADDING)
 
 $(RESULTS_DIR)/6_place_detail.odb: $(RESULTS_DIR)/6_place_detail.stamp
 	rm -f $@
