@@ -68,6 +68,21 @@ PLACE_DENSITY = 0.62
 CELL_PAD_IN_SITES = 1
 SCAN_BAND = 5.0
 SPARE_PITCH =
+
+# Spare groups: member and master, in the order that they are laid out. AO22x1 with one of the inverters serves
+# as the two-input multiplexer, which the kit lacks. The top's group trades the XNOR and the BUFx2 for two
+# BUFx4, because its changes run long nets across the west strip and the channel.
+SPARE_GROUP_PARTITION = tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R inv0 INVx1_ASAP7_75t_R \
+  inv1 INVx1_ASAP7_75t_R buf BUFx2_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R \
+  nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R oai21 OAI21x1_ASAP7_75t_R \
+  aoi22 AOI22x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R xor XOR2x1_ASAP7_75t_R xnor XNOR2x1_ASAP7_75t_R \
+  flop SDFHx1_ASAP7_75t_R
+SPARE_GROUP_TOP = tielo TIELOx1_ASAP7_75t_R tiehi TIEHIx1_ASAP7_75t_R inv0 INVx1_ASAP7_75t_R \
+  inv1 INVx1_ASAP7_75t_R buf0 BUFx4_ASAP7_75t_R buf1 BUFx4_ASAP7_75t_R nand0 NAND2x1_ASAP7_75t_R \
+  nand1 NAND2x1_ASAP7_75t_R nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R aoi21 AOI21x1_ASAP7_75t_R \
+  oai21 OAI21x1_ASAP7_75t_R aoi22 AOI22x1_ASAP7_75t_R mux AO22x1_ASAP7_75t_R xor XOR2x1_ASAP7_75t_R \
+  flop SDFHx1_ASAP7_75t_R
+SPARE_GROUP = $(SPARE_GROUP_PARTITION)
 SPARE_PADDING = 0
 
 # Clock tree: low-threshold buffers keep the partitions' trees short

@@ -97,3 +97,4 @@ SPARE_PITCH = 32
 # A free site on each side of every spare: the C change's route left 3 violations between the pins of two
 # abutting NOR2 spares
 SPARE_PADDING = 1
+SPARE_GROUP = $(SPARE_GROUP_TOP)

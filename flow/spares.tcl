@@ -5,26 +5,8 @@ set db [ord::get_db]
 set units [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# Group members and their masters, in the order that they are laid out. AO22x1 with one of the inverters
-# serves as the two-input multiplexer, which the kit lacks.
-set members {
-  tielo TIELOx1_ASAP7_75t_R
-  tiehi TIEHIx1_ASAP7_75t_R
-  inv0 INVx1_ASAP7_75t_R
-  inv1 INVx1_ASAP7_75t_R
-  buf0 BUFx4_ASAP7_75t_R
-  buf1 BUFx4_ASAP7_75t_R
-  nand0 NAND2x1_ASAP7_75t_R
-  nand1 NAND2x1_ASAP7_75t_R
-  nor0 NOR2x1_ASAP7_75t_R
-  nor1 NOR2x1_ASAP7_75t_R
-  aoi21 AOI21x1_ASAP7_75t_R
-  oai21 OAI21x1_ASAP7_75t_R
-  aoi22 AOI22x1_ASAP7_75t_R
-  mux AO22x1_ASAP7_75t_R
-  xor XOR2x1_ASAP7_75t_R
-  flop SDFHx1_ASAP7_75t_R
-}
+# Group members and their masters, in the order that they are laid out, from the level's settings
+set members $::env(SPARE_GROUP)
 
 # Measure the group: cell area, and the width of each member with a site on either side
 set site [[[lindex [$block getRows] 0] getSite] getWidth]

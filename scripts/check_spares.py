@@ -8,8 +8,6 @@ import sys
 
 import numpy
 
-MEMBERS = ("tielo", "tiehi", "inv0", "inv1", "buf0", "buf1", "nand0", "nand1", "nor0", "nor1", "aoi21", "oai21",
-           "aoi22", "mux", "xor", "flop")
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 COMPONENT = re.compile(r"^- (\S+) (\S+)(?: \+ SOURCE \S+)?(?: \+ WEIGHT \d+)?\s+\+ (PLACED|FIXED|COVER) "
@@ -76,9 +74,11 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEF files")
     parser.add_argument("--level", required=True, help="level name for the report")
     parser.add_argument("--reference", help="earlier layout of the level, whose spares must stand unchanged")
+    parser.add_argument("--group", required=True, help="the level's group: member and master names in turn")
     parser.add_argument("--reach", type=float, default=25.0, help="farthest a cell may lie from a whole group, um")
     parser.add_argument("--share", nargs=2, type=float, default=(1.0, 2.0), help="band of the spare share, %%")
     args = parser.parse_args()
+    group_members = tuple(args.group.split()[0::2])
 
     faults = []
     try:
@@ -105,9 +105,9 @@ def main():
                 groups.setdefault((int(match[1]), int(match[2])), {})[match[3]] = (x + width / 2, y + height / 2)
             else:
                 cells.append((name, x + width / 2, y + height / 2))
-        whole = {key: members for key, members in groups.items() if set(members) == set(MEMBERS)}
+        whole = {key: members for key, members in groups.items() if set(members) == set(group_members)}
         for key in sorted(set(groups) - set(whole)):
-            missing = sorted(set(MEMBERS) - set(groups[key]))
+            missing = sorted(set(group_members) - set(groups[key]))
             faults.append("group spare_%d_%d is not whole: it lacks %s" % (key + (", ".join(missing),)))
         if not whole:
             raise LayoutError("no whole spare group in %s" % args.def_file)
@@ -118,7 +118,7 @@ def main():
             faults.append("spare share %.2f%% is outside %g%% to %g%%" % (share, *args.share))
 
         # Reach of each cell: the farthest member of its nearest whole group
-        members = numpy.array([[whole[key][member] for member in MEMBERS] for key in sorted(whole)])
+        members = numpy.array([[whole[key][member] for member in group_members] for key in sorted(whole)])
         places = numpy.array([(x, y) for name, x, y in cells])
         worst = 0.0
         worst_cell = None
@@ -145,7 +145,7 @@ def main():
                 continue
             outside = [inst for inst, pin in low if not inst.startswith(prefix)]
             expected = {(prefix + "tielo", "L")}
-            for member in MEMBERS:
+            for member in group_members:
                 name = prefix + member
                 if member != "tiehi" and name in components:
                     expected |= {(name, pin) for pin in inputs.get(components[name][0], ())}

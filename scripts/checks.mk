@@ -77,24 +77,25 @@ outline:
 
 # Spare groups of the final layouts, unmoved since detailed placement; those of the B layouts, unmoved since A
 CHECK_SPARES = $(PYTHON) scripts/check_spares.py --reach $(SPARE_REACH_UM) --share $(SPARE_SHARE_PCT)
+spare_group = --group '$(if $(filter ratematch_top,$(1)),$(SPARE_GROUP_TOP),$(SPARE_GROUP_PARTITION))'
 SPARE_LEFS = --lef $(call layout_lefs,$(FLOW_RESULTS))
 spares:
 	mkdir -p $(CHECKS_DIR)
 	{ status=0; \
-	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) $(SPARE_LEFS) --level $(level) \
+	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) $(SPARE_LEFS) --level $(level) $(call spare_group,$(level)) \
 	    --def $(FLOW_RESULTS)/$(level)/final.def --reference $(FLOW_RESULTS)/$(level)/6_place_detail.def || status=1;) \
 	  exit $$status; } 2>&1 | tee $(CHECKS_DIR)/spares.log
 
 spares-b:
 	mkdir -p $(CHECKS_DIR)
 	{ status=0; \
-	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) $(SPARE_LEFS) --level $(level) \
+	  $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(CHECK_SPARES) $(SPARE_LEFS) --level $(level) $(call spare_group,$(level)) \
 	    --def $(ECO_RESULTS)/$(level)/final.def --reference $(FLOW_RESULTS)/$(level)/final.def || status=1;) \
 	  exit $$status; } 2>&1 | tee $(CHECKS_DIR)/spares_b.log
 
 # Spare groups of the lane as globally placed, which needs no partition's views
 spares-placed:
-	$(CHECK_SPARES) --lef $(CELL_LEFS) --level ratematch_lane \
+	$(CHECK_SPARES) --lef $(CELL_LEFS) --level ratematch_lane $(call spare_group,ratematch_lane) \
 	  --def $(FLOW_RESULTS)/ratematch_lane/5_place_global.def
 
 # Spare groups of a lane with every group of an even tile column taken out
@@ -106,7 +107,7 @@ spares-bad:
 	  { print }' \
 	  $(FLOW_RESULTS)/ratematch_lane/final.def $(FLOW_RESULTS)/ratematch_lane/final.def > $(BAD_DIR)/spares.def
 	! cmp -s $(FLOW_RESULTS)/ratematch_lane/final.def $(BAD_DIR)/spares.def
-	@$(call run_bad,spares,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane --def $(BAD_DIR)/spares.def)
+	@$(call run_bad,spares,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane $(call spare_group,ratematch_lane) --def $(BAD_DIR)/spares.def)
 	@$(call require,spares,FAIL ratematch_lane cell .* from the nearest whole group)
 	@echo "$@: the check failed on the doctored input, as it must"
 	$(MAKE) -f scripts/checks.mk spares-open-bad
@@ -116,7 +117,7 @@ spares-open-bad:
 	mkdir -p $(BAD_DIR)
 	sed -E '0,/ \( spare_0_0_nand0 B \)/s///' $(FLOW_RESULTS)/ratematch_lane/final.def > $(BAD_DIR)/spares_open.def
 	! cmp -s $(FLOW_RESULTS)/ratematch_lane/final.def $(BAD_DIR)/spares_open.def
-	@$(call run_bad,spares_open,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane --def $(BAD_DIR)/spares_open.def)
+	@$(call run_bad,spares_open,$(CHECK_SPARES) $(SPARE_LEFS) --level ratematch_lane $(call spare_group,ratematch_lane) --def $(BAD_DIR)/spares_open.def)
 	@$(call require,spares_open,FAIL ratematch_lane group spare_0_0 tie net holds .* and not spare_0_0_nand0/B)
 	@echo "$@: the check failed on the doctored input, as it must"
 
