@@ -54,6 +54,7 @@
       "rtl/lane/rm_lane_tile.sv",
       "rtl/lane/rm_lane_writer.sv",
       "rtl/lane/ratematch_lane.sv",
+      "rtl/common/rm_revision_bit.sv",
       "rtl/top/rm_top_apb.sv",
       "rtl/top/rm_top_descriptor.sv",
       "rtl/top/rm_top_divider.sv",
@@ -66,12 +67,15 @@
       "rtl/top/rm_top_steer.sv",
       "rtl/top/ratematch_top.sv",
       "tb/models/fakeregfile_128x64.sv",
+      "tb/models/TIEHIx1_ASAP7_75t_R.sv",
+      "tb/models/TIELOx1_ASAP7_75t_R.sv",
       "tb/rm_tb_apb.sv",
       "tb/rm_tb_axis_check.sv",
       "tb/rm_tb_case.sv",
       "tb/rm_tb_ingest_hold.sv",
       "tb/rm_tb_scoreboard.sv",
       "tb/rm_tb_source.sv",
+      "tb/rm_tb_queue.sv",
       "tb/rm_tb_stall.sv",
       "tb/ratematch_tb.sv"
     ],
@@ -87,7 +91,7 @@
       "+test=stalls +case=nr_wide +seed=7",
       "+test=qm +case=qm_mix",
       "+test=malformed +case=malformed",
-      "+test=apb +case=short",
+      "+test=apb +case=queue_full",
       "+test=reset_core +case=short",
       "+test=reset_apb +case=short",
       "+test=reset_both +case=short",
