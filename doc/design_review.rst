@@ -630,8 +630,11 @@ run has not been made.
        (placement padding on the spare instances), so that a change can use
        two neighbours. On layouts already built, the change takes no two
        abutting members of one group.
-     - ``make -f eco/c/stages.mk route`` on the spare build
-     - open. 3 violations, on M2 to M4 and on M2 to M6
+     - ``make top-eco-c`` in the release run
+     - closed. The top's spares keep a free site on each side
+       (``SPARE_PADDING``), and the change's nets route from M1, where M2 up
+       left one end-of-line violation between two spares of one group. 0
+       router violations
    * - RV8-2
      - high
      - In the same run, ``full_03_n`` (``spare_2_3_nand1``) drives 8.6 fF to
@@ -650,8 +653,10 @@ run has not been made.
        routing. The repeater of the NAND2 output then drives the 31 um with
        about 41 ps at the measured 8.6 fF by the BUFx4 table.
      - The final stage's slew measure on the changed nets (limit 90 ps)
-     - open. 143.5 ps. The new path meets setup by +273.5 ps at the slow
-       corner and hold by +68.0 ps at the fast corner
+     - closed. A repeater may stand on any side of its gate and the change
+       stops when none is in reach. The flags are also paired by drive and
+       place, since x1 flag flip-flops 17 to 21 um from their spares read
+       122 to 125 ps. 61.5 ps in the release run
    * - RV8-3
      - medium
      - The spare check passes a group with an open input. With pin B of
@@ -660,8 +665,10 @@ run has not been made.
        are on the tie net and not that every input pin is.
      - Check every input pin of every spare against its group's tie net, and
        add a -bad target that opens one pin.
-     - ``make own-spares`` and a new ``own-spares-bad`` case
-     - open
+     - ``make own-spares``, and ``make own-spares-bad``, whose second case
+       takes pin B of ``spare_0_0_nand0`` off its tie net
+     - closed. The check holds every input pin of every spare to its group's
+       tie net, and fails on the open pin
    * - RV8-4
      - low
      - The C stepping's run record describes repeaters as BUFx2 at most
@@ -672,7 +679,8 @@ run has not been made.
      - Restate the record from the first run on a B top with spares, and
        say that no spare flip-flop is used.
      - Reading of the record against the change's script
-     - open
+     - closed. The record is restated from the release run and says that no
+       spare flip-flop is used
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of

@@ -421,9 +421,10 @@ The C stepping reads ``ID`` as 0x524D0101, whose low byte is the metal
 revision, and sets ``STATUS`` bit 5 while all eight entries of the descriptor
 queue hold a descriptor. It is a metal-only change of the B top: spare cells
 and the revision's tie cells are reconnected, and no cell is added, removed,
-moved or resized. The partitions are the B ones. The masks of M7 to M9 and V6
-to V8 and the base layers are unchanged, and those of M1 to M6 and V1 to V5 are
-remade (see the run record C-stepping metal-only change of the top).
+moved or resized. The partitions are the B ones. A metal-only re-spin of the C
+stepping remakes nine masks, M1, V1, M2, V2, M3, V3, M4, V4 and M5. The base
+layers, M6, V5 to V8 and M7 to M9 keep the B shapes (see the run record
+Release 1.5: the C stepping's metal-only change).
 
 .. list-table:: ``ID`` of each stepping
    :header-rows: 1

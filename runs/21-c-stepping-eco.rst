@@ -1,5 +1,5 @@
-C-stepping metal-only change of the top
-=======================================
+Release 1.5: the C stepping's metal-only change
+===============================================
 
 The C stepping reads the metal revision 0x01 in ``ID`` (0x524D0101) and a full descriptor queue in
 ``STATUS`` bit 5. It is made on the B top's routed layout by reconnecting spare cells and the revision's
@@ -27,9 +27,14 @@ Gate               Spare kind        Inputs
 =================  ================  ===================================================
 
 The D pin of ``u_handshake.response_rdata[5]`` moves from the old D net onto the AO22's output, and the
-old D net moves onto B1 and B2. Each gate is the nearest free spare of its kind to the middle of its
-sources. A gate's output that reaches beyond 15 um gets a chain of free BUFx2 spares at most 30 um apart,
-which keeps the slew under 90 ps at the slow corner. The script then evaluates the patched netlist over
+old D net moves onto B1 and B2. The eight flags are paired on the four NOR2 of the first level over every pairing and every
+order of the six free NOR2 nearest the flags, two NOR2 to a group, so that the flag that lies farthest
+beyond its driver's reach (10 um for each unit of drive strength) lies least far. A flag is taken from its
+flip-flop's QN net or from a buffer of the design on that net, whichever reaches its spare best. Each later
+gate is the nearest free spare of its kind to the middle of its sources. A gate's output that reaches
+beyond 15 um gets a chain of free BUFx4 spares at most 57 um apart, the first of which may stand on any side
+of the gate, and the change stops when no buffer lies within reach. No spare flip-flop is used, since the
+change takes combinational spares alone. The script then evaluates the patched netlist over
 all 2,097,152 cases of the address, the eight flags and the old D value, and stops unless the new D net
 equals D | (all flags & address == 0x008). The ID bit-0 net moves from
 ``u_regs.g_revision[0].u_bit.u_low`` to ``u_high`` beside it, and the low cell takes the high cell's open
@@ -37,70 +42,127 @@ net.
 
 ``eco/c/route.tcl`` opens the patched DEF in a scratch session, turns every net outside the change into a
 special net with its shapes as special wires, and routes only the changed nets (the nets that gain pins,
-the spare groups' tie nets that lose pins, the split D net and the new nets) on M2 to M4.
+the spare groups' tie nets that lose pins, the split D net and the new nets) on M1 to M4.
 ``eco/c/splice.py`` copies their wiring into the patched DEF. ``eco/c/final.tcl`` checks the router's rules
 on the whole layout, writes the database and netlist, extracts the layout as sign-off does and times the
 new paths with the B constraints. ``eco/c/compare.py`` lists every net and layer whose shapes differ from
 B, and fails on a cell, a supply wire or a net outside the change (``make top-eco-c-compare``, which its
 ``-bad`` target sees fail on a copy with one held wire moved by one track).
 
-Prototype on release 1.4's B top
---------------------------------
+Spare plan against the change
+-----------------------------
 
-The spare groups were not yet in a B build, so the scripts were run on a scratch copy of release 1.4's B
-top to which 17 stand-in groups and a revision tie pair were added on fill sites, their tie nets routed
-and the nets above them routed again. That copy is not a project layout. The run chose the spares below
-and routed 36 nets with no violation of the router's rules (``make -f eco/c/stages.mk``, B_DIR set to the
-copy).
+The change was first tried on the first spare build, whose groups held one BUFx2 each at a 32 um pitch.
+It stopped before routing::
 
-=========================  ========================  =================  ==========================
+    change: cannot make the change: no free BUFx2 lies between full_03_n at (82.242, 108.270) um and full, 33 um apart
+
+That was a finding against the spare plan, and the plan was changed in the base and rebuilt. The top's
+groups now hold two BUFx4 in place of the BUFx2 and the XNOR2, and every spare at the top keeps a free site
+on each side through legalization. The partitions keep the first group, since the lane built with the
+top's group came out of its B ECO at -412.5 ps on a chain of slew buffers into a macro's write data, and
+with the first group at +52.8 ps. The review of the plan and the change (RV8-1 to RV8-4 in
+``doc/design_review.rst``) found the next faults on the rebuilt top, and each was fixed before the release
+run:
+
+=====================================================  ==============================================
+Seen                                                   Fix
+=====================================================  ==============================================
+3 router violations on M2 between two abutting NOR2    A free site beside every spare at the top;
+spares, the same with M6 allowed                       the change's nets routed from M1, which left
+                                                       none, where M2 up left 1
+Two NAND2 outputs driving a whole 32 um pitch at 143   A buffer of the gate's own group may be taken
+ps, since a repeater had to lie nearer the load        in any direction; the change stops when none
+                                                       lies within reach
+x1 flag flip-flops 17 to 21 um from their NOR2 at      Flags paired by drive and place over every
+122 to 125 ps                                          pairing, and taken from a buffer of the design
+                                                       where that reaches better
+=====================================================  ==============================================
+
+The change
+----------
+
+The figures in this section come from the release run (run record Release 1.5: sign-off of three
+steppings), whose ``make signoff`` built the C top from the B top in the same way. Every chosen spare is
+a regular-threshold cell of the top's groups:
+
+=========================  ========================  =================  ======================
 Gate                       Spare                     Master             Place (um)
-=========================  ========================  =================  ==========================
-``full_01``                ``spare_0_NOR2x1_7``      NOR2x1 R           (90.666, 109.890)
-``full_23``                ``spare_0_NOR2x1_8``      NOR2x1 R           (91.098, 109.890)
-``full_45``                ``spare_1_NOR2x1_7``      NOR2x1 R           (76.140, 106.650)
-``full_67``                ``spare_2_NOR2x1_7``      NOR2x1 R           (96.336, 105.300)
-``full_03_n``              ``spare_0_NAND2x1_6``     NAND2x1 R          (90.234, 109.890)
-``full_47_n``              ``spare_0_NAND2x1_5``     NAND2x1 R          (89.802, 109.890)
-``full``                   ``spare_2_NOR2x1_8``      NOR2x1 R           (96.768, 105.300)
-``rdata_5``                ``spare_7_AO22x1_12``     AO22x1 R           (26.568, 24.570)
-repeaters                  8 ``spare_*_BUFx2_4``     BUFx2 R            seven from (95.1, 105.3)
-                                                                        to (24.0, 45.6), one at
-                                                                        (89.4, 109.9)
-=========================  ========================  =================  ==========================
+=========================  ========================  =================  ======================
+``full_01``                ``spare_3_3_nor1``        NOR2x1             (114.426, 108.270)
+``full_23``                ``spare_3_3_nor0``        NOR2x1             (113.940, 108.540)
+``full_45``                ``spare_4_3_nor0``        NOR2x1             (146.070, 108.270)
+``full_67``                ``spare_4_3_nor1``        NOR2x1             (147.096, 108.810)
+``full_03_n``              ``spare_3_3_nand1``       NAND2x1            (113.508, 108.540)
+``full_47_n``              ``spare_4_3_nand1``       NAND2x1            (145.530, 108.270)
+``full``                   ``spare_2_3_nor0``        NOR2x1             (81.918, 108.540)
+``rdata_5``                ``spare_0_0_mux``         AO22x1             (14.148, 18.360)
+repeater of ``full_03_n``  ``spare_3_3_buf1``        BUFx4              (115.236, 108.540)
+repeaters of ``full_47_n`` ``spare_4_3_buf0``,       BUFx4              (146.232, 108.000),
+                           ``spare_3_3_buf0``                           (114.534, 107.730)
+repeaters of ``full``      ``spare_2_3_buf0``,       BUFx4              (82.134, 108.000),
+                           ``spare_1_3_buf0``,                          (50.328, 108.270),
+                           ``spare_0_3_buf0``,                          (16.416, 113.400),
+                           ``spare_0_2_buf0``,                          (15.336, 81.540),
+                           ``spare_0_1_buf0``                           (15.228, 49.680)
+revision bit 0             ``u_regs.g_revision[0]``  TIEHIx1 for        (21.546, 32.130),
+                           ``.u_bit.u_high``         TIELOx1            beside (21.384, 32.130)
+=========================  ========================  =================  ======================
 
-The queue lies in the channel at about (88, 108) um and the register file at about (22, 22) um, so the full
-flag crosses some 150 um of the west strip through seven repeaters.
+The flags are paired as (0, 1), (2, 4), (3, 6) and (5, 7). Flags 5 and 7 come from the design's buffers
+``rebuffer12116`` and ``rebuffer12118`` on their QN nets. The STATUS decode is net ``_10327_``, found among
+the nets that depend on the address alone. The D pin of ``u_handshake.response_rdata[5]`` moves from
+``_10951_`` to ``eco_c_rdata_5``, and ``_10951_`` moves onto the AO22's B1 and B2. The ID bit-0 net
+``_10926_`` moves from the TIELO to the TIEHI beside it. The proof holds over all 2,097,152 cases::
 
-=============================================  ===================  ===================
-Prototype, B constraints                       Top layer M6         Top layer M4
-=============================================  ===================  ===================
-New path setup, slow corner                    +200.7 ps            +215.5 ps
-New path hold, fast corner (10 ps)             +65.2 ps             +64.5 ps
-Worst slew on a changed net, slow corner       79.9 ps              79.3 ps
-Router violations on the whole layout          0                    0
-Whole top: setup slow / hold fast WNS          +19.3 / +8.6 ps      +19.3 / +8.6 ps
-=============================================  ===================  ===================
+    change: eco_c_rdata_5 is D | (all eight flags & address == 0x008) in all 2097152 cases of the address, the flags and D
+    change: 43 pin edits, 34 nets to route, written to build/eco/ratematch_top_c/work/patched.def
+    route: 21488 nets held, 34 to route, 0 of them had wires
+    route: 0 router violations, 0 nets without wires
+    final: ratematch_top_c written, 0 router violations, worst slew on the changed nets 61.5 ps
 
-The revision bit has no timing path, since its driver is a tie cell. The whole make run took 80 s: the
-change 7 s, the reroute 4 s, the splice 6 s, the database, check and extraction 40 s and the GDS 25 s.
+``make top-eco-c-compare`` lists 36 nets whose pins or wiring differ from B: the eight flag nets, the
+decode, the old D net, the revision net and the revision's open net, sixteen new nets and the tie nets of
+the eight groups used. No other net, no cell and no supply wire changed::
+
+    compare: PASS, 36 nets and the layers M1 V1 M2 V2 M3 V3 M4 V4 M5 changed, all in the change
 
 Masks
 -----
 
-In both routes the layers M1 to M6 and V1 to V5 changed, and M7 to M9 and V6 to V8 did not. The new nets
-of the M4 route stay on M2 to M4, but five rerouted nets (an ``occupied`` flag, the STATUS decode, the old
-D net, a tie net and the revision net) had B wiring on M5 or M6, which the reroute takes off. Keeping V4
-to M6 needs those nets' old wires kept and only extended, which the scripts do not do.
+A metal-only re-spin of the C stepping remakes nine masks: M1, V1, M2, V2, M3, V3, M4, V4 and M5. The
+new nets stay on M1 to M4. V4 and M5 change because two rerouted nets, the flag net ``_03966_`` and the old
+D net ``_10951_``, had B wiring on M5, which the reroute takes off. M6, V5 to V8 and M7 to M9 keep B's
+shapes, and the base layers keep every cell, fill and tap.
 
-What is not done
-----------------
+Timing of the new paths
+-----------------------
 
-The real change waits for a B top with spare groups. ``signoff run signoff/ratematch_top_c.toml`` with
-``frozen``, ``equiv``, ``rtl``, ``slack``, ``electrical``, ``routing``, ``drc`` and ``lvs`` has not run,
-and neither has the C flat timing (``make eco-flat-timing-c``) nor the C hand-off views.
+The new paths are timed with the B constraints (10 ps of hold uncertainty, 90 ps of data slew) on the
+extracted C layout:
 
-.. figure:: pictures/ratematch_top_c_prototype.png
+==============================================  =================
+Figure                                          C layout
+==============================================  =================
+Flags to ``response_rdata[5]``, setup, slow     +241.9 ps
+Same, hold, fast                                +70.9 ps
+Same, hold, slow                                +162.7 ps
+Worst slew on a changed net, slow               61.5 ps
+==============================================  =================
 
-   Rerouted nets of the prototype (generated by ``make -f eco/c/stages.mk picture`` from the
-   prototype's final DEF).
+The revision bit has no timing path, since its driver is a tie cell. The capture into
+``response_rdata`` is a single ``clk`` cycle, and the APB side takes the held response only on its
+synchronized acknowledge, so the new bit needs no exception.
+
+Sign-off
+--------
+
+The verdict of ``ratematch_top_c`` and its frozen figures are in the release record. The whole C build
+takes about two minutes: the change 7 s, the reroute 4 s, the splice 6 s, the database, check and
+extraction 40 s and the GDS 25 s.
+
+.. figure:: pictures/ratematch_top_c_change.png
+
+   The C change's 36 nets on the top (generated by ``make -f eco/c/stages.mk picture`` from the release
+   run's C layout): the flags in the channel, the full flag's repeaters along the channel and the west
+   strip, and the AO22 beside the register file.
