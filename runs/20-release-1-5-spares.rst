@@ -5,8 +5,8 @@ Release 1.5: spare cell groups
 Release 1.5 adds groups of spare cells to every level for later metal-only changes, and the top's eight
 metal-revision bits (specification, section Spare cells). The spares are placed after global placement
 on a grid of tiles, fixed once legalized, and held by dont_touch, all but the flip-flops. This record
-gives the first full build with them and what they cost against release 1.4. It is a draft: the full
-sign-off of the release has not run.
+gives the first full build with them and what they cost against release 1.4. The release's own figures are in its sign-off record (run record Release 1.5: sign-off of three
+steppings).
 
 Build
 -----
@@ -180,6 +180,17 @@ Cell area                                9,127 um2          2,120 um2          3
 
 The output partition's report lists the mapper outputs up to 110.8 ps of slew against 90, with the
 11 fF of the top's wires that the flow puts on them, as release 1.4's did (108.8 ps).
+
+Changes after this build
+------------------------
+
+The C change was first tried on this build's B top and found no free buffer in reach of its gates (run
+record Release 1.5: the C stepping's metal-only change). The top's groups were then given two BUFx4 in
+place of the BUFx2 and the XNOR2, and every spare at the top a free site on each side through
+legalization. A lane built with the top's group came out of its B ECO at -412.5 ps, on a chain of slew
+buffers into a macro's write data (with the free sites too, at -75.7 ps), so the partitions keep this
+build's group and placement. The top's share is 1.82% and its reach 21.4 um with the new group, by the
+same check on the release run's layouts.
 
 Not checked
 -----------

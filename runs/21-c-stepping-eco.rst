@@ -157,7 +157,20 @@ synchronized acknowledge, so the new bit needs no exception.
 Sign-off
 --------
 
-The verdict of ``ratematch_top_c`` and its frozen figures are in the release record. The whole C build
+The release run judged the C top SIGNOFF OPEN, with ``ir`` alone open on its ``tool:`` row as at A and B::
+
+    PASS  frozen       11 of 11 items passed, 107 s
+    PASS  equiv        6 of 6 items passed, 129 s
+    PASS  slack        36 of 36 items passed, 219 s
+    OPEN  ir           0 of 2 items passed, 685 s
+    SIGNOFF OPEN ratematch_top_c (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
+
+``frozen`` found no change in the base layers, the ports, pins, pin order and outline, or on M7, V6, V7,
+M8, V8 and M9. Its figures are 0 cells added, removed, resized or moved, and 35 nets rerouted (the 36 of
+the comparison less the revision's open net, which gained a pin and no wire). ``equiv`` and ``rtl`` judge
+the C netlist against the resynthesized C RTL and pass. The C top's setup is +18.0 ps at the slow corner
+and its hold +9.7 ps at the fast corner with 10 ps of uncertainty, on the same paths as B's. The whole C
+build
 takes about two minutes: the change 7 s, the reroute 4 s, the splice 6 s, the database, check and
 extraction 40 s and the GDS 25 s.
 

@@ -98,6 +98,19 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 87     ratematch_top       GDS, 790849e      +29.7     0         +14.0     1,856      0      3,302        20-release-1-5-spares.rst
 88     ratematch_output    B ECO, 790849e    +123.4    0         +6.2      0          0      2,120        20-release-1-5-spares.rst
 89     ratematch_top       B ECO, 790849e    +30.0     0         +9.0      0          0      3,302        20-release-1-5-spares.rst
+90     ratematch_top       C change, 1st     n/a       n/a       n/a       n/a        n/a    n/a          21-c-stepping-eco.rst
+91     ratematch_lane      B ECO, top group  -75.7     -126.4    +9.0      0          0      9,186        22-release-1-5-signoff.rst
+92     ratematch_lane      B ECO, no pad     -412.5    n/a       +6.9      0          0      n/a          22-release-1-5-signoff.rst
+93     ratematch_top       C change, route   n/a       n/a       n/a       0          1      n/a          21-c-stepping-eco.rst
+94     ratematch_top       C change, M1      n/a       n/a       n/a       0          0      n/a          21-c-stepping-eco.rst
+95     ratematch_top       C change, pairs   +8.2      0         +9.3      0          0      n/a          21-c-stepping-eco.rst
+96     ratematch_lane      release 1.5, A    +54.5     0         +12.6     899        0      9,122        22-release-1-5-signoff.rst
+97     ratematch_output    release 1.5, A    +123.3    0         +11.2     0          0      2,119        22-release-1-5-signoff.rst
+98     ratematch_top       release 1.5, A    +16.1     0         +14.7     753        0      3,323        22-release-1-5-signoff.rst
+99     ratematch_lane      release 1.5, B    +53.1     0         +6.8      0          0      9,127        22-release-1-5-signoff.rst
+100    ratematch_output    release 1.5, B    +123.4    0         +6.2      0          0      2,120        22-release-1-5-signoff.rst
+101    ratematch_top       release 1.5, B    +16.6     0         +9.7      0          0      3,323        22-release-1-5-signoff.rst
+102    ratematch_top       release 1.5, C    +18.0     0         +9.7      0          0      3,323        22-release-1-5-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -127,3 +140,10 @@ slack,electrical,placement,routing``), and the A runs give global routing's over
 and 82 failed the flat timing on the mapper's ready (-8.6 ps), and runs 86 to 89 keep the output
 partition's hold buffers off the ready's net; the lane of commit ``790849e`` equals runs 80 and 83. B
 hold carries 10 ps of uncertainty.
+Run 90 is the C change's first try, on the B top of commit ``790849e``: it stopped before routing with no
+free buffer in reach. Runs 91 and 92 are the lane with the top's spare group, padded and not, whose B ECO
+missed setup (the flow's figures), so the partitions keep the first group. Runs 93 to 95 are the C change
+on the rebuilt spare plan: 1 router violation on M2 (run 93), 125.5 ps of slew on a flag's net once routed
+from M1 (run 94), and the flags paired by drive and place (run 95, the flow's figures of the whole C top).
+Runs 96 to 102 are the one ``make signoff`` of release 1.5, at commit ``6e7e834``, with sign-off's slack;
+B and C hold carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.
