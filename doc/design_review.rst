@@ -779,3 +779,14 @@ was removed or weakened, and every run keeps its earlier checks.
      - ``queue_full`` uses its refill point to mark the burst group, which the
        new test checks.
      - Every other case must still have no refill.
+   * - ``designs/ratematch_output.json``: the revision wrapper, models of
+       ``TIEHIx1_ASAP7_75t_R`` and ``TIELOx1_ASAP7_75t_R`` in ``tb/models``,
+       ``tb/rm_tb_queue.sv``, and the apb run on ``queue_full``
+     - The output partition's bench is the top's bench around the partition,
+       and its copy of the top instantiates the tie cells, which that
+       configuration does not supply as design cells.
+     - The output partition runs the same checks as the top's bench.
+   * - ``make bench-status-bad``
+     - It runs the apb run on a copy of the descriptor queue whose full flag
+       is stuck at 0, and the bench must fail with bit 5 never read as 1.
+     - A new negative test. No check changed.

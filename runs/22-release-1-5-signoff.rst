@@ -16,7 +16,8 @@ build folder, from 00:13 to 03:13 (180 minutes on 15 cores; a CI run shared the 
 first 30 minutes). It rebuilt every level to GDS, the B stepping of every level and the C top, ran the
 sign-off command on the seven configurations and the own checks of every stepping, and wrote
 ``runs/signoff.csv``. ``make signoff`` ended with status 2, from the two FAIL verdicts alone. The hand-off views of the three
-steppings were then built from the same build folder (``make handoff``).
+steppings were then built from the same build folder (``make handoff``): 27 files for each of A and B,
+and 9 for C, whose partitions are B's.
 
 =====================  ========  =========================================================================
 Configuration          Verdict   Open items
