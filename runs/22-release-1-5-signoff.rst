@@ -223,4 +223,6 @@ Not checked
   ``tool:`` row, and the project's own check feeds the grid at the M9 straps' ends.
 * The lane's worst A data slew and its hold-buffer rise, and the cause in the top's tree of the later
   insertion, were not traced by path.
-* CI's time on a clean clone is given in the README from its own run.
+* CI (``.ci/run``, which runs ``make test``) passed on a clean clone of commit ``a42d6f2`` with an empty
+  HOME in 977 s, with the machine to itself. The bench-top part took 976 s of it, of which the C
+  stepping's coverage and mutants took 891 s.
