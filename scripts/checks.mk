@@ -170,3 +170,16 @@ outline-bad:
 	@$(call require,outline,ratematch_output starting utilization .* FAIL)
 	@$(call require,outline,channel .* and u_output .* FAIL)
 	@echo "$@: the check failed on the doctored input, as it must"
+
+# Power breakdown of a partition's sign-off run by group, class of cell and unit, with the macros' clock pins
+# against their reads and writes. POWER_RUN names the run's folder and POWER_NETLIST the layout's netlist.
+POWER_LEVEL ?= ratematch_lane
+POWER_RUN ?= build/signoff/$(POWER_LEVEL)
+POWER_NETLIST ?= $(FLOW_RESULTS)/$(POWER_LEVEL)/final.v
+MACRO_POWER_MW = 4
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/power_breakdown.py --signoff $(POWER_RUN) --netlist $(POWER_NETLIST) \
+	  --macro-mw $(MACRO_POWER_MW) $(POWER_FLAGS) --json $(CHECKS_DIR)/power_$(notdir $(POWER_RUN)).json \
+	  2>&1 | tee $(CHECKS_DIR)/power_$(notdir $(POWER_RUN)).log
