@@ -33,3 +33,10 @@ macro_mw = { fakeregfile_128x64 = 4.0 }
 [[goal]]
 figure = "die_area_um2"
 max = 18900.0
+
+# Power recovery: the sign-off workload's power at most 60 mW, 29% below release 1.5's 84.75 mW. The
+# register-file macros' clock pins draw 5.38 mW a macro when clocked every cycle (43 mW for the eight), and
+# each macro is read or written on only a share of the cycles.
+[[goal]]
+figure = "power_mw"
+max = 60.0

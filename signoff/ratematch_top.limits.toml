@@ -73,3 +73,8 @@ min = 64.0
 [[goal]]
 figure = "die_area_um2"
 max = 97000.0
+
+# Power recovery: four lanes at 60 mW, the output partition and the top's own cells
+[[goal]]
+figure = "power_mw"
+max = 250.0
