@@ -337,6 +337,7 @@ module ratematch_lane #(
 
   rm_lane_buffer u_buffer (
     .clk    (clk),
+    .scan_en(scan_en),
     .wr_en  (wr_en),
     .wr_addr(wr_addr),
     .wr_data(wr_data),

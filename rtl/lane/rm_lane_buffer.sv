@@ -2,6 +2,7 @@
 
 module rm_lane_buffer (
   input  logic         clk,
+  input  logic         scan_en,
 
   // Write ports, 4 * set + macro
   input  logic [7:0]   wr_en,
@@ -18,6 +19,7 @@ module rm_lane_buffer (
   for (genvar index = 0; index < 8; index++) begin : g_macro
     rm_sram_128x64 u_sram (
       .clk    (clk),
+      .scan_en(scan_en),
       .rd_en  (rd_en[index]),
       .rd_addr(rd_addr[7 * index +: 7]),
       .rd_data(rd_data[64 * index +: 64]),
