@@ -18,7 +18,26 @@ foreach iterm [$clock_net getITerms] {
     $iterm disconnect
   }
 }
-puts "cts: [llength $macro_pins] macro clock pins held off the tree"
+
+# Take the gates in front of macro clock pins off the tree too: each drives one macro pin alone
+set macro_gates {}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || ![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sinks {}
+  foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend sinks $sink
+    }
+  }
+  if {[llength $sinks] == 1 && [[[[lindex $sinks 0] getInst] getMaster] isBlock]} {
+    lappend macro_gates [list [lindex $sinks 0] $inst]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $macro_pins] macro clock pins and [llength $macro_gates] macro clock gates held off the tree"
 
 # Build the tree, with a buffer at least every CTS_BUFFER_DISTANCE um where the level sets it
 set distance {}
@@ -60,9 +79,11 @@ puts [format "cts: registers clocked at %.1f ps (median)" $aim]
 # inside the macro's edge). Of the nets into and out of the nearest buffers of the ungated tree, it is
 # fed from the one that clocks the pin nearest the registers' median within the slew aim.
 set master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set gate_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_GATE)]
 set slew_aim [expr {0.85 * $::env(CLOCK_SLEW_LIMIT)}]
 set count 0
-foreach pin $macro_pins {
+foreach entry [concat [lmap pin $macro_pins {list $pin ""}] $macro_gates] {
+  lassign $entry pin gate
   lassign [$pin getAvgXY] found x y
   set ranked {}
   foreach tree_buffer $tree_buffers {
@@ -79,21 +100,30 @@ foreach pin $macro_pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
+  # A gated pin keeps its gate, sized for the pin and moved beside it; a free pin gets a buffer
+  if {$gate ne ""} {
+    set buffer $gate
+    $buffer swapMaster $gate_master
+    set input CLK
+    [$pin getNet] setSigType CLOCK
+  } else {
+    set buffer [odb::dbInst_create $block $master "clkbuf_macro_$count"]
+    set input A
+    set net [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "clknet_macro_$count"]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
 
   # Try each candidate by the timer
   set choice ""
   foreach candidate $candidates {
-    [$buffer findITerm A] connect $candidate
+    [$buffer findITerm $input] connect $candidate
     estimate_parasitics -placement
     set arrival [get_property [sta::db_to_sta_pin $pin] arrival_max_rise]
-    set slew [expr {max([get_property [sta::db_to_sta_pin [$buffer findITerm A]] slew_max], \
+    set slew [expr {max([get_property [sta::db_to_sta_pin [$buffer findITerm $input]] slew_max], \
       [get_property [sta::db_to_sta_pin $pin] slew_max])}]
     set cost [expr {abs($arrival - $aim) + ($slew > $slew_aim ? 1000 : 0)}]
     if {$choice eq "" || $cost < $best} {
@@ -101,9 +131,9 @@ foreach pin $macro_pins {
       set chosen $arrival
       set best $cost
     }
-    [$buffer findITerm A] disconnect
+    [$buffer findITerm $input] disconnect
   }
-  [$buffer findITerm A] connect $choice
+  [$buffer findITerm $input] connect $choice
   puts [format "cts: %s/%s fed from %s, clocked at %.1f ps" [[$pin getInst] getName] [[$pin getMTerm] getName] \
     [$choice getName] $chosen]
   incr count
