@@ -170,3 +170,42 @@ outline-bad:
 	@$(call require,outline,ratematch_output starting utilization .* FAIL)
 	@$(call require,outline,channel .* and u_output .* FAIL)
 	@echo "$@: the check failed on the doctored input, as it must"
+
+# Traces of one build's clock and data paths. TRACE_BUILD is the build folder that holds flow/, which is
+# only read; the sessions copy their inputs to TRACE_OUT. TRACE_SINKS names more clock pins to trace.
+TRACE_BUILD ?= build
+TRACE_NAME ?= $(notdir $(abspath $(TRACE_BUILD)))
+TRACE_OUT ?= build/traces/$(TRACE_NAME)
+TRACE_CONSTRAINTS ?= constraints
+TRACE_SINKS ?=
+TRACE_SESSIONS = $(SESSIONS) --constraints $(TRACE_CONSTRAINTS) --corners slow --modes func
+.PHONY: clock-path clock-path-bad clock-path-compare
+
+clock-path:
+	mkdir -p $(TRACE_OUT)
+	$(TRACE_SESSIONS) --script scripts/clock_path.tcl --flow $(TRACE_BUILD)/flow --scopes flat \
+	  --out $(TRACE_OUT)/clock_path --set CORE_CLOCK=clk 'TRACE_SINKS=$(value TRACE_SINKS)' 2>&1 \
+	  | tee $(TRACE_OUT)/clock_path.log
+	$(PYTHON) scripts/clock_path.py --report $(TRACE_OUT)/clock_path/flat_slow_func.rpt --flow $(TRACE_BUILD)/flow \
+	  --top $(TOP_LEVEL) --build '$(TRACE_NAME)' --json $(TRACE_OUT)/clock_path.json | tee $(TRACE_OUT)/clock_path.txt
+
+# Clock paths of TRACE_BASE's trace and this one side by side; both names are folders under build/traces
+TRACE_BASE ?=
+clock-path-compare:
+	$(PYTHON) scripts/clock_path_compare.py build/traces/$(TRACE_BASE)/clock_path.json $(TRACE_OUT)/clock_path.json \
+	  | tee $(TRACE_OUT)/clock_path_compare.txt
+
+# A doctored copy of the traced build: links to every file of its levels, so that one file can be taken out
+TRACE_BAD = $(TRACE_OUT)/bad
+trace_bad_copy = rm -rf $(TRACE_BAD)/$(1) && mkdir -p $(TRACE_BAD)/$(1)/flow && \
+  cp -rs $(foreach level,$(PARTITION_LEVELS) $(TOP_LEVEL),$(abspath $(TRACE_BUILD)/flow/$(level))) $(TRACE_BAD)/$(1)/flow/
+trace_run_bad = if $(MAKE) -f scripts/checks.mk $(1) TRACE_BUILD=$(TRACE_BAD)/$(1) TRACE_OUT=$(TRACE_BAD)/$(1)/out \
+    2>&1 | tee $(TRACE_BAD)/$(1).log; then echo "$(1)-bad: the trace passed a doctored input"; exit 1; fi; \
+  grep -q -E '$(strip $(2))' $(TRACE_BAD)/$(1).log || { echo "$(1)-bad: no '$(strip $(2))' in its output"; exit 1; }; \
+  echo "$(1)-bad: the trace failed on the doctored input, as it must"
+
+# The clock-path trace on a copy without the top's final DEF
+clock-path-bad:
+	$(call trace_bad_copy,clock-path)
+	rm $(TRACE_BAD)/clock-path/flow/$(TOP_LEVEL)/final.def
+	@$(call trace_run_bad,clock-path,clock_path: FAIL cannot read .*$(TOP_LEVEL)/final.def)

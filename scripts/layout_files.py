@@ -59,3 +59,71 @@ def read_def(path):
 
 def unescape(name):
     return name.replace("\\", "")
+
+
+def read_placements(path, nets=()):
+    """Die, instance placements (master, x, y, orientation), port locations and the routes of the named nets of a
+    DEF file. A route is its pins and its wire length on each layer, in um."""
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise LayoutError("cannot read %s: %s" % (path, error))
+    layout = read_def_text(path, text)
+    scale = layout["scale"]
+
+    # Read the ports' placed locations
+    ports = {}
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.S | re.M)
+    if section:
+        for name, body in re.findall(r"^\s*- (\S+)([^;]*);", section[1], re.M):
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \)", body)
+            if place:
+                ports[unescape(name)] = (int(place[1]) / scale, int(place[2]) / scale)
+    layout["ports"] = ports
+
+    # Read the routes of the named nets, segment by segment
+    wanted = set(nets)
+    routes = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    if wanted and not section:
+        raise LayoutError("%s has no NETS section" % path)
+    for statement in (section[1].split(";") if wanted else []):
+        found = re.match(r"\s*- (\S+)", statement)
+        if not found or unescape(found[1]) not in wanted:
+            continue
+        head = statement.split("+", 1)[0]
+        pins = [(unescape(owner), pin) for owner, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
+        lengths = {}
+        for layer, points in re.findall(r"(?:ROUTED|NEW) (\w+)((?: \( [-\d*]+ [-\d*]+(?: -?\d+)? \))+)(?! RECT)",
+                                        statement):
+            previous = None
+            for x, y in re.findall(r"\( ([-\d*]+) ([-\d*]+)", points):
+                if previous is not None:
+                    x = previous[0] if x == "*" else int(x)
+                    y = previous[1] if y == "*" else int(y)
+                    lengths[layer] = lengths.get(layer, 0.0) + (abs(x - previous[0]) + abs(y - previous[1])) / scale
+                else:
+                    x, y = int(x), int(y)
+                previous = (x, y)
+        routes[unescape(found[1])] = {"pins": pins, "length": lengths}
+    missing = wanted - set(routes)
+    if missing:
+        raise LayoutError("%s has no net %s" % (path, ", ".join(sorted(missing)[:5])))
+    layout["routes"] = routes
+    return layout
+
+
+def read_def_text(path, text):
+    """Scale, die and placed components of a DEF file's text, by unescaped instance name."""
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not die or not section:
+        raise LayoutError("%s has no units, die area or components" % path)
+    scale = float(units[1])
+    components = {}
+    for name, master, options in re.findall(r"^\s*- (\S+) (\S+)([^;]*);", section[2], re.M):
+        place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", options)
+        if place:
+            components[unescape(name)] = (master, int(place[1]) / scale, int(place[2]) / scale, place[3])
+    return {"scale": scale, "die": [int(value) / scale for value in die.groups()], "components": components}
