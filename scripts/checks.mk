@@ -209,3 +209,19 @@ clock-path-bad:
 	$(call trace_bad_copy,clock-path)
 	rm $(TRACE_BAD)/clock-path/flow/$(TOP_LEVEL)/final.def
 	@$(call trace_run_bad,clock-path,clock_path: FAIL cannot read .*$(TOP_LEVEL)/final.def)
+
+# Worst data slew of one level, by default the lane, with its net, driver, loads and route
+TRACE_LEVEL ?= ratematch_lane
+.PHONY: data-slew data-slew-bad
+data-slew:
+	mkdir -p $(TRACE_OUT)
+	$(TRACE_SESSIONS) --script scripts/data_slew.tcl --flow $(TRACE_BUILD)/flow --scopes $(TRACE_LEVEL) \
+	  --out $(TRACE_OUT)/data_slew 2>&1 | tee $(TRACE_OUT)/data_slew.log
+	$(PYTHON) scripts/data_slew.py --report $(TRACE_OUT)/data_slew/$(TRACE_LEVEL)_slow_func.rpt \
+	  --def $(TRACE_BUILD)/flow/$(TRACE_LEVEL)/final.def --build '$(TRACE_NAME)' | tee $(TRACE_OUT)/data_slew.txt
+
+# The data-slew trace on a copy without the level's parasitics
+data-slew-bad:
+	$(call trace_bad_copy,data-slew)
+	rm $(TRACE_BAD)/data-slew/flow/$(TRACE_LEVEL)/final.spef
+	@$(call trace_run_bad,data-slew,FAIL: $(TRACE_LEVEL) slow func did not complete)
