@@ -225,3 +225,19 @@ data-slew-bad:
 	$(call trace_bad_copy,data-slew)
 	rm $(TRACE_BAD)/data-slew/flow/$(TRACE_LEVEL)/final.spef
 	@$(call trace_run_bad,data-slew,FAIL: $(TRACE_LEVEL) slow func did not complete)
+
+# Hold buffers of one level, by default the lane, grouped by the points that they pad; against TRACE_BASE's
+# table where it is given
+TRACE_LEFS = $(CELL_LEFS)
+.PHONY: hold-groups hold-groups-bad
+hold-groups:
+	mkdir -p $(TRACE_OUT)
+	$(PYTHON) scripts/hold_groups.py --netlist $(TRACE_BUILD)/flow/$(TRACE_LEVEL)/final.v --lef $(TRACE_LEFS) \
+	  --build '$(TRACE_NAME)' --table $(TRACE_OUT)/hold_groups.tsv \
+	  $(if $(TRACE_BASE),--base build/traces/$(TRACE_BASE)/hold_groups.tsv) 2>&1 | tee $(TRACE_OUT)/hold_groups.txt
+
+# The hold-buffer groups on a copy without the level's netlist
+hold-groups-bad:
+	$(call trace_bad_copy,hold-groups)
+	rm $(TRACE_BAD)/hold-groups/flow/$(TRACE_LEVEL)/final.v
+	@$(call trace_run_bad,hold-groups,hold_groups: FAIL cannot read .*$(TRACE_LEVEL)/final.v)
