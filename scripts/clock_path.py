@@ -25,17 +25,22 @@ def read_report(path):
         lines = open(path).read().splitlines()
     except OSError as error:
         raise TraceError("cannot read %s: %s" % (path, error))
+    groups = collections.OrderedDict()
     for line in lines:
         fields = line.split("\t")
+        if fields[0] == "group" and len(fields) == 6:
+            groups[fields[1]] = {"sinks": int(fields[2]), "earliest": float(fields[3]), "median": float(fields[4]),
+                                 "latest": float(fields[5])}
+            continue
         if fields[0] != "pin" or len(fields) != 11:
             raise TraceError("%s: unexpected line: %s" % (path, line))
         label, pin, owner, cell, direction, edge, arrival, slew, net, fanout = fields[1:]
         traces.setdefault(label, []).append({
             "pin": pin, "owner": owner, "cell": cell, "direction": direction, "edge": edge,
             "arrival": float(arrival), "slew": float(slew), "net": net, "fanout": int(fanout)})
-    if not traces:
-        raise TraceError("%s holds no traced pin" % path)
-    return traces
+    if not traces or not groups:
+        raise TraceError("%s holds no traced pin or no sink groups" % path)
+    return groups, traces
 
 
 def split_name(name, partitions):
@@ -159,7 +164,8 @@ def main():
 
     try:
         print("clock_path: reading %s" % args.report, flush=True)
-        traces = decorate(read_report(args.report), args.flow, args.top)
+        groups, traces = read_report(args.report)
+        traces = decorate(traces, args.flow, args.top)
     except (TraceError, LayoutError) as error:
         print("clock_path: FAIL %s" % error)
         return 1
@@ -168,11 +174,17 @@ def main():
         return 1
 
     sys.stdout.write("clock_path: build %s, slow corner, func mode\n\n" % args.build)
+    print("Sinks of each partition and of the top's own registers, ps")
+    print("  %-10s %6s %9s %9s %9s" % ("group", "sinks", "earliest", "median", "latest"))
+    for group, figures in groups.items():
+        print("  %-10s %6d %9.1f %9.1f %9.1f" % (group, figures["sinks"], figures["earliest"], figures["median"],
+                                                 figures["latest"]))
+    print()
     for label, pins in traces.items():
         print_trace(label, pins, sys.stdout)
     if args.json:
         with open(args.json, "w") as out:
-            json.dump({"build": args.build, "traces": traces}, out, indent=1)
+            json.dump({"build": args.build, "groups": groups, "traces": traces}, out, indent=1)
         print("clock_path: wrote %s" % args.json)
     return 0
 

@@ -45,6 +45,19 @@ set sinks [lsort -real -decreasing -index 0 $sinks]
 puts [format "clock_path: %s %d sinks of %s, latest %.1f ps at %s" $name [llength $sinks] $clock_name \
   {*}[lindex $sinks 0]]
 
+# Write the count, median and latest arrival of the sinks of each partition and of the top's own
+set groups {}
+foreach sink $sinks {
+  set group [lindex [split [lindex $sink 1] /] 0]
+  dict lappend groups [expr {$group in $partitions ? $group : "own"}] [lindex $sink 0]
+}
+set out [open $::env(CHECK_REPORT) w]
+dict for {group arrivals} $groups {
+  set arrivals [lsort -real $arrivals]
+  puts $out [join [list group $group [llength $arrivals] [format %.2f [lindex $arrivals 0]] \
+    [format %.2f [lindex $arrivals [expr {[llength $arrivals] / 2}]]] [format %.2f [lindex $arrivals end]]] "\t"]
+}
+
 # Pick the sinks to trace: the latest, the latest in each partition and any named in TRACE_SINKS
 set traces [list latest [lindex $sinks 0 1]]
 foreach partition $partitions {
@@ -92,7 +105,6 @@ proc timing_of {pin rise_fall} {
 }
 
 # Walk each traced sink back to the clock port, one line a pin, and write the lines port first
-set out [open $::env(CHECK_REPORT) w]
 foreach {label sink} $traces {
   set pin [get_pins $sink]
   set rise_fall rise

@@ -2,7 +2,9 @@
 """Clock paths of two builds side by side, stage by stage and level by level."""
 
 import argparse
+import difflib
 import json
+import re
 import sys
 
 from clock_path import LEVEL_NAMES, short_cell
@@ -29,6 +31,20 @@ def stages(pins):
         result.append(stage)
         index += 1
     return result
+
+
+def align(left, right):
+    """Pairs of stages of the two builds, matched by their names with the numbers taken out."""
+    keys = [[re.sub(r"\d+", "#", stage["name"]) for stage in side] for side in (left, right)]
+    pairs = []
+    for tag, low, high, other_low, other_high in difflib.SequenceMatcher(None, *keys, autojunk=False).get_opcodes():
+        ones, twos = left[low:high], right[other_low:other_high]
+        if tag in ("equal", "replace"):
+            count = min(len(ones), len(twos))
+            pairs += list(zip(ones[:count], twos[:count]))
+            ones, twos = ones[count:], twos[count:]
+        pairs += [(one, None) for one in ones] + [(None, two) for two in twos]
+    return pairs
 
 
 def spent(pins):
@@ -58,9 +74,7 @@ def compare(label, before, after, names, out):
     for level in LEVEL_NAMES:
         left = [stage for stage in stages(first) if stage["level"] == level]
         right = [stage for stage in stages(second) if stage["level"] == level]
-        for index in range(max(len(left), len(right))):
-            one = left[index] if index < len(left) else None
-            two = right[index] if index < len(right) else None
+        for one, two in align(left, right):
             change = ""
             if one and two:
                 change = "%+6.1f" % ((two["wire_ps"] + two["cell_ps"]) - (one["wire_ps"] + one["cell_ps"]))
@@ -99,6 +113,16 @@ def main():
         return 1
     print("clock_path_compare: %s against %s, %d traces in both" % (names[0], names[1], len(labels)))
     print("clock_path_compare: per stage, wire is the delay of the wire into the cell and cell its own, in ps\n")
+    print("Sinks of each partition and of the top's own registers, ps")
+    print("  %-10s %21s   %21s   %s" % ("group", names[0] + " median, latest", names[1] + " median, latest", "change"))
+    for group in builds[0].get("groups", {}):
+        one, two = builds[0]["groups"][group], builds[1].get("groups", {}).get(group)
+        if two is None:
+            continue
+        print("  %-10s %10.1f %10.1f   %10.1f %10.1f   %+6.1f %+6.1f" % (
+            group, one["median"], one["latest"], two["median"], two["latest"], two["median"] - one["median"],
+            two["latest"] - one["latest"]))
+    print()
     for label in labels:
         compare(label, builds[0], builds[1], names, sys.stdout)
     return 0
