@@ -94,7 +94,11 @@ def main():
         trace["capacitance"]["pin"], trace["capacitance"]["wire"], trace["capacitance"]["total"]))
     xs = [place[0] for place in places.values() if place]
     ys = [place[1] for place in places.values() if place]
-    print("  pins span %.1f x %.1f um" % (max(xs) - min(xs), max(ys) - min(ys)))
+    print("  pins span %.1f x %.1f um, the route spans %s" % (
+        max(xs) - min(xs), max(ys) - min(ys),
+        "%.1f x %.1f um from (%.1f, %.1f) to (%.1f, %.1f)" % (route["box"][2] - route["box"][0],
+                                                            route["box"][3] - route["box"][1], *route["box"])
+        if route["box"] else "nothing: the net has no route"))
 
     print("\n  %-6s %-40s %-22s %-5s %16s %8s %9s %8s" % (
         "role", "pin", "cell", "hold", "x, y um", "dist um", "slew ps", "in slew"))

@@ -94,6 +94,7 @@ def read_placements(path, nets=()):
         head = statement.split("+", 1)[0]
         pins = [(unescape(owner), pin) for owner, pin in re.findall(r"\( (\S+) (\S+) \)", head)]
         lengths = {}
+        corners = []
         for layer, points in re.findall(r"(?:ROUTED|NEW) (\w+)((?: \( [-\d*]+ [-\d*]+(?: -?\d+)? \))+)(?! RECT)",
                                         statement):
             previous = None
@@ -105,7 +106,12 @@ def read_placements(path, nets=()):
                 else:
                     x, y = int(x), int(y)
                 previous = (x, y)
-        routes[unescape(found[1])] = {"pins": pins, "length": lengths}
+                corners.append(previous)
+        box = None
+        if corners:
+            xs, ys = [corner[0] / scale for corner in corners], [corner[1] / scale for corner in corners]
+            box = (min(xs), min(ys), max(xs), max(ys))
+        routes[unescape(found[1])] = {"pins": pins, "length": lengths, "box": box}
     missing = wanted - set(routes)
     if missing:
         raise LayoutError("%s has no net %s" % (path, ", ".join(sorted(missing)[:5])))
