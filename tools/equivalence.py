@@ -24,8 +24,12 @@ def strip_port(netlist, port, out):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", required=True)
-    parser.add_argument("--netlist", required=True)
-    parser.add_argument("--stages", required=True, help="inner stages of synthesis, as hints")
+    parser.add_argument("--golden-top", help="top of the reference RTL, where it differs from --top")
+    parser.add_argument("--netlist", help="netlist to compare, unless --candidate-rtl gives its RTL")
+    parser.add_argument("--stages", help="inner stages of synthesis, as hints")
+    parser.add_argument("--candidate-rtl", nargs="+", default=[],
+                        help="RTL of the candidate, synthesized here with its stages as hints")
+    parser.add_argument("--memory-bits", type=int, help="largest memory of the candidate RTL built from registers")
     parser.add_argument("--work", required=True, help="folder for the reference, the job and the report")
     parser.add_argument("--lib", nargs="+", required=True)
     parser.add_argument("--blackbox", nargs="*", default=[])
@@ -35,6 +39,9 @@ def main():
     parser.add_argument("--wall", type=int, default=1800)
     parser.add_argument("rtl", nargs="+", help="RTL sources, after --")
     args = parser.parse_args()
+    if bool(args.netlist) == bool(args.candidate_rtl) or bool(args.netlist) != bool(args.stages):
+        parser.error("give either --netlist with --stages, or --candidate-rtl")
+    golden_top = args.golden_top or args.top
 
     # The checker refuses links and inputs in its own folder: work in the real folder, inputs one below
     work = os.path.realpath(args.work)
@@ -45,8 +52,8 @@ def main():
     libs = [os.path.abspath(path) for path in args.lib]
 
     # Reference without the scan outputs, which the RTL ties low and the layout drives from the chains
-    print("equivalence: writing the reference of %s" % args.top, flush=True)
-    command = ["gatesyn", "ref", "--top", args.top, "--threads", str(args.threads), "-o", "inputs/ref.v",
+    print("equivalence: writing the reference of %s" % golden_top, flush=True)
+    command = ["gatesyn", "ref", "--top", golden_top, "--threads", str(args.threads), "-o", "inputs/ref.v",
                "--findings", "inputs/ref.findings", "--remove-port", "scan_out"]
     for lib in libs:
         command += ["--lib", lib]
@@ -55,8 +62,20 @@ def main():
     for define in args.define:
         command += ["-D", define]
     subprocess.run(command + rtl, cwd=work, check=True)
-    strip_port(os.path.abspath(args.netlist), "scan_out", os.path.join(inputs, "net.v"))
-    shutil.copytree(os.path.abspath(args.stages), os.path.join(inputs, "stages"))
+    if args.netlist:
+        strip_port(os.path.abspath(args.netlist), "scan_out", os.path.join(inputs, "net.v"))
+        shutil.copytree(os.path.abspath(args.stages), os.path.join(inputs, "stages"))
+
+    # Candidate synthesized from its RTL, the registers as written
+    else:
+        print("equivalence: synthesizing the candidate %s" % args.top, flush=True)
+        command = ["gatesyn", "--top", args.top, "--threads", str(args.threads), "--same-polarity",
+                   "--stages", "inputs/stages", "-o", "inputs/net.v"]
+        for lib in libs:
+            command += ["--lib", lib]
+        if args.memory_bits:
+            command += ["--mem-max-bits", str(args.memory_bits)]
+        subprocess.run(command + [os.path.abspath(path) for path in args.candidate_rtl], cwd=work, check=True)
 
     # Job: functional mode (scan_en held low), registers may have been resized or rebuilt around
     findings = open(os.path.join(inputs, "ref.findings")).read()
@@ -65,7 +84,7 @@ def main():
         "input_paths:",
         "  - ['inputs/ref.v', 'inputs/ref.v.boxes']",
         "  - ['inputs/net.v', 'inputs/ref.v.boxes']",
-        "verilog_design1_top: '%s'" % args.top,
+        "verilog_design1_top: '%s'" % golden_top,
         "verilog_design2_top: '%s'" % args.top,
         "liberty_files: [%s]" % ", ".join("'%s'" % lib for lib in libs),
         "mode: replace",
@@ -84,7 +103,7 @@ def main():
     with open(os.path.join(work, "job.yaml"), "w") as out:
         out.write("\n".join(job) + "\n")
 
-    print("equivalence: comparing %s with the RTL" % args.netlist, flush=True)
+    print("equivalence: comparing %s with the RTL" % (args.netlist or "the candidate"), flush=True)
     result = subprocess.run(["eqcheck", "--config", "job.yaml"], cwd=work)
     verdict = {0: "equivalent", 1: "NOT equivalent", 2: "no answer"}.get(result.returncode, "could not run")
     print("equivalence: %s (exit %d), report %s" % (verdict, result.returncode, os.path.join(args.work, "report.json")))
