@@ -171,29 +171,124 @@ reset-xcheck-bad:
 top-c-synth:
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C synth
 
-# Equivalence of the A and B top's synthesized netlist with release 1.4's RTL, taken from commit eb81444 by git
-# archive. It needs the repository's history, so it runs outside CI. The -bad target must fail: it holds the C
-# netlist, whose ID and STATUS differ, against the same RTL.
+# Equivalence with release 1.4's RTL, taken from commit eb81444 by git archive (the lane's RTL is also release
+# 1.5's). It needs the repository's history, so it runs outside CI. Three proofs make it up:
+# - the A and B top's synthesized netlist, with the partitions as black boxes
+# - the lane's netlist, with its macros' clock gates taken out: once with each macro clock pin on its gate's
+#   clock (pins), once also with each macro enable taken from its gate's enable (enables)
+# - the gated SRAM wrapper against the release's ungated one, both around the macro's model
+# LANE_NETLIST may name the lane's A layout netlist (build/flow/ratematch_lane/final.v) or its B one
+# (build/eco/ratematch_lane/final.v) instead of the synthesized one, with LANE_RUN naming its work folder.
 BASE_RELEASE = eb81444
 BASE_DIR = build/verif/base_equivalence
-.PHONY: base-rtl base-equivalence base-equivalence-bad
+.PHONY: base-rtl base-equivalence base-equivalence-bad top-base-equivalence top-base-equivalence-bad
+.PHONY: lane-base-equivalence lane-base-equivalence-bad wrapper-release wrapper-base-equivalence
+.PHONY: wrapper-base-equivalence-bad
+# Extract the release once, so that proofs which run side by side read the same files
 base-rtl:
-	rm -rf $(BASE_DIR)/release
-	mkdir -p $(BASE_DIR)/release
-	git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_DIR)/release
+	if ! grep -qx '$(BASE_RELEASE)' $(BASE_DIR)/release/commit 2>/dev/null; then \
+	  rm -rf $(BASE_DIR)/release && mkdir -p $(BASE_DIR)/release && \
+	  git archive $(BASE_RELEASE) rtl | tar -x -C $(BASE_DIR)/release && \
+	  echo '$(BASE_RELEASE)' > $(BASE_DIR)/release/commit; fi
 	@echo "base-rtl: release RTL of $(BASE_RELEASE) in $(BASE_DIR)/release/rtl"
 
-base-equivalence: base-rtl
+base-equivalence:
+	@status=0; \
+	  for proof in top lane wrapper; do \
+	    start=$$(date +%s); \
+	    $(MAKE) $$proof-base-equivalence && result=passed || { result=FAILED; status=1; }; \
+	    echo "base-equivalence: $$proof $$result in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	  echo "base-equivalence: finished with status $$status"; exit $$status
+
+base-equivalence-bad:
+	@status=0; \
+	  for proof in top lane wrapper; do \
+	    start=$$(date +%s); \
+	    $(MAKE) $$proof-base-equivalence-bad && result=passed || { result=FAILED; status=1; }; \
+	    echo "base-equivalence-bad: $$proof $$result in $$(( $$(date +%s) - start )) s"; \
+	  done; \
+	  echo "base-equivalence-bad: finished with status $$status"; exit $$status
+
+# Top: the -bad target must fail, as it holds the C netlist, whose ID and STATUS differ, against the same RTL
+top-base-equivalence: base-rtl
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top synth
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl \
 	  BASE_WORK=$(BASE_DIR)/ab
 
-base-equivalence-bad: base-rtl top-c-synth
+top-base-equivalence-bad: base-rtl top-c-synth
 	if $(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl \
 	    BASE_WORK=$(BASE_DIR)/c 2>&1 | tee $(BASE_DIR)/c.log; then \
-	  echo "base-equivalence-bad: the check passed the C netlist"; exit 1; fi
+	  echo "top-base-equivalence-bad: the check passed the C netlist"; exit 1; fi
 	grep -q 'equivalence: NOT equivalent' $(BASE_DIR)/c.log
-	@echo "base-equivalence-bad: the check failed on the C netlist, as it must"
+	@echo "top-base-equivalence-bad: the check failed on the C netlist, as it must"
+
+# Lane: the copies fail unless the netlist has exactly one clock gate on each of the 16 macro clock pins,
+# driving that pin alone
+LANE_NETLIST ?= build/flow/ratematch_lane/1_synth/netlist.v
+LANE_RUN ?= synth
+LANE_DIR = $(BASE_DIR)/lane_$(LANE_RUN)
+UNGATE = python3 scripts/ungate_macros.py
+LANE_BASE = $(MAKE) -f flow/stages.mk LEVEL=ratematch_lane base_equivalence BASE_RTL=$(BASE_DIR)/release/rtl
+lane-base-equivalence: base-rtl
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_lane synth
+	mkdir -p $(LANE_DIR)
+	$(UNGATE) $(LANE_NETLIST) --out $(LANE_DIR)/pins.v
+	$(UNGATE) $(LANE_NETLIST) --enables --out $(LANE_DIR)/enables.v
+	$(LANE_BASE) BASE_NETLIST=$(LANE_DIR)/pins.v BASE_WORK=$(LANE_DIR)/pins
+	$(LANE_BASE) BASE_NETLIST=$(LANE_DIR)/enables.v BASE_WORK=$(LANE_DIR)/enables
+
+# The enables proof must fail on a copy whose read gates of macros 0 and 5 have their enables exchanged, and
+# the pins proof on a copy whose macros 0 and 5 have their read enables exchanged
+LANE_BAD_DIR = $(BASE_DIR)/lane_bad
+lane-base-equivalence-bad: base-rtl
+	$(MAKE) -f flow/stages.mk LEVEL=ratematch_lane synth
+	mkdir -p $(LANE_BAD_DIR)
+	$(UNGATE) $(LANE_NETLIST) --enables --swap-gate-enables 0 5 --out $(LANE_BAD_DIR)/gate_enables.v
+	if $(LANE_BASE) BASE_NETLIST=$(LANE_BAD_DIR)/gate_enables.v BASE_WORK=$(LANE_BAD_DIR)/gate_enables \
+	    2>&1 | tee $(LANE_BAD_DIR)/gate_enables.log; then \
+	  echo "lane-base-equivalence-bad: the enables proof passed exchanged gate enables"; exit 1; fi
+	grep -q 'equivalence: NOT equivalent' $(LANE_BAD_DIR)/gate_enables.log
+	$(UNGATE) $(LANE_NETLIST) --swap-macro-enables 0 5 --out $(LANE_BAD_DIR)/macro_enables.v
+	if $(LANE_BASE) BASE_NETLIST=$(LANE_BAD_DIR)/macro_enables.v BASE_WORK=$(LANE_BAD_DIR)/macro_enables \
+	    2>&1 | tee $(LANE_BAD_DIR)/macro_enables.log; then \
+	  echo "lane-base-equivalence-bad: the pins proof passed exchanged macro enables"; exit 1; fi
+	grep -q 'equivalence: NOT equivalent' $(LANE_BAD_DIR)/macro_enables.log
+	@echo "lane-base-equivalence-bad: both proofs failed on their bad copies, as they must"
+
+# Wrapper: the release's wrapper renamed, with the scan_en input that the gated one has and leaves unread
+# with scan held off
+WRAPPER_DIR = $(BASE_DIR)/wrapper
+WRAPPER_RELEASE = $(WRAPPER_DIR)/rm_sram_128x64_release.sv
+WRAPPER_BASE = $(MAKE) -f flow/stages.mk LEVEL=ratematch_lane wrapper_equivalence WRAPPER_RELEASE=$(WRAPPER_RELEASE)
+wrapper-release: base-rtl
+	mkdir -p $(WRAPPER_DIR)
+	sed -e 's/^module rm_sram_128x64 (/module rm_sram_128x64_release (/' \
+	  -e 's/^\(  input  logic        clk,\)$$/\1\n  input  logic        scan_en,/' \
+	  $(BASE_DIR)/release/rtl/common/rm_sram_128x64.sv > $(WRAPPER_RELEASE)
+	grep -q '^module rm_sram_128x64_release (' $(WRAPPER_RELEASE)
+	grep -q 'input  logic        scan_en,' $(WRAPPER_RELEASE)
+
+wrapper-base-equivalence: wrapper-release
+	$(WRAPPER_BASE) WRAPPER_RTL="rtl/common/rm_sram_128x64.sv rtl/common/rm_clock_gate.sv" \
+	  WRAPPER_WORK=$(WRAPPER_DIR)/gated
+
+# The proof must fail on a gate without its latch (the clock and the enable ANDed) and on a wrapper whose read
+# gate takes the write enable
+wrapper-base-equivalence-bad: wrapper-release
+	sed '/ u_icg (/,/);/c\  assign gclk = clk & gate_enable;' rtl/common/rm_clock_gate.sv > $(WRAPPER_DIR)/latchless_gate.sv
+	! cmp -s rtl/common/rm_clock_gate.sv $(WRAPPER_DIR)/latchless_gate.sv
+	if $(WRAPPER_BASE) WRAPPER_RTL="rtl/common/rm_sram_128x64.sv $(WRAPPER_DIR)/latchless_gate.sv" \
+	    WRAPPER_WORK=$(WRAPPER_DIR)/latchless 2>&1 | tee $(WRAPPER_DIR)/latchless.log; then \
+	  echo "wrapper-base-equivalence-bad: the proof passed a gate without its latch"; exit 1; fi
+	grep -q 'equivalence: NOT equivalent' $(WRAPPER_DIR)/latchless.log
+	sed 's/\.enable      (rd_en)/.enable      (wr_en)/' rtl/common/rm_sram_128x64.sv > $(WRAPPER_DIR)/wrong_enable.sv
+	! cmp -s rtl/common/rm_sram_128x64.sv $(WRAPPER_DIR)/wrong_enable.sv
+	if $(WRAPPER_BASE) WRAPPER_RTL="$(WRAPPER_DIR)/wrong_enable.sv rtl/common/rm_clock_gate.sv" \
+	    WRAPPER_WORK=$(WRAPPER_DIR)/wrong_enable 2>&1 | tee $(WRAPPER_DIR)/wrong_enable.log; then \
+	  echo "wrapper-base-equivalence-bad: the proof passed a read gate on the write enable"; exit 1; fi
+	grep -q 'equivalence: NOT equivalent' $(WRAPPER_DIR)/wrong_enable.log
+	@echo "wrapper-base-equivalence-bad: the proof failed on both bad wrappers, as it must"
 
 # The bench's apb run must fail on a copy of the descriptor queue whose full flag is stuck at 0
 STATUS_BAD = build/verif/status_bad

@@ -35,7 +35,8 @@ export TAP_BUFFER MACRO_CLOCK_BUFFER MACRO_CLOCK_CANDIDATES ROUTING_ADJUSTMENT B
 export TOP_CROSSING_LAYER TOP_CROSSING_MARGIN CTS_BUFFER_DISTANCE ROUTED_HOLD_MARGIN
 export MAX_WIRE_LENGTH EDGE_STRIP_WIDTH LANE_OUTLINE OUTPUT_OUTLINE SPARE_PITCH SPARE_PADDING SPARE_GROUP HOLD_FREE_PORTS
 
-.PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence base_equivalence
+.PHONY: synth outline floorplan scan power place_global place_detail place picture views partitions equivalence base_equivalence \
+  wrapper_equivalence
 .PHONY: check check_bad script FORCE
 .PHONY: cts repair route_global route final gds pictures
 synth: $(SYNTH_NETLIST)
@@ -216,12 +217,25 @@ equivalence: $(RESULTS_DIR)/5_place_global.odb
 	  --work $(RESULTS_DIR)/equivalence --lib $(SLOW_LIB_FILES) $(MACRO_LIBS) --clock $(CLOCKS) \
 	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) $(if $(RTL_DEFINES),--define $(RTL_DEFINES)) -- $(RTL_FILES)
 
-# Equivalence of the synthesized netlist with another release's RTL, which the caller puts into BASE_RTL
+# Equivalence of a netlist (the synthesized one unless BASE_NETLIST names another) with another release's RTL,
+# which the caller puts into BASE_RTL
+BASE_NETLIST ?= $(SYNTH_NETLIST)
 base_equivalence: $(SYNTH_NETLIST)
 	test -d $(BASE_RTL)
-	$(RUN_EQUIVALENCE) --top $(DESIGN) --netlist $(SYNTH_NETLIST) --stages $(RESULTS_DIR)/1_synth/stages \
+	test -s $(BASE_NETLIST)
+	$(RUN_EQUIVALENCE) --top $(DESIGN) --netlist $(BASE_NETLIST) --stages $(RESULTS_DIR)/1_synth/stages \
 	  --work $(BASE_WORK) --lib $(SLOW_LIB_FILES) $(MACRO_LIBS) --clock $(CLOCKS) \
 	  $(if $(BLACKBOXES),--blackbox $(BLACKBOXES)) -- $(sort $(wildcard $(BASE_RTL)/*/*.sv))
+
+# Equivalence of an SRAM wrapper (WRAPPER_RTL, synthesized around the macro's model) with the release's
+# wrapper (WRAPPER_RELEASE, module rm_sram_128x64_release) around the same model, scan held off. The model's
+# memory of 8192 bits is built from registers on both sides.
+MACRO_MODEL = tb/models/fakeregfile_128x64.sv
+wrapper_equivalence:
+	test -s $(WRAPPER_RELEASE)
+	$(RUN_EQUIVALENCE) --top rm_sram_128x64 --golden-top rm_sram_128x64_release \
+	  --candidate-rtl $(WRAPPER_RTL) $(MACRO_MODEL) --memory-bits 8192 --work $(WRAPPER_WORK) \
+	  --lib $(SLOW_LIB_FILES) --clock clk -- $(WRAPPER_RELEASE) $(MACRO_MODEL)
 
 # Floorplan and scan targets held against a placed layout (the detailed one unless CHECK_STAGE names another)
 CHECK_STAGE ?= 6_place_detail
