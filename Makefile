@@ -385,6 +385,9 @@ signoff-own-checks:
 	  $(MAKE) eco-checks-c || status=1; \
 	  $(MAKE) own-spares-b || status=1; \
 	  $(MAKE) base-equivalence || status=1; \
+	  $(MAKE) lane-base-equivalence LANE_NETLIST=build/flow/ratematch_lane/final.v LANE_RUN=a || status=1; \
+	  $(MAKE) lane-base-equivalence LANE_NETLIST=build/eco/ratematch_lane/final.v LANE_RUN=b || status=1; \
+	  $(MAKE) base-equivalence-bad || status=1; \
 	  $(MAKE) own-ir || status=1; \
 	  $(MAKE) own-ir-b || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
