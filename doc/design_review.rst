@@ -23,8 +23,11 @@ floorplan by a fifth reviewer, who wrote none of the plan and worked its cases
 on the plan's first layout to global route. Findings RV8-1 to RV8-4 are from a
 review of the spare plan and the C stepping's metal-only change by a reviewer
 who wrote neither, who ran the change's scripts on the top of the first build
-with two BUFx4 in every spare group. No independent review has covered C-1 to
-C-4 and C-6.
+with two BUFx4 in every spare group. Findings RV9-1 to RV9-7 are from a review
+of the register-file clock gates of release 1.6 by a reviewer who had no part
+in them, who read the plan beside the requirements and the specification
+before the RTL was written, and worked its cases with the Liberty files and
+release 1.5's reports. No independent review has covered C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -681,6 +684,79 @@ run has not been made.
      - Reading of the record against the change's script
      - closed. The record is restated from the release run and says that no
        spare flip-flop is used
+   * - RV9-1
+     - medium
+     - The planned gate (``ICGx5_ASAP7_75t_L``) takes 51 to 55 ps into the
+       macro pin at the slow corner, 20 ps more than the buffer that it
+       replaces, with an enable setup of 50 ps where the plan said 20. With
+       the same feed, macro 5's read clock would come 20 ps later, the lane's
+       worst setup path (54.5 ps) would fall to about 34.5 ps, and the worst
+       macro-input hold at the fast corner with B's 10 ps to about 0.6 ps.
+     - The tree builder sizes the gates to ``ICGx8DC_ASAP7_75t_L`` (33 to
+       36 ps, within 2 ps of the buffer) and logs each pin's arrival against
+       the registers' median. The specification gives the gate's delay and
+       its 80 ps enable setup.
+     - Lane layout and sign-off slack of the first release 1.6 build
+     - closed. Sign-off setup +50.3 ps and hold +12.3 ps on the lane
+   * - RV9-2
+     - medium
+     - The plan's aim already missed: in release 1.5 macro 5's read clock
+       came 41 ps after the registers' median at the slow corner and 24 ps
+       at the fast one, which set the worst setup and macro-input hold paths.
+       The binding read-data path ends at ``emit_data`` through the packed
+       reader (54.5 ps), not at the pointer caches (166 ps).
+     - The specification states the aim's measured error at both releases
+       and names ``emit_data`` as the binding read-data endpoint.
+     - Reading of the specification against the tree builder's log
+     - closed
+   * - RV9-3
+     - medium
+     - The plan claimed an equivalence proof against release 1.5's RTL that
+       the project did not have. The flow proves a netlist against its own
+       RTL, and a proof against the old RTL with the macro as a black box
+       sees its clock pins differ in every cycle with the enable low.
+     - Proofs of the lane's netlist against the release's lane RTL with the
+       gates taken out of two copies, and of the gated SRAM wrapper against
+       the release's wrapper around the macro's model (section Equivalence
+       with earlier releases of the specification).
+     - ``make base-equivalence`` and ``make base-equivalence-bad``
+     - closed
+   * - RV9-4
+     - low
+     - The power goal rests on the macro's typical view, which charges every
+       clock edge whatever the enables do, and the plan gave no derivation.
+     - The specification derives the lane's figure, marks it as an estimate
+       on the macro's view, and keeps the 4 mW of each macro.
+     - Sign-off power of the lane
+     - closed. 41.63 mW against the 42.4 mW predicted
+   * - RV9-5
+     - low
+     - The plan broke the rule of section Resets that a gate opens during its
+       local reset without saying so, and said that the enables clear at the
+       first edge, where they clear four cycles after ``rst_n`` falls.
+     - Section Resets names the exception with its reason, and the edge count
+       is corrected.
+     - Reading of the specification. The proposed bench assertion (no gated
+       edge from the fifth reset edge on) was not added, because the
+       testbench is locked for this release
+     - closed
+   * - RV9-6
+     - low
+     - The wrapper instantiates ``ICGx1_ASAP7_75t_R``, 184 ps into the pin,
+       and every step before the clock tree sees that cell.
+     - The specification states that the clock is ideal before the tree and
+       that the tree builder sizes the gate.
+     - CI's placement run and early sign-off of the lane
+     - closed
+   * - RV9-7
+     - low
+     - The scan paragraph left out that faults on the gates' outputs and
+       enables, and ``scan_en`` stuck at 1 at a gate, are not seen by the
+       scan patterns, because the macros are black boxes for test.
+     - One sentence in the specification. The project states no fault
+       coverage figure to correct.
+     - Reading of the specification
+     - closed
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
