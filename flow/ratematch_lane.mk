@@ -32,11 +32,11 @@ SCAN_CHAINS = clk {0 1 2 3}
 # Spares: one group in each 20 um tile that holds rows, 1.3% of the cells, every cell within 17 um of a group
 SPARE_PITCH = 20
 
-# Clock tree: a buffer at least every 50 um. The tree builder prices clock wires on M5, but above the
-# logic the tree's horizontal wires run on M4, since M6 is left to the top there. With spares in, a tree
-# whose root landed just above the macros drove 200 um of M4 from it and reached 96 ps at its second level
-# once routed, against 80.
-CTS_BUFFER_DISTANCE = 50
+# Clock tree: no bound on the way between buffers. Release 1.5 kept a buffer at least every 50 um, after a
+# tree whose root landed just above the macros reached 96 ps at its second level once routed. With the
+# macros' clock gates the root lands beside the selector, and the bound only added levels: the lane's tree
+# had eight against six without it, its registers were clocked 20 ps later, and hold buffers took 4.02% of
+# the cell area against 2.45%. The clock-tree check holds every tree pin to 80 ps.
 
 # Repair: keep 40 ps of setup in hand behind the tree and at global route. With no margin, the repair's
 # sizing for area spent the lane's slack down to 11 ps at global route, and its worst path (through
