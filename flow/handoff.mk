@@ -58,6 +58,23 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(4): $(call level_dir,$(1),$(2))/$(3)
 	cp $$< $$@
 endef
 
+define handoff_scratch_copy
+$(HANDOFF_SCRATCH)/$(1)/$(4): $(call level_dir,$(1),$(2))/$(3)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+# Typical view of a level with the power of its stepping's sign-off run, which the typical corner judges;
+# the slow and fast views carry timing alone
+HANDOFF_PERIOD_NS = 1.0
+handoff_report = build/signoff/$(2)$(if $(filter-out a,$(1)),_$(1))/report.json
+define handoff_typical_power
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_typical.lib: $(HANDOFF_SCRATCH)/$(1)/$(2)_typical.lib $(call handoff_report,$(1),$(2)) \
+  flow/lib_power.py
+	@mkdir -p $$(@D)
+	python3 flow/lib_power.py --lib $$< --report $(call handoff_report,$(1),$(2)) --period-ns $(HANDOFF_PERIOD_NS) --out $$@
+endef
+
 # Constraints of one mode, written with the mode fixed and every budget against a named register
 define handoff_constraints
 $(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(call level_dir,$(1),$(2))/final.odb $(call level_dir,$(1),$(2))/final.spef \
@@ -73,7 +90,7 @@ endef
 # Abstract and timing model of the top at one corner, in a session of its own, with the partitions'
 # models of the same corner
 define handoff_top_view
-$(HANDOFF_DIR)/$(1)/ratematch_top/ratematch_top_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/ratematch_top/ratematch_top.lef) &: \
+$(if $(filter typical,$(2)),$(HANDOFF_SCRATCH)/$(1),$(HANDOFF_DIR)/$(1)/ratematch_top)/ratematch_top_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/ratematch_top/ratematch_top.lef) &: \
   $(call level_dir,$(1),ratematch_top)/final.odb $(call level_dir,$(1),ratematch_top)/final.spef $(call handoff_sdc_$(1),ratematch_top) \
   $(call part_lefs,$(1)) $(call part_libs,$(1),$(2)) flow/handoff_views.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SCRATCH)/$(1)
@@ -109,5 +126,7 @@ $(foreach stepping,$(HANDOFF_STEPPINGS), \
     $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(stepping),$(level),$(mode))))) \
   $(foreach level,$(filter $(HANDOFF_PARTITIONS),$(levels_$(stepping))), \
     $(eval $(call handoff_copy,$(stepping),$(level),views/$(level).lef,$(level).lef)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_copy,$(stepping),$(level),views/$(level)_$(corner).lib,$(level)_$(corner).lib)))) \
+    $(foreach corner,slow fast,$(eval $(call handoff_copy,$(stepping),$(level),views/$(level)_$(corner).lib,$(level)_$(corner).lib))) \
+    $(eval $(call handoff_scratch_copy,$(stepping),$(level),views/$(level)_typical.lib,$(level)_typical.lib))) \
+  $(foreach level,$(levels_$(stepping)),$(eval $(call handoff_typical_power,$(stepping),$(level)))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(stepping),$(corner)))))
