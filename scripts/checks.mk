@@ -254,3 +254,10 @@ hold-groups-bad:
 	$(call trace_bad_copy,hold-groups)
 	rm $(TRACE_BAD)/hold-groups/flow/$(TRACE_LEVEL)/final.v
 	@$(call trace_run_bad,hold-groups,hold_groups: FAIL cannot read .*$(TRACE_LEVEL)/final.v)
+
+# Worst setup paths out of the lane's macros and hold paths into them, from a sign-off run's timing
+.PHONY: macro-paths
+macro-paths:
+	mkdir -p $(CHECKS_DIR)
+	$(PYTHON) scripts/macro_paths.py --run $(POWER_RUN) --name '$(notdir $(POWER_RUN))' \
+	  2>&1 | tee $(CHECKS_DIR)/macro_paths_$(notdir $(POWER_RUN)).log
