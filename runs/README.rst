@@ -111,6 +111,11 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 100    ratematch_output    release 1.5, B    +123.4    0         +6.2      0          0      2,120        22-release-1-5-signoff.rst
 101    ratematch_top       release 1.5, B    +16.6     0         +9.7      0          0      3,323        22-release-1-5-signoff.rst
 102    ratematch_top       release 1.5, C    +18.0     0         +9.7      0          0      3,323        22-release-1-5-signoff.rst
+103    ratematch_lane      gated, 50 um      +50.3     0         +12.3     887        0      9,108        23-power-recovery.rst
+104    ratematch_top       gated lane        +3.2      0         +14.9     1,067      0      3,377        23-power-recovery.rst
+105    ratematch_top       gates moved       +15.9     0         +14.2     491        0      3,394        23-power-recovery.rst
+106    ratematch_lane      gated, no bound   +45.8     0         +12.6     1,276      0      8,991        23-power-recovery.rst
+107    ratematch_top       lane no bound     +15.9     0         +15.7     1,003      0      3,442        23-power-recovery.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -147,3 +152,7 @@ on the rebuilt spare plan: 1 router violation on M2 (run 93), 125.5 ps of slew o
 from M1 (run 94), and the flags paired by drive and place (run 95, the flow's figures of the whole C top).
 Runs 96 to 102 are the one ``make signoff`` of release 1.5, at commit ``6e7e834``, with sign-off's slack;
 B and C hold carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.
+Runs 103 to 107 lay out release 1.6's gated macro clocks, and the A runs give global routing's overflow as
+in runs 64 to 72. The lanes give sign-off's slack (``--only power,slack,electrical,clocks``), the tops the
+flow's. Run 103 keeps release 1.5's 50 um bound in the lane's tree, run 106 drops it, and runs 104 and 107
+are the top on each. Run 105 moved the top's clock gates to their registers and was taken back.
