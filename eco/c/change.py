@@ -27,6 +27,9 @@ REPEATER_REACH_UM = 57.0
 # Reach of a flag's driver, which already drives its own loads, for each unit of drive strength
 DRIVE_REACH_UM = 10.0
 
+# Spare kind that inverts a flag back
+SPARE_INVERTER = "INVx1"
+
 # Gates of the change: the queue is full when all eight flags are set, which the flip-flops give inverted
 # on QN, and the full flag is read in bit 5 of STATUS. Each gate has the spare kind that implements it, its
 # inputs by pin, and the sources that it is placed near: the last gate sits by the register, so that the
@@ -213,18 +216,30 @@ def main():
             edits.append(netlist.connect(repeater, "Y", feeds[gate]))
     # Take each flag from the copy nearest its gate: the flip-flop's QN net or the output of a buffer that the
     # net already drives. A QN output with its own loads reached 122 ps of slew at the slow corner when it also
-    # drove a spare 20 um away.
+    # drove a spare 20 um away. A flag whose every copy lies beyond its driver's reach is taken instead, where it
+    # can be, from an inverter of the design that its net drives, and inverted back by a free spare inverter
+    # within that inverter's reach and the gate's: an x1 QN output reached 98.3 ps when it drove a spare 11.4 um
+    # away. The final slew check judges a flag that no such pair serves.
     taps = {}
+    inverters = {}
     for gate, kind, inputs, near in GATES:
         for pin, source in inputs.items():
             net = sources.get(source) or feeds[source]
             if source.startswith("occupied_n"):
                 net = min(copies[source], key=lambda copy: distance(netlist.driver_place(copy), places[gate])
                           / drive_reach(netlist, copy, layout))
+                if distance(netlist.driver_place(net), places[gate]) > drive_reach(netlist, net, layout):
+                    net = reinvert(netlist, layout, spares, copies[source], places[gate], source, inverters) or net
                 taps[source] = net
             edits.append(netlist.connect(chosen[gate], pin, net))
+    for source, (inverter, spare, positive, output) in sorted(inverters.items()):
+        edits.append(netlist.connect(spare, "A", positive))
+        edits.append(netlist.connect(spare, "Y", output))
+        print("change: %s taken from %s through %s and the spare %s at (%.3f, %.3f) um" % (
+            source, positive, unescape(inverter), unescape(spare), netlist.place(spare)[0] / layout.units,
+            netlist.place(spare)[1] / layout.units))
     for source in sorted(taps):
-        if taps[source] != sources[source]:
+        if taps[source] != sources[source] and source not in inverters:
             print("change: %s taken from %s, a buffered copy of %s" % (source, taps[source], sources[source]))
     edits.append(netlist.connect(target, "D", nets["rdata_5"]))
     edits = [edit for edit in edits if edit["from"] != edit["to"]]
@@ -269,7 +284,11 @@ def main():
         + [{"gate": "repeater %d of %s" % (index + 1, gate), "instance": unescape(inst),
             "master": layout.components[inst]["master"], "x_um": netlist.place(inst)[0] / layout.units,
             "y_um": netlist.place(inst)[1] / layout.units, "output": netlist.net_of(inst, "Y")}
-           for gate in repeaters for index, inst in enumerate(repeaters[gate])],
+           for gate in repeaters for index, inst in enumerate(repeaters[gate])]
+        + [{"gate": "inverter of %s" % source, "instance": unescape(spare),
+            "master": layout.components[spare]["master"], "x_um": netlist.place(spare)[0] / layout.units,
+            "y_um": netlist.place(spare)[1] / layout.units, "output": output}
+           for source, (inverter, spare, positive, output) in sorted(inverters.items())],
         "revision": {"net": revision_net, "from": unescape(ties["low"]), "to": unescape(ties["high"]),
                      "places_um": [[value / layout.units for value in netlist.place(ties[side])] for side in ("low", "high")]},
         "edits": edits,
@@ -279,6 +298,36 @@ def main():
     with open(args.record, "w") as handle:
         json.dump(record, handle, indent=2)
     print("change: %d pin edits, %d nets to route, written to %s" % (len(edits), len(changed), args.patched))
+
+
+def reinvert(netlist, layout, spares, copies, gate_place, source, inverters):
+    """A flag inverted by an inverter of the design and again by a free spare within both reaches."""
+    best = None
+    for copy in copies:
+        for inst, pin in netlist.loads(copy):
+            if inst == "PIN":
+                continue
+            master = layout.components[inst]["master"]
+            if not master.startswith("INV") or unescape(inst).startswith("spare"):
+                continue
+            positive = netlist.net_of(inst, "Y")
+            if not positive:
+                continue
+            for spare in spares.get(SPARE_INVERTER, []):
+                cost = max(distance(netlist.driver_place(positive), netlist.place(spare))
+                           / drive_reach(netlist, positive, layout),
+                           distance(netlist.place(spare), gate_place) / (GATE_REACH_UM * layout.units))
+                if cost <= 1 and (best is None or cost < best[0]):
+                    best = (cost, inst, spare, positive)
+    if best is None:
+        print("change: %s lies beyond its driver's reach, and no inverter of the design on it has a free %s within "
+              "reach of it and of the gate, so the gate takes it directly" % (source, SPARE_INVERTER))
+        return None
+    cost, inverter, spare, positive = best
+    spares[SPARE_INVERTER].remove(spare)
+    output = netlist.output_net(spare, "Y", "eco_c_%s" % source.replace("[", "_").replace("]", ""))
+    inverters[source] = (inverter, spare, positive, output)
+    return output
 
 
 def distance(here, there):
