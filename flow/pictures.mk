@@ -43,6 +43,16 @@ pictures-spares: $(PICTURE_LEVELS:%=$(PICTURE_ROOT)/%/spares.png)
 	  cp $(PICTURE_ROOT)/$$level/spares.png $(PICTURE_COMMITTED)/$${level}_spares.png; \
 	done
 
+# Draw the routed lane with its macros' clock gates marked, and copy the picture to the run records
+$(PICTURE_ROOT)/ratematch_lane/gates.png: build/flow/ratematch_lane/final.def flow/picture.tcl flow/picture_gates.tcl
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory -f flow/stages.mk -f flow/pictures.mk picture-overview LEVEL=ratematch_lane \
+	  PICTURE_DEF=$< PICTURE_FILE=$@ PICTURE_PIXELS=1400 PICTURE_VIEW=picture_gates.tcl
+
+.PHONY: pictures-gates
+pictures-gates: $(PICTURE_ROOT)/ratematch_lane/gates.png
+	cp $< $(PICTURE_COMMITTED)/ratematch_lane_gates.png
+
 # Copy the pictures to the run records
 pictures-copy: pictures-all
 	for level in $(PICTURE_LEVELS); do \
