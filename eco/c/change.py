@@ -170,12 +170,15 @@ def main():
               % (gate, layout.components[best]["master"], best, places[gate][0] / layout.units,
                  places[gate][1] / layout.units, (abs(places[gate][0] - x) + abs(places[gate][1] - y)) / layout.units))
 
-    # Chain free buffers from a gate to a load beyond its reach. The first buffer may stand on any side of the
-    # gate, its own group's included, and each later one must bring the net nearer its load. Every buffer is the
-    # free one within reach that lies nearest the load, and with none in reach the change stops.
+    # Chain free buffers from a gate to a load beyond its reach, the farthest source first, since it needs the
+    # most. The first buffer may stand on any side of the gate, its own group's included, and each later one
+    # must bring the net nearer its load. Every buffer is the free one within reach that lies nearest the
+    # load, and with none in reach the change stops.
     repeaters = {}
     for gate, kind, inputs, near in GATES:
-        for source in set(inputs.values()) & set(chosen):
+        farthest_first = sorted(set(inputs.values()) & set(chosen),
+                                key=lambda source: (-distance(places[source], places[gate]), source))
+        for source in farthest_first:
             chain = []
             here = places[source]
             reach = GATE_REACH_UM * layout.units
