@@ -1,6 +1,6 @@
-===============================
+================================
 Release 1.6: lane power recovery
-===============================
+================================
 
 Release 1.6 lowers the lane's power on the sign-off workload from 84.75 mW towards the specification's
 60 mW, and the subsystem's from 345.85 mW towards 250 mW, with the function, the ports and the registers

@@ -116,6 +116,13 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 105    ratematch_top       gates moved       +15.9     0         +14.2     491        0      3,394        23-power-recovery.rst
 106    ratematch_lane      gated, no bound   +45.8     0         +12.6     1,276      0      8,991        23-power-recovery.rst
 107    ratematch_top       lane no bound     +15.9     0         +15.7     1,003      0      3,442        23-power-recovery.rst
+108    ratematch_lane      release 1.6, A    +45.8     0         +12.6     1,276      0      8,903        24-release-1-6-signoff.rst
+109    ratematch_output    release 1.6, A    +123.3    0         +11.2     0          0      2,119        24-release-1-6-signoff.rst
+110    ratematch_top       release 1.6, A    +23.0     0         +15.3     1,003      0      3,348        24-release-1-6-signoff.rst
+111    ratematch_lane      release 1.6, B    +45.9     0         +7.6      0          0      8,904        24-release-1-6-signoff.rst
+112    ratematch_output    release 1.6, B    +123.4    0         +6.2      0          0      2,120        24-release-1-6-signoff.rst
+113    ratematch_top       release 1.6, B    +23.3     0         +10.3     0          0      3,348        24-release-1-6-signoff.rst
+114    ratematch_top       release 1.6, C    +23.2     0         +10.4     0          0      3,348        24-release-1-6-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -156,3 +163,5 @@ Runs 103 to 107 lay out release 1.6's gated macro clocks, and the A runs give gl
 in runs 64 to 72. The lanes give sign-off's slack (``--only power,slack,electrical,clocks``), the tops the
 flow's. Run 103 keeps release 1.5's 50 um bound in the lane's tree, run 106 drops it, and runs 104 and 107
 are the top on each. Run 105 moved the top's clock gates to their registers and was taken back.
+Runs 108 to 114 are the one ``make signoff`` of release 1.6, at commit ``34c9a98``, with sign-off's slack;
+B and C hold carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.

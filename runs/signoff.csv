@@ -9,18 +9,18 @@ ratematch_lane,bench_nr_behind_turbo_wait_cycles,10
 ratematch_lane,bench_output_gbps,8
 ratematch_lane,bench_steady_from_ns,504
 ratematch_lane,bench_steady_to_ns,7833
-ratematch_lane,cell_area_um2,9121.95
+ratematch_lane,cell_area_um2,8903.2
 ratematch_lane,core_area_um2,18406.4
 ratematch_lane,die_area_um2,18714.4
 ratematch_lane,excepted_endpoints,0
 ratematch_lane,exceptions,2
-ratematch_lane,hold_slack_ns,0.012614
+ratematch_lane,hold_slack_ns,0.012551
 ratematch_lane,period_ns,1
-ratematch_lane,power_mw,84.7525
-ratematch_lane,setup_slack_ns,0.054544
-ratematch_lane,synth_cells,43334
-ratematch_lane,timed_endpoints,41650
-ratematch_lane,wire_length_um,472461
+ratematch_lane,power_mw,42.5125
+ratematch_lane,setup_slack_ns,0.045814
+ratematch_lane,synth_cells,43389
+ratematch_lane,timed_endpoints,41682
+ratematch_lane,wire_length_um,463909
 ratematch_lane_b,bench_cycles,8268
 ratematch_lane_b,bench_lane_ingest_to_read_lte_cycles,75
 ratematch_lane_b,bench_lane_ingest_to_read_nr_cycles,7
@@ -31,18 +31,18 @@ ratematch_lane_b,bench_nr_behind_turbo_wait_cycles,10
 ratematch_lane_b,bench_output_gbps,8
 ratematch_lane_b,bench_steady_from_ns,504
 ratematch_lane_b,bench_steady_to_ns,7833
-ratematch_lane_b,cell_area_um2,9126.56
+ratematch_lane_b,cell_area_um2,8904.37
 ratematch_lane_b,core_area_um2,18406.4
 ratematch_lane_b,die_area_um2,18714.4
 ratematch_lane_b,excepted_endpoints,0
 ratematch_lane_b,exceptions,2
-ratematch_lane_b,hold_slack_ns,0.006834
+ratematch_lane_b,hold_slack_ns,0.007551
 ratematch_lane_b,period_ns,1
-ratematch_lane_b,power_mw,84.7548
-ratematch_lane_b,setup_slack_ns,0.053056
-ratematch_lane_b,synth_cells,43334
-ratematch_lane_b,timed_endpoints,41650
-ratematch_lane_b,wire_length_um,471951
+ratematch_lane_b,power_mw,42.5133
+ratematch_lane_b,setup_slack_ns,0.045904
+ratematch_lane_b,synth_cells,43389
+ratematch_lane_b,timed_endpoints,41682
+ratematch_lane_b,wire_length_um,463883
 ratematch_output,bench_cycles,2916
 ratematch_output,bench_latency_lte_cycles,96
 ratematch_output,bench_latency_nr_cycles,23
@@ -88,20 +88,20 @@ ratematch_top,bench_latency_read_lte_cycles,9
 ratematch_top,bench_latency_read_nr_cycles,10
 ratematch_top,bench_ldpc_ingest_gbps,64
 ratematch_top,bench_output_gbps,32
-ratematch_top,cell_area_um2,3322.61
+ratematch_top,cell_area_um2,3347.9
 ratematch_top,core_area_um2,93764.6
 ratematch_top,die_area_um2,96601.2
 ratematch_top,excepted_endpoints,664
 ratematch_top,exceptions,10
-ratematch_top,hold_slack_ns,0.014743
+ratematch_top,hold_slack_ns,0.015301
 ratematch_top,max_delays_ns,1
 ratematch_top,multicycles,19
 ratematch_top,period_ns,1
-ratematch_top,power_mw,345.854
-ratematch_top,setup_slack_ns,0.016071
+ratematch_top,power_mw,177.788
+ratematch_top,setup_slack_ns,0.022967
 ratematch_top,synth_cells,10679
 ratematch_top,timed_endpoints,20948
-ratematch_top,wire_length_um,263732
+ratematch_top,wire_length_um,258169
 ratematch_top_b,bench_cycles,2916
 ratematch_top_b,bench_latency_lte_cycles,96
 ratematch_top_b,bench_latency_nr_cycles,23
@@ -109,20 +109,20 @@ ratematch_top_b,bench_latency_read_lte_cycles,9
 ratematch_top_b,bench_latency_read_nr_cycles,10
 ratematch_top_b,bench_ldpc_ingest_gbps,64
 ratematch_top_b,bench_output_gbps,32
-ratematch_top_b,cell_area_um2,3322.71
+ratematch_top_b,cell_area_um2,3348.01
 ratematch_top_b,core_area_um2,93764.6
 ratematch_top_b,die_area_um2,96601.2
 ratematch_top_b,excepted_endpoints,664
 ratematch_top_b,exceptions,10
-ratematch_top_b,hold_slack_ns,0.009743
+ratematch_top_b,hold_slack_ns,0.010301
 ratematch_top_b,max_delays_ns,1
 ratematch_top_b,multicycles,19
 ratematch_top_b,period_ns,1
-ratematch_top_b,power_mw,345.862
-ratematch_top_b,setup_slack_ns,0.016622
+ratematch_top_b,power_mw,177.789
+ratematch_top_b,setup_slack_ns,0.023342
 ratematch_top_b,synth_cells,10679
 ratematch_top_b,timed_endpoints,20948
-ratematch_top_b,wire_length_um,263733
+ratematch_top_b,wire_length_um,258171
 ratematch_top_c,bench_cycles,2916
 ratematch_top_c,bench_latency_lte_cycles,96
 ratematch_top_c,bench_latency_nr_cycles,23
@@ -130,17 +130,17 @@ ratematch_top_c,bench_latency_read_lte_cycles,9
 ratematch_top_c,bench_latency_read_nr_cycles,10
 ratematch_top_c,bench_ldpc_ingest_gbps,64
 ratematch_top_c,bench_output_gbps,32
-ratematch_top_c,cell_area_um2,3322.71
+ratematch_top_c,cell_area_um2,3348.01
 ratematch_top_c,core_area_um2,93764.6
 ratematch_top_c,die_area_um2,96601.2
 ratematch_top_c,excepted_endpoints,664
 ratematch_top_c,exceptions,10
-ratematch_top_c,hold_slack_ns,0.009743
+ratematch_top_c,hold_slack_ns,0.01037
 ratematch_top_c,max_delays_ns,1
 ratematch_top_c,multicycles,19
 ratematch_top_c,period_ns,1
-ratematch_top_c,power_mw,345.863
-ratematch_top_c,setup_slack_ns,0.018035
+ratematch_top_c,power_mw,177.79
+ratematch_top_c,setup_slack_ns,0.023211
 ratematch_top_c,synth_cells,10732
 ratematch_top_c,timed_endpoints,20948
-ratematch_top_c,wire_length_um,264214
+ratematch_top_c,wire_length_um,258602
