@@ -697,7 +697,8 @@ run has not been made.
        the registers' median. The specification gives the gate's delay and
        its 80 ps enable setup.
      - Lane layout and sign-off slack of the first release 1.6 build
-     - closed. Sign-off setup +50.3 ps and hold +12.3 ps on the lane
+     - closed. In the release run the lane's setup is +45.8 ps and its hold
+       +12.6 ps, and hold into the macro pins at least +16.7 ps
    * - RV9-2
      - medium
      - The plan's aim already missed: in release 1.5 macro 5's read clock
@@ -728,7 +729,9 @@ run has not been made.
      - The specification derives the lane's figure, marks it as an estimate
        on the macro's view, and keeps the 4 mW of each macro.
      - Sign-off power of the lane
-     - closed. 41.63 mW against the 42.4 mW predicted
+     - closed. The gated pins drew the predicted 1.01 mW. The first build
+       read 41.63 mW against 42.4 mW predicted, and the release run 42.51 mW
+       with the lane tree's larger buffers
    * - RV9-5
      - low
      - The plan broke the rule of section Resets that a gate opens during its
@@ -747,7 +750,7 @@ run has not been made.
      - The specification states that the clock is ideal before the tree and
        that the tree builder sizes the gate.
      - CI's placement run and early sign-off of the lane
-     - closed
+     - closed. Both passed in CI on the release's design
    * - RV9-7
      - low
      - The scan paragraph left out that faults on the gates' outputs and

@@ -185,6 +185,41 @@ throughout scan test and low in functional operation.
 Power
 =====
 
+On the sign-off workload at the typical corner (TT, 0.70 V, 25 C, 1.0 GHz), a
+lane draws 42.51 mW and the subsystem 177.79 mW, against the
+specification's 60 mW and 250 mW. Release 1.5 drew 84.75 mW and 345.85 mW.
+Each lane's eight register-file macros are now clocked only in the cycles
+that read or write them (specification, section Register-file clock gates),
+and 32 mW of each lane are the 4 mW that the specification counts for each
+macro. The figures rest on the macro's typical view alone, which charges
+every clock edge, so they are estimates. The typical timing view of each
+level in the hand-off carries its stepping's figure (see `Hand-off`_).
+
+.. list-table:: Power of each stepping on the sign-off workload
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - A
+     - B
+     - C
+   * - ``ratematch_lane``
+     - 42.51 mW
+     - 42.51 mW
+     - as B
+   * - ``ratematch_output``
+     - 3.23 mW
+     - 3.23 mW
+     - as B
+   * - ``ratematch_top``, all levels
+     - 177.79 mW
+     - 177.79 mW
+     - 177.79 mW
+
+``ID`` does not tell release 1.6 from release 1.5: the function, the
+registers and the ports are unchanged, so both read 0x524D0100 at A and B and
+0x524D0101 at C. Tell them apart by the layout's hand-off files.
+
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 20
 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 um wide, which run north to south
 over the whole core at a pitch of 21.6 um. Connect the SoC grid to them.
@@ -206,26 +241,26 @@ SoC's own drop to them comes on top of it. Each register-file macro counts
    * - Level
      - Share of the 3%
      - At 0.63 V
-     - Release 1.4 run
+     - Release 1.6 run
    * - ``ratematch_lane``
      - 1%
      - 6.3 mV
-     - 0.58%
+     - 0.56%
    * - ``ratematch_output``
      - 1%
      - 6.3 mV
-     - 0.24%
+     - 0.19%
    * - ``ratematch_top``
      - 2%
      - 12.6 mV
-     - 1.03% (VDD), 1.38% (VSS), own check
+     - 0.79% (VDD), 0.83% (VSS), own check
 
 The sign-off command feeds each level over its own supply pins. At the top it
 places each partition's whole current at the partition's centre and reads
-4.65% (VDD) and 4.85% (VSS), which the project lists as a fault of the
+2.33% (VDD) and 2.42% (VSS), which the project lists as a fault of the
 command. The project's own
 check (``make own-ir``) spreads each partition's power over its M6 straps and
-gives the figures above, with each lane at the 85.04 mW of its own workload
+gives the figures above, with each lane at the 42.51 mW of its own workload
 run. The top has not been analysed with the SoC's bump positions.
 
 Routing layers
@@ -382,26 +417,27 @@ flavour. Everything else is frozen.
      - Hold buffers, share of cell area
      - Instances added or moved
    * - ``ratematch_lane``
-     - +37.4 ps
-     - +7.3 ps
+     - +45.9 ps
+     - +7.6 ps
      - 84.7 ps
-     - 3.11%
-     - 7 added, 8 resized or re-Vt'd, 0 moved (0.01%)
+     - 2.45%
+     - 16 added, 13 resized or re-Vt'd, 0 moved (0.03%)
    * - ``ratematch_output``
-     - +111.1 ps
-     - +8.3 ps
-     - 76.0 ps
-     - 2.40%
-     - 22 added, 69 resized or re-Vt'd, 0 moved (0.19%)
+     - +123.4 ps
+     - +6.2 ps
+     - 76.2 ps
+     - 2.00%
+     - 15 added, 70 resized or re-Vt'd, 0 moved (0.13%)
    * - ``ratematch_top``
-     - +17.9 ps
-     - +8.6 ps
-     - 51.8 ps, against the 55.0 ps limit of ``u_output/emit_data[15]``
-     - 3.82%
-     - 3 added, 3 resized or re-Vt'd, 0 moved (0.01%)
+     - +23.3 ps
+     - +10.3 ps
+     - 63.1 ps, against the 72.0 ps limit of ``u_output/emit_data[10]``
+     - 3.81%
+     - 1 added, 1 resized, 0 moved (0.00%)
 
-The figures are the sign-off command's from the release run at commit ``eb81444``
-(run record Release 1.4: outlines, layout and sign-off): setup at the slow corner, hold at the fast corner with
+The figures are the sign-off command's from the release run at commit ``34c9a98``
+(run record Release 1.6: sign-off of three steppings), and the hold-buffer
+share and the ECO's count are the own checks' of the same run: setup at the slow corner, hold at the fast corner with
 10 ps of uncertainty, and the worst data pin at the slow corner against its limit. The ECO extracts its layouts as the
 sign-off command does, so its own figures and the command's agree.
 
@@ -421,10 +457,10 @@ The C stepping reads ``ID`` as 0x524D0101, whose low byte is the metal
 revision, and sets ``STATUS`` bit 5 while all eight entries of the descriptor
 queue hold a descriptor. It is a metal-only change of the B top: spare cells
 and the revision's tie cells are reconnected, and no cell is added, removed,
-moved or resized. The partitions are the B ones. A metal-only re-spin of the C
-stepping remakes nine masks, M1, V1, M2, V2, M3, V3, M4, V4 and M5. The base
-layers, M6, V5 to V8 and M7 to M9 keep the B shapes (see the run record
-Release 1.5: the C stepping's metal-only change).
+moved or resized. The partitions are the B ones. A metal-only re-spin of the
+C stepping of release 1.6 remakes eleven masks, M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6. The base
+layers, V6 to V8 and M7 to M9 keep the B shapes (see the run record Release 1.5: the C
+stepping's metal-only change, section Release 1.6).
 
 .. list-table:: ``ID`` of each stepping
    :header-rows: 1
@@ -447,6 +483,7 @@ To rebuild every stepping from a clean checkout, run:
    make top-gds                                    # A databases of every level
    make eco                                        # B databases, partitions first
    make top-eco-c                                  # C top from the B top
+   make signoff-run                                # sign-off runs, whose power the typical views take
    make handoff                                    # views of every stepping
 
 The flow sets ``RM_STEPPING_AB`` for the A and B builds. ``make top-eco-c``
@@ -456,13 +493,16 @@ from the routed B top. ``make handoff-c`` writes the C top's views alone.
 Hand-off
 ========
 
-``make handoff`` writes every view of both steppings, and ``make handoff-a``
-or ``make handoff-b`` writes one. The views go to
+``make handoff`` writes every view of the three steppings, and ``make
+handoff-a``, ``make handoff-b`` or ``make handoff-c`` writes one. The views go to
 ``build/handoff/STEPPING/LEVEL/``, for each of ``ratematch_lane``,
-``ratematch_output`` and ``ratematch_top``, with ``build/handoff/STEPPING/MANIFEST``
+``ratematch_output`` and ``ratematch_top`` (C has the top alone, since its
+partitions are B's), with ``build/handoff/STEPPING/MANIFEST``
 listing every file with its size and SHA-256 digest. The target builds a
 stepping's databases where they are missing, and takes existing ones as they
-are, so run the commands above first after any change. Nothing in
+are, so run the commands above first after any change. The typical models
+need the stepping's sign-off runs in ``build/signoff/``, which ``make
+signoff`` writes, and the target fails without them. Nothing in
 ``build/`` is committed.
 
 .. list-table:: Views of each level and stepping
@@ -477,7 +517,11 @@ are, so run the commands above first after any change. Nothing in
    * - ``LEVEL.lef``
      - Abstract with outline, pins and blocked layers
    * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C
+     - Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The
+       typical model also carries the power of the stepping's sign-off run:
+       its leakage as the cell's leakage and the rest as energy on each edge
+       of ``clk``, so that a power tool reads the workload's figure at
+       1.0 GHz. The slow and fast models carry no power.
    * - ``LEVEL.v``
      - Routed netlist with the scan chains stitched, without fill and tap cells
    * - ``LEVEL.spef``
