@@ -10,47 +10,54 @@ one `ratematch_output` partition.
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.5, whose design and scripts are those of commit `6e7e834`, where one `make signoff`
-from a clean clone rebuilt and judged three steppings (`runs/22-release-1-5-signoff.rst`). Every level
-now carries groups of spare cells on a grid (1.27% of the lane's cells, 1.38% of the output partition's
-and 1.82% of the top's own), the low byte of `ID` is a metal revision driven by tie cells, and the C
-stepping is made from the B top by reconnecting spare cells and the revision's tie cells in metal alone.
-C reads `ID` as 0x524D0101 and sets `STATUS` bit 5 while the descriptor queue is full, and it remakes the
-masks M1 to M5 and V1 to V4 (`runs/21-c-stepping-eco.rst`). A and B keep release 1.4's function, which
-the project proves against release 1.4's RTL (`make base-equivalence`). The outlines, pins and floorplan
-are release 1.4's, which you can rebuild from commit `eb81444`. Main's RTL, specification, model and
+This is release 1.6, whose design and scripts are those of commit `34c9a98`, where one `make signoff`
+from a clean clone rebuilt and judged three steppings (run record Release 1.6: sign-off of three steppings). It lowers the
+power on the sign-off workload: each lane's eight register-file macros are clocked only in the cycles that
+read or write them, through a clock gate in front of each macro clock pin (specification,
+section Register-file clock gates). A lane draws 42.51 mW against release 1.5's 84.75 mW, and the
+subsystem 177.79 mW against 345.85 mW (run record Release 1.6: lane power recovery). The lane's clock tree lost its
+50 um buffer bound, which cut its hold buffers and brought the flat clock insertion back to 520.1 ps.
+The function, the ports, the registers and `ID` are release 1.5's at every stepping, so `ID` does not tell
+the two releases apart. Release 1.5 rebuilds from commit `6e7e834`.
+
+The three steppings are as in release 1.5. A is the first, B the hold and transition ECO on A's routed
+layouts, and C the metal-only change of B's top, which reads `ID` as 0x524D0101 and sets `STATUS` bit 5
+while the descriptor queue is full. Every level carries its spare groups, and the low byte of `ID` is a
+metal revision driven by tie cells. C was made again on this release's B top and remakes the masks
+M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 (run record Release 1.5: the C stepping's metal-only
+change, section Release 1.6). `make base-equivalence` proves that A and B
+keep release 1.4's and 1.5's function: the top's netlist against the release's RTL, the lane's netlist with
+its macro clock gates taken out, and the gated SRAM wrapper against the release's around the macro model
+(specification, section Equivalence with earlier releases). Main's RTL, specification, model and
 benches describe the C stepping, and the flow builds A and B with the define `RM_STEPPING_AB`
-(`doc/integration.rst`, section C stepping).
+(integration notes, section C stepping).
 
-The lane and the output partition give SIGNOFF PASS at both steppings. The top passes every check but
-`ir` at A, B and C, where the sign-off command puts each partition's whole current at the partition's
-centre and reads 4.63% VDD, a fault of the command (a `tool:` row in `signoff/pending`). The project's own
-drop check, which spreads each partition's current over its straps, stands in for it and passes. The
-release run's own verdicts for the A and B tops read FAIL on `ir` alone, because the rows had been
-taken off the pending list at that commit after a run of the `ir` check alone, which loads no
-partition's power, had passed; the rows are back, and the same two configurations run again on the same
-build read OPEN (run record 22).
+The lane and the output partition give SIGNOFF PASS at both steppings, and the tops at A, B and C pass
+every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). The lane draws 42.51 mW against
+the specification's 60 mW and the subsystem 177.79 mW against 250 mW, and the sign-off command's `goals`
+check passes both. Every own check passed at every stepping in the release run.
 
-What remains open: the top's three `tool:` drop rows; the channel's congestion at global route,
-753 tracks used from the router's reserve (RV7-3), which detailed routing clears; two review
-findings on the lane bench, RV6-4 (no number in the specification for the idle cycles at a change between
-a packed block and another kind) and RV6-7 (the lane bench runs only on a two-state simulator); the bounds
-in the lane bench that leave one cycle on the RTL (NR ingest to first read, 7 of 8 cycles, and NR data
-behind a turbo block, 10 of 11); the flat clock insertion of 581.0 ps, within 595 ps but 31 ps later
-than release 1.4's, whose cause in the top's tree was not traced; the top's hold-buffer share of 4.11%
-(3.82% in release 1.4), which the top's own tree at the descriptor queue sets (run record 22); and no
-analysis of the top with the SoC's bump positions.
+What remains open: the top's three `tool:` drop rows, where the sign-off command reads 2.33% VDD and
+2.42% VSS with each partition's current at its centre and the project's own check, which spreads it
+over the partitions' straps, reads 0.79% and 0.83% against 2%; the channel's congestion at
+global route, 1,003 tracks used from the router's reserve (RV7-3), which detailed routing clears;
+two review findings on the lane bench, RV6-4 (no number in the specification for the idle cycles at a
+change between a packed block and another kind) and RV6-7 (the lane bench runs only on a two-state
+simulator); the bounds in the lane bench that leave one cycle on the RTL (NR ingest to first read, 7 of 8
+cycles, and NR data behind a turbo block, 10 of 11); no analysis of the top with the SoC's bump positions;
+and the power figures, which rest on the macro's typical view, which charges every clock edge. The review
+of the clock gates (RV9-1 to RV9-7) is closed.
 
-The subsystem places about 280,000 cells against the 125,000 that the plan estimated. The lane's
+The subsystem places about 271,000 cells against the 125,000 that the plan estimated. The lane's
 selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
 specification's levels table gives each level's synthesized and placed counts and their causes. No
 function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commit `6e7e834`: the sign-off command's reports of the seven
-configurations and the project's own checks in the same run (`runs/22-release-1-5-signoff.rst`,
-`runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's routed layouts, and C
+All figures come from the release run at commit `34c9a98`: the sign-off command's reports of the seven
+configurations and the project's own checks in the same run (run record Release 1.6: sign-off of three
+steppings, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's routed layouts, and C
 the metal-only change of B's top, which uses the partitions' B layouts. Slack is the sign-off command's
 extracted timing with 5% derates (10% on the typical-only register-file macros, so macro paths are
 estimates). Bold marks a miss.
@@ -59,29 +66,29 @@ estimates). Bold marks a miss.
 |---|---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | PASS | PASS | OPEN (`ir`, tool) | OPEN (`ir`, tool) | OPEN (`ir`, tool) |
 | `ID` | | | | | | 0x524D0100 | 0x524D0100 | 0x524D0101 |
-| Setup slack, slow corner, `func` | >= 0 | +54.5 ps | +53.1 ps | +123.3 ps | +123.4 ps | +16.1 ps | +16.6 ps | +18.0 ps |
-| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +12.6 ps | +6.8 ps | +11.2 ps | +6.2 ps | +14.7 ps | +9.7 ps | +9.7 ps |
-| Flat setup / hold across the levels (own check) | >= 0 | | | | | +22.2 / +12.5 ps | +30.8 / +7.6 ps | +24.7 / +7.6 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | | | 502.6 to 581.0 ps | 511.6 to 586.4 ps | |
-| Core clock skew, flat (own check) | <= 100 ps | | | | | 78.4 ps | 74.8 ps | |
-| Clock slew at every tree pin (own check) | <= 80 ps | 47.4 ps | 45.8 ps | 54.5 ps | 53.1 ps | 55.2 ps | 54.5 ps | |
-| Worst data slew | <= 120 / 90 ps | 104.1 ps | 85.4 ps | 76.2 ps | 76.2 ps | 78.2 ps | 78.8 ps (pin limit 86.5) | 78.8 ps (pin limit 86.5) |
+| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.51 mW | 42.51 mW | 3.23 mW | 3.23 mW | 177.79 mW, all levels | 177.79 mW | 177.79 mW |
+| Setup slack, slow corner, `func` | >= 0 | +45.8 ps | +45.9 ps | +123.3 ps | +123.4 ps | +23.0 ps | +23.3 ps | +23.2 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +12.6 ps | +7.6 ps | +11.2 ps | +6.2 ps | +15.3 ps | +10.3 ps | +10.4 ps |
+| Flat setup / hold across the levels (own check) | >= 0 | | | | | +19.8 / +12.5 ps | +28.9 / +7.6 ps | +28.9 / +7.6 ps |
+| Core clock insertion, flat (own check) | <= 595 ps | | | | | 462.3 to 520.1 ps | 465.1 to 526.7 ps | the B tree |
+| Core clock skew, flat (own check) | <= 100 ps | | | | | 57.7 ps | 61.6 ps | the B tree |
+| Clock slew at every tree pin (own check) | <= 80 ps | 70.9 ps | 70.9 ps | 54.5 ps | 53.1 ps | 56.9 ps | 54.3 ps | the B tree |
+| Worst data slew | <= 120 / 90 ps | 99.3 ps | 84.7 ps | 76.2 ps | 76.2 ps | 72.4 ps (pin limit 113.6) | 63.1 ps (pin limit 72.0) | 63.1 ps (pin limit 72.0) |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 3.43% | 3.43% | 2.00% | 2.00% | 4.11% | 4.11% | same as B |
-| Instances added plus moved by the ECO | <= 3% | | 0.09% | | 0.13% | | 0.00% (1 added) | 0 added, 0 moved |
-| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.27%, 17.3 um | same | 1.38%, 13.6 um | same | 1.82%, 21.4 um | same | |
+| Hold buffers, share of cell area (own check) | < 8% | 2.45% | 2.45% | 2.00% | 2.00% | 3.81% | 3.81% | same as B |
+| Instances added plus moved by the ECO | <= 3% | | 0.03% | | 0.13% | | 0.00% (1 added) | 0 added, 0 moved |
+| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.32%, 17.4 um | same | 1.38%, 13.6 um | same | 1.81%, 21.4 um | same | 17 used |
 | Starting utilization (own check) | 52% / 58% | 51.6% | frozen | 58.0% | frozen | | | |
 | Top channel width (own check) | <= 12 um | | | | | 11.772 um | frozen | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.53% | 0.53% | 0.19% | 0.19% | **4.83%** (tool) | **4.83%** (tool) | **4.83%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | | | 1.03% / 1.37% | 1.03% / 1.37% | as B |
-| Power, the sign-off command's workload (TT) | | 84.75 mW | 84.75 mW | 3.23 mW | 3.23 mW | 345.85 mW, all levels | 345.86 mW | 345.86 mW |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.56% | 0.56% | 0.19% | 0.19% | **2.42%** (tool) | **2.42%** (tool) | **2.42%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | | | 0.79% / 0.83% | 0.79% / 0.83% | as B |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass | pass |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% | 86.7% / 80% |
 | Line / branch coverage, the level's bench | 90% | 98.5% / 97.4% | same | 100% / 100% | same | 99.2% / 98.5% | same | 99.2% / 98.5% |
 | Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s | 32.0 Gb/s |
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s | 64.0 Gb/s |
 | First read to first word (latency and rate runs) | <= 15 + c cycles | | | | | 10 + c cycles (9 in short turbo blocks) | same RTL | same |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 61,678 | 61,732 | 11,616 | 11,631 | 21,089 | 21,090 | 21,090 |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 59,570 | 59,586 | 11,616 | 11,631 | 21,272 | 21,273 | 21,273 |
 | Die (um), release 1.4 outlines | top at most 97,000 um2, 1.8 to 2.2 | 185.328 x 100.98 | same | 21.168 x 160.38 | same | 442.8 x 218.16 (96,601 um2, 2.03) | same | same |
 
 ## Layout of the repository
@@ -117,16 +124,19 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
 | `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
 | `make top-eco-c` | the C stepping's top from the B top's routed database, and the C RTL's synthesis for its sign-off |
-| `make handoff` (and `handoff-a`, `handoff-b`, `handoff-c`) | the hand-off views of the three steppings in `build/handoff/` (see `doc/integration.rst`) |
+| `make handoff` (and `handoff-a`, `handoff-b`, `handoff-c`) | the hand-off views of the three steppings in `build/handoff/`, the typical timing views with the power of the stepping's sign-off run, so after `make signoff` (see the integration notes, section Hand-off) |
 | `make own-checks`, `make eco-checks`, `make eco-checks-c`, `make own-spares-b`, `make own-ir`, `make own-ir-b` | the own checks of each stepping; each has a `-bad` target that must fail |
-| `make base-equivalence` | proves the A and B function's netlist equal to release 1.4's RTL, taken from the history (its `-bad` target holds the C netlist to it) |
+| `make base-equivalence` | proves that A and B keep release 1.4's and 1.5's function against their RTL, taken from the history: the top's netlist, the lane's netlist with its macro clock gates taken out, and the gated SRAM wrapper (its `-bad` target must fail each proof once) |
+| `make -f scripts/checks.mk power-breakdown` | a partition's power by group, class of cell and unit, with each macro's reads, writes and clock pins, from a sign-off run (`POWER_RUN=build/signoff/NAME`) |
+| `make -f scripts/checks.mk clock-path`, `data-slew`, `hold-groups` | traces of the flat clock path of the latest register, of a level's worst data slew and of its hold buffers by the paths that they pad, on any build folder (`TRACE_BUILD=...`) |
 | `make bench-status-bad` | shows the bench failing on a descriptor queue whose full flag is stuck at 0 |
 | `make rate-short-prefix`, `make rate-prefix-mid` | the rate runs of NR blocks with a short prefix |
 | `make rate-short-turbo` | the rate and latency run of every short turbo block size (652 blocks) |
 | `make new-outline` | derives the lane's and the top's outlines from the synthesized area, routes with pins placed from the plan, and freezes the pins |
-| `make pictures-all` | overview pictures of the routed levels |
+| `make pictures-all`, `make pictures-gates` | overview pictures of the routed levels, and the lane with its macro clock gates marked |
 | `make lane-place_global` (and other stages) | one level up to one stage |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
 
 `build/` holds every result and is not committed. CI (`.ci/run`) runs `make test`, which passed on a
-clean clone of commit `a42d6f2` with an empty HOME in 977 s.
+clean clone of commit `ff1784d`, whose design and scripts are the release's, with an empty HOME in
+1,048 s, while other runs shared the machine.
