@@ -18,7 +18,10 @@ section Register-file clock gates). A lane draws 42.51 mW against release 1.5's 
 subsystem 177.79 mW against 345.85 mW (run record Release 1.6: lane power recovery). The lane's clock tree lost its
 50 um buffer bound, which cut its hold buffers and brought the flat clock insertion back to 520.1 ps.
 The function, the ports, the registers and `ID` are release 1.5's at every stepping, so `ID` does not tell
-the two releases apart. Release 1.5 rebuilds from commit `6e7e834`.
+the two releases apart. Release 1.5 rebuilds from commit `6e7e834`. Main differs from commit `34c9a98`
+in its records and in one later fix to the C change's script, which fixes the order in which it picks
+repeaters and writes the release run's change (run record Release 1.5: the C stepping's metal-only
+change, section Release 1.6).
 
 The three steppings are as in release 1.5. A is the first, B the hold and transition ECO on A's routed
 layouts, and C the metal-only change of B's top, which reads `ID` as 0x524D0101 and sets `STATUS` bit 5
