@@ -179,4 +179,5 @@ Not checked
   silicon is not known.
 * CI (``.ci/run``, which runs ``make test``) passed on a clean clone of commit ``ff1784d``, whose design
   and scripts are the release's, with an empty HOME in 1,048 s, while the B and C checks and a lane
-  equivalence proof shared the machine.
+  equivalence proof shared the machine, and on a clean clone of commit ``9cfbb5c``, which holds this
+  record's figures, in 971 s with the machine to itself.

@@ -141,5 +141,4 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
 
 `build/` holds every result and is not committed. CI (`.ci/run`) runs `make test`, which passed on a
-clean clone of commit `ff1784d`, whose design and scripts are the release's, with an empty HOME in
-1,048 s, while other runs shared the machine.
+clean clone of commit `9cfbb5c` with an empty HOME in 971 s, with the machine to itself.
