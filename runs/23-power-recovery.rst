@@ -119,6 +119,8 @@ pin and feeds it from the tree net that clocks the pin nearest the registers' me
 the ``BUFx12f`` that drove the pin alone in release 1.5. The first build's tree builder put the pins
 between 221.3 and 288.5 ps against a median of 261.1 ps.
 
+The RTL change (commit ``871bfda``) answers the specification's new power goal and the breakdown above,
+which its commit message does not name, as section RTL freeze of the specification asks.
 ``make lane-final THREADS=8`` laid the lane out on commit ``e12fae2``, and ``signoff run ... --only
 power,slack,electrical,clocks`` judged it (runs 103 and 104 in the run table). The macro pins drew
 exactly the predicted 1.012 mW::
