@@ -9,7 +9,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+# Speed grade: the core period and the partition budgets
+source constraints/grade.tcl
+set clk_period [expr {$mode eq "shift" ? 10000 : $core_period}]
 
 # Core clock
 create_clock -name clk -period $clk_period [get_ports clk]
@@ -58,15 +60,15 @@ proc budget_outputs {outside max ports} {
 }
 
 # Reset from the top's reset tree
-budget_inputs $outside 550 [get_ports rst_n]
+budget_inputs $outside $partition_input_delay [get_ports rst_n]
 
 # Emit beats of the four lanes
-budget_inputs $outside 550 [get_ports {emit_valid* emit_data* emit_bits* emit_first* emit_last* emit_tag*}]
-budget_outputs $outside 600 [get_ports emit_credit*]
+budget_inputs $outside $partition_input_delay [get_ports {emit_valid* emit_data* emit_bits* emit_first* emit_last* emit_tag*}]
+budget_outputs $outside $partition_output_delay [get_ports emit_credit*]
 
 # Scrambling parameters from the top
-budget_inputs $outside 550 [get_ports -filter "direction == input" block_*]
-budget_outputs $outside 600 [get_ports {block_credit* block_ready*}]
+budget_inputs $outside $partition_input_delay [get_ports -filter "direction == input" block_*]
+budget_outputs $outside $partition_output_delay [get_ports {block_credit* block_ready*}]
 
 # Mapper port, driven from the port stage without a top register between
 budget_inputs $outside 550 [get_ports m_axis_tready]

@@ -9,7 +9,9 @@ if {[info exists ::SIGNOFF_MODE]} {
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set clk_period [expr {$mode eq "shift" ? 10000 : 1000}]
+# Speed grade: the core period and the partition budgets
+source constraints/grade.tcl
+set clk_period [expr {$mode eq "shift" ? 10000 : $core_period}]
 set pclk_period 10000
 
 # Core clock, from the clock spine at the southwest corner
@@ -29,11 +31,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Crossings between the clocks
 # Bound the core-to-configuration crossings to one core period: the handshake holds its data for two
 # destination cycles at least, so one core period keeps the bits of a word together at capture.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk] $core_period
 # Drop their hold checks: the clocks have no phase relation, and the synchronizers take any arrival
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Bound the configuration-to-core crossings in the same way, for the same reason
-set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] 1000
+set_max_delay -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk] $core_period
 # Drop their hold checks, as above
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

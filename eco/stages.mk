@@ -80,7 +80,7 @@ measure: | $(ECO_REPORTS)
 # The ECO: the A database, repaired for the B targets, routed, filled and extracted
 eco_layout = $(A_DIR)/final.$(if $(PARTITIONS),def,odb)
 $(ECO_DIR)/eco.stamp: a_database $(if $(PARTITIONS),partitions) FORCE | $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
-	@$(STAMP) $@ $(eco_layout) $(ECO_SCRIPTS) $(A_SDC) $(B_SDC) $(EXTRACTION_RULES) \
+	@$(STAMP) $@ $(eco_layout) $(ECO_SCRIPTS) $(A_SDC) $(B_SDC) constraints/grade.tcl $(EXTRACTION_RULES) \
 	  $(if $(PARTITIONS),$(B_BLOCK_LEFS) $(B_BLOCK_LIBS) $(B_BLOCK_FAST_LIBS)) -- $(HOLD_UNCERTAINTY) $(DATA_SLEW_LIMIT) \
 	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) \
 	  $(ECO_PORT_LOAD) $(ECO_PORT_LOAD_PORTS)
@@ -117,7 +117,7 @@ view_libs_slow = $(side_libs)
 view_libs_typical = $(TYPICAL_LIB_FILES) $(MACRO_LIBS)
 view_libs_fast = $(side_fast_libs)
 $(ECO_DIR)/views.stamp: $(ECO_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/views.tcl flow/common.tcl $(A_SDC) $(B_SDC) -- \
+	@$(STAMP) $@ $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flow/views.tcl flow/common.tcl $(A_SDC) $(B_SDC) constraints/grade.tcl -- \
 	  $(TOP_CROSSING_LAYER)
 
 $(ECO_DIR)/views/$(DESIGN).lef: $(ECO_DIR)/views.stamp

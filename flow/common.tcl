@@ -154,6 +154,19 @@ proc report_worst_paths {file count} {
   report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $file
 }
 
+# List every setup endpoint within a margin of failing, one line each: slack, startpoint, endpoint. The path
+# groups of the measurement (scripts/path_groups.py) are counted from these lists.
+proc report_endpoints {file {margin 100}} {
+  set out [open $file w]
+  puts $out "slack_ps\tstart\tend"
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack] {
+    puts $out [format "%.1f\t%s\t%s" [get_property $path_end slack] \
+      [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
+  }
+  close $out
+}
+
 # Read the libraries of the slow and the fast corner, for repair and reports against both
 proc read_corner_libraries {} {
   read_lef $::env(TECH_LEF)

@@ -30,6 +30,7 @@ foreach corner {slow fast} {
 report_stage final
 report_corners $::env(REPORTS_DIR)/final.txt
 report_worst_paths $::env(REPORTS_DIR)/final.paths.txt 20
+report_endpoints $::env(REPORTS_DIR)/final.endpoints.tsv
 report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 1 \
   >> $::env(REPORTS_DIR)/final.paths.txt
 report_clock_tree $::env(REPORTS_DIR)/final.clock.txt

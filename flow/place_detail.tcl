@@ -68,6 +68,9 @@ foreach high [$block getInsts] {
   }
   $driver setPlacementStatus FIRM
   $open setPlacementStatus FIRM
+
+  # Keep the next pairs off this one, which the legalizer will no longer move
+  lappend fixed_boxes [$driver getBBox] [$open getBBox]
 }
 if {$rejoined} {
   detailed_placement
@@ -92,6 +95,7 @@ source $::env(FLOW_DIR)/checks.tcl
 # Time the placed design with ideal clocks
 estimate_parasitics -placement
 report_worst_paths $::env(REPORTS_DIR)/6_place_detail.paths.txt 20
+report_endpoints $::env(REPORTS_DIR)/6_place_detail.endpoints.tsv
 save_stage 6_place_detail
 report_stage 6_place_detail
 

@@ -30,6 +30,7 @@ source $::env(FLOW_DIR)/checks.tcl
 
 estimate_parasitics -placement
 report_worst_paths $::env(REPORTS_DIR)/8_repair.paths.txt 20
+report_endpoints $::env(REPORTS_DIR)/8_repair.endpoints.tsv
 report_clock_tree $::env(REPORTS_DIR)/8_repair.clock.txt
 save_stage 8_repair
 report_stage 8_repair

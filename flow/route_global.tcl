@@ -158,6 +158,7 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 report_worst_paths $::env(REPORTS_DIR)/9_route_global.paths.txt 20
+report_endpoints $::env(REPORTS_DIR)/9_route_global.endpoints.tsv
 report_clock_tree $::env(REPORTS_DIR)/9_route_global.clock.txt
 save_stage 9_route_global
 report_stage 9_route_global

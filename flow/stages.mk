@@ -12,6 +12,8 @@ REPORTS_DIR = $(RESULTS_DIR)/reports
 LOG_DIR = $(RESULTS_DIR)/logs
 FLOW_DIR = flow
 SDC_FILE = constraints/$(DESIGN).sdc
+# The speed grade's period and partition budgets, which every level's constraints read
+GRADE_TCL = constraints/grade.tcl
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth/netlist.v
 PLAN_JSON = $(RESULTS_DIR)/plan.json
 PLAN_TCL = $(RESULTS_DIR)/plan.tcl
@@ -63,7 +65,7 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR):
 
 # Synthesis
 $(RESULTS_DIR)/1_synth.stamp: FORCE | $(RESULTS_DIR)
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) -- $(DESIGN) $(VT) $(SYNTH_DONT_USE_CELLS) \
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(GRADE_TCL) $(SYNTHESIS_SCRIPT) -- $(DESIGN) $(VT) $(SYNTH_DONT_USE_CELLS) \
 	  $(BLACKBOXES) $(RTL_PARAMETERS) $(RTL_DEFINES) $(KEEP_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp | $(LOG_DIR)
@@ -81,7 +83,7 @@ partitions:
 
 # Floorplan
 $(RESULTS_DIR)/2_floorplan.stamp: $(SYNTH_NETLIST) $(if $(PARTITIONS),partitions) FORCE
-	@$(STAMP) $@ $(SYNTH_NETLIST) $(RESULTS_DIR)/1_synth/cells.txt $(SDC_FILE) flow/floorplan.py flow/floorplan.tcl \
+	@$(STAMP) $@ $(SYNTH_NETLIST) $(RESULTS_DIR)/1_synth/cells.txt $(SDC_FILE) $(GRADE_TCL) flow/floorplan.py flow/floorplan.tcl \
 	  flow/common.tcl $(PLAN_INPUTS) $(FROZEN_PINS) -- $(FLOORPLAN) $(CORE_UTILIZATION) $(CORE_MARGIN) \
 	  $(MACRO_PIN_CHANNEL) $(CHANNEL_HEIGHT) $(DIE_ASPECT) $(OUTPUT_EAST_GAP) $(OUTPUT_PIN_SPAN) $(TOP_STRIP_CELLS) $(TOP_STRIP_BAND) $(IO_PLACER_H) $(IO_PLACER_V) $(VT) \
 	  $(MACRO_ROWS_HALO_X) $(MACRO_ROWS_HALO_Y) $(ROW_MIN_WIDTH) $(OUTLINE)
@@ -124,7 +126,7 @@ $(RESULTS_DIR)/5_place_global.odb: $(RESULTS_DIR)/5_place_global.stamp
 
 # Detailed placement and the placed timing
 $(RESULTS_DIR)/6_place_detail.stamp: $(RESULTS_DIR)/5_place_global.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/5_place_global.odb flow/place_detail.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(GRADE_TCL) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(SPARE_PADDING)
 
 $(RESULTS_DIR)/6_place_detail.odb: $(RESULTS_DIR)/6_place_detail.stamp
@@ -134,7 +136,7 @@ $(RESULTS_DIR)/6_place_detail.odb: $(RESULTS_DIR)/6_place_detail.stamp
 
 # Clock tree
 $(RESULTS_DIR)/7_cts.stamp: $(RESULTS_DIR)/6_place_detail.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/6_place_detail.odb $(CTS_SCRIPT) flow/common.tcl $(SDC_FILE) $(CTS_INPUTS) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/6_place_detail.odb $(CTS_SCRIPT) flow/common.tcl $(SDC_FILE) $(GRADE_TCL) $(CTS_INPUTS) -- \
 	  $(CLOCK_PORT) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_MAX_SKEW) $(CLOCK_WIRE_LAYER) $(CLOCK_MIN_LAYER) \
 	  $(TRUNK_BUFFER) $(TRUNK_SPACING) $(TAP_BUFFER) $(MACRO_CLOCK_BUFFER) $(MACRO_CLOCK_GATE) $(MACRO_CLOCK_CANDIDATES) $(DELAY_BUFFER) \
 	  $(BALANCE_ROUNDS) $(CTS_BUFFER_DISTANCE)
@@ -146,7 +148,7 @@ $(RESULTS_DIR)/7_cts.odb: $(RESULTS_DIR)/7_cts.stamp
 
 # Timing repair behind the tree, at the slow and the fast corner
 $(RESULTS_DIR)/8_repair.stamp: $(RESULTS_DIR)/7_cts.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/7_cts.odb flow/repair.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/7_cts.odb flow/repair.tcl flow/checks.tcl flow/common.tcl $(SDC_FILE) $(GRADE_TCL) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_FREE_PORTS) $(DONT_USE_CELLS) $(MAX_WIRE_LENGTH) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
 $(RESULTS_DIR)/8_repair.odb: $(RESULTS_DIR)/8_repair.stamp
@@ -156,7 +158,7 @@ $(RESULTS_DIR)/8_repair.odb: $(RESULTS_DIR)/8_repair.stamp
 
 # Global routing and repair on its wires
 $(RESULTS_DIR)/9_route_global.stamp: $(RESULTS_DIR)/8_repair.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/8_repair.odb flow/route_global.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/8_repair.odb flow/route_global.tcl flow/common.tcl $(SDC_FILE) $(GRADE_TCL) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(SETUP_MARGIN) $(HOLD_MARGIN) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(CLOCK_MIN_LAYER) $(ROUTING_ADJUSTMENT) \
 	  $(MAX_WIRE_LENGTH) $(EDGE_STRIP_WIDTH) $(TOP_CROSSING_LAYER) $(TOP_CROSSING_MARGIN) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
@@ -167,7 +169,7 @@ $(RESULTS_DIR)/9_route_global.odb: $(RESULTS_DIR)/9_route_global.stamp
 
 # Detailed routing
 $(RESULTS_DIR)/10_route.stamp: $(RESULTS_DIR)/9_route_global.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl $(ROUTE_HOOKS) flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/9_route_global.odb flow/route_detail.tcl $(ROUTE_HOOKS) flow/common.tcl $(SDC_FILE) $(GRADE_TCL) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- \
 	  $(ROUTED_HOLD_MARGIN) $(DONT_USE_CELLS) $(INPUT_HOLD_PAD) $(INPUT_HOLD_PORTS) $(PORT_SLEW_LIMIT) $(PORT_SLEW_PORTS)
 
 $(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.stamp
@@ -177,7 +179,7 @@ $(RESULTS_DIR)/10_route.odb: $(RESULTS_DIR)/10_route.stamp
 
 # Antennas, fill, the final database, DEF, netlist and parasitics
 $(RESULTS_DIR)/final.stamp: $(RESULTS_DIR)/10_route.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/10_route.odb flow/finish.tcl flow/common.tcl $(SDC_FILE) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- $(FILL_CELLS)
+	@$(STAMP) $@ $(RESULTS_DIR)/10_route.odb flow/finish.tcl flow/common.tcl $(SDC_FILE) $(GRADE_TCL) $(BLOCK_LIBS) $(BLOCK_FAST_LIBS) -- $(FILL_CELLS)
 
 $(RESULTS_DIR)/final.odb: $(RESULTS_DIR)/final.stamp
 	rm -f $@
@@ -198,7 +200,7 @@ $(RESULTS_DIR)/final.gds: $(RESULTS_DIR)/gds.stamp
 # Abstract and timing views of a routed partition, one session for each corner, from the constraints
 # without their driving cells
 $(RESULTS_DIR)/views.stamp: $(RESULTS_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl flow/common.tcl $(SDC_FILE) -- \
+	@$(STAMP) $@ $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef flow/views.tcl flow/common.tcl $(SDC_FILE) $(GRADE_TCL) -- \
 	  $(TOP_CROSSING_LAYER)
 
 $(RESULTS_DIR)/views/$(DESIGN).lef: $(RESULTS_DIR)/views.stamp

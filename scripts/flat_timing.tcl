@@ -37,6 +37,16 @@ foreach {check side} {setup max hold min} {
   judge "$name $check WNS" $worst >= 0 ps
 }
 
+# List every setup endpoint within 100 ps of failing, for the path groups of scripts/path_groups.py
+set out [open "[file rootname $::env(CHECK_REPORT)].endpoints.tsv" w]
+puts $out "slack_ps\tstart\tend"
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 100 \
+  -sort_by_slack] {
+  puts $out [format "%.1f\t%s\t%s" [get_property $path_end slack] [get_full_name [get_property $path_end startpoint]] \
+    [get_full_name [get_property $path_end endpoint]]]
+}
+close $out
+
 # Write the worst paths of each check to the report
 sta::redirect_file_begin $::env(CHECK_REPORT)
 report_checks -path_delay max -group_path_count 20 -format end
