@@ -75,5 +75,5 @@ budget_outputs $outside $partition_output_delay [get_ports {emit_valid emit_data
 budget_inputs $outside $partition_input_delay [get_ports emit_credit]
 
 # Test ports, at half the clock period
-budget_inputs $outside [expr {$clk_period / 2}] [get_ports {scan_en test_mode scan_in*}]
-budget_outputs $outside [expr {$clk_period / 2}] [get_ports scan_out*]
+budget_inputs $outside [expr {$clk_period / 2.0}] [get_ports {scan_en test_mode scan_in*}]
+budget_outputs $outside [expr {$clk_period / 2.0}] [get_ports scan_out*]

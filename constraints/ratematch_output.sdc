@@ -75,5 +75,5 @@ budget_inputs $outside 550 [get_ports m_axis_tready]
 budget_outputs $outside 550 [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tkeep* m_axis_tuser*}]
 
 # Test ports, at half the clock period
-budget_inputs $outside [expr {$clk_period / 2}] [get_ports {scan_en test_mode scan_in*}]
-budget_outputs $outside [expr {$clk_period / 2}] [get_ports scan_out*]
+budget_inputs $outside [expr {$clk_period / 2.0}] [get_ports {scan_en test_mode scan_in*}]
+budget_outputs $outside [expr {$clk_period / 2.0}] [get_ports scan_out*]

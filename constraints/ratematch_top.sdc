@@ -79,21 +79,21 @@ proc budget_outputs {outside max ports} {
 }
 
 # Resets
-budget_inputs $core [expr {$clk_period / 2}] [get_ports rst_n]
-budget_inputs $configuration [expr {$pclk_period / 2}] [get_ports presetn]
+budget_inputs $core [expr {$clk_period / 2.0}] [get_ports rst_n]
+budget_inputs $configuration [expr {$pclk_period / 2.0}] [get_ports presetn]
 
 # Ingest stream from the encoder
-set encoder [expr {$mode eq "shift" ? $clk_period / 2 : 400}]
+set encoder [expr {$mode eq "shift" ? $clk_period / 2.0 : 400}]
 budget_inputs $core $encoder [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast s_axis_tuser}]
 budget_outputs $core $encoder [get_ports s_axis_tready]
 
 # Mapper stream
-set mapper [expr {$mode eq "shift" ? $clk_period / 2 : 500}]
+set mapper [expr {$mode eq "shift" ? $clk_period / 2.0 : 500}]
 budget_inputs $core $mapper [get_ports m_axis_tready]
 budget_outputs $core $mapper [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tlast m_axis_tkeep* m_axis_tuser*}]
 
 # Configuration bus and interrupt
-set fabric [expr {$mode eq "shift" ? $pclk_period / 2 : 4500}]
+set fabric [expr {$mode eq "shift" ? $pclk_period / 2.0 : 4500}]
 budget_inputs $configuration $fabric [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
 budget_outputs $configuration $fabric [get_ports {apb_prdata* apb_pready apb_pslverr irq}]
 
@@ -104,13 +104,13 @@ for {set bit 0} {$bit < 20} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
-budget_inputs $core [expr {$clk_period / 2}] [get_ports $core_scan_in]
-budget_outputs $core [expr {$clk_period / 2}] [get_ports $core_scan_out]
-budget_inputs $configuration [expr {$pclk_period / 2}] [get_ports {scan_in[20]}]
-budget_outputs $configuration [expr {$pclk_period / 2}] [get_ports {scan_out[20]}]
+budget_inputs $core [expr {$clk_period / 2.0}] [get_ports $core_scan_in]
+budget_outputs $core [expr {$clk_period / 2.0}] [get_ports $core_scan_out]
+budget_inputs $configuration [expr {$pclk_period / 2.0}] [get_ports {scan_in[20]}]
+budget_outputs $configuration [expr {$pclk_period / 2.0}] [get_ports {scan_out[20]}]
 
 # Scan enable and test mode, timed from the core clock; their paths into pclk registers are bounded as crossings
-budget_inputs $core [expr {$clk_period / 2}] [get_ports {scan_en test_mode}]
+budget_inputs $core [expr {$clk_period / 2.0}] [get_ports {scan_en test_mode}]
 
 # Scan paths outside shift mode
 # Scan data moves only while scan_en is high, at the shift period, and shift mode times these ports at that
