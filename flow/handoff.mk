@@ -7,18 +7,26 @@ HANDOFF_SCRATCH = build/handoff_scratch
 HANDOFF_PARTITIONS = ratematch_lane ratematch_output
 HANDOFF_LEVELS = $(HANDOFF_PARTITIONS) ratematch_top
 HANDOFF_CORNERS = slow typical fast
-HANDOFF_MODES = func shift
 HANDOFF_STEPPINGS = a b c
+
+# Speed grades, by the name that the files carry and the core period in ps. The layouts are built for the
+# 1.1 GHz grade, and the views written once (the shift constraints, the top's abstract and timing models)
+# are written at its period.
+HANDOFF_GRADES = 1g0 1g1
+grade_period_1g0 = 1000
+grade_period_1g1 = 909
+HANDOFF_BUILD_GRADE = 1g1
 
 # Routed databases of each stepping, with final.odb, .v, .spef, .gds and the partitions' views/ in
 # LAYOUT_S/LEVEL, and the command that builds them all: A from the flow, B from the timing ECO, and C, whose
-# top alone changes, from the metal-only change on the B top
+# top alone changes, from the metal-only change on the B top. Each is built at the 1.1 GHz grade even where
+# the caller's shell sets CORE_PERIOD.
 LAYOUT_a = build/flow
 LAYOUT_b = build/eco
 LAYOUT_c = build/eco
-LAYOUT_BUILD_a = $(MAKE) top-gds
-LAYOUT_BUILD_b = $(MAKE) eco
-LAYOUT_BUILD_c = $(MAKE) top-eco-c
+LAYOUT_BUILD_a = $(MAKE) top-gds CORE_PERIOD=$(grade_period_$(HANDOFF_BUILD_GRADE))
+LAYOUT_BUILD_b = $(MAKE) eco CORE_PERIOD=$(grade_period_$(HANDOFF_BUILD_GRADE))
+LAYOUT_BUILD_c = $(MAKE) top-eco-c CORE_PERIOD=$(grade_period_$(HANDOFF_BUILD_GRADE))
 levels_a = $(HANDOFF_LEVELS)
 levels_b = $(HANDOFF_LEVELS)
 levels_c = ratematch_top
@@ -35,14 +43,16 @@ HANDOFF_LIBS_typical = $(TYPICAL_LIB_FILES)
 HANDOFF_LIBS_fast = $(FAST_LIB_FILES)
 
 # Files of one level: layout, abstract, a timing model for each corner, netlist, parasitics of the one
-# extraction corner, and constraints for each mode
+# extraction corner, functional constraints for each grade and the shift constraints
 handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
-  $(HANDOFF_MODES:%=_%.sdc))
+  $(HANDOFF_GRADES:%=_func_%.sdc) _shift.sdc)
 part_lefs = $(foreach part,$(HANDOFF_PARTITIONS),$(LAYOUT_$(1))/$(part)/views/$(part).lef)
 part_libs = $(foreach part,$(HANDOFF_PARTITIONS),$(LAYOUT_$(1))/$(part)/views/$(part)_$(2).lib)
 
-# A layout session of a level in the flow's settings, with the partitions' views of the stepping
+# A layout session of a level in the flow's settings at one core period, with the partitions' views of the
+# stepping. The period goes on the command line, where it overrides a CORE_PERIOD of the caller's.
 handoff_session = $(MAKE) --no-print-directory -f flow/stages.mk script LEVEL=$(2) SDC_FILE=$(call handoff_sdc_$(1),$(2)) \
+  CORE_PERIOD=$(3) \
   BLOCK_LEFS="$(if $(filter ratematch_top,$(2)),$(call part_lefs,$(1)))" \
   BLOCK_LIBS="$(if $(filter ratematch_top,$(2)),$(call part_libs,$(1),slow))" \
   BLOCK_FAST_LIBS="$(if $(filter ratematch_top,$(2)),$(call part_libs,$(1),fast))"
@@ -75,15 +85,17 @@ $(HANDOFF_DIR)/$(1)/$(2)/$(2)_typical.lib: $(HANDOFF_SCRATCH)/$(1)/$(2)_typical.
 	python3 flow/lib_power.py --lib $$< --report $(call handoff_report,$(1),$(2)) --period-ns $(HANDOFF_PERIOD_NS) --out $$@
 endef
 
-# Constraints of one mode, written with the mode fixed and every budget against a named register
+# Constraints of one mode at one grade, written with the mode fixed and every budget against a named
+# register, into the file LEVEL_NAME.sdc
 define handoff_constraints
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(3).sdc: $(call level_dir,$(1),$(2))/final.odb $(call level_dir,$(1),$(2))/final.spef \
-  $(call handoff_sdc_$(1),$(2)) $(if $(filter ratematch_top,$(2)),$(call part_libs,$(1),slow) $(call part_libs,$(1),fast)) \
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_$(5).sdc: $(call level_dir,$(1),$(2))/final.odb $(call level_dir,$(1),$(2))/final.spef \
+  $(call handoff_sdc_$(1),$(2)) constraints/grade.tcl \
+  $(if $(filter ratematch_top,$(2)),$(call part_libs,$(1),slow) $(call part_libs,$(1),fast)) \
   flow/handoff_sdc.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SCRATCH)/$(1)
 	SIGNOFF_MODE=$(3) HANDOFF_DATABASE=$(call level_dir,$(1),$(2))/final.odb HANDOFF_SPEF=$(call level_dir,$(1),$(2))/final.spef \
-	  HANDOFF_OUTPUT=$$@ $(call handoff_session,$(1),$(2)) SCRIPT=flow/handoff_sdc.tcl \
-	  2>&1 | tee $(HANDOFF_SCRATCH)/$(1)/$(2)_$(3).sdc.log
+	  HANDOFF_OUTPUT=$$@ $(call handoff_session,$(1),$(2),$(grade_period_$(4))) SCRIPT=flow/handoff_sdc.tcl \
+	  2>&1 | tee $(HANDOFF_SCRATCH)/$(1)/$(2)_$(5).sdc.log
 	@test -s $$@
 endef
 
@@ -92,11 +104,11 @@ endef
 define handoff_top_view
 $(if $(filter typical,$(2)),$(HANDOFF_SCRATCH)/$(1),$(HANDOFF_DIR)/$(1)/ratematch_top)/ratematch_top_$(2).lib $(if $(filter slow,$(2)),$(HANDOFF_DIR)/$(1)/ratematch_top/ratematch_top.lef) &: \
   $(call level_dir,$(1),ratematch_top)/final.odb $(call level_dir,$(1),ratematch_top)/final.spef $(call handoff_sdc_$(1),ratematch_top) \
-  $(call part_lefs,$(1)) $(call part_libs,$(1),$(2)) flow/handoff_views.tcl flow/common.tcl
+  constraints/grade.tcl $(call part_lefs,$(1)) $(call part_libs,$(1),$(2)) flow/handoff_views.tcl flow/common.tcl
 	@mkdir -p $$(@D) $(HANDOFF_SCRATCH)/$(1)
 	VIEW_CORNER=$(2) HANDOFF_DATABASE=$(call level_dir,$(1),ratematch_top)/final.odb \
 	  HANDOFF_SPEF=$(call level_dir,$(1),ratematch_top)/final.spef HANDOFF_FOLDER=$$(@D) \
-	  $(call handoff_session,$(1),ratematch_top) SCRIPT=flow/handoff_views.tcl \
+	  $(call handoff_session,$(1),ratematch_top,$(grade_period_$(HANDOFF_BUILD_GRADE))) SCRIPT=flow/handoff_views.tcl \
 	  LIB_FILES="$(HANDOFF_LIBS_$(2)) $(call part_libs,$(1),$(2))" 2>&1 | tee $(HANDOFF_SCRATCH)/$(1)/ratematch_top_$(2).views.log
 	@test -s $$@
 endef
@@ -123,7 +135,8 @@ $(foreach stepping,$(HANDOFF_STEPPINGS), \
     $(eval $(call handoff_copy,$(stepping),$(level),final.gds,$(level).gds)) \
     $(eval $(call handoff_copy,$(stepping),$(level),final.v,$(level).v)) \
     $(eval $(call handoff_copy,$(stepping),$(level),final.spef,$(level).spef)) \
-    $(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_constraints,$(stepping),$(level),$(mode))))) \
+    $(foreach grade,$(HANDOFF_GRADES),$(eval $(call handoff_constraints,$(stepping),$(level),func,$(grade),func_$(grade)))) \
+    $(eval $(call handoff_constraints,$(stepping),$(level),shift,$(HANDOFF_BUILD_GRADE),shift))) \
   $(foreach level,$(filter $(HANDOFF_PARTITIONS),$(levels_$(stepping))), \
     $(eval $(call handoff_copy,$(stepping),$(level),views/$(level).lef,$(level).lef)) \
     $(foreach corner,slow fast,$(eval $(call handoff_copy,$(stepping),$(level),views/$(level)_$(corner).lib,$(level)_$(corner).lib))) \
