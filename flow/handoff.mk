@@ -42,9 +42,16 @@ HANDOFF_LIBS_slow = $(SLOW_LIB_FILES)
 HANDOFF_LIBS_typical = $(TYPICAL_LIB_FILES)
 HANDOFF_LIBS_fast = $(FAST_LIB_FILES)
 
-# Files of one level: layout, abstract, a timing model for each corner, netlist, parasitics of the one
-# extraction corner, functional constraints for each grade and the shift constraints
-handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .lef $(HANDOFF_CORNERS:%=_%.lib) .v .spef \
+# Levels that ship in release 1.7 (lane and output partition at B, top at C), whose typical views carry the
+# power of both grades; every other typical view carries the 1.0 GHz grade's
+HANDOFF_SHIPPING = b/ratematch_lane b/ratematch_output c/ratematch_top
+power_grades = 1g0 $(if $(filter $(1)/$(2),$(HANDOFF_SHIPPING)),1g1)
+
+# Files of one level: layout, abstract, a timing model for the slow and fast corners and a typical one for
+# each grade's power, netlist, parasitics of the one extraction corner, functional constraints for each
+# grade and the shift constraints
+handoff_files = $(addprefix $(HANDOFF_DIR)/$(1)/$(2)/$(2),.gds .lef _slow.lib _fast.lib \
+  $(foreach grade,$(call power_grades,$(1),$(2)),_typical_$(grade).lib) .v .spef \
   $(HANDOFF_GRADES:%=_func_%.sdc) _shift.sdc)
 part_lefs = $(foreach part,$(HANDOFF_PARTITIONS),$(LAYOUT_$(1))/$(part)/views/$(part).lef)
 part_libs = $(foreach part,$(HANDOFF_PARTITIONS),$(LAYOUT_$(1))/$(part)/views/$(part)_$(2).lib)
@@ -74,15 +81,17 @@ $(HANDOFF_SCRATCH)/$(1)/$(4): $(call level_dir,$(1),$(2))/$(3)
 	cp $$< $$@
 endef
 
-# Typical view of a level with the power of its stepping's sign-off run, which the typical corner judges;
-# the slow and fast views carry timing alone
-HANDOFF_PERIOD_NS = 1.0
-handoff_report = build/signoff/$(2)$(if $(filter-out a,$(1)),_$(1))/report.json
+# Typical view of a level with the power of a sign-off run at one grade, which the typical corner judges;
+# the slow and fast views carry timing alone. The 1.0 GHz runs are the stepping's own, the 1.1 GHz runs
+# those that judge the shipping levels at 909 ps.
+handoff_report_1g0 = build/signoff/$(2)$(if $(filter-out a,$(1)),_$(1))/report.json
+handoff_report_1g1 = build/signoff/$(2)_fast/report.json
 define handoff_typical_power
-$(HANDOFF_DIR)/$(1)/$(2)/$(2)_typical.lib: $(HANDOFF_SCRATCH)/$(1)/$(2)_typical.lib $(call handoff_report,$(1),$(2)) \
-  flow/lib_power.py
+$(HANDOFF_DIR)/$(1)/$(2)/$(2)_typical_$(3).lib: $(HANDOFF_SCRATCH)/$(1)/$(2)_typical.lib \
+  $(call handoff_report_$(3),$(1),$(2)) flow/lib_power.py
 	@mkdir -p $$(@D)
-	python3 flow/lib_power.py --lib $$< --report $(call handoff_report,$(1),$(2)) --period-ns $(HANDOFF_PERIOD_NS) --out $$@
+	python3 flow/lib_power.py --lib $$< --report $(call handoff_report_$(3),$(1),$(2)) \
+	  --period-ps $(grade_period_$(3)) --out $$@
 endef
 
 # Constraints of one mode at one grade, written with the mode fixed and every budget against a named
@@ -141,5 +150,6 @@ $(foreach stepping,$(HANDOFF_STEPPINGS), \
     $(eval $(call handoff_copy,$(stepping),$(level),views/$(level).lef,$(level).lef)) \
     $(foreach corner,slow fast,$(eval $(call handoff_copy,$(stepping),$(level),views/$(level)_$(corner).lib,$(level)_$(corner).lib))) \
     $(eval $(call handoff_scratch_copy,$(stepping),$(level),views/$(level)_typical.lib,$(level)_typical.lib))) \
-  $(foreach level,$(levels_$(stepping)),$(eval $(call handoff_typical_power,$(stepping),$(level)))) \
+  $(foreach level,$(levels_$(stepping)), \
+    $(foreach grade,$(call power_grades,$(stepping),$(level)),$(eval $(call handoff_typical_power,$(stepping),$(level),$(grade))))) \
   $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(stepping),$(corner)))))

@@ -17,7 +17,7 @@ def main():
     parser.add_argument("--lib", required=True, help="the timing view as the layout wrote it")
     parser.add_argument("--report", required=True, help="report.json of the level's sign-off run")
     parser.add_argument("--clock", default="clk")
-    parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--period-ps", type=float, required=True, help="core period of the grade")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -30,6 +30,15 @@ def main():
     for key in ("power_mw", "leakage_power_mw"):
         if not isinstance(figures.get(key), (int, float)):
             fail("no figure %s in %s" % (key, args.report))
+
+    # Refuse a run of the other grade, whose power belongs in the other view
+    judged = figures.get("period_%s_ns" % args.clock)
+    if not isinstance(judged, (int, float)):
+        fail("no figure period_%s_ns in %s" % (args.clock, args.report))
+    if abs(judged * 1000 - args.period_ps) > 0.5:
+        fail("%s judged %s at %g ps, and this view is for %g ps" % (
+            args.report, args.clock, judged * 1000, args.period_ps))
+
     total_mw = figures["power_mw"]
     leakage_mw = figures["leakage_power_mw"]
     if not 0 <= leakage_mw < total_mw:
@@ -47,7 +56,7 @@ def main():
 
     # Spread the dynamic power over the clock's two edges of each cycle
     dynamic_mw = total_mw - leakage_mw
-    edge_energy = dynamic_mw * 1e-3 * args.period_ns * 1e-9 / 2 * energy_scale
+    edge_energy = dynamic_mw * 1e-3 * args.period_ps * 1e-12 / 2 * energy_scale
     pin = re.search(r'(\n([ \t]*)pin\("?%s"?\)\s*\{\n)' % re.escape(args.clock), text)
     cell = re.search(r'\n([ \t]*)cell\s*\("?[\w]+"?\)\s*\{\n', text)
     if not pin or not cell:
@@ -61,9 +70,9 @@ def main():
         "%s  fall_power(scalar) { values (\"%.4f\"); }\n"
         "%s}\n" % (indent, indent, edge_energy, indent, edge_energy, indent))
     text = text[:pin.end()] + power + text[pin.end():]
-    note = ("%s  /* Power of the sign-off workload at the typical corner, %.2f mW at a %.3g ns period: leakage "
+    note = ("%s  /* Power of the sign-off workload at the typical corner, %.2f mW at a %g ps period: leakage "
             "%.3f mW, the rest on the edges of %s */\n%s  cell_leakage_power : %.6g;\n" % (
-                cell.group(1), total_mw, args.period_ns, leakage_mw, args.clock, cell.group(1),
+                cell.group(1), total_mw, args.period_ps, leakage_mw, args.clock, cell.group(1),
                 leakage_mw * leakage_scale))
     text = text[:cell.end()] + note + text[cell.end():]
     with open(args.out, "w") as out:
