@@ -8,6 +8,8 @@ itself, with its own clocks, resets, streams, APB window, interrupt and scan
 chains, and the two share nothing. The block is delivered in three steppings,
 A and B, which differ only in the cells of a timing ECO, and C, whose top adds a
 register bit and the metal revision by a metal-only change (see `Steppings`_).
+The C stepping ships, and it is sold in two speed grades from the same layout,
+1.0 GHz and 1.1 GHz (see `Speed grades`_).
 
 Clocks
 ======
@@ -26,6 +28,38 @@ specification, section Design.
 
 In scan shift both clocks run at the shift period. The ``pclk`` chain shifts
 on ``pclk`` and every other chain on ``clk``.
+
+Speed grades
+------------
+
+The layouts are built for a ``clk`` period of 909 ps and are signed off at
+both grades. Each part is sold at one grade, and you build and time the SoC
+at that grade's period. Only the functional ``clk`` period changes with the
+grade. ``pclk`` runs at 100 MHz and the scan shift period is 10 ns at both.
+The hand-off files name the grade as ``1g0`` or ``1g1``.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 18 18 16 48
+
+   * - Grade
+     - ``clk`` period
+     - Name in files
+     - Constraints of the top in ``func``
+   * - 1.0 GHz
+     - 1000 ps
+     - ``1g0``
+     - ``ratematch_top_func_1g0.sdc``
+   * - 1.1 GHz
+     - 909 ps
+     - ``1g1``
+     - ``ratematch_top_func_1g1.sdc``
+
+Software cannot tell the grade from ``ID`` (interface, section Configuration
+registers). Both grades are the same silicon, so a C-stepping part reads
+0x524D0101 at either grade, and no other register holds the grade. Record the
+grade of each part in the SoC itself, for example in a fuse or a register of
+your own, and give it to the driver and the test program from there.
 
 The table gives the A stepping's clock arrival from the clock pin, on the
 extracted layout. The range and the skew cover every register and macro clock
@@ -94,8 +128,48 @@ pins are on the east edge, on M4. APB and ``pclk`` are on the south edge near
 the clock corner, on M5, and the resets, scan and test pins on the west edge
 below the ingest pins, on M4 (see `Outline and pins`_). Every port except
 ``m_axis_tready`` is registered inside the block with no logic to the pin. The
-top port budgets are in the specification (section Timing budgets), and the
 port behaviour is in the interface.
+
+The top port budgets below are the delay outside the block, counted from the
+mean clock arrival at the top's registers (see `Clocks`_), with every minimum
+at 0. The encoder, mapper and APB budgets are the same at both grades, because
+the neighbours' wires and clock-to-output delays do not shrink with the
+period. The budgets of half the core period follow the grade. Outside
+``shift`` the core chains' scan ports get ten core cycles (specification,
+section Timing exceptions). In ``shift`` every top port budget is half the
+10 ns period at both grades.
+
+.. list-table:: Top port budgets (``func``)
+   :header-rows: 1
+   :widths: 50 14 18 18
+
+   * - Ports
+     - Clock
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
+       ``s_axis_tuser``, ``s_axis_tready``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+   * - ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``,
+       ``m_axis_tlast``, ``m_axis_tkeep``, ``m_axis_tuser``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+   * - ``apb_*``, ``irq``
+     - ``pclk``
+     - 4.5 ns
+     - 4.5 ns
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
+       ``scan_out[19:0]``
+     - ``clk``
+     - 500 ps
+     - 454 ps
+   * - ``presetn``, ``scan_in[20]``, ``scan_out[20]``
+     - ``pclk``
+     - 5 ns
+     - 5 ns
 
 The mapper port needs care. ``m_axis_tready`` drives the port stage's load
 enable inside ``u_output`` with no register on the way, because a registered
@@ -109,69 +183,114 @@ Partition budgets
 -----------------
 
 The top leaves each partition port the budget below, so that a path from
-one partition to another across the top fits one ``clk`` period (the
-specification derives the split in section Partition budgets). The delay is
-the part of the period that lies outside the partition, counted from the mean
-clock arrival at the partition's registers. Every minimum is 0, every input is
-driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded with 5 fF. The
-hand-off constraints of each partition (``ratematch_lane_func.sdc`` and the
+one partition to another across the top fits one ``clk`` period at either
+grade (the specification derives the split in section Partition budgets).
+Every level's constraints read the split of each grade from
+``constraints/grade.tcl``. Of the period, 30 ps is setup uncertainty. The
+sending partition has a share from its clock to its output pin, and the
+receiving partition a share from its input pin to its register. The top keeps
+the remaining 180 ps at both grades for the wire, the repeaters and the skew
+between the two port registers. A partition's output delay is therefore the
+period less 30 ps less the sending share, and its input delay the period less
+30 ps less the receiving share.
+
+.. list-table:: Split of a path between partitions
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - 1.0 GHz
+     - 1.1 GHz
+   * - Period
+     - 1000 ps
+     - 909 ps
+   * - Setup uncertainty
+     - 30 ps
+     - 30 ps
+   * - Sending partition's share
+     - 370 ps
+     - 327 ps
+   * - Top
+     - 180 ps
+     - 180 ps
+   * - Receiving partition's share
+     - 420 ps
+     - 372 ps
+   * - Partition output delay
+     - 600 ps
+     - 552 ps
+   * - Partition input delay
+     - 550 ps
+     - 507 ps
+
+The delay is the part of the period that lies outside the partition, counted
+from the mean clock arrival at the partition's registers. Every minimum is 0,
+every input is driven by ``BUFx4_ASAP7_75t_R`` and every output is loaded
+with 5 fF. The hand-off constraints of each partition
+(``ratematch_lane_func_1g0.sdc``, ``ratematch_lane_func_1g1.sdc`` and the
 others) are these budgets, with the register that they count from named.
 
-.. list-table:: Partition port budgets, both steppings
+.. list-table:: Partition port budgets in ``func``, both steppings (delay outside, left inside)
    :header-rows: 1
-   :widths: 20 40 14 13 13
+   :widths: 18 40 10 16 16
 
    * - Partition
      - Ports
-     - Delay outside
-     - Left inside (``func``)
      - Kind
+     - 1.0 GHz
+     - 1.1 GHz
    * - ``ratematch_lane``
      - ``rst_n``, ``ingest_valid``, ``ingest_header``, ``ingest_last``,
        ``ingest_data``, ``block_*`` inputs, ``emit_credit``
-     - 550 ps
-     - 450 ps
      - input
+     - 550 ps, 450 ps
+     - 507 ps, 402 ps
    * - ``ratematch_lane``
      - ``ingest_credit``, ``block_credit``, ``block_done``, ``emit_valid``,
        ``emit_data``, ``emit_bits``, ``emit_first``, ``emit_last``,
        ``emit_tag``
-     - 600 ps
-     - 400 ps
      - output
+     - 600 ps, 400 ps
+     - 552 ps, 357 ps
    * - ``ratematch_output``
      - ``rst_n``, ``emit_*`` inputs, ``block_*`` inputs
-     - 550 ps
-     - 450 ps
      - input
+     - 550 ps, 450 ps
+     - 507 ps, 402 ps
    * - ``ratematch_output``
      - ``emit_credit``, ``block_credit``, ``block_ready``
-     - 600 ps
-     - 400 ps
      - output
+     - 600 ps, 400 ps
+     - 552 ps, 357 ps
    * - ``ratematch_output``
      - ``m_axis_tready``
-     - 550 ps
-     - 450 ps
      - input
+     - 550 ps, 450 ps
+     - 550 ps, 359 ps
    * - ``ratematch_output``
      - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,
        ``m_axis_tkeep``, ``m_axis_tuser``
-     - 550 ps
-     - 450 ps
      - output
+     - 550 ps, 450 ps
+     - 550 ps, 359 ps
    * - both
      - ``scan_en``, ``test_mode``, ``scan_in``
-     - half the period
-     - half the period
      - input
+     - half the period
+     - half the period
    * - both
      - ``scan_out``
-     - half the period
-     - half the period
      - output
+     - half the period
+     - half the period
 
-In ``shift`` the period is 10 ns, and the other budgets keep their values.
+The mapper ports of ``ratematch_output`` keep 550 ps outside at both grades,
+the mapper's 500 ps and 50 ps for the top's wire to the east edge. At 1.1 GHz
+``m_axis_tready`` therefore leaves 329 ps for its fanout to the port stage's
+load enable, against 420 ps at 1.0 GHz.
+
+In ``shift`` the period is 10 ns, and the other budgets keep their 1.1 GHz
+values (see `Hand-off`_).
 
 Test
 ====
@@ -185,17 +304,48 @@ throughout scan test and low in functional operation.
 Power
 =====
 
-On the sign-off workload at the typical corner (TT, 0.70 V, 25 C, 1.0 GHz), a
-lane draws 42.51 mW and the subsystem 177.79 mW, against the
-specification's 60 mW and 250 mW. Release 1.5 drew 84.75 mW and 345.85 mW.
-Each lane's eight register-file macros are now clocked only in the cycles
-that read or write them (specification, section Register-file clock gates),
-and 32 mW of each lane are the 4 mW that the specification counts for each
-macro. The figures rest on the macro's typical view alone, which charges
-every clock edge, so they are estimates. The typical timing view of each
-level in the hand-off carries its stepping's figure (see `Hand-off`_).
+The power of the shipping stepping (the B partitions under the C top) is
+given for each grade on the sign-off workload at the typical corner (TT,
+0.70 V, 25 C), against the specification's limits of 60 mW for a lane and
+250 mW for the subsystem. The 1.0 GHz figures come from the B partitions'
+and the C top's own sign-off runs, and the 1.1 GHz figures from the runs that
+judge the same layouts with ``clk`` at 909 ps (``ratematch_lane_fast``,
+``ratematch_output_fast`` and ``ratematch_top_fast``). The figures rest on the
+macro's typical view alone, which charges every clock edge, so they are
+estimates.
 
-.. list-table:: Power of each stepping on the sign-off workload
+.. list-table:: Power of the shipping stepping at each grade, to be filled from the release run
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Level
+     - 1.0 GHz
+     - 1.1 GHz
+     - Limit
+   * - ``ratematch_lane``, B
+     - measured in the release run
+     - measured in the release run
+     - 60 mW
+   * - ``ratematch_output``, B
+     - measured in the release run
+     - measured in the release run
+     - none of its own
+   * - ``ratematch_top``, C, all levels
+     - measured in the release run
+     - measured in the release run
+     - 250 mW
+
+The shipping levels' typical timing views carry each grade's figure in a file
+of its own, and every other typical view carries its stepping's 1.0 GHz figure
+(see `Hand-off`_).
+
+Each lane's eight register-file macros are clocked only in the cycles that
+read or write them (specification, section Register-file clock gates). In
+release 1.6, at 1.0 GHz, a lane drew 42.51 mW and the subsystem 177.79 mW.
+Of each lane's figure, 32 mW are the 4 mW that the specification counts for
+each macro. Release 1.5 drew 84.75 mW and 345.85 mW.
+
+.. list-table:: Power of each stepping on the sign-off workload, release 1.6 at 1.0 GHz
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -218,7 +368,8 @@ level in the hand-off carries its stepping's figure (see `Hand-off`_).
 
 ``ID`` does not tell release 1.6 from release 1.5: the function, the
 registers and the ports are unchanged, so both read 0x524D0100 at A and B and
-0x524D0101 at C. Tell them apart by the layout's hand-off files.
+0x524D0101 at C. Tell them apart by the layout's hand-off files. Nor does
+``ID`` tell the speed grade (see `Speed grades`_).
 
 The block has one supply, ``VDD`` and ``VSS``. Its supply pins are 20
 ``VDD`` and 21 ``VSS`` straps on M9, 1.6 um wide, which run north to south
@@ -499,11 +650,14 @@ handoff-a``, ``make handoff-b`` or ``make handoff-c`` writes one. The views go t
 ``ratematch_output`` and ``ratematch_top`` (C has the top alone, since its
 partitions are B's), with ``build/handoff/STEPPING/MANIFEST``
 listing every file with its size and SHA-256 digest. The target builds a
-stepping's databases where they are missing, and takes existing ones as they
-are, so run the commands above first after any change. The typical models
-need the stepping's sign-off runs in ``build/signoff/``, which ``make
-signoff`` writes, and the target fails without them. Nothing in
-``build/`` is committed.
+stepping's databases where they are missing, at 909 ps, and takes existing
+ones as they are, so run the commands above first after any change. The
+typical models need the sign-off runs in ``build/signoff/``: each stepping's
+own runs for the 1.0 GHz power, and for the 1.1 GHz power of the shipping
+levels the runs ``ratematch_lane_fast``, ``ratematch_output_fast`` and
+``ratematch_top_fast``. The target fails without a run that it needs, and
+also when a run timed ``clk`` at another period than the view's grade.
+Nothing in ``build/`` is committed.
 
 .. list-table:: Views of each level and stepping
    :header-rows: 1
@@ -516,25 +670,57 @@ signoff`` writes, and the target fails without them. Nothing in
        partitions' layouts
    * - ``LEVEL.lef``
      - Abstract with outline, pins and blocked layers
-   * - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
-     - Timing model at SS 0.63 V 100 C, TT 0.70 V 25 C and FF 0.77 V 0 C. The
-       typical model also carries the power of the stepping's sign-off run:
-       its leakage as the cell's leakage and the rest as energy on each edge
-       of ``clk``, so that a power tool reads the workload's figure at
-       1.0 GHz. The slow and fast models carry no power.
+   * - ``LEVEL_slow.lib``, ``LEVEL_fast.lib``
+     - Timing model at SS 0.63 V 100 C and FF 0.77 V 0 C, with no power
+   * - ``LEVEL_typical_1g0.lib``, ``LEVEL_typical_1g1.lib``
+     - Timing model at TT 0.70 V 25 C with the power of a sign-off run at one
+       grade: its leakage as the cell's leakage and the rest as energy on
+       each edge of ``clk``, so that a power tool reads the workload's figure
+       at that grade's period. The ``1g1`` file exists for the shipping
+       levels alone (``ratematch_lane`` and ``ratematch_output`` in B,
+       ``ratematch_top`` in C).
    * - ``LEVEL.v``
      - Routed netlist with the scan chains stitched, without fill and tap cells
    * - ``LEVEL.spef``
      - Parasitics of the routed layout, for every corner
-   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - Constraints of each mode, with the port budgets
+   * - ``LEVEL_func_1g0.sdc``, ``LEVEL_func_1g1.sdc``
+     - Constraints of ``func`` at 1.0 GHz and at 1.1 GHz, with the port
+       budgets
+   * - ``LEVEL_shift.sdc``
+     - Constraints of ``shift``, for both grades
+
+The shipping stepping is the C top with the B partitions, so you take its
+views from two folders. Use the ``func`` constraints of your grade and the
+typical model with the power of that grade.
+
+.. list-table:: Views of the shipping stepping
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Folder
+     - 1.0 GHz
+     - 1.1 GHz
+   * - ``build/handoff/c/ratematch_top/``
+     - ``ratematch_top_func_1g0.sdc``, ``ratematch_top_typical_1g0.lib``
+     - ``ratematch_top_func_1g1.sdc``, ``ratematch_top_typical_1g1.lib``
+   * - ``build/handoff/b/ratematch_lane/``
+     - ``ratematch_lane_func_1g0.sdc``, ``ratematch_lane_typical_1g0.lib``
+     - ``ratematch_lane_func_1g1.sdc``, ``ratematch_lane_typical_1g1.lib``
+   * - ``build/handoff/b/ratematch_output/``
+     - ``ratematch_output_func_1g0.sdc``, ``ratematch_output_typical_1g0.lib``
+     - ``ratematch_output_func_1g1.sdc``, ``ratematch_output_typical_1g1.lib``
+
+Every other file of these folders (``.gds``, ``.lef``, ``.v``, ``.spef``,
+the slow and fast models and ``_shift.sdc``) serves both grades.
 
 The ECO scripts are not copied there; they stay in ``eco/`` (see
 `Steppings`_). The partitions' abstracts and models are those that the top was
 built against. The top's are written the same way, each corner in a session of its
 own, from the constraints without their driving cells and with the clock tree
 propagated. Each model is written with ``scan_en`` free, so one model serves
-both modes.
+both modes. A timing model holds no clock period, so one set serves both
+grades. The top's are written at 909 ps, and on release 1.6's layouts they
+are the same files as those written at 1000 ps.
 
 ASAP7 has one set of extraction rules, so the one SPEF of each level serves
 the slow, typical and fast corners. The sign-off command extracts its three
@@ -544,12 +730,21 @@ command's extraction of the same layout, with net resistances within 2%. The B
 stepping's SPEF is extracted as the sign-off command extracts it, and is the same
 file apart from its date line.
 
-Each constraint file is the level's SDC read with its mode fixed, on the
-extracted layout at the slow and fast corners, and written out flat. Every
-port budget then names the register whose clock arrival lies nearest the mean,
-so the file needs neither the project's Tcl nor the sign-off command's own.
-The reasons for the timing exceptions are in the specification, section
-Timing exceptions.
+Each constraint file is the level's SDC read with its mode and grade fixed,
+on the extracted layout at the slow and fast corners, and written out flat.
+Its first line gives the mode and the core period. Every port budget then
+names the register whose clock arrival lies nearest the mean, so the file
+needs neither the project's Tcl nor the sign-off command's own. The reasons
+for the timing exceptions are in the specification, section Timing
+exceptions.
+
+The ``shift`` constraints are written once, at 909 ps. They differ from
+those of the 1.0 GHz grade only where a value follows from the core period:
+the partitions' port budgets (507 and 552 ps outside, against 550 and 600 ps)
+and the top's bound of one core period on the paths between ``clk`` and
+``pclk``, which is the tighter at 909 ps. Against the 10 ns shift period the
+budgets leave each partition more than 9 ns inside at either grade, so the
+one file serves both grades.
 
 The macros use the ASAP7 kit's own views of ``fakeregfile_128x64``. The README
 states which levels have passed sign-off.
