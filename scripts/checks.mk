@@ -261,3 +261,29 @@ macro-paths:
 	mkdir -p $(CHECKS_DIR)
 	$(PYTHON) scripts/macro_paths.py --run $(POWER_RUN) --name '$(notdir $(POWER_RUN))' \
 	  2>&1 | tee $(CHECKS_DIR)/macro_paths_$(notdir $(POWER_RUN)).log
+
+# Setup paths by path group: each level at global route and once routed, and the flat design at the slow
+# corner from the flat timing check's list. PATH_GROUPS_OUT names the trace.
+PATH_GROUPS_OUT ?= $(CHECKS_DIR)/path_groups.txt
+PATH_GROUPS = $(PYTHON) scripts/path_groups.py
+.PHONY: path-groups path-groups-bad
+path-groups:
+	mkdir -p $(dir $(PATH_GROUPS_OUT))
+	{ for level in $(PARTITION_LEVELS) $(TOP_LEVEL); do \
+	    for stage in 9_route_global final; do \
+	      $(PATH_GROUPS) --scope $$level --stage $$stage --endpoints $(FLOW_RESULTS)/$$level/reports/$$stage.endpoints.tsv \
+	        || exit 1; \
+	    done; \
+	  done; \
+	  $(PATH_GROUPS) --scope flat --stage "flat, func, slow corner" \
+	    --endpoints $(CHECKS_DIR)/flat_timing/flat_slow_func.endpoints.tsv; } 2>&1 | tee $(PATH_GROUPS_OUT)
+
+# The lane's final list with one line cut short
+path-groups-bad:
+	rm -rf $(BAD_DIR)/path_groups && mkdir -p $(BAD_DIR)/path_groups
+	{ head -n 2 $(FLOW_RESULTS)/ratematch_lane/reports/final.endpoints.tsv; sed -n 3p $(FLOW_RESULTS)/ratematch_lane/reports/final.endpoints.tsv \
+	  | cut -f 1,2; } > $(BAD_DIR)/path_groups/final.endpoints.tsv
+	@$(call run_bad,path_groups,$(PATH_GROUPS) --scope ratematch_lane --stage final \
+	  --endpoints $(BAD_DIR)/path_groups/final.endpoints.tsv)
+	@$(call require,path_groups,FAIL: unparsed line)
+	@echo "$@: the check failed on the doctored input, as it must"

@@ -35,13 +35,16 @@ TOP_GROUPS = [
     ("top's own paths", lambda s, e: True),
 ]
 FLAT_GROUPS = [
+    ("flat top ports", lambda s, e: bool(PORT.match(s) or PORT.match(e))),
     ("flat ingest (top into a lane)", lambda s, e: not IN_LANE.match(s) and not IN_OUTPUT.match(s) and bool(IN_LANE.match(e))),
+    ("flat top into the output partition", lambda s, e: not IN_LANE.match(s) and not IN_OUTPUT.match(s)
+     and bool(IN_OUTPUT.match(e))),
     ("flat lane to output", lambda s, e: bool(IN_LANE.match(s) and IN_OUTPUT.match(e))),
     ("flat output to a lane", lambda s, e: bool(IN_OUTPUT.match(s) and IN_LANE.match(e))),
     ("flat inside a lane", lambda s, e: bool(IN_LANE.match(s) and IN_LANE.match(e)
                                              and IN_LANE.match(s).group(1) == IN_LANE.match(e).group(1))),
     ("flat inside the output partition", lambda s, e: bool(IN_OUTPUT.match(s) and IN_OUTPUT.match(e))),
-    ("flat top's own and top ports", lambda s, e: not IN_LANE.match(s) and not IN_OUTPUT.match(s)
+    ("flat top's own paths", lambda s, e: not IN_LANE.match(s) and not IN_OUTPUT.match(s)
      and not IN_LANE.match(e) and not IN_OUTPUT.match(e)),
 ]
 GROUPS = {"ratematch_lane": LANE_GROUPS, "ratematch_output": OUTPUT_GROUPS, "ratematch_top": TOP_GROUPS,
