@@ -45,6 +45,11 @@ SPARE_PITCH = 20
 # its macro clocked 48 ps after the register, and at 32.2 ps with 40.
 SETUP_MARGIN = 40
 
+# Clock gates that synthesis infers: the low-threshold cell. At 909 ps the enable of clockgate$_155, 20 cells
+# from a fetch's ldpc_type, missed by 4.6 ps at sign-off against 116 ps of setup time at the regular-threshold
+# gate's enable; the low-threshold gate's is about 80 ps.
+CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+
 # Routing: M6 above the macros is left to the top, which crosses the lane rows there, since the central
 # channel alone has too few tracks for the lanes' ingest and parameter buses
 TOP_CROSSING_LAYER = M6
