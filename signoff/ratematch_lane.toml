@@ -24,10 +24,12 @@ load_ff = 5.0
 [[mode]]
 name = "func"
 sdc = ["constraints/ratematch_lane.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ratematch_lane.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeregfile_128x64"

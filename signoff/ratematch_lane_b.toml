@@ -44,10 +44,12 @@ load_ff = 5.0
 [[mode]]
 name = "func"
 sdc = ["eco/ratematch_lane_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["eco/ratematch_lane_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -31,10 +31,12 @@ load_ff = 5.0
 [[mode]]
 name = "func"
 sdc = ["constraints/ratematch_output.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ratematch_output.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -51,10 +51,12 @@ load_ff = 5.0
 [[mode]]
 name = "func"
 sdc = ["eco/ratematch_output_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["eco/ratematch_output_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -9,10 +9,12 @@ gds = "build/flow/ratematch_top/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ratematch_top.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ratematch_top.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -36,10 +36,12 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 [[mode]]
 name = "func"
 sdc = ["eco/ratematch_top_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["eco/ratematch_top_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeregfile_128x64"

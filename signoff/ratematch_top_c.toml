@@ -38,10 +38,12 @@ reason = "a metal-only change remakes only the masks of the layers that it rewir
 [[mode]]
 name = "func"
 sdc = ["eco/ratematch_top_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["eco/ratematch_top_b.sdc"]
+vars = { CORE_PERIOD = "1000" }
 
 [[macro]]
 name = "fakeregfile_128x64"
