@@ -31,7 +31,7 @@ flat-timing-c:
 # Flat timing of the C stepping on the C top's parasitics with every capacitance twenty times larger
 flat-timing-c-bad:
 	$(call bad_copy,flat_timing_c)
-	rm -f $(BAD_DIR)/flat_timing_c/flow/$(TOP_LEVEL)
+	rm -rf $(BAD_DIR)/flat_timing_c/flow/$(TOP_LEVEL)
 	mkdir -p $(BAD_DIR)/flat_timing_c/flow/$(TOP_LEVEL)
 	ln -s $(abspath $(FLOW_RESULTS)/$(TOP_LEVEL)_c/final.v) $(BAD_DIR)/flat_timing_c/flow/$(TOP_LEVEL)/final.v
 	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 20 } { print }' \
