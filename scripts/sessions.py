@@ -40,6 +40,31 @@ def scope_inputs(scope, args, corner):
     }
 
 
+def grade_script(args):
+    """A script that runs the check, then prints the period of every clock as the timer holds it."""
+    path = os.path.join(args.out, "grade.tcl")
+    with open(path, "w") as script:
+        script.write("source {%s}\n" % os.path.abspath(args.script))
+        script.write("foreach clock [all_clocks] {\n")
+        script.write('  set period [get_property $clock period]\n')
+        script.write('  puts [format "session: clock %s period %.1f ps" [get_name $clock] $period]\n')
+        script.write("}\n")
+    return path
+
+
+def judge_period(args, name, mode, text):
+    """Judge that the core clock of a functional session runs at the grade's period."""
+    clocks = dict(re.findall(r"^session: clock (\S+) period (\S+) ps$", text, re.M))
+    shown = ", ".join("%s %s ps" % item for item in sorted(clocks.items()))
+    figures = ["%s: %s clocks %s" % (args.prefix, name, shown or "none")]
+    if mode != "func":
+        return figures, []
+    period = clocks.get(args.core_clock)
+    passed = period is not None and abs(float(period) - args.period) < 0.05
+    verdict = "%s %s period %s ps == %g ps" % (name, args.core_clock, period or "none", args.period)
+    return figures, [(verdict, "PASS" if passed else "FAIL")]
+
+
 def run_session(args, scope, corner, mode):
     name = "%s %s %s" % (scope, corner, mode)
     stem = os.path.join(args.out, "%s_%s_%s" % (scope, corner, mode))
@@ -47,14 +72,21 @@ def run_session(args, scope, corner, mode):
     for key, value in scope_inputs(scope, args, corner).items():
         env[key] = " ".join(value)
     env.update(CHECK_NAME=name, SIGNOFF_MODE=mode, CHECK_REPORT=stem + ".rpt")
+    if args.period is not None:
+        env.update(CORE_PERIOD="%g" % args.period)
     env.update(item.split("=", 1) for item in args.set)
+    script = args.script if args.period is None else args.grade_script
     with open(stem + ".log", "w") as log:
-        result = subprocess.run(shlex.split(args.run) + [args.script], env=env, stdout=log, stderr=subprocess.STDOUT)
+        result = subprocess.run(shlex.split(args.run) + [script], env=env, stdout=log, stderr=subprocess.STDOUT)
     text = open(stem + ".log").read()
     verdicts = re.findall(r"^judge: (.*) -> (PASS|FAIL)$", text, re.M)
     complete = result.returncode == 0 and re.search(r"^session: complete$", text, re.M) is not None
     figures = [line for line in text.splitlines() if line.startswith(args.prefix + ":")]
     errors = [line for line in text.splitlines() if line.startswith("Error")]
+    if args.period is not None and complete:
+        clock_figures, clock_verdicts = judge_period(args, name, mode, text)
+        figures += clock_figures
+        verdicts += clock_verdicts
     return name, stem + ".log", complete, verdicts, figures, errors
 
 
@@ -74,10 +106,16 @@ def main():
     parser.add_argument("--fast-libs", nargs="+", required=True)
     parser.add_argument("--set", nargs="*", default=[], help="NAME=VALUE for the script")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--period", type=float, help="core period of the speed grade in ps, which the constraints "
+                        "read as CORE_PERIOD; the core clock must run at it in the functional mode")
+    parser.add_argument("--core-clock", default="clk")
     args = parser.parse_args()
     args.libs = {"slow": args.slow_libs, "fast": args.fast_libs}
     args.prefix = os.path.splitext(os.path.basename(args.script))[0]
     os.makedirs(args.out, exist_ok=True)
+    if args.period is not None:
+        args.grade_script = grade_script(args)
+        print("%s: constraints at a core period of %g ps" % (args.prefix, args.period))
 
     # Copy the results that the sessions read, so that every session sees one state of them
     snapshot = os.path.join(args.out, "inputs")
