@@ -325,9 +325,10 @@ scan-shift-bad:
 	grep -q 'FAIL ratematch_output chain' $(SCAN_SHIFT_BAD)/check.log
 	@echo "scan-shift-bad: the check failed on the bad netlist, as it must"
 
-# Own checks of the routed levels: flat timing, clock trees, cell mix, outline and spare groups, with results
-# in build/checks. Each -bad target runs a check on a doctored copy of its input, on which it must fail.
-OWN_CHECKS = flat-timing clock-tree cell-mix outline spares
+# Own checks of the routed levels: flat timing at both grades, clock trees, cell mix, outline and spare groups,
+# with results in build/checks. Each -bad target runs a check on a doctored copy of its input, on which it must
+# fail.
+OWN_CHECKS = flat-timing flat-timing-fast clock-tree cell-mix outline spares
 .PHONY: own-checks own-checks-bad own-spares-b $(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad)
 $(OWN_CHECKS:%=own-%) $(OWN_CHECKS:%=own-%-bad):
 	$(MAKE) -f scripts/checks.mk $(@:own-%=%)

@@ -26,6 +26,13 @@ CHANNEL_LIMIT_UM = 12
 UTILIZATION_STAGE = 3_scan
 UTILIZATION_BAND = 3
 
+# Speed grades by their core period in ps. A check that times runs at both: the 1.1 GHz grade's target ends in
+# -fast and its outputs in _fast, and the 1.0 GHz grade's keep their names.
+PERIOD_PS = 1000
+FAST_PERIOD_PS = 909
+grade_period = $(if $(findstring -fast,$@),$(FAST_PERIOD_PS),$(PERIOD_PS))
+grade_suffix = $(if $(findstring -fast,$@),_fast)
+
 # Timing sessions: the flow's libraries of each corner, with the register file's
 SESSIONS = $(PYTHON) scripts/sessions.py --run '$(RUN_TIMING)' --top $(TOP_LEVEL) --partitions $(PARTITION_LEVELS) \
   --slow-libs $(SLOW_LIB_FILES) $(MACRO_LIB) --fast-libs $(FAST_LIB_FILES) $(MACRO_LIB)
@@ -53,13 +60,14 @@ run_bad = if $(2) 2>&1 | tee $(BAD_DIR)/$(1).log; then echo "$(1): the check pas
 require = grep -q -E '$(strip $(2))' $(BAD_DIR)/$(1).log || \
   { echo "$(1): no '$(strip $(2))' among its verdicts"; exit 1; }
 
-.PHONY: flat-timing clock-tree cell-mix outline flat-timing-bad clock-tree-bad cell-mix-bad outline-bad
+.PHONY: flat-timing flat-timing-fast clock-tree cell-mix outline flat-timing-bad flat-timing-fast-bad clock-tree-bad
+.PHONY: cell-mix-bad outline-bad
 .PHONY: spares spares-b spares-bad spares-open-bad spares-placed
 
-flat-timing:
+flat-timing flat-timing-fast:
 	mkdir -p $(CHECKS_DIR)
-	$(SESSIONS) --script scripts/flat_timing.tcl --flow $(FLOW_RESULTS) --scopes flat --out $(CHECKS_DIR)/flat_timing \
-	  2>&1 | tee $(CHECKS_DIR)/flat_timing.log
+	$(SESSIONS) --period $(grade_period) --script scripts/flat_timing.tcl --flow $(FLOW_RESULTS) --scopes flat \
+	  --out $(CHECKS_DIR)/flat_timing$(grade_suffix) 2>&1 | tee $(CHECKS_DIR)/flat_timing$(grade_suffix).log
 
 clock-tree:
 	mkdir -p $(CHECKS_DIR)
@@ -122,14 +130,16 @@ spares-open-bad:
 	@echo "$@: the check failed on the doctored input, as it must"
 
 # Flat timing on the output partition's parasitics with every capacitance twenty times larger
-flat-timing-bad:
-	$(call bad_copy,flat_timing)
+flat-timing-bad flat-timing-fast-bad:
+	$(call bad_copy,flat_timing$(grade_suffix))
 	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 20 } { print }' \
-	  $(FLOW_RESULTS)/ratematch_output/final.spef > $(BAD_DIR)/flat_timing/final.spef
-	mv -f $(BAD_DIR)/flat_timing/final.spef $(BAD_DIR)/flat_timing/flow/ratematch_output/final.spef
-	@$(call run_bad,flat_timing,$(SESSIONS) --script scripts/flat_timing.tcl --flow $(BAD_DIR)/flat_timing/flow \
-	  --scopes flat --corners slow --modes func --out $(BAD_DIR)/flat_timing/sessions)
-	@$(call require,flat_timing,FAIL: flat slow func setup WNS)
+	  $(FLOW_RESULTS)/ratematch_output/final.spef > $(BAD_DIR)/flat_timing$(grade_suffix)/final.spef
+	mv -f $(BAD_DIR)/flat_timing$(grade_suffix)/final.spef \
+	  $(BAD_DIR)/flat_timing$(grade_suffix)/flow/ratematch_output/final.spef
+	@$(call run_bad,flat_timing$(grade_suffix),$(SESSIONS) --period $(grade_period) --script scripts/flat_timing.tcl \
+	  --flow $(BAD_DIR)/flat_timing$(grade_suffix)/flow --scopes flat --corners slow --modes func \
+	  --out $(BAD_DIR)/flat_timing$(grade_suffix)/sessions)
+	@$(call require,flat_timing$(grade_suffix),FAIL: flat slow func setup WNS)
 	@echo "$@: the check failed on the doctored input, as it must"
 
 # Clock trees of a lane whose parasitics have every capacitance ten times larger
