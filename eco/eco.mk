@@ -59,12 +59,13 @@ eco-checks-bad:
 	  echo "eco-checks-bad: finished with status $$status"; exit $$status
 
 # C stepping of the top: the metal-only change on B's routed top, with the C RTL's own synthesis for its
-# sign-off, and its own checks: the nets and layers that differ from B, and flat timing with the B partitions
-# at both grades
+# sign-off, and its own checks: the nets and layers that differ from B, and at both grades flat timing with
+# the B partitions and the timing of the change's new paths
 C_STAGE_MAKE = $(MAKE) -f eco/c/stages.mk
-C_OWN_CHECKS = top-eco-c-compare eco-flat-timing-c eco-flat-timing-c-fast
+C_OWN_CHECKS = top-eco-c-compare eco-flat-timing-c eco-flat-timing-c-fast top-eco-c-new-paths top-eco-c-new-paths-fast
 .PHONY: top-eco-c top-eco-c-compare top-eco-c-compare-bad eco-flat-timing-c eco-flat-timing-c-bad
-.PHONY: eco-flat-timing-c-fast eco-flat-timing-c-fast-bad eco-checks-c eco-checks-c-bad
+.PHONY: eco-flat-timing-c-fast eco-flat-timing-c-fast-bad top-eco-c-new-paths top-eco-c-new-paths-fast
+.PHONY: top-eco-c-new-paths-bad top-eco-c-new-paths-fast-bad eco-checks-c eco-checks-c-bad
 top-eco-c:
 	$(MAKE) top-c-synth
 	$(C_STAGE_MAKE) final gds compare
@@ -77,6 +78,9 @@ top-eco-c-compare-bad:
 
 eco-flat-timing-c eco-flat-timing-c-bad eco-flat-timing-c-fast eco-flat-timing-c-fast-bad:
 	$(MAKE) -f eco/checks.mk $(@:eco-%=%)
+
+top-eco-c-new-paths top-eco-c-new-paths-fast top-eco-c-new-paths-bad top-eco-c-new-paths-fast-bad:
+	$(C_STAGE_MAKE) $(subst -,_,$(@:top-eco-c-%=%))
 
 eco-checks-c:
 	@status=0; $(foreach check,$(C_OWN_CHECKS),$(ECO_MAKE) $(check) || status=1;) \

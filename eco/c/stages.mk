@@ -47,7 +47,8 @@ LAYOUT_ENV = FLOW_DIR=flow DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LE
   ECO_C_TOP_LAYER=$(C_TOP_LAYER) DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT)
 
 .DELETE_ON_ERROR:
-.PHONY: b_database change route final gds compare compare_bad picture FORCE
+.PHONY: b_database change route final gds compare compare_bad new_paths new_paths_fast new_paths_bad
+.PHONY: new_paths_fast_bad picture FORCE
 
 $(C_WORK) $(C_LOGS) $(C_REPORTS):
 	mkdir -p $@
@@ -88,9 +89,10 @@ $(C_DIR)/final.stamp: $(C_DIR)/final.def FORCE
 	@$(STAMP) $@ $(C_DIR)/final.def eco/c/final.tcl eco/extract.tcl flow/common.tcl $(C_SDC) $(A_SDC) \
 	  $(B_BLOCK_LEFS) $(B_BLOCK_LIBS) $(B_BLOCK_FAST_LIBS) $(EXTRACTION_RULES) -- $(CUT_RESISTANCE) $(PHYSICAL_CELLS)
 
+C_REGISTER = u_handshake.response_rdata\[5\]*
 $(C_DIR)/final.odb: $(C_DIR)/final.stamp
 	rm -f $@
-	$(LAYOUT_ENV) ECO_C_REGISTER='u_handshake.response_rdata\[5\]*' $(RUN_LAYOUT) eco/c/final.tcl 2>&1 \
+	$(LAYOUT_ENV) ECO_C_REGISTER='$(C_REGISTER)' $(RUN_LAYOUT) eco/c/final.tcl 2>&1 \
 	  | tee $(C_LOGS)/final.log
 	@test -s $@
 
@@ -125,6 +127,33 @@ compare_bad: $(C_DIR)/final.def
 	  | tee $(COMPARE_BAD)/compare.log; then echo "compare_bad: the comparison passed a bad layout"; exit 1; fi
 	grep -q 'FAIL net .* changed outside the change' $(COMPARE_BAD)/compare.log
 	@echo "compare_bad: the comparison failed on the bad layout, as it must"
+
+# The new paths timed again at each speed grade: the 1.0 GHz grade's outputs keep their names and the
+# 1.1 GHz grade's end in _fast. $(1) is the period in ps, $(2) the outputs' stem and $(3) the parasitics.
+PERIOD_PS = 1000
+FAST_PERIOD_PS = 909
+C_CHECKS = build/eco_runs/checks
+new_paths_check = mkdir -p $(dir $(2)) && $(LAYOUT_ENV) CORE_PERIOD=$(1) ECO_C_REGISTER='$(C_REGISTER)' \
+  NEW_PATHS_LAYOUT=$(C_DIR)/final.odb NEW_PATHS_SPEF=$(3) NEW_PATHS_REPORT=$(2).txt $(RUN_LAYOUT) eco/c/new_paths.tcl \
+  2>&1 | tee $(2).log
+
+new_paths:
+	$(call new_paths_check,$(PERIOD_PS),$(C_CHECKS)/new_paths_c,$(C_DIR)/final.spef)
+
+new_paths_fast:
+	$(call new_paths_check,$(FAST_PERIOD_PS),$(C_CHECKS)/new_paths_c_fast,$(C_DIR)/final.spef)
+
+# The new paths must fail on the C top's parasitics with every capacitance twenty times larger
+NEW_PATHS_BAD = $(C_CHECKS)/bad/new_paths_c$(if $(findstring fast,$@),_fast)
+bad_period = $(if $(findstring fast,$@),$(FAST_PERIOD_PS),$(PERIOD_PS))
+new_paths_bad new_paths_fast_bad:
+	mkdir -p $(NEW_PATHS_BAD)
+	awk '/^\*CAP/ { cap = 1 } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF *= 20 } { print }' \
+	  $(C_DIR)/final.spef > $(NEW_PATHS_BAD)/final.spef
+	if $(call new_paths_check,$(bad_period),$(NEW_PATHS_BAD)/new_paths,$(NEW_PATHS_BAD)/final.spef); then \
+	  echo "$@: the check passed the doctored parasitics"; exit 1; fi
+	grep -q '^new_paths: slow setup .* -> FAIL' $(NEW_PATHS_BAD)/new_paths.log
+	@echo "$@: the check failed on the doctored parasitics, as it must"
 
 # Picture of the top with the rerouted nets and their cells highlighted, for the run record
 PICTURE_FILE = $(C_DIR)/change.png
