@@ -345,15 +345,23 @@ own-checks-bad:
 	@status=0; $(foreach check,$(OWN_CHECKS),$(MAKE) own-$(check)-bad || status=1;) \
 	  echo "own-checks-bad: finished with status $$status"; exit $$status
 
-# Sign-off of both steppings: every level rebuilt from a clean build folder to GDS, the B-stepping ECO on
-# each routed level, then the sign-off command on every configuration (the four partition runs side by side,
-# then both tops, whose levels check reads their partitions' runs), and the project's own checks of each
-# stepping. RECORD=--record writes the figures to runs/signoff.csv.
-SIGNOFF_PARTITIONS = ratematch_lane ratematch_output ratematch_lane_b ratematch_output_b
+# Sign-off of every stepping at both grades: every level rebuilt from a clean build folder to GDS, the
+# B-stepping ECO on each routed level and the C change on the B top, then the sign-off command on all ten
+# configurations, and the project's own checks of each stepping. The six partition runs go first, since the
+# tops' levels check reads their reports, then the four tops in two pairs. RECORD=--record writes the figures
+# to runs/signoff.csv. THREADS sets the build's thread count and not the runs'.
+#
+# Run plan for the 15 cores, scaled from release 1.6's runs (a lane 46 min and an output partition 21 min at
+# 3 threads, a top 48 min at 6): the three lanes at 3 threads beside the three output partitions at 2, 15 cores
+# for about 46 min; then the A and B tops at 7 threads each, 14 cores for about 41 min; then the C top at both
+# grades alike, about 41 min. The runs take about 130 min after the build.
+SIGNOFF_LANES = ratematch_lane ratematch_lane_b ratematch_lane_fast
+SIGNOFF_OUTPUTS = ratematch_output ratematch_output_b ratematch_output_fast
 SIGNOFF_TOPS = ratematch_top ratematch_top_b
-SIGNOFF_C_TOP = ratematch_top_c
-SIGNOFF_THREADS ?= 3
-SIGNOFF_TOP_THREADS ?= 6
+SIGNOFF_C_TOPS = ratematch_top_c ratematch_top_fast
+SIGNOFF_LANE_THREADS ?= 3
+SIGNOFF_OUTPUT_THREADS ?= 2
+SIGNOFF_TOP_THREADS ?= 7
 .PHONY: signoff signoff-build signoff-run signoff-configs signoff-own-checks
 signoff:
 	$(MAKE) clean
@@ -365,18 +373,22 @@ signoff-build:
 	$(MAKE) eco
 	$(MAKE) top-eco-c
 
-# Each configuration's run prints to build/signoff/NAME.log; the verdict lines are shown at the end
-run_configs = for config in $(1); do \
+# Each configuration's run prints to build/signoff/NAME.log; the verdict lines are shown once a group ends
+start_configs = for config in $(1); do \
 	    signoff run -j $(2) $(RECORD) signoff/$$config.toml > build/signoff/$$config.log 2>&1 & \
-	  done; \
-	  for job in $$(jobs -p); do wait $$job || status=1; done; \
+	  done
+wait_configs = for job in $$(jobs -p); do wait $$job || status=1; done; \
 	  for config in $(1); do tail -n 1 build/signoff/$$config.log; done
 
 signoff-configs:
 	@mkdir -p build/signoff; status=0; \
-	  $(call run_configs,$(SIGNOFF_PARTITIONS),$(SIGNOFF_THREADS)); \
-	  $(call run_configs,$(SIGNOFF_TOPS),$(SIGNOFF_TOP_THREADS)); \
-	  $(call run_configs,$(SIGNOFF_C_TOP),$(SIGNOFF_TOP_THREADS)); \
+	  $(call start_configs,$(SIGNOFF_LANES),$(SIGNOFF_LANE_THREADS)); \
+	  $(call start_configs,$(SIGNOFF_OUTPUTS),$(SIGNOFF_OUTPUT_THREADS)); \
+	  $(call wait_configs,$(SIGNOFF_LANES) $(SIGNOFF_OUTPUTS)); \
+	  $(call start_configs,$(SIGNOFF_TOPS),$(SIGNOFF_TOP_THREADS)); \
+	  $(call wait_configs,$(SIGNOFF_TOPS)); \
+	  $(call start_configs,$(SIGNOFF_C_TOPS),$(SIGNOFF_TOP_THREADS)); \
+	  $(call wait_configs,$(SIGNOFF_C_TOPS)); \
 	  exit $$status
 
 signoff-own-checks:
