@@ -273,7 +273,8 @@ macro-paths:
 	  2>&1 | tee $(CHECKS_DIR)/macro_paths_$(notdir $(POWER_RUN)).log
 
 # Setup paths by path group: each level at global route and once routed, and the flat design at the slow
-# corner from the flat timing check's list. PATH_GROUPS_OUT names the trace.
+# corner from the list of the flat timing check at 909 ps, the period that the flow builds for.
+# PATH_GROUPS_OUT names the trace.
 PATH_GROUPS_OUT ?= $(CHECKS_DIR)/path_groups.txt
 PATH_GROUPS = $(PYTHON) scripts/path_groups.py
 .PHONY: path-groups path-groups-bad
@@ -286,7 +287,7 @@ path-groups:
 	    done; \
 	  done; \
 	  $(PATH_GROUPS) --scope flat --stage "flat, func, slow corner" \
-	    --endpoints $(CHECKS_DIR)/flat_timing/flat_slow_func.endpoints.tsv; } 2>&1 | tee $(PATH_GROUPS_OUT)
+	    --endpoints $(CHECKS_DIR)/flat_timing_fast/flat_slow_func.endpoints.tsv; } 2>&1 | tee $(PATH_GROUPS_OUT)
 
 # The lane's final list with one line cut short
 path-groups-bad:
