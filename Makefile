@@ -403,6 +403,7 @@ signoff-own-checks:
 	  $(MAKE) base-equivalence-bad || status=1; \
 	  $(MAKE) own-ir || status=1; \
 	  $(MAKE) own-ir-b || status=1; \
+	  $(MAKE) own-ir-fast || status=1; \
 	  $(MAKE) scan-shift SCAN_STAGE=final || status=1; \
 	  $(MAKE) scan-shift-b SCAN_STAGE=final || status=1; \
 	  $(MAKE) reset-xcheck || status=1; \
