@@ -16,7 +16,8 @@ optimize_mirroring
 detailed_placement
 
 # Put each open metal-revision tie cell beside its partner again, on the first side where no fixed cell
-# stands, and legalize the cells that stood there. Legalization had parted 2 of 8 pairs.
+# stands, or a few cell widths along the row where the drivers stand side by side, and legalize the cells
+# that stood there. Legalization had parted 2 of 8 pairs.
 set block [ord::get_db_block]
 set fixed_boxes {}
 foreach inst [$block getInsts] {
@@ -24,7 +25,8 @@ foreach inst [$block getInsts] {
     lappend fixed_boxes [$inst getBBox]
   }
 }
-set rejoined 0
+# Pair each tie cell that drives the revision bit with the open one beside it
+set pairs {}
 foreach high [$block getInsts] {
   if {![string match *u_bit.u_high [$high getName]]} {
     continue
@@ -38,10 +40,25 @@ foreach high [$block getInsts] {
       set open $high
     }
   }
+  lappend pairs [list $driver $open]
+}
+
+# The drivers stay where they are, so every driver and each open cell already placed count as taken
+set taken $fixed_boxes
+foreach pair $pairs {
+  lappend taken [[lindex $pair 0] getBBox]
+}
+set rejoined 0
+foreach pair $pairs {
+  lassign $pair driver open
   lassign [$driver getLocation] x y
   set driver_width [[$driver getMaster] getWidth]
   set open_width [[$open getMaster] getWidth]
-  foreach side [list [expr {$x + $driver_width}] [expr {$x - $open_width}]] {
+  set sides {}
+  for {set step 0} {$step < 4} {incr step} {
+    lappend sides [expr {$x + $driver_width + $step * $open_width}] [expr {$x - ($step + 1) * $open_width}]
+  }
+  foreach side $sides {
     set clear 0
     foreach row [$block getRows] {
       set box [$row getBBox]
@@ -49,7 +66,7 @@ foreach high [$block getInsts] {
         set clear 1
       }
     }
-    foreach box $fixed_boxes {
+    foreach box $taken {
       if {$side < [$box xMax] && [$box xMin] < $side + $open_width && $y < [$box yMax] && [$box yMin] < $y + 1} {
         set clear 0
       }
@@ -68,9 +85,7 @@ foreach high [$block getInsts] {
   }
   $driver setPlacementStatus FIRM
   $open setPlacementStatus FIRM
-
-  # Keep the next pairs off this one, which the legalizer will no longer move
-  lappend fixed_boxes [$driver getBBox] [$open getBBox]
+  lappend taken [$open getBBox]
 }
 if {$rejoined} {
   detailed_placement
