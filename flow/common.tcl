@@ -343,6 +343,38 @@ proc read_block_latencies {} {
   }
 }
 
+# Give each register that an input of BRANCH_HOLD_PORTS reaches, and that misses hold, a delay buffer of its
+# own in front of its data pin, while the path from the port keeps BRANCH_SETUP_ROOM ps of setup. The repair
+# puts its hold cells where they serve the most endpoints, which on a port's shared fanout delays the
+# setup-critical branches too.
+proc delay_port_branches {} {
+  if {$::env(BRANCH_HOLD_PORTS) eq ""} {
+    return
+  }
+  set ports [get_ports $::env(BRANCH_HOLD_PORTS)]
+  set master [get_lib_cells */$::env(BRANCH_HOLD_BUFFER)]
+  set added 0
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set pins {}
+    foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max 0] {
+      set pin [get_property $path_end endpoint]
+      set setup [find_timing_paths -from $ports -to $pin -path_delay max]
+      if {[llength $setup] && [get_property [lindex $setup 0] slack] >= $::env(BRANCH_SETUP_ROOM)} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      insert_buffer -buffer_cell $master -load_pins [get_full_name $pin] -buffer_name branch_hold
+      incr added
+    }
+  }
+  puts "repair: $added delay buffers on the branches of $::env(BRANCH_HOLD_PORTS)"
+}
+
 # Pad hold on the data inputs INPUT_HOLD_PORTS by INPUT_HOLD_PAD ps while on, for the repair that follows,
 # by lowering their minimum input delay from the SDC's 0. The SoC times the ports against the mean clock
 # arrival at all of the level's registers, partitions' included, which lies earlier than the mean over the
@@ -354,6 +386,13 @@ proc pad_input_hold {on} {
   set ports [get_ports $::env(INPUT_HOLD_PORTS)]
   set delay [expr {$on ? -$::env(INPUT_HOLD_PAD) : 0}]
   set_input_delay {*}[at_mean_arrival clk] -min $delay $ports
+
+  # Raise the maximum delay as well while on, where INPUT_HOLD_MAX gives it and the SDC's value after,
+  # so that the hold repair keeps the setup slack that the ports lose at the top
+  if {$::env(INPUT_HOLD_MAX) ne ""} {
+    lassign $::env(INPUT_HOLD_MAX) during after
+    set_input_delay {*}[at_mean_arrival clk] -max [expr {$on ? $during : $after}] $ports
+  }
   if {$on} {
     puts "repair: hold on [llength $ports] inputs padded by $::env(INPUT_HOLD_PAD) ps"
   }

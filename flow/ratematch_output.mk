@@ -34,6 +34,22 @@ SETUP_MARGIN = 60
 # was 28.4 ps with that buffer's 11.6 ps at the fast corner.
 HOLD_FREE_PORTS = m_axis_tready
 
+# Repair: time m_axis_tready's hold and setup as the top sees them. At 909 ps flat timing read the ready's
+# hold into this partition 34 to 44 ps worse than this partition's own session, and the top read its setup
+# 46 to 60 ps worse. The hold repair therefore sees the ready 45 ps early and 46 ps late. Only the repair
+# sees these values.
+INPUT_HOLD_PAD = 45
+INPUT_HOLD_MAX = 596 550
+INPUT_HOLD_PORTS = m_axis_tready
+
+# Repair: give each of the ready's branches that still misses hold a delay buffer of its own, beside its
+# register, while its setup under the values above keeps 24 ps, one low-threshold BUFx2's delay at the slow
+# corner. The repair alone put its cells on the shared fanout, where the packers' setup took them back, and
+# left the arbiter's last_lane registers 8.0 ps short in flat timing.
+BRANCH_HOLD_PORTS = m_axis_tready
+BRANCH_HOLD_BUFFER = BUFx2_ASAP7_75t_L
+BRANCH_SETUP_ROOM = 24
+
 # Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
 PICTURE_WIDTH = 260
 

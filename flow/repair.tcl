@@ -19,6 +19,7 @@ if {$::env(HOLD_FREE_PORTS) ne ""} {
   }
 }
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+delay_port_branches
 pad_input_hold 0
 
 # Legalize what the repair added or resized, and join new cells to the supplies

@@ -151,6 +151,7 @@ foreach {port value} $case_ports {
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 pad_input_hold 1
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+delay_port_branches
 pad_input_hold 0
 detailed_placement
 check_placement -verbose
