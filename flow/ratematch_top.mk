@@ -66,11 +66,17 @@ BALANCE_ROUNDS = 4
 # Placement: a port buffer placed more than 50 um from its port goes back beside it, unless a partition lies there
 PORT_BUFFER_PULL = 50
 
-# Repair: pad hold on the data inputs by 50 ps. The flat timing of release 1.1's first top builds put the
+# Repair: pad hold on the encoder's inputs by 50 ps. The flat timing of release 1.1's first top builds put the
 # ports' reference 40 to 50 ps earlier than the top's own session does, and s_axis_tuser and m_axis_tready
-# missed hold there by up to 3 ps in A and 5 ps in B.
+# missed hold there by up to 3 ps in A and 5 ps in B. At 909 ps the top has no setup left on m_axis_tready's
+# net to pay for the pad (14.0 ps at sign-off in the first build), so the output partition pads the ready's
+# branches inside instead.
 INPUT_HOLD_PAD = 50
-INPUT_HOLD_PORTS = s_axis_* m_axis_tready
+INPUT_HOLD_PORTS = s_axis_*
+
+# Repair: keep 20 ps of setup in hand. At 909 ps the flow read +1.6 ps on u_queue's path from gold_pending
+# into lane_start_pos, 28 cells, where sign-off read -3.8 ps.
+SETUP_MARGIN = 20
 
 # Repair: the mapper port's outputs stand beside u_output, where the B ECO can add no repeater, so the flow
 # holds them to 80 ps against the B stepping's 90 (the B ECO left m_axis_tdata[16] at 95 ps without this)
