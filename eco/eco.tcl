@@ -185,6 +185,12 @@ proc eco_round {round} {
   set_clock_uncertainty -hold [expr {$::env(HOLD_UNCERTAINTY) + $::env(ECO_HOLD_MARGIN)}] [all_clocks]
   repair_timing -hold -hold_margin -0.1 -skip_cell_moves -skip_pin_swap -skip_gate_cloning
   set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY) [all_clocks]
+
+  # Time the ports that the level pads as the top sees them, and give their branches that miss hold a
+  # delay buffer each, as the flow does
+  pad_input_hold 1
+  delay_port_branches
+  pad_input_hold 0
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 
   # Win back setup that the buffers took. On the lane of the first spare build, slew buffers on a macro's
