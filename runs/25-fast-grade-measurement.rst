@@ -1,6 +1,6 @@
-=========================================
+===========================================
 Release 1.7: release 1.6 measured at 909 ps
-=========================================
+===========================================
 
 Release 1.7 sells the subsystem in a second speed grade, 1.1 GHz, from the same layouts as the 1.0 GHz
 grade. Before any change to the design, release 1.6's RTL was built at the faster grade's period and its
