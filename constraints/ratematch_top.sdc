@@ -114,8 +114,8 @@ budget_inputs $core [expr {$clk_period / 2.0}] [get_ports {scan_en test_mode}]
 
 # Scan paths outside shift mode
 # Scan data moves only while scan_en is high, at the shift period, and shift mode times these ports at that
-# period, so the core chains' ports get the ten core cycles of one shift period. The pclk chain runs at
-# the shift period already.
+# period, so the core chains' ports get ten core cycles, one shift period at 1.0 GHz and 9.09 ns at
+# 1.1 GHz, which lies within it. The pclk chain runs at the shift period already.
 if {$mode ne "shift"} {
   # Give the paths from the core chains' scan inputs ten core cycles
   set_multicycle_path -setup 10 -from [get_ports $core_scan_in]

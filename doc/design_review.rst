@@ -27,7 +27,13 @@ with two BUFx4 in every spare group. Findings RV9-1 to RV9-7 are from a review
 of the register-file clock gates of release 1.6 by a reviewer who had no part
 in them, who read the plan beside the requirements and the specification
 before the RTL was written, and worked its cases with the Liberty files and
-release 1.5's reports. No independent review has covered C-1 to C-4 and C-6.
+release 1.5's reports. Findings RV10-1 to RV10-8 are from a review of the
+1.1 GHz speed grade of release 1.7 (its specification text, the constraints,
+the fast configurations and the output partition's timing of the mapper's
+ready) by a reviewer who had no part in them, who recomputed the budgets at
+both periods and read the run records of the measurement and the closure.
+Release 1.7 changed no RTL. No independent review has covered C-1 to C-4 and
+C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -761,6 +767,83 @@ run has not been made.
      - Reading of the specification
      - closed
 
+   * - RV10-1
+     - medium
+     - The output partition is signed off with the ready at 550 ps outside
+       and a minimum of 0, but its repair sees the ready 46 ps later and
+       45 ps earlier, as the top does. The partition's own sign-off therefore
+       does not see the ready's real hold, which flat timing read 34 to 44 ps
+       worse.
+     - The specification (section Partition budgets) says that the partition
+       is signed off against the 550 ps budget and that the ready's real setup
+       and hold are judged by the top's sign-off and the flat timing checks,
+       at both grades and every stepping. The constraints were not changed.
+     - Flat timing checks at 909 and 1000 ps on A, B and C in the release run
+     - closed
+   * - RV10-2
+     - medium
+     - The late value of the ready (46 ps) is the least of the losses
+       measured (46 to 60 ps), and a branch's delay buffer may take all the
+       setup room that the step leaves (24 ps for a 24 ps buffer). The loss
+       moved by 66.6 ps with one change of the lane's tree.
+     - None in this release. The top's sign-off at both grades judges the
+       ready's setup, and the release run's figure stands in the run record.
+       An own check of the top's loss against the repair's value was not
+       written.
+     - Top sign-off at both grades in the release run
+     - open
+   * - RV10-3
+     - medium
+     - A grade named in the environment (``CORE_PERIOD=1000 make lane-gds``)
+       built every stage at 1000 ps, and a later build at 909 ps rebuilt
+       nothing, because no stamp counted the grade.
+     - The synthesis and ECO stamps count ``CORE_PERIOD``, so a build at
+       another grade is redone, and the hand-off builds missing layouts with
+       it empty.
+     - Reading of the stamps
+     - closed
+   * - RV10-4
+     - medium
+     - The specification said that every level is signed off at both grades,
+       but only the shipping stepping has 1.1 GHz configurations.
+     - The specification and the integration notes say which steppings are
+       signed off at which grade, and that the flat timing checks judge A, B
+       and C at both.
+     - Reading of the specification
+     - closed
+   * - RV10-5
+     - low
+     - The branch buffers' setup room is read on paths from the port only,
+       while the buffer delays every path into its register's data pin.
+     - None. Every other path into those pins had at least 75 ps of setup in
+       the build that the review read.
+     - Top and output sign-off in the release run
+     - open
+   * - RV10-6
+     - low
+     - The reason for the multicycle of 10 on the core chains' scan ports
+       said that ten core cycles are one shift period, which is 9.09 ns at
+       909 ps.
+     - The reason in the constraints and in the specification's exceptions
+       table now gives both grades.
+     - Reading of the constraints
+     - closed
+   * - RV10-7
+     - low
+     - The integration notes gave 454 ps for half the 909 ps period where the
+       constraints give 454.5 ps, and counted the time left inside before the
+       uncertainty in the table and after it in the text.
+     - Both corrected in the integration notes.
+     - Reading of the integration notes
+     - closed
+   * - RV10-8
+     - low
+     - CI runs the early sign-off only on the 1.0 GHz configurations, so a
+       fault in the 909 ps budgets shows only in ``make signoff``.
+     - None in this release, to keep CI near 20 minutes.
+     - The 1.1 GHz configurations in the release run
+     - open
+
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
 512 words), k0, the LTE null geometry, the NR filler range, the pointer
@@ -792,6 +875,14 @@ layers M7 to M9 and V6 to V8 are kept. The run was made on the rebuilt top's
 final A layout, since its B layout had not been written. The spares are fixed,
 and the top's B change added 4 cells in the last build, so the B layout holds
 the same groups.
+
+The review of the 1.1 GHz grade found these consistent: the partition split at
+both periods (370, 180 and 420 ps at 1000 ps, and 327, 180 and 372 ps at
+909 ps) in the specification, the grade's constraints and the fast
+configurations, the mapper port's 550 ps at both grades with 420 and 329 ps
+left inside, the half-period budgets, the crossing bound of one core period,
+the 1.0 GHz configurations' period, the fast limits' rates (35.2 and
+70.4 Gb/s), and the measurement's figures in the specification.
 
 Bench changes for the C stepping
 ================================

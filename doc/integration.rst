@@ -32,8 +32,9 @@ on ``pclk`` and every other chain on ``clk``.
 Speed grades
 ------------
 
-The layouts are built for a ``clk`` period of 909 ps and are signed off at
-both grades. Each part is sold at one grade, and you build and time the SoC
+The layouts are built for a ``clk`` period of 909 ps. The shipping stepping,
+the C top with the B partitions, is signed off at both grades, and the A and
+B steppings at 1.0 GHz. Each part is sold at one grade, and you build and time the SoC
 at that grade's period. Only the functional ``clk`` period changes with the
 grade. ``pclk`` runs at 100 MHz and the scan shift period is 10 ns at both.
 The hand-off files name the grade as ``1g0`` or ``1g1``.
@@ -165,7 +166,7 @@ section Timing exceptions). In ``shift`` every top port budget is half the
        ``scan_out[19:0]``
      - ``clk``
      - 500 ps
-     - 454 ps
+     - 454.5 ps
    * - ``presetn``, ``scan_in[20]``, ``scan_out[20]``
      - ``pclk``
      - 5 ns
@@ -230,7 +231,7 @@ with 5 fF. The hand-off constraints of each partition
 (``ratematch_lane_func_1g0.sdc``, ``ratematch_lane_func_1g1.sdc`` and the
 others) are these budgets, with the register that they count from named.
 
-.. list-table:: Partition port budgets in ``func``, both steppings (delay outside, left inside)
+.. list-table:: Partition port budgets in ``func``, both steppings (delay outside, and the period left inside before the 30 ps of setup uncertainty)
    :header-rows: 1
    :widths: 18 40 10 16 16
 
@@ -286,8 +287,8 @@ others) are these budgets, with the register that they count from named.
 
 The mapper ports of ``ratematch_output`` keep 550 ps outside at both grades,
 the mapper's 500 ps and 50 ps for the top's wire to the east edge. At 1.1 GHz
-``m_axis_tready`` therefore leaves 329 ps for its fanout to the port stage's
-load enable, against 420 ps at 1.0 GHz.
+``m_axis_tready`` therefore leaves 329 ps, after the setup uncertainty, for
+its fanout to the port stage's load enable, against 420 ps at 1.0 GHz.
 
 In ``shift`` the period is 10 ns, and the other budgets keep their 1.1 GHz
 values (see `Hand-off`_).

@@ -84,7 +84,7 @@ eco_layout = $(A_DIR)/final.$(if $(PARTITIONS),def,odb)
 $(ECO_DIR)/eco.stamp: a_database $(if $(PARTITIONS),partitions) FORCE | $(ECO_DIR) $(ECO_LOGS) $(ECO_REPORTS)
 	@$(STAMP) $@ $(eco_layout) $(ECO_SCRIPTS) $(A_SDC) $(B_SDC) constraints/grade.tcl $(EXTRACTION_RULES) \
 	  $(if $(PARTITIONS),$(B_BLOCK_LEFS) $(B_BLOCK_LIBS) $(B_BLOCK_FAST_LIBS)) -- $(HOLD_UNCERTAINTY) $(DATA_SLEW_LIMIT) \
-	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) \
+	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) $(CORE_PERIOD) \
 	  $(ECO_PORT_LOAD) $(ECO_PORT_LOAD_PORTS) $(INPUT_HOLD_PAD) $(INPUT_HOLD_MAX) $(INPUT_HOLD_PORTS) $(BRANCH_HOLD_PORTS) \
 	  $(BRANCH_HOLD_BUFFER) $(BRANCH_SETUP_ROOM)
 

@@ -19,14 +19,15 @@ HANDOFF_BUILD_GRADE = 1g1
 
 # Routed databases of each stepping, with final.odb, .v, .spef, .gds and the partitions' views/ in
 # LAYOUT_S/LEVEL, and the command that builds them all: A from the flow, B from the timing ECO, and C, whose
-# top alone changes, from the metal-only change on the B top. Each is built at the 1.1 GHz grade even where
-# the caller's shell sets CORE_PERIOD.
+# top alone changes, from the metal-only change on the B top. Each is built with CORE_PERIOD empty, so at
+# the constraints' own 1.1 GHz grade and with the stamps of make signoff, even where the caller's shell sets
+# CORE_PERIOD.
 LAYOUT_a = build/flow
 LAYOUT_b = build/eco
 LAYOUT_c = build/eco
-LAYOUT_BUILD_a = $(MAKE) top-gds CORE_PERIOD=$(grade_period_$(HANDOFF_BUILD_GRADE))
-LAYOUT_BUILD_b = $(MAKE) eco CORE_PERIOD=$(grade_period_$(HANDOFF_BUILD_GRADE))
-LAYOUT_BUILD_c = $(MAKE) top-eco-c CORE_PERIOD=$(grade_period_$(HANDOFF_BUILD_GRADE))
+LAYOUT_BUILD_a = $(MAKE) top-gds CORE_PERIOD=
+LAYOUT_BUILD_b = $(MAKE) eco CORE_PERIOD=
+LAYOUT_BUILD_c = $(MAKE) top-eco-c CORE_PERIOD=
 levels_a = $(HANDOFF_LEVELS)
 levels_b = $(HANDOFF_LEVELS)
 levels_c = ratematch_top

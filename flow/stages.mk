@@ -14,6 +14,8 @@ FLOW_DIR = flow
 SDC_FILE = constraints/$(DESIGN).sdc
 # The speed grade's period and partition budgets, which every level's constraints read
 GRADE_TCL = constraints/grade.tcl
+# A grade named in the environment changes the build, so the stamps count it
+CORE_PERIOD ?=
 SYNTH_NETLIST = $(RESULTS_DIR)/1_synth/netlist.v
 PLAN_JSON = $(RESULTS_DIR)/plan.json
 PLAN_TCL = $(RESULTS_DIR)/plan.tcl
@@ -65,7 +67,7 @@ $(RESULTS_DIR) $(REPORTS_DIR) $(LOG_DIR):
 
 # Synthesis
 $(RESULTS_DIR)/1_synth.stamp: FORCE | $(RESULTS_DIR)
-	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(GRADE_TCL) $(SYNTHESIS_SCRIPT) -- $(DESIGN) $(VT) $(SYNTH_DONT_USE_CELLS) \
+	@$(STAMP) $@ $(RTL_FILES) $(SDC_FILE) $(GRADE_TCL) $(SYNTHESIS_SCRIPT) -- $(DESIGN) $(VT) $(SYNTH_DONT_USE_CELLS) $(CORE_PERIOD) \
 	  $(BLACKBOXES) $(RTL_PARAMETERS) $(RTL_DEFINES) $(KEEP_CELLS) $(CLOCK_GATE_CELL) $(CLOCK_GATE_MIN_BITS)
 
 $(SYNTH_NETLIST): $(RESULTS_DIR)/1_synth.stamp | $(LOG_DIR)
