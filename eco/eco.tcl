@@ -168,6 +168,36 @@ proc legalize_changes {start} {
   return $held
 }
 
+# Where no delay buffer fits on a padded port's branch, give the branch's own buffer the slower threshold of
+# BRANCH_SWAP_BUFFER while its setup keeps BRANCH_SWAP_ROOM ps, one step of about 1.5 ps at the fast corner
+proc slow_port_branches {} {
+  if {$::env(BRANCH_HOLD_PORTS) eq "" || $::env(BRANCH_SWAP_BUFFER) eq ""} {
+    return
+  }
+  set ports [get_ports $::env(BRANCH_HOLD_PORTS)]
+  set slower [[ord::get_db] findMaster $::env(BRANCH_SWAP_BUFFER)]
+  set swapped 0
+  foreach path_end [find_timing_paths -from $ports -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+    -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    set setup [find_timing_paths -from $ports -to $pin -path_delay max]
+    if {![llength $setup] || [get_property [lindex $setup 0] slack] < $::env(BRANCH_SWAP_ROOM)} {
+      continue
+    }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![string match branch_hold* $name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] eq $::env(BRANCH_HOLD_BUFFER)} {
+      $inst swapMaster $slower
+      incr swapped
+    }
+  }
+  puts "repair: $swapped delay buffers on the branches of $::env(BRANCH_HOLD_PORTS) given $::env(BRANCH_SWAP_BUFFER)"
+}
+
 # One round of the ECO: repair, legalize the new and resized cells alone, route again what changed, and
 # time the result on extracted wires
 proc eco_round {round} {
@@ -190,6 +220,7 @@ proc eco_round {round} {
   # delay buffer each, as the flow does
   pad_input_hold 1
   delay_port_branches
+  slow_port_branches
   pad_input_hold 0
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 

@@ -60,7 +60,8 @@ LAYOUT_ENV = FLOW_DIR=flow DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LE
   ECO_ROUNDS=$(ECO_ROUNDS) RUN_EXTRACTION="$(RUN_EXTRACTION)" EXTRACTION_RULES=$(EXTRACTION_RULES) \
   CUT_RESISTANCE="$(CUT_RESISTANCE)" ECO_PORT_LOAD="$(ECO_PORT_LOAD)" ECO_PORT_LOAD_PORTS="$(ECO_PORT_LOAD_PORTS)" \
   INPUT_HOLD_PAD="$(INPUT_HOLD_PAD)" INPUT_HOLD_MAX="$(INPUT_HOLD_MAX)" INPUT_HOLD_PORTS="$(INPUT_HOLD_PORTS)" \
-  BRANCH_HOLD_PORTS="$(BRANCH_HOLD_PORTS)" BRANCH_HOLD_BUFFER=$(BRANCH_HOLD_BUFFER) BRANCH_SETUP_ROOM=$(BRANCH_SETUP_ROOM)
+  BRANCH_HOLD_PORTS="$(BRANCH_HOLD_PORTS)" BRANCH_HOLD_BUFFER=$(BRANCH_HOLD_BUFFER) BRANCH_SETUP_ROOM=$(BRANCH_SETUP_ROOM) \
+  BRANCH_SWAP_BUFFER=$(ECO_BRANCH_SWAP_BUFFER) BRANCH_SWAP_ROOM=$(ECO_BRANCH_SWAP_ROOM)
 
 .PHONY: a_database partitions measure eco views gds compare compare_bad equivalence slew_compare FORCE
 
@@ -86,7 +87,7 @@ $(ECO_DIR)/eco.stamp: a_database $(if $(PARTITIONS),partitions) FORCE | $(ECO_DI
 	  $(if $(PARTITIONS),$(B_BLOCK_LEFS) $(B_BLOCK_LIBS) $(B_BLOCK_FAST_LIBS)) -- $(HOLD_UNCERTAINTY) $(DATA_SLEW_LIMIT) \
 	  $(ECO_HOLD_MARGIN) $(ECO_SLEW_MARGIN) $(ECO_SETUP_MARGIN) $(ECO_ROUNDS) $(DONT_USE_CELLS) $(FILL_CELLS) $(CUT_RESISTANCE) $(CORE_PERIOD) \
 	  $(ECO_PORT_LOAD) $(ECO_PORT_LOAD_PORTS) $(INPUT_HOLD_PAD) $(INPUT_HOLD_MAX) $(INPUT_HOLD_PORTS) $(BRANCH_HOLD_PORTS) \
-	  $(BRANCH_HOLD_BUFFER) $(BRANCH_SETUP_ROOM)
+	  $(BRANCH_HOLD_BUFFER) $(BRANCH_SETUP_ROOM) $(ECO_BRANCH_SWAP_BUFFER) $(ECO_BRANCH_SWAP_ROOM)
 
 $(ECO_DIR)/final.odb: $(ECO_DIR)/eco.stamp
 	rm -f $@
