@@ -123,6 +123,15 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 112    ratematch_output    release 1.6, B    +123.4    0         +6.2      0          0      2,120        24-release-1-6-signoff.rst
 113    ratematch_top       release 1.6, B    +23.3     0         +10.3     0          0      3,348        24-release-1-6-signoff.rst
 114    ratematch_top       release 1.6, C    +23.2     0         +10.4     0          0      3,348        24-release-1-6-signoff.rst
+115    ratematch_lane      909 ps, measured  -4.6      -4.6      +13.7     758        0      9,154        25-fast-grade-measurement.rst
+116    ratematch_output    909 ps, measured  +71.6     0         +14.0     0          0      2,165        25-fast-grade-measurement.rst
+117    ratematch_top       909 ps, measured  +20.3     -38.7     +14.8     1,511      0      3,403        25-fast-grade-measurement.rst
+118    ratematch_lane      909, LVT gates    +6.4      0         +13.6     1,450      0      9,316        26-fast-grade-closure.rst
+119    ratematch_top       909, attempt 1    +13.2     0         -2.9      301        0      3,565        26-fast-grade-closure.rst
+120    ratematch_top       909, attempt 2    (-15.2)   n/a       (+14.0)   n/a        0      n/a          26-fast-grade-closure.rst
+121    ratematch_top       909, attempt 3    +21.6     0         +0.1      1,411      0      n/a          26-fast-grade-closure.rst
+122    ratematch_top       909, attempt 4    -3.8      -68.2     +14.4     885        0      n/a          26-fast-grade-closure.rst
+123    ratematch_top       909, attempt 5    +10.3     0         +14.6     1,328      0      3,476        26-fast-grade-closure.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -165,3 +174,7 @@ flow's. Run 103 keeps release 1.5's 50 um bound in the lane's tree, run 106 drop
 are the top on each. Run 105 moved the top's clock gates to their registers and was taken back.
 Runs 108 to 114 are the one ``make signoff`` of release 1.6, at commit ``34c9a98``, with sign-off's slack;
 B and C hold carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.
+Runs 115 to 123 build release 1.6's RTL at 909 ps and close it there, with sign-off's slack at 909 ps
+(``--only slack,clocks,electrical``) and global routing's overflow as in runs 64 to 72. Run 117's TNS is the
+lane view's minimum period, in the only item that failed. Run 120 gives the flow's figures in brackets,
+since it was taken back before sign-off, and the areas of runs 120 to 122 were not kept.
