@@ -123,12 +123,13 @@ equivalence programs that `tools/README.rst` names with their versions.
 | Command | What it does |
 |---|---|
 | `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
-| `make signoff` | rebuilds the three steppings from an empty build folder, runs the sign-off command on all seven configurations and the own checks of each stepping (`RECORD=--record` writes `runs/signoff.csv`) |
+| `make signoff` | rebuilds the three steppings from an empty build folder, runs the sign-off command on all ten configurations (seven at 1.0 GHz, three of the shipping stepping at 1.1 GHz) and the own checks of each stepping at both grades (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
 | `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
 | `make top-eco-c` | the C stepping's top from the B top's routed database, and the C RTL's synthesis for its sign-off |
-| `make handoff` (and `handoff-a`, `handoff-b`, `handoff-c`) | the hand-off views of the three steppings in `build/handoff/`, the typical timing views with the power of the stepping's sign-off run, so after `make signoff` (see the integration notes, section Hand-off) |
-| `make own-checks`, `make eco-checks`, `make eco-checks-c`, `make own-spares-b`, `make own-ir`, `make own-ir-b` | the own checks of each stepping; each has a `-bad` target that must fail |
+| `make handoff` (and `handoff-a`, `handoff-b`, `handoff-c`) | the hand-off views of the three steppings in `build/handoff/`, with the functional constraints of each grade (`_func_1g0.sdc`, `_func_1g1.sdc`) and the typical timing views with the power of the stepping's sign-off run at each grade (`_typical_1g0.lib`, and `_typical_1g1.lib` for the shipping levels), so after `make signoff` (see the integration notes, section Hand-off) |
+| `make own-checks`, `make eco-checks`, `make eco-checks-c`, `make own-spares-b`, `make own-ir`, `make own-ir-b`, `make own-ir-fast` | the own checks of each stepping, the timing ones at both grades (`own-flat-timing` at 1000 ps and `own-flat-timing-fast` at 909 ps, and alike for B, C and the C change's new paths); each has a `-bad` target that must fail |
+| `make -f scripts/checks.mk path-groups` | the setup paths of every level at global route and once routed, and of the flat design, by path group (`path-groups-bad` must fail) |
 | `make base-equivalence` | proves that A and B keep release 1.4's and 1.5's function against their RTL, taken from the history: the top's netlist, the lane's netlist with its macro clock gates taken out, and the gated SRAM wrapper (its `-bad` target must fail each proof once) |
 | `make -f scripts/checks.mk power-breakdown` | a partition's power by group, class of cell and unit, with each macro's reads, writes and clock pins, from a sign-off run (`POWER_RUN=build/signoff/NAME`) |
 | `make -f scripts/checks.mk clock-path`, `data-slew`, `hold-groups` | traces of the flat clock path of the latest register, of a level's worst data slew and of its hold buffers by the paths that they pad, on any build folder (`TRACE_BUILD=...`) |
