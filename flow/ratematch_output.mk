@@ -51,11 +51,11 @@ BRANCH_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 BRANCH_SETUP_ROOM = 24
 
 # B ECO: where no buffer fits, give a branch's delay buffer the regular threshold while its setup in the
-# view above keeps 5 ps. B's 10 ps of hold uncertainty left flat hold into g_lane[2].u_packer.word_valid at
-# -0.8 ps, with 5.3 ps of that setup and +13.6 ps of the top's own setup on the ready; the slower buffer
+# view above stays positive. B's 10 ps of hold uncertainty left flat hold into g_lane[2].u_packer.word_valid
+# at -0.8 ps, with 3.8 ps of that setup and +13.6 ps of the top's own setup on the ready; the slower buffer
 # adds about 1.5 ps at the fast corner and 6 ps at the slow one.
 ECO_BRANCH_SWAP_BUFFER = BUFx2_ASAP7_75t_R
-ECO_BRANCH_SWAP_ROOM = 5
+ECO_BRANCH_SWAP_ROOM = 0
 
 # Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
 PICTURE_WIDTH = 260
