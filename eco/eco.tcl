@@ -181,11 +181,14 @@ proc slow_port_branches {} {
     -slack_max 0] {
     set pin [get_property $path_end endpoint]
     set setup [find_timing_paths -from $ports -to $pin -path_delay max]
-    if {![llength $setup] || [get_property [lindex $setup 0] slack] < $::env(BRANCH_SWAP_ROOM)} {
-      continue
-    }
+    set room [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : ""}]
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     set name [get_full_name [get_cells -of_objects $driver]]
+    puts [format "repair: %s misses hold by %.1f ps, setup %s ps, driven by %s" [get_full_name $pin] \
+      [get_property $path_end slack] $room $name]
+    if {$room eq "" || $room < $::env(BRANCH_SWAP_ROOM)} {
+      continue
+    }
     if {![string match branch_hold* $name]} {
       continue
     }

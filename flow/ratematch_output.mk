@@ -51,11 +51,13 @@ BRANCH_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 BRANCH_SETUP_ROOM = 24
 
 # B ECO: where no buffer fits, give a branch's delay buffer the regular threshold while its setup in the
-# view above stays positive. B's 10 ps of hold uncertainty left flat hold into g_lane[2].u_packer.word_valid
-# at -0.8 ps, with 3.8 ps of that setup and +13.6 ps of the top's own setup on the ready; the slower buffer
-# adds about 1.5 ps at the fast corner and 6 ps at the slow one.
+# view above keeps -30 ps in the ECO's own session. B's 10 ps of hold uncertainty left flat hold into
+# g_lane[2].u_packer.word_valid at -0.8 ps, and the top's own setup on the ready was +13.6 ps. The ECO's
+# session, on the wires of its routing round, reads that branch's setup in the padded view at -26.0 ps where
+# the extracted B layout reads +3.8 ps. The slower buffer adds about 1.5 ps at the fast corner and 6 ps at
+# the slow one.
 ECO_BRANCH_SWAP_BUFFER = BUFx2_ASAP7_75t_R
-ECO_BRANCH_SWAP_ROOM = 0
+ECO_BRANCH_SWAP_ROOM = -30
 
 # Pictures of the placed and routed partition, which stands upright and narrow, in pixels across
 PICTURE_WIDTH = 260
