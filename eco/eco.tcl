@@ -228,8 +228,10 @@ proc eco_round {round} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -match_cell_footprint
 
   # Win back setup that the buffers took. On the lane of the first spare build, slew buffers on a macro's
-  # write data took a path to -75.7 ps.
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning
+  # write data took a path to -75.7 ps. Size no cell down: at 909 ps the top's repair of the ready's last
+  # 8 ps sized 80 cells down and left u_queue's paths into lane_start_pos at -0.5 ps at sign-off.
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_cell_moves -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down
 
   # Legalize the new and resized cells against the A layout. A resized cell that has no room where it stands
   # is put back as it was in A and held, and its net is buffered instead, so that no cell of A moves.
