@@ -315,7 +315,7 @@ judge the same layouts with ``clk`` at 909 ps (``ratematch_lane_fast``,
 macro's typical view alone, which charges every clock edge, so they are
 estimates.
 
-.. list-table:: Power of the shipping stepping at each grade, to be filled from the release run
+.. list-table:: Power of the shipping stepping at each grade, release 1.7's release run
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -324,16 +324,16 @@ estimates.
      - 1.1 GHz
      - Limit
    * - ``ratematch_lane``, B
-     - measured in the release run
-     - measured in the release run
+     - 42.55 mW
+     - 43.48 mW
      - 60 mW
    * - ``ratematch_output``, B
-     - measured in the release run
-     - measured in the release run
+     - 3.18 mW
+     - 3.53 mW
      - none of its own
    * - ``ratematch_top``, C, all levels
-     - measured in the release run
-     - measured in the release run
+     - 177.02 mW
+     - 181.52 mW
      - 250 mW
 
 The shipping levels' typical timing views carry each grade's figure in a file

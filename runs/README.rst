@@ -132,6 +132,16 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 121    ratematch_top       909, attempt 3    +21.6     0         +0.1      1,411      0      n/a          26-fast-grade-closure.rst
 122    ratematch_top       909, attempt 4    -3.8      -68.2     +14.4     885        0      n/a          26-fast-grade-closure.rst
 123    ratematch_top       909, attempt 5    +10.3     0         +14.6     1,328      0      3,476        26-fast-grade-closure.rst
+124    ratematch_lane      release 1.7, A    +97.4     0         +13.6     1,450      0      9,228        27-release-1-7-signoff.rst
+125    ratematch_output    release 1.7, A    +140.8    0         +6.9      0          0      2,128        27-release-1-7-signoff.rst
+126    ratematch_top       release 1.7, A    +101.3    0         +14.6     1,328      0      3,383        27-release-1-7-signoff.rst
+127    ratematch_lane      release 1.7, B    +98.7     0         +8.6      0          0      9,229        27-release-1-7-signoff.rst
+128    ratematch_output    release 1.7, B    +134.1    0         +5.4      0          0      2,129        27-release-1-7-signoff.rst
+129    ratematch_top       release 1.7, B    +100.2    0         +9.6      0          0      3,383        27-release-1-7-signoff.rst
+130    ratematch_top       release 1.7, C    +100.7    0         +9.6      0          0      3,383        27-release-1-7-signoff.rst
+131    ratematch_lane      1.7, B, 1.1 GHz   +7.7      0         +8.6      0          0      9,229        27-release-1-7-signoff.rst
+132    ratematch_output    1.7, B, 1.1 GHz   +43.1     0         +5.4      0          0      2,129        27-release-1-7-signoff.rst
+133    ratematch_top       1.7, C, 1.1 GHz   +9.7      0         +9.6      0          0      3,383        27-release-1-7-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -178,3 +188,6 @@ Runs 115 to 123 build release 1.6's RTL at 909 ps and close it there, with sign-
 (``--only slack,clocks,electrical``) and global routing's overflow as in runs 64 to 72. Run 117's TNS is the
 lane view's minimum period, in the only item that failed. Run 120 gives the flow's figures in brackets,
 since it was taken back before sign-off, and the areas of runs 120 to 122 were not kept.
+Runs 124 to 133 are the one ``make signoff`` of release 1.7, at commit ``4518cb1``, with sign-off's slack,
+at 1.0 GHz for runs 124 to 130 and at 1.1 GHz for runs 131 to 133 on the same B and C layouts; B and C hold
+carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.

@@ -1,98 +1,118 @@
 # Clavichord-RM downlink rate matcher
 
 The downlink LTE and NR rate-matching and scrambling subsystem of a 5G/LTE baseband SoC, built in
-ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). Coded blocks arrive from the channel encoder on a 64-bit
-AXI4-Stream, each behind a two-beat descriptor. Four lanes store one block each in eight 128 x 64
-register-file macros, select and interleave its bits as TS 36.212 and TS 38.212 require, and an output
-partition scrambles them with the block's Gold sequence and packs tagged 64-bit words for the
-modulation mapper. The design has three levels: `ratematch_top`, four `ratematch_lane` partitions and
-one `ratematch_output` partition.
+ASAP7 (SS, 0.63 V, 100 C) and sold in two speed grades from one silicon, 1.0 GHz and 1.1 GHz. Coded blocks
+arrive from the channel encoder on a 64-bit AXI4-Stream, each behind a two-beat descriptor. Four lanes
+store one block each in eight 128 x 64 register-file macros, select and interleave its bits as TS 36.212
+and TS 38.212 require, and an output partition scrambles them with the block's Gold sequence and packs
+tagged 64-bit words for the modulation mapper. The design has three levels: `ratematch_top`, four
+`ratematch_lane` partitions and one `ratematch_output` partition.
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.6, whose design and scripts are those of commit `34c9a98`, where one `make signoff`
-from a clean clone rebuilt and judged three steppings (run record Release 1.6: sign-off of three steppings). It lowers the
-power on the sign-off workload: each lane's eight register-file macros are clocked only in the cycles that
-read or write them, through a clock gate in front of each macro clock pin (specification,
-section Register-file clock gates). A lane draws 42.51 mW against release 1.5's 84.75 mW, and the
-subsystem 177.79 mW against 345.85 mW (run record Release 1.6: lane power recovery). The lane's clock tree lost its
-50 um buffer bound, which cut its hold buffers and brought the flat clock insertion back to 520.1 ps.
-The function, the ports, the registers and `ID` are release 1.5's at every stepping, so `ID` does not tell
-the two releases apart. Release 1.5 rebuilds from commit `6e7e834`. Main differs from commit `34c9a98`
-in its records and in one later fix to the C change's script, which fixes the order in which it picks
-repeaters and writes the release run's change (run record Release 1.5: the C stepping's metal-only
-change, section Release 1.6).
+This is release 1.7, whose design and scripts are those of commit `4518cb1`, where one `make signoff`
+from a clean clone rebuilt three steppings and judged them in ten configurations, seven at 1.0 GHz and
+three at 1.1 GHz (run record Release 1.7: sign-off at two grades). It adds the 1.1 GHz grade: every level
+is built for a 909 ps core period, the shipping stepping (the C top with the B partitions) is signed off
+at both grades, and the A and B steppings at 1.0 GHz (specification, section Speed grades). No RTL
+changed, so the function, the ports, the registers and `ID` are release 1.6's, and `ID` does not tell the
+grades or the two releases apart. Release 1.6 rebuilds from commit `34c9a98`.
 
-The three steppings are as in release 1.5. A is the first, B the hold and transition ECO on A's routed
-layouts, and C the metal-only change of B's top, which reads `ID` as 0x524D0101 and sets `STATUS` bit 5
-while the descriptor queue is full. Every level carries its spare groups, and the low byte of `ID` is a
-metal revision driven by tie cells. C was made again on this release's B top and remakes the masks
-M1, V1, M2, V2, M3, V3, M4, V4, M5, V5 and M6 (run record Release 1.5: the C stepping's metal-only
-change, section Release 1.6). `make base-equivalence` proves that A and B
-keep release 1.4's and 1.5's function: the top's netlist against the release's RTL, the lane's netlist with
-its macro clock gates taken out, and the gated SRAM wrapper against the release's around the macro model
-(specification, section Equivalence with earlier releases). Main's RTL, specification, model and
-benches describe the C stepping, and the flow builds A and B with the define `RM_STEPPING_AB`
-(integration notes, section C stepping).
+Release 1.6's RTL, built at 909 ps, failed only the enable of one clock gate that synthesis inferred in the
+lane, by 4.6 ps (run record Release 1.7: release 1.6 measured at 909 ps). The lane's inferred gates are now
+low-threshold cells. The lane's new clock tree then moved the top's reference for its ports, and the
+mapper's ready, `m_axis_tready`, had too narrow a window for its hold and setup at the top. The output
+partition's repair now times the ready as the top sees it and gives each of its branches a delay buffer
+of its own, the top keeps 20 ps of setup in hand, and the B ECO may slow a branch's buffer and sizes no
+cell down (run record Release 1.7: closing every level at 909 ps). The partitions' port budgets at 909 ps
+keep the top's 180 ps and shrink the partitions' shares in proportion (specification, section Partition
+budgets).
 
-The lane and the output partition give SIGNOFF PASS at both steppings, and the tops at A, B and C pass
-every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). The lane draws 42.51 mW against
-the specification's 60 mW and the subsystem 177.79 mW against 250 mW, and the sign-off command's `goals`
-check passes both. Every own check passed at every stepping in the release run.
+At 1.0 GHz the lane and the output partition give SIGNOFF PASS at A and B, and the tops at A, B and C pass
+every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). At 1.1 GHz `ratematch_lane_fast`
+and `ratematch_output_fast` give SIGNOFF PASS, and `ratematch_top_fast` passes every check but its `ir`
+row. A lane draws 42.55 mW at 1.0 GHz and 43.48 mW at 1.1 GHz against the specification's 60 mW, and the
+subsystem 177.02 mW and 181.52 mW against 250 mW. Every own check passed at both grades in the release run.
+Three of the ten sign-off runs were started again by hand in the same build folder, one after the kernel
+killed it for memory and two after the disk filled (run record Release 1.7: sign-off at two grades).
 
-What remains open: the top's three `tool:` drop rows, where the sign-off command reads 2.33% VDD and
-2.42% VSS with each partition's current at its centre and the project's own check, which spreads it
-over the partitions' straps, reads 0.79% and 0.83% against 2%; the channel's congestion at
-global route, 1,003 tracks used from the router's reserve (RV7-3), which detailed routing clears;
-two review findings on the lane bench, RV6-4 (no number in the specification for the idle cycles at a
-change between a packed block and another kind) and RV6-7 (the lane bench runs only on a two-state
-simulator); the bounds in the lane bench that leave one cycle on the RTL (NR ingest to first read, 7 of 8
-cycles, and NR data behind a turbo block, 10 of 11); no analysis of the top with the SoC's bump positions;
-and the power figures, which rest on the macro's typical view, which charges every clock edge. The review
-of the clock gates (RV9-1 to RV9-7) is closed.
+What remains open: the four top `tool:` drop rows, where the sign-off command reads 2.33% VDD and 2.43% VSS at 1.0 GHz
+and 2.38% and 2.48% at 1.1 GHz with each partition's current at its centre, and the project's own check,
+which spreads it over the partitions' straps, reads 0.81% and 0.81%, and 0.89% and 0.90%, against 2%;
+the thin margins at 909 ps, flat hold of B and C at +0.1 ps on one branch of the mapper's ready and flat
+setup of A at +0.8 ps, and the late value of the ready in the output partition's repair, which is the
+least of the losses measured (RV10-2); the branch buffers' setup room read on paths from the port only
+(RV10-5); no early sign-off of the 1.1 GHz configurations in CI (RV10-8); the channel's congestion at
+global route, 1,328 tracks used from the router's reserve at the top and 1,450 in the lane, with no edge
+short of tracks (RV7-3); two review findings on the lane bench, RV6-4 (no number in the specification
+for the idle cycles at a change between a packed block and another kind) and RV6-7 (the lane bench runs
+only on a two-state simulator); the bounds in the lane bench that leave one cycle on the RTL (NR ingest to
+first read, 7 of 8 cycles, and NR data behind a turbo block, 10 of 11); no analysis of the top with the
+SoC's bump positions; and the power figures, which rest on the macro's typical view, which charges every
+clock edge.
 
-The subsystem places about 271,000 cells against the 125,000 that the plan estimated. The lane's
+The subsystem places about 289,000 cells against the 125,000 that the plan estimated. The lane's
 selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
 specification's levels table gives each level's synthesized and placed counts and their causes. No
 function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commit `34c9a98`: the sign-off command's reports of the seven
-configurations and the project's own checks in the same run (run record Release 1.6: sign-off of three
-steppings, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's routed layouts, and C
-the metal-only change of B's top, which uses the partitions' B layouts. Slack is the sign-off command's
-extracted timing with 5% derates (10% on the typical-only register-file macros, so macro paths are
-estimates). Bold marks a miss.
+All figures come from the release run at commit `4518cb1`: the sign-off command's reports of the ten
+configurations and the project's own checks in the same build folder (run record Release 1.7: sign-off at
+two grades, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's routed
+layouts, and C the metal-only change of B's top, which uses the partitions' B layouts. The shipping
+stepping is C. Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only
+register-file macros, so macro paths are estimates). Bold marks a miss.
+
+### 1.0 GHz grade
 
 | Target (specification) | Limit A / B, C | Lane A | Lane B | Output A | Output B | Top A | Top B | Top C |
 |---|---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | PASS | PASS | OPEN (`ir`, tool) | OPEN (`ir`, tool) | OPEN (`ir`, tool) |
 | `ID` | | | | | | 0x524D0100 | 0x524D0100 | 0x524D0101 |
-| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.51 mW | 42.51 mW | 3.23 mW | 3.23 mW | 177.79 mW, all levels | 177.79 mW | 177.79 mW |
-| Setup slack, slow corner, `func` | >= 0 | +45.8 ps | +45.9 ps | +123.3 ps | +123.4 ps | +23.0 ps | +23.3 ps | +23.2 ps |
-| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +12.6 ps | +7.6 ps | +11.2 ps | +6.2 ps | +15.3 ps | +10.3 ps | +10.4 ps |
-| Flat setup / hold across the levels (own check) | >= 0 | | | | | +19.8 / +12.5 ps | +28.9 / +7.6 ps | +28.9 / +7.6 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | | | 462.3 to 520.1 ps | 465.1 to 526.7 ps | the B tree |
-| Core clock skew, flat (own check) | <= 100 ps | | | | | 57.7 ps | 61.6 ps | the B tree |
-| Clock slew at every tree pin (own check) | <= 80 ps | 70.9 ps | 70.9 ps | 54.5 ps | 53.1 ps | 56.9 ps | 54.3 ps | the B tree |
-| Worst data slew | <= 120 / 90 ps | 99.3 ps | 84.7 ps | 76.2 ps | 76.2 ps | 72.4 ps (pin limit 113.6) | 63.1 ps (pin limit 72.0) | 63.1 ps (pin limit 72.0) |
+| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.55 mW | 42.55 mW | 3.18 mW | 3.18 mW | 177.02 mW, all levels | 177.02 mW | 177.02 mW |
+| Setup slack, slow corner, `func` | >= 0 | +97.4 ps | +98.7 ps | +140.8 ps | +134.1 ps | +101.3 ps | +100.2 ps | +100.7 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +13.6 ps | +8.6 ps | +6.9 ps | +5.4 ps | +14.6 ps | +9.6 ps | +9.6 ps |
+| Flat setup / hold across the levels (own check) | >= 0 | | | | | +91.8 / +8.7 ps | +98.4 / +0.1 ps | +98.4 / +0.1 ps |
+| Core clock insertion, flat (own check) | <= 595 ps | | | | | 555.9 ps | 561.8 ps | the B tree |
+| Core clock skew, flat (own check) | <= 100 ps | | | | | 63.8 ps | 63.4 ps | the B tree |
+| Clock slew at every tree pin (own check) | <= 80 ps | 72.9 ps | 72.9 ps | 64.7 ps | 64.9 ps | 60.6 ps | 62.1 ps | the B tree |
+| Worst data slew | <= 120 / 90 ps | 111.3 ps | 85.1 ps | 79.7 ps | 79.7 ps | 63.5 ps | 63.1 ps | 63.1 ps |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 2.45% | 2.45% | 2.00% | 2.00% | 3.81% | 3.81% | same as B |
-| Instances added plus moved by the ECO | <= 3% | | 0.03% | | 0.13% | | 0.00% (1 added) | 0 added, 0 moved |
-| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.32%, 17.4 um | same | 1.38%, 13.6 um | same | 1.81%, 21.4 um | same | 17 used |
-| Starting utilization (own check) | 52% / 58% | 51.6% | frozen | 58.0% | frozen | | | |
+| Hold buffers, share of cell area (own check) | < 8% | 3.31% | 3.31% | 2.53% | 2.53% | 4.20% | 4.20% | same as B |
+| Instances added plus moved by the ECO | <= 3% | | 0.00% (2 added) | | 0.09% | | 0.00% (1 resized) | 0 added, 0 moved |
+| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.23%, 17.6 um | same | 1.35%, 13.8 um | same | 1.79%, 21.6 um | same | 17 used |
+| Starting utilization (own check) | 52% / 58% | 51.7% | frozen | 58.0% | frozen | | | |
 | Top channel width (own check) | <= 12 um | | | | | 11.772 um | frozen | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.56% | 0.56% | 0.19% | 0.19% | **2.42%** (tool) | **2.42%** (tool) | **2.42%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | | | 0.79% / 0.83% | 0.79% / 0.83% | as B |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.38% | 0.38% | 0.32% | 0.32% | **2.43%** (tool) | **2.43%** (tool) | **2.43%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | | | 0.81% / 0.81% | 0.81% / 0.81% | as B |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass | pass |
 | Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% | 86.7% / 80% |
 | Line / branch coverage, the level's bench | 90% | 98.5% / 97.4% | same | 100% / 100% | same | 99.2% / 98.5% | same | 99.2% / 98.5% |
 | Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s | 32.0 Gb/s |
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s | 64.0 Gb/s |
 | First read to first word (latency and rate runs) | <= 15 + c cycles | | | | | 10 + c cycles (9 in short turbo blocks) | same RTL | same |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 59,570 | 59,586 | 11,616 | 11,631 | 21,272 | 21,273 | 21,273 |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 63,867 | 63,869 | 11,873 | 11,884 | 21,430 | 21,430 | 21,430 |
 | Die (um), release 1.4 outlines | top at most 97,000 um2, 1.8 to 2.2 | 185.328 x 100.98 | same | 21.168 x 160.38 | same | 442.8 x 218.16 (96,601 um2, 2.03) | same | same |
+
+### 1.1 GHz grade, the shipping stepping
+
+| Target (specification) | Limit | Lane B | Output B | Top C |
+|---|---|---|---|---|
+| Sign-off verdict | PASS | PASS | PASS | OPEN (`ir`, tool) |
+| Core period | 909 ps | 909 ps | 909 ps | 909 ps |
+| Power, the sign-off workload at 909 ps (TT) | lane 60 mW, subsystem 250 mW | 43.48 mW | 3.53 mW | 181.52 mW, all levels |
+| Setup slack, slow corner, `func` | >= 0 | +7.7 ps | +43.1 ps | +9.7 ps |
+| Hold slack, fast corner (uncertainty 10 ps) | >= 0 | +8.6 ps | +5.4 ps | +9.6 ps |
+| Flat setup / hold across the levels (own check, A and C) | >= 0 | | | A +0.8 / +8.7 ps, C +7.4 / +0.1 ps |
+| The C change's new paths, setup / hold (own check) | >= 0 | | | +110.0 / +65.9 ps |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.42% | 0.35% | **2.48%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | 0.89% / 0.90% |
+| Output rate, workload run | >= 35.2 Gb/s | | | 35.2 Gb/s |
+| LDPC ingest, workload run | >= 70.4 Gb/s | | | 70.4 Gb/s |
+
+Every other target of the 1.1 GHz grade is the 1.0 GHz grade's and is met on the same layouts as above.
 
 ## Layout of the repository
 
@@ -142,4 +162,4 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
 
 `build/` holds every result and is not committed. CI (`.ci/run`) runs `make test`, which passed on a
-clean clone of commit `9cfbb5c` with an empty HOME in 971 s, with the machine to itself.
+clean clone of commit `4518cb1` with an empty HOME in 938 s, while a sign-off run shared the machine.
