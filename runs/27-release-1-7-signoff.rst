@@ -13,16 +13,17 @@ Release run
 ``make signoff RECORD=--record THREADS=8`` ran from a clean clone of commit ``4518cb1`` with an empty build
 folder. It started at 11:39, rebuilt every level to GDS, the B stepping of every level and the C top by
 11:51, and started the six partition runs. Two faults of the machine, not of the design, then stopped
-three of the ten sign-off runs, and each was run again by hand in the same build folder with the same
+four of the ten sign-off runs, and each was run again by hand in the same build folder with the same
 command line (``signoff run -j N --record signoff/NAME.toml``):
 
 - ``ratematch_lane_b`` was killed by the kernel for want of memory at 11:54, while the working folder's
   checks and a CI run shared the machine. It ran again from 12:46 to 13:17.
-- The disk filled at about 13:25. ``ratematch_top_b``'s gate-level simulation stopped on it (``OSError:
+- The disk filled between 13:17 and 13:30. ``ratematch_top_b``'s gate-level simulation stopped on it (``OSError:
   [Errno 28] No space left on device``), and ``ratematch_top_fast``'s extracted typical parasitics were
   cut short, so that its ``ir`` check could not read them (``STA-1670 ... TT.spef line 507273, syntax
-  error``). Old build folders were deleted, and both runs were started again, ``ratematch_top_b`` at 13:31
-  and ``ratematch_top_fast`` at 13:47.
+  error``). ``ratematch_top_c`` ended at 14:04 with the same ``OSError`` from its own reporting. Old build
+  folders were deleted, and the three runs were started again, ``ratematch_top_b`` at 13:31,
+  ``ratematch_top_fast`` at 13:47 and ``ratematch_top_c`` at 14:07.
 
 Once ``make signoff``'s own sequence had been stopped for the first rerun, the remaining tops and the own
 checks (``make signoff-own-checks``) were started by hand in the same order. The run ended at 14:59, when the rerun of ``ratematch_top_c`` ended (200 minutes in all).

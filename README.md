@@ -33,8 +33,8 @@ every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). At 1.1
 and `ratematch_output_fast` give SIGNOFF PASS, and `ratematch_top_fast` passes every check but its `ir`
 row. A lane draws 42.55 mW at 1.0 GHz and 43.48 mW at 1.1 GHz against the specification's 60 mW, and the
 subsystem 177.02 mW and 181.52 mW against 250 mW. Every own check passed at both grades in the release run.
-Three of the ten sign-off runs were started again by hand in the same build folder, one after the kernel
-killed it for memory and two after the disk filled (run record Release 1.7: sign-off at two grades).
+Four of the ten sign-off runs were started again by hand in the same build folder, one after the kernel
+killed it for memory and three after the disk filled (run record Release 1.7: sign-off at two grades).
 
 What remains open: the four top `tool:` drop rows, where the sign-off command reads 2.33% VDD and 2.43% VSS at 1.0 GHz
 and 2.38% and 2.48% at 1.1 GHz with each partition's current at its centre, and the project's own check,
