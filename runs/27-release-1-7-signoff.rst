@@ -27,7 +27,10 @@ command line (``signoff run -j N --record signoff/NAME.toml``):
 
 Once ``make signoff``'s own sequence had been stopped for the first rerun, the remaining tops and the own
 checks (``make signoff-own-checks``) were started by hand in the same order. The run ended at 14:59, when the rerun of ``ratematch_top_c`` ended (200 minutes in all).
-The layouts were built once, in the release run's build phase, and every configuration judged them.
+The layouts were built once, in the release run's build phase, and every configuration judged them. The hand-off
+views of the three steppings were then built from the same build folder (``make handoff``, status 0):
+30 files for A, 32 for B and 11 for C, with each level's functional constraints at both grades and the
+shipping levels' typical views with each grade's power.
 
 =====================  =======  ========  =========================================================
 Configuration          Grade    Verdict   Open items
