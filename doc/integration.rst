@@ -36,7 +36,9 @@ The layouts are built for a ``clk`` period of 909 ps. The shipping stepping,
 the C top with the B partitions, is signed off at both grades, and the A and
 B steppings at 1.0 GHz. Each part is sold at one grade, and you build and time the SoC
 at that grade's period. Only the functional ``clk`` period changes with the
-grade. ``pclk`` runs at 100 MHz and the scan shift period is 10 ns at both.
+grade. ``pclk`` is timed at 100 MHz at both and may run slower, down to the
+frequency that the ``rst_n`` minimum covers (specification, section Minimum
+lengths). The scan shift period is 10 ns at both.
 The hand-off files name the grade as ``1g0`` or ``1g1``.
 
 .. list-table:: Speed grades
