@@ -187,7 +187,8 @@ Descriptor.
 
 ``s_axis_tready`` stays high from the first to the last data beat of an
 accepted NR block when no turbo block was accepted before it since the last
-core reset. It is low in these cases:
+core reset and no short block ahead of it is still being completed. It is low
+in these cases:
 
 .. list-table:: When ``s_axis_tready`` is low
    :header-rows: 1
@@ -212,6 +213,10 @@ core reset. It is low in these cases:
    * - NR block behind a turbo block
      - Low on a bounded number of cycles early in the block's data, as
        given below
+   * - Blocks behind a short NR block
+     - The top completes the short block with zero beats, one a cycle, and
+       the data of the blocks behind it wait for them. Low on at most as many
+       cycles as the short block lacks beats.
 
 NR blocks behind a turbo block
 ------------------------------
@@ -235,7 +240,7 @@ block's data can therefore be held by a turbo block in three ways:
 Only the first way needs the NR block to go to the lane that took the turbo
 block. R below is that of the last turbo block
 accepted before the NR block, or of the previous block of its own lane if
-that is a turbo block with the larger figure.
+that is a turbo block whose row gives the larger bound.
 
 .. list-table:: ``s_axis_tready`` low inside the data of an NR block behind a turbo block
    :header-rows: 1
