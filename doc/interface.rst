@@ -549,7 +549,8 @@ Steppings and metal revision).
    * - ``STATUS``
      - 4
      - 1 while the ingest is inside a block, from the first descriptor beat to
-       the last data beat
+       the last data beat of every block, dropped ones included. The bit
+       follows the port one ``clk`` cycle late.
    * - ``STATUS``
      - 5
      - 1 while every entry of the descriptor queue holds a descriptor, that is
@@ -957,8 +958,10 @@ Resets at the ports
 No port accepts a transfer while the logic behind it is in reset. A transfer
 that completes before a port's logic enters reset belongs to the traffic that
 the reset discards. The minimum reset lengths are in the specification,
-section Resets. Cycle counts below start at the first edge of the named clock
-that samples the reset's change.
+section Resets. Cycle counts below start at edge 0, the first edge of the named
+clock that samples the reset's change. A port that is low from at most N
+cycles after the change is low after edge N, so it takes or offers nothing at
+edge N + 1 or later.
 
 .. list-table:: Ports during and after ``rst_n``
    :header-rows: 1
