@@ -605,6 +605,38 @@ both. It follows the core's value through two ``pclk`` flops.
 performs the read, some ``pclk`` cycles before ``apb_pready`` rises, so a read
 shows the lanes, the ingest and the descriptor queue as they were then.
 
+The counters and ``IRQ_STATUS`` change at the rising edge of ``clk`` that the
+table gives, counted from the edge of the port event. A read shows them as
+`Where requests meet`_ gives for a read during an update.
+
+.. list-table:: When the counters change
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Register
+     - Port event
+     - Change
+   * - ``DROP_COUNT``, ``LAST_DROP``, ``IRQ_STATUS`` bit 0
+     - The second descriptor beat of a dropped descriptor
+     - 3 cycles after it, or later while the top holds two earlier blocks
+       whose data it has not started to pass on or discard
+   * - ``LENGTH_ERROR_COUNT``, ``IRQ_STATUS`` bit 1
+     - The beat with ``s_axis_tlast`` of a short block, or the last expected
+       beat of a long block
+     - 1 + n + w cycles after it. n is the number of data beats ahead of it
+       in the skid buffer (at most 7), and w the number of cycles until then
+       in which the top passes no data beat to a lane (while it sends a
+       header or a zero beat, or a lane has no ingest credit).
+   * - ``BLOCK_COUNT``
+     - The transfer of the block's last word on ``m_axis``
+     - At least 2 cycles before it
+
+While the lanes take one beat a cycle, as in a stream of NR data, w is 0 and
+the length error is counted 1 to 8 cycles after the beat. Inside the data of a
+turbo block whose lane holds back its credits, n is at most 2 and the top
+passes a beat on only as the gearbox takes a word, so the length error is
+counted at most 14 cycles after the beat.
+
 Partition ports
 ===============
 
