@@ -629,7 +629,8 @@ table gives, counted from the edge of the port event. A read shows them as
        header or a zero beat, or a lane has no ingest credit).
    * - ``BLOCK_COUNT``
      - The transfer of the block's last word on ``m_axis``
-     - At least 2 cycles before it
+     - At least 2 cycles before it, and exactly 2 when the word waits neither
+       for the arbiter nor for ``m_axis_tready``
 
 While the lanes take one beat a cycle, as in a stream of NR data, w is 0 and
 the length error is counted 1 to 8 cycles after the beat. Inside the data of a
