@@ -6,19 +6,18 @@ import os
 import re
 import sys
 
-from layout_files import PHYSICAL_CLASSES, LayoutError, read_def, read_lef, unescape
+from layout_files import PHYSICAL_CLASSES, LayoutError, buffer_role, read_def, read_lef, unescape
 
-# The repair step names each buffer that it adds for hold after this pattern
-HOLD_BUFFER_NAME = re.compile(r"^hold\d+$")
-BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 
 def measure(path, masters):
-    """Count the level's cells by threshold flavour, and the area of all cells and of the hold buffers."""
+    """Count the level's cells by threshold flavour, the area of all cells and of the hold buffers, and list the
+    buffers that no known step names."""
     cells = {"R": 0, "L": 0, "SL": 0}
     area = hold_area = 0.0
-    holds = blocks = 0
+    holds = branches = blocks = 0
+    unknown = []
     for name, master, *_ in read_def(path)["components"]:
         if master not in masters:
             raise LayoutError("%s: %s is a %s, which no LEF describes" % (path, name, master))
@@ -33,10 +32,16 @@ def measure(path, masters):
             raise LayoutError("%s: %s is a %s, of no known threshold flavour" % (path, name, master))
         cells[flavour[1]] += 1
         area += width * height
-        if HOLD_BUFFER_NAME.match(unescape(name)) and BUFFER_MASTER.match(master):
+        name = unescape(name)
+        role = buffer_role(name, master)
+        if role == "hold":
             holds += 1
             hold_area += width * height
-    return cells, area, holds, hold_area, blocks
+            if name.startswith("branch_"):
+                branches += 1
+        elif role == "unknown":
+            unknown.append(name)
+    return cells, area, holds, hold_area, branches, unknown, blocks
 
 
 def main():
@@ -65,7 +70,7 @@ def main():
         path = os.path.join(args.flow, level, "final.def")
         print("cell_mix: reading %s" % path)
         try:
-            cells, area, holds, hold_area, blocks = measure(path, masters)
+            cells, area, holds, hold_area, branches, unknown, blocks = measure(path, masters)
         except LayoutError as error:
             judge("%s: %s" % (level, error), False)
             continue
@@ -75,12 +80,17 @@ def main():
             continue
         print("cell_mix: %s %d cells (RVT %d, LVT %d, SLVT %d) of %.1f um2, %d macros and partitions"
               % (level, total, cells["R"], cells["L"], cells["SL"], area, blocks))
-        print("cell_mix: %s %d hold buffers of %.1f um2" % (level, holds, hold_area))
+        print("cell_mix: %s %d hold buffers of %.1f um2, %d of them on port branches" % (
+            level, holds, hold_area, branches))
         slvt = 100.0 * cells["SL"] / total
         judge("%s SLVT share %.2f%% <= %g%%" % (level, slvt, args.slvt_limit), slvt <= args.slvt_limit)
         share = 100.0 * hold_area / area
         judge("%s hold-buffer share of cell area %.2f%% < %g%%" % (level, share, args.hold_limit),
               share < args.hold_limit)
+
+        # Fail a buffer that no known step names, since it may pad hold uncounted
+        judge("%s buffers that no known step names: %d%s" % (
+            level, len(unknown), " (%s)" % ", ".join(unknown[:5]) if unknown else ""), not unknown)
 
     failed = verdicts.count(False)
     print("cell_mix: %d passed, %d failed" % (len(verdicts) - failed, failed))

@@ -7,7 +7,8 @@ import os
 import re
 import sys
 
-from hold_buffers import HOLD_BUFFER_NAME, Level, NetlistError, read_lef, read_netlist
+from hold_buffers import Level, NetlistError, read_lef, read_netlist
+from layout_files import HOLD_BUFFER_NAME
 
 # Names that the flow's steps give the cells they add
 KINDS = [

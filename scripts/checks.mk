@@ -153,7 +153,9 @@ clock-tree-bad:
 	@$(call require,clock_tree,FAIL: ratematch_lane slow func clock slew)
 	@echo "$@: the check failed on the doctored input, as it must"
 
-# Cell mix of an output partition with every regular cell made SLVT and every buffer a large one named for hold
+# Cell mix of the output partition on three doctored copies: every regular cell made SLVT and every buffer a
+# large one named for hold, then 2,000 more delay buffers named as on the ready's branches (146 um2) and
+# nothing else, then one repeater renamed to a name that no step gives
 cell-mix-bad:
 	$(call bad_copy,cell_mix)
 	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
@@ -165,7 +167,24 @@ cell-mix-bad:
 	  --lef $(call layout_lefs,$(BAD_DIR)/cell_mix/flow))
 	@$(call require,cell_mix,ratematch_output SLVT share .* FAIL)
 	@$(call require,cell_mix,ratematch_output hold-buffer share .* FAIL)
-	@echo "$@: the check failed on the doctored input, as it must"
+	$(call bad_copy,cell_mix_branch)
+	awk '/^COMPONENTS/ { $$2 += 2000 } \
+	  /^END COMPONENTS/ { for (count = 0; count < 2000; count++) print "    - branch_hold" 900000 + count " BUFx2_ASAP7_75t_L ;" } \
+	  { print }' $(FLOW_RESULTS)/ratematch_output/final.def > $(BAD_DIR)/cell_mix_branch/final.def
+	mv -f $(BAD_DIR)/cell_mix_branch/final.def $(BAD_DIR)/cell_mix_branch/flow/ratematch_output/final.def
+	@$(call run_bad,cell_mix_branch,$(CELL_MIX) --flow $(BAD_DIR)/cell_mix_branch/flow --levels ratematch_output \
+	  --lef $(call layout_lefs,$(BAD_DIR)/cell_mix_branch/flow))
+	@$(call require,cell_mix_branch,ratematch_output SLVT share .* PASS)
+	@$(call require,cell_mix_branch,ratematch_output hold-buffer share .* FAIL)
+	@$(call require,cell_mix_branch,ratematch_output buffers that no known step names: 0 -> PASS)
+	$(call bad_copy,cell_mix_unknown)
+	awk '!done && $$1 == "-" && $$2 ~ /^rebuffer[0-9]+$$/ && $$3 ~ /^BUF/ { $$2 = "delay_pad0"; done = 1 } { print }' \
+	  $(FLOW_RESULTS)/ratematch_output/final.def > $(BAD_DIR)/cell_mix_unknown/final.def
+	mv -f $(BAD_DIR)/cell_mix_unknown/final.def $(BAD_DIR)/cell_mix_unknown/flow/ratematch_output/final.def
+	@$(call run_bad,cell_mix_unknown,$(CELL_MIX) --flow $(BAD_DIR)/cell_mix_unknown/flow --levels ratematch_output \
+	  --lef $(call layout_lefs,$(BAD_DIR)/cell_mix_unknown/flow))
+	@$(call require,cell_mix_unknown,ratematch_output buffers that no known step names: 1 \(delay_pad0\) -> FAIL)
+	@echo "$@: the check failed on each doctored input, as it must"
 
 # Outline with the output partition's rows cut to half their length and the partition moved 2 um east
 outline-bad:

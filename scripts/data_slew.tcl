@@ -35,9 +35,9 @@ if {![llength $slews]} {
 set slews [lsort -real -decreasing -index 0 $slews]
 puts [format "data_slew: %s %d data pins, worst slew %.1f ps at %s" $name [llength $slews] {*}[lrange [lindex $slews 0] 0 1]]
 
-# Hold buffers are named by the repair step after this pattern
+# Hold buffers by name, as the cell mix check counts them
 proc is_hold_buffer {instance} {
-  expr {[regexp {^hold\d+$} [get_full_name $instance]] && [regexp {^(BUF|HB)} [get_property $instance ref_name]]}
+  expr {[regexp {^(branch_)?hold\d+$} [get_full_name $instance]] && [regexp {^(BUF|HB)} [get_property $instance ref_name]]}
 }
 
 # Describe a pin: its cell, whether the cell is a hold buffer and its worst input slew

@@ -6,11 +6,8 @@ import collections
 import re
 import sys
 
-from layout_files import PHYSICAL_CLASSES
+from layout_files import PHYSICAL_CLASSES, buffer_role
 
-# The repair step names each buffer that it adds for hold after this pattern
-HOLD_BUFFER_NAME = re.compile(r"^hold\d+$")
-BUFFER_MASTER = re.compile(r"^(BUF|HB)")
 INSTANCE = re.compile(r"^\s+(\w+)\s+(\\\S+|[\w$]+)\s*\(((?:\\\S+\s|[^;\\])*)\);", re.M)
 PIN = re.compile(r"\.(\w+)\(((?:\\\S+\s|[^()\\])*)\)")
 PORT = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+);", re.M)
@@ -239,8 +236,8 @@ def main():
         return 1
     level = Level(ports, instances, masters, args.clocks)
 
-    buffers = [name for name, (master, pins) in instances.items()
-               if HOLD_BUFFER_NAME.match(name) and BUFFER_MASTER.match(master)]
+    buffers = [name for name, (master, pins) in instances.items() if buffer_role(name, master) == "hold"]
+    unknown = [name for name, (master, pins) in instances.items() if buffer_role(name, master) == "unknown"]
     cell_area = sum(masters[master][0] for master, pins in instances.values()
                     if masters[master][1].startswith("CORE") and not masters[master][1].startswith(PHYSICAL_CLASSES))
     print("hold_buffers: %d instances, %d hold buffers, %.1f um2 of cells" % (len(instances), len(buffers), cell_area),
@@ -285,11 +282,15 @@ def main():
         with open(args.list, "w") as out:
             out.write("\n".join(lines) + "\n")
         print("hold_buffers: wrote %s" % args.list)
+    status = 0
     if unclassified:
         print("hold_buffers: FAIL %d hold buffers reach no register or port: %s" % (
             len(unclassified), ", ".join(unclassified[:5])))
-        return 1
-    return 0
+        status = 1
+    if unknown:
+        print("hold_buffers: FAIL %d buffers that no known step names: %s" % (len(unknown), ", ".join(unknown[:5])))
+        status = 1
+    return status
 
 
 if __name__ == "__main__":

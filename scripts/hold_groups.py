@@ -6,8 +6,8 @@ import collections
 import re
 import sys
 
-from hold_buffers import BUFFER_MASTER, HOLD_BUFFER_NAME, Level, NetlistError, classify, read_lef, read_netlist
-from layout_files import PHYSICAL_CLASSES
+from hold_buffers import Level, NetlistError, classify, read_lef, read_netlist
+from layout_files import PHYSICAL_CLASSES, buffer_role
 
 INDEX = re.compile(r"\[\d+\]")
 
@@ -67,8 +67,7 @@ def main():
         print("hold_groups: FAIL %s" % error)
         return 1
     level = Level(ports, instances, masters, args.clocks)
-    buffers = [name for name, (master, pins) in instances.items()
-               if HOLD_BUFFER_NAME.match(name) and BUFFER_MASTER.match(master)]
+    buffers = [name for name, (master, pins) in instances.items() if buffer_role(name, master) == "hold"]
     cell_area = sum(masters[master][0] for master, pins in instances.values()
                     if masters[master][1].startswith("CORE") and not masters[master][1].startswith(PHYSICAL_CLASSES))
     if not buffers or not cell_area:

@@ -4,6 +4,26 @@ import re
 
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER", "CORE ANTENNACELL", "ENDCAP")
 
+# Buffers added for hold: the repair's (hold123) and the delay buffers on a padded port's branches
+# (branch_hold123), which the B ECO may give a slower threshold under the same name
+BUFFER_MASTER = re.compile(r"^(BUF|HB)")
+HOLD_BUFFER_NAME = re.compile(r"^(branch_)?hold\d+$")
+
+# Buffers of synthesis, the clock trees, the port buffers, the repeaters and the spare groups
+OTHER_BUFFER_NAME = re.compile(
+    r"^(_\d+_|clk(buf|load)\w*|(input|output|rebuffer|load_slew|max_length|wire|split)\d+|spare_\w+)$")
+
+
+def buffer_role(name, master):
+    """Role of a cell by its unescaped name and master: hold or other buffer, a buffer of no known step, or none."""
+    if not BUFFER_MASTER.match(master):
+        return None
+    if HOLD_BUFFER_NAME.match(name):
+        return "hold"
+    if OTHER_BUFFER_NAME.match(name):
+        return "other"
+    return "unknown"
+
 
 class LayoutError(Exception):
     pass
