@@ -142,6 +142,13 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 131    ratematch_lane      1.7, B, 1.1 GHz   +7.7      0         +8.6      0          0      9,229        27-release-1-7-signoff.rst
 132    ratematch_output    1.7, B, 1.1 GHz   +43.1     0         +5.4      0          0      2,129        27-release-1-7-signoff.rst
 133    ratematch_top       1.7, C, 1.1 GHz   +9.7      0         +9.6      0          0      3,383        27-release-1-7-signoff.rst
+134    ratematch_lane      1.7 rebuild, A    +0.8      0         +13.5     1,450      0      9,228        28-hold-buffer-share.rst
+135    ratematch_output    1.7 rebuild, A    +48.0     0         +9.4      0          0      2,128        28-hold-buffer-share.rst
+136    ratematch_top       1.7 rebuild, A    +4.0      0         +14.9     1,328      0      3,383        28-hold-buffer-share.rst
+137    ratematch_lane      1.7 rebuild, B    +7.4      0         +8.6      0          0      9,229        28-hold-buffer-share.rst
+138    ratematch_output    1.7 rebuild, B    +13.3     0         +7.5      0          0      2,129        28-hold-buffer-share.rst
+139    ratematch_top       1.7 rebuild, B    +7.8      0         +9.6      0          0      3,383        28-hold-buffer-share.rst
+140    ratematch_top       1.7 rebuild, C    +7.8      0         +9.6      0          0      3,383        28-hold-buffer-share.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -191,3 +198,6 @@ since it was taken back before sign-off, and the areas of runs 120 to 122 were n
 Runs 124 to 133 are the one ``make signoff`` of release 1.7, at commit ``4518cb1``, with sign-off's slack,
 at 1.0 GHz for runs 124 to 130 and at 1.1 GHz for runs 131 to 133 on the same B and C layouts; B and C hold
 carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.
+Runs 134 to 140 are a clean rebuild of release 1.7 at commit ``4518cb1``'s design, with the flow's figures at
+909 ps, on which the mended cell mix check was measured. B and C hold carry 10 ps of uncertainty, and the A
+runs give global routing's overflow as in runs 64 to 72.

@@ -58,12 +58,14 @@ function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commit `4518cb1`: the sign-off command's reports of the ten
-configurations and the project's own checks in the same build folder (run record Release 1.7: sign-off at
-two grades, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's routed
-layouts, and C the metal-only change of B's top, which uses the partitions' B layouts. The shipping
-stepping is C. Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only
-register-file macros, so macro paths are estimates). Bold marks a miss.
+All figures but the hold-buffer share come from the release run at commit `4518cb1`: the sign-off command's
+reports of the ten configurations and the project's own checks in the same build folder (run record Release
+1.7: sign-off at two grades, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO
+on A's routed layouts, and C the metal-only change of B's top, which uses the partitions' B layouts. The
+shipping stepping is C. Slack is the sign-off command's extracted timing with 5% derates (10% on the
+typical-only register-file macros, so macro paths are estimates). The hold-buffer share is measured on a clean
+rebuild of release 1.7 at commit `4518cb1`'s design, which gave the release run's cells at every level (run
+record Hold-buffer share with the ready's branches). Bold marks a miss.
 
 ### 1.0 GHz grade
 
@@ -80,7 +82,7 @@ register-file macros, so macro paths are estimates). Bold marks a miss.
 | Clock slew at every tree pin (own check) | <= 80 ps | 72.9 ps | 72.9 ps | 64.7 ps | 64.9 ps | 60.6 ps | 62.1 ps | the B tree |
 | Worst data slew | <= 120 / 90 ps | 111.3 ps | 85.1 ps | 79.7 ps | 79.7 ps | 63.5 ps | 63.1 ps | 63.1 ps |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 3.31% | 3.31% | 2.53% | 2.53% | 4.20% | 4.20% | same as B |
+| Hold buffers, share of cell area (own check, rebuild) | < 8% | 3.31% | 3.31% | 2.63% | 2.63% | 4.20% | 4.20% | 4.20% |
 | Instances added plus moved by the ECO | <= 3% | | 0.00% (2 added) | | 0.09% | | 0.00% (1 resized) | 0 added, 0 moved |
 | Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.23%, 17.6 um | same | 1.35%, 13.8 um | same | 1.79%, 21.6 um | same | 17 used |
 | Starting utilization (own check) | 52% / 58% | 51.7% | frozen | 58.0% | frozen | | | |
