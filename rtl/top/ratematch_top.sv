@@ -97,6 +97,7 @@ module ratematch_top (
   logic        ready_want;
   logic        ready_careful;
   logic        ready_shallow;
+  logic        ready_stop_last;
   logic        skid_push;
   logic        skid_pop;
   logic        head_valid;
@@ -104,26 +105,27 @@ module ratematch_top (
   logic        head_last;
 
   rm_top_skid u_skid (
-    .clk          (clk),
-    .rst_n        (ingest_reset_n),
-    .scan_en      (scan_en),
-    .s_axis_tdata (s_axis_tdata),
-    .s_axis_tvalid(s_axis_tvalid),
-    .s_axis_tready(s_axis_tready),
-    .s_axis_tlast (s_axis_tlast),
-    .s_axis_tuser (s_axis_tuser),
-    .beat_valid   (beat_valid),
-    .beat_data    (beat_data),
-    .beat_last    (beat_last),
-    .beat_user    (beat_user),
-    .ready_want   (ready_want),
-    .ready_careful(ready_careful),
-    .ready_shallow(ready_shallow),
-    .push         (skid_push),
-    .pop          (skid_pop),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .head_last    (head_last)
+    .clk            (clk),
+    .rst_n          (ingest_reset_n),
+    .scan_en        (scan_en),
+    .s_axis_tdata   (s_axis_tdata),
+    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tready  (s_axis_tready),
+    .s_axis_tlast   (s_axis_tlast),
+    .s_axis_tuser   (s_axis_tuser),
+    .beat_valid     (beat_valid),
+    .beat_data      (beat_data),
+    .beat_last      (beat_last),
+    .beat_user      (beat_user),
+    .ready_want     (ready_want),
+    .ready_careful  (ready_careful),
+    .ready_shallow  (ready_shallow),
+    .ready_stop_last(ready_stop_last),
+    .push           (skid_push),
+    .pop            (skid_pop),
+    .head_valid     (head_valid),
+    .head_data      (head_data),
+    .head_last      (head_last)
   );
 
   // Parse and check descriptors
@@ -169,6 +171,7 @@ module ratematch_top (
     .ready_want       (ready_want),
     .ready_careful    (ready_careful),
     .ready_shallow    (ready_shallow),
+    .ready_stop_last  (ready_stop_last),
     .push             (skid_push),
     .in_block         (in_block),
     .desc_valid       (desc_valid),

@@ -19,6 +19,7 @@ module rm_top_descriptor (
   output logic        ready_want,
   output logic        ready_careful,
   output logic        ready_shallow,
+  output logic        ready_stop_last,
   output logic        push,
   output logic        in_block,
 
@@ -143,11 +144,13 @@ module rm_top_descriptor (
   assign unresolved_own = take_second | stage1_valid | stage2_valid;
   assign room_for_own = !unresolved_own | (room_one & decision_free_one);
 
-  // Hold data until its block has a lane, stopping right after the descriptor when none is free.
+  // Hold data until its block has a lane, stopping right after the descriptor when none is free. With ingest
+  // disabled the data keep their full rate, and the ready falls right after the beat with tlast.
   always_comb begin
     ready_want = 1'b0;
     ready_careful = 1'b0;
     ready_shallow = 1'b0;
+    ready_stop_last = 1'b0;
     case (state_next)
       PARSE_IDLE: begin
         ready_want = ingest_enable;
@@ -158,8 +161,8 @@ module rm_top_descriptor (
       end
       default: begin
         ready_want = started_next | room_for_own;
-        ready_careful = !ingest_enable;
         ready_shallow = (mode == 2'd0);
+        ready_stop_last = !ingest_enable;
       end
     endcase
   end

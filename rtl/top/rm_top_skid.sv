@@ -22,6 +22,7 @@ module rm_top_skid #(
   input  logic        ready_want,
   input  logic        ready_careful,
   input  logic        ready_shallow,
+  input  logic        ready_stop_last,
 
   input  logic        push,
   input  logic        pop,
@@ -70,11 +71,17 @@ module rm_top_skid #(
   assign limit = ready_shallow ? SHALLOW[DEPTH_LOG2+1:0] : DEPTH[DEPTH_LOG2+1:0];
 
   // Alternate ready when careful, so that the parser sees each beat before allowing another.
+  // When asked, drop the ready right after a last beat taken at the pins. The parser sees each beat a cycle
+  // late, so only the pins can tell in time.
+  logic last_taken;
+
+  assign last_taken = ready_q & s_axis_tvalid & s_axis_tlast;
+
   always_comb begin
     if (ready_careful) begin
       ready_d = ready_want & !ready_q & (committed_careful <= limit);
     end else begin
-      ready_d = ready_want & (committed_fast <= limit);
+      ready_d = ready_want & (committed_fast <= limit) & !(ready_stop_last & last_taken);
     end
   end
 
