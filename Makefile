@@ -172,7 +172,10 @@ top-c-synth:
 	$(MAKE) -f flow/stages.mk LEVEL=ratematch_top STEPPING=C synth
 
 # Equivalence with release 1.4's RTL, taken from commit eb81444 by git archive (the lane's RTL is also release
-# 1.5's). It needs the repository's history, so it runs outside CI. Three proofs make it up:
+# 1.5's). It needs the repository's history, so it runs outside CI. The top and lane proofs hold up to commit
+# 4518cb1 (release 1.7) and run there. Release 1.8 mends the ingest's ready and the lane's column path, so
+# only the wrapper proof holds on its RTL, and the release's own checks run that one alone. Three proofs
+# make it up:
 # - the A and B top's synthesized netlist, with the partitions as black boxes
 # - the lane's netlist, with its macros' clock gates taken out: once with each macro clock pin on its gate's
 #   clock (pins), once also with each macro enable taken from its gate's enable (enables)
@@ -397,10 +400,8 @@ signoff-own-checks:
 	  $(MAKE) eco-checks || status=1; \
 	  $(MAKE) eco-checks-c || status=1; \
 	  $(MAKE) own-spares-b || status=1; \
-	  $(MAKE) base-equivalence || status=1; \
-	  $(MAKE) lane-base-equivalence LANE_NETLIST=build/flow/ratematch_lane/final.v LANE_RUN=a || status=1; \
-	  $(MAKE) lane-base-equivalence LANE_NETLIST=build/eco/ratematch_lane/final.v LANE_RUN=b || status=1; \
-	  $(MAKE) base-equivalence-bad || status=1; \
+	  $(MAKE) wrapper-base-equivalence || status=1; \
+	  $(MAKE) wrapper-base-equivalence-bad || status=1; \
 	  $(MAKE) own-ir || status=1; \
 	  $(MAKE) own-ir-b || status=1; \
 	  $(MAKE) own-ir-fast || status=1; \

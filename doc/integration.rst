@@ -127,8 +127,10 @@ Ports and budgets
 Ingest pins are on the west edge beside the central channel, on M4. Mapper
 pins are on the east edge, on M4. APB and ``pclk`` are on the south edge near
 the clock corner, on M5, and the resets, scan and test pins on the west edge
-below the ingest pins, on M4 (see `Outline and pins`_). Every port except
-``m_axis_tready`` is registered inside the block with no logic to the pin. The
+below the ingest pins, on M4 (see `Outline and pins`_). Every port is
+registered inside the block with no logic to the pin, except ``m_axis_tready``
+and the ingest's ``s_axis_tvalid`` and ``s_axis_tlast``, which also feed the
+next value of ``s_axis_tready``. Their budgets below cover that logic. The
 port behaviour is in the interface.
 
 The top port budgets below are the delay outside the block, counted from the

@@ -14,8 +14,11 @@ Top ports
 =========
 
 Every top port is registered in the level that drives or receives it, with no
-logic between that register and the pin. The one exception is
-``m_axis_tready``, which drives the port stage's load enable directly.
+logic between that register and the pin. There are two exceptions.
+``m_axis_tready`` drives the port stage's load enable directly, and
+``s_axis_tvalid`` and ``s_axis_tlast`` also reach the next value of the
+``s_axis_tready`` register, which falls right after a beat with
+``s_axis_tlast`` while ``CONTROL`` bit 0 is 0.
 
 .. list-table:: Ports of ``ratematch_top``
    :header-rows: 1
@@ -198,9 +201,10 @@ core reset. It is low in these cases:
    * - Core reset
      - See `Resets at the ports`_
    * - ``CONTROL`` bit 0 = 0
-     - Low between blocks. A block whose first descriptor beat was taken
-       completes first, and a block whose first beat was not waits until the
-       bit is set again.
+     - Low between blocks, from the cycle after the beat with
+       ``s_axis_tlast``, also when that beat comes early. A block whose first
+       descriptor beat was taken completes first, at the usual rate, and a
+       block whose first beat was not waits until the bit is set again.
    * - No lane has a free write set, or two steered blocks are still waiting
        for their headers to be sent
      - Low from the cycle after the second descriptor beat of an accepted
