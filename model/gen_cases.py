@@ -609,13 +609,149 @@ def short(case):
 def queue_full(case):
     """The blocks of short, then a burst of eight short NR blocks that fills the descriptor queue."""
     short(case)
+    queue_burst(case)
 
+
+def queue_burst(case):
+    """The apb run's burst group after a refill point: eight NR blocks of one data beat each."""
     # one data beat each, so that eight descriptors arrive before the parameter unit frees the first entry
     case.refill()
     for index in range(8):
         qm = (2, 4, 6, 8)[index % 4]
         case.nr(MODE_BG2, 2, e=qm * case.random.randrange(6, 25), rv=index % 4, qm=qm,
                 ncb=case.random.randrange(20, 65), f=case.random.randrange(0, 8), first=index == 0)
+
+
+# Long NR blocks of 200 to 396 data beats: base graph, Zc and Ncb
+LONG_NR_SHAPES = (
+    (MODE_BG1, 384, 25344),
+    (MODE_BG1, 352, 19712),
+    (MODE_BG2, 384, 19200),
+    (MODE_BG1, 384, 16384),
+    (MODE_BG1, 320, 21120),
+    (MODE_BG2, 352, 14080),
+    (MODE_BG1, 384, 12800),
+    (MODE_BG1, 352, 23232),
+)
+
+
+def nr_ingest_disable(case):
+    """Long NR blocks back to back, so that the apb run clears CONTROL bit 0 inside NR data, then its burst group."""
+    # keep E small, so that the lanes never hold back the ingest and the traffic is NR data in every cycle but the
+    # two descriptor beats of each block
+    for index, (mode, zc, ncb) in enumerate(LONG_NR_SHAPES):
+        qm = (2, 4, 6, 8)[index % 4]
+        case.nr(mode, zc, e=qm * case.random.randrange(100, 400), rv=index % 4, qm=qm, ncb=ncb,
+                f=case.random.randrange(0, 200), first=index % 3 == 0)
+    queue_burst(case)
+
+
+# Turbo blocks of 11 rows and more, read by the column path. At these rows every cut of an interlaced column is
+# taken, in any of the first columns of the pair sequence given with each. R = 31 takes only the first 8, to keep the
+# case short.
+COLUMN_CUT_ROWS = ((11, 32), (12, 32), (14, 32), (31, 8))
+
+# At these rows a few cuts are taken, the extremes among them
+COLUMN_CUT_SAMPLED_ROWS = (20, 47, 97, 193)
+
+# Passes over the buffer when the cut keeps fewer non-null bits than a beat, and when it keeps a beat or more
+SPARSE_CUT_PASSES = 6
+FULL_CUT_PASSES = 2
+
+# Marks a cut that takes the buffer with the fewest non-null bits in it
+FEWEST = -1
+
+
+def turbo_sizes(rows):
+    """Every K of a row count."""
+    return [k for k in range(40, 6145, 8) if lte_rows(k) == rows]
+
+
+def column_cut_choices(rows, columns):
+    """Every K and F of a row count with the first columns of the pair sequence, and the buffer of each K and F."""
+    choices = []
+    for k in turbo_sizes(rows):
+        zeros = [0] * (k + 4)
+        for f in range(min(63, k - 1) + 1):
+            buffer = lte.circular_buffer(zeros, zeros, zeros, k, f)
+            for column in range(columns):
+                choices.append((k, f, column, buffer))
+    return choices
+
+
+def column_cuts(case, rows, cuts, pick, index, columns, smallest=False):
+    """One block for each cut c = (Ncb - 32 R) mod 2 R and the non-null bits that it must keep (None for any).
+
+    With smallest set, the block takes the first column of the pair sequence that gives those bits, to keep Ncb and
+    E small at large R.
+    """
+    choices = column_cut_choices(rows, columns)
+    for cut, wanted in cuts:
+        scored = []
+        for k, f, column, buffer in choices:
+            ncb = 32 * rows + 2 * rows * column + cut
+            scored.append((sum(bit is not None for bit in buffer[ncb - cut:ncb]), column, k, f, ncb))
+        if wanted == FEWEST:
+            wanted = min(score[0] for score in scored)
+        if wanted is not None:
+            scored = [score for score in scored if score[0] == wanted]
+        if not scored:
+            raise ValueError(f"no buffer of {rows} rows keeps {wanted} non-null bits in a cut of {cut}")
+        if smallest:
+            first = min(score[1] for score in scored)
+            scored = [score for score in scored if score[1] == first]
+        bits, _, k, f, ncb = pick.choice(scored)
+
+        # read a sparse cut on six passes, since each pass can lose a cycle at it
+        qm = (2, 4, 6, 8)[index % 4]
+        passes = SPARSE_CUT_PASSES if bits < 8 else FULL_CUT_PASSES
+        e = qm * -(-passes * lte_positions(k, f, ncb) // qm)
+        case.lte(k, e=e, rv=index // 4 % 4, qm=qm, f=f, ncb=ncb, first=True)
+        index += 1
+    return index
+
+
+def turbo_column_cut(case):
+    """Turbo blocks of 11 rows and more whose Ncb cuts an interlaced column, at every cut, one at a time."""
+    # give the latency run its NR block
+    case.nr(MODE_BG1, 8, e=800, rv=0, qm=2, first=True)
+
+    # end the buffer of K = 416 4 positions into column 5, 2 of them NULL, and 7 into column 2, and that of K = 968
+    # one position into column 15, at every Qm that E allows
+    case.lte(416, e=3312, rv=0, qm=8, ncb=592, first=True)
+    for qm in (2, 4, 6):
+        case.lte(416, e=5676, rv=0, qm=qm, ncb=511, first=True)
+    for qm in (2, 6):
+        case.lte(968, e=9906, rv=0, qm=qm, ncb=1923, first=True)
+
+    # cut every position of a column pair with the odd cuts at their sparsest. Keep a single non-null bit in cuts
+    # of 1 to 5 positions, and only NULL positions in cuts of 1 to 3.
+    pick = random.Random(13)
+    index = 0
+    for rows, columns in COLUMN_CUT_ROWS:
+        cuts = [(1, 1), (2, 0), (3, 1), (4, 1), (5, 1)]
+        cuts += [(cut, FEWEST if cut % 2 else None) for cut in range(6, 2 * rows)]
+        cuts += [(1, 0), (2, 1), (3, 0)]
+        index = column_cuts(case, rows, cuts, pick, index, columns)
+
+    # take the extremes, sparse cuts and a cut drawn between them at larger R
+    for rows in COLUMN_CUT_SAMPLED_ROWS:
+        cuts = [(1, 1), (2, 0), (5, 1), (7, FEWEST), (pick.randrange(8, 2 * rows - 2), None), (2 * rows - 2, None),
+                (2 * rows - 1, None)]
+        index = column_cuts(case, rows, cuts, pick, index, 32, smallest=True)
+
+
+def latency_column_cut(case):
+    """The blocks of latency, then turbo blocks whose Ncb cuts an interlaced column, one at a time in lane 0."""
+    latency(case)
+
+    # end a buffer 4 positions into column 5, then take cuts that keep a single non-null bit or only NULL positions,
+    # within the 60,000 output beats that a case of the bench may hold
+    case.lte(416, e=3312, rv=0, qm=8, ncb=592, first=True)
+    pick = random.Random(15)
+    index = 0
+    for rows, cuts in ((11, [(4, 1), (2, 0)]), (14, [(3, 1)]), (31, [(5, 1)])):
+        index = column_cuts(case, rows, cuts, pick, index, 32, smallest=True)
 
 
 CASES = {
@@ -631,6 +767,9 @@ CASES = {
     "nr_prefix_mid": (nr_prefix_mid, 110),
     "nr_wide": (nr_wide, 111),
     "queue_full": (queue_full, 112),
+    "nr_ingest_disable": (nr_ingest_disable, 113),
+    "turbo_column_cut": (turbo_column_cut, 114),
+    "latency_column_cut": (latency_column_cut, 106),
 }
 
 
@@ -648,7 +787,7 @@ def build_case(name):
 
 # Cases that the lane testbench also takes, every accepted block in order into one lane
 LANE_CASES = ("workload", "lte_sweep", "nr_sweep", "qm_mix", "malformed", "latency", "short", "turbo_short_rate",
-              "nr_wide")
+              "nr_wide", "latency_column_cut")
 
 
 def lane_files(beats):

@@ -5,7 +5,7 @@ import os
 import pytest
 
 import gen_cases
-from rmmodel import descriptor, gold, hexfiles, lane, subsystem
+from rmmodel import descriptor, gold, hexfiles, lane, lte, subsystem
 from rmmodel.descriptor import MODE_BG1, lte_rows
 from rmmodel.ingest import Beat
 from rmmodel.layout import block_conflicts, nr_start_words, start_read_conflicts
@@ -14,6 +14,9 @@ from rmmodel.packing import beat_width, keep_mask, pack
 CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 # Keep each case small enough that the bench's runs together stay within the sign-off command's 40 s
 MAX_OUTPUT_BEATS = 60000
+
+# Cases that only a make rate target runs, outside the sign-off benches
+RATE_ONLY_CASES = ("turbo_column_cut",)
 
 # The sweep runs keep the mapper port closed until eight blocks are in. A lane's first block must outlast the
 # beats that the output partition can take while the port is closed, or the lane frees and takes a third block.
@@ -83,7 +86,7 @@ def test_block_records_match_words(name):
     assert next(words, None) is None
 
 
-@pytest.mark.parametrize("name", list(gen_cases.CASES))
+@pytest.mark.parametrize("name", [name for name in gen_cases.CASES if name not in RATE_ONLY_CASES])
 def test_case_size(built, name):
     beats, results = built[name]
     assert gen_cases.summary(beats, results)["output_beats"] <= MAX_OUTPUT_BEATS
@@ -131,7 +134,7 @@ def test_sweep_fills_every_lane(name):
 
 
 @pytest.mark.parametrize("name", [name for name in gen_cases.CASES
-                                  if name not in ("lte_sweep", "nr_sweep", "queue_full")])
+                                  if name not in ("lte_sweep", "nr_sweep", "queue_full", "nr_ingest_disable")])
 def test_only_sweeps_refill(name):
     case, _ = gen_cases.build_case(name)
     assert case.refills == []
@@ -139,14 +142,73 @@ def test_only_sweeps_refill(name):
 
 # The apb run sends the group after the refill point of queue_full into idle lanes, again and again. Eight
 # descriptors must arrive before the parameter unit releases the first, so each block has one data beat.
-def test_queue_full_burst():
-    case, results = gen_cases.build_case("queue_full")
+@pytest.mark.parametrize("name", ["queue_full", "nr_ingest_disable"])
+def test_queue_full_burst(name):
+    case, results = gen_cases.build_case(name)
     assert len(case.refills) == 1
     group = results[case.refills[0]:]
     assert len(group) == FILL_BLOCKS
     assert all(not r.dropped and r.desc.is_nr for r in group)
     assert all(-(-r.desc.ncb // 64) == 1 for r in group)
     assert len({r.desc.tag for r in group}) == FILL_BLOCKS
+
+
+# The apb run clears CONTROL bit 0 while this case's traffic runs and reads STATUS bit 4 400 cycles later, so
+# every block of the traffic is an NR block of at least 200 data beats and at most a full buffer
+LONG_NR_BEATS = (200, 396)
+
+
+def test_nr_ingest_disable_sends_long_nr_blocks():
+    case, results = gen_cases.build_case("nr_ingest_disable")
+    traffic = results[:case.refills[0]]
+    assert len(traffic) == len(gen_cases.LONG_NR_SHAPES)
+    for result in traffic:
+        desc = result.desc
+        assert desc.is_nr and not result.dropped and not result.length_error
+        assert LONG_NR_BEATS[0] <= descriptor.expected_data_beats(desc) <= LONG_NR_BEATS[1]
+    assert {r.desc.qm for r in traffic} == {2, 4, 6, 8}
+
+
+def column_cut(desc):
+    """Cut c = (Ncb - 32 R) mod 2 R of a turbo block and the non-null bits of its cut column."""
+    rows = lte_rows(desc.k)
+    cut = (desc.ncb - 32 * rows) % (2 * rows)
+    zeros = [0] * (desc.k + 4)
+    buffer = lte.circular_buffer(zeros, zeros, zeros, desc.k, desc.f)
+    return cut, sum(bit is not None for bit in buffer[desc.ncb - cut:desc.ncb])
+
+
+def test_turbo_column_cut_covers_every_cut(built):
+    _, results = built["turbo_column_cut"]
+    assert all(r.desc.first and not r.dropped for r in results)
+    turbo = [r.desc for r in results if r.desc.is_lte]
+    assert all(lte_rows(desc.k) >= 11 for desc in turbo)
+    assert {desc.qm for desc in turbo} == {2, 4, 6, 8}
+    assert {desc.rv for desc in turbo} == set(range(4))
+    for reported in ((416, 592, 3312), (416, 511, 5676), (968, 1923, 9906)):
+        assert any((desc.k, desc.ncb, desc.e) == reported for desc in turbo)
+    cuts = {}
+    for desc in turbo:
+        cut, bits = column_cut(desc)
+        cuts.setdefault(lte_rows(desc.k), set()).add((cut, bits))
+        assert desc.e >= 2 * gen_cases.lte_positions(desc.k, desc.f, desc.ncb)
+    for rows, _ in gen_cases.COLUMN_CUT_ROWS:
+        assert {cut for cut, _ in cuts[rows]} == set(range(1, 2 * rows))
+        assert {cut for cut, bits in cuts[rows] if bits == 0} >= {1, 2, 3}
+        assert {cut for cut, bits in cuts[rows] if bits == 1} >= {1, 2, 3, 4, 5}
+    for rows in gen_cases.COLUMN_CUT_SAMPLED_ROWS:
+        assert {(1, 1), (2, 0)} <= cuts[rows]
+        assert {cut for cut, _ in cuts[rows]} >= {1, 2, 2 * rows - 2, 2 * rows - 1}
+
+
+def test_latency_column_cut_starts_with_latency(built):
+    beats, results = built["latency_column_cut"]
+    latency_beats, latency_results = built["latency"]
+    assert beats[:len(latency_beats)] == latency_beats
+    assert [r.words for r in results[:len(latency_results)]] == [r.words for r in latency_results]
+    added = [r.desc for r in results[len(latency_results):]]
+    assert added and all(desc.is_lte and desc.first and lte_rows(desc.k) >= 11 for desc in added)
+    assert all(column_cut(desc)[1] < 8 for desc in added)
 
 
 def test_malformed_covers_every_check(built):
