@@ -305,6 +305,27 @@ bench-status-bad:
 	grep -q 'STATUS bit 5 never read 1' $(STATUS_BAD)/bench.log
 	@echo "bench-status-bad: the bench failed on the bad copy, as it must"
 
+# The apb run on long NR blocks only, whose CONTROL write lands inside NR data: s_axis_tready must stay high to the
+# block's last data beat, and the run must end with BENCH PASS
+INGEST_DISABLE = build/verif/ingest_disable
+.PHONY: bench-ingest-disable
+bench-ingest-disable:
+	mkdir -p $(INGEST_DISABLE)
+	printf '%s\n' $(RATE_SOURCES) $(foreach model,$(RATE_CELL_MODELS),'-v $(model)') > $(INGEST_DISABLE)/files.f
+	@echo "bench-ingest-disable: apb run on case nr_ingest_disable, log in $(INGEST_DISABLE)/bench.log"
+	@status=0; \
+	  $(RUN_FOUR_STATE) -f $(INGEST_DISABLE)/files.f --top ratematch_tb +test=apb +case=nr_ingest_disable +show_blocks \
+	    +period_ns=1 > $(INGEST_DISABLE)/bench.log 2>&1 || status=$$?; \
+	  grep -E '^(BENCH|ingest hold)' $(INGEST_DISABLE)/bench.log || true; \
+	  echo "bench-ingest-disable: simulator exit status $$status"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(INGEST_DISABLE)/bench.log
+
+# Turbo blocks of 11 rows and more whose Ncb cuts an interlaced column at every cut, held to one beat a cycle and
+# to their latency
+.PHONY: rate-turbo-cut
+rate-turbo-cut:
+	$(MAKE) rate-short-prefix RATE_CASE=turbo_column_cut
+
 # Scan shift through every chain of the placed netlists, the top with its partitions in place
 SCAN_STAGE ?= 6_place_detail
 SCAN_SHIFT = RUN_GATE_SIM="$(RUN_GATE_SIM)" python3 scripts/scan_shift.py --cell-models $(CELL_MODELS) --stage $(SCAN_STAGE)

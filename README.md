@@ -156,6 +156,8 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make bench-status-bad` | shows the bench failing on a descriptor queue whose full flag is stuck at 0 |
 | `make rate-short-prefix`, `make rate-prefix-mid` | the rate runs of NR blocks with a short prefix |
 | `make rate-short-turbo` | the rate and latency run of every short turbo block size (652 blocks) |
+| `make rate-turbo-cut` | the rate and latency run of turbo blocks of 11 rows and more whose Ncb ends inside an interlaced column, every cut of the column pair at R = 11, 12, 14 and 31 and a few up to R = 193 (179 blocks) |
+| `make bench-ingest-disable` | the apb run of the bench on long NR blocks only, which clears `CONTROL` bit 0 inside NR data, so `s_axis_tready` must stay high to the block's last data beat |
 | `make new-outline` | derives the lane's and the top's outlines from the synthesized area, routes with pins placed from the plan, and freezes the pins |
 | `make pictures-all`, `make pictures-gates` | overview pictures of the routed levels, and the lane with its macro clock gates marked |
 | `make lane-place_global` (and other stages) | one level up to one stage |
