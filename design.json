@@ -94,11 +94,11 @@
       "+test=stalls +case=nr_wide +seed=7",
       "+test=qm +case=qm_mix",
       "+test=malformed +case=malformed",
-      "+test=apb +case=queue_full",
+      "+test=apb +case=nr_ingest_disable",
       "+test=reset_core +case=short",
       "+test=reset_apb +case=short",
       "+test=reset_both +case=short",
-      "+test=latency +case=latency",
+      "+test=latency +case=latency_column_cut",
       "+test=stalls +case=lte_sweep +seed=11"
     ]
   },

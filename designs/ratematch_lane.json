@@ -63,7 +63,7 @@
       "+test=packed +case=turbo_short_rate",
       "+test=qm +case=qm_mix",
       "+test=modes +case=malformed",
-      "+test=latency +case=latency",
+      "+test=latency +case=latency_column_cut",
       "+test=reset +case=qm_mix",
       "+test=reset +case=lte_sweep +seed=2",
       "+test=stalls +case=nr_wide +seed=7",
