@@ -59,6 +59,8 @@ test-partitions:
 	@start=$$(date +%s); status=0; \
 	  $(MAKE) model-test || status=1; \
 	  $(MAKE) bench-partitions THREADS=$(BENCH_THREADS) || status=1; \
+	  $(MAKE) bench-ingest-disable || status=1; \
+	  $(MAKE) rate-turbo-cut || status=1; \
 	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 ci-threads:
@@ -433,6 +435,8 @@ signoff-own-checks:
 	  $(MAKE) rate-short-prefix || status=1; \
 	  $(MAKE) rate-prefix-mid || status=1; \
 	  $(MAKE) rate-short-turbo || status=1; \
+	  $(MAKE) rate-turbo-cut || status=1; \
+	  $(MAKE) bench-ingest-disable || status=1; \
 	  exit $$status
 
 signoff-run:

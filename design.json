@@ -94,7 +94,7 @@
       "+test=stalls +case=nr_wide +seed=7",
       "+test=qm +case=qm_mix",
       "+test=malformed +case=malformed",
-      "+test=apb +case=nr_ingest_disable",
+      "+test=apb +case=queue_full",
       "+test=reset_core +case=short",
       "+test=reset_apb +case=short",
       "+test=reset_both +case=short",
