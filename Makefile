@@ -295,6 +295,13 @@ wrapper-base-equivalence-bad: wrapper-release
 	grep -q 'equivalence: NOT equivalent' $(WRAPPER_DIR)/wrong_enable.log
 	@echo "wrapper-base-equivalence-bad: the proof failed on both bad wrappers, as it must"
 
+# Proof that s_axis_tready is low between blocks after CONTROL bit 0 reads 0 and ignores the bit inside data,
+# which must fail on the RTL before the ready mend and on a skid buffer that ignores ready_stop_last. The first
+# bad copy comes from the repository's history, so it runs outside CI.
+.PHONY: ingest-ready-proof
+ingest-ready-proof:
+	python3 tests/formal/ingest_ready.py build/formal/ingest_ready
+
 # The bench's apb run must fail on a copy of the descriptor queue whose full flag is stuck at 0
 STATUS_BAD = build/verif/status_bad
 .PHONY: bench-status-bad
@@ -437,6 +444,7 @@ signoff-own-checks:
 	  $(MAKE) rate-short-turbo || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
+	  $(MAKE) ingest-ready-proof || status=1; \
 	  exit $$status
 
 signoff-run:
