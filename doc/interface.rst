@@ -204,8 +204,9 @@ in these cases:
    * - ``CONTROL`` bit 0 = 0
      - Low between blocks, from the cycle after the beat with
        ``s_axis_tlast``, also when that beat comes early. A block whose first
-       descriptor beat was taken completes first, at the usual rate, and a
-       block whose first beat was not waits until the bit is set again.
+       descriptor beat was taken completes first, with its data at the usual
+       rate, and a block whose first beat was not waits until the bit is set
+       again.
    * - No lane has a free write set, or two steered blocks are still waiting
        for their headers to be sent
      - Low from the cycle after the second descriptor beat of an accepted
