@@ -61,6 +61,7 @@ test-partitions:
 	  $(MAKE) bench-partitions THREADS=$(BENCH_THREADS) || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
+	  $(MAKE) ingest-ready-proof || status=1; \
 	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 ci-threads:
@@ -296,8 +297,8 @@ wrapper-base-equivalence-bad: wrapper-release
 	@echo "wrapper-base-equivalence-bad: the proof failed on both bad wrappers, as it must"
 
 # Proof that s_axis_tready is low between blocks after CONTROL bit 0 reads 0 and ignores the bit inside data,
-# which must fail on the RTL before the ready mend and on a skid buffer that ignores ready_stop_last. The first
-# bad copy comes from the repository's history, so it runs outside CI.
+# which must fail on a parser that alternates the ready in data, as before the ready mend, and on a skid buffer
+# that ignores ready_stop_last
 .PHONY: ingest-ready-proof
 ingest-ready-proof:
 	python3 tests/formal/ingest_ready.py build/formal/ingest_ready

@@ -983,6 +983,12 @@ Where requests meet
        limit (section Latency).
    * - Two blocks need the parameter unit or the jump-ahead engine
      - Each unit serves one block at a time, in descriptor order
+   * - ``CONTROL`` bit 0 cleared in the ``clk`` cycle in which the core side
+       performs the write, against the beat with ``s_axis_tlast``
+     - The ready is low from the cycle after that beat when the core's bit
+       read 0 in the beat's cycle. When the bit reads 0 only from the next
+       cycle, the ready can stay high for one more cycle, and a first
+       descriptor beat taken then starts a block that completes.
    * - A block with more data beats than its descriptor gives, and its words
        on ``m_axis``
      - The beats after the expected count, up to ``tlast``, are discarded, and

@@ -12,11 +12,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 SKID = "rtl/top/rm_top_skid.sv"
 DESCRIPTOR = "rtl/top/rm_top_descriptor.sv"
 
-# The parent of the commit that keeps the data at full rate while ingest is disabled. Its parser alternates the
-# ready in data instead.
-BEFORE_MEND = "db99cfe^"
-
 STOP_GATE = " & !(ready_stop_last & last_taken)"
+
+# The parser's ready decision in data, mended and as it was before the mend, when it alternated the ready in data
+STOP_DECISION = "        ready_stop_last = !ingest_enable;\n"
+ALTERNATE_DECISION = "        ready_careful = !ingest_enable;\n"
 CHECKS_START = "  // Arm the checks only after 16 cycles of reset in a row."
 
 PROPERTIES = {
@@ -39,29 +39,18 @@ def read_head(path):
         return handle.read()
 
 
-def read_before_mend(path):
-    result = subprocess.run(["git", "show", f"{BEFORE_MEND}:{path}"], cwd=ROOT, stdout=subprocess.PIPE,
-                            stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        raise SystemExit(f"git show {BEFORE_MEND}:{path} failed: {result.stdout.strip()}")
-    return result.stdout
-
-
 def copy_sources(copy):
     """The skid and parser of one copy, and whether they have the ready_stop_last port."""
-    if copy == "before_mend":
-        skid = read_before_mend(SKID)
-        descriptor = read_before_mend(DESCRIPTOR)
-        if "ready_stop_last" in skid or "ready_careful = !ingest_enable;" not in descriptor:
-            raise SystemExit(f"{BEFORE_MEND} is not the RTL before the mend")
-        return skid, descriptor, False
-
     skid = read_head(SKID)
     descriptor = read_head(DESCRIPTOR)
-    if copy == "no_stop_gate":
+    if copy in ("no_stop_gate", "alternating"):
         if skid.count(STOP_GATE) != 1:
             raise SystemExit(f"{SKID}: the ready_stop_last gate was not found")
         skid = skid.replace(STOP_GATE, "")
+    if copy == "alternating":
+        if descriptor.count(STOP_DECISION) != 1:
+            raise SystemExit(f"{DESCRIPTOR}: the ready decision in data was not found")
+        descriptor = descriptor.replace(STOP_DECISION, ALTERNATE_DECISION)
     return skid, descriptor, True
 
 
@@ -386,8 +375,8 @@ def main():
         ("mended", "between", "cover", "PASS"),
         ("mended", "data", "prove", "PASS"),
         ("mended", "data", "cover", "PASS"),
-        ("before_mend", "data", "prove", "FAIL"),
-        ("before_mend", "between", "prove", None),
+        ("alternating", "data", "prove", "FAIL"),
+        ("alternating", "between", "prove", None),
         ("no_stop_gate", "between", "prove", "FAIL"),
         ("no_stop_gate", "data", "prove", None),
     ]

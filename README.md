@@ -144,7 +144,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the runs of `bench-ingest-disable` and `rate-turbo-cut`, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
+| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the runs of `bench-ingest-disable` and `rate-turbo-cut`, the ingest ready proof, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
 | `make signoff` | rebuilds the three steppings from an empty build folder, runs the sign-off command on all ten configurations (seven at 1.0 GHz, three of the shipping stepping at 1.1 GHz) and the own checks of each stepping at both grades (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
 | `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
