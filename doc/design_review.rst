@@ -32,8 +32,11 @@ release 1.5's reports. Findings RV10-1 to RV10-8 are from a review of the
 the fast configurations and the output partition's timing of the mapper's
 ready) by a reviewer who had no part in them, who recomputed the budgets at
 both periods and read the run records of the measurement and the closure.
-Release 1.7 changed no RTL. No independent review has covered C-1 to C-4 and
-C-6.
+Release 1.7 changed no RTL. Findings RV11-1 to RV11-3 are from a review of
+release 1.8's ingest mend, which adds a second exception to the rule of
+registered ports, by a reviewer who had no part in it, who worked cases through
+the skid buffer and the parser cycle by cycle. No independent review has
+covered C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
 committed RTL, with the limits of the specification, or "to be run" where a
@@ -843,6 +846,34 @@ run has not been made.
      - None in this release, to keep CI near 20 minutes.
      - The 1.1 GHz configurations in the release run
      - open
+   * - RV11-1
+     - medium
+     - The ingest mend of release 1.8 feeds ``s_axis_tvalid`` and
+       ``s_axis_tlast`` into the next value of the ready register. The
+       reviewed layouts predate it, so the new paths from the pins had not
+       been timed, and the hold chains on the ``s_axis`` inputs could leave
+       them too little of the 909 ps period.
+     - Time the paths on a top built with the mend, at both corners.
+     - The top's flow at 909 ps and the release run
+     - see the release record
+   * - RV11-2
+     - low
+     - The interface gave no outcome for a ``CONTROL`` write that the core
+       side performs in the cycle of a beat with ``s_axis_tlast`` or the cycle
+       after. The ready follows the core's bit one cycle late, so a
+       descriptor offered right after the last beat can still be taken.
+     - A row in the interface, section Where requests meet
+     - ``make ingest-ready-proof``, which holds the ready to the bit of the
+       previous cycle
+     - closed
+   * - RV11-3
+     - low
+     - The testbench tolerates a high ready in the cycle after a last beat,
+       so a skid buffer without the stop gate fails the bench only when the
+       next descriptor follows the last beat at once.
+     - The proof runs in CI. The testbench is locked.
+     - ``make ingest-ready-proof`` in ``make test``
+     - closed
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
@@ -883,6 +914,16 @@ configurations, the mapper port's 550 ps at both grades with 420 and 329 ps
 left inside, the half-period budgets, the crossing bound of one core period,
 the 1.0 GHz configurations' period, the fast limits' rates (35.2 and
 70.4 Gb/s), and the measurement's figures in the specification.
+
+The review of the ingest mend found these sound: the stop gate acts only
+while the parser is in a block's data, where the beat at the pins can only be
+that block's, so a descriptor beat's ``s_axis_tlast`` stays ignored. Clearing
+the bit at the second descriptor beat, the first and last data beats or an
+early ``s_axis_tlast`` leaves the ready low from the cycle after the last beat.
+A block of one data beat, a long block, a dropped descriptor's data, a skid
+buffer near its LTE and NR limits, a ready already low for room when the last
+beat comes, the bit set again inside a block and a core reset inside a block
+behave as the interface gives. ``s_axis_tready`` still comes from a register.
 
 Bench changes for the C stepping
 ================================
