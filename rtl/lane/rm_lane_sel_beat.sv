@@ -6,8 +6,10 @@ module rm_lane_sel_beat (
   input  logic [2:0]  have,
   input  logic [3:0]  take,
 
-  // Turbo tail in the current column and head in the next
+  // Turbo tail in the current column and head in the next, and from wrap_start on column 0 of v0 behind a
+  // cut column that the beat takes whole
   input  logic [3:0]  tail_count,
+  input  logic [3:0]  wrap_start,
   input  logic        tail_interlaced,
   input  logic [1:0]  tail_v2_lead,
   input  logic        tail_phase,
@@ -54,7 +56,9 @@ module rm_lane_sel_beat (
   always_comb begin
     for (int i = 0; i < 8; i++) begin
       logic [3:0] h;
+      logic [3:0] w;
       h = 4'(i) - tail_count;
+      w = 4'(i) - wrap_start;
       if (4'(i) < tail_count) begin
         if (!tail_interlaced) begin
           turbo_stream[i] = 2'd0;
@@ -66,6 +70,9 @@ module rm_lane_sel_beat (
           turbo_stream[i] = 2'd1;
           turbo_index[i] = 3'(4'(i) - tail_prefix[i]);
         end
+      end else if (4'(i) >= wrap_start) begin
+        turbo_stream[i] = 2'd0;
+        turbo_index[i] = 3'(tail_stream[3:0] + w);
       end else begin
         if (!head_interlaced) begin
           turbo_stream[i] = 2'd0;

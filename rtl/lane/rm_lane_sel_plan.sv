@@ -33,6 +33,13 @@ module rm_lane_sel_plan (
   input  logic [20:0]  column_last,
   output logic         column_pop,
 
+  // Column behind it, read as column 0 of v0 where a beat takes the cut column whole
+  input  logic         column_second_valid,
+  input  logic [8:0]   column_second_count,
+  input  logic [5:0]   column_second_offset,
+  input  logic [6:0]   column_second_last,
+  output logic         column_pop_both,
+
   // Block progress
   output logic         idle,
   output logic         plan_bank,
@@ -54,6 +61,7 @@ module rm_lane_sel_plan (
   output logic [2:0]   desc_have,
   output logic [3:0]   desc_take,
   output logic [3:0]   desc_tail_count,
+  output logic [3:0]   desc_wrap_start,
   output logic         desc_tail_interlaced,
   output logic [1:0]   desc_tail_v2_lead,
   output logic         desc_tail_phase,
@@ -229,20 +237,33 @@ module rm_lane_sel_plan (
     endcase
   end
 
-  // Take the rest of the current turbo column, then the head of the next
+  // Take the rest of the current turbo column, then the head of the next. Only the column that Ncb cuts can
+  // hold fewer bits than the rest of a beat, and column 0 of v0 follows it. A beat then takes the cut column
+  // whole and wraps into column 0 when the queue holds that column, and stops at the cut column's end when
+  // it does not.
   logic       turbo_cross;
   logic [3:0] tail_count;
   logic [3:0] head_wanted;
+  logic       short_column;
   logic       limited;
+  logic       turbo_wrap;
   logic [3:0] head_count;
+  logic [3:0] split;
   logic [3:0] turbo_take;
+  logic [3:0] wrap_count;
+  logic [3:0] wrap_start;
 
   assign turbo_cross = (remaining[8:4] == 5'd0) && (remaining[3:0] < need);
   assign tail_count = turbo_cross ? remaining[3:0] : need;
   assign head_wanted = need - remaining[3:0];
-  assign limited = turbo_cross && (column_count[8:4] == 5'd0) && (column_count[3:0] < head_wanted);
-  assign head_count = !turbo_cross ? 4'd0 : (limited ? column_count[3:0] : head_wanted);
-  assign turbo_take = limited ? remaining[3:0] + column_count[3:0] : need;
+  assign short_column = (column_count[8:4] == 5'd0) && (column_count[3:0] < head_wanted);
+  assign limited = turbo_cross && short_column && !column_second_valid;
+  assign turbo_wrap = turbo_cross && short_column && column_second_valid;
+  assign head_count = !turbo_cross ? 4'd0 : (short_column ? column_count[3:0] : head_wanted);
+  assign split = remaining[3:0] + column_count[3:0];
+  assign turbo_take = limited ? split : need;
+  assign wrap_count = head_wanted - column_count[3:0];
+  assign wrap_start = turbo_wrap ? split : 4'd8;
 
   // Count the stream bits of the tail and of the head. The v2 lead comes first, then v1 and v2 alternate.
   // Both outcomes of the column crossing are formed in parallel and chosen last.
@@ -268,7 +289,7 @@ module rm_lane_sel_plan (
   assign tail_stream[0] = current_interlaced ? 4'd0 : tail_count;
   assign tail_stream[1] = current_interlaced ? ((tail_alternate + {3'd0, !phase}) >> 1) : 4'd0;
   assign tail_stream[2] = current_interlaced ? tail_lead + ((tail_alternate + {3'd0, phase}) >> 1) : 4'd0;
-  assign head_stream[0] = column_interlaced ? 4'd0 : head_count;
+  assign head_stream[0] = column_interlaced ? (turbo_wrap ? wrap_count : 4'd0) : head_count;
   assign head_stream[1] = column_interlaced ? ((head_alternate + 4'd1) >> 1) : 4'd0;
   assign head_stream[2] = column_interlaced ? head_lead + (head_alternate >> 1) : 4'd0;
 
@@ -285,7 +306,7 @@ module rm_lane_sel_plan (
       v2_taken = head_lead;
       alternate_odd = head_count[0] ^ v2_taken[0];
       after_interlaced = column_interlaced;
-      after_remaining = limited ? 9'd0 : column_count - {5'd0, head_wanted};
+      after_remaining = short_column ? 9'd0 : column_count - {5'd0, head_wanted};
       after_v2_left = column_v2_only - v2_taken[1:0];
       after_phase = alternate_odd;
     end else begin
@@ -298,7 +319,30 @@ module rm_lane_sel_plan (
     end
   end
 
-  // A stream ends its run when none of its bits remain in the column
+  // Count what a wrapping beat leaves of column 0. It takes 1 to 7 bits there, so the upper count bits less
+  // one are formed from the queue's register ahead, and only the low three bits and their borrow wait for
+  // the beat.
+  logic [5:0] second_upper_less;
+  logic [3:0] second_low;
+  logic [8:0] wrap_remaining;
+
+  assign second_upper_less = column_second_count[8:3] - 6'd1;
+  assign second_low = {1'b0, column_second_count[2:0]} - {1'b0, wrap_count[2:0]};
+  assign wrap_remaining = second_low[3] ? {second_upper_less, second_low[2:0]}
+                                         : {column_second_count[8:3], second_low[2:0]};
+
+  // Leave a wrapping beat in column 0 of v0. The wrap is chosen last, after both column states are formed.
+  logic       state_interlaced;
+  logic [8:0] state_remaining;
+  logic [1:0] state_v2_left;
+
+  assign state_interlaced = after_interlaced && !turbo_wrap;
+  assign state_remaining = turbo_wrap ? wrap_remaining : after_remaining;
+  assign state_v2_left = turbo_wrap ? 2'd0 : after_v2_left;
+
+  // A stream ends its run when none of its bits remain in the column. In a wrapping beat v1 and v2 end theirs
+  // with the cut column, and v0 goes on in column 0, which holds at least 8 bits. Column 0 starts word 0, and
+  // column 31 of v0 ends in word 7 or above from R = 11, so v0 enters column 0 in a word of its own.
   logic [8:0] after_alternate;
   logic [2:0] exhausted;
   logic [2:0] turbo_cross_stream;
@@ -310,10 +354,25 @@ module rm_lane_sel_plan (
   assign exhausted[1] = (after_alternate == 9'd0) || ((after_alternate == 9'd1) && after_phase);
   assign exhausted[2] = (after_v2_left == 2'd0) && ((after_alternate == 9'd0) || ((after_alternate == 9'd1) && !after_phase));
 
+  logic [2:0]  wrap_stream;
+  logic [17:0] turbo_offset;
+  logic [20:0] turbo_last;
+
+  assign wrap_stream = {2'b00, turbo_wrap};
+
   for (genvar stream = 0; stream < 3; stream++) begin : g_stream
-    assign turbo_cross_stream[stream] = turbo_cross && column_nonempty[stream];
-    assign turbo_ends[stream] = (turbo_cross && !turbo_cross_stream[stream]) || exhausted[stream];
-    assign turbo_same[stream] = column_first[7 * stream +: 7] == last_word[stream];
+    logic column_cross;
+    logic column_ends;
+    logic column_same;
+
+    assign column_cross = turbo_cross && column_nonempty[stream];
+    assign column_ends = (turbo_cross && !column_cross) || exhausted[stream];
+    assign column_same = column_first[7 * stream +: 7] == last_word[stream];
+    assign turbo_cross_stream[stream] = column_cross || wrap_stream[stream];
+    assign turbo_ends[stream] = column_ends && !wrap_stream[stream];
+    assign turbo_same[stream] = column_same && !wrap_stream[stream];
+    assign turbo_offset[6 * stream +: 6] = wrap_stream[stream] ? column_second_offset : column_offset[6 * stream +: 6];
+    assign turbo_last[7 * stream +: 7] = wrap_stream[stream] ? column_second_last : column_last[7 * stream +: 7];
   end
 
   // Beat bookkeeping
@@ -333,6 +392,7 @@ module rm_lane_sel_plan (
                                              : ((context_e < 18'd8) ? context_e[3:0] : 4'd8);
   assign context_take = context_valid && (!active || (advance && complete && last_beat));
   assign column_pop = advance && lte && turbo_cross;
+  assign column_pop_both = advance && lte && turbo_wrap;
   assign plan_bank = bank;
 
   always_ff @(posedge clk) begin
@@ -449,21 +509,21 @@ module rm_lane_sel_plan (
       phase <= 1'b0;
       fresh <= 3'b111;
     end else if (advance && lte) begin
-      current_interlaced <= after_interlaced;
-      remaining <= after_remaining;
-      v2_left <= after_v2_left;
+      current_interlaced <= state_interlaced;
+      remaining <= state_remaining;
+      v2_left <= state_v2_left;
       phase <= after_phase;
       for (int stream = 0; stream < 3; stream++) begin
         if (turbo_cross_stream[stream]) begin
           fresh[stream] <= 1'b0;
-          last_word[stream] <= column_last[7 * stream +: 7];
+          last_word[stream] <= turbo_last[7 * stream +: 7];
         end
       end
     end
   end
 
   // Pack the description of this beat
-  localparam int DESC = 199;
+  localparam int DESC = 203;
 
   logic [DESC-1:0] described;
   logic [31:0]     next_tail;
@@ -493,7 +553,7 @@ module rm_lane_sel_plan (
         next_ends[cache] = turbo_ends[cache];
         next_fresh[cache] = fresh[cache];
         next_same[cache] = turbo_same[cache];
-        next_offset[6 * cache +: 6] = column_offset[6 * cache +: 6];
+        next_offset[6 * cache +: 6] = turbo_offset[6 * cache +: 6];
         next_middle[2 * cache +: 2] = 2'd0;
       end else begin
         next_tail[4 * cache +: 4] = 4'd0;
@@ -509,7 +569,8 @@ module rm_lane_sel_plan (
   end
 
   assign described = {bank, block_start, complete, beat_first, last_beat, beat_length, tag,
-                      lte, qm, have, take, tail_count, current_interlaced, v2_left, phase, column_interlaced,
+                      lte, qm, have, take, tail_count, wrap_start, current_interlaced, v2_left, phase,
+                      column_interlaced,
                       column_v2_only,
                       next_tail, next_cross, next_head, next_ends, next_fresh, next_same, next_offset,
                       next_middle, same_b};
@@ -533,6 +594,11 @@ module rm_lane_sel_plan (
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !(advance && lte) || ((tail_stream[1] + head_stream[1] <= 4'd5) && (tail_stream[2] + head_stream[2] <= 4'd5)))
     else $error("selector turbo beat takes more than five bits of v1 or v2");
+
+  // A wrapping beat finds v0 new to the block or in a word other than word 0
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
+                   !(advance && lte && turbo_wrap && !fresh[0]) || (last_word[0] != 7'd0))
+    else $error("selector wrapping beat enters column 0 of v0 in the word that v0 left");
 
   // Two-entry queue to the word trackers
   logic [DESC-1:0] queue_head;
@@ -560,7 +626,8 @@ module rm_lane_sel_plan (
   assign desc_valid = queued != 2'd0;
   assign idle = !active && (queued == 2'd0);
   assign {desc_bank, desc_start, desc_complete, desc_first, desc_last, desc_bits, desc_tag,
-          desc_lte, desc_qm, desc_have, desc_take, desc_tail_count, desc_tail_interlaced, desc_tail_v2_lead,
+          desc_lte, desc_qm, desc_have, desc_take, desc_tail_count, desc_wrap_start, desc_tail_interlaced,
+          desc_tail_v2_lead,
           desc_tail_phase, desc_head_interlaced, desc_head_v2_lead,
           desc_tail, desc_cross, desc_head, desc_ends, desc_fresh, desc_same, desc_offset,
           desc_middle, desc_head_same} = queue_head;

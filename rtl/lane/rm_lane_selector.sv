@@ -226,6 +226,7 @@ module rm_lane_selector (
   // Turbo columns in circular-buffer order, one queue per bank
   logic        plan_bank;
   logic        column_pop;
+  logic        column_pop_both;
   logic [1:0]  column_valid;
   logic [1:0]  column_interlaced;
   logic [8:0]  column_count [2];
@@ -234,6 +235,10 @@ module rm_lane_selector (
   logic [17:0] column_offset [2];
   logic [20:0] column_first [2];
   logic [20:0] column_last [2];
+  logic [1:0]  column_second_valid;
+  logic [8:0]  column_second_count [2];
+  logic [5:0]  column_second_offset [2];
+  logic [6:0]  column_second_last [2];
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_columns
     rm_lane_sel_columns u_columns (
@@ -244,6 +249,7 @@ module rm_lane_selector (
       .start_column    (bank_start_column[bank]),
       .start_remaining (bank_start_remaining[bank]),
       .pop             (column_pop && (plan_bank == 1'(bank))),
+      .pop_both        (column_pop_both && (plan_bank == 1'(bank))),
       .rows            (bank_rows[bank]),
       .double_rows     (bank_double_rows[bank]),
       .pitch_log2      (bank_pitch_log2[bank]),
@@ -257,7 +263,11 @@ module rm_lane_selector (
       .head_nonempty   (column_nonempty[bank]),
       .head_offset     (column_offset[bank]),
       .head_first_word (column_first[bank]),
-      .head_last_word  (column_last[bank])
+      .head_last_word  (column_last[bank]),
+      .second_valid     (column_second_valid[bank]),
+      .second_count     (column_second_count[bank]),
+      .second_offset    (column_second_offset[bank]),
+      .second_last_word (column_second_last[bank])
     );
   end
 
@@ -281,6 +291,7 @@ module rm_lane_selector (
   logic [2:0]  desc_have;
   logic [3:0]  desc_take;
   logic [3:0]  desc_tail_count;
+  logic [3:0]  desc_wrap_start;
   logic        desc_tail_interlaced;
   logic [1:0]  desc_tail_v2_lead;
   logic        desc_tail_phase;
@@ -324,6 +335,11 @@ module rm_lane_selector (
     .column_first      (column_first[plan_bank]),
     .column_last       (column_last[plan_bank]),
     .column_pop        (column_pop),
+    .column_second_valid (column_second_valid[plan_bank]),
+    .column_second_count (column_second_count[plan_bank]),
+    .column_second_offset(column_second_offset[plan_bank]),
+    .column_second_last  (column_second_last[plan_bank]),
+    .column_pop_both     (column_pop_both),
     .idle              (plan_idle),
     .plan_bank         (plan_bank),
     .finish            (finish),
@@ -342,6 +358,7 @@ module rm_lane_selector (
     .desc_have           (desc_have),
     .desc_take           (desc_take),
     .desc_tail_count     (desc_tail_count),
+    .desc_wrap_start     (desc_wrap_start),
     .desc_tail_interlaced(desc_tail_interlaced),
     .desc_tail_v2_lead   (desc_tail_v2_lead),
     .desc_tail_phase     (desc_tail_phase),
@@ -629,6 +646,7 @@ module rm_lane_selector (
     .have           (desc_have),
     .take           (desc_take),
     .tail_count     (desc_tail_count),
+    .wrap_start     (desc_wrap_start),
     .tail_interlaced(desc_tail_interlaced),
     .tail_v2_lead   (desc_tail_v2_lead),
     .tail_phase     (desc_tail_phase),
