@@ -35,7 +35,10 @@ both periods and read the run records of the measurement and the closure.
 Release 1.7 changed no RTL. Findings RV11-1 to RV11-3 are from a review of
 release 1.8's ingest mend, which adds a second exception to the rule of
 registered ports, by a reviewer who had no part in it, who worked cases through
-the skid buffer and the parser cycle by cycle. No independent review has
+the skid buffer and the parser cycle by cycle. Findings RV12-1 and RV12-2 are
+from a review of release 1.8's column-path mend by another reviewer, who had
+no part in it, who worked cases through the planner and a model of its column
+queue and ran them on the testbench. No independent review has
 covered C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
@@ -874,6 +877,28 @@ run has not been made.
      - The proof runs in CI. The testbench is locked.
      - ``make ingest-ready-proof`` in ``make test``
      - closed
+   * - RV12-1
+     - medium
+     - K = 320, F = 63, Ncb = 356, rv 1, Qm 8, E = 5,240 takes 658 cycles
+       for 655 beats, 5 over the limit of 3, with bit-exact data. A wrapping
+       beat pops two column-queue entries and the column walk adds one a
+       cycle, so at R = 11 with the cut in interlaced column 0 and most v(0)
+       columns of exactly 8 non-null bits the queue holds no column 0 when
+       the beat reaches the cut column, which then ends the beat as before
+       the mend. About one pass in four loses a cycle, at K = 320, F = 62 or
+       63 and Ncb = 356 to 358 only.
+     - A column queue three entries deep, or column 0 of v(0) kept beside
+       the queue for each block. Not in release 1.8, whose release run had
+       started.
+     - ``make rate-turbo-cut-refill``, which fails on release 1.8
+     - open
+   * - RV12-2
+     - low
+     - No run reaches a wrapping beat at a block's end with the lane's next
+       block waiting in the caches' second banks.
+     - A case of back-to-back cut blocks in each lane
+     - ``make bench-turbo-cut-chain``
+     - see the release record
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
@@ -924,6 +949,16 @@ A block of one data beat, a long block, a dropped descriptor's data, a skid
 buffer near its LTE and NR limits, a ready already low for room when the last
 beat comes, the bit set again inside a block and a core reset inside a block
 behave as the interface gives. ``s_axis_tready`` still comes from a register.
+
+The review of the column-path mend found these sound: the wrap takes 1 to 7
+bits from column 0, the carry-select count left in column 0 is exact, each
+beat's bits split correctly between the current column, the cut column and
+column 0, and v(1) and v(2) still give at most 5 bits a beat. Column 0 of
+v(0) holds at least 8 non-null bits from R = 11 for every F, and v(0) enters
+it in a word other than the one it left. k0 lies in the cut column only for rv
+3. Its runs of 48 blocks, with cuts of 1 to 7 non-null bits at interlaced
+columns 0 and 31, F of 0 and 63, every rv, Qm 2, 6 and 8, and E ending on a
+wrapping beat, were bit-exact, with a latency of 10 cycles at most.
 
 Bench changes for the C stepping
 ================================

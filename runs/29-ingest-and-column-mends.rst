@@ -94,9 +94,13 @@ carry select. A new field of the beat description, ``wrap_start``, gives the bea
      - 35 over, worst 6
      - 0 over
 
-The case's latency is 9 cycles at worst. Only the first beat of a block whose k0 lies in the cut column (rv
-3 with 32 R < Ncb < 34 R) still completes a cycle later, because column 0 is not yet queued, and no case
-of the repository holds such a block. The sign-off benches' latency run now takes case
+The case's latency is 9 cycles at worst. The first beat of a block whose k0 lies in the cut column (rv 3
+with 32 R < Ncb < 34 R) still completes a cycle later, because column 0 is not yet queued. A review of the
+mend (design review, RV12-1) then found a corner that still loses cycles. The wrap pops two entries of the
+column queue while the walk adds one a cycle, and at R = 11 with the cut in interlaced column 0 and most
+v(0) columns of exactly 8 non-null bits (K 320, F 62 or 63, Ncb 356 to 358) the queue does not refill
+before the cut comes round again. K 320, F 63, Ncb 356, rv 1, Qm 8, E 5,240 took 658 cycles for 655
+beats, 5 over. The release run had started, so this miss stays open in release 1.8. The sign-off benches' latency run now takes case
 ``latency_column_cut``, the latency case with five cut blocks after it, so the mutants see the wrap. The
 testbench's documentation names that run's old case, and it is locked.
 
