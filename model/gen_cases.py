@@ -11,6 +11,7 @@ from rmmodel import descriptor, hexfiles, lane, lte, subsystem  # noqa: E402
 from rmmodel.descriptor import MODE_BG1, MODE_BG2, MODE_LTE, Descriptor, lte_rows  # noqa: E402
 from rmmodel.ingest import Beat, block_beats  # noqa: E402
 from rmmodel.packing import beat_width  # noqa: E402
+from rmmodel.selection import selection_order  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -754,6 +755,140 @@ def latency_column_cut(case):
         index = column_cuts(case, rows, cuts, pick, index, 32, smallest=True)
 
 
+# Turbo blocks at K = 320 whose Ncb cuts interlaced column 0, where a wrapping beat pops two column queue entries
+# while the column walk adds one a cycle: F, Ncb, rv, Qm and E
+CUT_REFILL_BLOCKS = (
+    (63, 356, 1, 8, 5240),
+    (63, 357, 0, 2, 5240),
+    (63, 356, 2, 8, 5240),
+    (63, 357, 3, 8, 10480),
+    (63, 357, 3, 4, 10480),
+)
+
+
+def turbo_cut_refill(case):
+    """Turbo blocks of 11 rows cut inside interlaced column 0, read 20 to 40 times over, one at a time."""
+    # give the latency run its NR block
+    case.nr(MODE_BG1, 8, e=800, rv=0, qm=2, first=True)
+
+    # take the blocks that lose cycles behind the cut column
+    for f, ncb, rv, qm, e in CUT_REFILL_BLOCKS:
+        case.lte(320, e=e, rv=rv, qm=qm, f=f, ncb=ncb, first=True)
+
+    # take their neighbours in F, Ncb, rv and Qm
+    index = 0
+    for f in (62, 63):
+        for ncb in (356, 357, 358):
+            for rv in range(4):
+                qm = (2, 4, 8)[index % 3]
+                passes = 20 + 10 * (index // 3 % 3)
+                e = qm * -(-passes * lte_positions(320, f, ncb) // qm)
+                case.lte(320, e=e, rv=rv, qm=qm, f=f, ncb=ncb, first=True)
+                index += 1
+
+
+def selected_positions(k, f, ncb, rv):
+    """Buffer positions of one pass of a turbo block in reading order from k0."""
+    zeros = [0] * (k + 4)
+    buffer = lte.circular_buffer(zeros, zeros, zeros, k, f)
+    return selection_order(buffer, lte.k0(rv, ncb, lte_rows(k)) % ncb, ncb)
+
+
+def wrap_beats(k, f, ncb, rv, qm, e):
+    """Beats of a turbo block that hold the last bit before a wrap of the buffer and the first after it."""
+    order = selected_positions(k, f, ncb, rv)
+    width = beat_width(qm)
+    beats = set()
+    for bit in range(1, e):
+        if order[bit % len(order)] < order[(bit - 1) % len(order)] and bit % width:
+            beats.add(bit // width)
+    return beats
+
+
+def chain_e(k, f, ncb, rv, qm, end, minimum_bits):
+    """Smallest E of at least minimum_bits whose wrapping beat is the last beat, or the one before it."""
+    order = selected_positions(k, f, ncb, rv)
+    width = beat_width(qm)
+    first_wrap = order.index(min(order))
+    offset = 0 if end == "last" else width
+    bit = first_wrap
+    while True:
+        if bit >= minimum_bits and bit % width:
+            e = width * -(-bit // width) + offset
+            if e // width - (1 if end == "last" else 2) in wrap_beats(k, f, ncb, rv, qm, e):
+                return e
+        bit += len(order)
+
+
+# Back-to-back turbo blocks of the chain case: rows, cut c = (Ncb - 32 R) mod 2 R, the non-null bits that the cut
+# keeps, and where the last wrap of the block falls
+CHAIN_BLOCKS = (
+    (11, 1, 1, "last"),
+    (12, 2, 2, "before"),
+    (14, 3, 1, "last"),
+    (11, 4, 2, "before"),
+    (20, 1, 1, "before"),
+    (12, 5, 1, "last"),
+    (11, 2, 1, "last"),
+    (31, 2, 2, "before"),
+    (14, 6, 2, "last"),
+    (11, 7, FEWEST, "before"),
+    (12, 1, 1, "last"),
+    (20, 2, 2, "last"),
+    (11, 13, None, "before"),
+    (14, 1, 1, "before"),
+    (31, 1, 1, "last"),
+    (12, 4, 2, "last"),
+    (11, 3, 2, "last"),
+    (14, 2, 2, "before"),
+    (12, 9, None, "last"),
+    (11, 5, 1, "before"),
+    (20, 3, 1, "last"),
+    (12, 3, 1, "before"),
+    (11, 6, 2, "last"),
+    (14, 4, 1, "last"),
+)
+
+# After the fill a lane's next block lies 3 to 5 descriptors on in the stream, as the lanes free in turn, and 4 to 7
+# on from a lane's second block of the fill. A chain block's Qm differs from those of the blocks 3 to 5 before it,
+# and from the block before it in the fill, and where a width is left, from those 6 and 7 before it.
+CHAIN_QM = (2, 6, 4, 8)
+CHAIN_LANE_STEPS = (3, 4, 5)
+CHAIN_FAR_STEPS = (6, 7)
+
+# Beats that a chain block takes at least. Blocks of about the same length free the lanes in turn, and each takes
+# far longer than the ingest of a block, so that the next block of a lane is in before the current one ends.
+CHAIN_BEATS = 640
+
+
+def turbo_cut_chain(case):
+    """Long turbo blocks with cut buffers back to back in every lane, each ending on or just after a wrapping beat."""
+    pick = random.Random(16)
+    widths = []
+    for index, (rows, cut, wanted, end) in enumerate(CHAIN_BLOCKS):
+        scored = []
+        for k, f, column, buffer in column_cut_choices(rows, 4):
+            ncb = 32 * rows + 2 * rows * column + cut
+            scored.append((sum(bit is not None for bit in buffer[ncb - cut:ncb]), k, f, ncb))
+        if wanted == FEWEST:
+            wanted = min(score[0] for score in scored)
+        if wanted is not None:
+            scored = [score for score in scored if score[0] == wanted]
+        _, k, f, ncb = pick.choice(scored)
+
+        # end the block on its wrapping beat or one beat after it
+        taken = {widths[index - step] for step in CHAIN_LANE_STEPS if step <= index}
+        if index < 8 and index % 2:
+            taken.add(widths[index - 1])
+        far = {widths[index - step] for step in CHAIN_FAR_STEPS if step <= index}
+        free = [qm for qm in CHAIN_QM[index % 4:] + CHAIN_QM[:index % 4] if qm not in taken]
+        qm = ([qm for qm in free if qm not in far] or free)[0]
+        widths.append(qm)
+        rv = index % 4
+        e = chain_e(k, f, ncb, rv, qm, end, CHAIN_BEATS * beat_width(qm))
+        case.lte(k, e=e, rv=rv, qm=qm, f=f, ncb=ncb, first=index % 4 == 0)
+
+
 CASES = {
     "workload": (workload, 101),
     "lte_sweep": (lte_sweep, 102),
@@ -770,6 +905,8 @@ CASES = {
     "nr_ingest_disable": (nr_ingest_disable, 113),
     "turbo_column_cut": (turbo_column_cut, 114),
     "latency_column_cut": (latency_column_cut, 106),
+    "turbo_cut_refill": (turbo_cut_refill, 115),
+    "turbo_cut_chain": (turbo_cut_chain, 116),
 }
 
 
