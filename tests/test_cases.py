@@ -16,7 +16,7 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 MAX_OUTPUT_BEATS = 60000
 
 # Cases that only a make rate target runs, outside the sign-off benches
-RATE_ONLY_CASES = ("turbo_column_cut",)
+RATE_ONLY_CASES = ("turbo_column_cut", "turbo_cut_refill")
 
 # The sweep runs keep the mapper port closed until eight blocks are in. A lane's first block must outlast the
 # beats that the output partition can take while the port is closed, or the lane frees and takes a third block.
@@ -209,6 +209,51 @@ def test_latency_column_cut_starts_with_latency(built):
     added = [r.desc for r in results[len(latency_results):]]
     assert added and all(desc.is_lte and desc.first and lte_rows(desc.k) >= 11 for desc in added)
     assert all(column_cut(desc)[1] < 8 for desc in added)
+
+
+def test_turbo_cut_refill_cuts_column_zero(built):
+    _, results = built["turbo_cut_refill"]
+    assert all(r.desc.first and not r.dropped for r in results)
+    turbo = [r.desc for r in results if r.desc.is_lte]
+    for f, ncb, rv, qm, e in gen_cases.CUT_REFILL_BLOCKS:
+        assert any((desc.f, desc.ncb, desc.rv, desc.qm, desc.e) == (f, ncb, rv, qm, e) for desc in turbo)
+    assert all(desc.k == 320 and 32 * 11 < desc.ncb < 34 * 11 for desc in turbo)
+    assert {(desc.f, desc.ncb, desc.rv) for desc in turbo} == {(f, ncb, rv) for f in (62, 63)
+                                                               for ncb in (356, 357, 358) for rv in range(4)}
+    assert {desc.qm for desc in turbo} == {2, 4, 8}
+    for desc in turbo:
+        passes = desc.e / gen_cases.lte_positions(desc.k, desc.f, desc.ncb)
+        assert 20 <= passes <= 40 + 1
+
+
+def test_turbo_cut_chain_ends_on_wrapping_beats(built):
+    _, results = built["turbo_cut_chain"]
+    assert len(results) == len(gen_cases.CHAIN_BLOCKS)
+    assert all(r.desc.is_lte and not r.dropped for r in results)
+    descs = [r.desc for r in results]
+    cuts = [column_cut(desc) for desc in descs]
+    assert {bits for _, bits in cuts} >= {1, 2}
+    assert {lte_rows(desc.k) for desc in descs} >= {11, 12, 14, 20, 31}
+    assert {desc.qm for desc in descs} == {2, 4, 6, 8}
+
+    # every block's last wrap falls on its last beat or the one before it
+    ends = set()
+    for desc, (_, _, _, end) in zip(descs, gen_cases.CHAIN_BLOCKS):
+        beats = -(-desc.e // beat_width(desc.qm))
+        last = beats - 1 if end == "last" else beats - 2
+        assert max(gen_cases.wrap_beats(desc.k, desc.f, desc.ncb, desc.rv, desc.qm, desc.e)) == last
+        assert beats >= gen_cases.CHAIN_BEATS
+        ends.add(end)
+    assert ends == {"last", "before"}
+
+    # blocks that can follow each other in a lane differ in cut and Qm
+    for index, desc in enumerate(descs):
+        steps = list(gen_cases.CHAIN_LANE_STEPS) + ([1] if index < 8 and index % 2 else [])
+        for step in steps:
+            if step <= index:
+                other = descs[index - step]
+                assert desc.qm != other.qm
+                assert (lte_rows(desc.k), cuts[index][0]) != (lte_rows(other.k), cuts[index - step][0])
 
 
 def test_malformed_covers_every_check(built):
