@@ -61,6 +61,7 @@ test-partitions:
 	  $(MAKE) bench-partitions THREADS=$(BENCH_THREADS) || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
+	  $(MAKE) bench-turbo-cut-chain || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
 	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
@@ -338,6 +339,28 @@ bench-ingest-disable:
 .PHONY: rate-turbo-cut
 rate-turbo-cut:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_column_cut
+
+# Turbo blocks of 11 rows whose Ncb ends inside interlaced column 0, read 20 to 40 times over. This release's RTL
+# fails it: at R = 11 the column queue can run empty behind the cut column, so some beats stop there and a block
+# ends up to 10 cycles over. It is a listed miss and runs in no other target.
+.PHONY: rate-turbo-cut-refill
+rate-turbo-cut-refill:
+	$(MAKE) rate-short-prefix RATE_CASE=turbo_cut_refill
+
+# The sweep run on long turbo blocks with cut buffers, back to back in every lane, each ending on a wrapping beat or
+# one beat after it, so that the next block's start reads meet that beat. It must end with BENCH PASS.
+CUT_CHAIN = build/verif/turbo_cut_chain
+.PHONY: bench-turbo-cut-chain
+bench-turbo-cut-chain:
+	mkdir -p $(CUT_CHAIN)
+	printf '%s\n' $(RATE_SOURCES) $(foreach model,$(RATE_CELL_MODELS),'-v $(model)') > $(CUT_CHAIN)/files.f
+	@echo "bench-turbo-cut-chain: sweep run on case turbo_cut_chain, log in $(CUT_CHAIN)/bench.log"
+	@status=0; \
+	  $(RUN_FOUR_STATE) -f $(CUT_CHAIN)/files.f --top ratematch_tb +test=sweep +case=turbo_cut_chain +show_blocks \
+	    +period_ns=1 > $(CUT_CHAIN)/bench.log 2>&1 || status=$$?; \
+	  grep -E '^(BENCH|FIGURE cycles|rate:)' $(CUT_CHAIN)/bench.log || true; \
+	  echo "bench-turbo-cut-chain: simulator exit status $$status"; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(CUT_CHAIN)/bench.log
 
 # Scan shift through every chain of the placed netlists, the top with its partitions in place
 SCAN_STAGE ?= 6_place_detail
