@@ -896,9 +896,12 @@ run has not been made.
      - low
      - No run reaches a wrapping beat at a block's end with the lane's next
        block waiting in the caches' second banks.
-     - A case of back-to-back cut blocks in each lane
-     - ``make bench-turbo-cut-chain``
-     - see the release record
+     - A case of back-to-back cut blocks in each lane, whose wraps end
+       blocks or come one beat before their end, with the cut and Qm changing
+       between a lane's blocks
+     - ``make bench-turbo-cut-chain`` (the sweep run, in ``make test``)
+     - pass, bit-exact with no short beat. Every block met stalls, so the
+       run times none.
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
