@@ -486,11 +486,12 @@ run has not been made.
      - medium
      - A change between a packed block and a block of another kind is exempt
        from the missing-beat check. A lane that idled 40 cycles there passed.
-     - None in the bench. The specification (section Packed blocks) gives no
-       number for these idle cycles, so the bench lists the exemption as not
-       checked.
+     - The specification (section Packed blocks) now gives these idle
+       cycles, 2 where a packed block follows a block of the planner and 1
+       the other way round. The lane bench, which is locked, still lists the
+       exemption as not checked.
      - none
-     - open. A figure in the specification is needed first
+     - open. The bench does not check the figure
    * - RV6-5
      - medium
      - The read parameter fields and ``ingest_data`` kept their values after a
