@@ -25,9 +25,11 @@ A_SDC = constraints/ratematch_top.sdc
 DATA_SLEW_LIMIT = 90
 
 # Layers of the rerouted nets: below the frozen M7, M4 at the top, where the prototype on release 1.4 routed
-# clean with the slew and slack of M6, and M1 at the bottom. From M2 up, the NOR2 and NAND2 spares of one group
-# left an end-of-line violation on M2 between the nets at their pins, which M1 clears.
-C_BOTTOM_LAYER = M1
+# clean with the slew and slack of M6, and M2 at the bottom. On release 1.8's B top, M1 took a spare group's
+# tie net across two cell pins at another width than their V0 (rule V0.M1.AUX.3, found only by the sign-off
+# DRC). Release 1.7's B top needed M1 instead, because from M2 up the NOR2 and NAND2 spares of one group left
+# an end-of-line violation on M2 between the nets at their pins (commit 4518cb1).
+C_BOTTOM_LAYER = M2
 C_TOP_LAYER = M4
 
 # Libraries of both corners and the partitions' B views
