@@ -859,7 +859,9 @@ run has not been made.
        them too little of the 909 ps period.
      - Time the paths on a top built with the mend, at both corners.
      - The top's flow at 909 ps and the release run
-     - see the release record
+     - closed. The new path from ``s_axis_tlast`` had +69.7 ps of setup in
+       the flow at 909 ps, and every top of the release run meets setup and
+       hold at both corners
    * - RV11-2
      - low
      - The interface gave no outcome for a ``CONTROL`` write that the core
