@@ -319,7 +319,7 @@ judge the same layouts with ``clk`` at 909 ps (``ratematch_lane_fast``,
 macro's typical view alone, which charges every clock edge, so they are
 estimates.
 
-.. list-table:: Power of the shipping stepping at each grade, release 1.7's release run
+.. list-table:: Power of the shipping stepping at each grade, release 1.8's release run
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -328,16 +328,16 @@ estimates.
      - 1.1 GHz
      - Limit
    * - ``ratematch_lane``, B
-     - 42.55 mW
-     - 43.48 mW
+     - 42.27 mW
+     - 43.18 mW
      - 60 mW
    * - ``ratematch_output``, B
      - 3.18 mW
      - 3.53 mW
      - none of its own
    * - ``ratematch_top``, C, all levels
-     - 177.02 mW
-     - 181.52 mW
+     - 176.05 mW
+     - 180.45 mW
      - 250 mW
 
 The shipping levels' typical timing views carry each grade's figure in a file

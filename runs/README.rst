@@ -149,6 +149,18 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 138    ratematch_output    1.7 rebuild, B    +13.3     0         +7.5      0          0      2,129        28-hold-buffer-share.rst
 139    ratematch_top       1.7 rebuild, B    +7.8      0         +9.6      0          0      3,383        28-hold-buffer-share.rst
 140    ratematch_top       1.7 rebuild, C    +7.8      0         +9.6      0          0      3,383        28-hold-buffer-share.rst
+141    ratematch_top       ingest mend, A    +12.0     0         +14.7     n/a        0      3,577        29-ingest-and-column-mends.rst
+142    ratematch_lane      column mend, A    +5.7      0         +12.4     283        0      9,013        29-ingest-and-column-mends.rst
+143    ratematch_lane      release 1.8, A    +102.1    0         +12.1     283        0      9,013        30-release-1-8-signoff.rst
+144    ratematch_output    release 1.8, A    +140.8    0         +6.9      0          0      2,128        30-release-1-8-signoff.rst
+145    ratematch_top       release 1.8, A    +105.8    0         +15.2     598        0      3,336        30-release-1-8-signoff.rst
+146    ratematch_lane      release 1.8, B    +102.1    0         +7.1      0          0      9,013        30-release-1-8-signoff.rst
+147    ratematch_output    release 1.8, B    +134.1    0         +5.4      0          0      2,129        30-release-1-8-signoff.rst
+148    ratematch_top       release 1.8, B    +102.6    0         +10.2     0          0      3,336        30-release-1-8-signoff.rst
+149    ratematch_top       release 1.8, C    +102.6    0         +10.2     0          0      3,336        30-release-1-8-signoff.rst
+150    ratematch_lane      1.8, B, 1.1 GHz   +11.1     0         +7.1      0          0      9,013        30-release-1-8-signoff.rst
+151    ratematch_output    1.8, B, 1.1 GHz   +43.1     0         +5.4      0          0      2,129        30-release-1-8-signoff.rst
+152    ratematch_top       1.8, C, 1.1 GHz   +11.6     0         +10.2     0          0      3,336        30-release-1-8-signoff.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -201,3 +213,9 @@ carry 10 ps of uncertainty, and the A runs give global routing's overflow as in 
 Runs 134 to 140 are a clean rebuild of release 1.7 at commit ``4518cb1``'s design, with the flow's figures at
 909 ps, on which the mended cell mix check was measured. B and C hold carry 10 ps of uncertainty, and the A
 runs give global routing's overflow as in runs 64 to 72.
+Runs 141 and 142 lay out each mend of release 1.8 at 909 ps with the flow's figures, the top with the
+ingest mend alone on release 1.7's partitions (its overflow was not kept) and the lane with the
+column-path mend. Runs 143 to 152 are the one ``make signoff`` of release 1.8, at commit ``2d4b49e``, with
+sign-off's slack, at 1.0 GHz for runs 143 to 149 and at 1.1 GHz for runs 150 to 152 on the same B and C
+layouts; B and C hold carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs
+64 to 72.

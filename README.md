@@ -10,62 +10,70 @@ tagged 64-bit words for the modulation mapper. The design has three levels: `rat
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.7, whose design and scripts are those of commit `4518cb1`, where one `make signoff`
-from a clean clone rebuilt three steppings and judged them in ten configurations, seven at 1.0 GHz and
-three at 1.1 GHz (run record Release 1.7: sign-off at two grades). It adds the 1.1 GHz grade: every level
-is built for a 909 ps core period, the shipping stepping (the C top with the B partitions) is signed off
-at both grades, and the A and B steppings at 1.0 GHz (specification, section Speed grades). No RTL
-changed, so the function, the ports, the registers and `ID` are release 1.6's, and `ID` does not tell the
-grades or the two releases apart. Release 1.6 rebuilds from commit `34c9a98`.
+This is release 1.8, whose design and scripts are those of commit `2d4e631`. One `make signoff` from a
+clean clone of commit `2d4b49e` rebuilt three steppings and judged them in ten configurations, seven at
+1.0 GHz and three at 1.1 GHz. Its C top failed the sign-off DRC on two markers of the C change's reroute on
+M1, so commit `2d4e631` routes the change from M2 up, and the two C configurations were judged again on
+that layout in the same build folder (run record Release 1.8: sign-off of the mended RTL). It mends two faults of the function
+of every stepping (run record Release 1.8: the ingest's ready and the cut column mended). The ingest now
+takes one beat a cycle inside a block while `CONTROL` bit 0 is cleared, where release 1.7 took one every
+other cycle, and its ready falls right after the block's last beat, also after an early `s_axis_tlast`.
+For that, `s_axis_tvalid` and `s_axis_tlast` also feed the ready register, the second exception to the
+rule of registered ports (interface, section Top ports). A turbo block of 11 rows or more whose Ncb ends a
+few positions into an interlaced column now emits one beat a cycle, where release 1.7 lost a cycle on
+every pass over the buffer, apart from one corner at 11 rows that stays open (below). A, its B ECO and the
+C change of B's top are all built again from the mended RTL. `ID` did not change, so it does not tell
+release 1.8 from 1.7, nor either grade. Release 1.7 rebuilds from commit `4518cb1`, where `make
+base-equivalence` also proves the top and the lane equal to release 1.4's RTL; from release 1.8 on only
+its SRAM wrapper proof holds, and the release checks run that one alone (specification, section
+Equivalence with earlier releases).
 
-Release 1.6's RTL, built at 909 ps, failed only the enable of one clock gate that synthesis inferred in the
-lane, by 4.6 ps (run record Release 1.7: release 1.6 measured at 909 ps). The lane's inferred gates are now
-low-threshold cells. The lane's new clock tree then moved the top's reference for its ports, and the
-mapper's ready, `m_axis_tready`, had too narrow a window for its hold and setup at the top. The output
-partition's repair now times the ready as the top sees it and gives each of its branches a delay buffer
-of its own, the top keeps 20 ps of setup in hand, and the B ECO may slow a branch's buffer and sizes no
-cell down (run record Release 1.7: closing every level at 909 ps). The partitions' port budgets at 909 ps
-keep the top's 180 ps and shrink the partitions' shares in proportion (specification, section Partition
-budgets).
+At 1.0 GHz the lane and the output partition give SIGNOFF PASS at A and B, and the tops at A and B pass
+every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). The C top, the shipping stepping, passes every check but `ir` at both grades, on the rerouted layout (SIGNOFF OPEN), and at 1.1 GHz `ratematch_lane_fast` and `ratematch_output_fast` give SIGNOFF PASS. A lane draws
+42.27 mW at 1.0 GHz and 43.18 mW at 1.1 GHz against the specification's 60 mW, and the subsystem
+176.05 mW and 180.45 mW against 250 mW. Every own check passed at both grades in the release build folder, with the C change's checks run again on the rerouted C top.
 
-At 1.0 GHz the lane and the output partition give SIGNOFF PASS at A and B, and the tops at A, B and C pass
-every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). At 1.1 GHz `ratematch_lane_fast`
-and `ratematch_output_fast` give SIGNOFF PASS, and `ratematch_top_fast` passes every check but its `ir`
-row. A lane draws 42.55 mW at 1.0 GHz and 43.48 mW at 1.1 GHz against the specification's 60 mW, and the
-subsystem 177.02 mW and 181.52 mW against 250 mW. Every own check passed at both grades in the release run.
-Four of the ten sign-off runs were started again by hand in the same build folder, one after the kernel
-killed it for memory and three after the disk filled (run record Release 1.7: sign-off at two grades).
+What remains open:
 
-What remains open: the four top `tool:` drop rows, where the sign-off command reads 2.33% VDD and 2.43% VSS at 1.0 GHz
-and 2.38% and 2.48% at 1.1 GHz with each partition's current at its centre, and the project's own check,
-which spreads it over the partitions' straps, reads 0.81% and 0.81%, and 0.89% and 0.90%, against 2%;
-the thin margins at 909 ps, flat hold of B and C at +0.1 ps on one branch of the mapper's ready and flat
-setup of A at +0.8 ps, and the late value of the ready in the output partition's repair, which is the
-least of the losses measured (RV10-2); the branch buffers' setup room read on paths from the port only
-(RV10-5); no early sign-off of the 1.1 GHz configurations in CI (RV10-8); the channel's congestion at
-global route, 1,328 tracks used from the router's reserve at the top and 1,450 in the lane, with no edge
-short of tracks (RV7-3); two review findings on the lane bench, RV6-4 (no number in the specification
-for the idle cycles at a change between a packed block and another kind) and RV6-7 (the lane bench runs
-only on a two-state simulator); the bounds in the lane bench that leave one cycle on the RTL (NR ingest to
-first read, 7 of 8 cycles, and NR data behind a turbo block, 10 of 11); no analysis of the top with the
-SoC's bump positions; and the power figures, which rest on the macro's typical view, which charges every
-clock edge.
+- the four top `tool:` drop rows, where the sign-off command reads 2.31% VDD and 2.41% VSS at 1.0 GHz
+  and 2.36% and 2.46% at 1.1 GHz with each partition's current at its centre, while the project's own check, which
+  spreads it over the partitions' straps, reads 0.80% and 0.76% at 1.0 GHz and 0.88% and 0.84% at 1.1 GHz against 2%;
+- a turbo block of 11 rows whose Ncb cuts interlaced column 0 with most v(0) columns of 8 non-null bits
+  (K = 320, F = 62 or 63, Ncb = 356 to 358) still loses about one cycle in four passes, up to 10 cycles a
+  block against the 3 allowed (design review, RV12-1, `make rate-turbo-cut-refill`);
+- no bench run holds a block whose k0 lies in the cut column, or a short NR block while ingest is
+  disabled, which only the ingest ready proof covers on the skid buffer and the parser;
+- the mutants that survive the draws (run record Release 1.8: sign-off of the mended RTL), none in the
+  mended logic;
+- the thin margin of flat setup of A at 909 ps, +5.7 ps inside the lane, and the late value of the ready
+  in the output partition's repair, which is the least of the losses measured (RV10-2), the branch
+  buffers' setup room read on paths from the port only (RV10-5), and no early sign-off of the 1.1 GHz
+  configurations in CI (RV10-8);
+- the channel's congestion at global route, 598 tracks used from the router's reserve at the top and 283
+  in the lane, with no edge short of tracks (RV7-3);
+- two review findings on the lane bench, RV6-4 (its exemption at a change between a packed block and
+  another kind, whose idle cycles the specification now gives) and RV6-7 (the lane bench runs only on a
+  two-state simulator), and the bounds in the lane bench that leave one cycle on the RTL (NR ingest to
+  first read, 7 of 8 cycles, and NR data behind a turbo block, 10 of 11);
+- `ID`, which tells neither the grade nor release 1.8 from 1.7;
+- no analysis of the top with the SoC's bump positions, and the power figures, which rest on the
+  macro's typical view, which charges every clock edge.
 
-The subsystem places about 289,000 cells against the 125,000 that the plan estimated. The lane's
+The subsystem places about 280,000 cells against the 125,000 that the plan estimated. The lane's
 selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
 specification's levels table gives each level's synthesized and placed counts and their causes. No
 function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures but the hold-buffer share come from the release run at commit `4518cb1`: the sign-off command's
-reports of the ten configurations and the project's own checks in the same build folder (run record Release
-1.7: sign-off at two grades, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO
-on A's routed layouts, and C the metal-only change of B's top, which uses the partitions' B layouts. The
-shipping stepping is C. Slack is the sign-off command's extracted timing with 5% derates (10% on the
-typical-only register-file macros, so macro paths are estimates). The hold-buffer share is measured on a clean
-rebuild of release 1.7 at commit `4518cb1`'s design, which gave the release run's cells at every level (run
-record Hold-buffer share with the ready's branches). Bold marks a miss.
+All figures come from the release run at commits `2d4b49e` and `2d4e631`: the sign-off command's reports of the ten
+configurations and the project's own checks in the same build folder (run record Release 1.8: sign-off of
+the mended RTL, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's
+routed layouts, and C the metal-only change of B's top, which uses the partitions' B layouts. The shipping
+stepping is C. Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only
+register-file macros, so macro paths are estimates). The hold-buffer share counts every buffer that the
+flow or an ECO adds for hold, the branch buffers of the mapper's ready included (run record Hold-buffer
+share with the ready's branches). Bold marks a miss.
 
 ### 1.0 GHz grade
 
@@ -73,29 +81,29 @@ record Hold-buffer share with the ready's branches). Bold marks a miss.
 |---|---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | PASS | PASS | OPEN (`ir`, tool) | OPEN (`ir`, tool) | OPEN (`ir`, tool) |
 | `ID` | | | | | | 0x524D0100 | 0x524D0100 | 0x524D0101 |
-| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.55 mW | 42.55 mW | 3.18 mW | 3.18 mW | 177.02 mW, all levels | 177.02 mW | 177.02 mW |
-| Setup slack, slow corner, `func` | >= 0 | +97.4 ps | +98.7 ps | +140.8 ps | +134.1 ps | +101.3 ps | +100.2 ps | +100.7 ps |
-| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +13.6 ps | +8.6 ps | +6.9 ps | +5.4 ps | +14.6 ps | +9.6 ps | +9.6 ps |
-| Flat setup / hold across the levels (own check) | >= 0 | | | | | +91.8 / +8.7 ps | +98.4 / +0.1 ps | +98.4 / +0.1 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | | | 555.9 ps | 561.8 ps | the B tree |
-| Core clock skew, flat (own check) | <= 100 ps | | | | | 63.8 ps | 63.4 ps | the B tree |
-| Clock slew at every tree pin (own check) | <= 80 ps | 72.9 ps | 72.9 ps | 64.7 ps | 64.9 ps | 60.6 ps | 62.1 ps | the B tree |
-| Worst data slew | <= 120 / 90 ps | 111.3 ps | 85.1 ps | 79.7 ps | 79.7 ps | 63.5 ps | 63.1 ps | 63.1 ps |
+| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.27 mW | 42.27 mW | 3.18 mW | 3.18 mW | 176.05 mW, all levels | 176.05 mW | 176.05 mW |
+| Setup slack, slow corner, `func` | >= 0 | +102.1 ps | +102.1 ps | +140.8 ps | +134.1 ps | +105.8 ps | +102.6 ps | +102.6 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +12.1 ps | +7.1 ps | +6.9 ps | +5.4 ps | +15.2 ps | +10.2 ps | +10.2 ps |
+| Flat setup / hold across the levels (own check) | >= 0 | | | | | +96.7 / +12.4 ps | +99.5 / +7.2 ps | +99.4 / +7.2 ps |
+| Core clock insertion, flat (own check) | <= 595 ps | | | | | 517.9 ps | 523.5 ps | the B tree |
+| Core clock skew, flat (own check) | <= 100 ps | | | | | 47.1 ps | 50.2 ps | the B tree |
+| Clock slew at every tree pin (own check) | <= 80 ps | 62.6 ps | 66.3 ps | 64.9 ps | 64.7 ps | 52.7 ps | 51.8 ps | the B tree |
+| Worst data slew | <= 120 / 90 ps | 95.7 ps | 85.1 ps | 79.7 ps | 79.7 ps | 70.2 ps | 57.5 ps | 57.5 ps |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check, rebuild) | < 8% | 3.31% | 3.31% | 2.63% | 2.63% | 4.20% | 4.20% | 4.20% |
-| Instances added plus moved by the ECO | <= 3% | | 0.00% (2 added) | | 0.09% | | 0.00% (1 resized) | 0 added, 0 moved |
-| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.23%, 17.6 um | same | 1.35%, 13.8 um | same | 1.79%, 21.6 um | same | 17 used |
-| Starting utilization (own check) | 52% / 58% | 51.7% | frozen | 58.0% | frozen | | | |
+| Hold buffers, share of cell area (own check) | < 8% | 2.63% | 2.63% | 2.63% | 2.63% | 3.08% | 3.08% | 3.08% |
+| Instances added plus moved by the ECO | <= 3% | | 0.00% (3 added) | | 0.09% (11 added) | | 0.00% (none) | 0 added, 0 moved |
+| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.27%, 17.2 um | same | 1.35%, 13.8 um | same | 1.81%, 21.5 um | same | 15 used, and 4 revision cells |
+| Starting utilization (own check) | 52% / 58% | 52.0% | frozen | 58.0% | frozen | | | |
 | Top channel width (own check) | <= 12 um | | | | | 11.772 um | frozen | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.38% | 0.38% | 0.32% | 0.32% | **2.43%** (tool) | **2.43%** (tool) | **2.43%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | | | 0.81% / 0.81% | 0.81% / 0.81% | as B |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.40% | 0.40% | 0.32% | 0.32% | **2.41%** (tool) | **2.41%** (tool) | **2.41%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | | | 0.80% / 0.76% | 0.80% / 0.76% | as B |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass | pass |
-| Mutants caught, all / control | 85% / 70% | 86.7% / 80% | 86.7% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% | 86.7% / 80% |
-| Line / branch coverage, the level's bench | 90% | 98.5% / 97.4% | same | 100% / 100% | same | 99.2% / 98.5% | same | 99.2% / 98.5% |
+| Mutants caught, all / control | 85% / 70% | 90.0% / 80% | 90.0% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% | 86.7% / 80% |
+| Line / branch coverage, the level's bench | 90% | 98.6% / 97.6% | same | 100% / 100% | same | 99.2% / 98.6% | same | 99.2% / 98.6% |
 | Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s | 32.0 Gb/s |
 | LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s | 64.0 Gb/s |
 | First read to first word (latency and rate runs) | <= 15 + c cycles | | | | | 10 + c cycles (9 in short turbo blocks) | same RTL | same |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 63,867 | 63,869 | 11,873 | 11,884 | 21,430 | 21,430 | 21,430 |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 61,714 | 61,717 | 11,873 | 11,884 | 21,179 | 21,179 | 21,179 |
 | Die (um), release 1.4 outlines | top at most 97,000 um2, 1.8 to 2.2 | 185.328 x 100.98 | same | 21.168 x 160.38 | same | 442.8 x 218.16 (96,601 um2, 2.03) | same | same |
 
 ### 1.1 GHz grade, the shipping stepping
@@ -104,13 +112,13 @@ record Hold-buffer share with the ready's branches). Bold marks a miss.
 |---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | OPEN (`ir`, tool) |
 | Core period | 909 ps | 909 ps | 909 ps | 909 ps |
-| Power, the sign-off workload at 909 ps (TT) | lane 60 mW, subsystem 250 mW | 43.48 mW | 3.53 mW | 181.52 mW, all levels |
-| Setup slack, slow corner, `func` | >= 0 | +7.7 ps | +43.1 ps | +9.7 ps |
-| Hold slack, fast corner (uncertainty 10 ps) | >= 0 | +8.6 ps | +5.4 ps | +9.6 ps |
-| Flat setup / hold across the levels (own check, A and C) | >= 0 | | | A +0.8 / +8.7 ps, C +7.4 / +0.1 ps |
-| The C change's new paths, setup / hold (own check) | >= 0 | | | +110.0 / +65.9 ps |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.42% | 0.35% | **2.48%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | 0.89% / 0.90% |
+| Power, the sign-off workload at 909 ps (TT) | lane 60 mW, subsystem 250 mW | 43.18 mW | 3.53 mW | 180.45 mW, all levels |
+| Setup slack, slow corner, `func` | >= 0 | +11.1 ps | +43.1 ps | +11.6 ps |
+| Hold slack, fast corner (uncertainty 10 ps) | >= 0 | +7.1 ps | +5.4 ps | +10.2 ps |
+| Flat setup / hold across the levels (own check, A and C) | >= 0 | | | A +5.7 / +12.4 ps, C +8.4 / +7.2 ps |
+| The C change's new paths, setup / hold (own check) | >= 0 | | | +215.6 / +57.5 ps |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.44% | 0.35% | **2.46%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% | | | 0.88% / 0.84% |
 | Output rate, workload run | >= 35.2 Gb/s | | | 35.2 Gb/s |
 | LDPC ingest, workload run | >= 70.4 Gb/s | | | 70.4 Gb/s |
 
@@ -152,7 +160,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make handoff` (and `handoff-a`, `handoff-b`, `handoff-c`) | the hand-off views of the three steppings in `build/handoff/`, with the functional constraints of each grade (`_func_1g0.sdc`, `_func_1g1.sdc`) and the typical timing views with the power of the stepping's sign-off run at each grade (`_typical_1g0.lib`, and `_typical_1g1.lib` for the shipping levels), so after `make signoff` (see the integration notes, section Hand-off) |
 | `make own-checks`, `make eco-checks`, `make eco-checks-c`, `make own-spares-b`, `make own-ir`, `make own-ir-b`, `make own-ir-fast` | the own checks of each stepping, the timing ones at both grades (`own-flat-timing` at 1000 ps and `own-flat-timing-fast` at 909 ps, and alike for B, C and the C change's new paths); each has a `-bad` target that must fail |
 | `make -f scripts/checks.mk path-groups` | the setup paths of every level at global route and once routed, and of the flat design, by path group (`path-groups-bad` must fail) |
-| `make base-equivalence` | proves that A and B keep release 1.4's and 1.5's function against their RTL, taken from the history: the top's netlist, the lane's netlist with its macro clock gates taken out, and the gated SRAM wrapper (its `-bad` target must fail each proof once) |
+| `make base-equivalence` | proves, at commit `4518cb1`, that A and B keep release 1.4's and 1.5's function: the top's netlist, the lane's netlist with its macro clock gates taken out, and the gated SRAM wrapper (its `-bad` target must fail each proof once). From release 1.8 the top and lane proofs fail by design, and the release checks run `make wrapper-base-equivalence` and its `-bad` target alone |
 | `make -f scripts/checks.mk power-breakdown` | a partition's power by group, class of cell and unit, with each macro's reads, writes and clock pins, from a sign-off run (`POWER_RUN=build/signoff/NAME`) |
 | `make -f scripts/checks.mk clock-path`, `data-slew`, `hold-groups` | traces of the flat clock path of the latest register, of a level's worst data slew and of its hold buffers by the paths that they pad, on any build folder (`TRACE_BUILD=...`) |
 | `make bench-status-bad` | shows the bench failing on a descriptor queue whose full flag is stuck at 0 |
@@ -162,10 +170,13 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make rate-turbo-cut-refill` | shows an open miss: the rate run of turbo blocks of K = 320 whose Ncb ends inside interlaced column 0 (30 blocks), which fails on this release's RTL, because at R = 11 the column queue can run empty behind the cut column (15 of 30 blocks over, worst 10 cycles, on the RTL of commit `8c28135`). It runs in no other target |
 | `make bench-turbo-cut-chain` | the sweep run on long turbo blocks with cut buffers back to back in every lane, each ending on a wrapping beat or the beat after it, so that the next block's start reads meet that beat |
 | `make bench-ingest-disable` | the apb run of the bench on long NR blocks only, which clears `CONTROL` bit 0 inside NR data, so `s_axis_tready` must stay high to the block's last data beat |
+| `make ingest-ready-proof` | the proof that `s_axis_tready` is low between blocks once `CONTROL` bit 0 reads 0 and ignores the bit inside a block's data, which must fail on two bad copies of the skid buffer and the parser |
 | `make new-outline` | derives the lane's and the top's outlines from the synthesized area, routes with pins placed from the plan, and freezes the pins |
 | `make pictures-all`, `make pictures-gates` | overview pictures of the routed levels, and the lane with its macro clock gates marked |
 | `make lane-place_global` (and other stages) | one level up to one stage |
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
 
 `build/` holds every result and is not committed. CI (`.ci/run`) runs `make test`, which passed on a
-clean clone of commit `4518cb1` with an empty HOME in 938 s, while a sign-off run shared the machine.
+clean clone of commit `c656c14` with an empty HOME in 3,334 s, at a low priority while the C tops'
+sign-off runs and the own checks used the machine. Later commits change documents and the C change's
+routing layers, which CI does not run.
