@@ -24,7 +24,7 @@ its starting layout, does not have::
     SIGNOFF FAIL ratematch_top_fast (not signed off): 28 passed; failed: drc; open: ir
 
 Both lie on the tie-low net of spare group 0_2, whose spares the C change takes, where the change's reroute
-ran M1 over two cell pins at another width than their V0. The router's own check does not know the rule.
+ran M1 over two cell pins at another width than their V0. The router's own check reported no violation there.
 ``make signoff`` was stopped in its own checks, the C change was routed again from M2 up (commit
 ``2d4e631``, ``C_BOTTOM_LAYER`` = M2) with 0 router violations, and the platform's V0, M1, V1 and M2 rules,
 run with KLayout on clips round every changed wire of both routes, gave the two V0.M1.AUX.3 markers on
@@ -60,8 +60,8 @@ ratematch_top_fast     1.1 GHz  OPEN      ``ir`` (a ``tool:`` row)
     SIGNOFF PASS ratematch_output_fast: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
     SIGNOFF OPEN ratematch_top_fast (not signed off): 29 passed; open: ir; not applicable: antenna, rebuilt, faults, record
 
-The ``ir`` rows were tried again in this run, and the command still puts each partition's whole current
-on one column of nodes at its centre:
+The ``ir`` rows were tried again in this run, and the command reads its worst drop at the same nodes of
+``u_lane1`` and ``u_lane3`` as in release 1.7:
 
     fail drop/VDD: 2.3126 % (at most 2), 16.2 mV at u_lane1 (122.904, 165.168)      (ratematch_top, 1.0 GHz)
     fail drop/VSS: 2.4101 % (at most 2), 16.9 mV at u_lane3 (308.232, 165.552)
