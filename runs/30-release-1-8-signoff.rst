@@ -30,7 +30,8 @@ ran M1 over two cell pins at another width than their V0. The router's own check
 run with KLayout on clips round every changed wire of both routes, gave the two V0.M1.AUX.3 markers on
 the M1 route and none on the M2 route. Release 1.7's B top had needed M1 there. The two C configurations
 were then judged again from 04:00 until 05:03 with the same command line, and the C change's own checks
-(``make eco-checks-c``) ran again beside them.
+(``make eco-checks-c``) ran again beside them. The hand-off views of the three steppings were then built from the same
+build folder at commit ``2d4e631`` (``make handoff``, status 0): 30 files for A, 32 for B and 11 for C.
 
 =====================  =======  ========  =========================================================
 Configuration          Grade    Verdict   Open items
