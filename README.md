@@ -177,6 +177,4 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `python3 model/gen_cases.py` | regenerates the bench vectors |
 
 `build/` holds every result and is not committed. CI (`.ci/run`) runs `make test`, which passed on a
-clean clone of commit `c656c14` with an empty HOME in 3,334 s, at a low priority while the C tops'
-sign-off runs and the own checks used the machine. Later commits change documents and the C change's
-routing layers, which CI does not run.
+clean clone of commit `9d23279` with an empty HOME in 1,069 s on an otherwise idle machine.
