@@ -40,6 +40,7 @@ module rm_lane_sel_columns (
   logic       walk_interlaced;
   logic [4:0] walk_column;
   logic [8:0] walk_width;
+  logic       walk_last;
 
   rm_lane_sel_walk #(
     .KIND(0)
@@ -57,7 +58,8 @@ module rm_lane_sel_columns (
     .interlaced_size (15'd0),
     .interlaced      (walk_interlaced),
     .column          (walk_column),
-    .width           (walk_width)
+    .width           (walk_width),
+    .last            (walk_last)
   );
 
   // Describe the walked column
@@ -84,18 +86,67 @@ module rm_lane_sel_columns (
     .last_word   (last_word)
   );
 
+  // Describe column 0 of v0 from the block's geometry alone
+  logic [8:0]  zero_count;
+  logic [1:0]  zero_v2_only;
+  logic [2:0]  zero_nonempty;
+  logic [17:0] zero_offset;
+  logic [20:0] zero_first_word;
+  logic [20:0] zero_last_word;
+
+  rm_lane_sel_column u_zero (
+    .rows        (rows),
+    .pitch_log2  (pitch_log2),
+    .null_v01    (null_v01),
+    .dummy       (dummy),
+    .interlaced  (1'b0),
+    .column      (5'd0),
+    .width       ({1'b0, rows}),
+    .count       (zero_count),
+    .v2_only     (zero_v2_only),
+    .nonempty    (zero_nonempty),
+    .start_offset(zero_offset),
+    .first_word  (zero_first_word),
+    .last_word   (zero_last_word)
+  );
+
   // Two-entry queue ahead of the planner; a column without bits is walked past and never queued. The planner
   // pops both entries in a beat that takes the head whole and goes on into the entry behind it.
+  //
+  // Column 0 of v0 enters the queue from its own description in the cycle that the walk leaves the buffer's
+  // last column, beside that column, and the walk goes on at column 1. The cut column is the last column, so it
+  // always has column 0 behind it when it reaches the head. A walk that queued column 0 in a cycle of its own
+  // fell behind the planner where most columns hold no more than a beat, and the cut column then reached the
+  // head alone.
   logic [ENTRY-1:0] generated;
+  logic [ENTRY-1:0] zero;
   logic [ENTRY-1:0] entry0;
   logic [ENTRY-1:0] entry1;
   logic             valid0;
   logic             valid1;
   logic             useful;
+  logic             room_one;
+  logic             room_two;
+  logic             push_walked;
+  logic             push_zero;
 
   assign generated = {walk_interlaced, count, v2_only, nonempty, start_offset, first_word, last_word};
-  assign useful = running && (count != 9'd0);
-  assign step = running && (pop || !valid0 || !valid1);
+  assign zero = {1'b0, zero_count, zero_v2_only, zero_nonempty, zero_offset, zero_first_word, zero_last_word};
+  assign useful = count != 9'd0;
+  assign room_one = pop || !valid1;
+  assign room_two = pop_both || !valid0 || (pop && !valid1);
+  assign step = running && (walk_last ? room_two : room_one);
+  assign push_walked = step && useful;
+  assign push_zero = step && walk_last;
+
+  // Keep the entries left after the pops, then add the pushes behind them
+  logic             kept0;
+  logic             kept1;
+  logic [ENTRY-1:0] kept_entry;
+
+  assign kept0 = pop_both ? 1'b0 : (pop ? valid1 : valid0);
+  assign kept1 = !pop && valid1;
+  assign kept_entry = pop ? entry1 : entry0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -106,28 +157,25 @@ module rm_lane_sel_columns (
       running <= 1'b1;
       valid0 <= 1'b0;
       valid1 <= 1'b0;
-    end else if (pop_both) begin
-      valid0 <= useful;
-      valid1 <= 1'b0;
-    end else if (pop) begin
-      valid0 <= valid1 || useful;
-      valid1 <= valid1 && useful;
-    end else if (!valid0) begin
-      valid0 <= useful;
-    end else if (!valid1) begin
-      valid1 <= useful;
+    end else if (kept0) begin
+      valid0 <= 1'b1;
+      valid1 <= kept1 || push_walked || push_zero;
+    end else begin
+      valid0 <= push_walked || push_zero;
+      valid1 <= push_walked && push_zero;
     end
   end
 
   // Entries are covered by their valid bits
   always_ff @(posedge clk) begin
-    if (pop) begin
-      entry0 <= (valid1 && !pop_both) ? entry1 : generated;
-      entry1 <= generated;
-    end else if (!valid0) begin
-      entry0 <= generated;
-    end else if (!valid1) begin
-      entry1 <= generated;
+    if (kept0) begin
+      entry0 <= kept_entry;
+      if (!kept1) begin
+        entry1 <= push_walked ? generated : zero;
+      end
+    end else begin
+      entry0 <= push_walked ? generated : zero;
+      entry1 <= zero;
     end
   end
 

@@ -238,18 +238,15 @@ module rm_lane_sel_plan (
   end
 
   // Take the rest of the current turbo column, then the head of the next. Only the column that Ncb cuts can
-  // hold fewer bits than the rest of a beat, and column 0 of v0 follows it. A beat then takes the cut column
-  // whole and wraps into column 0 when the queue holds that column, and stops at the cut column's end when
-  // it does not.
+  // hold fewer bits than the rest of a beat, and the column queue always holds column 0 of v0 behind it, so
+  // such a beat takes the cut column whole and wraps into column 0.
   logic       turbo_cross;
   logic [3:0] tail_count;
   logic [3:0] head_wanted;
   logic       short_column;
-  logic       limited;
   logic       turbo_wrap;
   logic [3:0] head_count;
   logic [3:0] split;
-  logic [3:0] turbo_take;
   logic [3:0] wrap_count;
   logic [3:0] wrap_start;
 
@@ -257,11 +254,9 @@ module rm_lane_sel_plan (
   assign tail_count = turbo_cross ? remaining[3:0] : need;
   assign head_wanted = need - remaining[3:0];
   assign short_column = (column_count[8:4] == 5'd0) && (column_count[3:0] < head_wanted);
-  assign limited = turbo_cross && short_column && !column_second_valid;
-  assign turbo_wrap = turbo_cross && short_column && column_second_valid;
+  assign turbo_wrap = turbo_cross && short_column;
   assign head_count = !turbo_cross ? 4'd0 : (short_column ? column_count[3:0] : head_wanted);
   assign split = remaining[3:0] + column_count[3:0];
-  assign turbo_take = limited ? split : need;
   assign wrap_count = head_wanted - column_count[3:0];
   assign wrap_start = turbo_wrap ? split : 4'd8;
 
@@ -382,8 +377,8 @@ module rm_lane_sel_plan (
   logic [3:0] next_length;
   logic [3:0] first_length;
 
-  assign take = lte ? turbo_take : ldpc_take;
-  assign complete = lte ? !limited : (symbols == need_symbols);
+  assign take = lte ? need : ldpc_take;
+  assign complete = !lte || (symbols == need_symbols);
   assign last_beat = rest == 18'd0;
   assign advance = active && desc_free && (!lte || !turbo_cross || column_valid);
   assign beat_width = beat6 ? 4'd6 : 4'd8;
@@ -594,6 +589,11 @@ module rm_lane_sel_plan (
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
                    !(advance && lte) || ((tail_stream[1] + head_stream[1] <= 4'd5) && (tail_stream[2] + head_stream[2] <= 4'd5)))
     else $error("selector turbo beat takes more than five bits of v1 or v2");
+
+  // A wrapping beat finds column 0 of v0 behind the cut column in the queue
+  assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))
+                   !(advance && lte && turbo_wrap) || column_second_valid)
+    else $error("selector beat reaches the cut column without column 0 of v0 behind it");
 
   // A wrapping beat finds v0 new to the block or in a word other than word 0
   assert property (@(posedge clk) disable iff ((rst_n !== 1'b1) || (checks_key !== 16'hA5C3))

@@ -27,6 +27,7 @@ module rm_lane_sel_runs #(
   logic       walk_interlaced;
   logic [4:0] walk_column;
   logic [8:0] walk_width;
+  logic       walk_last;
   logic       walk_step;
 
   rm_lane_sel_walk #(
@@ -45,7 +46,8 @@ module rm_lane_sel_runs #(
     .interlaced_size (interlaced_size),
     .interlaced      (walk_interlaced),
     .column          (walk_column),
-    .width           (walk_width)
+    .width           (walk_width),
+    .last            (walk_last)
   );
 
   // Describe the walked column
@@ -133,6 +135,6 @@ module rm_lane_sel_runs #(
 
   logic unused;
 
-  assign unused = ^{unused_count, unused_v2_only, unused_offset, walk_interlaced, nonempty, first_word, last_word};
+  assign unused = ^{unused_count, unused_v2_only, unused_offset, walk_interlaced, walk_last, nonempty, first_word, last_word};
 
 endmodule

@@ -17,7 +17,8 @@ module rm_lane_sel_walk #(
   input  logic [14:0] interlaced_size,
   output logic        interlaced,
   output logic [4:0]  column,
-  output logic [8:0]  width
+  output logic [8:0]  width,
+  output logic        last
 );
 
   // Remaining circular-buffer positions from the start of the column
@@ -34,6 +35,12 @@ module rm_lane_sel_walk #(
   assign after_v0 = remaining - {7'd0, rows};
   assign after_interlaced = remaining - {6'd0, double_rows};
   assign last_interlaced = remaining <= {6'd0, double_rows};
+
+  // Leave column 0 of v0 out after the buffer's last column, since the queue takes it from its own copy
+  logic [14:0] after_zero;
+
+  assign after_zero = ncb - {7'd0, rows};
+  assign last = (KIND == 0) && (interlaced ? last_interlaced : ((column == 5'd31) && (after_v0 == 15'd0)));
 
   always_comb begin
     next_interlaced = interlaced;
@@ -53,15 +60,16 @@ module rm_lane_sel_walk #(
       if (column == 5'd31) begin
         next_interlaced = after_v0 != 15'd0;
         if (after_v0 == 15'd0) begin
-          next_remaining = ncb;
+          next_column = 5'd1;
+          next_remaining = after_zero;
         end
       end
     end else begin
       next_remaining = after_interlaced;
       if (last_interlaced) begin
         next_interlaced = 1'b0;
-        next_column = 5'd0;
-        next_remaining = ncb;
+        next_column = 5'd1;
+        next_remaining = after_zero;
       end
     end
   end
