@@ -787,6 +787,49 @@ def turbo_cut_refill(case):
                 index += 1
 
 
+# Turbo blocks at K = 320 that lost 5 to 8 cycles with the cut a few positions into interlaced column 0: F, Ncb, rv,
+# Qm and E
+CUT_SWEEP_BLOCKS = (
+    (63, 356, 1, 8, 5240),
+    (63, 355, 0, 8, 6264),
+    (63, 354, 3, 8, 6264),
+)
+
+# F and Ncb of the sweep, and its passes over the buffer at Qm 8 and at the lower Qm
+CUT_SWEEP_FILLERS = (62, 63)
+CUT_SWEEP_BUFFERS = range(353, 359)
+CUT_SWEEP_PASSES = 24
+CUT_SWEEP_LOW_PASSES = (20, 25, 30)
+
+
+def turbo_cut_sweep(case):
+    """Turbo blocks of K = 320 cut 1 to 6 positions into interlaced column 0, at every rv and Qm, one at a time."""
+    # give the latency run its NR block
+    case.nr(MODE_BG1, 8, e=800, rv=0, qm=2, first=True)
+
+    # take the blocks that lost the most cycles
+    for f, ncb, rv, qm, e in CUT_SWEEP_BLOCKS:
+        case.lte(320, e=e, rv=rv, qm=qm, f=f, ncb=ncb, first=True)
+
+    # sweep F, Ncb and rv at Qm 8, leaving out the blocks above
+    for f in CUT_SWEEP_FILLERS:
+        for ncb in CUT_SWEEP_BUFFERS:
+            for rv in range(4):
+                e = 8 * -(-CUT_SWEEP_PASSES * lte_positions(320, f, ncb) // 8)
+                if (f, ncb, rv, 8, e) not in CUT_SWEEP_BLOCKS:
+                    case.lte(320, e=e, rv=rv, qm=8, f=f, ncb=ncb, first=True)
+
+    # repeat F and Ncb at the lower Qm, turning rv and the passes over them
+    for shift, qm in enumerate((6, 4, 2)):
+        index = shift
+        for f in CUT_SWEEP_FILLERS:
+            for ncb in CUT_SWEEP_BUFFERS:
+                passes = CUT_SWEEP_LOW_PASSES[index % 3]
+                e = qm * -(-passes * lte_positions(320, f, ncb) // qm)
+                case.lte(320, e=e, rv=index % 4, qm=qm, f=f, ncb=ncb, first=True)
+                index += 1
+
+
 def selected_positions(k, f, ncb, rv):
     """Buffer positions of one pass of a turbo block in reading order from k0."""
     zeros = [0] * (k + 4)
@@ -907,6 +950,7 @@ CASES = {
     "latency_column_cut": (latency_column_cut, 106),
     "turbo_cut_refill": (turbo_cut_refill, 115),
     "turbo_cut_chain": (turbo_cut_chain, 116),
+    "turbo_cut_sweep": (turbo_cut_sweep, 117),
 }
 
 

@@ -16,7 +16,7 @@ CASES_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
 MAX_OUTPUT_BEATS = 60000
 
 # Cases that only a make rate target runs, outside the sign-off benches
-RATE_ONLY_CASES = ("turbo_column_cut", "turbo_cut_refill")
+RATE_ONLY_CASES = ("turbo_column_cut", "turbo_cut_refill", "turbo_cut_sweep")
 
 # The sweep runs keep the mapper port closed until eight blocks are in. A lane's first block must outlast the
 # beats that the output partition can take while the port is closed, or the lane frees and takes a third block.
@@ -224,6 +224,24 @@ def test_turbo_cut_refill_cuts_column_zero(built):
     for desc in turbo:
         passes = desc.e / gen_cases.lte_positions(desc.k, desc.f, desc.ncb)
         assert 20 <= passes <= 40 + 1
+
+
+def test_turbo_cut_sweep_cuts_column_zero(built):
+    _, results = built["turbo_cut_sweep"]
+    assert all(r.desc.first and not r.dropped for r in results)
+    turbo = [r.desc for r in results if r.desc.is_lte]
+    for f, ncb, rv, qm, e in gen_cases.CUT_SWEEP_BLOCKS:
+        assert any((desc.f, desc.ncb, desc.rv, desc.qm, desc.e) == (f, ncb, rv, qm, e) for desc in turbo)
+    assert all(desc.k == 320 and 353 <= desc.ncb <= 358 and desc.e % desc.qm == 0 for desc in turbo)
+    grid = {(f, ncb) for f in (62, 63) for ncb in range(353, 359)}
+    every_rv = {(f, ncb, rv) for f, ncb in grid for rv in range(4)}
+    assert {(desc.f, desc.ncb, desc.rv) for desc in turbo if desc.qm == 8} == every_rv
+    for qm in (6, 4, 2):
+        assert {(desc.f, desc.ncb) for desc in turbo if desc.qm == qm} == grid
+        assert {desc.rv for desc in turbo if desc.qm == qm} == set(range(4))
+    for desc in turbo:
+        passes = desc.e / gen_cases.lte_positions(desc.k, desc.f, desc.ncb)
+        assert 20 <= passes <= 30 + 1
 
 
 def test_turbo_cut_chain_ends_on_wrapping_beats(built):
