@@ -61,6 +61,7 @@ test-partitions:
 	  $(MAKE) bench-partitions THREADS=$(BENCH_THREADS) || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
+	  $(MAKE) rate-turbo-cut-sweep || status=1; \
 	  $(MAKE) bench-turbo-cut-chain || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
 	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
@@ -347,6 +348,11 @@ rate-turbo-cut:
 rate-turbo-cut-refill:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_cut_refill
 
+# Turbo blocks of K = 320 and F 62 and 63 cut 1 to 6 positions into interlaced column 0, with every rv at each Qm
+.PHONY: rate-turbo-cut-sweep
+rate-turbo-cut-sweep:
+	$(MAKE) rate-short-prefix RATE_CASE=turbo_cut_sweep
+
 # The sweep run on long turbo blocks with cut buffers, back to back in every lane, each ending on a wrapping beat or
 # one beat after it, so that the next block's start reads meet that beat. It must end with BENCH PASS.
 CUT_CHAIN = build/verif/turbo_cut_chain
@@ -467,6 +473,7 @@ signoff-own-checks:
 	  $(MAKE) rate-prefix-mid || status=1; \
 	  $(MAKE) rate-short-turbo || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
+	  $(MAKE) rate-turbo-cut-sweep || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
 	  exit $$status
