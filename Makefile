@@ -348,7 +348,8 @@ rate-turbo-cut:
 rate-turbo-cut-refill:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_cut_refill
 
-# Turbo blocks of K = 320 and F 62 and 63 cut 1 to 6 positions into interlaced column 0, with every rv at each Qm
+# Turbo blocks of K = 320 and F 62 and 63 cut 1 to 6 positions into interlaced column 0, with every rv at each Qm,
+# then seven blocks of F 61 to 63 read 48 to 100 times over
 .PHONY: rate-turbo-cut-sweep
 rate-turbo-cut-sweep:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_cut_sweep

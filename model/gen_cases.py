@@ -801,6 +801,18 @@ CUT_SWEEP_BUFFERS = range(353, 359)
 CUT_SWEEP_PASSES = 24
 CUT_SWEEP_LOW_PASSES = (20, 25, 30)
 
+# Long blocks read 48 to 100 times over, which a column walk losing one cycle in 8 passes leaves more than 3 cycles
+# over: F, Ncb, rv, Qm and passes
+CUT_SWEEP_LONG_BLOCKS = (
+    (61, 353, 0, 8, 48),
+    (61, 353, 3, 8, 48),
+    (63, 358, 0, 8, 48),
+    (63, 358, 3, 8, 48),
+    (63, 353, 2, 8, 100),
+    (62, 355, 1, 4, 64),
+    (62, 355, 2, 2, 64),
+)
+
 
 def turbo_cut_sweep(case):
     """Turbo blocks of K = 320 cut 1 to 6 positions into interlaced column 0, at every rv and Qm, one at a time."""
@@ -828,6 +840,11 @@ def turbo_cut_sweep(case):
                 e = qm * -(-passes * lte_positions(320, f, ncb) // qm)
                 case.lte(320, e=e, rv=index % 4, qm=qm, f=f, ncb=ncb, first=True)
                 index += 1
+
+    # end on the long blocks
+    for f, ncb, rv, qm, passes in CUT_SWEEP_LONG_BLOCKS:
+        e = qm * -(-passes * lte_positions(320, f, ncb) // qm)
+        case.lte(320, e=e, rv=rv, qm=qm, f=f, ncb=ncb, first=True)
 
 
 def selected_positions(k, f, ncb, rv):

@@ -230,9 +230,21 @@ def test_turbo_cut_sweep_cuts_column_zero(built):
     _, results = built["turbo_cut_sweep"]
     assert all(r.desc.first and not r.dropped for r in results)
     turbo = [r.desc for r in results if r.desc.is_lte]
+    assert len(results) == 93 and len(turbo) == 92
+    assert all(desc.k == 320 and 353 <= desc.ncb <= 358 and desc.e % desc.qm == 0 for desc in turbo)
+
+    # the case ends on the long blocks, in their order
+    long_blocks = turbo[-len(gen_cases.CUT_SWEEP_LONG_BLOCKS):]
+    turbo = turbo[:-len(gen_cases.CUT_SWEEP_LONG_BLOCKS)]
+    for desc, (f, ncb, rv, qm, passes) in zip(long_blocks, gen_cases.CUT_SWEEP_LONG_BLOCKS):
+        assert (desc.f, desc.ncb, desc.rv, desc.qm) == (f, ncb, rv, qm)
+        positions = gen_cases.lte_positions(desc.k, desc.f, desc.ncb)
+        assert passes >= 40 and passes * positions <= desc.e < passes * positions + qm
+        assert desc.e < 2 ** 18
+
+    # the sweep before them
     for f, ncb, rv, qm, e in gen_cases.CUT_SWEEP_BLOCKS:
         assert any((desc.f, desc.ncb, desc.rv, desc.qm, desc.e) == (f, ncb, rv, qm, e) for desc in turbo)
-    assert all(desc.k == 320 and 353 <= desc.ncb <= 358 and desc.e % desc.qm == 0 for desc in turbo)
     grid = {(f, ncb) for f in (62, 63) for ncb in range(353, 359)}
     every_rv = {(f, ncb, rv) for f, ncb in grid for rv in range(4)}
     assert {(desc.f, desc.ncb, desc.rv) for desc in turbo if desc.qm == 8} == every_rv

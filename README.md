@@ -168,7 +168,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make rate-short-turbo` | the rate and latency run of every short turbo block size (652 blocks) |
 | `make rate-turbo-cut` | the rate and latency run of turbo blocks of 11 rows and more whose Ncb ends inside an interlaced column, every cut of the column pair at R = 11, 12, 14 and 31 and a few up to R = 193 (179 blocks) |
 | `make rate-turbo-cut-refill` | shows an open miss: the rate run of turbo blocks of K = 320 whose Ncb ends inside interlaced column 0 (30 blocks), which fails on this release's RTL, because at R = 11 the column queue can run empty behind the cut column (15 of 30 blocks over, worst 10 cycles, on the RTL of commit `8c28135`). It runs in no other target |
-| `make rate-turbo-cut-sweep` | the rate and latency run of turbo blocks of K = 320 and F = 62 and 63 whose Ncb ends 1 to 6 positions into interlaced column 0, at every rv with Qm 8 and with rv spread over Qm 6, 4 and 2 (86 blocks), which fails while the miss at R = 11 is open |
+| `make rate-turbo-cut-sweep` | the rate and latency run of turbo blocks of K = 320 whose Ncb ends 1 to 6 positions into interlaced column 0, at F = 62 and 63 with every rv at Qm 8 and with rv spread over Qm 6, 4 and 2, then seven blocks at F = 61 to 63 read 48 to 100 times over (93 blocks), which fails while the miss at R = 11 is open |
 | `make bench-turbo-cut-chain` | the sweep run on long turbo blocks with cut buffers back to back in every lane, each ending on a wrapping beat or the beat after it, so that the next block's start reads meet that beat |
 | `make bench-ingest-disable` | the apb run of the bench on long NR blocks only, which clears `CONTROL` bit 0 inside NR data, so `s_axis_tready` must stay high to the block's last data beat |
 | `make ingest-ready-proof` | the proof that `s_axis_tready` is low between blocks once `CONTROL` bit 0 reads 0 and ignores the bit inside a block's data, which must fail on two bad copies of the skid buffer and the parser |
