@@ -62,6 +62,7 @@ test-partitions:
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
 	  $(MAKE) rate-turbo-cut-sweep || status=1; \
+	  $(MAKE) rate-turbo-cut-refill || status=1; \
 	  $(MAKE) bench-turbo-cut-chain || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
 	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
@@ -341,9 +342,7 @@ bench-ingest-disable:
 rate-turbo-cut:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_column_cut
 
-# Turbo blocks of 11 rows whose Ncb ends inside interlaced column 0, read 20 to 40 times over. This release's RTL
-# fails it: at R = 11 the column queue can run empty behind the cut column, so some beats stop there and a block
-# ends up to 10 cycles over. It is a listed miss and runs in no other target.
+# Turbo blocks of 11 rows whose Ncb ends inside interlaced column 0, read 20 to 40 times over
 .PHONY: rate-turbo-cut-refill
 rate-turbo-cut-refill:
 	$(MAKE) rate-short-prefix RATE_CASE=turbo_cut_refill
@@ -475,6 +474,7 @@ signoff-own-checks:
 	  $(MAKE) rate-short-turbo || status=1; \
 	  $(MAKE) rate-turbo-cut || status=1; \
 	  $(MAKE) rate-turbo-cut-sweep || status=1; \
+	  $(MAKE) rate-turbo-cut-refill || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
 	  exit $$status

@@ -152,7 +152,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the runs of `bench-ingest-disable`, `rate-turbo-cut`, `rate-turbo-cut-sweep` and `bench-turbo-cut-chain`, the ingest ready proof, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
+| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the runs of `bench-ingest-disable`, `rate-turbo-cut`, `rate-turbo-cut-sweep`, `rate-turbo-cut-refill` and `bench-turbo-cut-chain`, the ingest ready proof, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
 | `make signoff` | rebuilds the three steppings from an empty build folder, runs the sign-off command on all ten configurations (seven at 1.0 GHz, three of the shipping stepping at 1.1 GHz) and the own checks of each stepping at both grades (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
 | `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
@@ -167,7 +167,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make rate-short-prefix`, `make rate-prefix-mid` | the rate runs of NR blocks with a short prefix |
 | `make rate-short-turbo` | the rate and latency run of every short turbo block size (652 blocks) |
 | `make rate-turbo-cut` | the rate and latency run of turbo blocks of 11 rows and more whose Ncb ends inside an interlaced column, every cut of the column pair at R = 11, 12, 14 and 31 and a few up to R = 193 (179 blocks) |
-| `make rate-turbo-cut-refill` | shows an open miss: the rate run of turbo blocks of K = 320 whose Ncb ends inside interlaced column 0 (30 blocks), which fails on this release's RTL, because at R = 11 the column queue can run empty behind the cut column (15 of 30 blocks over, worst 10 cycles, on the RTL of commit `8c28135`). It runs in no other target |
+| `make rate-turbo-cut-refill` | the rate run of turbo blocks of K = 320 whose Ncb ends inside interlaced column 0, read 20 to 40 times over (30 blocks) |
 | `make rate-turbo-cut-sweep` | the rate and latency run of turbo blocks of K = 320 whose Ncb ends 1 to 6 positions into interlaced column 0, at F = 62 and 63 with every rv at Qm 8 and with rv spread over Qm 6, 4 and 2, then seven blocks at F = 61 to 63 read 48 to 100 times over (93 blocks), which fails while the miss at R = 11 is open |
 | `make bench-turbo-cut-chain` | the sweep run on long turbo blocks with cut buffers back to back in every lane, each ending on a wrapping beat or the beat after it, so that the next block's start reads meet that beat |
 | `make bench-ingest-disable` | the apb run of the bench on long NR blocks only, which clears `CONTROL` bit 0 inside NR data, so `s_axis_tready` must stay high to the block's last data beat |
