@@ -378,7 +378,7 @@ module rm_lane_sel_plan (
   logic [3:0] first_length;
 
   assign take = lte ? need : ldpc_take;
-  assign complete = !lte || (symbols == need_symbols);
+  assign complete = lte || (symbols == need_symbols);
   assign last_beat = rest == 18'd0;
   assign advance = active && desc_free && (!lte || !turbo_cross || column_valid);
   assign beat_width = beat6 ? 4'd6 : 4'd8;
