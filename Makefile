@@ -65,6 +65,8 @@ test-partitions:
 	  $(MAKE) rate-turbo-cut-refill || status=1; \
 	  $(MAKE) bench-turbo-cut-chain || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
+	  $(MAKE) plan-one-symbol || status=1; \
+	  $(MAKE) plan-one-symbol-bad || status=1; \
 	  echo "test-partitions: finished in $$(( $$(date +%s) - start )) s with status $$status"; exit $$status
 
 ci-threads:
@@ -321,6 +323,64 @@ bench-status-bad:
 	grep -q 'STATUS bit 5 never read 1' $(STATUS_BAD)/bench.log
 	@echo "bench-status-bad: the bench failed on the bad copy, as it must"
 
+# NR beats on the planner's one-symbol path must carry the right words, and only their rate may suffer. No legal
+# block reaches that path, so the run uses a copy of the bank whose middle_fits is held at 0.
+ONE_SYMBOL = build/verif/one_symbol
+ONE_SYMBOL_PLAN = rtl/lane/rm_lane_sel_plan.sv
+ONE_SYMBOL_LOG = $(ONE_SYMBOL)/bench.log
+.PHONY: plan-one-symbol plan-one-symbol-bad
+plan-one-symbol:
+	@mkdir -p $(ONE_SYMBOL)
+	@echo "plan-one-symbol: bank copy with middle_fits held at 0 in $(ONE_SYMBOL), planner $(ONE_SYMBOL_PLAN)"
+	sed "s/      middle_fits <= !lte \&\& .*;/      middle_fits <= 1'b0;/" rtl/lane/rm_lane_sel_bank.sv \
+	  > $(ONE_SYMBOL)/rm_lane_sel_bank.sv
+	! cmp -s rtl/lane/rm_lane_sel_bank.sv $(ONE_SYMBOL)/rm_lane_sel_bank.sv
+	printf '%s\n' $(filter-out rtl/lane/rm_lane_sel_bank.sv rtl/lane/rm_lane_sel_plan.sv,$(RATE_SOURCES)) \
+	  $(ONE_SYMBOL)/rm_lane_sel_bank.sv $(ONE_SYMBOL_PLAN) $(foreach model,$(RATE_CELL_MODELS),'-v $(model)') \
+	  > $(ONE_SYMBOL)/files.f
+	@echo "plan-one-symbol: latency run on case nr_short_prefix, log in $(ONE_SYMBOL_LOG)"
+	@rm -f $(ONE_SYMBOL_LOG) $(ONE_SYMBOL)/block_rate.log; status=0; \
+	  $(RUN_FOUR_STATE) -f $(ONE_SYMBOL)/files.f --top ratematch_tb +test=latency +case=nr_short_prefix +show_blocks \
+	    +latency_lanes=1 +error_limit=1000000 +period_ns=1 > $(ONE_SYMBOL_LOG) 2>&1 || status=$$?; \
+	  echo "plan-one-symbol: simulator exit status $$status"; \
+	  test -s $(ONE_SYMBOL_LOG) || { echo "plan-one-symbol: FAIL, no log in $(ONE_SYMBOL_LOG)"; exit 1; }; \
+	  grep -E '^(BENCH FAIL [0-9]+ errors|BENCH PASS|FIGURE cycles)' $(ONE_SYMBOL_LOG) || true; \
+	  python3 scripts/block_rate.py --log $(ONE_SYMBOL_LOG) --case tests/cases/nr_short_prefix \
+	    > $(ONE_SYMBOL)/block_rate.log 2>&1 || true; \
+	  cycles=$$(sed -n 's/^FIGURE cycles //p' $(ONE_SYMBOL_LOG)); \
+	  errors=$$(sed -n 's/^BENCH FAIL \([0-9]*\) errors in .*/\1/p' $(ONE_SYMBOL_LOG)); \
+	  if grep -q '^BENCH PASS' $(ONE_SYMBOL_LOG); then errors=0; fi; \
+	  over=$$(sed -n 's/^FIGURE rate_blocks_over //p' $(ONE_SYMBOL)/block_rate.log); \
+	  mismatches=$$(grep -c 'mismatch' $(ONE_SYMBOL_LOG) || true); \
+	  other=$$(grep '^BENCH FAIL' $(ONE_SYMBOL_LOG) | grep -v '^BENCH FAIL [0-9]* errors in ' | grep -vc ': rate:' || true); \
+	  asserts=$$(grep -c '^ERROR:' $(ONE_SYMBOL_LOG) || true); \
+	  echo "plan-one-symbol: $$errors bench errors, $$over blocks over their rate, $$mismatches mismatch lines," \
+	    "$$other other error lines, $$asserts RTL errors"; \
+	  if [ -z "$$cycles" ] || [ -z "$$errors" ] || [ -z "$$over" ] || [ "$$status" -ne 0 ]; then \
+	    echo "plan-one-symbol: FAIL, the run did not reach its verdict (see $(ONE_SYMBOL_LOG))"; exit 1; \
+	  elif [ "$$mismatches" -ne 0 ] || [ "$$other" -ne 0 ] || [ "$$asserts" -ne 0 ]; then \
+	    echo "plan-one-symbol: FAIL, $$mismatches mismatch lines, $$other errors other than rate misses" \
+	      "and $$asserts RTL errors"; exit 1; \
+	  elif [ "$$errors" -ne "$$over" ]; then \
+	    echo "plan-one-symbol: FAIL, the bench counts $$errors errors but $$over rate misses"; exit 1; \
+	  elif [ "$$over" -eq 0 ]; then \
+	    echo "plan-one-symbol: FAIL, no block ran slow, so the one-symbol path was not reached"; exit 1; \
+	  fi; \
+	  echo "plan-one-symbol: PASS, no mismatch in $$cycles cycles, and all $$errors errors are rate misses"
+
+# The check must fail on a planner copy that marks every NR beat complete
+ONE_SYMBOL_BAD = build/verif/one_symbol_bad
+plan-one-symbol-bad:
+	mkdir -p $(ONE_SYMBOL_BAD)
+	sed 's/assign complete = lte || /assign complete = !lte || /' rtl/lane/rm_lane_sel_plan.sv \
+	  > $(ONE_SYMBOL_BAD)/rm_lane_sel_plan.sv
+	! cmp -s rtl/lane/rm_lane_sel_plan.sv $(ONE_SYMBOL_BAD)/rm_lane_sel_plan.sv
+	if $(MAKE) plan-one-symbol ONE_SYMBOL=$(ONE_SYMBOL_BAD) ONE_SYMBOL_PLAN=$(ONE_SYMBOL_BAD)/rm_lane_sel_plan.sv; then \
+	  echo "plan-one-symbol-bad: the check passed a bad copy"; exit 1; fi
+	grep -q '^FIGURE cycles' $(ONE_SYMBOL_BAD)/bench.log
+	grep -q 'mismatch' $(ONE_SYMBOL_BAD)/bench.log
+	@echo "plan-one-symbol-bad: the check failed on the bad copy, as it must"
+
 # The apb run on long NR blocks only, whose CONTROL write lands inside NR data: s_axis_tready must stay high to the
 # block's last data beat, and the run must end with BENCH PASS
 INGEST_DISABLE = build/verif/ingest_disable
@@ -477,6 +537,8 @@ signoff-own-checks:
 	  $(MAKE) rate-turbo-cut-refill || status=1; \
 	  $(MAKE) bench-ingest-disable || status=1; \
 	  $(MAKE) ingest-ready-proof || status=1; \
+	  $(MAKE) plan-one-symbol || status=1; \
+	  $(MAKE) plan-one-symbol-bad || status=1; \
 	  exit $$status
 
 signoff-run:

@@ -152,7 +152,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the runs of `bench-ingest-disable`, `rate-turbo-cut`, `rate-turbo-cut-sweep`, `rate-turbo-cut-refill` and `bench-turbo-cut-chain`, the ingest ready proof, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
+| `make test` | the CI test: model tests, the lane's own bench, the subsystem bench at the output partition and at the top in both functions, with coverage and mutants on the C function, the runs of `bench-ingest-disable`, `rate-turbo-cut`, `rate-turbo-cut-sweep`, `rate-turbo-cut-refill`, `bench-turbo-cut-chain`, `plan-one-symbol` and `plan-one-symbol-bad`, the ingest ready proof, the lane flow through global placement with its floorplan and spare checks, equivalence, early sign-off of every level |
 | `make signoff` | rebuilds the three steppings from an empty build folder, runs the sign-off command on all ten configurations (seven at 1.0 GHz, three of the shipping stepping at 1.1 GHz) and the own checks of each stepping at both grades (`RECORD=--record` writes `runs/signoff.csv`) |
 | `make top-gds` | every level of the A stepping to GDS; stages rerun when their inputs' content changes |
 | `make eco`, `make lane-eco` (and `output-eco`, `top-eco`) | the B stepping of every level, or of one, from its A routed database |
@@ -164,6 +164,7 @@ equivalence programs that `tools/README.rst` names with their versions.
 | `make -f scripts/checks.mk power-breakdown` | a partition's power by group, class of cell and unit, with each macro's reads, writes and clock pins, from a sign-off run (`POWER_RUN=build/signoff/NAME`) |
 | `make -f scripts/checks.mk clock-path`, `data-slew`, `hold-groups` | traces of the flat clock path of the latest register, of a level's worst data slew and of its hold buffers by the paths that they pad, on any build folder (`TRACE_BUILD=...`) |
 | `make bench-status-bad` | shows the bench failing on a descriptor queue whose full flag is stuck at 0 |
+| `make plan-one-symbol` | the latency run of `nr_short_prefix` on a bank copy whose `middle_fits` is held at 0, so every NR beat that needs a middle run takes the planner's one-symbol path, which no legal block reaches. Every error must be a rate miss, with no data mismatch (`plan-one-symbol-bad` must fail on a planner that marks each such beat complete) |
 | `make rate-short-prefix`, `make rate-prefix-mid` | the rate runs of NR blocks with a short prefix |
 | `make rate-short-turbo` | the rate and latency run of every short turbo block size (652 blocks) |
 | `make rate-turbo-cut` | the rate and latency run of turbo blocks of 11 rows and more whose Ncb ends inside an interlaced column, every cut of the column pair at R = 11, 12, 14 and 31 and a few up to R = 193 (179 blocks) |
