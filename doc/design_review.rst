@@ -38,7 +38,10 @@ registered ports, by a reviewer who had no part in it, who worked cases through
 the skid buffer and the parser cycle by cycle. Findings RV12-1 and RV12-2 are
 from a review of release 1.8's column-path mend by another reviewer, who had
 no part in it, who worked cases through the planner and a model of its column
-queue and ran them on the testbench. No independent review has
+queue and ran them on the testbench. Findings RV13-1 and RV13-2 are from a
+review of release 1.9's column-queue mend by a reviewer who had no part in it,
+who worked cases through the column walk and the queue and ran them on the
+testbench. No independent review has
 covered C-1 to C-4 and C-6.
 
 The status column gives the result of the named runs of the testbench on the
@@ -882,19 +885,19 @@ run has not been made.
      - closed
    * - RV12-1
      - medium
-     - K = 320, F = 63, Ncb = 356, rv 1, Qm 8, E = 5,240 takes 658 cycles
+     - K = 320, F = 63, Ncb = 356, rv 1, Qm 8, E = 5,240 took 658 cycles
        for 655 beats, 5 over the limit of 3, with bit-exact data. A wrapping
-       beat pops two column-queue entries and the column walk adds one a
+       beat popped two column-queue entries and the column walk added one a
        cycle, so at R = 11 with the cut in interlaced column 0 and most v(0)
-       columns of exactly 8 non-null bits the queue holds no column 0 when
-       the beat reaches the cut column, which then ends the beat as before
-       the mend. About one pass in four loses a cycle, at K = 320, F = 62 or
-       63 and Ncb = 356 to 358 only.
-     - A column queue three entries deep, or column 0 of v(0) kept beside
-       the queue for each block. Not in release 1.8, whose release run had
-       started.
-     - ``make rate-turbo-cut-refill``, which fails on release 1.8
-     - open
+       columns of exactly 8 non-null bits the queue held no column 0 when
+       the beat reached the cut column, which then ended the beat. The loss
+       grew with the passes, at F = 61 to 63 and Ncb = 353 to 358.
+     - Column 0 of v(0) enters the queue from a description of its own,
+       beside the buffer's last column, and the walk skips it (specification,
+       section Selector)
+     - ``make rate-turbo-cut-refill`` and ``make rate-turbo-cut-sweep``, in
+       ``make test``
+     - pass, 0 blocks over
    * - RV12-2
      - low
      - No run reaches a wrapping beat at a block's end with the lane's next
@@ -905,6 +908,27 @@ run has not been made.
      - ``make bench-turbo-cut-chain`` (the sweep run, in ``make test``)
      - pass, bit-exact with no short beat. Every block met stalls, so the
        run times none.
+   * - RV13-1
+     - low
+     - The mend's planner edit wrote the complete flag as ``!lte || ...``, so
+       every NR beat counted as complete after one cycle. Only the one-symbol
+       path, where a pointer would reach a third run, takes longer, and no
+       legal NR block reaches it, so every bench run passed. With middle runs
+       forced off in a copy of the bank, ``nr_short_prefix`` gave 1,449
+       errors, data mismatches among them.
+     - The flag reads ``lte || ...`` again. A run of ``nr_short_prefix``
+       with middle runs forced off checks the path's data.
+     - ``make plan-one-symbol`` and its ``-bad`` target, in ``make test``
+     - pass, no mismatch
+   * - RV13-2
+     - low
+     - The specification, README, pending list and review table still gave
+       RV12-1 as open, the refill run stood outside CI, and the README said
+       that no bench block has k0 in the cut column, which
+       ``turbo_column_cut`` and ``turbo_cut_refill`` hold.
+     - Records brought in line with the mended RTL
+     - this table, the README and ``signoff/pending``
+     - closed
 
 The review also checked these parts of the plan and found them sound: buffer
 capacity (LTE 128 words a stream at R = 193, NR Ncb of 25,344 bits in 396 of
@@ -965,6 +989,22 @@ it in a word other than the one it left. k0 lies in the cut column only for rv
 3. Its runs of 48 blocks, with cuts of 1 to 7 non-null bits at interlaced
 columns 0 and 31, F of 0 and 63, every rv, Qm 2, 6 and 8, and E ending on a
 wrapping beat, were bit-exact, with a latency of 10 cycles at most.
+
+The review of the column-queue mend found these sound: whenever the head of
+the queue is the buffer's last column, the entry behind it is column 0, since
+the walk steps off the last column only with both entries free after the
+pops, and the planner never waited on an empty queue. The fetchers' own walks
+are unchanged, and column 0's own description takes exactly the inputs that
+the walk gave it. A start and a step in one cycle leave the start in force.
+Its probe cases ran on the testbench, the rate run and the sweep run each
+with ``BENCH PASS`` and 0 blocks over: 465 blocks of rv 3 with k0 in the cut
+column at every cut of R = 11 and 12 and some up to R = 193, 513 blocks with
+Ncb = 32 R, 34 R, 58 R and 96 R, and 209 blocks whose cut holds 0, 1 or 2
+non-null bits. Copies that step on room for one entry, or never queue column
+0, failed ``turbo_cut_refill`` with 3,346 and 2,891 errors. The review
+reasoned about timing without running synthesis. The walk's step and the
+entries' selects now wait on the wrap, about two gate levels later than
+before.
 
 Bench changes for the C stepping
 ================================

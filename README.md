@@ -38,11 +38,10 @@ What remains open:
 - the four top `tool:` drop rows, where the sign-off command reads 2.31% VDD and 2.41% VSS at 1.0 GHz
   and 2.36% and 2.46% at 1.1 GHz with each partition's current at its centre, while the project's own check, which
   spreads it over the partitions' straps, reads 0.80% and 0.76% at 1.0 GHz and 0.88% and 0.84% at 1.1 GHz against 2%;
-- a turbo block of 11 rows whose Ncb cuts interlaced column 0 with most v(0) columns of 8 non-null bits
-  (K = 320, F = 62 or 63, Ncb = 356 to 358) still loses about one cycle in four passes, up to 10 cycles a
-  block against the 3 allowed (design review, RV12-1, `make rate-turbo-cut-refill`);
-- no bench run holds a block whose k0 lies in the cut column, or a short NR block while ingest is
-  disabled, which only the ingest ready proof covers on the skid buffer and the parser;
+- no bench run holds a short NR block while ingest is disabled, which only the ingest ready proof covers
+  on the skid buffer and the parser;
+- the planner's one-symbol path in NR, which no legal block reaches, so only a run with middle runs forced
+  off in a copy of the bank checks it (`make plan-one-symbol`, design review RV13-1);
 - the mutants that survive the draws (run record Release 1.8: sign-off of the mended RTL), none in the
   mended logic;
 - the thin margin of flat setup of A at 909 ps, +5.7 ps inside the lane, and the late value of the ready
