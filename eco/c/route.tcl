@@ -72,17 +72,98 @@ detailed_route -bottom_routing_layer $::env(ECO_C_BOTTOM_LAYER) -top_routing_lay
   -output_drc $::env(ECO_C_REPORTS)/route.drc.rpt -verbose 1
 
 # Check the routed nets for opens
-set opens 0
-dict for {name found} $change {
-  set net [$block findNet $name]
-  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "route: $name has no wires"
-    incr opens
+proc count_opens {block names} {
+  set opens 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      puts "route: $name has no wires"
+      incr opens
+    }
   }
+  return $opens
 }
-set violations [regexp -all {violation type:} [read [open $::env(ECO_C_REPORTS)/route.drc.rpt]]]
+
+proc read_violations {report} {
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set nets {}
+  foreach {match sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $sources] {
+      if {[lsearch -exact $nets $name] < 0} {
+        lappend nets $name
+      }
+    }
+  }
+  set boxes [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text]
+  return [list [regexp -all {violation type:} $text] $nets $boxes]
+}
+
+# Add the changed nets on every cell that a violation touches, since their pins share its tracks
+proc add_cell_nets {block change nets boxes} {
+  set units [[$block getDb] getDbuPerMicron]
+  set margin [expr {round(0.1 * $units)}]
+  foreach {match x0 y0 x1 y1} $boxes {
+    set left [expr {round($x0 * $units) - $margin}]
+    set bottom [expr {round($y0 * $units) - $margin}]
+    set right [expr {round($x1 * $units) + $margin}]
+    set top [expr {round($y1 * $units) + $margin}]
+    foreach name [dict keys $change] {
+      foreach iterm [[$block findNet $name] getITerms] {
+        set box [[$iterm getInst] getBBox]
+        if {[$box xMin] <= $right && [$box xMax] >= $left && [$box yMin] <= $top && [$box yMax] >= $bottom} {
+          foreach other [[$iterm getInst] getITerms] {
+            set net [$other getNet]
+            if {$net eq "NULL"} {
+              continue
+            }
+            set other_name [string map {\\ {}} [$net getName]]
+            if {[dict exists $change $other_name] && [lsearch -exact $nets $other_name] < 0} {
+              lappend nets $other_name
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set opens [count_opens $block [dict keys $change]]
+lassign [read_violations $::env(ECO_C_REPORTS)/route.drc.rpt] violations crowded boxes
+set crowded [add_cell_nets $block $change $crowded $boxes]
 puts "route: $violations router violations, $opens nets without wires"
-if {$violations || $opens} {
+if {$opens} {
   utl::error FLW 91 "the changed nets did not route clean"
 }
 write_def $::env(ECO_C_ROUTED)
+
+# Route the nets of any violation again from M1, with the other nets on its cells and every other net held.
+# Two spares of one group can crowd their pins on M2, while M1 on a spare's tie net breaks V0.M1.AUX.3, so
+# M1 is open to these nets alone.
+set low [open $::env(ECO_C_LOW_NETS) w]
+if {$violations} {
+  puts "route: [llength $crowded] nets of the violations routed again from $::env(ECO_C_LOW_LAYER): $crowded"
+  foreach name [dict keys $change] {
+    set net [$block findNet $name]
+    if {[lsearch -exact $crowded $name] >= 0} {
+      odb::dbWire_destroy [$net getWire]
+      puts $low $name
+    } else {
+      hold_net $net
+    }
+  }
+  set_routing_layers -signal $::env(ECO_C_LOW_LAYER)-$::env(ECO_C_TOP_LAYER)
+  global_route -verbose
+  detailed_route -bottom_routing_layer $::env(ECO_C_LOW_LAYER) -top_routing_layer $::env(ECO_C_TOP_LAYER) \
+    -output_drc $::env(ECO_C_REPORTS)/route_low.drc.rpt -verbose 1
+  set opens [count_opens $block $crowded]
+  lassign [read_violations $::env(ECO_C_REPORTS)/route_low.drc.rpt] violations left boxes
+  puts "route: $violations router violations and $opens nets without wires after the second route"
+  if {$violations || $opens} {
+    utl::error FLW 91 "the changed nets did not route clean"
+  }
+}
+close $low
+write_def $::env(ECO_C_ROUTED_LOW)

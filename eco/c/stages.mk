@@ -25,11 +25,13 @@ A_SDC = constraints/ratematch_top.sdc
 DATA_SLEW_LIMIT = 90
 
 # Layers of the rerouted nets: below the frozen M7, M4 at the top, where the prototype on release 1.4 routed
-# clean with the slew and slack of M6, and M2 at the bottom. On release 1.8's B top, M1 took a spare group's
-# tie net across two cell pins at another width than their V0 (rule V0.M1.AUX.3, found only by the sign-off
-# DRC). Release 1.7's B top needed M1 instead, because from M2 up the NOR2 and NAND2 spares of one group left
-# an end-of-line violation on M2 between the nets at their pins (commit 4518cb1).
+# clean with the slew and slack of M6, and M2 at the bottom. M1 on a spare group's tie net crossed two cell
+# pins at another width than their V0 on release 1.8's B top (rule V0.M1.AUX.3, found only by the sign-off
+# DRC), while from M2 up the NAND2 and NOR2 spares of one group can leave an end-of-line violation on M2
+# between the nets at their pins (release 1.7's B top at commit 4518cb1, and release 1.9's). The nets of
+# such a violation are routed again from C_LOW_LAYER, with every other net held.
 C_BOTTOM_LAYER = M2
+C_LOW_LAYER = M1
 C_TOP_LAYER = M4
 
 # Libraries of both corners and the partitions' B views
@@ -46,7 +48,7 @@ LAYOUT_ENV = FLOW_DIR=flow DESIGN=$(DESIGN) PLATFORM_DIR=$(PLATFORM_DIR) TECH_LE
   PHYSICAL_CELLS="$(PHYSICAL_CELLS)" ECO_DIR=$(C_DIR) ECO_REPORTS=$(C_REPORTS) REPORTS_DIR=$(C_REPORTS) \
   RUN_EXTRACTION="$(RUN_EXTRACTION)" EXTRACTION_RULES=$(EXTRACTION_RULES) CUT_RESISTANCE="$(CUT_RESISTANCE)" \
   ECO_C_NETS=$(C_WORK)/nets.txt ECO_C_REPORTS=$(C_REPORTS) ECO_C_BOTTOM_LAYER=$(C_BOTTOM_LAYER) \
-  ECO_C_TOP_LAYER=$(C_TOP_LAYER) DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT)
+  ECO_C_LOW_LAYER=$(C_LOW_LAYER) ECO_C_TOP_LAYER=$(C_TOP_LAYER) DATA_SLEW_LIMIT=$(DATA_SLEW_LIMIT)
 
 .DELETE_ON_ERROR:
 .PHONY: b_database change route final gds compare compare_bad new_paths new_paths_fast new_paths_bad
@@ -71,20 +73,23 @@ change: $(C_WORK)/patched.def
 
 # Route the changed nets with every other wire held, in a scratch session
 $(C_WORK)/route.stamp: $(C_WORK)/patched.def FORCE
-	@$(STAMP) $@ $(C_WORK)/patched.def $(C_WORK)/nets.txt eco/c/route.tcl $(B_BLOCK_LEFS) -- $(C_BOTTOM_LAYER) $(C_TOP_LAYER)
+	@$(STAMP) $@ $(C_WORK)/patched.def $(C_WORK)/nets.txt eco/c/route.tcl $(B_BLOCK_LEFS) -- $(C_BOTTOM_LAYER) \
+	  $(C_LOW_LAYER) $(C_TOP_LAYER)
 
 $(C_WORK)/routed.def: $(C_WORK)/route.stamp
-	rm -f $@
-	$(LAYOUT_ENV) ECO_C_PATCHED=$(C_WORK)/patched.def ECO_C_ROUTED=$@ $(RUN_LAYOUT) eco/c/route.tcl 2>&1 \
-	  | tee $(C_LOGS)/route.log
-	@test -s $@
+	rm -f $@ $(C_WORK)/routed_low.def $(C_WORK)/low_nets.txt
+	$(LAYOUT_ENV) ECO_C_PATCHED=$(C_WORK)/patched.def ECO_C_ROUTED=$@ ECO_C_ROUTED_LOW=$(C_WORK)/routed_low.def \
+	  ECO_C_LOW_NETS=$(C_WORK)/low_nets.txt $(RUN_LAYOUT) eco/c/route.tcl 2>&1 | tee $(C_LOGS)/route.log
+	@test -s $@ && test -s $(C_WORK)/routed_low.def && test -e $(C_WORK)/low_nets.txt
 
 route: $(C_WORK)/routed.def
 
-# Splice the new wiring into the patched layout
+# Splice the new wiring into the patched layout, then the second route's nets
 $(C_DIR)/final.def: $(C_WORK)/routed.def eco/c/splice.py $(C_SCRIPTS)
 	$(PYTHON) eco/c/splice.py --patched $(C_WORK)/patched.def --routed $(C_WORK)/routed.def --nets $(C_WORK)/nets.txt \
-	  --out $@ 2>&1 | tee $(C_LOGS)/splice.log
+	  --out $(C_WORK)/spliced.def 2>&1 | tee $(C_LOGS)/splice.log
+	$(PYTHON) eco/c/splice.py --patched $(C_WORK)/spliced.def --routed $(C_WORK)/routed_low.def \
+	  --nets $(C_WORK)/low_nets.txt --out $@ 2>&1 | tee -a $(C_LOGS)/splice.log
 
 # Database, netlist, parasitics and timing of the C layout
 $(C_DIR)/final.stamp: $(C_DIR)/final.def FORCE
