@@ -161,6 +161,17 @@ Run    Level               Stage reached     WNS (ps)  TNS (ps)  Hold      Overf
 150    ratematch_lane      1.8, B, 1.1 GHz   +11.1     0         +7.1      0          0      9,013        30-release-1-8-signoff.rst
 151    ratematch_output    1.8, B, 1.1 GHz   +43.1     0         +5.4      0          0      2,129        30-release-1-8-signoff.rst
 152    ratematch_top       1.8, C, 1.1 GHz   +11.6     0         +10.2     0          0      3,336        30-release-1-8-signoff.rst
+153    ratematch_lane      column queue, A   +1.4      0         +13.9     764        0      9,418        31-release-1-9-column-queue.rst
+154    ratematch_lane      release 1.9, A    +121.7    0         +11.8     713        0      9,182        31-release-1-9-column-queue.rst
+155    ratematch_output    release 1.9, A    +140.8    0         +6.9      2          0      2,128        31-release-1-9-column-queue.rst
+156    ratematch_top       release 1.9, A    +99.9     0         +14.8     1,697      0      3,454        31-release-1-9-column-queue.rst
+157    ratematch_lane      release 1.9, B    +121.7    0         +6.8      0          0      9,182        31-release-1-9-column-queue.rst
+158    ratematch_output    release 1.9, B    +134.1    0         +5.4      0          0      2,129        31-release-1-9-column-queue.rst
+159    ratematch_top       release 1.9, B    +97.9     0         +9.8      0          0      3,454        31-release-1-9-column-queue.rst
+160    ratematch_top       release 1.9, C    +97.6     0         +9.9      0          0      3,454        31-release-1-9-column-queue.rst
+161    ratematch_lane      1.9, B, 1.1 GHz   +30.7     0         +6.8      0          0      9,182        31-release-1-9-column-queue.rst
+162    ratematch_output    1.9, B, 1.1 GHz   +43.1     0         +5.4      0          0      2,129        31-release-1-9-column-queue.rst
+163    ratematch_top       1.9, C, 1.1 GHz   +6.6      0         +9.9      0          0      3,454        31-release-1-9-column-queue.rst
 =====  ==================  ================  ========  ========  ========  =========  =====  ===========  ==========================
 
 Synthesis slack in parentheses is the synthesis program's own estimate of the placed layout. From run 11
@@ -219,3 +230,8 @@ column-path mend. Runs 143 to 152 are the one ``make signoff`` of release 1.8, a
 sign-off's slack, at 1.0 GHz for runs 143 to 149 and at 1.1 GHz for runs 150 to 152 on the same B and C
 layouts; B and C hold carry 10 ps of uncertainty, and the A runs give global routing's overflow as in runs
 64 to 72.
+Run 153 laid out the column-queue mend at 909 ps with the flow's figures, on RTL whose NR complete flag was
+inverted, and was taken back with it. Runs 154 to 163 are the release build of release 1.9, from a clean
+clone of commit ``252c4c6`` with the C top at commit ``e53239f``, with sign-off's slack, at 1.0 GHz for runs
+154 to 160 and at 1.1 GHz for runs 161 to 163 on the same B and C layouts; B and C hold carry 10 ps of
+uncertainty, and the A runs give global routing's overflow as in runs 64 to 72.

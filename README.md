@@ -10,64 +10,65 @@ tagged 64-bit words for the modulation mapper. The design has three levels: `rat
 
 ![Routed top level](runs/pictures/ratematch_top_small.png)
 
-This is release 1.8, whose design and scripts are those of commit `2d4e631`. One `make signoff` from a
-clean clone of commit `2d4b49e` rebuilt three steppings and judged them in ten configurations, seven at
-1.0 GHz and three at 1.1 GHz. Its C top failed the sign-off DRC on two markers of the C change's reroute on
-M1, so commit `2d4e631` routes the change from M2 up, and the two C configurations were judged again on
-that layout in the same build folder (run record Release 1.8: sign-off of the mended RTL). It mends two faults of the function
-of every stepping (run record Release 1.8: the ingest's ready and the cut column mended). The ingest now
-takes one beat a cycle inside a block while `CONTROL` bit 0 is cleared, where release 1.7 took one every
-other cycle, and its ready falls right after the block's last beat, also after an early `s_axis_tlast`.
-For that, `s_axis_tvalid` and `s_axis_tlast` also feed the ready register, the second exception to the
-rule of registered ports (interface, section Top ports). A turbo block of 11 rows or more whose Ncb ends a
-few positions into an interlaced column now emits one beat a cycle, where release 1.7 lost a cycle on
-every pass over the buffer, apart from one corner at 11 rows that stays open (below). A, its B ECO and the
-C change of B's top are all built again from the mended RTL. `ID` did not change, so it does not tell
-release 1.8 from 1.7, nor either grade. Release 1.7 rebuilds from commit `4518cb1`, where `make
-base-equivalence` also proves the top and the lane equal to release 1.4's RTL; from release 1.8 on only
-its SRAM wrapper proof holds, and the release checks run that one alone (specification, section
-Equivalence with earlier releases).
+This is release 1.9, whose design and scripts are those of commit `e53239f`. One `make signoff` from a
+clean clone of commit `252c4c6` rebuilt the A and B steppings of every level. It stopped where the C
+change's route on the new B top left three markers on M2, so commit `e53239f` routes the nets at that
+spare cell again from M1, and the C top was built and all ten configurations, seven at 1.0 GHz and three at
+1.1 GHz, were judged in the same build folder with the command lines of `make signoff` (run record Release
+1.9: column 0 beside the cut column, sign-off). The release mends the last corner of the cut column: a
+turbo block of 11 rows whose Ncb ends a few positions into interlaced column 0 now emits one beat a cycle
+however many passes it makes, where release 1.8 lost up to a cycle in four passes. The column queue takes
+column 0 of v(0) beside the buffer's last column from a description of its own (specification, section
+Selector). A, its B ECO and the C change of B's top are all built again from the mended RTL. `ID` did not
+change, so it does not tell release 1.9 from 1.8 or 1.7, nor either grade. Release 1.7 rebuilds from
+commit `4518cb1`, where `make base-equivalence` also proves the top and the lane equal to release 1.4's
+RTL; from release 1.8 on only its SRAM wrapper proof holds, and the release checks run that one alone
+(specification, section Equivalence with earlier releases).
 
-At 1.0 GHz the lane and the output partition give SIGNOFF PASS at A and B, and the tops at A and B pass
-every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). The C top, the shipping stepping, passes every check but `ir` at both grades, on the rerouted layout (SIGNOFF OPEN), and at 1.1 GHz `ratematch_lane_fast` and `ratematch_output_fast` give SIGNOFF PASS. A lane draws
-42.27 mW at 1.0 GHz and 43.18 mW at 1.1 GHz against the specification's 60 mW, and the subsystem
-176.05 mW and 180.45 mW against 250 mW. Every own check passed at both grades in the release build folder, with the C change's checks run again on the rerouted C top.
+At 1.0 GHz the lane and the output partition give SIGNOFF PASS at A and B, and the tops at A, B and C pass
+every check but `ir`, which stays open on its `tool:` row (SIGNOFF OPEN). At 1.1 GHz
+`ratematch_lane_fast` and `ratematch_output_fast` give SIGNOFF PASS, and `ratematch_top_fast` passes every
+check but `ir`. A lane draws 42.72 mW at 1.0 GHz and 43.67 mW at 1.1 GHz against the specification's
+60 mW, and the subsystem 177.78 mW and 182.35 mW against 250 mW. Every own check passed at both grades in
+the release build folder.
 
 What remains open:
 
-- the four top `tool:` drop rows, where the sign-off command reads 2.31% VDD and 2.41% VSS at 1.0 GHz
-  and 2.36% and 2.46% at 1.1 GHz with each partition's current at its centre, while the project's own check, which
-  spreads it over the partitions' straps, reads 0.80% and 0.76% at 1.0 GHz and 0.88% and 0.84% at 1.1 GHz against 2%;
+- the four top `tool:` drop rows, where the sign-off command reads 2.34% VDD and 2.44% VSS at 1.0 GHz
+  and 2.39% and 2.49% at 1.1 GHz with each partition's current at its centre, while the project's own check, which
+  spreads it over the partitions' straps, reads 0.81% and 0.83% at 1.0 GHz and 0.89% and 0.91% at 1.1 GHz
+  against 2%;
 - no bench run holds a short NR block while ingest is disabled, which only the ingest ready proof covers
   on the skid buffer and the parser;
 - the planner's one-symbol path in NR, which no legal block reaches, so only a run with middle runs forced
   off in a copy of the bank checks it (`make plan-one-symbol`, design review RV13-1);
-- the mutants that survive the draws (run record Release 1.8: sign-off of the mended RTL), none in the
-  mended logic;
-- the thin margin of flat setup of A at 909 ps, +5.7 ps inside the lane, and the late value of the ready
+- the mutants that survive the draws (run record Release 1.9: column 0 beside the cut column, sign-off),
+  one of them in a column describer of the column queue, on a clamp that no block of 11 rows or more
+  reaches, and one on the planner's middle-run flag;
+- the thin margin of flat setup of A at 909 ps, +3.3 ps in the top's descriptor queue, and the late value of the ready
   in the output partition's repair, which is the least of the losses measured (RV10-2), the branch
   buffers' setup room read on paths from the port only (RV10-5), and no early sign-off of the 1.1 GHz
   configurations in CI (RV10-8);
-- the channel's congestion at global route, 598 tracks used from the router's reserve at the top and 283
+- the channel's congestion at global route, 1,697 tracks used from the router's reserve at the top and 713
   in the lane, with no edge short of tracks (RV7-3);
 - two review findings on the lane bench, RV6-4 (its exemption at a change between a packed block and
   another kind, whose idle cycles the specification now gives) and RV6-7 (the lane bench runs only on a
   two-state simulator), and the bounds in the lane bench that leave one cycle on the RTL (NR ingest to
   first read, 7 of 8 cycles, and NR data behind a turbo block, 10 of 11);
-- `ID`, which tells neither the grade nor release 1.8 from 1.7;
+- `ID`, which tells neither the grade nor release 1.9 from 1.8 and 1.7;
 - no analysis of the top with the SoC's bump positions, and the power figures, which rest on the
   macro's typical view, which charges every clock edge.
 
-The subsystem places about 280,000 cells against the 125,000 that the plan estimated. The lane's
+The subsystem places about 287,000 cells against the 125,000 that the plan estimated. The lane's
 selector, the packing of short turbo blocks and the cells that layout adds set the difference, and the
 specification's levels table gives each level's synthesized and placed counts and their causes. No
 function was added or removed to meet the estimate.
 
 ## Targets and measured results
 
-All figures come from the release run at commits `2d4b49e` and `2d4e631`: the sign-off command's reports of the ten
-configurations and the project's own checks in the same build folder (run record Release 1.8: sign-off of
-the mended RTL, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's
+All figures come from the release build at commits `252c4c6` and `e53239f`: the sign-off command's reports of
+the ten configurations and the project's own checks in the same build folder (run record Release 1.9: column
+0 beside the cut column, sign-off, and `runs/signoff.csv`). A is the first stepping, B the hold and transition ECO on A's
 routed layouts, and C the metal-only change of B's top, which uses the partitions' B layouts. The shipping
 stepping is C. Slack is the sign-off command's extracted timing with 5% derates (10% on the typical-only
 register-file macros, so macro paths are estimates). The hold-buffer share counts every buffer that the
@@ -79,30 +80,30 @@ share with the ready's branches). Bold marks a miss.
 | Target (specification) | Limit A / B, C | Lane A | Lane B | Output A | Output B | Top A | Top B | Top C |
 |---|---|---|---|---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | PASS | PASS | OPEN (`ir`, tool) | OPEN (`ir`, tool) | OPEN (`ir`, tool) |
-| `ID` | | | | | | 0x524D0100 | 0x524D0100 | 0x524D0101 |
-| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.27 mW | 42.27 mW | 3.18 mW | 3.18 mW | 176.05 mW, all levels | 176.05 mW | 176.05 mW |
-| Setup slack, slow corner, `func` | >= 0 | +102.1 ps | +102.1 ps | +140.8 ps | +134.1 ps | +105.8 ps | +102.6 ps | +102.6 ps |
-| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +12.1 ps | +7.1 ps | +6.9 ps | +5.4 ps | +15.2 ps | +10.2 ps | +10.2 ps |
-| Flat setup / hold across the levels (own check) | >= 0 | | | | | +96.7 / +12.4 ps | +99.5 / +7.2 ps | +99.4 / +7.2 ps |
-| Core clock insertion, flat (own check) | <= 595 ps | | | | | 517.9 ps | 523.5 ps | the B tree |
-| Core clock skew, flat (own check) | <= 100 ps | | | | | 47.1 ps | 50.2 ps | the B tree |
-| Clock slew at every tree pin (own check) | <= 80 ps | 62.6 ps | 66.3 ps | 64.9 ps | 64.7 ps | 52.7 ps | 51.8 ps | the B tree |
-| Worst data slew | <= 120 / 90 ps | 95.7 ps | 85.1 ps | 79.7 ps | 79.7 ps | 70.2 ps | 57.5 ps | 57.5 ps |
+| `ID` |  |  |  |  |  | 0x524D0100 | 0x524D0100 | 0x524D0101 |
+| Power, the sign-off workload (TT) | lane 60 mW, subsystem 250 mW | 42.72 mW | 42.72 mW | 3.18 mW | 3.18 mW | 177.78 mW, all levels | 177.78 mW | 177.78 mW |
+| Setup slack, slow corner, `func` | >= 0 | +121.7 ps | +121.7 ps | +140.8 ps | +134.1 ps | +99.9 ps | +97.9 ps | +97.6 ps |
+| Hold slack, fast corner (uncertainty 5 / 10 ps) | >= 0 | +11.8 ps | +6.8 ps | +6.9 ps | +5.4 ps | +14.8 ps | +9.8 ps | +9.9 ps |
+| Flat setup / hold across the levels (own check) | >= 0 |  |  |  |  | +94.3 / +10.9 ps | +100.6 / +6.7 ps | +100.1 / +6.7 ps |
+| Core clock insertion, flat (own check) | <= 595 ps |  |  |  |  | 536.6 ps | 540.7 ps | the B tree |
+| Core clock skew, flat (own check) | <= 100 ps |  |  |  |  | 74.0 ps | 73.7 ps | the B tree |
+| Clock slew at every tree pin (own check) | <= 80 ps | 68.6 ps | 68.5 ps | 64.9 ps | 64.7 ps | 57.2 ps | 55.5 ps | the B tree |
+| Worst data slew | <= 120 / 90 ps | 100.0 ps | 85.3 ps | 79.7 ps | 79.7 ps | 79.8 ps | 57.2 ps | 57.2 ps |
 | SLVT share of cells | <= 25% | 0% | 0% | 0% | 0% | 0% | 0% | 0% |
-| Hold buffers, share of cell area (own check) | < 8% | 2.63% | 2.63% | 2.63% | 2.63% | 3.08% | 3.08% | 3.08% |
-| Instances added plus moved by the ECO | <= 3% | | 0.00% (3 added) | | 0.09% (11 added) | | 0.00% (none) | 0 added, 0 moved |
-| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.27%, 17.2 um | same | 1.35%, 13.8 um | same | 1.81%, 21.5 um | same | 15 used, and 4 revision cells |
-| Starting utilization (own check) | 52% / 58% | 52.0% | frozen | 58.0% | frozen | | | |
-| Top channel width (own check) | <= 12 um | | | | | 11.772 um | frozen | frozen |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.40% | 0.40% | 0.32% | 0.32% | **2.41%** (tool) | **2.41%** (tool) | **2.41%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | | | 0.80% / 0.76% | 0.80% / 0.76% | as B |
+| Hold buffers, share of cell area (own check) | < 8% | 3.03% | 3.03% | 2.63% | 2.63% | 4.71% | 4.71% | 4.71% |
+| Instances added plus moved by the ECO | <= 3% |  | 0.00% (2 added) |  | 0.09% (11 added) |  | 0.00% (none) | 0 added, 0 moved |
+| Spare cells, share and farthest cell (own check) | 1% to 2%, 25 um | 1.24%, 17.3 um | same | 1.35%, 13.8 um | same | 1.76%, 21.2 um | same | 15 used |
+| Starting utilization (own check) | 52% / 58% | 52.8% | frozen | 58.0% | frozen |  |  |  |
+| Top channel width (own check) | <= 12 um |  |  |  |  | 11.772 um | frozen | frozen |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.26% | 0.26% | 0.32% | 0.32% | **2.44%** (tool) | **2.44%** (tool) | **2.44%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% |  |  |  |  | 0.81% / 0.83% | 0.81% / 0.83% | as B |
 | DRC, routing, LVS | clean | pass | pass | pass | pass | pass | pass | pass |
-| Mutants caught, all / control | 85% / 70% | 90.0% / 80% | 90.0% / 80% | 90% / 85% | 90% / 85% | 86.7% / 80% | 86.7% / 80% | 86.7% / 80% |
-| Line / branch coverage, the level's bench | 90% | 98.6% / 97.6% | same | 100% / 100% | same | 99.2% / 98.6% | same | 99.2% / 98.6% |
-| Output rate, workload run | >= 32.0 Gb/s | | | | | 32.0 Gb/s | 32.0 Gb/s | 32.0 Gb/s |
-| LDPC ingest, workload run | >= 64.0 Gb/s | | | | | 64.0 Gb/s | 64.0 Gb/s | 64.0 Gb/s |
-| First read to first word (latency and rate runs) | <= 15 + c cycles | | | | | 10 + c cycles (9 in short turbo blocks) | same RTL | same |
-| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 61,714 | 61,717 | 11,873 | 11,884 | 21,179 | 21,179 | 21,179 |
+| Mutants caught, all / control | 85% / 70% | 90.0% / 80% | 90.0% / 80% | 90.0% / 85% | 90.0% / 85% | 86.7% / 75% | 86.7% / 75% | 86.7% / 75% |
+| Line / branch coverage, the level's bench | 90% | 98.6% / 97.6% | same | 100.0% / 100.0% | same | 99.2% / 98.6% | same | 99.2% / 98.6% |
+| Output rate, workload run | >= 32.0 Gb/s |  |  |  |  | 32.0 Gb/s | 32.0 Gb/s | 32.0 Gb/s |
+| LDPC ingest, workload run | >= 64.0 Gb/s |  |  |  |  | 64.0 Gb/s | 64.0 Gb/s | 64.0 Gb/s |
+| First read to first word (latency and rate runs) | <= 15 + c cycles |  |  |  |  | 10 + c cycles (9 in short turbo blocks) | same RTL | same |
+| Placed cells (plan) | 24,000 / 18,000 / 11,000 | 63,426 | 63,428 | 11,873 | 11,884 | 21,763 | 21,763 | 21,763 |
 | Die (um), release 1.4 outlines | top at most 97,000 um2, 1.8 to 2.2 | 185.328 x 100.98 | same | 21.168 x 160.38 | same | 442.8 x 218.16 (96,601 um2, 2.03) | same | same |
 
 ### 1.1 GHz grade, the shipping stepping
@@ -111,15 +112,15 @@ share with the ready's branches). Bold marks a miss.
 |---|---|---|---|---|
 | Sign-off verdict | PASS | PASS | PASS | OPEN (`ir`, tool) |
 | Core period | 909 ps | 909 ps | 909 ps | 909 ps |
-| Power, the sign-off workload at 909 ps (TT) | lane 60 mW, subsystem 250 mW | 43.18 mW | 3.53 mW | 180.45 mW, all levels |
-| Setup slack, slow corner, `func` | >= 0 | +11.1 ps | +43.1 ps | +11.6 ps |
-| Hold slack, fast corner (uncertainty 10 ps) | >= 0 | +7.1 ps | +5.4 ps | +10.2 ps |
-| Flat setup / hold across the levels (own check, A and C) | >= 0 | | | A +5.7 / +12.4 ps, C +8.4 / +7.2 ps |
-| The C change's new paths, setup / hold (own check) | >= 0 | | | +215.6 / +57.5 ps |
-| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.44% | 0.35% | **2.46%** (tool) |
-| Static IR drop, partitions spread (own check) | 2% | | | 0.88% / 0.84% |
-| Output rate, workload run | >= 35.2 Gb/s | | | 35.2 Gb/s |
-| LDPC ingest, workload run | >= 70.4 Gb/s | | | 70.4 Gb/s |
+| Power, the sign-off workload at 909 ps (TT) | lane 60 mW, subsystem 250 mW | 43.67 mW | 3.53 mW | 182.35 mW, all levels |
+| Setup slack, slow corner, `func` | >= 0 | +30.7 ps | +43.1 ps | +6.6 ps |
+| Hold slack, fast corner (uncertainty 10 ps) | >= 0 | +6.8 ps | +5.4 ps | +9.9 ps |
+| Flat setup / hold across the levels (own check, A and C) | >= 0 |  |  | A +3.3 / +10.9 ps, C +9.1 / +6.7 ps |
+| The C change's new paths, setup / hold (own check) | >= 0 |  |  | +196.0 / +67.8 ps |
+| Static IR drop, sign-off (share of 3%) | 1% / 1% / 2% | 0.29% | 0.35% | **2.49%** (tool) |
+| Static IR drop, partitions spread (own check) | 2% |  |  | 0.89% / 0.91% |
+| Output rate, workload run | >= 35.2 Gb/s |  |  | 35.2 Gb/s |
+| LDPC ingest, workload run | >= 70.4 Gb/s |  |  | 70.4 Gb/s |
 
 Every other target of the 1.1 GHz grade is the 1.0 GHz grade's and is met on the same layouts as above.
 
